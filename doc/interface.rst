@@ -1,0 +1,145 @@
+.. ============================================================================
+.. interface.rst
+.. Timberline-CSA ports, protocols and registers
+.. ============================================================================
+
+=============================
+Timberline-CSA Interface
+=============================
+
+1 Ports
+=======
+
+The ports are grouped by interface in the table below. Each port belongs to
+the clock named for its interface, and all are sampled or driven at that
+clock's rising edge.
+
+================  =====  ============  ===  =====================  ==================================
+Interface         Edge   Clock         Dir  Port                   Function
+================  =====  ============  ===  =====================  ==================================
+Event link        west   clk_core      in   ev_valid               event offered
+Event link        west   clk_core      in   ev_data[63:0]          event word
+Event link        west   clk_core      out  ev_ready               event accepted when high with valid
+Rate update       east   clk_core      out  rate_valid             one update this cycle
+Rate update       east   clk_core      out  rate_ctx[8:0]          context of the update
+Rate update       east   clk_core      out  rate_data[47:0]        update word
+Weight vector     east   clk_core      out  wt_valid               one vector this cycle
+Weight vector     east   clk_core      out  wt_ctx[8:0]            context of the vector
+Weight vector     east   clk_core      out  wt_data[63:0]          eight 8-bit weights
+AHB-Lite slave    north  clk_fabric    in   ahb_hsel               slave select
+AHB-Lite slave    north  clk_fabric    in   ahb_haddr[11:0]        byte address
+AHB-Lite slave    north  clk_fabric    in   ahb_htrans[1:0]        transfer type
+AHB-Lite slave    north  clk_fabric    in   ahb_hwrite             write
+AHB-Lite slave    north  clk_fabric    in   ahb_hsize[2:0]         transfer size
+AHB-Lite slave    north  clk_fabric    in   ahb_hwdata[31:0]       write data
+AHB-Lite slave    north  clk_fabric    in   ahb_hready             previous transfer complete
+AHB-Lite slave    north  clk_fabric    out  ahb_hrdata[31:0]       read data
+AHB-Lite slave    north  clk_fabric    out  ahb_hreadyout          transfer done
+AHB-Lite slave    north  clk_fabric    out  ahb_hresp              ERROR response
+Clocks, resets    north  n/a           in   clk_core, clk_fabric   clocks
+Clocks, resets    north  n/a           in   rst_core_n             core reset, synchronous, low
+Clocks, resets    north  n/a           in   rst_fabric_n           fabric reset, synchronous, low
+Scan              south  clk_core      in   scan_en                shift enable
+Scan              south  clk_core      in   scan_in[15:0]          chain inputs
+Scan              south  clk_core      out  scan_out[15:0]         chain outputs
+================  =====  ============  ===  =====================  ==================================
+
+2 Event link
+============
+
+An event is transferred at a rising edge of ``clk_core`` where ``ev_valid``
+and ``ev_ready`` are both high. ``ev_ready`` comes from a flop and never
+depends on ``ev_valid`` or ``ev_data`` in the same cycle. It is low during
+core reset, during the initialization sweep, and for one cycle before each
+indirect memory access, which takes the pipeline slot of that cycle.
+Outside those cycles an event is accepted in every cycle.
+
+3 Rate and weight outputs
+=========================
+
+``rate_valid`` and ``wt_valid`` are high for one cycle per update and have
+no backpressure. ``rate_ctx``, ``rate_data``, ``wt_ctx`` and ``wt_data``
+are valid only while their valid bit is high. Rate updates of a context
+leave in the order of its closes, and so do its weight vectors.
+
+4 AHB-Lite slave
+================
+
+The slave follows AHB-Lite. A transfer is registered when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high. Only word transfers
+(``ahb_hsize`` = 2) are supported; any other size gets the ERROR response.
+The ERROR response takes two cycles: ``ahb_hreadyout`` low with
+``ahb_hresp`` high, then ``ahb_hreadyout`` and ``ahb_hresp`` high.
+
+Configuration registers and the identification and status registers answer
+without wait states. Counters answer without wait states while the core is
+ready. An access to the indirect window inserts wait states until the core
+domain has completed it. While the core is in reset or initializing, an
+access to a counter or to the indirect window gets the ERROR response and
+has no effect. Addresses not listed read as zero and ignore writes.
+
+5 Registers
+===========
+
+Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero.
+
+=======  ============  ====  ============  ==================================================
+Offset   Name          Type  Reset         Fields and function
+=======  ============  ====  ============  ==================================================
+0x000    ID            RO    0x43534101    identification
+0x004    STATUS        RO    0             [0] core ready (out of reset and sweep complete)
+0x010    MD_GAIN       RW    0x80          [7:0] multiplicative decrease gain, units 1/256
+0x014    AI_STEP       RW    0x000400      [23:0] additive increase step
+0x018    TRIM_FACTOR   RW    0x080         [8:0] trim fast-decrease factor, units 1/256
+0x01C    RATE_MIN      RW    0x000100      [23:0] lower rate clamp
+0x020    RATE_MAX      RW    0xFFFFFF      [23:0] upper rate clamp
+0x024    INIT_RATE     RW    0x100000      [23:0] rate written by the sweep
+0x028    INIT_WINDOW   RW    0x08          [7:0] window length written by the sweep
+0x040    EVENTS        RO    0             accepted events, modulo 2^32
+0x044    DUPLICATES    RO    0             events found to be duplicates
+0x048    CLOSES        RO    0             closes taken
+0x04C    DEFERRED      RO    0             closes deferred
+0x050    TRIM_CLOSES   RO    0             trim closes taken
+0x080    IND_CTX       RW    0             [8:0] context of the indirect window
+0x100    IND_DATA0     RW    n/a           record low word [31:0]
+0x104    IND_DATA1     RW    n/a           record low word [63:32]
+0x108    IND_DATA2     RW    n/a           record high word [31:0]
+0x10C    IND_DATA3     RW    n/a           record high word [63:32]
+0x110    IND_DATA4     RW    n/a           history mark word [31:0]
+0x114    IND_DATA5     RW    n/a           history mark word [63:32]
+0x118    IND_DATA6     RW    n/a           history RTT word [31:0]
+0x11C    IND_DATA7     RW    n/a           history RTT word [63:32]
+=======  ============  ====  ============  ==================================================
+
+Counters are cleared by core reset and wrap. The five counters live in the
+core domain. Configuration registers live in the fabric domain and are read
+by the core synchronously. A configuration write takes effect for closes
+that reach the factor stage from the fourth core cycle after the write's
+data phase; which close first sees it within that window is free.
+
+6 Indirect access
+=================
+
+An access to IND_DATA0 to IND_DATA7 reads or writes 32 bits of the record
+or history of context IND_CTX. The fabric passes the request to the core as
+a level, together with context, word, direction and data, all held until
+the core answers. The core reserves one pipeline slot by dropping
+``ev_ready`` for one cycle, and the access then passes through the bank
+slice in order with the events around it: it sees every event accepted
+before it and none accepted after it. An indirect write changes only the 32
+bits addressed.
+
+An indirect read of the rate field returns the newest rate that has left
+the rate engine (section 7.4 of the specification's rules applies to it).
+An indirect write of the rate field removes any queued rate of the context,
+and a result of the context that leaves the engine afterwards overwrites
+the written value.
+
+The request and acknowledgment form a four-phase handshake. The fabric
+raises the request, the core performs the access and raises the
+acknowledgment, the fabric completes the AHB-Lite transfer and drops the
+request, and the core drops the acknowledgment. After either reset, the
+core acts only on a request that it has seen low since the reset, and the
+fabric raises a new request only while the acknowledgment is low. If the
+core enters reset while a request waits, the fabric drops the request and
+ends the access with the ERROR response.

@@ -1,0 +1,368 @@
+.. ============================================================================
+.. specification.rst
+.. Timberline-CSA functional and physical specification
+.. ============================================================================
+
+==============================
+Timberline-CSA Specification
+==============================
+
+1 Design
+========
+
+Timberline-CSA is the congestion signal aggregator of an 800G scale-out NIC.
+It takes one acknowledgment event per core cycle from the transport engine,
+keeps a 128-bit record and a 128-bit path history for each of 512 contexts,
+and at each window close sends a rate update to the pacer and a weight vector
+to the path selector. It is one flat ASAP7 block named ``csa``, with 16
+``fakeregfile_128x64`` macros and about 50,000 cells, clocked at 900 MHz.
+
+The ports and registers are specified in the interface document
+(Timberline-CSA Interface, sections 1 to 6). This document fixes the data
+formats, the processing rules, the timing of the pipeline, the resets, the
+floorplan and the clocking.
+
+2 Clocks and modes
+==================
+
+The two clocks are listed below. Both come from one PLL with rising edges
+aligned, so every path between them is timed synchronously at one core
+period. No synchronizer is used.
+
+========================  ===========  ===========  ==================================
+Clock                     func period  shift period Serves
+========================  ===========  ===========  ==================================
+``clk_core``              1.111 ns     10 ns        event pipeline, macros, engines
+``clk_fabric``            2.222 ns     10 ns        AHB-Lite slave, configuration
+========================  ===========  ===========  ==================================
+
+The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
+held at 1, both resets held inactive, both clocks at 10 ns).
+
+A signal that crosses between the clocks is a level held until it is
+answered, never a single-cycle pulse, because the core samples a fabric
+pulse twice and a fabric register misses a core pulse half the time.
+
+3 Event format
+==============
+
+Each accepted event is one 64-bit word on ``ev_data``.
+
+=========  =====  ==============================================
+Bits       Field  Meaning
+=========  =====  ==============================================
+[8:0]      ctx    context (bank = ctx[1:0], row = ctx[8:2])
+[11:9]     path   path class, 0 to 7
+[27:12]    seq    packet sequence number, modulo 2^16
+[40:28]    acked  acknowledged bytes
+[53:41]    marked ECN-marked bytes
+[62:54]    rtt    RTT sample
+[63]       trim   the packet was trimmed in the fabric
+=========  =====  ==============================================
+
+4 Context state
+===============
+
+4.1 Record
+----------
+
+The record of a context is two 64-bit words at row ctx[8:2] of its bank's
+record macros. The low word is written by every counted event. The rate
+field of the high word is written only by the rate write-back, the
+initialization sweep and indirect writes. Events write the other bits of the
+high word with the rate field masked off.
+
+==========  ============  =====================================================
+Word, bits  Field         Meaning
+==========  ============  =====================================================
+low [15:0]  cum_ack       next expected sequence number
+low [31:16] bitmap        bit i set: sequence cum_ack + 1 + i was counted
+low [55:32] win_acked     acked bytes counted in the open window (saturating)
+low [63:56] win_pkts      packets counted in the open window (saturating)
+high [23:0] rate          current rate
+high [47:24] win_marked   marked bytes counted in the open window (saturating)
+high [55:48] window_len   window length in counted packets
+high [56]   valid         the context has received an event since the sweep
+high [57]   trim_done     a trim close was taken in the current window
+high [58]   trim_pending  a trim close was deferred (section 7.3)
+high [63:59] reserved     written as 0
+==========  ============  =====================================================
+
+4.2 Path history
+----------------
+
+The history of a context is two 64-bit words at row ctx[8:2] of its bank's
+history macros: the mark word holds ``mark_avg[p]`` and the RTT word holds
+``rtt_avg[p]`` in bits [8p+7:8p], for path class p from 0 to 7.
+
+4.3 Initialization
+------------------
+
+After core reset, the initialization sweep writes every row of all 16
+macros in 128 cycles. The record low word and both history words are
+written as zero. The record high word gets ``rate`` = INIT_RATE,
+``window_len`` = INIT_WINDOW and zero elsewhere. ``ev_ready`` stays low
+until the sweep is complete.
+
+5 Ingress filter
+================
+
+Each event is compared against its context's ``cum_ack`` and ``bitmap``.
+With d = (seq - cum_ack) mod 2^16, the outcome is decided in this order:
+
+=================  ==========  ==============================================
+Condition          Outcome     Filter state afterwards
+=================  ==========  ==============================================
+valid = 0          counted     cum_ack = seq + 1, bitmap = 0, valid = 1
+d = 0              counted     t = trailing ones of bitmap;
+                               cum_ack = cum_ack + 1 + t, bitmap >>= 1 + t
+1 <= d <= 16,      counted     bitmap[d-1] = 1
+bitmap[d-1] = 0
+1 <= d <= 16,      duplicate   unchanged
+bitmap[d-1] = 1
+17 <= d <= 32767   counted     cum_ack = seq + 1, bitmap = 0
+d >= 32768         duplicate   unchanged
+=================  ==========  ==============================================
+
+A sequence beyond the bitmap (17 <= d <= 32767) moves the window forward
+past it. Every sequence left below the new ``cum_ack`` is then treated as
+already counted, so a late packet in that gap is reported as a duplicate.
+The base therefore always advances and no packet is counted twice. All
+arithmetic on sequence numbers is modulo 2^16.
+
+A duplicate changes no state and causes no close. Only the duplicate
+counter (DUPLICATES) records it.
+
+6 Accumulation and path history
+===============================
+
+A counted event adds to its context's open window:
+
+* ``win_pkts`` = min(255, win_pkts + 1)
+* ``win_acked`` = min(2^24 - 1, win_acked + acked)
+* ``win_marked`` = min(2^24 - 1, win_marked + marked)
+
+It also updates path class p = path of its own history, with the sample
+m = 255 if marked is not zero, else 0, and r = rtt[8:1]:
+
+* ``mark_avg[p]`` = mark_avg[p] - (mark_avg[p] >> 3) + (m >> 3)
+* ``rtt_avg[p]`` = rtt_avg[p] - (rtt_avg[p] >> 3) + (r >> 3)
+
+Both averages stay within 0 to 255 by construction. The other seven path
+classes are not changed.
+
+7 Window close
+==============
+
+7.1 Close rule
+--------------
+
+A counted event requests a close when one of the following holds, in this
+order of priority:
+
+1. ``trim`` is set and ``trim_done`` is 0, or ``trim_pending`` is 1: a trim
+   close.
+2. The updated ``win_pkts`` is at least ``window_len``: a normal close. A
+   ``window_len`` of 0 or 1 closes at every counted event.
+
+The close carries the window sums including the closing event itself
+(``win_acked``, ``win_marked`` and ``win_pkts`` after the update), the
+event's path class, the trim flag, the context's newest rate (section 7.4)
+and its updated path history.
+
+7.2 State after a close
+-----------------------
+
+When a close is taken, ``win_acked``, ``win_marked`` and ``win_pkts`` are
+cleared. A trim close sets ``trim_done`` and clears ``trim_pending``. A
+normal close clears ``trim_done``. So at most one trim close is taken in a
+window.
+
+7.3 Deferred closes
+-------------------
+
+Every close needs one entry of the rate write-back queue (section 8). A
+close is taken only when the entries in use plus the closes inside the rate
+engine are fewer than the queue depth of 24. Otherwise the close is
+deferred: the window stays open and its sums keep growing, a deferred trim
+close sets ``trim_pending``, and DEFERRED counts one. The next counted event
+of the context requests the close again.
+
+A deferral happens only when one bank's write port is saturated, that is,
+when event writes to a bank's record high word leave the queue no cycle to
+drain (section 8.3). This is the contention case of the design.
+
+7.4 Newest rate
+---------------
+
+The rate engine always starts from the context's newest rate. At the
+closing event's read-modify-write cycle the candidate is, by priority: the
+result of that context leaving the rate engine in that cycle; else the
+context's write-back queue entry; else the rate from the forwarding
+register or the macro. Every later stage, up to the engine's last stage,
+replaces the candidate with a result of the same context that leaves the
+engine. The last stage takes its own result of the previous cycle when the
+context matches, so closes of one context in consecutive cycles chain
+correctly.
+
+8 Rate write-back
+=================
+
+8.1 Queue
+---------
+
+Every rate result enters the write-back queue (24 entries) in the cycle
+after it leaves the engine. The queue holds at most one entry for each
+context: a newer result of a context that is already queued replaces that
+entry's rate.
+
+8.2 Merge
+---------
+
+When an event or indirect write of context c writes its record high word
+and the queue holds an entry for c, the entry's rate is written with it
+(the rate field's mask bits are set) and the entry leaves the queue. The
+forwarding register takes the merged rate too.
+
+8.3 Drain
+---------
+
+In a cycle in which bank b's record high word is not written by an event
+or an indirect write, one queued entry of bank b is written into its row
+with only the rate field's mask bits set, and leaves the queue. An entry is
+not drained into the row that bank b reads in that same cycle. It waits for
+the next opportunity or merges into that event's write.
+
+An event leaves its record high-word write out when the next operation in
+its bank slice is of the same context. That operation writes the high word
+one cycle later from the forwarding register, and the free write cycle is
+used for a drain. So a single context that streams into one bank never
+keeps the queue from draining. Two or more contexts that alternate in one
+bank can still use every write cycle, which is the contention case of
+section 7.3.
+
+8.4 Indirect writes
+-------------------
+
+An indirect write to record high word bits [23:0] removes any queued entry
+of its context, so the written value stands until the next result of the
+context leaves the engine.
+
+9 Rate law
+==========
+
+The rate engine computes the mark fraction F, 10 bits, by a radix-2 divide:
+
+* F = 0 if ``win_acked`` is 0
+* F = 1023 if ``win_marked`` >= ``win_acked`` > 0
+* otherwise F = floor(win_marked * 1024 / win_acked)
+
+The factor (9 bits, units of 1/256) and step follow from F, the trim flag
+and the configuration registers:
+
+==================  =====================================  =========
+Case                factor                                 step
+==================  =====================================  =========
+trim close          TRIM_FACTOR                            0
+F > 0               256 - ((F * MD_GAIN) >> 10)            0
+F = 0               256                                    AI_STEP
+==================  =====================================  =========
+
+The new rate is x = ((rate * factor) >> 8) + step, clamped as
+min(max(x, RATE_MIN), RATE_MAX). The update is flagged as clamped when x is
+below RATE_MIN or above RATE_MAX, and as a decrease in the first two cases
+of the table.
+
+10 Weights
+==========
+
+At every close, the weight lanes turn the context's updated history into
+eight 8-bit weights:
+
+* s_p = 512 - mark_avg[p] - rtt_avg[p], from 2 to 512
+* S = s_0 + ... + s_7
+* R = floor(2^20 / S)
+* w_p = min(255, (s_p * R) >> 12)
+
+``wt_data`` bits [8p+7:8p] carry w_p. With ``WEIGHT_LANES`` = 8 the lanes
+take one vector per cycle. With 4 lanes they take one vector every two
+cycles, and a close that finds them busy is deferred as in section 7.3.
+
+11 Rate update format
+=====================
+
+=========  =================================================
+Bits       Field
+=========  =================================================
+[23:0]     new rate
+[33:24]    mark fraction F
+[34]       decrease
+[35]       trim close
+[36]       clamped
+[44:37]    packets counted in the closed window
+[47:45]    path class of the closing event
+=========  =================================================
+
+12 Pipeline and latency
+=======================
+
+Cycle k lies between the rising edges k-1 and k of ``clk_core``, counting
+the edge that accepts the event as edge 0.
+
+=========  ========================================================
+Cycle      Stage
+=========  ========================================================
+1          ingress register, dispatch to bank
+2          slice register, macro read address
+3          read data, forward select, filter, add, write back, close
+           decision, rate candidate
+4          close register in the slice
+5          close merge
+6 to 15    divider, one quotient bit a cycle
+16 to 17   factor and step
+18         rate times factor plus step, clamp
+19         output register, ``rate_valid``
+=========  ========================================================
+
+So ``rate_valid`` for a close is sampled high at edge 19 after the edge that
+accepted the closing event. The bound, to which the pacer's loop gain is
+tuned, is 22 cycles without contention.
+
+Events of one context may follow each other in every cycle. The forwarding
+register of each bank slice holds the record and history written at the end
+of cycle 3, and the next event of the same context in that bank uses it in
+place of the macro's read data, which the macro model returns as unknown.
+
+13 Resets
+=========
+
+Both resets are synchronous and active low. Each must be held low for at
+least 4 rising edges of its own clock, which covers the reset pipeline
+flop, the clock gate's enable latch and the flops behind it.
+
+================  ===========================================================
+Reset             Effect
+================  ===========================================================
+``rst_core_n``    clears the event pipeline, the queue, the rate engine, the
+                  weight lanes and the counters, drops ``ev_ready``, answers a
+                  waiting indirect access with ERROR, and starts the sweep
+``rst_fabric_n``  returns the configuration registers to their defaults,
+                  ends the AHB-Lite slave's transfer state and drops the
+                  indirect request; the core completes or drops its half of
+                  the handshake and carries on with events
+================  ===========================================================
+
+Every clock gate's enable includes its domain's reset, so a synchronous
+reset also reaches flops behind a closed gate. No port accepts a transfer
+while the logic behind it is in reset: ``ev_ready`` is low during core reset
+and the sweep, and an AHB-Lite access that needs the core domain gets the
+ERROR response while the core is in reset or initializing.
+
+14 Macro clock delay
+====================
+
+The macro Liberty has no internal clock delay. This specification fixes the
+delay from a macro's clock pin to its internal clock at D = 40 ps (an
+estimate, derived in the clocking section of the floorplan and clocking
+document). The clock tree clocks every macro clock pin D earlier than the
+flops, and the project's skew figure adds D at each macro pin.

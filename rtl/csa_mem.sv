@@ -1,0 +1,29 @@
+// ============================================================================
+// csa_mem.sv
+// Wrapper of one 128x64 1R1W register-file macro
+// ============================================================================
+
+module csa_mem (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_row,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_row,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_row),
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_row),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
