@@ -337,8 +337,12 @@ place of the macro's read data, which the macro model returns as unknown.
 =========
 
 Both resets are synchronous and active low. Each must be held low for at
-least 4 rising edges of its own clock, which covers the reset pipeline
-flop, the clock gate's enable latch and the flops behind it.
+least 4 rising edges of its own clock, which covers the clock gate's enable
+latch, the flops behind it and, for the core, the reset pipeline flop.
+``rst_core_n`` passes one pipeline flop before it fans out to the core
+logic, because it reaches several thousand flops. ``rst_fabric_n`` is used
+directly, so an AHB-Lite transfer in the first fabric cycle after the reset
+ends is registered normally.
 
 ================  ===========================================================
 Reset             Effect
@@ -362,7 +366,10 @@ ERROR response while the core is in reset or initializing.
 ====================
 
 The macro Liberty has no internal clock delay. This specification fixes the
-delay from a macro's clock pin to its internal clock at D = 40 ps (an
-estimate, derived in the clocking section of the floorplan and clocking
-document). The clock tree clocks every macro clock pin D earlier than the
-flops, and the project's skew figure adds D at each macro pin.
+delay from a macro's clock pin to its internal clock at D = 140 ps at the
+slow corner, 103 ps at the typical corner and 81 ps at the fast corner. The
+values are estimates, derived in the clocking section of the floorplan and
+clocking document from two clock buffer stages and the word-line clock load
+of a 128 x 64 register file. The clock tree clocks every macro clock pin D
+earlier than the flops, and the project's skew figure adds D at each macro
+pin at each corner.

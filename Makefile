@@ -1,0 +1,134 @@
+# ==============================================================================
+# Makefile
+# Build targets of the Timberline-CSA block
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_SDC  ?= constraints/flow.sdc
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_DIR    := build/flow
+STAMP_DIR   := $(FLOW_DIR)/stamps
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/csa/base
+REPORTS_DIR := $(FLOW_DIR)/reports/asap7/csa/base
+LOGS_DIR    := $(FLOW_DIR)/logs/asap7/csa/base
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+        FLOW_VARIANT=base \
+        NUM_CORES=$(NUM_CORES) \
+        VERILOG_FILES="$(abspath $(RTL_FILES))" \
+        SDC_FILE=$(abspath $(FLOW_SDC)) \
+        DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.DEFAULT_GOAL := all
+
+.PHONY: all synth floorplan ci-place place place-image flow-clean FORCE
+
+all: place place-image
+
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hash of its stage's input files and settings, and is
+# rewritten only when that hash changes. Stages depend on stamps rather than on
+# the inputs themselves, so a checkout that only touches dates reruns nothing.
+
+config_section = awk '/^\# [A-Z][a-z]+$$/ {keep = ($$2 == "$(1)")} keep' flow/config.mk
+
+SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/scripts/synth_keep.tcl
+FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
+                   flow/scripts/pins.tcl flow/scripts/macros.tcl \
+                   flow/scripts/blockages.tcl flow/scripts/taps.tcl \
+                   flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
+PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/resize.tcl \
+                   flow/scripts/timing_report.tcl
+
+SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
+FLOORPLAN_SETTINGS = $(shell openroad -version)
+PLACE_SETTINGS     = $(shell openroad -version)
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($(STAGE)_INPUTS); \
+	   $(call config_section,Design); \
+	   $(call config_section,$(SECTION)); \
+	   echo '$($(STAGE)_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(STAMP_DIR)/synth.sha:     STAGE = SYNTH
+$(STAMP_DIR)/synth.sha:     SECTION = Synthesis
+$(STAMP_DIR)/floorplan.sha: STAGE = FLOORPLAN
+$(STAMP_DIR)/floorplan.sha: SECTION = Floorplan
+$(STAMP_DIR)/place.sha:     STAGE = PLACE
+$(STAMP_DIR)/place.sha:     SECTION = Placement
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(RESULTS_DIR)/1_synth.odb
+
+$(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha
+	rm -f $(RESULTS_DIR)/1_* $(RESULTS_DIR)/clock_period.txt
+	$(ORFS) $(abspath $(RESULTS_DIR))/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.v
+	grep -E 'Chip area|cells$$' $(REPORTS_DIR)/synth_stat.txt | tail -3
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(STAMP_DIR)/floorplan.sha
+	rm -f $(RESULTS_DIR)/2_*
+	$(ORFS) do-floorplan
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# CI stops after global placement
+ci-place: $(RESULTS_DIR)/3_3_place_gp.odb
+
+place: $(RESULTS_DIR)/3_place.odb
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sha
+	rm -f $(RESULTS_DIR)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_3_place_gp.odb
+	rm -f $(RESULTS_DIR)/3_4_* $(RESULTS_DIR)/3_5_* $(RESULTS_DIR)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place-image: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/scripts/image.tcl
+	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/scripts/image.tcl \
+	    > $(LOGS_DIR)/place_image.log 2>&1
+	@ls -l $@
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
+	       $(FLOW_DIR)/objects $(STAMP_DIR)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Other stages and checks
+# ------------------------------------------------------------------------------
+
+-include mk/*.mk

@@ -1,0 +1,182 @@
+.. ============================================================================
+.. design_review.rst
+.. Timberline-CSA review findings and their coverage
+.. ============================================================================
+
+===============================
+Timberline-CSA Design Review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work, and the specification was
+reviewed again once it was written. Each finding below was shown with a
+failing case and has led to the fix given. R1 to R12 come from the review of
+the plan and S1 to S6 from the review of the specification. A finding whose
+covering test or run does not exist yet is marked open. Section numbers
+refer to the Timberline-CSA Specification and the Timberline-CSA Interface.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Several contexts of bank 0 close while bank 0 has an event write in
+       every cycle. The write-back queue fills, and the results already
+       inside the rate engine, which cannot stall, find no free entry. Their
+       rates reach the pacer but not the record.
+     - High
+     - A close is taken only when it can reserve a queue entry, counting
+       the closes inside the engine (specification 7.3). The queue does not
+       stall events.
+     - test=one_bank, make model (pipeline model)
+   * - R2
+     - A queued rate drains into a row at the same edge at which an event of
+       that context reads the row. The event gets the old record and writes
+       the old rate back.
+     - High
+     - Events never write the rate field (mask clear over it), and the rate
+       engine takes the newest rate from the queue and the result bus
+       (specification 4.1 and 7.4).
+     - test=drain_race, make model (pipeline model)
+   * - R3
+     - A context that closes every eight events waits for its previous rate
+       to leave the queue, so the update of its second close leaves near
+       cycle 40. If its traffic stops, the deferred window stays open. No
+       queue is full, so this is not contention.
+     - High
+     - No deferral for a rate in flight. Engine stages snoop the result bus
+       and the last stage forwards its own result, so closes of one context
+       may follow in consecutive cycles (specification 7.4).
+     - test=hot_trim, test=workload (22-cycle bound)
+   * - R4
+     - All events go to bank 0 and each closes a different context, so bank 0
+       needs an event write and a rate write in every cycle on one write
+       port.
+     - Medium
+     - None within the fixed memory organization. Events stay at one per
+       cycle, and closes are deferred while the port is saturated, which the
+       specification states as contention (7.3).
+     - test=one_bank (deferrals measured)
+   * - R5
+     - The kit's Verilog of the macro is single-port and ORs each write
+       into the array, so a sweep of zeros leaves every row unknown and an
+       increment of 0xFF stores 0x1FF. Its pins differ from the Liberty.
+     - Medium
+     - A 1R1W model written by the project with the Liberty's pins, masked
+       overwriting writes and unknown read data on a same-row read and
+       write.
+     - all bench runs, test=drain_race
+   * - R6
+     - The ingress valid bit sits behind a clock gate opened by ``ev_valid``
+       and ``ev_ready``. The sender holds ``ev_valid`` low in reset, so the
+       gate stays closed and the bit keeps its old or unknown value.
+     - Medium
+     - Each gate enable includes its domain's reset, and the minimum reset
+       length covers the gate's latch (specification 13).
+     - test=resets
+   * - R7
+     - With the macro pins balanced to the flops, the skew with the internal
+       delay D included is D plus the tree skew, which meets 80 ps only for
+       D below about 55 ps.
+     - Medium
+     - D is fixed before the first tree. The tree builder clocks the macro
+       pins D early, and the skew script adds D at each macro pin.
+     - clock tree run
+   * - R8
+     - 105 um less two 33.6 um macros and two 2 um halos leaves 33.8 um for
+       the band, not 36 um. Channel rows of 10 um get no stock tap, so a
+       buffer beside a write enable is about 33 um from a tap.
+     - Medium
+     - The band is stated as about 34 um, and the floorplan script taps
+       each channel row.
+     - placement run
+   * - R9
+     - An ``ev_ready`` for each bank would depend on ``ev_data`` in the same
+       cycle. With 445 ps in and 445 ps out, 186 ps remain for a path of
+       about 193 ps with derates.
+     - Medium
+     - ``ev_ready`` comes from a flop, and the queue no longer stalls
+       events.
+     - sign-off timing run
+   * - R10
+     - A single-cycle fabric pulse is sampled by two core edges, and a
+       single-cycle core pulse falls between fabric edges half the time.
+     - Medium
+     - Only levels held until answered cross between the clocks
+       (specification 2).
+     - test=ahb, test=resets
+   * - R11
+     - An ERROR response without a wait state breaks AHB-Lite, which needs
+       two cycles with ``ahb_hreadyout`` low in the first.
+     - Low
+     - The two-cycle ERROR response (interface 4).
+     - test=ahb
+   * - R12
+     - Clock wires on "M5 and above" would take M8 and M9, which carry only
+       power.
+     - Low
+     - Clock wires use M5 to M7.
+     - clock tree run
+   * - S1
+     - A close reads the record in cycle 3 and looked up the queue in cycle
+       5. If the context's queued entry merged into an event write or
+       drained in between, the lookup found nothing and the close started
+       from the rate before the previous update, which was lost.
+     - High
+     - The candidate is taken in the read-data cycle (result bus, then queue
+       entry, then forwarded or macro rate) and later stages snoop the
+       result bus. A merged rate also enters the forwarding register
+       (specification 7.4 and 8.2).
+     - make model (pipeline model), test=drain_race
+   * - S2
+     - Sign-off timing reads the kit Liberty, which has no internal clock
+       delay. With the macro pins clocked D early, setup on macro-to-flop
+       paths and hold on flop-to-macro paths read optimistic by D.
+     - High
+     - A timing run with D in the macro's clock arcs, on the final
+       parasitics, at both corners.
+     - open
+   * - S3
+     - One hot context streaming in one bank writes its record high word in
+       every cycle, so no entry of another context in that bank can drain.
+       The queue fills and the hot context's closes are deferred without
+       bound.
+     - Medium
+     - Write elision: a high-word write is left out when the slice's next
+       operation is of the same row, which frees a drain cycle. Two contexts
+       alternating in one bank still saturate the port. That case is
+       contention (specification 7.3) and stays listed.
+     - test=starve
+   * - S4
+     - With toggle signalling, a reset of one domain alone returns only its
+       toggle to the reset value. The core then replays the previous
+       indirect access, or the two sides fall out of step and the next
+       access waits forever.
+     - High
+     - A four-phase handshake on levels. After either reset the core acts
+       only on a request that it has seen low, and the fabric raises a
+       request only while the acknowledgment is low (interface 6).
+     - test=resets, test=ahb
+   * - S5
+     - The filter had no rule for a sequence more than 16 beyond
+       ``cum_ack``, nor for the first event of a context after the sweep,
+       whose ``cum_ack`` of 0 bears no relation to the sender's sequence.
+     - Medium
+     - The valid bit and the outcome table of the filter (specification 5).
+     - test=filter, make model (acknowledgment model)
+   * - S6
+     - The queue drains into a row in the cycle in which an event reads that
+       row, so the macro returns unknown data to the event.
+     - High
+     - An entry is not drained into the row that its bank reads in that
+       cycle (specification 8.3).
+     - test=drain_race, make model (pipeline model)

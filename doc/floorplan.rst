@@ -1,0 +1,316 @@
+.. ============================================================================
+.. floorplan.rst
+.. Timberline-CSA floorplan, power grid and clock trees
+.. ============================================================================
+
+============================================
+Timberline-CSA Floorplan, Power and Clocking
+============================================
+
+1 Design
+========
+
+The block ``csa`` is one flat ASAP7 layout in which the event path runs from
+west to east. Events enter at the west edge, pass through the four bank
+slices in a middle band between two rows of macros, and leave as rate
+updates and weight vectors at the east edge. The 16 ``fakeregfile_128x64``
+macros stand in four bank columns, bank 0 west. The record macros of each
+bank sit against the north core edge and its history macros against the
+south edge.
+
+Figures marked as estimates were made before synthesis or looked up in the
+Liberty, and are replaced by the measured figure once the run named with
+them exists.
+The macro Liberty is a typical-only model, so any figure that rests on it
+is an estimate.
+
+2 Outline
+=========
+
+The core is a 2:1 rectangle, long side east-west, sized for a starting
+utilization of 53% of macros plus cells over the core. Each macro is 8.36 by
+33.6 um in the kit LEF, so the macros take A_macro = 16 x 8.36 x 33.6 =
+4,494 um2. With A_cell the cell area reported by the first synthesis run,
+the core height H and width W are::
+
+   H = sqrt((A_macro + A_cell) / (2 x 0.53))
+   W = 2 x H
+
+The estimate made before synthesis, A_cell = 7,000 um2, gives H =
+sqrt(11,494 / 1.06) = 104.1 um and W = 208.3 um. This is rounded up to a
+core of 210 by 105 um, which gives 52.1% utilization. The floorplan script
+snaps the core to the placement grid (sites of 0.054 by 0.270 um, 389 rows).
+The outline is recomputed from the cell area of the synthesis run, and the
+table of runs records the figure used.
+
+After the macros and their halos are taken out, about 15,500 um2 of rows
+remain (estimate), so 7,000 um2 of cells fill about 45% of them.
+
+3 Macro placement
+=================
+
+The banks share the 130 um between the west region (30 um) and the east
+region (50 um), so each bank column is 32.5 um wide. A macro pair with its
+channel is 8.36 + 14 + 8.36 = 30.72 um wide and is centred in its column.
+The backs of neighbouring pairs are therefore 1.78 um apart, inside their
+halos, so no cell rows form there.
+
+In the macro's frame all pins lie on its west edge on M4. Read data
+occupies the bottom (0 to 9.1 um), write data, addresses and write masks lie
+above it, and the enables and clocks are at the top (31.4 to 31.8 um). The
+west macro of each pair is mirrored (MY), so both pin edges of a pair face
+the north-south channel between them. The south macros are also flipped in Y
+(MX), so their read data lies nearest the middle band and their clocks
+nearest the south core edge. No macro is rotated.
+
+The floorplan script finds the macros by their master name and computes
+their positions from the core size. The resulting lower-left corners (um,
+core coordinates) and orientations are listed below.
+
+====  ==================  ==================  ==================  ==================
+Bank  Record low          Record high         History mark        History RTT
+====  ==================  ==================  ==================  ==================
+0     (30.9, 71.4) MY     (53.3, 71.4) R0     (30.9, 0.0) R180    (53.3, 0.0) MX
+1     (63.4, 71.4) MY     (85.8, 71.4) R0     (63.4, 0.0) R180    (85.8, 0.0) MX
+2     (95.9, 71.4) MY     (118.3, 71.4) R0    (95.9, 0.0) R180    (118.3, 0.0) MX
+3     (128.4, 71.4) MY    (150.8, 71.4) R0    (128.4, 0.0) R180   (150.8, 0.0) MX
+====  ==================  ==================  ==================  ==================
+
+4 Logic regions
+===============
+
+4.1 Middle band and channels
+----------------------------
+
+The middle band is 105 - 2 x 33.6 - 2 x 2 = 33.8 um tall (125 rows). Each
+bank slice is placed in the band between its north and south pairs, so the
+read data of all four macros of a bank arrives at the band edges within a
+few micrometres of the slice.
+
+Each channel is 14 um wide between the pin edges of its pair. The two 2 um
+halos leave 10 um of rows, which take the logic and the hold buffers of the
+macro pins. A soft placement blockage 2 um wide lies in front of each pin
+edge, beyond the halo, over the height of the pin rows. Global placement
+keeps logic out of it, so the buffers that the macro pins need can still be
+placed at the pin mouths.
+
+4.2 Taps
+--------
+
+The stock tap script places no tap in row segments shorter than 14 um, so
+the 10 um channel rows get none. A cell beside the write enable of a north
+macro would then be about 33 um from the nearest tap in the band, beyond the
+30 um tap rule. The floorplan script therefore places a tap in each channel
+row segment, which keeps all channel cells within 10 um of a tap.
+
+4.3 Regions
+-----------
+
+The units are assigned to regions as follows. Extents are in core
+coordinates.
+
+==================  =======================  ==================================
+Region              Extent (um)              Contents
+==================  =======================  ==================================
+West                x 0 to 30                event ingress (centred on the
+                                             band), register block and core
+                                             shadow registers (north-west
+                                             corner)
+Banks               x 30 to 160              16 macros, four bank slices in
+                                             the band, macro pin logic in the
+                                             channels
+East                x 160 to 210             close merge (west side), rate
+                                             engine, weight lanes beside the
+                                             output pins
+==================  =======================  ==================================
+
+5 Pins
+======
+
+Pins are placed by script at 0.192 um (four M4 or M5 tracks) on the edges
+given in the interface document (Timberline-CSA Interface, section 1). The
+positions follow the units that use them.
+
+=====  =====  =====  =========================================================
+Edge   Pins   Layer  Position
+=====  =====  =====  =========================================================
+West   66     M4     event link, 12.7 um span centred on the band (y = 52.5 um)
+East   132    M4     rate update north of weight vector, 25.3 um span centred
+                     on the band
+North  86     M5     AHB-Lite, 16.5 um span over the register block (x 0 to
+                     30 um)
+North  4      M5     ``clk_core`` and ``rst_core_n`` at the die centre (x = 105
+                     um), ``clk_fabric`` and ``rst_fabric_n`` beside the AHB
+                     pins
+South  33     M5     ``scan_in[i]`` and ``scan_out[i]`` below the strip of
+                     chain i (section 10), ``scan_en`` at the centre
+=====  =====  =====  =========================================================
+
+6 Routing layers
+================
+
+The layers are used as listed below.
+
+=========  ========================================================
+Layers     Use
+=========  ========================================================
+M1, M2     cell pins and follow-pin rails, signals on M2 outside cells
+M3 to M7   signals, over the macros only M5 to M7 (the macro blocks
+           M1 to M4)
+M5 to M7   clock wires, with a non-default rule at the root
+M5, M6     power straps
+M8, M9     power mesh only
+=========  ========================================================
+
+7 Power grid
+============
+
+The grid is built as follows:
+
+* M1 and M2 follow-pin rails on every row.
+* M5 (vertical) and M6 (horizontal) straps tie the rails together and land
+  on the macros' M4 supply pins, which alternate VSS and VDD every 0.384 um
+  across the full macro width. With a VDD and VSS pair every 2.16 um, three
+  or four pairs cross every 8.36 um macro.
+* M8 (horizontal) and M9 (vertical) straps form the mesh over the whole
+  block. Power rises from M6 to M8 through via stacks with a short M7
+  landing.
+* Each rail is fed at bump positions on its M9 straps. Until the chip's bump
+  map is given, the static IR run uses an assumed 50 um grid, VDD from
+  (25, 25) um and VSS from (50, 25) um, which gives eight points per rail.
+
+Via arrays use the cut pitches given in the kit notes, 0.34 by 0.08 um from
+M6 to M7 and 0.114 um from M8 to M9.
+
+Static IR drop must stay within 3% of the supply on VDD and on VSS, which is
+21 mV at the typical 0.7 V. The analysis adds 1.5 mW for each macro (24 mW
+for the 16), with the cell power from the activity of test=workload (to be
+measured).
+
+8 Clock trees
+=============
+
+8.1 Trees
+---------
+
+Both clock pins enter at the north edge. The core tree is built from the
+die centre. ``clk_core`` is routed from its pin 52.5 um south to the root on
+M7 under the non-default rule, and the tree then serves all core flops and
+the 32 macro clock pins. The macro pins are on the same tree as the flops
+around them, but each is clocked D earlier than those flops, so that its
+internal clock lines up with them. The tree builder gets D as the clock-tree
+path of the macro clock pins in a run-time copy of the macro Liberty.
+
+The clock tree must meet the following limits at the slow and fast corners.
+
+==========================================  ==========  ===================
+Figure                                      Limit       Measured
+==========================================  ==========  ===================
+Insertion delay, both clocks                350 ps      to be measured
+Skew over flops and macro pins, D included  80 ps       to be measured
+==========================================  ==========  ===================
+
+The fabric tree serves the register block only. It is balanced to the core
+tree at the core shadow registers beside the register block, because each
+path between the clocks starts or ends there and is timed at one core
+period.
+
+8.2 Macro clock delay
+---------------------
+
+D is estimated as two clock buffer stages inside the macro that drive its
+word-line clock along the 33.6 um height. The delays below were looked up in
+the kit's INVBUF RVT library at the slow corner (0.63 V, 100 C) with
+OpenSTA, at a 40 ps input slew. The wire uses the kit's M4 figures of
+20.3 ohm/um and 0.189 fF/um.
+
+==========================================================  ===========
+Stage                                                       Delay (ps)
+==========================================================  ===========
+BUFx4 driving the BUFx12 input and 8 um of wire (2.6 fF)    52
+BUFx12 driving 128 word-line gate inputs (128 x 0.46 fF     71
+of NAND2xp5) and 33.6 um of M4 (6.4 fF), 65 fF in all
+Distributed RC of the line, 0.38 x 0.68 kohm x 65 fF        17
+Total, D at the slow corner                                 140
+==========================================================  ===========
+
+The same chain gives 103 ps at the typical corner and 81 ps at the fast
+corner. An inverter pair (INVx4, INVx13) in place of the buffers still
+gives about 91 ps at the slow corner. The specification takes these
+values (Timberline-CSA Specification, section 14). With D = 140 ps the macro pins arrive about 140 ps before the flops around them,
+which the 350 ps insertion limit allows. D tracks the tree's buffers
+across corners, so a tree balanced at the slow corner stays close to
+balance at the fast corner.
+
+9 Timing budgets
+================
+
+9.1 Slice loop
+--------------
+
+The slice loop runs from the macro's registered read data through forward
+select, filter and the 24-bit add back to the macro's write data in one core
+cycle. Launch and capture are the same macro, so the loop's clock path is
+shared and has no clock derate. The macro has only a typical view, so its
+arcs take a 10% derate, and cells and nets take 5%.
+
+=============================================================  ==========
+Item                                                           ps
+=============================================================  ==========
+Core period                                                    1,111
+Read data clock-to-output, 218 ps with 10% derate              -240
+Write data setup (macro Liberty)                               -50
+Setup uncertainty                                              -35
+Left for select, filter, add and wires                         786
+Left after the 5% derate (786 / 1.05)                          749
+=============================================================  ==========
+
+The endpoints at the forwarding and close registers replace the 50 ps
+macro setup by a flop setup of about 40 ps but add about 12 ps of clock
+derate on the unshared branches (estimate), so their budget is about the
+same.
+
+Sign-off timing reads the kit Liberty, which has no D. On macro-to-flop
+paths it therefore shows D more setup slack than the silicon has, and on
+flop-to-macro paths D more hold slack. Until a timing run with D in the
+macro arcs exists, such a path counts as met only with at least D of slack.
+
+9.2 Ports
+---------
+
+Port budgets count from the mean clock arrival at the port registers. The
+clock derate is 5% of the 350 ps insertion limit (18 ps). Register timing
+is taken from SDFHx1 (RVT, slow corner). Inputs need a setup of 40 ps, and
+outputs need a clock-to-output of 68 ps plus a BUFx2 port buffer into the
+5 fF load (46 ps). The budgets are listed below (ps).
+
+==============  ======  ========  ===========  =======  ========  =====  ======
+Port group      Period  External  Uncertainty  Clock    Register  Left   Left
+                                               derate                    / 1.05
+==============  ======  ========  ===========  =======  ========  =====  ======
+Events in       1,111   445       35           18       40        573    546
+``ev_ready``    1,111   445       35           18       114       499    475
+Rate out        1,111   500       35           18       114       444    423
+Weights out     1,111   555       35           18       114       389    370
+AHB-Lite in     2,222   1,110     35           18       40        1,019  970
+AHB-Lite out    2,222   1,110     35           18       114       945    900
+==============  ======  ========  ===========  =======  ========  =====  ======
+
+The ingress register lies within 30 um of the event pins and the output
+registers beside their pins, so these paths hold little more than a flop,
+a port buffer and a short wire.
+
+10 Scan
+=======
+
+Every flop is a scan flop in one of 16 chains, balanced to within one flop.
+The chain length is the flop count of the synthesis run divided by 16,
+rounded up (to be measured). The scan script divides the placed flops into
+16 strips of equal flop count from west to east and orders each strip by
+placement, starting at its ``scan_in`` pin on the south edge.
+
+Where a chain passes between ``clk_fabric`` and ``clk_core`` flops, a
+lockup latch (DLLx1) is inserted, clocked by the clock of the segment that
+the chain leaves. The fabric flops lie only in the register block, so they
+form one segment of the chain through the north-west corner, and that chain
+holds at most two lockup latches.

@@ -1,0 +1,79 @@
+# ==============================================================================
+# config.mk
+# OpenROAD flow settings of the csa block
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+HOOK_DIR    := $(PROJECT_DIR)/flow/scripts
+MACRO_NAME  := fakeregfile_128x64
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = csa
+export DESIGN_NICKNAME = csa
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# The kit has one typical view of the macro, so both corners read it.
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ASAP7_USE_VT           = LVT RVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_CANONICALIZE_TCL = $(HOOK_DIR)/synth_keep.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION = 53
+export MACRO_CHANNEL_WIDTH   = 14.0
+export WEST_BAND_WIDTH       = 30.0
+export EAST_BAND_WIDTH       = 50.0
+export CORE_MARGIN           = 2.0
+
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PRE_FLOORPLAN_TCL    = $(HOOK_DIR)/floorplan.tcl
+export FOOTPRINT_TCL        = $(HOOK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(HOOK_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOK_DIR)/blockages.tcl
+export TAPCELL_TCL          = $(HOOK_DIR)/taps.tcl
+export PDN_TCL              = $(HOOK_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/global_place.tcl
+export POST_RESIZE_TCL       = $(HOOK_DIR)/resize.tcl

@@ -1,0 +1,567 @@
+// ============================================================================
+// csa_bank_slice.sv
+// Read-modify-write pipeline of one bank and its macros
+// ============================================================================
+
+module csa_bank_slice #(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Ingress register
+  input  logic        op_valid,
+  input  logic        op_indirect,
+  input  logic        op_write,
+  input  logic [63:0] op_data,
+
+  // Initialization sweep
+  input  logic        sweep_write,
+  input  logic [6:0]  sweep_row,
+  input  logic [23:0] init_rate,
+  input  logic [7:0]  init_window,
+
+  // Close reservation and result bus
+  input  logic        close_room,
+  input  logic        result_valid,
+  input  logic [8:0]  result_ctx,
+  input  logic [23:0] result_rate,
+
+  // Write-back queue
+  output logic        lookup_valid,
+  output logic [6:0]  lookup_row,
+  input  logic        queue_hit,
+  input  logic [23:0] queue_rate,
+  output logic        queue_take,
+  output logic        read_valid,
+  output logic [6:0]  read_row,
+  input  logic        drain_valid,
+  input  logic [6:0]  drain_row,
+  input  logic [23:0] drain_rate,
+  output logic        drain_taken,
+
+  // Close register
+  output logic        close_valid,
+  output logic [8:0]  close_ctx,
+  output logic [2:0]  close_path,
+  output logic        close_trim,
+  output logic [7:0]  close_pkts,
+  output logic [23:0] close_acked,
+  output logic [23:0] close_marked,
+  output logic [23:0] close_rate,
+  output logic [63:0] close_mark,
+  output logic [63:0] close_rtt,
+
+  // Counter flags
+  output logic        close_deferred,
+  output logic        duplicate,
+
+  // Indirect access completion
+  output logic        ind_done,
+  output logic [31:0] ind_rdata
+);
+
+  // ==========================================================================
+  // Cycle 2: slice register and macro read address
+  // ==========================================================================
+
+  logic        slice_load;
+  logic        slice_clk;
+  logic        slice_valid;
+  logic        slice_indirect;
+  logic        slice_write;
+  logic [63:2] slice_data;
+  logic [6:0]  slice_row;
+  logic        slice_writes_high;
+
+  assign slice_load = op_valid & (op_data[1:0] == BANK);
+
+  csa_clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (slice_load),
+    .reset_n     (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+    end else begin
+      slice_valid <= slice_load;
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    slice_indirect <= op_indirect;
+    slice_write    <= op_write;
+    slice_data     <= op_data[63:2];
+  end
+
+  // Indirect operations carry the word in the path field and the write data
+  // in the upper half of the event word.
+  assign slice_row         = slice_data[8:2];
+  assign slice_writes_high = slice_valid & (~slice_indirect | (slice_write & (slice_data[11:10] == 2'b01)));
+
+  assign read_valid = slice_valid;
+  assign read_row   = slice_row;
+
+  // ==========================================================================
+  // Cycle 3 register
+  // ==========================================================================
+
+  logic        stage_clk;
+  logic        stage_valid;
+  logic        stage_indirect;
+  logic        stage_write;
+  logic [63:2] stage_data;
+  logic [15:0] stage_seq_next;
+  logic        stage_forward;
+  logic        stage_after_elided;
+  logic [6:0]  stage_row;
+  logic        same_row_next;
+  logic        high_elided;
+
+  assign stage_row     = stage_data[8:2];
+  assign same_row_next = slice_valid & stage_valid & (slice_row == stage_row);
+
+  csa_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (slice_valid),
+    .reset_n     (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= slice_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_indirect     <= slice_indirect;
+    stage_write        <= slice_write;
+    stage_data         <= slice_data;
+    stage_seq_next     <= slice_data[27:12] + 16'd1;
+    stage_forward      <= same_row_next;
+    stage_after_elided <= high_elided;
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  logic [63:0] read_low;
+  logic [63:0] read_high;
+  logic [63:0] read_mark;
+  logic [63:0] read_rtt;
+  logic        low_enable;
+  logic        high_enable;
+  logic        mark_enable;
+  logic        rtt_enable;
+  logic [6:0]  write_row;
+  logic [6:0]  high_row;
+  logic [63:0] low_data;
+  logic [63:0] high_data;
+  logic [63:0] mark_data;
+  logic [63:0] rtt_data;
+  logic [63:0] high_mask;
+
+  csa_mem u_record_low (
+    .clk          (clk),
+    .read_enable  (slice_valid),
+    .read_row     (slice_row),
+    .read_data    (read_low),
+    .write_enable (low_enable),
+    .write_row    (write_row),
+    .write_data   (low_data),
+    .write_mask   ({64{1'b1}})
+  );
+
+  csa_mem u_record_high (
+    .clk          (clk),
+    .read_enable  (slice_valid),
+    .read_row     (slice_row),
+    .read_data    (read_high),
+    .write_enable (high_enable),
+    .write_row    (high_row),
+    .write_data   (high_data),
+    .write_mask   (high_mask)
+  );
+
+  csa_mem u_history_mark (
+    .clk          (clk),
+    .read_enable  (slice_valid),
+    .read_row     (slice_row),
+    .read_data    (read_mark),
+    .write_enable (mark_enable),
+    .write_row    (write_row),
+    .write_data   (mark_data),
+    .write_mask   ({64{1'b1}})
+  );
+
+  csa_mem u_history_rtt (
+    .clk          (clk),
+    .read_enable  (slice_valid),
+    .read_row     (slice_row),
+    .read_data    (read_rtt),
+    .write_enable (rtt_enable),
+    .write_row    (write_row),
+    .write_data   (rtt_data),
+    .write_mask   ({64{1'b1}})
+  );
+
+  // ==========================================================================
+  // Cycle 3: forward select
+  // ==========================================================================
+
+  logic [63:0] forward_low;
+  logic [63:0] forward_high;
+  logic [63:0] forward_mark;
+  logic [63:0] forward_rtt;
+  logic [63:0] low_word;
+  logic [63:0] high_word;
+  logic [63:0] mark_word;
+  logic [63:0] rtt_word;
+
+  assign low_word  = stage_forward ? forward_low  : read_low;
+  assign high_word = stage_forward ? forward_high : read_high;
+  assign mark_word = stage_forward ? forward_mark : read_mark;
+  assign rtt_word  = stage_forward ? forward_rtt  : read_rtt;
+
+  // Record fields
+  logic [15:0] cum_ack;
+  logic [15:0] bitmap;
+  logic [23:0] win_acked;
+  logic [7:0]  win_pkts;
+  logic [23:0] rate;
+  logic [23:0] win_marked;
+  logic [7:0]  window_len;
+  logic        context_valid;
+  logic        trim_done;
+  logic        trim_pending;
+
+  assign cum_ack       = low_word[15:0];
+  assign bitmap        = low_word[31:16];
+  assign win_acked     = low_word[55:32];
+  assign win_pkts      = low_word[63:56];
+  assign rate          = high_word[23:0];
+  assign win_marked    = high_word[47:24];
+  assign window_len    = high_word[55:48];
+  assign context_valid = high_word[56];
+  assign trim_done     = high_word[57];
+  assign trim_pending  = high_word[58];
+
+  // Event fields
+  logic [2:0]  path;
+  logic [15:0] seq;
+  logic [12:0] acked;
+  logic [12:0] marked;
+  logic [4:0]  rtt_step;
+  logic        trim;
+  logic        stage_event;
+  logic        indirect_write;
+  logic [2:0]  ind_word;
+  logic [31:0] ind_wdata;
+
+  assign path           = stage_data[11:9];
+  assign seq            = stage_data[27:12];
+  assign acked          = stage_data[40:28];
+  assign marked         = stage_data[53:41];
+  assign rtt_step       = stage_data[62:58];
+  assign trim           = stage_data[63];
+  assign stage_event    = stage_valid & ~stage_indirect;
+  assign indirect_write = stage_valid & stage_indirect & stage_write;
+  assign ind_word       = stage_data[11:9];
+  assign ind_wdata      = stage_data[63:32];
+
+  // ==========================================================================
+  // Cycle 3: ingress filter
+  // ==========================================================================
+
+  logic [15:0] distance;
+  logic        in_order;
+  logic        in_bitmap;
+  logic        jump;
+  logic        seen;
+  logic [3:0]  bit_index;
+  logic        duplicate_found;
+  logic        counted;
+  logic [4:0]  trailing;
+  logic [15:0] bitmap_advanced;
+  logic [15:0] cum_ack_next;
+  logic [15:0] bitmap_next;
+
+  assign distance  = seq - cum_ack;
+  assign in_order  = distance == 16'd0;
+  assign in_bitmap = ~in_order & (distance <= 16'd16);
+  assign jump      = ~distance[15] & ~in_order & ~in_bitmap;
+  assign bit_index = distance[3:0] - 4'd1;
+  assign seen      = bitmap[bit_index];
+
+  assign duplicate_found = context_valid & (distance[15] | (in_bitmap & seen));
+  assign counted         = stage_event & ~duplicate_found;
+
+  // Trailing ones of the bitmap
+  always_comb begin
+    trailing = 5'd16;
+    for (int i = 15; i >= 0; i--) begin
+      if (!bitmap[i]) begin
+        trailing = 5'(i);
+      end
+    end
+  end
+
+  assign bitmap_advanced = bitmap >> (trailing + 5'd1);
+
+  always_comb begin
+    cum_ack_next = cum_ack;
+    bitmap_next  = bitmap;
+    if (!context_valid || jump) begin
+      cum_ack_next = stage_seq_next;
+      bitmap_next  = 16'd0;
+    end else if (in_order) begin
+      cum_ack_next = stage_seq_next + 16'(trailing);
+      bitmap_next  = bitmap_advanced;
+    end else begin
+      bitmap_next[bit_index] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 3: window sums and close decision
+  // ==========================================================================
+
+  logic [7:0]  pkts_sum;
+  logic [24:0] acked_total;
+  logic [24:0] marked_total;
+  logic [23:0] acked_sum;
+  logic [23:0] marked_sum;
+  logic        trim_request;
+  logic        length_reached;
+  logic        close_request;
+  logic        close_taken;
+  logic        trim_done_next;
+  logic        trim_pending_next;
+
+  assign pkts_sum     = (win_pkts == 8'hFF) ? 8'hFF : win_pkts + 8'd1;
+  assign acked_total  = {1'b0, win_acked} + {12'd0, acked};
+  assign marked_total = {1'b0, win_marked} + {12'd0, marked};
+  assign acked_sum    = acked_total[24] ? 24'hFFFFFF : acked_total[23:0];
+  assign marked_sum   = marked_total[24] ? 24'hFFFFFF : marked_total[23:0];
+
+  assign trim_request   = (trim & ~trim_done) | trim_pending;
+  assign length_reached = pkts_sum >= window_len;
+  assign close_request  = counted & (trim_request | length_reached);
+  assign close_taken    = close_request & close_room;
+
+  assign trim_done_next    = close_taken ? trim_request : trim_done;
+  assign trim_pending_next = trim_request & ~close_room;
+
+  // ==========================================================================
+  // Cycle 3: path history
+  // ==========================================================================
+
+  logic [7:0]  mark_lane;
+  logic [7:0]  rtt_lane;
+  logic [7:0]  mark_lane_next;
+  logic [7:0]  rtt_lane_next;
+  logic [63:0] mark_counted;
+  logic [63:0] rtt_counted;
+
+  assign mark_lane      = mark_word[8*path +: 8];
+  assign rtt_lane       = rtt_word[8*path +: 8];
+  assign mark_lane_next = mark_lane - (mark_lane >> 3) + ((marked != 13'd0) ? 8'd31 : 8'd0);
+  // The RTT sample enters as r >> 3 with r = rtt[8:1]
+  assign rtt_lane_next  = rtt_lane - (rtt_lane >> 3) + {3'd0, rtt_step};
+
+  always_comb begin
+    mark_counted = mark_word;
+    rtt_counted  = rtt_word;
+    mark_counted[8*path +: 8] = mark_lane_next;
+    rtt_counted[8*path +: 8]  = rtt_lane_next;
+  end
+
+  // ==========================================================================
+  // Cycle 3: indirect write overlay
+  // ==========================================================================
+
+  logic [63:0] low_base;
+  logic [63:0] high_base;
+  logic [63:0] mark_base;
+  logic [63:0] rtt_base;
+
+  always_comb begin
+    low_base  = low_word;
+    high_base = high_word;
+    mark_base = mark_word;
+    rtt_base  = rtt_word;
+    if (indirect_write) begin
+      case (ind_word)
+        3'd0:    low_base[31:0]   = ind_wdata;
+        3'd1:    low_base[63:32]  = ind_wdata;
+        3'd2:    high_base[31:0]  = ind_wdata;
+        3'd3:    high_base[63:32] = ind_wdata;
+        3'd4:    mark_base[31:0]  = ind_wdata;
+        3'd5:    mark_base[63:32] = ind_wdata;
+        3'd6:    rtt_base[31:0]   = ind_wdata;
+        default: rtt_base[63:32]  = ind_wdata;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 3: new state
+  // ==========================================================================
+
+  logic [63:0] low_next;
+  logic [63:0] high_next;
+  logic [63:0] mark_next;
+  logic [63:0] rtt_next;
+  logic [7:0]  win_pkts_next;
+  logic [23:0] win_acked_next;
+  logic [23:0] win_marked_next;
+
+  assign win_pkts_next   = close_taken ? 8'd0  : pkts_sum;
+  assign win_acked_next  = close_taken ? 24'd0 : acked_sum;
+  assign win_marked_next = close_taken ? 24'd0 : marked_sum;
+
+  assign low_next  = counted ? {win_pkts_next, win_acked_next, bitmap_next, cum_ack_next} : low_base;
+  assign high_next = counted ? {5'd0, trim_pending_next, trim_done_next, 1'b1, window_len, win_marked_next, rate} : high_base;
+  assign mark_next = counted ? mark_counted : mark_base;
+  assign rtt_next  = counted ? rtt_counted  : rtt_base;
+
+  // ==========================================================================
+  // Cycle 3: record high word, merge and drain
+  // ==========================================================================
+
+  // A high-word write is left out when the next operation of this slice
+  // writes the same row's high word one cycle later from the forwarding
+  // register. The freed write cycle goes to the queue drain, so one busy
+  // context cannot starve its bank's queue entries.
+  logic        ind_rate_write;
+  logic        ind_high_write;
+  logic        high_due;
+  logic        high_write;
+  logic        merge;
+  logic        rate_mask;
+  logic [23:0] rate_written;
+  logic [23:0] candidate_rate;
+  logic        result_match;
+
+  assign ind_rate_write = indirect_write & (ind_word == 3'd2);
+  assign ind_high_write = indirect_write & (ind_word[2:1] == 2'b01);
+  assign high_due       = counted | (stage_event & stage_after_elided) | ind_high_write;
+  assign high_elided    = high_due & same_row_next & slice_writes_high;
+  assign high_write     = high_due & ~high_elided;
+
+  assign merge        = high_write & queue_hit & ~ind_rate_write;
+  assign queue_take   = merge | (ind_rate_write & queue_hit);
+  assign rate_mask    = merge | ind_rate_write | stage_after_elided;
+  assign rate_written = merge ? queue_rate : high_next[23:0];
+  assign drain_taken  = drain_valid & ~high_write;
+
+  assign lookup_valid = stage_valid;
+  assign lookup_row   = stage_row;
+
+  // Newest rate of the context
+  assign result_match   = result_valid & (result_ctx == {stage_row, BANK});
+  assign candidate_rate = result_match ? result_rate : (queue_hit ? queue_rate : rate);
+
+  // ==========================================================================
+  // Cycle 3: macro write ports
+  // ==========================================================================
+
+  assign write_row = sweep_write ? sweep_row : stage_row;
+  assign high_row  = sweep_write ? sweep_row : (high_write ? stage_row : drain_row);
+
+  assign low_enable  = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b00));
+  assign high_enable = sweep_write | high_write | drain_valid;
+  assign mark_enable = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b10));
+  assign rtt_enable  = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b11));
+
+  assign low_data  = sweep_write ? 64'd0 : low_next;
+  assign mark_data = sweep_write ? 64'd0 : mark_next;
+  assign rtt_data  = sweep_write ? 64'd0 : rtt_next;
+
+  always_comb begin
+    if (sweep_write) begin
+      high_data = {8'd0, init_window, 24'd0, init_rate};
+      high_mask = {64{1'b1}};
+    end else if (high_write) begin
+      high_data = {high_next[63:24], rate_written};
+      high_mask = {{40{1'b1}}, {24{rate_mask}}};
+    end else begin
+      high_data = {high_next[63:24], drain_rate};
+      high_mask = {40'd0, {24{1'b1}}};
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 4: forwarding and close registers
+  // ==========================================================================
+
+  logic        hold_clk;
+  logic [6:0]  close_row;
+  logic [2:0]  ind_word_held;
+
+  csa_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .reset_n     (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    forward_low   <= low_next;
+    forward_high  <= {high_next[63:24], rate_written};
+    forward_mark  <= mark_next;
+    forward_rtt   <= rtt_next;
+    close_row     <= stage_row;
+    close_path    <= path;
+    close_trim    <= trim_request;
+    close_pkts    <= pkts_sum;
+    close_acked   <= acked_sum;
+    close_marked  <= marked_sum;
+    close_rate    <= candidate_rate;
+    ind_word_held <= ind_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid    <= 1'b0;
+      close_deferred <= 1'b0;
+      duplicate      <= 1'b0;
+      ind_done       <= 1'b0;
+    end else begin
+      close_valid    <= close_taken;
+      close_deferred <= close_request & ~close_room;
+      duplicate      <= stage_event & duplicate_found;
+      ind_done       <= stage_valid & stage_indirect;
+    end
+  end
+
+  assign close_ctx  = {close_row, BANK};
+  assign close_mark = forward_mark;
+  assign close_rtt  = forward_rtt;
+
+  // Indirect read data, with the newest rate in the rate field
+  always_comb begin
+    case (ind_word_held)
+      3'd0:    ind_rdata = forward_low[31:0];
+      3'd1:    ind_rdata = forward_low[63:32];
+      3'd2:    ind_rdata = {forward_high[31:24], close_rate};
+      3'd3:    ind_rdata = forward_high[63:32];
+      3'd4:    ind_rdata = forward_mark[31:0];
+      3'd5:    ind_rdata = forward_mark[63:32];
+      3'd6:    ind_rdata = forward_rtt[31:0];
+      default: ind_rdata = forward_rtt[63:32];
+    endcase
+  end
+
+endmodule
