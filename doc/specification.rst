@@ -133,6 +133,12 @@ arithmetic on sequence numbers is modulo 2^16.
 A duplicate changes no state and causes no close. Only the duplicate
 counter (DUPLICATES) records it.
 
+The filter is exact only while every acknowledgment of a context arrives
+before 2^15 later sequences of that context have been sent, and while the
+transport engine never sends a sequence more than 2^15 - 1 beyond the
+context's ``cum_ack``. Outside that range an old acknowledgment can be
+counted as a window move, or a new one dropped as a duplicate.
+
 6 Accumulation and path history
 ===============================
 
@@ -182,8 +188,9 @@ window.
 -------------------
 
 Every close needs one entry of the rate write-back queue (section 8). A
-close is taken only when the entries in use plus the closes inside the rate
-engine are fewer than the queue depth of 24. Otherwise the close is
+close is taken only when the entries in use plus the closes in flight are
+fewer than the queue depth of 24. A close is in flight from the slice's
+close register until its result has entered the queue. Otherwise the close is
 deferred: the window stays open and its sums keep growing, a deferred trim
 close sets ``trim_pending``, and DEFERRED counts one. The next counted event
 of the context requests the close again.
@@ -201,7 +208,8 @@ result of that context leaving the rate engine in that cycle; else the
 context's write-back queue entry; else the rate from the forwarding
 register or the macro. Every later stage, up to the engine's last stage,
 replaces the candidate with a result of the same context that leaves the
-engine. The last stage takes its own result of the previous cycle when the
+engine. A result leaves the engine in the cycle in which it is in the
+output register (cycle 19). The last stage takes its own result of the previous cycle when the
 context matches, so closes of one context in consecutive cycles chain
 correctly.
 
@@ -214,7 +222,8 @@ correctly.
 Every rate result enters the write-back queue (24 entries) in the cycle
 after it leaves the engine. The queue holds at most one entry for each
 context: a newer result of a context that is already queued replaces that
-entry's rate.
+entry's rate. A result whose context's entry leaves the queue in the same
+cycle, by a merge or a drain, takes a new entry.
 
 8.2 Merge
 ---------
@@ -229,8 +238,8 @@ forwarding register takes the merged rate too.
 
 In a cycle in which bank b's record high word is not written by an event
 or an indirect write, one queued entry of bank b is written into its row
-with only the rate field's mask bits set, and leaves the queue. An entry is
-not drained into the row that bank b reads in that same cycle. It waits for
+with only the rate field's mask bits set, and leaves the queue. Which of
+the bank's entries drains first is free. An entry is not drained into the row that bank b reads in that same cycle. It waits for
 the next opportunity or merges into that event's write.
 
 An event leaves its record high-word write out when the next operation in
@@ -330,8 +339,9 @@ tuned, is 22 cycles without contention.
 
 Events of one context may follow each other in every cycle. The forwarding
 register of each bank slice holds the record and history written at the end
-of cycle 3, and the next event of the same context in that bank uses it in
-place of the macro's read data, which the macro model returns as unknown.
+of cycle 3. The operation of the same context that is in cycle 3 in the very
+next cycle uses it in place of the macro's read data, which the macro model
+returns as unknown. A later operation reads the macro.
 
 13 Resets
 =========

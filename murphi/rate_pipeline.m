@@ -8,10 +8,15 @@
 -- the value was written, and a rate age counts the closes of the context
 -- since the close that produced it. Ages saturate at their maximum.
 
+-- The queue depth is 4 rather than 24 and the engine keeps 5 of its 15
+-- stages: close register, close merge, divider, factor and the last stage.
+-- With three contexts the queue can never overflow, so the reservation rule
+-- is checked by counting entries against the depth.
+
 const
   CONTEXTS      : 3;
-  QUEUE_DEPTH   : 2;
-  ENGINE_STAGES : 4;   -- close register, close merge, divider and factor, last
+  QUEUE_DEPTH   : 4;
+  ENGINE_STAGES : 5;
   RATE_AGE_MAX  : 7;
   EVENT_AGE_MAX : 3;
 
@@ -80,7 +85,7 @@ var
   memory      : array [Context] of Row;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function BankOf(context : Context) : Bank;
@@ -152,8 +157,9 @@ end;
 
 function Quiescent() : boolean;
 begin
-  return !slice_read.valid & !slice_write.valid & EngineCount() = 0 &
-         QueueCount() = 0;
+  return !slice_read.valid & !slice_write.valid & !output.valid &
+         QueueCount() = 0 &
+         forall stage : Stage do !engine[stage].valid end;
 end;
 
 -- ============================================================================
@@ -203,7 +209,8 @@ end;
 
 -- The rule computes cycle k from the registers and applies edge k. The next
 -- operation enters cycle 2 directly, because the ingress register only
--- delays it.
+-- delays it. The request asks a close for the event in cycle 3, and the pick
+-- chooses between A and B when both can drain.
 ruleset choice : Choice; request : boolean; pick : 0..1 do
   rule "core cycle"
     (request -> slice_write.valid) & (pick = 1 -> queue[0].valid & queue[1].valid)

@@ -1,0 +1,303 @@
+.. ============================================================================
+.. models.rst
+.. Murphi models of the filter and rate pipeline
+.. ============================================================================
+
+==============================
+Timberline-CSA Protocol Models
+==============================
+
+1 Design
+========
+
+Two Murphi models check the ordering and replay rules of ``csa``. The
+acknowledgment filter model (``murphi/ack_filter.m``) checks the ingress
+filter of the Timberline-CSA Specification, section 5, against acknowledgments
+that arrive out of order, duplicated and late. The rate pipeline model
+(``murphi/rate_pipeline.m``) follows the bank slice, the rate write-back queue
+and the rate engine cycle by cycle, as fixed in sections 7.3, 7.4, 8 and 12 of
+the specification.
+
+``make model`` generates each verifier with rumur on 4 threads, compiles it
+with ``cc -O2 -mcx16`` and runs it under a limit of 300 s. A model fails on an
+error trace, a non-zero exit, a missing summary line or the time limit. The
+logs and traces are written to ``build/model/``. The target is not part of CI.
+
+Both models use ghost state that the design does not have. Data values are
+replaced by ages, and each check compares the design's choice with a
+sequential reference of the same context. Fields of an empty register or
+queue entry are undefined, so that idle contents do not multiply the states.
+
+2 Acknowledgment filter model
+=============================
+
+2.1 Operation
+-------------
+
+One context is modelled, because the filter keeps no state across contexts.
+A sender issues sequence numbers in order. The network can deliver the
+acknowledgment of any packet in its window at any time, any number of times
+and in any order, or never. The filter applies the rule table of the
+specification, section 5, row by row. An acknowledgment that matches no row
+is an error of the model.
+
+The ghost marks each packet open, or resolved once it has been counted or
+has fallen below ``cum_ack`` without being counted (given up).
+
+2.2 Size
+--------
+
+The sequence space and the bitmap are scaled down as listed below. The
+half-space rule is scaled with them.
+
+=============================  ===================  ==========
+Parameter                      Design               Model
+=============================  ===================  ==========
+sequence number                16 bits              6 bits
+bitmap                         16 bits              4 bits
+window move, d                 17 to 32767          5 to 31
+duplicate, d                   32768 and above      32 and above
+oldest acknowledgment, age     2^15 sequences       32 sequences
+sent beyond cum_ack            2^15 - 1 sequences   31 sequences
+=============================  ===================  ==========
+
+The age of an acknowledgment is the number of sequences sent from its own up
+to the newest one, so an age of 32 allows 31 later sequences.
+
+2.3 Properties
+--------------
+
+The checks of the model are listed below.
+
+====================================  =============================================
+Property                              Check
+====================================  =============================================
+counted at most once                  a counted packet is open (assertion)
+never dropped while open              a duplicate outcome is for a resolved packet
+base never moves back                 the lag of ``cum_ack`` behind the sender never grows on a delivery
+base never passes the sender          ``cum_ack`` stays within the sent sequences
+bitmap is exact                       a bit is set exactly for a counted packet above the base (invariant)
+no deadlock                           rumur stuttering deadlock check
+base always advances                  from every state ``cum_ack`` can reach the next sequence to send (liveness)
+====================================  =============================================
+
+2.4 Not covered
+---------------
+
+The model leaves out the close rules of section 7 (window sums, trim flags,
+deferral), the counters, the reset of ``valid`` by an indirect write and the
+pipeline, which the second model covers.
+
+3 Rate pipeline model
+=====================
+
+3.1 Operation
+-------------
+
+Contexts A and B lie in rows 0 and 1 of bank 0, and context C in row 0 of
+bank 1. In each cycle one operation of any context, or none, enters the slice,
+and the event in cycle 3 may request a close. The model has the slice register
+(cycle 2, read address), the read data and write of cycle 3, one forwarding
+register for each bank, the macros with unknown read data on a same-row
+read and write at one edge, the write-back queue with merge, drain and write
+elision, the rate engine with its result snoop, and the reservation that
+defers a close.
+
+Each close carries its own position in the sequence of closes of its context.
+The rate it starts from must be the result of the close before it in that
+sequence, which is the sequential ghost rate. The record words carry the
+number of events of their context since they were written, and an event must
+read the newest record.
+
+3.2 Size
+--------
+
+The model is reduced as listed below. The engine keeps the close register,
+the close merge, one divider stage, one factor stage and the last stage.
+
+======================  ===========  ===========
+Parameter               Design       Model
+======================  ===========  ===========
+contexts                512          3
+banks                   4            2
+queue depth             24           4
+engine stages           15           5
+events per cycle        1            1
+======================  ===========  ===========
+
+With three contexts a queue of four entries cannot overflow, so the
+reservation rule is checked by counting claims against the depth. The ingress
+register is left out because it only delays an event by one cycle. The low
+word and the history words share one macro in the model, because they are
+read and written in the same cycles.
+
+3.3 Properties
+--------------
+
+The checks of the model are listed below.
+
+=========================================  =============================================
+Property                                   Check
+=========================================  =============================================
+close starts from the newest rate          last-stage input equals the sequential ghost rate (assertion)
+no rate result is lost                     the newest result is in the output register, the queue or the macro (invariant)
+no older result overwrites a newer one     queue replacement, merge and drain (assertions)
+no collision data is used                  read data of a same-edge write is never selected (assertion)
+event reads the newest record              forwarded or read record age is zero (assertion)
+every result has an entry                  queued entries plus closes from cycle 4 to the output register never exceed the depth (invariant)
+idle pipeline holds the newest rate        when nothing is in flight the macro holds the newest result (invariant)
+no deadlock                                rumur stuttering deadlock check, and the queue and engine can always drain (liveness)
+=========================================  =============================================
+
+3.4 Not covered
+---------------
+
+The model leaves out indirect accesses, so the reserved pipeline slot, the
+indirect read and write of the rate field, and an indirect access that follows
+an elided write of its context are not checked. It also leaves out the weight
+lanes and their deferral, the window sums and trim flags (any event may request
+a close, which also covers the repeated request after a deferral), the rate
+law itself, the configuration registers, the resets and the initialization
+sweep.
+
+4 Results
+=========
+
+The figures below come from one ``make model`` run with rumur 2025.02.02 on 4
+threads.
+
+===================  ===========  ===========  ==========  ==============
+Model                States       Rules fired  Time        Result
+===================  ===========  ===========  ==========  ==============
+``ack_filter``       35,855       1,122,768    9 s         no error found
+``rate_pipeline``    219,148      1,650,592    23 s        no error found
+===================  ===========  ===========  ==========  ==============
+
+5 Findings
+==========
+
+Each case below was found by a version of a model that followed the
+specification text where that text leaves a choice open, or that widened an
+environment bound by one. The models now carry the rule that each case forces,
+and each case is a directed test for the testbench. Cycles are counted as in
+the specification, section 12, from the edge that accepts the first event.
+
+5.1 Acknowledgment older than half the sequence space
+-----------------------------------------------------
+
+With an age limit of 33 in the model, sequences 0 to 32 are sent, the
+acknowledgment of 32 arrives first and sets ``cum_ack`` to 33, and then the
+acknowledgment of 0 arrives with d = 31. It is counted as a window move,
+although sequence 0 was given up, and ``cum_ack`` moves back to 1. At full
+size the same happens to sequence 0 after sequence 32768. The directed test
+sends sequence 32768 and then sequence 1, which must be a duplicate, and
+sequence 32768 and then sequence 0, which is counted by the rule table.
+
+5.2 Sender more than half the sequence space ahead
+--------------------------------------------------
+
+When the sender may run 32 sequences ahead in the model, ``cum_ack`` is 4
+and sequences up to 36 are sent. The first acknowledgment of 36 arrives with
+d = 32 and is taken for a duplicate, so a packet that was never counted is
+dropped. At full size this is sequence ``cum_ack`` + 32768. The directed test
+sends that sequence and expects a duplicate, and sequence ``cum_ack`` + 32767,
+which is counted.
+
+5.3 Forwarding register used after a gap
+----------------------------------------
+
+When the forwarding register is selected by its context tag alone, it can
+return a rate that a drain has since replaced.
+
+1. Edge 0 accepts event E1 of context 0 (bank 0), which closes.
+2. At edge 3 E1 writes its record, and the bank 0 forwarding register holds
+   context 0 with the old rate R0.
+3. In cycle 19 the result R1 of E1 leaves the engine. It enters the queue in
+   cycle 20 and drains into row 0 at edge 20, because bank 0 is idle.
+4. Edge 30 accepts event E2 of context 0, which closes. No bank 0 event was
+   accepted in between.
+5. In cycle 33 the tag still matches, E2 starts from R0 instead of R1, and
+   the rate update of E2 is computed from the wrong rate.
+
+The rule is that the forwarding register is selected only when the operation
+in cycle 3 of the same bank slice in the previous cycle was of the same
+context.
+
+5.4 Result entering the queue while its context's entry leaves
+--------------------------------------------------------------
+
+When a result of a context that is already queued only replaces the rate of
+that entry, and the entry leaves the queue at the same edge, the new result
+is lost.
+
+1. Edges 0 and 1 accept events E1 and E2 of context 1 (bank 1), and both
+   close. No other bank 1 event follows.
+2. In cycle 19 the result R1 of E1 leaves the engine and enters the queue at
+   edge 19.
+3. In cycle 20 the result R2 of E2 leaves the engine, chained onto R1 by the
+   last stage. Bank 1 has no write and no read in cycle 20, so the entry
+   holding R1 drains at edge 20.
+4. At edge 20 R2 is written into the entry that is leaving, so the record
+   keeps R1 and R2 reaches only the pacer.
+
+A merge at the same edge has the same effect. It occurs when the last of a
+stream of context 1 events is in cycle 3 in cycle 20. The directed test
+checks the record rate by indirect read after the pipeline drains, and checks
+that a later close of context 1 starts from R2. The rule is that a result
+whose context's entry leaves the queue in the same cycle, by merge or by
+drain, takes a new entry.
+
+5.5 Result in the output register not reserved
+----------------------------------------------
+
+When only the stages from cycle 4 to cycle 18 count as closes inside the
+engine, the reservation can promise one entry too many. In the model, with a
+depth of 2, context A closes and then context C closes. In the cycle in which
+the result of A is in the output register, the queue is empty and the close
+of C is the only close counted, so a new close of A is taken. One cycle later
+the queue holds the result of A, the output register holds the result of C,
+and the new close of A is in the engine, so three results are owed two
+entries. At full size the queue can overflow when the claims belong to
+distinct contexts. The directed test drives bank 0 contention until DEFERRED
+counts, and checks that every rate update reaches its record. The rule is
+that a result in the output register counts as a close inside the engine
+until it has entered the queue.
+
+5.6 Rules confirmed without a counterexample
+--------------------------------------------
+
+Removing any of the following rules from the model gives an error trace, so
+each of them is needed:
+
+* the output register and the queue entry as rate candidates, ahead of the
+  forwarding register and the macro (section 7.4)
+* the result snoop in every engine stage, including the last stage
+* the ban on a drain into the row that its bank reads at the same edge
+* the use of the forwarding register for consecutive events of one context
+* the reservation of a queue entry for every close
+
+Write elision means that an operation followed by one of its own context never
+merges, so the forwarding register never holds a merged rate when it is used.
+The sentence on the merged rate in section 8.2 is therefore harmless but not
+needed.
+
+6 Resulting rules
+=================
+
+The models pass with the following rules in force:
+
+1. An acknowledgment of a context must arrive before 2^15 later sequences of
+   that context have been sent, and the transport engine must never send a
+   sequence more than 2^15 - 1 beyond the context's ``cum_ack``. Within these
+   bounds every packet is counted exactly once or given up, and ``cum_ack``
+   never moves back.
+2. The forwarding register is selected only for an operation whose context was
+   in cycle 3 of the same bank slice in the previous cycle.
+3. A result leaves the engine in the cycle in which it is in the output
+   register. It is snooped there by every stage from cycle 4 to the last
+   stage, and enters the queue at the end of that cycle.
+4. A result whose context's entry leaves the queue in the same cycle takes a
+   new entry.
+5. A close is taken only when the queued entries plus the closes from the
+   close register to the output register are fewer than the queue depth.
+6. The choice among queued entries of a bank for a drain is free.
