@@ -131,7 +131,8 @@ The base therefore always advances and no packet is counted twice. All
 arithmetic on sequence numbers is modulo 2^16.
 
 A duplicate changes no state and causes no close. Only the duplicate
-counter (DUPLICATES) records it.
+counter (DUPLICATES) records it. It still writes its record high word
+unchanged, so a queued rate of its context can merge into that write.
 
 The filter is exact only while every acknowledgment of a context arrives
 before 2^15 later sequences of that context have been sent, and while the
@@ -239,7 +240,8 @@ forwarding register takes the merged rate too.
 In a cycle in which bank b's record high word is not written by an event
 or an indirect write, one queued entry of bank b is written into its row
 with only the rate field's mask bits set, and leaves the queue. Which of
-the bank's entries drains first is free. An entry is not drained into the row that bank b reads in that same cycle. It waits for
+the bank's entries drains first is free (the design takes the lowest
+numbered). An entry is not drained into the row that bank b reads in that same cycle. It waits for
 the next opportunity or merges into that event's write.
 
 An event leaves its record high-word write out when the next operation in
@@ -370,7 +372,10 @@ Every clock gate's enable includes its domain's reset, so a synchronous
 reset also reaches flops behind a closed gate. No port accepts a transfer
 while the logic behind it is in reset: ``ev_ready`` is low during core reset
 and the sweep, and an AHB-Lite access that needs the core domain gets the
-ERROR response while the core is in reset or initializing.
+ERROR response while the core is in reset or initializing. An event taken
+at the first edge at which ``rst_core_n`` is sampled low is discarded with
+the pipeline, because ``ev_ready`` comes from a flop and can only fall one
+cycle later.
 
 14 Macro clock delay
 ====================

@@ -117,6 +117,8 @@ module csa_bank_slice #(
   logic        stage_write;
   logic [63:2] stage_data;
   logic [15:0] stage_seq_next;
+  logic [11:0] stage_seq_below;
+  logic [10:0] stage_seq_upper;
   logic        stage_forward;
   logic        stage_after_elided;
   logic [6:0]  stage_row;
@@ -147,6 +149,8 @@ module csa_bank_slice #(
     stage_write        <= slice_write;
     stage_data         <= slice_data;
     stage_seq_next     <= slice_data[27:12] + 16'd1;
+    stage_seq_below    <= slice_data[27:16] - 12'd1;
+    stage_seq_upper    <= 11'((slice_data[27:12] + 16'd33) >> 5);
     stage_forward      <= same_row_next;
     stage_after_elided <= high_elided;
   end
@@ -283,40 +287,52 @@ module csa_bank_slice #(
   // Cycle 3: ingress filter
   // ==========================================================================
 
-  logic [15:0] distance;
   logic        in_order;
   logic        in_bitmap;
+  logic        behind;
   logic        jump;
   logic        seen;
+  logic        nibble_borrow;
   logic [3:0]  bit_index;
   logic        duplicate_found;
   logic        counted;
-  logic [4:0]  trailing;
+  logic [16:0] first_gap;
+  logic [5:0]  advance_low;
+  logic [15:0] advance_ack;
   logic [15:0] bitmap_advanced;
   logic [15:0] cum_ack_next;
   logic [15:0] bitmap_next;
 
-  assign distance  = seq - cum_ack;
-  assign in_order  = distance == 16'd0;
-  assign in_bitmap = ~in_order & (distance <= 16'd16);
-  assign jump      = ~distance[15] & ~in_order & ~in_bitmap;
-  assign bit_index = distance[3:0] - 4'd1;
-  assign seen      = bitmap[bit_index];
+  // The distance d = seq - cum_ack is never formed as a whole, to keep the
+  // read data path short. 1 <= d <= 16 holds when cum_ack - (seq - 16) lies
+  // in 0 to 15, which is an equality test on the upper twelve bits against
+  // seq or seq - 16 chosen by the borrow of the low nibble.
+  assign in_order      = cum_ack == seq;
+  assign nibble_borrow = cum_ack[3:0] < seq[3:0];
+  assign in_bitmap     = nibble_borrow ? (cum_ack[15:4] == seq[15:4]) : (cum_ack[15:4] == stage_seq_below);
+  assign behind        = seq[15] ^ cum_ack[15] ^ (seq[14:0] < cum_ack[14:0]);
+  assign jump          = ~behind & ~in_order & ~in_bitmap;
+  assign bit_index     = seq[3:0] + ~cum_ack[3:0];
+  assign seen          = bitmap[bit_index];
 
-  assign duplicate_found = context_valid & (distance[15] | (in_bitmap & seen));
+  assign duplicate_found = context_valid & (behind | (in_bitmap & seen));
   assign counted         = stage_event & ~duplicate_found;
 
-  // Trailing ones of the bitmap
+  // In-order advance past the trailing ones of the bitmap. The first gap is
+  // kept one-hot and selects precomputed sums, so no count of the trailing
+  // ones is formed and added after the read data arrives.
+  assign first_gap      = ~{1'b0, bitmap} & ({1'b0, bitmap} + 17'd1);
+
   always_comb begin
-    trailing = 5'd16;
-    for (int i = 15; i >= 0; i--) begin
-      if (!bitmap[i]) begin
-        trailing = 5'(i);
-      end
+    advance_low     = 6'd0;
+    bitmap_advanced = 16'd0;
+    for (int k = 0; k <= 16; k++) begin
+      advance_low     = advance_low | (({1'b0, stage_seq_next[4:0]} + 6'(k)) & {6{first_gap[k]}});
+      bitmap_advanced = bitmap_advanced | ((bitmap >> (k + 1)) & {16{first_gap[k]}});
     end
   end
 
-  assign bitmap_advanced = bitmap >> (trailing + 5'd1);
+  assign advance_ack = {advance_low[5] ? stage_seq_upper : stage_seq_next[15:5], advance_low[4:0]};
 
   always_comb begin
     cum_ack_next = cum_ack;
@@ -325,7 +341,7 @@ module csa_bank_slice #(
       cum_ack_next = stage_seq_next;
       bitmap_next  = 16'd0;
     end else if (in_order) begin
-      cum_ack_next = stage_seq_next + 16'(trailing);
+      cum_ack_next = advance_ack;
       bitmap_next  = bitmap_advanced;
     end else begin
       bitmap_next[bit_index] = 1'b1;
@@ -343,6 +359,7 @@ module csa_bank_slice #(
   logic [23:0] marked_sum;
   logic        trim_request;
   logic        length_reached;
+  logic        close_due;
   logic        close_request;
   logic        close_taken;
   logic        trim_done_next;
@@ -354,12 +371,14 @@ module csa_bank_slice #(
   assign acked_sum    = acked_total[24] ? 24'hFFFFFF : acked_total[23:0];
   assign marked_sum   = marked_total[24] ? 24'hFFFFFF : marked_total[23:0];
 
+  // close_due leaves out the filter outcome, which only gates the writes
   assign trim_request   = (trim & ~trim_done) | trim_pending;
-  assign length_reached = pkts_sum >= window_len;
+  assign length_reached = ({1'b0, win_pkts} + 9'd1) >= {1'b0, window_len};
+  assign close_due      = (trim_request | length_reached) & close_room;
   assign close_request  = counted & (trim_request | length_reached);
-  assign close_taken    = close_request & close_room;
+  assign close_taken    = counted & close_due;
 
-  assign trim_done_next    = close_taken ? trim_request : trim_done;
+  assign trim_done_next    = close_due ? trim_request : trim_done;
   assign trim_pending_next = trim_request & ~close_room;
 
   // ==========================================================================
@@ -418,31 +437,47 @@ module csa_bank_slice #(
   // Cycle 3: new state
   // ==========================================================================
 
+  logic [63:0] low_counted;
+  logic [58:24] high_counted;
   logic [63:0] low_next;
   logic [63:0] high_next;
   logic [63:0] mark_next;
   logic [63:0] rtt_next;
-  logic [7:0]  win_pkts_next;
-  logic [23:0] win_acked_next;
-  logic [23:0] win_marked_next;
 
-  assign win_pkts_next   = close_taken ? 8'd0  : pkts_sum;
-  assign win_acked_next  = close_taken ? 24'd0 : acked_sum;
-  assign win_marked_next = close_taken ? 24'd0 : marked_sum;
+  assign low_counted[15:0]  = cum_ack_next;
+  assign low_counted[31:16] = bitmap_next;
+  assign low_counted[55:32] = close_due ? 24'd0 : acked_sum;
+  assign low_counted[63:56] = close_due ? 8'd0 : pkts_sum;
 
-  assign low_next  = counted ? {win_pkts_next, win_acked_next, bitmap_next, cum_ack_next} : low_base;
-  assign high_next = counted ? {5'd0, trim_pending_next, trim_done_next, 1'b1, window_len, win_marked_next, rate} : high_base;
-  assign mark_next = counted ? mark_counted : mark_base;
-  assign rtt_next  = counted ? rtt_counted  : rtt_base;
+  assign high_counted[47:24] = close_due ? 24'd0 : marked_sum;
+  assign high_counted[55:48] = window_len;
+  assign high_counted[56]    = 1'b1;
+  assign high_counted[57]    = trim_done_next;
+  assign high_counted[58]    = trim_pending_next;
+
+  // Reserved bits are written as zero by every event
+  assign low_next  = counted ? low_counted : low_base;
+  assign high_next = stage_indirect ? high_base : {5'd0, counted ? high_counted : high_word[58:24], rate};
+
+  always_comb begin
+    mark_next = mark_base;
+    rtt_next  = rtt_base;
+    if (counted) begin
+      mark_next[8*path +: 8] = mark_lane_next;
+      rtt_next[8*path +: 8]  = rtt_lane_next;
+    end
+  end
 
   // ==========================================================================
   // Cycle 3: record high word, merge and drain
   // ==========================================================================
 
-  // A high-word write is left out when the next operation of this slice
-  // writes the same row's high word one cycle later from the forwarding
-  // register. The freed write cycle goes to the queue drain, so one busy
-  // context cannot starve its bank's queue entries.
+  // Every event writes its record high word, a duplicate with unchanged
+  // contents, so that the drain choice does not wait for the ingress filter.
+  // The write is left out when the next operation of this slice writes the
+  // same row's high word one cycle later from the forwarding register. The
+  // freed cycle goes to the drain, so one busy context cannot starve the
+  // queue entries of its bank.
   logic        ind_rate_write;
   logic        ind_high_write;
   logic        high_due;
@@ -455,7 +490,7 @@ module csa_bank_slice #(
 
   assign ind_rate_write = indirect_write & (ind_word == 3'd2);
   assign ind_high_write = indirect_write & (ind_word[2:1] == 2'b01);
-  assign high_due       = counted | (stage_event & stage_after_elided) | ind_high_write;
+  assign high_due       = stage_event | ind_high_write;
   assign high_elided    = high_due & same_row_next & slice_writes_high;
   assign high_write     = high_due & ~high_elided;
 
@@ -476,6 +511,8 @@ module csa_bank_slice #(
   // Cycle 3: macro write ports
   // ==========================================================================
 
+  // The low and history words take the counted update directly, because a
+  // duplicate does not write them.
   assign write_row = sweep_write ? sweep_row : stage_row;
   assign high_row  = sweep_write ? sweep_row : (high_write ? stage_row : drain_row);
 
@@ -484,9 +521,21 @@ module csa_bank_slice #(
   assign mark_enable = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b10));
   assign rtt_enable  = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b11));
 
-  assign low_data  = sweep_write ? 64'd0 : low_next;
-  assign mark_data = sweep_write ? 64'd0 : mark_next;
-  assign rtt_data  = sweep_write ? 64'd0 : rtt_next;
+  always_comb begin
+    if (sweep_write) begin
+      low_data  = 64'd0;
+      mark_data = 64'd0;
+      rtt_data  = 64'd0;
+    end else if (stage_indirect) begin
+      low_data  = low_base;
+      mark_data = mark_base;
+      rtt_data  = rtt_base;
+    end else begin
+      low_data  = low_counted;
+      mark_data = mark_counted;
+      rtt_data  = rtt_counted;
+    end
+  end
 
   always_comb begin
     if (sweep_write) begin

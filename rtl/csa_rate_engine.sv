@@ -168,10 +168,9 @@ module csa_rate_engine (
   end
 
   // ==========================================================================
-  // Factor and step, cycles 16 and 17
+  // Decrease amount, cycle 16
   // ==========================================================================
 
-  // Decrease amount
   logic [9:0] factor_fraction;
   logic [7:0] fraction_gain;
 
@@ -180,30 +179,84 @@ module csa_rate_engine (
     fraction_gain   <= 8'((18'(fraction) * md_gain) >> 10);
   end
 
-  // Factor, step and forward select
-  logic       fraction_zero;
-  logic [9:0] update_fraction;
-  logic [8:0] update_factor;
-  logic [23:0] update_step;
-  logic       update_decrease;
-  logic       update_forward;
+  // ==========================================================================
+  // Factor, step and adder rows, cycle 17
+  // ==========================================================================
+
+  // Everything that does not depend on the rate is prepared here, so that
+  // cycle 18 holds only the multiplier, the final adds and the clamp.
+  logic        fraction_zero;
+  logic        forward;
+  logic [8:0]  factor;
+  logic [23:0] step;
 
   assign fraction_zero = factor_fraction == '0;
+  assign forward       = g_stage[18].valid && g_stage[18].ctx == g_stage[17].ctx;
+
+  always_comb begin
+    if (g_stage[17].trim) begin
+      factor = trim_factor;
+      step   = '0;
+    end else if (fraction_zero) begin
+      factor = 9'd256;
+      step   = ai_step;
+    end else begin
+      factor = 9'd256 - 9'(fraction_gain);
+      step   = '0;
+    end
+  end
+
+  // Radix-4 Booth digits of the factor, d[k] = -2 f[2k+1] + f[2k] + f[2k-1].
+  // The top digit is never negative because the factor is unsigned.
+  logic [10:0] factor_padded;
+  logic [4:0]  digit_one;
+  logic [4:0]  digit_two;
+  logic [4:0]  digit_negative;
+
+  assign factor_padded = {1'b0, factor, 1'b0};
+
+  for (genvar k = 0; k < 5; k++) begin : g_digit
+    logic [2:0] triplet;
+
+    assign triplet           = factor_padded[2*k +: 3];
+    assign digit_one[k]      = triplet[1] ^ triplet[0];
+    assign digit_two[k]      = triplet == 3'b100 || triplet == 3'b011;
+    assign digit_negative[k] = triplet[2] & ~(triplet[1] & triplet[0]);
+  end
+
+  // Each Booth row carries ~negative above its top bit instead of a sign
+  // extension. The sum of the constants that this leaves, -2^25 * (1 + 4 +
+  // 16 + 64 + 256), is added once through the offset rows.
+  localparam logic [35:0] BOOTH_OFFSET = 36'h0 - (36'd341 << 25);
+
+  logic [9:0]  update_fraction;
+  logic        update_decrease;
+  logic [4:0]  select_one_forward;
+  logic [4:0]  select_two_forward;
+  logic [4:0]  select_one_stage;
+  logic [4:0]  select_two_stage;
+  logic [4:0]  row_negative;
+  logic [35:0] update_row;
+  logic [35:0] below_row;
+  logic [35:0] above_row;
+  logic [23:0] clamp_min;
+  logic [23:0] clamp_max;
+  logic        min_above_max;
 
   always_ff @(posedge g_stage[18].gated_clk) begin
-    update_fraction <= factor_fraction;
-    update_decrease <= g_stage[17].trim | ~fraction_zero;
-    update_forward  <= g_stage[18].valid && g_stage[18].ctx == g_stage[17].ctx;
-    if (g_stage[17].trim) begin
-      update_factor <= trim_factor;
-      update_step   <= '0;
-    end else if (fraction_zero) begin
-      update_factor <= 9'd256;
-      update_step   <= ai_step;
-    end else begin
-      update_factor <= 9'd256 - 9'(fraction_gain);
-      update_step   <= '0;
-    end
+    update_fraction    <= factor_fraction;
+    update_decrease    <= g_stage[17].trim | ~fraction_zero;
+    select_one_forward <= digit_one & {5{forward}};
+    select_two_forward <= digit_two & {5{forward}};
+    select_one_stage   <= digit_one & {5{~forward}};
+    select_two_stage   <= digit_two & {5{~forward}};
+    row_negative       <= digit_negative;
+    update_row         <= 36'({step, 8'b0}) + BOOTH_OFFSET;
+    below_row          <= 36'({step, 8'b0}) - 36'({rate_min, 8'b0}) + BOOTH_OFFSET;
+    above_row          <= 36'({step, 8'b0}) - 36'({rate_max, 8'b0}) - 36'd256 + BOOTH_OFFSET;
+    clamp_min          <= rate_min;
+    clamp_max          <= rate_max;
+    min_above_max      <= rate_min > rate_max;
   end
 
   // ==========================================================================
@@ -212,29 +265,85 @@ module csa_rate_engine (
 
   // The forward takes the result of the previous cycle when it belongs to the
   // same context, so that closes of one context in consecutive cycles chain.
-  // This loop through the multiplier and clamp is the critical path.
-  logic [23:0] base_rate;
-  logic [25:0] new_rate;
+  // That loop through the multiplier and clamp must close in one cycle, so
+  // the forward select is folded into the Booth select and the clamp compares
+  // are made from their own adder trees beside the final add.
+  logic [35:0] partial [0:4];
+
+  for (genvar k = 0; k < 5; k++) begin : g_partial
+    logic [24:0] magnitude;
+    logic [35:0] row;
+
+    assign magnitude = ({25{select_one_forward[k]}} & {1'b0, result_rate})
+                     | ({25{select_two_forward[k]}} & {result_rate, 1'b0})
+                     | ({25{select_one_stage[k]}} & {1'b0, g_stage[18].rate})
+                     | ({25{select_two_stage[k]}} & {g_stage[18].rate, 1'b0});
+
+    assign row = 36'({~row_negative[k], magnitude ^ {25{row_negative[k]}}}) << (2 * k);
+
+    // The +1 of a negative row goes into the free bit below the next row
+    if (k == 0) begin : g_lowest
+      assign partial[k] = row;
+    end else begin : g_upper
+      assign partial[k] = row | (36'(row_negative[k-1]) << (2 * k - 2));
+    end
+  end
+
+  // Three rows into two
+  function automatic logic [71:0] compress(input logic [35:0] first,
+                                           input logic [35:0] second,
+                                           input logic [35:0] third);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // Adder trees for the update, the RATE_MIN compare and the RATE_MAX compare.
+  // With P = rate * factor + 256 * step, the new rate is P >> 8. It is below
+  // RATE_MIN when P - 256 * RATE_MIN < 0 and above RATE_MAX when
+  // P - 256 * (RATE_MAX + 1) >= 0.
+  logic [35:0] shared_sum;
+  logic [35:0] shared_carry;
+  logic [35:0] offset_row [0:2];
+  logic [35:0] tree_sum   [0:2];
+  logic [35:0] tree_carry [0:2];
+
+  assign {shared_sum, shared_carry} = compress(partial[0], partial[1], partial[2]);
+
+  assign offset_row[0] = update_row;
+  assign offset_row[1] = below_row;
+  assign offset_row[2] = above_row;
+
+  for (genvar tree = 0; tree < 3; tree++) begin : g_tree
+    logic [35:0] first_sum;
+    logic [35:0] first_carry;
+    logic [35:0] second_sum;
+    logic [35:0] second_carry;
+
+    assign {first_sum, first_carry}         = compress(partial[3], partial[4], offset_row[tree]);
+    assign {second_sum, second_carry}       = compress(shared_sum, shared_carry, first_sum);
+    assign {tree_sum[tree], tree_carry[tree]} = compress(second_sum, second_carry, first_carry);
+  end
+
+  logic [23:0] new_rate;
   logic        below_min;
   logic        above_max;
-  logic        min_above_max;
   logic [23:0] clamped_rate;
 
-  assign base_rate = update_forward ? result_rate : g_stage[18].rate;
-  assign new_rate  = 26'((34'(base_rate) * update_factor + 34'({update_step, 8'b0})) >> 8);
+  assign new_rate  = 24'((tree_sum[0] + tree_carry[0]) >> 8);
+  assign below_min = 1'((tree_sum[1] + tree_carry[1]) >> 35);
+  assign above_max = ~1'((tree_sum[2] + tree_carry[2]) >> 35);
 
   // Clamp
-  assign below_min     = new_rate < 26'(rate_min);
-  assign above_max     = new_rate > 26'(rate_max);
-  assign min_above_max = rate_min > rate_max;
-
   always_comb begin
     if (above_max || min_above_max) begin
-      clamped_rate = rate_max;
+      clamped_rate = clamp_max;
     end else if (below_min) begin
-      clamped_rate = rate_min;
+      clamped_rate = clamp_min;
     end else begin
-      clamped_rate = new_rate[23:0];
+      clamped_rate = new_rate;
     end
   end
 

@@ -20,8 +20,8 @@ module csa_weight_lanes #(
   output logic [63:0] wt_data
 );
 
-  localparam int DIVIDE_STEPS  = 6;
-  localparam int DIVIDE_STAGES = 3;
+  localparam int DIVIDE_STEPS  = 3;
+  localparam int DIVIDE_STAGES = 6;
   localparam int SECOND_LANES  = 8 - WEIGHT_LANES;
 
   // ==========================================================================
@@ -196,9 +196,21 @@ module csa_weight_lanes #(
   assign lane_source = g_reciprocal[DIVIDE_STAGES].penalty;
   assign reciprocal  = g_reciprocal[DIVIDE_STAGES].quotient;
 
+  // Three rows into two
+  function automatic logic [39:0] compress(input logic [19:0] first,
+                                           input logic [19:0] second,
+                                           input logic [19:0] third);
+    logic [19:0] sum;
+    logic [19:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {sum, carry};
+  endfunction
+
   for (genvar lane = 0; lane < WEIGHT_LANES; lane++) begin : g_lane
-    logic [8:0] penalty;
-    logic [9:0] score;
+    logic [8:0]  penalty;
+    logic [9:0]  score;
+    logic [19:0] partial [0:8];
 
     if (lane < SECOND_LANES) begin : g_shared
       assign penalty = g_two_pass.second_pass ? lane_source[WEIGHT_LANES + lane] : lane_source[lane];
@@ -206,8 +218,35 @@ module csa_weight_lanes #(
       assign penalty = lane_source[lane];
     end
 
-    assign score             = 10'd512 - 10'(penalty);
-    assign lane_weight[lane] = 8'(20'(score * reciprocal) >> 12);
+    assign score = 10'd512 - 10'(penalty);
+
+    // Score bit 9 is set only for a score of 512, when the other bits are
+    // clear, so its row shares the first row.
+    assign partial[0] = (score[0] ? 20'(reciprocal) : '0) | (score[9] ? 20'(reciprocal) << 9 : '0);
+
+    for (genvar i = 1; i < 9; i++) begin : g_partial
+      assign partial[i] = score[i] ? 20'(reciprocal) << i : '0;
+    end
+
+    // Product tree, nine rows to two in four levels
+    logic [19:0] level1_sum   [0:2];
+    logic [19:0] level1_carry [0:2];
+    logic [19:0] level2_sum   [0:1];
+    logic [19:0] level2_carry [0:1];
+    logic [19:0] level3_sum;
+    logic [19:0] level3_carry;
+    logic [19:0] product_sum;
+    logic [19:0] product_carry;
+
+    assign {level1_sum[0], level1_carry[0]} = compress(partial[0], partial[1], partial[2]);
+    assign {level1_sum[1], level1_carry[1]} = compress(partial[3], partial[4], partial[5]);
+    assign {level1_sum[2], level1_carry[2]} = compress(partial[6], partial[7], partial[8]);
+    assign {level2_sum[0], level2_carry[0]} = compress(level1_sum[0], level1_carry[0], level1_sum[1]);
+    assign {level2_sum[1], level2_carry[1]} = compress(level1_carry[1], level1_sum[2], level1_carry[2]);
+    assign {level3_sum, level3_carry}       = compress(level2_sum[0], level2_carry[0], level2_sum[1]);
+    assign {product_sum, product_carry}     = compress(level3_sum, level3_carry, level2_carry[1]);
+
+    assign lane_weight[lane] = 8'((product_sum + product_carry) >> 12);
   end
 
   // ==========================================================================

@@ -68,34 +68,41 @@ module csa_writeback_queue (
   // Drain selection, lowest entry of the bank first
   // ==========================================================================
 
-  logic [3:0][DEPTH-1:0] drain_eligible;
-  logic [3:0][DEPTH-1:0] drain_select;
+  logic [3:0][DEPTH-1:0] drain_remove_bank;
   logic [DEPTH-1:0]      drain_remove;
 
-  // An entry never drains into the row that its bank reads at the same edge
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_drain
+    logic [DEPTH-1:0] eligible;
+    logic [DEPTH-1:0] select;
+    logic [6:0]       row;
+    logic [23:0]      rate;
+
+    // An entry never drains into the row that its bank reads at the same edge
+    always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
-        drain_eligible[b][i] = entry_valid[i] & (entry_ctx[i][1:0] == 2'(b))
-                             & ~(read_valid[b] & (entry_ctx[i][8:2] == read_row[b]));
+        eligible[i] = entry_valid[i] & (entry_ctx[i][1:0] == 2'(b))
+                    & ~(read_valid[b] & (entry_ctx[i][8:2] == read_row[b]));
       end
     end
+
+    assign select = eligible & (~eligible + 1'b1);
+
+    always_comb begin
+      row  = 7'd0;
+      rate = 24'd0;
+      for (int i = 0; i < DEPTH; i++) begin
+        row  = row  | (entry_ctx[i][8:2] & {7{select[i]}});
+        rate = rate | (entry_rate[i] & {24{select[i]}});
+      end
+    end
+
+    assign drain_valid[b]       = |eligible;
+    assign drain_row[b]         = row;
+    assign drain_rate[b]        = rate;
+    assign drain_remove_bank[b] = select & {DEPTH{drain_taken[b]}};
   end
 
-  always_comb begin
-    drain_remove = '0;
-    for (int b = 0; b < 4; b++) begin
-      drain_select[b] = drain_eligible[b] & (~drain_eligible[b] + 1'b1);
-      drain_valid[b]  = |drain_eligible[b];
-      drain_row[b]    = 7'd0;
-      drain_rate[b]   = 24'd0;
-      for (int i = 0; i < DEPTH; i++) begin
-        drain_row[b]  = drain_row[b]  | (entry_ctx[i][8:2] & {7{drain_select[b][i]}});
-        drain_rate[b] = drain_rate[b] | (entry_rate[i] & {24{drain_select[b][i]}});
-      end
-      drain_remove = drain_remove | (drain_select[b] & {DEPTH{drain_taken[b]}});
-    end
-  end
+  assign drain_remove = drain_remove_bank[0] | drain_remove_bank[1] | drain_remove_bank[2] | drain_remove_bank[3];
 
   // ==========================================================================
   // Insert or replace
