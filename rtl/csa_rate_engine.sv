@@ -229,6 +229,9 @@ module csa_rate_engine (
   // 16 + 64 + 256), is added once through the offset rows.
   localparam logic [35:0] BOOTH_OFFSET = 36'h0 - (36'd341 << 25);
 
+  // The clamp bounds are held with their rows, so that one close never mixes
+  // an old and a new RATE_MIN or RATE_MAX.
+
   logic [9:0]  update_fraction;
   logic        update_decrease;
   logic [4:0]  select_one_forward;
@@ -322,8 +325,8 @@ module csa_rate_engine (
     logic [35:0] second_sum;
     logic [35:0] second_carry;
 
-    assign {first_sum, first_carry}         = compress(partial[3], partial[4], offset_row[tree]);
-    assign {second_sum, second_carry}       = compress(shared_sum, shared_carry, first_sum);
+    assign {first_sum, first_carry}           = compress(partial[3], partial[4], offset_row[tree]);
+    assign {second_sum, second_carry}         = compress(shared_sum, shared_carry, first_sum);
     assign {tree_sum[tree], tree_carry[tree]} = compress(second_sum, second_carry, first_carry);
   end
 

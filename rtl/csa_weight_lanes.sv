@@ -4,7 +4,7 @@
 // ============================================================================
 
 module csa_weight_lanes #(
-  parameter int WEIGHT_LANES = 8
+  parameter int WEIGHT_LANES = 8  // 4 to 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,8 +20,8 @@ module csa_weight_lanes #(
   output logic [63:0] wt_data
 );
 
-  localparam int DIVIDE_STEPS  = 3;
-  localparam int DIVIDE_STAGES = 6;
+  localparam int DIVIDE_STEPS  = 2;
+  localparam int DIVIDE_STAGES = 8;
   localparam int SECOND_LANES  = 8 - WEIGHT_LANES;
 
   // ==========================================================================
@@ -76,15 +76,16 @@ module csa_weight_lanes #(
 
   // The sum S is at least 16, so quotient bits above 16 are zero and the long
   // division starts at bit 16 with remainder 2^20 >> 17 = 8. Each stage takes
-  // DIVIDE_STEPS bits, and the last bit needs only a compare.
+  // DIVIDE_STEPS bits and the first takes one more, because its remainder
+  // starts from a constant. The last bit needs only a compare.
   for (genvar stage = 1; stage <= DIVIDE_STAGES; stage++) begin : g_reciprocal
-    localparam int HIGH_BIT = 16 - DIVIDE_STEPS * (stage - 1);
-    localparam int LOW_BIT  = (stage == DIVIDE_STAGES) ? 0 : HIGH_BIT - DIVIDE_STEPS + 1;
+    localparam int HIGH_BIT = (stage == 1) ? 16 : 15 - DIVIDE_STEPS * (stage - 1);
+    localparam int LOW_BIT  = (stage == 1)             ? 16 - DIVIDE_STEPS :
+                              (stage == DIVIDE_STAGES) ? 0 : HIGH_BIT - DIVIDE_STEPS + 1;
 
     logic            valid;
     logic            gated_clk;
     logic [8:0]      ctx;
-    logic [7:0][8:0] penalty;
     logic [16:0]     quotient;
 
     logic            source_valid;
@@ -105,7 +106,7 @@ module csa_weight_lanes #(
     end else begin : g_chain
       assign source_valid     = g_reciprocal[stage-1].valid;
       assign source_ctx       = g_reciprocal[stage-1].ctx;
-      assign source_penalty   = g_reciprocal[stage-1].penalty;
+      assign source_penalty   = g_reciprocal[stage-1].g_penalty.penalty;
       assign source_quotient  = g_reciprocal[stage-1].quotient;
       assign source_remainder = g_divide[stage-1].remainder;
       assign source_sum       = g_divide[stage-1].sum;
@@ -161,9 +162,25 @@ module csa_weight_lanes #(
 
     always_ff @(posedge gated_clk) begin
       ctx      <= source_ctx;
-      penalty  <= source_penalty;
       quotient <= source_quotient;
       quotient[HIGH_BIT:LOW_BIT] <= quotient_bits;
+    end
+
+    // The last stage turns penalties into scores for the lanes
+    if (stage < DIVIDE_STAGES) begin : g_penalty
+      logic [7:0][8:0] penalty;
+
+      always_ff @(posedge gated_clk) begin
+        penalty <= source_penalty;
+      end
+    end else begin : g_score
+      logic [7:0][9:0] score;
+
+      always_ff @(posedge gated_clk) begin
+        for (int path = 0; path < 8; path++) begin
+          score[path] <= 10'd512 - 10'(source_penalty[path]);
+        end
+      end
     end
   end
 
@@ -186,14 +203,14 @@ module csa_weight_lanes #(
   // s_p * R stays below 2^20 and the weight never needs the clip at 255.
   logic            lane_valid;
   logic [8:0]      lane_ctx;
-  logic [7:0][8:0] lane_source;
+  logic [7:0][9:0] lane_score;
   logic [16:0]     reciprocal;
 
   logic [WEIGHT_LANES-1:0][7:0] lane_weight;
 
   assign lane_valid  = g_reciprocal[DIVIDE_STAGES].valid;
   assign lane_ctx    = g_reciprocal[DIVIDE_STAGES].ctx;
-  assign lane_source = g_reciprocal[DIVIDE_STAGES].penalty;
+  assign lane_score  = g_reciprocal[DIVIDE_STAGES].g_score.score;
   assign reciprocal  = g_reciprocal[DIVIDE_STAGES].quotient;
 
   // Three rows into two
@@ -208,17 +225,14 @@ module csa_weight_lanes #(
   endfunction
 
   for (genvar lane = 0; lane < WEIGHT_LANES; lane++) begin : g_lane
-    logic [8:0]  penalty;
     logic [9:0]  score;
     logic [19:0] partial [0:8];
 
     if (lane < SECOND_LANES) begin : g_shared
-      assign penalty = g_two_pass.second_pass ? lane_source[WEIGHT_LANES + lane] : lane_source[lane];
+      assign score = g_two_pass.second_pass ? lane_score[WEIGHT_LANES + lane] : lane_score[lane];
     end else begin : g_single
-      assign penalty = lane_source[lane];
+      assign score = lane_score[lane];
     end
-
-    assign score = 10'd512 - 10'(penalty);
 
     // Score bit 9 is set only for a score of 512, when the other bits are
     // clear, so its row shares the first row.
