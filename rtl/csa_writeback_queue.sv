@@ -85,7 +85,15 @@ module csa_writeback_queue (
       end
     end
 
-    assign select = eligible & (~eligible + 1'b1);
+    // Lowest eligible entry, built from one OR tree per entry because an
+    // increment-based select maps to a ripple chain on the write-data path
+    for (genvar i = 0; i < DEPTH; i++) begin : g_select
+      if (i == 0) begin : g_first
+        assign select[i] = eligible[i];
+      end else begin : g_rest
+        assign select[i] = eligible[i] & ~(|eligible[i-1:0]);
+      end
+    end
 
     always_comb begin
       row  = 7'd0;
@@ -122,7 +130,14 @@ module csa_writeback_queue (
 
   // The reservation rule keeps a free entry for every result that needs one
   assign replace      = |result_match;
-  assign allocate     = ~entry_valid & (entry_valid + 1'b1) & {DEPTH{result_valid & ~replace}};
+  for (genvar i = 0; i < DEPTH; i++) begin : g_allocate
+    if (i == 0) begin : g_first
+      assign allocate[i] = ~entry_valid[i] & result_valid & ~replace;
+    end else begin : g_rest
+      assign allocate[i] = ~entry_valid[i] & (&entry_valid[i-1:0]) & result_valid & ~replace;
+    end
+  end
+
   assign entry_load   = (result_match & {DEPTH{result_valid}}) | allocate;
   assign entry_remove = (lookup_match & {DEPTH{|queue_take}}) | drain_remove;
 
