@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_SDC  ?= constraints/flow.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-FLOW_DIR    := build/flow
+FLOW_DIR    ?= build/flow
 STAMP_DIR   := $(FLOW_DIR)/stamps
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/csa/base
 REPORTS_DIR := $(FLOW_DIR)/reports/asap7/csa/base
@@ -117,7 +117,7 @@ place-image: $(FLOW_DIR)/place.png
 
 $(FLOW_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/scripts/image.tcl
 	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $@) \
-	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/scripts/image.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/image.tcl \
 	    > $(LOGS_DIR)/place_image.log 2>&1
 	@ls -l $@
 

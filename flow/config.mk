@@ -3,9 +3,9 @@
 # OpenROAD flow settings of the csa block
 # ==============================================================================
 
-PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
-HOOK_DIR    := $(PROJECT_DIR)/flow/scripts
-MACRO_NAME  := fakeregfile_128x64
+PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))..)
+export HOOK_DIR   := $(PROJECT_DIR)/flow/scripts
+export MACRO_NAME := fakeregfile_128x64
 
 # ------------------------------------------------------------------------------
 # Design

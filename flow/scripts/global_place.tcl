@@ -1,0 +1,10 @@
+# ==============================================================================
+# global_place.tcl
+# Supplies and timing after global placement
+# ==============================================================================
+
+# Port buffering adds cells, which need their supply pins connected
+global_connect
+
+source $::env(HOOK_DIR)/timing_report.tcl
+report_slow_timing 3_3_place_gp
