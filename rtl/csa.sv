@@ -96,8 +96,6 @@ module csa #(
   logic [4:0]  in_flight;
 
   // Slices
-  logic [3:0]       lookup_valid;
-  logic [3:0][6:0]  lookup_row;
   logic             queue_hit;
   logic [23:0]      queue_rate;
   logic [3:0]       queue_take;
@@ -108,6 +106,8 @@ module csa #(
   logic [3:0][23:0] drain_rate;
   logic [3:0]       drain_taken;
   logic [4:0]       queue_count;
+  logic             queue_allocated;
+  logic [2:0]       queue_removed;
   logic             close_room;
 
   logic [3:0]       slice_close;
@@ -231,8 +231,6 @@ module csa #(
       .result_valid   (result_valid),
       .result_ctx     (result_ctx),
       .result_rate    (result_rate),
-      .lookup_valid   (lookup_valid[b]),
-      .lookup_row     (lookup_row[b]),
       .queue_hit      (queue_hit),
       .queue_rate     (queue_rate),
       .queue_take     (queue_take[b]),
@@ -264,24 +262,26 @@ module csa #(
   // ==========================================================================
 
   csa_writeback_queue u_queue (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .result_valid (result_valid),
-    .result_ctx   (result_ctx),
-    .result_rate  (result_rate),
-    .lookup_valid (lookup_valid),
-    .lookup_row   (lookup_row),
-    .queue_hit    (queue_hit),
-    .queue_rate   (queue_rate),
-    .queue_take   (queue_take),
-    .read_valid   (read_valid),
-    .read_row     (read_row),
-    .drain_valid  (drain_valid),
-    .drain_row    (drain_row),
-    .drain_rate   (drain_rate),
-    .drain_taken  (drain_taken),
-    .queue_count  (queue_count)
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .result_valid       (result_valid),
+    .result_ctx         (result_ctx),
+    .result_rate        (result_rate),
+    .op_valid           (op_valid),
+    .op_ctx             (op_data[8:0]),
+    .read_valid         (read_valid),
+    .read_row           (read_row),
+    .queue_hit          (queue_hit),
+    .queue_rate         (queue_rate),
+    .queue_take         (queue_take),
+    .drain_valid        (drain_valid),
+    .drain_row          (drain_row),
+    .drain_rate         (drain_rate),
+    .drain_taken        (drain_taken),
+    .queue_count        (queue_count),
+    .queue_allocated    (queue_allocated),
+    .queue_removed      (queue_removed)
   );
 
   // ==========================================================================
@@ -291,35 +291,37 @@ module csa #(
   csa_close_merge #(
     .WEIGHT_LANES (WEIGHT_LANES)
   ) u_close_merge (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .slice_valid  (slice_close),
-    .slice_ctx    (slice_ctx),
-    .slice_path   (slice_path),
-    .slice_trim   (slice_trim),
-    .slice_pkts   (slice_pkts),
-    .slice_acked  (slice_acked),
-    .slice_marked (slice_marked),
-    .slice_rate   (slice_rate),
-    .slice_mark   (slice_mark),
-    .slice_rtt    (slice_rtt),
-    .result_valid (result_valid),
-    .result_ctx   (result_ctx),
-    .result_rate  (result_rate),
-    .queue_count  (queue_count),
-    .in_flight    (in_flight),
-    .close_room   (close_room),
-    .close_valid  (close_valid),
-    .close_ctx    (close_ctx),
-    .close_path   (close_path),
-    .close_trim   (close_trim),
-    .close_pkts   (close_pkts),
-    .close_acked  (close_acked),
-    .close_marked (close_marked),
-    .close_rate   (close_rate),
-    .close_mark   (close_mark),
-    .close_rtt    (close_rtt)
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .slice_valid        (slice_close),
+    .slice_ctx          (slice_ctx),
+    .slice_path         (slice_path),
+    .slice_trim         (slice_trim),
+    .slice_pkts         (slice_pkts),
+    .slice_acked        (slice_acked),
+    .slice_marked       (slice_marked),
+    .slice_rate         (slice_rate),
+    .slice_mark         (slice_mark),
+    .slice_rtt          (slice_rtt),
+    .result_valid       (result_valid),
+    .result_ctx         (result_ctx),
+    .result_rate        (result_rate),
+    .queue_count        (queue_count),
+    .queue_allocated    (queue_allocated),
+    .queue_removed      (queue_removed),
+    .in_flight          (in_flight),
+    .close_room         (close_room),
+    .close_valid        (close_valid),
+    .close_ctx          (close_ctx),
+    .close_path         (close_path),
+    .close_trim         (close_trim),
+    .close_pkts         (close_pkts),
+    .close_acked        (close_acked),
+    .close_marked       (close_marked),
+    .close_rate         (close_rate),
+    .close_mark         (close_mark),
+    .close_rtt          (close_rtt)
   );
 
   // ==========================================================================

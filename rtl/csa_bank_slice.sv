@@ -29,8 +29,6 @@ module csa_bank_slice #(
   input  logic [23:0] result_rate,
 
   // Write-back queue
-  output logic        lookup_valid,
-  output logic [6:0]  lookup_row,
   input  logic        queue_hit,
   input  logic [23:0] queue_rate,
   output logic        queue_take,
@@ -74,6 +72,7 @@ module csa_bank_slice #(
   logic [63:2] slice_data;
   logic [6:0]  slice_row;
   logic        slice_writes_high;
+  logic        same_row_next;
 
   assign slice_load = op_valid & (op_data[1:0] == BANK);
 
@@ -85,11 +84,15 @@ module csa_bank_slice #(
     .gated_clk   (slice_clk)
   );
 
+  // same_row_next flags the operations in cycles 2 and 3 as one row. It is
+  // compared a cycle early because the write and drain choice wait for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_valid <= 1'b0;
+      slice_valid   <= 1'b0;
+      same_row_next <= 1'b0;
     end else begin
-      slice_valid <= slice_load;
+      slice_valid   <= slice_load;
+      same_row_next <= slice_load & slice_valid & (op_data[8:2] == slice_row);
     end
   end
 
@@ -121,12 +124,14 @@ module csa_bank_slice #(
   logic [10:0] stage_seq_upper;
   logic        stage_forward;
   logic        stage_after_elided;
+  logic        stage_writes_high;
+  logic        stage_rate_write;
+  logic [7:0]  stage_lane;
+  logic        stage_marked_any;
   logic [6:0]  stage_row;
-  logic        same_row_next;
   logic        high_elided;
 
-  assign stage_row     = stage_data[8:2];
-  assign same_row_next = slice_valid & stage_valid & (slice_row == stage_row);
+  assign stage_row = stage_data[8:2];
 
   csa_clock_gate u_stage_gate (
     .clk         (clk),
@@ -153,6 +158,10 @@ module csa_bank_slice #(
     stage_seq_upper    <= 11'((slice_data[27:12] + 16'd33) >> 5);
     stage_forward      <= same_row_next;
     stage_after_elided <= high_elided;
+    stage_writes_high  <= slice_writes_high;
+    stage_rate_write   <= slice_indirect & slice_write & (slice_data[11:9] == 3'd2);
+    stage_lane         <= 8'd1 << slice_data[11:9];
+    stage_marked_any   <= slice_data[53:41] != 13'd0;
   end
 
   // ==========================================================================
@@ -392,17 +401,25 @@ module csa_bank_slice #(
   logic [63:0] mark_counted;
   logic [63:0] rtt_counted;
 
-  assign mark_lane      = mark_word[8*path +: 8];
-  assign rtt_lane       = rtt_word[8*path +: 8];
-  assign mark_lane_next = mark_lane - (mark_lane >> 3) + ((marked != 13'd0) ? 8'd31 : 8'd0);
+  // Lanes are chosen by the path class decoded one-hot in cycle 2
+  always_comb begin
+    mark_lane = 8'd0;
+    rtt_lane  = 8'd0;
+    for (int p = 0; p < 8; p++) begin
+      mark_lane = mark_lane | (mark_word[8*p +: 8] & {8{stage_lane[p]}});
+      rtt_lane  = rtt_lane  | (rtt_word[8*p +: 8] & {8{stage_lane[p]}});
+    end
+  end
+
+  assign mark_lane_next = mark_lane - (mark_lane >> 3) + (stage_marked_any ? 8'd31 : 8'd0);
   // The RTT sample enters as r >> 3 with r = rtt[8:1]
   assign rtt_lane_next  = rtt_lane - (rtt_lane >> 3) + {3'd0, rtt_step};
 
   always_comb begin
-    mark_counted = mark_word;
-    rtt_counted  = rtt_word;
-    mark_counted[8*path +: 8] = mark_lane_next;
-    rtt_counted[8*path +: 8]  = rtt_lane_next;
+    for (int p = 0; p < 8; p++) begin
+      mark_counted[8*p +: 8] = stage_lane[p] ? mark_lane_next : mark_word[8*p +: 8];
+      rtt_counted[8*p +: 8]  = stage_lane[p] ? rtt_lane_next : rtt_word[8*p +: 8];
+    end
   end
 
   // ==========================================================================
@@ -460,11 +477,9 @@ module csa_bank_slice #(
   assign high_next = stage_indirect ? high_base : {5'd0, counted ? high_counted : high_word[58:24], rate};
 
   always_comb begin
-    mark_next = mark_base;
-    rtt_next  = rtt_base;
-    if (counted) begin
-      mark_next[8*path +: 8] = mark_lane_next;
-      rtt_next[8*path +: 8]  = rtt_lane_next;
+    for (int p = 0; p < 8; p++) begin
+      mark_next[8*p +: 8] = (counted & stage_lane[p]) ? mark_lane_next : mark_base[8*p +: 8];
+      rtt_next[8*p +: 8]  = (counted & stage_lane[p]) ? rtt_lane_next : rtt_base[8*p +: 8];
     end
   end
 
@@ -479,7 +494,6 @@ module csa_bank_slice #(
   // freed cycle goes to the drain, so one busy context cannot starve the
   // queue entries of its bank.
   logic        ind_rate_write;
-  logic        ind_high_write;
   logic        high_due;
   logic        high_write;
   logic        merge;
@@ -488,9 +502,10 @@ module csa_bank_slice #(
   logic [23:0] candidate_rate;
   logic        result_match;
 
-  assign ind_rate_write = indirect_write & (ind_word == 3'd2);
-  assign ind_high_write = indirect_write & (ind_word[2:1] == 2'b01);
-  assign high_due       = stage_event | ind_high_write;
+  // The write choice is decoded in cycle 2, because the queue's removal
+  // and occupancy follow from it in this cycle.
+  assign ind_rate_write = stage_valid & stage_rate_write;
+  assign high_due       = stage_valid & stage_writes_high;
   assign high_elided    = high_due & same_row_next & slice_writes_high;
   assign high_write     = high_due & ~high_elided;
 
@@ -499,9 +514,6 @@ module csa_bank_slice #(
   assign rate_mask    = merge | ind_rate_write | stage_after_elided;
   assign rate_written = merge ? queue_rate : high_next[23:0];
   assign drain_taken  = drain_valid & ~high_write;
-
-  assign lookup_valid = stage_valid;
-  assign lookup_row   = stage_row;
 
   // Newest rate of the context
   assign result_match   = result_valid & (result_ctx == {stage_row, BANK});

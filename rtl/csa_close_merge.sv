@@ -29,6 +29,8 @@ module csa_close_merge #(
 
   // Reservation
   input  logic [4:0]       queue_count,
+  input  logic             queue_allocated,
+  input  logic [2:0]       queue_removed,
   input  logic [4:0]       in_flight,
   output logic             close_room,
 
@@ -131,11 +133,40 @@ module csa_close_merge #(
   // Queue entry reservation
   // ==========================================================================
 
-  logic [5:0] reserved;
-  logic       lanes_busy;
+  // The entries in use and the closes in the merge register and the engine
+  // are known one cycle ahead, so the compare is registered. Only a close in
+  // a slice close register is added late, by choosing between two results.
+  // The queue's allocation and removals of this edge arrive late too, so the
+  // compare is made for every outcome and one result is chosen.
+  logic [5:0]      reserved_before;
+  logic [1:0][7:0] clear_after;
+  logic [1:0][7:0] close_after;
+  logic            room_clear;
+  logic            room_after_close;
 
-  assign reserved   = 6'(queue_count) + 6'(in_flight) + 6'(any_close) + 6'(close_valid);
-  assign lanes_busy = (WEIGHT_LANES < 8) & any_close;
-  assign close_room = (reserved < 6'(QUEUE_DEPTH)) & ~lanes_busy;
+  assign reserved_before = 6'(queue_count) + 6'(in_flight) + 6'(close_valid) + 6'(any_close) - 6'(result_valid);
+
+  always_comb begin
+    for (int allocated = 0; allocated < 2; allocated++) begin
+      for (int removed = 0; removed < 8; removed++) begin
+        clear_after[allocated][removed] = reserved_before + 6'(allocated) < 6'(QUEUE_DEPTH + removed);
+        close_after[allocated][removed] = reserved_before + 6'(allocated) < 6'(QUEUE_DEPTH - 1 + removed);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_clear       <= 1'b1;
+      room_after_close <= 1'b1;
+    end else begin
+      room_clear       <= clear_after[queue_allocated][queue_removed];
+      room_after_close <= close_after[queue_allocated][queue_removed];
+    end
+  end
+
+  // With fewer than eight weight lanes a close in a slice close register
+  // keeps the lanes busy for the next cycle.
+  assign close_room = any_close ? (room_after_close & (WEIGHT_LANES >= 8)) : room_clear;
 
 endmodule

@@ -59,13 +59,23 @@ module csa_ingress (
 
   assign sweep_last      = sweep_active & (sweep_row == 7'd127);
   assign sweep_done_next = ~sweep_active | sweep_last;
-  assign sweep_write     = sweep_active & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b1;
     end else if (sweep_last) begin
       sweep_active <= 1'b0;
+    end
+  end
+
+  // The write strobe equals the active flag qualified by the reset pipeline
+  // flop. It has a flop of its own because it selects every macro write port,
+  // so it is reset from the raw port like the pipeline flop itself.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      sweep_write <= 1'b0;
+    end else begin
+      sweep_write <= ~rst_n | (sweep_active & ~sweep_last);
     end
   end
 
