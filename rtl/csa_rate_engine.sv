@@ -168,43 +168,125 @@ module csa_rate_engine (
   end
 
   // ==========================================================================
-  // Decrease amount, cycle 16
+  // Decrease product, cycles 14 to 16
   // ==========================================================================
 
-  logic [9:0] factor_fraction;
-  logic [7:0] fraction_gain;
+  // Three rows into two
+  function automatic logic [71:0] compress(input logic [35:0] first,
+                                           input logic [35:0] second,
+                                           input logic [35:0] third);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // The product P = F * MD_GAIN is built while the divider runs. Quotient
+  // bits 9 to 2 are reduced to two rows in cycle 14, bit 1 is added and the
+  // sum resolved in cycle 15, and bit 0 only decides a carry in cycle 16. A
+  // saturated fraction is 1023, so all its bits are forced to one.
+  logic [9:2]  early_bits;
+  logic [35:0] gain_row [2:9];
+  logic [35:0] gain_level1 [0:5];
+  logic [35:0] gain_level2 [0:3];
+  logic [35:0] gain_level3 [0:2];
+  logic [35:0] gain_level4 [0:1];
+
+  assign early_bits = g_divide[14].quotient[9:2] | {8{g_divide[14].saturate}};
+
+  for (genvar i = 2; i <= 9; i++) begin : g_gain_row
+    assign gain_row[i] = early_bits[i] ? 36'(md_gain) << i : '0;
+  end
+
+  assign {gain_level1[0], gain_level1[1]} = compress(gain_row[2], gain_row[3], gain_row[4]);
+  assign {gain_level1[2], gain_level1[3]} = compress(gain_row[5], gain_row[6], gain_row[7]);
+  assign {gain_level1[4], gain_level1[5]} = {gain_row[8], gain_row[9]};
+  assign {gain_level2[0], gain_level2[1]} = compress(gain_level1[0], gain_level1[1], gain_level1[2]);
+  assign {gain_level2[2], gain_level2[3]} = compress(gain_level1[3], gain_level1[4], gain_level1[5]);
+  assign {gain_level3[0], gain_level3[1]} = compress(gain_level2[0], gain_level2[1], gain_level2[2]);
+  assign gain_level3[2]                   = gain_level2[3];
+  assign {gain_level4[0], gain_level4[1]} = compress(gain_level3[0], gain_level3[1], gain_level3[2]);
+
+  // MD_GAIN is sampled with the rows and travels with the close, so that
+  // bits 1 and 0 use the same value
+  logic [17:0] gain_sum;
+  logic [17:0] gain_carry;
+  logic [7:0]  gain_early;
+
+  always_ff @(posedge g_stage[15].gated_clk) begin
+    gain_sum   <= 18'(gain_level4[0]);
+    gain_carry <= 18'(gain_level4[1]);
+    gain_early <= md_gain;
+  end
+
+  logic        bit_one;
+  logic [35:0] gain_level5 [0:1];
+  logic [17:0] gain_upper;
+  logic [7:0]  gain_sample;
+
+  assign bit_one = g_divide[15].quotient[1] | g_divide[15].saturate;
+
+  assign {gain_level5[0], gain_level5[1]} = compress(36'(gain_sum), 36'(gain_carry),
+                                                     bit_one ? 36'(gain_early) << 1 : '0);
+
+  always_ff @(posedge g_stage[16].gated_clk) begin
+    gain_upper  <= 18'(gain_level5[0]) + 18'(gain_level5[1]);
+    gain_sample <= gain_early;
+  end
+
+  // With P = 1024 a + b from bits 9 to 1, bit 0 adds MD_GAIN to b and raises a
+  // by one when b + MD_GAIN reaches 1024. The factor 256 - a - carry is then
+  // ~a + 1 - carry, as a is at most 254.
+  logic       gain_carry_out;
+  logic [8:0] product_factor;
+  logic       fraction_zero;
+
+  assign gain_carry_out = fraction[0] & (11'(gain_upper[9:0]) + 11'(gain_sample) >= 11'd1024);
+  assign product_factor = {1'b0, ~gain_upper[17:10]} + {8'b0, ~gain_carry_out};
+  assign fraction_zero  = fraction == '0;
+
+  // ==========================================================================
+  // Factor, step and clamp bounds, cycle 16
+  // ==========================================================================
+
+  // AI_STEP, TRIM_FACTOR and both clamp bounds are sampled here, so that one
+  // close never mixes an old and a new RATE_MIN or RATE_MAX.
+  logic [9:0]  factor_fraction;
+  logic        factor_decrease;
+  logic [8:0]  factor;
+  logic [23:0] step;
+  logic [23:0] bound_min;
+  logic [23:0] bound_max;
+  logic        bound_crossed;
 
   always_ff @(posedge g_stage[17].gated_clk) begin
     factor_fraction <= fraction;
-    fraction_gain   <= 8'((18'(fraction) * md_gain) >> 10);
+    factor_decrease <= g_stage[16].trim | ~fraction_zero;
+    if (g_stage[16].trim) begin
+      factor <= trim_factor;
+      step   <= '0;
+    end else if (fraction_zero) begin
+      factor <= 9'd256;
+      step   <= ai_step;
+    end else begin
+      factor <= product_factor;
+      step   <= '0;
+    end
+    bound_min     <= rate_min;
+    bound_max     <= rate_max;
+    bound_crossed <= rate_min > rate_max;
   end
 
   // ==========================================================================
-  // Factor, step and adder rows, cycle 17
+  // Booth digits and adder rows, cycle 17
   // ==========================================================================
 
   // Everything that does not depend on the rate is prepared here, so that
   // cycle 18 holds only the multiplier, the final adds and the clamp.
-  logic        fraction_zero;
-  logic        forward;
-  logic [8:0]  factor;
-  logic [23:0] step;
+  logic forward;
 
-  assign fraction_zero = factor_fraction == '0;
-  assign forward       = g_stage[18].valid && g_stage[18].ctx == g_stage[17].ctx;
-
-  always_comb begin
-    if (g_stage[17].trim) begin
-      factor = trim_factor;
-      step   = '0;
-    end else if (fraction_zero) begin
-      factor = 9'd256;
-      step   = ai_step;
-    end else begin
-      factor = 9'd256 - 9'(fraction_gain);
-      step   = '0;
-    end
-  end
+  assign forward = g_stage[18].valid && g_stage[18].ctx == g_stage[17].ctx;
 
   // Radix-4 Booth digits of the factor, d[k] = -2 f[2k+1] + f[2k] + f[2k-1].
   // The top digit is never negative because the factor is unsigned.
@@ -229,8 +311,24 @@ module csa_rate_engine (
   // 16 + 64 + 256), is added once through the offset rows.
   localparam logic [35:0] BOOTH_OFFSET = 36'h0 - (36'd341 << 25);
 
-  // The clamp bounds are held with their rows, so that one close never mixes
-  // an old and a new RATE_MIN or RATE_MAX.
+  // The offset rows hold 256 * (step - bound) + BOOTH_OFFSET. Their low
+  // eight bits are zero, so the sums are formed on bits 35 to 8 from the
+  // inverted bound, with its +1 folded into the constant. When RATE_MIN is
+  // above RATE_MAX the RATE_MAX row is replaced by 2^34 + BOOTH_OFFSET, which
+  // keeps its tree positive, because the rate is then RATE_MAX whatever the
+  // product.
+  localparam logic [35:0] OFFSET_HIGH = 36'(BOOTH_OFFSET[35:8]);
+
+  logic [35:0] below_level [0:1];
+  logic [35:0] above_level [0:1];
+  logic [27:0] below_high;
+  logic [27:0] above_high;
+
+  assign {below_level[0], below_level[1]} = compress(36'(step), 36'(~{4'b0, bound_min}), OFFSET_HIGH + 36'd1);
+  assign {above_level[0], above_level[1]} = compress(36'(step), 36'(~{4'b0, bound_max}), OFFSET_HIGH);
+
+  assign below_high = 28'(below_level[0]) + 28'(below_level[1]);
+  assign above_high = 28'(above_level[0]) + 28'(above_level[1]);
 
   logic [9:0]  update_fraction;
   logic        update_decrease;
@@ -244,22 +342,20 @@ module csa_rate_engine (
   logic [35:0] above_row;
   logic [23:0] clamp_min;
   logic [23:0] clamp_max;
-  logic        min_above_max;
 
   always_ff @(posedge g_stage[18].gated_clk) begin
     update_fraction    <= factor_fraction;
-    update_decrease    <= g_stage[17].trim | ~fraction_zero;
+    update_decrease    <= factor_decrease;
     select_one_forward <= digit_one & {5{forward}};
     select_two_forward <= digit_two & {5{forward}};
     select_one_stage   <= digit_one & {5{~forward}};
     select_two_stage   <= digit_two & {5{~forward}};
     row_negative       <= digit_negative;
-    update_row         <= 36'({step, 8'b0}) + BOOTH_OFFSET;
-    below_row          <= 36'({step, 8'b0}) - 36'({rate_min, 8'b0}) + BOOTH_OFFSET;
-    above_row          <= 36'({step, 8'b0}) - 36'({rate_max, 8'b0}) - 36'd256 + BOOTH_OFFSET;
-    clamp_min          <= rate_min;
-    clamp_max          <= rate_max;
-    min_above_max      <= rate_min > rate_max;
+    update_row         <= {4'b0, step, 8'b0} + BOOTH_OFFSET;
+    below_row          <= {below_high, 8'b0};
+    above_row          <= bound_crossed ? (36'd1 << 34) + BOOTH_OFFSET : {above_high, 8'b0};
+    clamp_min          <= bound_min;
+    clamp_max          <= bound_max;
   end
 
   // ==========================================================================
@@ -291,17 +387,6 @@ module csa_rate_engine (
       assign partial[k] = row | (36'(row_negative[k-1]) << (2 * k - 2));
     end
   end
-
-  // Three rows into two
-  function automatic logic [71:0] compress(input logic [35:0] first,
-                                           input logic [35:0] second,
-                                           input logic [35:0] third);
-    logic [35:0] sum;
-    logic [35:0] carry;
-    sum   = first ^ second ^ third;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {sum, carry};
-  endfunction
 
   // Adder trees for the update, the RATE_MIN compare and the RATE_MAX compare.
   // With P = rate * factor + 256 * step, the new rate is P >> 8. It is below
@@ -341,7 +426,7 @@ module csa_rate_engine (
 
   // Clamp
   always_comb begin
-    if (above_max || min_above_max) begin
+    if (above_max) begin
       clamped_rate = clamp_max;
     end else if (below_min) begin
       clamped_rate = clamp_min;

@@ -25,21 +25,85 @@ module csa_weight_lanes #(
   localparam int SECOND_LANES  = 8 - WEIGHT_LANES;
 
   // ==========================================================================
-  // Path scores, cycle 5
+  // Path penalties, cycle 5
   // ==========================================================================
 
   // Each score is kept as its penalty, mark_avg[p] + rtt_avg[p], which is
   // 512 - s_p and one bit narrower.
   logic [7:0][8:0] in_penalty;
-  logic [11:0]     penalty_total;
 
   always_comb begin
-    penalty_total = '0;
     for (int path = 0; path < 8; path++) begin
       in_penalty[path] = 9'(in_mark[8*path +: 8]) + 9'(in_rtt[8*path +: 8]);
-      penalty_total    = penalty_total + 12'(in_mark[8*path +: 8]) + 12'(in_rtt[8*path +: 8]);
     end
   end
+
+  // Penalty register
+  logic            penalty_valid;
+  logic            penalty_clk;
+  logic [8:0]      penalty_ctx;
+  logic [7:0][8:0] path_penalty;
+
+  csa_clock_gate u_penalty_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .reset_n     (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (penalty_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      penalty_valid <= 1'b0;
+    end else begin
+      penalty_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge penalty_clk) begin
+    penalty_ctx  <= in_ctx;
+    path_penalty <= in_penalty;
+  end
+
+  // ==========================================================================
+  // Score sum, cycle 6
+  // ==========================================================================
+
+  // Three rows into two
+  function automatic logic [25:0] compress_sum(input logic [12:0] first,
+                                               input logic [12:0] second,
+                                               input logic [12:0] third);
+    logic [12:0] sum;
+    logic [12:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // S is the sum of 511 - penalty[p] plus 8. The inverted penalties and the
+  // constant go through a carry-save tree, so the cycle holds one carry chain.
+  logic [12:0] sum_row [0:8];
+  logic [12:0] sum_level1 [0:5];
+  logic [12:0] sum_level2 [0:3];
+  logic [12:0] sum_level3 [0:1];
+  logic [12:0] sum_level4 [0:1];
+  logic [12:0] score_total;
+
+  for (genvar path = 0; path < 8; path++) begin : g_sum_row
+    assign sum_row[path] = {4'b0, ~path_penalty[path]};
+  end
+
+  assign sum_row[8] = 13'd8;
+
+  assign {sum_level1[0], sum_level1[1]} = compress_sum(sum_row[0], sum_row[1], sum_row[2]);
+  assign {sum_level1[2], sum_level1[3]} = compress_sum(sum_row[3], sum_row[4], sum_row[5]);
+  assign {sum_level1[4], sum_level1[5]} = compress_sum(sum_row[6], sum_row[7], sum_row[8]);
+  assign {sum_level2[0], sum_level2[1]} = compress_sum(sum_level1[0], sum_level1[1], sum_level1[2]);
+  assign {sum_level2[2], sum_level2[3]} = compress_sum(sum_level1[3], sum_level1[4], sum_level1[5]);
+  assign {sum_level3[0], sum_level3[1]} = compress_sum(sum_level2[0], sum_level2[1], sum_level2[2]);
+  assign {sum_level4[0], sum_level4[1]} = compress_sum(sum_level3[0], sum_level3[1], sum_level2[3]);
+
+  assign score_total = sum_level4[0] + sum_level4[1];
 
   // Score register
   logic            score_valid;
@@ -50,7 +114,7 @@ module csa_weight_lanes #(
 
   csa_clock_gate u_score_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (penalty_valid),
     .reset_n     (rst_n),
     .test_enable (scan_en),
     .gated_clk   (score_clk)
@@ -60,14 +124,14 @@ module csa_weight_lanes #(
     if (!rst_n) begin
       score_valid <= 1'b0;
     end else begin
-      score_valid <= in_valid;
+      score_valid <= penalty_valid;
     end
   end
 
   always_ff @(posedge score_clk) begin
-    score_ctx     <= in_ctx;
-    score_penalty <= in_penalty;
-    score_sum     <= 13'd4096 - 13'(penalty_total);
+    score_ctx     <= penalty_ctx;
+    score_penalty <= path_penalty;
+    score_sum     <= score_total;
   end
 
   // ==========================================================================
