@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pins.tcl flow/scripts/macros.tcl \
                    flow/scripts/blockages.tcl flow/scripts/taps.tcl \
                    flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
-PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/resize.tcl \
+PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/resize.tcl \
                    flow/scripts/timing_report.tcl
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)

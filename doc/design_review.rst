@@ -46,7 +46,7 @@ The findings are listed in the following table.
      - Events never write the rate field (mask clear over it), and the rate
        engine takes the newest rate from the queue and the result bus
        (specification 4.1 and 7.4).
-     - test=drain_race, make model (pipeline model)
+     - test=queue, make model (pipeline model)
    * - R3
      - A context that closes every eight events waits for its previous rate
        to leave the queue, so the update of its second close leaves near
@@ -56,7 +56,7 @@ The findings are listed in the following table.
      - No deferral for a rate in flight. Engine stages snoop the result bus
        and the last stage forwards its own result, so closes of one context
        may follow in consecutive cycles (specification 7.4).
-     - test=hot_trim, test=workload (22-cycle bound)
+     - test=hot_context, test=workload (22-cycle bound)
    * - R4
      - All events go to bank 0 and each closes a different context, so bank 0
        needs an event write and a rate write in every cycle on one write
@@ -74,7 +74,7 @@ The findings are listed in the following table.
      - A 1R1W model written by the project with the Liberty's pins, masked
        overwriting writes and unknown read data on a same-row read and
        write.
-     - all bench runs, test=drain_race
+     - all bench runs, test=queue
    * - R6
      - The ingress valid bit sits behind a clock gate opened by ``ev_valid``
        and ``ev_ready``. The sender holds ``ev_valid`` low in reset, so the
@@ -136,7 +136,7 @@ The findings are listed in the following table.
        entry, then forwarded or macro rate) and later stages snoop the
        result bus. A merged rate also enters the forwarding register
        (specification 7.4 and 8.2).
-     - make model (pipeline model), test=drain_race
+     - make model (pipeline model), test=queue
    * - S2
      - Sign-off timing reads the kit Liberty, which has no internal clock
        delay. With the macro pins clocked D early, setup on macro-to-flop
@@ -165,7 +165,7 @@ The findings are listed in the following table.
      - A four-phase handshake on levels. After either reset the core acts
        only on a request that it has seen low, and the fabric raises a
        request only while the acknowledgment is low (interface 6).
-     - test=resets, test=ahb
+     - test=resets, test=reset_handshake, test=ahb
    * - S5
      - The filter had no rule for a sequence more than 16 beyond
        ``cum_ack``, nor for the first event of a context after the sweep,
@@ -179,4 +179,4 @@ The findings are listed in the following table.
      - High
      - An entry is not drained into the row that its bank reads in that
        cycle (specification 8.3).
-     - test=drain_race, make model (pipeline model)
+     - test=queue, make model (pipeline model)

@@ -39,7 +39,7 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # ------------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
-export ASAP7_USE_VT           = LVT RVT
+export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0

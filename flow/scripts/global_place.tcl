@@ -1,7 +1,9 @@
 # ==============================================================================
 # global_place.tcl
-# Supplies and timing after global placement
+# Scan chains, supplies and timing after global placement
 # ==============================================================================
+
+source $::env(HOOK_DIR)/scan_stitch.tcl
 
 # Port buffering adds cells, which need their supply pins connected
 global_connect

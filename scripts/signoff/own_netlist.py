@@ -35,6 +35,9 @@ def prepare(netlist, copy):
     # function, so they are renamed to their RVT twins.
     text = re.sub(r"(_ASAP7_75t_)(SL|L)\b", r"\1R", text)
 
+    # Taps, fill and decaps have no function and no cell model
+    text = re.sub(r"^\s*(TAPCELL|FILLER|FILLERxp5|DECAP)\w*\s+\S+\s*\(\s*\);\s*$", "", text, flags=re.M)
+
     # The cell models have no delay, and the clock tree's buffers add delta
     # cycles only. A flop behind a deeper branch would then sample data that
     # a shallower flop has already changed, so every flop output is given a

@@ -69,6 +69,9 @@ def trace(chain, drivers, pins, aliases):
             flops += 1
             inverted ^= 1
             net = connections.get("SI", "")
+        elif cell.startswith("DLL") and pin == "Q":
+            # A lockup latch is open in the low phase and adds no shift cycle
+            net = connections.get("D", "")
         elif re.match(r"^(BUF|HB)", cell):
             net = connections.get("A", "")
         elif cell.startswith("INV"):
