@@ -90,7 +90,7 @@ The findings are listed in the following table.
      - Medium
      - D is fixed before the first tree. The tree builder clocks the macro
        pins D early, and the skew script adds D at each macro pin.
-     - clock tree run
+     - open: no clock tree has been built yet
    * - R8
      - 105 um less two 33.6 um macros and two 2 um halos leaves 33.8 um for
        the band, not 36 um. Channel rows of 10 um get no stock tap, so a
@@ -98,7 +98,7 @@ The findings are listed in the following table.
      - Medium
      - The band is stated as about 34 um, and the floorplan script taps
        each channel row.
-     - placement run
+     - run3 (check-floorplan and the early run's tap rule)
    * - R9
      - An ``ev_ready`` for each bank would depend on ``ev_data`` in the same
        cycle. With 445 ps in and 445 ps out, 186 ps remain for a path of
@@ -106,7 +106,8 @@ The findings are listed in the following table.
      - Medium
      - ``ev_ready`` comes from a flop, and the queue no longer stalls
        events.
-     - sign-off timing run
+     - open: ``ev_ready`` comes from a flop in the RTL, and the routed timing
+       run has not been made
    * - R10
      - A single-cycle fabric pulse is sampled by two core edges, and a
        single-cycle core pulse falls between fabric edges half the time.
@@ -125,7 +126,7 @@ The findings are listed in the following table.
        power.
      - Low
      - Clock wires use M5 to M7.
-     - clock tree run
+     - open: no clock tree has been built yet
    * - S1
      - A close reads the record in cycle 3 and looked up the queue in cycle
        5. If the context's queued entry merged into an event write or

@@ -25,9 +25,7 @@ OWN_TARGETS := own-four-state-reset own-four-state-reset-netlist own-scan-shift 
                own-clock-skew-latency own-clock-arrival-table own-slvt-share \
                own-hold-buffer-area own-utilization-floorplan own-clock-slew
 
-.PHONY: signoff own-checks own-checks-tests own-pending own-flow-lists $(OWN_TARGETS)
-
-signoff: own-checks
+.PHONY: own-checks own-checks-tests own-pending own-flow-lists $(OWN_TARGETS)
 
 # ------------------------------------------------------------------------------
 # Flow settings and Liberty lists
