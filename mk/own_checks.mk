@@ -20,10 +20,12 @@ OWN_CORNERS  := --corner slow=$(OWN_DIR)/libs_slow.txt --corner fast=$(OWN_DIR)/
 OWN_PARASITICS = $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
 OWN_RESULTS := four_state_reset four_state_reset_netlist scan_shift clock_skew clock_insertion \
-               clock_arrival_table slvt_share hold_buffer_area utilization_floorplan clock_slew
+               clock_arrival_table slvt_share hold_buffer_area utilization_floorplan clock_slew \
+               macro_delay_timing
 OWN_TARGETS := own-four-state-reset own-four-state-reset-netlist own-scan-shift \
                own-clock-skew-latency own-clock-arrival-table own-slvt-share \
-               own-hold-buffer-area own-utilization-floorplan own-clock-slew
+               own-hold-buffer-area own-utilization-floorplan own-clock-slew \
+               own-macro-delay-timing
 
 .PHONY: own-checks own-checks-tests own-pending own-flow-lists $(OWN_TARGETS)
 
@@ -69,6 +71,9 @@ own-utilization-floorplan: own-flow-lists
 
 own-clock-slew: own-flow-lists
 	$(OWN_SCRIPT)/clock_slew.py --odb $(OWN_FINAL_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
+
+own-macro-delay-timing: own-flow-lists
+	$(OWN_SCRIPT)/macro_delay_timing.py --odb $(OWN_FINAL_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
 
 own-pending:
 	@$(OWN_SCRIPT)/pending_rows.py --dir $(OWN_DIR) --expect $(OWN_RESULTS)
