@@ -32,9 +32,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan ci-place place place-image flow-clean FORCE
+.PHONY: all synth floorplan ci-place place place-image cts route final gds flow-clean FORCE
 
-all: place place-image
+all: place place-image gds
 
 # ------------------------------------------------------------------------------
 # Stage stamps
@@ -43,8 +43,10 @@ all: place place-image
 # A stamp holds the hash of its stage's input files and settings, and is
 # rewritten only when that hash changes. Stages depend on stamps rather than on
 # the inputs themselves, so a checkout that only touches dates reruns nothing.
+# A section runs to the next title, and the last one to the end of the file,
+# so the sections of the later stages stand ahead of Synthesis in config.mk.
 
-config_section = awk '/^\# [A-Z][a-z]+$$/ {keep = ($$2 == "$(1)")} keep' flow/config.mk
+config_section = awk '/^\# [A-Z][a-z]+( [a-z]+)*$$/ {keep = (substr($$0, 3) == "$(1)")} keep' flow/config.mk
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/scripts/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
@@ -53,10 +55,17 @@ FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/resize.tcl \
                    flow/scripts/timing_report.tcl
+CTS_INPUTS       = flow/scripts/cts_macro_lib.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                   flow/scripts/cts_fabric.tcl flow/scripts/timing_report.tcl $(FLOW_SDC)
+ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl flow/scripts/route_report.tcl
+FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)
 PLACE_SETTINGS     = $(shell openroad -version)
+CTS_SETTINGS       = $(MACRO_CLOCK_DELAY_SLOW) $(MACRO_CLOCK_DELAY_FAST) | $(shell openroad -version)
+ROUTE_SETTINGS     = $(shell openroad -version)
+FINAL_SETTINGS     = $(shell openroad -version) | $(shell klayout -v)
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -72,6 +81,12 @@ $(STAMP_DIR)/floorplan.sha: STAGE = FLOORPLAN
 $(STAMP_DIR)/floorplan.sha: SECTION = Floorplan
 $(STAMP_DIR)/place.sha:     STAGE = PLACE
 $(STAMP_DIR)/place.sha:     SECTION = Placement
+$(STAMP_DIR)/cts.sha:       STAGE = CTS
+$(STAMP_DIR)/cts.sha:       SECTION = Clock tree
+$(STAMP_DIR)/route.sha:     STAGE = ROUTE
+$(STAMP_DIR)/route.sha:     SECTION = Routing
+$(STAMP_DIR)/final.sha:     STAGE = FINAL
+$(STAMP_DIR)/final.sha:     SECTION = Finishing
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -119,6 +134,57 @@ $(FLOW_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/scripts/image.tcl
 	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $@) \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/image.tcl \
 	    > $(LOGS_DIR)/place_image.log 2>&1
+	@ls -l $@
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree builder reads the macro clock delay (Timberline-CSA Specification,
+# section 14) as the clock-tree path of the macro clock pins, from a copy of
+# the macro Liberty that only this stage loads. Later stages and sign-off
+# time the macros with the kit's own view.
+MACRO_CLOCK_DELAY_SLOW := 0.140
+MACRO_CLOCK_DELAY_FAST := 0.081
+MACRO_LIB              := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+CTS_LIB_DIR            := $(FLOW_DIR)/objects/cts
+
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
+	rm -f $(RESULTS_DIR)/4_*
+	mkdir -p $(CTS_LIB_DIR)
+	tclsh flow/scripts/cts_macro_lib.tcl $(MACRO_LIB) $(CTS_LIB_DIR)/macro_slow.lib $(MACRO_CLOCK_DELAY_SLOW)
+	tclsh flow/scripts/cts_macro_lib.tcl $(MACRO_LIB) $(CTS_LIB_DIR)/macro_fast.lib $(MACRO_CLOCK_DELAY_FAST)
+	$(ORFS) SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(abspath $(CTS_LIB_DIR))/macro_slow.lib' \
+	        FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(abspath $(CTS_LIB_DIR))/macro_fast.lib' \
+	        do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb $(STAMP_DIR)/route.sha
+	rm -f $(RESULTS_DIR)/5_*
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+final: $(RESULTS_DIR)/6_final.odb
+
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(STAMP_DIR)/final.sha
+	rm -f $(RESULTS_DIR)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
+	$(ORFS) do-gds
 	@ls -l $@
 
 flow-clean:

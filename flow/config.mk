@@ -35,6 +35,39 @@ export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The timing repair after the tree reads the flow constraints again, by the
+# name below, because the flow unsets SDC_FILE before it gets there.
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+export CLOCK_WIRE_LAYER       = M5
+export FABRIC_DELAY_CELL      = BUFx2_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                                -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export PRE_CTS_TCL  = $(HOOK_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export CLOCK_ROUTING_LAYERS = M5-M7
+
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/final_corners.tcl
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
