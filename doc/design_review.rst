@@ -90,7 +90,7 @@ The findings are listed in the following table.
      - Medium
      - D is fixed before the first tree. The tree builder clocks the macro
        pins D early, and the skew script adds D at each macro pin.
-     - open: no clock tree has been built yet
+     - cts1 (skew still missed: 114.8 ps at the slow corner)
    * - R8
      - 105 um less two 33.6 um macros and two 2 um halos leaves 33.8 um for
        the band, not 36 um. Channel rows of 10 um get no stock tap, so a
@@ -126,7 +126,7 @@ The findings are listed in the following table.
        power.
      - Low
      - Clock wires use M5 to M7.
-     - open: no clock tree has been built yet
+     - cts1 (clock nets assigned to M5 to M7 at global route)
    * - S1
      - A close reads the record in cycle 3 and looked up the queue in cycle
        5. If the context's queued entry merged into an event write or
@@ -145,7 +145,8 @@ The findings are listed in the following table.
      - High
      - A timing run with D in the macro's clock arcs, on the final
        parasitics, at both corners.
-     - open
+     - own check macro_delay_timing on cts1: fails (-52.5 ps setup slow,
+       -45.3 ps hold fast), open
    * - S3
      - One hot context streaming in one bank writes its record high word in
        every cycle, so no entry of another context in that bank can drain.

@@ -11,10 +11,11 @@ Timberline-CSA Runs
 ===========
 
 Every run below was made at 1.111 ns on ``clk_core`` and 2.222 ns on
-``clk_fabric`` with the full RTL. Timing is at the slow corner with ideal
-clocks and parasitics estimated from placement, so hold is not yet
-measured. The table lists the stage reached and the main figures of each
-run.
+``clk_fabric`` with the full RTL. Setup is at the slow corner. Up to
+placement the clocks are ideal and hold is not measured. From the clock
+tree on, clocks are propagated, hold is the worst of both corners and the
+parasitics are estimated from placement (clock tree) or from the global
+route. The table lists the stage reached and the main figures of each run.
 
 =========  ============  ========  ===========  ======  ==============  =====  ============  =========================
 Run        Stage         WNS (ps)  TNS (ps)     Hold    Overflow        DRC    Cell area     Decision
@@ -24,11 +25,13 @@ place2     placement     -231.8    -142,125     n/a     not recorded    n/a    n
 place3     placement     -29.6     -2,753       n/a     not recorded    n/a    not recorded  SLVT added to the Vt list
 hier1      placement     -16.7     -50.4        n/a     1.64% tiles     n/a    7,066 um2     rejected
 run3       placement     -11.4     -69.8        n/a     1.60% tiles     n/a    6,617 um2     taken as the trial netlist
+cts1       clock tree    -1.8      -8.3         +6.6    n/a             n/a    7,225 um2     skew and insertion missed
+cts1       global route  -22.0     -938.9       -0.5    0               n/a    7,354 um2     detailed route started
 =========  ============  ========  ===========  ======  ==============  =====  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
-after placement for hier1 and run3 and at synthesis for place1. No run has reached the clock tree, so hold, DRC
-and routed figures are not available yet.
+after the stage for hier1, run3 and cts1 and at synthesis for place1. No
+run has finished detailed routing, so no DRC count exists yet.
 
 2 Records
 =========
@@ -39,3 +42,4 @@ The records of the deciding runs are in the same folder:
 * ``place2.rst``: record lookup and clamp rows behind the write data
 * ``hier1.rst``: hierarchical synthesis, rejected
 * ``run3.rst``: trial netlist with scan chains stitched
+* ``cts1.rst``: first clock tree and global route

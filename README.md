@@ -16,9 +16,10 @@ the record macros along the north edge and the history macros along the
 south edge, the bank slices in the middle band, ingress and registers to
 the west, and the close merge, rate engine and weight lanes to the east.
 
-**Status: not signed off.** The design is placed (run3) and has no clock
-tree or routing yet, so every layout, timing and deck check of the sign-off
-command is open and listed in `signoff/pending`.
+**Status: not signed off.** The design is placed (run3) and has a first
+clock tree and global route (cts1). Detailed routing, the GDS and the whole
+sign-off run are not done yet, so every layout, timing and deck check of the
+sign-off command is open and listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -27,8 +28,8 @@ Figures come from the run or test named beside them, at commit
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | placed slow-corner WNS -11.4 ps, ideal clocks, before setup repair | run3 |
-| Fabric clock | 2.222 ns | met at placement | run3 |
+| Core clock | 1.111 ns | placed slow-corner WNS -11.4 ps with ideal clocks (run3), -22.0 ps after global route (cts1) | run3, cts1 |
+| Fabric clock | 2.222 ns | met after global route | cts1 |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
@@ -36,11 +37,12 @@ Figures come from the run or test named beside them, at commit
 | Starting utilization | 53% | 52.9% at the floorplan | run3, check-floorplan |
 | SLVT share of cells | at most 32% | 12.5% | run3 |
 | Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch | run3, check-floorplan |
-| Clock skew, macro delay included | at most 80 ps | not measured (no tree) | open |
-| Insertion delay | at most 350 ps | not measured (no tree) | open |
-| Hold buffers | under 10% of cell area | not measured (no hold repair) | open |
+| Clock skew, macro delay included | at most 80 ps | 114.8 ps slow, 122.6 ps fast (missed) | cts1 |
+| Insertion delay | at most 350 ps | 509.4 ps slow, 347.2 ps fast on clk_core (missed) | cts1 |
+| Hold buffers | under 10% of cell area | 4.25% after the clock tree | cts1 |
 | Static IR drop | at most 3% per rail | not measured | open |
-| Setup and hold, SS and FF, 5% OCV | no violation | not measured (no routed layout) | open |
+| Setup and hold, SS and FF, 5% OCV | no violation | -22.0 ps setup (slow), -0.5 ps hold (fast) at global route, not extracted | cts1 |
+| Setup and hold with D in the macro arcs | no violation | -52.5 ps setup (slow), -45.3 ps hold (fast) at the clock tree | cts1, own check |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command (`signoff run signoff/csa.toml --only
@@ -74,7 +76,7 @@ counts as signed off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: bench, mutants and coverage by `signoff`, flow to global placement, checks of the placed design and their fault tests, early sign-off |
-| `make` | synthesis, floorplan and placement, with the layout picture |
+| `make` | synthesis to GDS, with the layout picture of the placement |
 | `make bench` | the twelve bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml` and the own checks |
@@ -85,11 +87,13 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* No clock tree, routing or GDS yet. The tree must clock the macro pins
-  D = 140 ps (slow corner) ahead of the flops, as the specification states.
-* Setup and hold with D in the macro arcs (second review, case 2) are not
-  run. Sign-off times the macros with the kit's Liberty, which has no
-  internal clock delay.
+* No detailed route, GDS or whole sign-off run yet.
+* The first clock tree misses skew (114.8 ps) and insertion delay
+  (509.4 ps) at the slow corner (cts1).
+* With D in the macro arcs, macro-to-flop setup and flop-to-macro hold fail
+  (second review, case 2). Sign-off times the macros with the kit's
+  Liberty, which has no internal clock delay, so only the project's own
+  check shows this.
 * Two contexts that alternate in one bank can still saturate its write
   port, and their closes are then deferred for as long as the pattern
   lasts (specification 7.3, contention).
