@@ -34,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan ci-place place place-image cts route final gds flow-clean FORCE
 
-all: place place-image gds
+all: place place-image gds handoff
 
 # ------------------------------------------------------------------------------
 # Stage stamps
@@ -55,7 +55,7 @@ FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/resize.tcl \
                    flow/scripts/timing_report.tcl
-CTS_INPUTS       = flow/scripts/cts_macro_lib.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+CTS_INPUTS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_balance.tcl \
                    flow/scripts/cts_fabric.tcl flow/scripts/timing_report.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl flow/scripts/route_report.tcl
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
@@ -63,7 +63,7 @@ FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)
 PLACE_SETTINGS     = $(shell openroad -version)
-CTS_SETTINGS       = $(MACRO_CLOCK_DELAY_SLOW) $(MACRO_CLOCK_DELAY_FAST) | $(shell openroad -version)
+CTS_SETTINGS       = $(shell openroad -version)
 ROUTE_SETTINGS     = $(shell openroad -version)
 FINAL_SETTINGS     = $(shell openroad -version) | $(shell klayout -v)
 
@@ -140,25 +140,11 @@ $(FLOW_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/scripts/image.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The tree builder reads the macro clock delay (Timberline-CSA Specification,
-# section 14) as the clock-tree path of the macro clock pins, from a copy of
-# the macro Liberty that only this stage loads. Later stages and sign-off
-# time the macros with the kit's own view.
-MACRO_CLOCK_DELAY_SLOW := 0.140
-MACRO_CLOCK_DELAY_FAST := 0.081
-MACRO_LIB              := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-CTS_LIB_DIR            := $(FLOW_DIR)/objects/cts
-
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
 	rm -f $(RESULTS_DIR)/4_*
-	mkdir -p $(CTS_LIB_DIR)
-	tclsh flow/scripts/cts_macro_lib.tcl $(MACRO_LIB) $(CTS_LIB_DIR)/macro_slow.lib $(MACRO_CLOCK_DELAY_SLOW)
-	tclsh flow/scripts/cts_macro_lib.tcl $(MACRO_LIB) $(CTS_LIB_DIR)/macro_fast.lib $(MACRO_CLOCK_DELAY_FAST)
-	$(ORFS) SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(abspath $(CTS_LIB_DIR))/macro_slow.lib' \
-	        FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(abspath $(CTS_LIB_DIR))/macro_fast.lib' \
-	        do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts do-4_cts
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -196,11 +196,26 @@ measured).
 Both clock pins enter at the north edge. The core tree is built from the
 die centre. ``clk_core`` is routed from its pin 52.5 um south to the root on
 M7 under the non-default rule, and the tree then serves all core flops and
-the 32 macro clock pins. The macro pins are on the same tree as the flops
-around them, but each is clocked D earlier than those flops, so that its
-internal clock lines up with them. The tree builder gets D as the clock-tree
-path of the macro clock pins in a run-time copy of the macro Liberty.
+the 32 macro clock pins. Each macro pin is clocked D earlier than the flops,
+so that its internal clock lines up with them.
 
+The tree is built in three steps:
+
+1. The macro clock pins are taken off the clock net, and the tree builder
+   builds the register tree through the clock gates. Left to itself, it
+   balances the macros as a tree of their own and pads the register branch
+   with delay buffers to its own latency estimate, which put 150 ps of
+   buffers ahead of every register in the first tree (run cts1).
+2. The builder's delay buffers are removed, and every leaf net earlier than
+   60 ps below the latest register gets BUFx12 buffers in series at its
+   driver, first for a whole gated branch at the clock gate's output, then
+   for each leaf.
+3. Each macro gets a BUFx12 at its clock pins, fed from the ungated tree net
+   whose arrival leaves the pins closest below the register mean less D,
+   and is then delayed in steps of one buffer up to that target.
+
+The balance uses the slow corner and the placement wire estimate with the
+clock wires on M5.
 The clock tree must meet the following limits at the slow and fast corners.
 
 ==========================================  ==========  ===================

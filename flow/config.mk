@@ -44,7 +44,15 @@ export FLOW_SDC_FILE := $(SDC_FILE)
 
 export CLOCK_WIRE_LAYER       = M5
 export FABRIC_DELAY_CELL      = BUFx2_ASAP7_75t_L
+
+# Macro clock delay D at the slow corner (ps), from the specification
+export MACRO_CLOCK_DELAY_SLOW = 140
+export CLOCK_BALANCE_CELL     = BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_STEP     = 25
+export CLOCK_BALANCE_WINDOW   = 60
+export CLOCK_TAP_PS_PER_UM    = 0.5
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

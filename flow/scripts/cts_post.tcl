@@ -1,9 +1,13 @@
 # ==============================================================================
 # cts_post.tcl
-# Fabric delay, timing repair and root rule after the tree
+# Tree balance, timing repair and root rule after the tree
 # ==============================================================================
 
+source $::env(HOOK_DIR)/cts_balance.tcl
 source $::env(HOOK_DIR)/cts_fabric.tcl
+
+# The balance and fabric buffers stand at their drivers until legalized
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints with the built tree

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
   switch -- $root {
     clk_core   { lappend core_flops $inst }
     clk_fabric { lappend fabric_flops $inst }
-    default    { utl::error FLW 911 "[$inst getName] has no clock root on clk_core or clk_fabric." }
+    default    { utl::error FLW 950 "[$inst getName] has no clock root on clk_core or clk_fabric." }
   }
 }
 
@@ -157,4 +157,4 @@ foreach net [lsort -unique $old_port_nets] {
 
 global_connect
 
-utl::info FLW 912 "Stitched $total scan flops into $chain_count chains of $shortest to [expr {$shortest + ($longer > 0)}], with $lockups lockup latch."
+utl::info FLW 951 "Stitched $total scan flops into $chain_count chains of $shortest to [expr {$shortest + ($longer > 0)}], with $lockups lockup latch."

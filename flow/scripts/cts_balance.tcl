@@ -1,0 +1,299 @@
+# ==============================================================================
+# cts_balance.tcl
+# Core tree balance and macro clock taps
+# ==============================================================================
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set ::to_ps [expr { [sta::unit_scale time] / 1e-12 }]
+
+proc driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input { inst } {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock port above a tree net, and whether a clock gate lies between
+proc tree_root { net } {
+  set gated 0
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [list [[lindex $bterms 0] getName] $gated]
+    }
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    if { [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      set gated 1
+    }
+    set net [clock_input [$driver getInst]]
+  }
+  return [list "" $gated]
+}
+
+proc is_register_clock { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { ![$master isBlock] && [[$iterm getMTerm] getName] == "CLK" \
+                 && ![string match ICG* [$master getName]] }]
+}
+
+proc arrival_ps { iterm } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr { [get_property $pin arrival_max_rise] * $::to_ps }]
+}
+
+proc location_um { inst } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+
+# Nets of one clock that drive register clock pins, with their arrival range
+proc leaf_arrivals { port } {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if { [is_register_clock $iterm] } {
+        lappend arrivals [arrival_ps $iterm]
+      }
+    }
+    if { $arrivals != {} && [lindex [tree_root $net] 0] == $port } {
+      dict set leaves [$net getName] [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  return $leaves
+}
+
+proc spread_line { leaves } {
+  set early {}
+  set late  {}
+  dict for {net range} $leaves {
+    lappend early [lindex $range 0]
+    lappend late  [lindex $range 1]
+  }
+  return [format "%d leaves, %.1f to %.1f ps" [dict size $leaves] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# Buffers in series at the driver of a net
+proc delay_net { net_name count } {
+  set net  [[ord::get_db_block] findNet $net_name]
+  set location [location_um [[driver_iterm $net] getInst]]
+  for { set index 0 } { $index < $count } { incr index } {
+    set name "clkbal_$::balance_count"
+    insert_buffer -net $net_name -buffer_cell $::env(CLOCK_BALANCE_CELL) -location $location \
+      -buffer_name $name -net_name ${name}_net
+    incr ::balance_count
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Builder delay buffers
+# ------------------------------------------------------------------------------
+
+# The tree builder pads branches to its own latency estimate, which left the
+# core registers up to 150 ps later than their deepest branch needs. Its delay
+# buffers come out, and the branches are balanced again by measured arrival.
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf_* [$inst getName]] } {
+    continue
+  }
+  set input  [clock_input $inst]
+  set output [[$inst findITerm Y] getNet]
+  if { [lindex [tree_root $input] 0] != "clk_core" } {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 973 "Removed $removed builder delay buffers, core tree [spread_line $leaves]."
+
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# Leaves earlier than the window below the latest leaf get buffers in series,
+# first at their clock gate's output for a whole gated branch, then at the
+# leaf's own driver.
+set ::balance_count 0
+set step   $::env(CLOCK_BALANCE_STEP)
+set window $::env(CLOCK_BALANCE_WINDOW)
+set latest 0.0
+dict for {net range} $leaves {
+  set latest [expr { max($latest, [lindex $range 1]) }]
+}
+set floor [expr { $latest - $window }]
+
+set branches [dict create]
+dict for {net range} $leaves {
+  set node [$block findNet $net]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [driver_iterm $node]
+    if { $driver == "NULL" || [[$driver getInst] getMaster] == "NULL" } {
+      break
+    }
+    if { [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      dict lappend branches [$node getName] $range
+      break
+    }
+    set node [clock_input [$driver getInst]]
+    if { $node == "NULL" } {
+      break
+    }
+  }
+}
+set added 0
+dict for {net ranges} $branches {
+  set early [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]]
+  set late  [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
+  set count [expr { min(int(($latest - $late) / $step), int(ceil(($floor - $early) / $step))) }]
+  if { $count > 0 } {
+    delay_net $net $count
+    incr added $count
+  }
+}
+estimate_parasitics -placement
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 974 "Gated branches took $added buffers, core tree [spread_line $leaves]."
+
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set added 0
+  dict for {net range} $leaves {
+    lassign $range early late
+    set count [expr { min(int(($latest - $late) / $step + 0.3), int(ceil(($floor - $early) / $step))) }]
+    if { $count > 0 } {
+      delay_net $net $count
+      incr added $count
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals clk_core]
+  utl::info FLW 975 "Leaf pass $pass took $added buffers, core tree [spread_line $leaves]."
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock taps
+# ------------------------------------------------------------------------------
+
+# The macros left the tree builder's view, since it balances them as a tree of
+# their own. Each macro gets its own buffer at its clock pins, fed from the
+# ungated core tree net whose arrival puts the pins D ahead of the registers.
+set total 0.0
+set count 0
+dict for {net range} $leaves {
+  set total [expr { $total + [lindex $range 0] + [lindex $range 1] }]
+  incr count 2
+}
+set mean   [expr { $total / $count }]
+set target [expr { $mean - $::env(MACRO_CLOCK_DELAY_SLOW) }]
+
+set taps {}
+foreach net [$block getNets] {
+  set driver [driver_iterm $net]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [tree_root $net] port gated
+  if { $port != "clk_core" || $gated } {
+    continue
+  }
+  set arrival [arrival_ps [[$driver getInst] findITerm Y]]
+  if { $arrival < $target } {
+    lappend taps [list [$net getName] $arrival {*}[location_um [$driver getInst]]]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+set tap_count 0
+set tap_plan  {}
+foreach iterm $::macro_clock_iterms {
+  set macro [$iterm getInst]
+  if { [dict exists $tap_plan $macro] } {
+    dict with tap_plan $macro {
+      lappend pins $iterm
+    }
+    continue
+  }
+  set box [$iterm getBBox]
+  set x   [expr { double([$box xCenter]) / $dbu }]
+  set y   [expr { double([$box yCenter]) / $dbu }]
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap tap_net arrival tap_x tap_y
+    set expected [expr { $arrival + $::env(CLOCK_TAP_PS_PER_UM) * (abs($tap_x - $x) + abs($tap_y - $y)) }]
+    set score [expr { $expected <= $target - $step ? $target - $expected : 1e6 + $expected }]
+    if { $nearest == "" || $score < [lindex $nearest 1] } {
+      set nearest [list $tap_net $score]
+    }
+  }
+  set name "clktap_$tap_count"
+  incr tap_count
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  $inst setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [$block findNet [lindex $nearest 0]]
+  [$inst findITerm Y] connect $net
+  dict set tap_plan $macro [dict create pins [list $iterm] net ${name}_net]
+}
+dict for {macro plan} $tap_plan {
+  foreach iterm [dict get $plan pins] {
+    $iterm connect [$block findNet [dict get $plan net]]
+  }
+}
+estimate_parasitics -placement
+
+# Each tap is delayed in steps up to its target
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set added 0
+  dict for {macro plan} $tap_plan {
+    set arrival [arrival_ps [lindex [dict get $plan pins] 0]]
+    set count [expr { int(round(($target - $arrival) / $step)) }]
+    if { $count > 0 } {
+      delay_net [dict get $plan net] $count
+      incr added $count
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+set worst 0.0
+foreach iterm $::macro_clock_iterms {
+  set worst [expr { max($worst, abs([arrival_ps $iterm] - $target)) }]
+}
+utl::info FLW 976 [format "Macro clock pins within %.1f ps of %.1f ps, register mean %.1f ps." $worst $target $mean]
