@@ -38,11 +38,13 @@ report_slow_timing 4_1_cts
 # Root wiring rule
 # ------------------------------------------------------------------------------
 
-# Double width and spacing on the clock layers. The rule goes on after repair,
-# because repair_timing can stop on a net that carries one (ODB-0445).
+# Double width and spacing on M6 and M7. The rule goes on after repair,
+# because repair_timing can stop on a net that carries one (ODB-0445). M5 keeps
+# its own width, since the double-width M5 wires of cts1 left 18 Rect Only
+# violations at their joins that detailed routing never cleared.
 create_ndr -name clock_root \
-  -width   {M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M5 0.048 M6 0.064 M7 0.064}
+  -width   {M6 0.064 M7 0.064} \
+  -spacing {M6 0.064 M7 0.064}
 
 # Root nets run from each clock port to the first buffer and on to its loads
 set block [ord::get_db_block]
