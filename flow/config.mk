@@ -51,6 +51,7 @@ export CLOCK_BALANCE_CELL     = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_STEP     = 25
 export CLOCK_BALANCE_WINDOW   = 60
 export CLOCK_TAP_PS_PER_UM    = 0.5
+export CLOCK_GATE_TILE        = 50
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \

@@ -208,7 +208,8 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 
 # The macros left the tree builder's view, since it balances them as a tree of
 # their own. Each macro gets its own buffer at its clock pins, fed from the
-# ungated core tree net whose arrival puts the pins D ahead of the registers.
+# ungated core tree net whose arrival puts the pins closest below D ahead of
+# the register mean, and is then delayed in steps up to that target.
 set total 0.0
 set count 0
 dict for {net range} $leaves {
@@ -251,20 +252,33 @@ foreach iterm $::macro_clock_iterms {
   set nearest ""
   foreach tap $taps {
     lassign $tap tap_net arrival tap_x tap_y
-    set expected [expr { $arrival + $::env(CLOCK_TAP_PS_PER_UM) * (abs($tap_x - $x) + abs($tap_y - $y)) }]
-    set score [expr { $expected <= $target - $step ? $target - $expected : 1e6 + $expected }]
+    set expected [expr { $arrival + 2 * $step + $::env(CLOCK_TAP_PS_PER_UM) * (abs($tap_x - $x) + abs($tap_y - $y)) }]
+    set score [expr { $expected <= $target ? $target - $expected : 1e6 + $expected }]
     if { $nearest == "" || $score < [lindex $nearest 1] } {
       set nearest [list $tap_net $score]
     }
   }
   set name "clktap_$tap_count"
   incr tap_count
+  set tap_net [$block findNet [lindex $nearest 0]]
+  set feed    [odb::dbNet_create $block ${name}_feed]
+  $feed setSigType CLOCK
+  set net     [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+
+  # A buffer beside the tap's driver takes the long wire, so that the tree
+  # net it leaves carries one input pin more and no wire to the macro
+  set source [odb::dbInst_create $block $buffer_master ${name}_source]
+  lassign [[[driver_iterm $tap_net] getInst] getLocation] tap_x tap_y
+  $source setLocation $tap_x $tap_y
+  $source setPlacementStatus PLACED
+  [$source findITerm A] connect $tap_net
+  [$source findITerm Y] connect $feed
+
   set inst [odb::dbInst_create $block $buffer_master $name]
   $inst setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect [$block findNet [lindex $nearest 0]]
+  [$inst findITerm A] connect $feed
   [$inst findITerm Y] connect $net
   dict set tap_plan $macro [dict create pins [list $iterm] net ${name}_net]
 }
@@ -296,4 +310,5 @@ set worst 0.0
 foreach iterm $::macro_clock_iterms {
   set worst [expr { max($worst, abs([arrival_ps $iterm] - $target)) }]
 }
-utl::info FLW 976 [format "Macro clock pins within %.1f ps of %.1f ps, register mean %.1f ps." $worst $target $mean]
+utl::info FLW 976 [format "Macro clock pins within %.1f ps of %.1f ps, register mean %.1f ps, core tree %s." \
+  $worst $target $mean [spread_line [leaf_arrivals clk_core]]]

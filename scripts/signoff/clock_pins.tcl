@@ -32,8 +32,11 @@ if {[info exists ::env(OWN_SPEF)] && $::env(OWN_SPEF) ne ""} {
   read_spef $::env(OWN_SPEF)
   puts "OWN_PARASITICS spef $::env(OWN_SPEF)"
 } else {
+  # Clock wires are estimated on M5, the lowest of their routing layers, as
+  # the flow's clock tree stage does
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "OWN_PARASITICS estimated from placement"
+  puts "OWN_PARASITICS estimated from placement, clock wires on M5"
 }
 
 # Properties are read only once the timing graph is built

@@ -61,7 +61,7 @@ except CannotRun as problem:
         own_result.write(name, figure, None, None, False, f"cannot run: {problem}")
     sys.exit(2)
 
-source = f"{args.odb}, " + ("SPEF " + args.spef if args.spef else "parasitics estimated from placement")
+source = f"{args.odb}, " + ("SPEF " + args.spef if args.spef else "parasitics estimated from placement, clock wires on M5")
 missed_skew = [f"{key} at {value} ps" for key, value in skew.items() if value > SKEW_LIMIT_PS]
 missed_insertion = [f"{key} at {value} ps" for key, value in insertion.items() if value > INSERTION_LIMIT_PS]
 status = own_result.write("clock_skew", "clock skew with macro delay (ps)", skew, SKEW_LIMIT_PS,

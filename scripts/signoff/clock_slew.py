@@ -72,7 +72,7 @@ def measure(modes):
                     missed.append(f"{row['pin']} {slew:.1f} ps over {limit:g} ps ({key})")
     if not worst:
         raise CannotRun(f"no clock-tree pin of a limited clock found in {args.odb}")
-    detail = [f"{args.odb}, " + ("SPEF " + args.spef if args.spef else "parasitics estimated from placement")]
+    detail = [f"{args.odb}, " + ("SPEF " + args.spef if args.spef else "parasitics estimated from placement, clock wires on M5")]
     detail += [f"{key}: worst {value:.1f} ps" for key, value in sorted(worst.items())]
     detail += missed[:20]
     if missed:

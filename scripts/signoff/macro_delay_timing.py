@@ -195,6 +195,7 @@ source $::env(OWN_LAYER_RC)
 if {$::env(OWN_SPEF) ne ""} {
   read_spef $::env(OWN_SPEF)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -353,7 +354,7 @@ def measure():
     delay = delays()
     work = os.path.join(own_result.OUT_DIR, NAME)
 
-    parasitics = f"SPEF {args.spef}" if args.spef else "parasitics estimated from placement"
+    parasitics = f"SPEF {args.spef}" if args.spef else "parasitics estimated from placement, clock wires on M5"
     clocks = ("ideal clocks because the database has no clock tree, so the macro pins are not yet "
               "clocked D early and the slack is no sign-off figure" if args.ideal_clocks
               else "propagated clocks")
