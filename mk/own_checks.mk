@@ -7,12 +7,16 @@ OWN_DIR    := build/own
 OWN_SCRIPT := python3 scripts/signoff
 
 OWN_FLOORPLAN_ODB ?= $(RESULTS_DIR)/2_floorplan.odb
-OWN_CTS_ODB       ?= $(RESULTS_DIR)/4_cts.odb
 OWN_FINAL_ODB     ?= $(RESULTS_DIR)/6_final.odb
+OWN_CLOCK_ODB     ?= $(OWN_FINAL_ODB)
 OWN_FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
 OWN_SCAN_NETLIST  ?= $(OWN_FINAL_NETLIST)
 OWN_FLOW_LOGS     ?= $(LOGS_DIR)
-OWN_SPEF          ?=
+
+# Figures on the final layout read its extracted parasitics. An empty
+# OWN_SPEF, with OWN_CLOCK_ODB at the clock-tree database, gives the
+# placement estimate instead.
+OWN_SPEF          ?= $(RESULTS_DIR)/6_final.spef
 
 OWN_SETTINGS := FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                 MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
@@ -55,10 +59,10 @@ own-scan-shift:
 	$(OWN_SCRIPT)/scan_shift.py --netlist $(OWN_SCAN_NETLIST)
 
 own-clock-skew-latency: own-flow-lists
-	$(OWN_SCRIPT)/clock_skew_latency.py --odb $(OWN_CTS_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
+	$(OWN_SCRIPT)/clock_skew_latency.py --odb $(OWN_CLOCK_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
 
 own-clock-arrival-table: own-flow-lists
-	$(OWN_SCRIPT)/clock_arrival_table.py --odb $(OWN_CTS_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
+	$(OWN_SCRIPT)/clock_arrival_table.py --odb $(OWN_CLOCK_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
 
 own-slvt-share:
 	$(OWN_SCRIPT)/slvt_share.py --odb $(OWN_FINAL_ODB)

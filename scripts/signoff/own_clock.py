@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import csv
+import hashlib
 import os
 
 import own_result
@@ -39,7 +40,10 @@ def clock_pins(odb, corner, libs, sdc, spef=None, timeout=3600):
     if spef:
         own_result.require_file(spef, "parasitics")
     work = os.path.join(own_result.OUT_DIR, "clock_pins")
-    stem = f"{os.path.basename(odb).rsplit('.', 1)[0]}_{os.path.basename(sdc).rsplit('.', 1)[0]}_{corner}"
+    # Databases of different runs share file names, so the key holds the paths
+    key = "\n".join([os.path.abspath(odb), os.path.abspath(sdc), os.path.abspath(spef or ""), corner] + libs)
+    digest = hashlib.sha256(key.encode()).hexdigest()[:12]
+    stem = f"{os.path.basename(odb).rsplit('.', 1)[0]}_{os.path.basename(sdc).rsplit('.', 1)[0]}_{corner}_{digest}"
     table = os.path.join(work, stem + ".tsv")
     log = os.path.join(work, stem + ".log")
     inputs = [odb, sdc, PIN_SCRIPT] + ([spef] if spef else [])
