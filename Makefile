@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan ci-place place place-image cts route final gds flow-clean FORCE
+.PHONY: all synth floorplan ci-place place place-image cts route eco final gds flow-clean FORCE
 
 all: place place-image gds handoff
 
@@ -58,6 +58,7 @@ PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl fl
 CTS_INPUTS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_balance.tcl \
                    flow/scripts/cts_fabric.tcl flow/scripts/timing_report.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl flow/scripts/route_report.tcl
+ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
@@ -65,6 +66,7 @@ FLOORPLAN_SETTINGS = $(shell openroad -version)
 PLACE_SETTINGS     = $(shell openroad -version)
 CTS_SETTINGS       = $(shell openroad -version)
 ROUTE_SETTINGS     = $(shell openroad -version)
+ECO_SETTINGS       = $(shell openroad -version)
 FINAL_SETTINGS     = $(shell openroad -version) | $(shell klayout -v)
 
 $(STAMP_DIR)/%.sha: FORCE
@@ -85,6 +87,8 @@ $(STAMP_DIR)/cts.sha:       STAGE = CTS
 $(STAMP_DIR)/cts.sha:       SECTION = Clock tree
 $(STAMP_DIR)/route.sha:     STAGE = ROUTE
 $(STAMP_DIR)/route.sha:     SECTION = Routing
+$(STAMP_DIR)/eco.sha:       STAGE = ECO
+$(STAMP_DIR)/eco.sha:       SECTION = Repair after routing
 $(STAMP_DIR)/final.sha:     STAGE = FINAL
 $(STAMP_DIR)/final.sha:     SECTION = Finishing
 
@@ -150,12 +154,24 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
 # Routing
 # ------------------------------------------------------------------------------
 
-route: $(RESULTS_DIR)/5_route.odb
+route: $(RESULTS_DIR)/5_2_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb $(STAMP_DIR)/route.sha
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/4_cts.odb $(STAMP_DIR)/route.sha
 	rm -f $(RESULTS_DIR)/5_*
 	$(ORFS) do-5_1_grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+
+# ------------------------------------------------------------------------------
+# Repair after routing
+# ------------------------------------------------------------------------------
+
+# The repair runs on the routed database, with extracted parasitics, in the
+# hook ahead of the filler cells (flow/scripts/eco.tcl).
+eco: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
+	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -66,9 +66,19 @@ export POST_CTS_TCL = $(HOOK_DIR)/cts_post.tcl
 # ------------------------------------------------------------------------------
 
 export CLOCK_ROUTING_LAYERS = M5-M7
+export ROUTE_CLOCK_SLEW     = 55
+export CLOCK_LEAF_TILE      = 25
+export ROUTE_SLEW_MARGIN    = 10
+export ROUTE_HOLD_MARGIN    = 20
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl
+
+# ------------------------------------------------------------------------------
+# Repair after routing
+# ------------------------------------------------------------------------------
+
+export PRE_FILLCELL_TCL = $(HOOK_DIR)/eco.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing
