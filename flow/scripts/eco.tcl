@@ -43,7 +43,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# A cell swap marks its nets for the global router, which must be set up
+# for that, or the swap stops on a null router. Its guides are not used again.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100
+global_route -end_incremental -allow_congestion
 
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
