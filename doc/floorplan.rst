@@ -157,7 +157,7 @@ Layers     Use
 M1, M2     cell pins and follow-pin rails, signals on M2 outside cells
 M3 to M7   signals, over the macros only M5 to M7 (the macro blocks
            M1 to M4)
-M5 to M7   clock wires, with a non-default rule at the root
+M5 to M7   clock wires, with double spacing at the root
 M5, M6     power straps
 M8, M9     power mesh only
 =========  ========================================================
@@ -199,23 +199,35 @@ M7 under the non-default rule, and the tree then serves all core flops and
 the 32 macro clock pins. Each macro pin is clocked D earlier than the flops,
 so that its internal clock lines up with them.
 
-The tree is built in three steps:
+The tree is built in the following steps:
 
-1. The macro clock pins are taken off the clock net, and the tree builder
-   builds the register tree through the clock gates. Left to itself, it
-   balances the macros as a tree of their own and pads the register branch
-   with delay buffers to its own latency estimate, which put 150 ps of
-   buffers ahead of every register in the first tree (run cts1).
-2. The builder's delay buffers are removed, and every leaf net earlier than
+1. The macro clock pins are taken off the clock net. Left to itself, the
+   tree builder balances the macros as a tree of their own and pads the
+   register branch with delay buffers to its own latency estimate, which put
+   150 ps of buffers ahead of every register in the first tree (run cts1).
+2. A clock gate whose registers spread over more than one 50 um tile gets a
+   clone for each tile that holds its registers, at the centre of those
+   registers, with the same clock and enables. The gates of the rate
+   engine's last stages serve registers across the whole die.
+3. The tree builder builds the register tree through the gates, with sink
+   clusters of at most 12 registers within 25 um.
+4. The builder's delay buffers are removed, and every leaf net earlier than
    60 ps below the latest register gets BUFx12 buffers in series at its
-   driver, first for a whole gated branch at the clock gate's output, then
-   for each leaf.
-3. Each macro gets a BUFx12 at its clock pins, fed from the ungated tree net
-   whose arrival leaves the pins closest below the register mean less D,
-   and is then delayed in steps of one buffer up to that target.
+   driver, first for a whole gated branch at the gate's output, then for
+   each leaf.
+5. Each macro gets a BUFx12 at its clock pins, fed by a second BUFx12 beside
+   the ungated tree net whose arrival leaves the pins closest below the
+   register mean less D, and is then delayed in steps of one buffer up to
+   that target. The second buffer keeps the long wire to the macro off the
+   tree net.
+6. Before global routing, a leaf whose registers see a clock edge slower
+   than 55 ps at the slow corner gets a buffer for each 25 um tile of its
+   registers, and its dummy loads are removed. The root nets get a rule of
+   double spacing at the default width.
 
 The balance uses the slow corner and the placement wire estimate with the
-clock wires on M5.
+clock wires on M5. The deck allows no wire width of an even multiple of the
+minimum on M4 to M7 and no bend, so the root rule widens no wire.
 The clock tree must meet the following limits at the slow and fast corners.
 
 ==========================================  ==========  ===================

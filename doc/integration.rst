@@ -237,21 +237,28 @@ The views below are built from the final routed database.
 ======================
 
 The clock arrival table lets the chip team check the macros' clocking
-against the flops around them. It lists the 32 macro clock pins (``rclk`` and
-``wclk`` of the 16 macros) and each flop that drives a macro input or takes
-its read data. A script of the project measures it on the routed database
-(to be measured). Its columns are given below.
+against the flops around them. For each of the 32 macro clock pins (``rclk``
+and ``wclk`` of the 16 macros) it lists the pin and its 8 nearest flops on
+the same clock, at the slow and fast corners, measured on the routed
+database with its extracted parasitics (``make handoff`` writes
+``clock_arrival_table.csv`` and a summary ``clock_arrival_table.rst``). The
+columns of the full table are given below.
 
-===================  ======================================================
-Column               Content
-===================  ======================================================
-Corner               slow or fast
-Pin                  instance and pin name
-Kind                 macro clock pin, or flop
-Bank                 bank of the macro or of the flop's slice
-Arrival              clock arrival at the pin (ps)
-Internal arrival     arrival plus D for a macro pin, arrival for a flop (ps)
-===================  ======================================================
+=================  ========================================================
+Column             Content
+=================  ========================================================
+macro_pin          the macro clock pin that the row belongs to
+pin                the macro pin itself, or one of its nearest flops
+kind               macro or register
+clock              clock at the pin
+distance_um        distance from the macro pin
+slow_arrival_ps    clock arrival at the pin, slow corner
+slow_d_ps          D at a macro pin (140), 0 at a flop
+slow_clock_ps      arrival plus D, the internal clock of a macro
+fast_arrival_ps    as above, fast corner
+fast_d_ps          D at a macro pin (81), 0 at a flop
+fast_clock_ps      as above, fast corner
+=================  ========================================================
 
 The macro clock delay D is derived in Timberline-CSA Floorplan, Power and
 Clocking, section 8.2.

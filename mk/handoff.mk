@@ -21,4 +21,6 @@ handoff: $(RESULTS_DIR)/6_final.gds
 	cp $(RESULTS_DIR)/6_final.v       $(HANDOFF_DIR)/csa.v
 	cp $(RESULTS_DIR)/6_final.spef    $(HANDOFF_DIR)/csa.spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory own-clock-arrival-table
+	cp $(OWN_DIR)/clock_arrival_table.csv $(OWN_DIR)/clock_arrival_table.rst $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)

@@ -3,9 +3,9 @@
 .. Clock tree rebuilt by arrival, with clock gate clones
 .. ============================================================================
 
-===================================================
+====================================================
 Runs cts2 and cts3: clock tree rebalanced by arrival
-===================================================
+====================================================
 
 1 Cause
 =======
