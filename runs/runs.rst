@@ -3,9 +3,9 @@
 .. Table of the flow runs that decided something
 .. ============================================================================
 
-==================
+===================
 Timberline-CSA Runs
-==================
+===================
 
 1 Run table
 ===========
@@ -27,11 +27,17 @@ hier1      placement     -16.7     -50.4        n/a     1.64% tiles     n/a    7
 run3       placement     -11.4     -69.8        n/a     1.60% tiles     n/a    6,617 um2     taken as the trial netlist
 cts1       clock tree    -1.8      -8.3         +6.6    n/a             n/a    7,225 um2     skew and insertion missed
 cts1       global route  -22.0     -938.9       -0.5    0               n/a    7,354 um2     detailed route started
+cts1       final         -32.2     -1,428       -1.1    0               12     7,354 um2     root rule and leaves fixed
+eco1       ECO on cts1   -10.9     -17.0        -1.1    0               12     7,354 um2     ECO kept to Vt swaps
+cts2       clock tree    -0.5      -1.1         n/a     n/a             n/a    not recorded  macro taps buffered
+cts3       clock tree    n/a       n/a          n/a     n/a             n/a    not recorded  gates cloned
 =========  ============  ========  ===========  ======  ==============  =====  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
-after the stage for hier1, run3 and cts1 and at synthesis for place1. No
-run has finished detailed routing, so no DRC count exists yet.
+after the stage for hier1, run3 and cts1 and at synthesis for place1. The
+DRC count of cts1 and eco1 is the detailed router's. cts2 and cts3 were
+clock tree trials on run3's placement, cts3 without timing repair, and
+their hold was not read.
 
 2 Records
 =========
@@ -43,3 +49,5 @@ The records of the deciding runs are in the same folder:
 * ``hier1.rst``: hierarchical synthesis, rejected
 * ``run3.rst``: trial netlist with scan chains stitched
 * ``cts1.rst``: first clock tree and global route
+* ``cts2.rst``: clock tree rebalanced by arrival, with gate clones (cts2, cts3)
+* ``signoff_cts1.rst``: sign-off of the first routed layout and the ECO trial
