@@ -52,6 +52,8 @@ export CLOCK_BALANCE_STEP     = 25
 export CLOCK_BALANCE_WINDOW   = 60
 export CLOCK_TAP_PS_PER_UM    = 0.5
 export CLOCK_GATE_TILE        = 50
+export CLOCK_LEAF_SLEW        = 55
+export CLOCK_LEAF_TILE        = 25
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
@@ -66,10 +68,8 @@ export POST_CTS_TCL = $(HOOK_DIR)/cts_post.tcl
 # ------------------------------------------------------------------------------
 
 export CLOCK_ROUTING_LAYERS = M5-M7
-export ROUTE_CLOCK_SLEW     = 55
-export CLOCK_LEAF_TILE      = 25
 export ROUTE_SLEW_MARGIN    = 10
-export ROUTE_HOLD_MARGIN    = 20
+export ROUTE_HOLD_MARGIN    = 15
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl

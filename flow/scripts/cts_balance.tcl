@@ -137,6 +137,84 @@ set leaves [leaf_arrivals clk_core]
 utl::info FLW 973 "Removed $removed builder delay buffers, core tree [spread_line $leaves]."
 
 # ------------------------------------------------------------------------------
+# Spread clock leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder left some leaf buffers beside their dummy loads, up to
+# 120 um from their registers, and put registers up to 170 um apart on one
+# leaf. Those registers saw a clock edge of up to 170 ps. On such a leaf the
+# dummy loads go, and the registers of each tile of CLOCK_LEAF_TILE um get a
+# buffer of their own at their centre, or the driver moves there when they
+# all share one tile.
+set tile [expr { $::env(CLOCK_LEAF_TILE) * $dbu }]
+
+proc centre { iterms } {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  return [list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]]
+}
+
+set spread {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set driver  NULL
+  set sinks   {}
+  set dummies {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [string match clkload* [$inst getName]] } {
+      lappend dummies $inst
+    } elseif { [[$iterm getMTerm] getName] == "CLK" } {
+      lappend sinks $iterm
+      set pin [get_pins "[$inst getName]/CLK"]
+      set slowest [expr { max($slowest, [get_property $pin slew_max]) }]
+    }
+  }
+  if { $driver != "NULL" && $sinks != {} && $slowest > $::env(CLOCK_LEAF_SLEW) } {
+    lappend spread [list $net $driver $sinks $dummies]
+  }
+}
+
+set split 0
+foreach leaf $spread {
+  lassign $leaf net driver sinks dummies
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  set groups [dict create]
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [list [expr { $x / $tile }] [expr { $y / $tile }]] $iterm
+  }
+  if { [dict size $groups] == 1 } {
+    [$driver getInst] setLocation {*}[centre $sinks]
+    continue
+  }
+  dict for {key members} $groups {
+    lassign [centre $members] x y
+    set name "clkleaf_$split"
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+      -load_pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/CLK"}] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name $name -net_name ${name}_net
+    incr split
+  }
+}
+estimate_parasitics -placement
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 981 "[llength $spread] clock leaves over $::env(CLOCK_LEAF_SLEW) ps, $split tile buffers added, core tree [spread_line $leaves]."
+
+# ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
 
