@@ -166,12 +166,17 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/4_cts.odb $(STAMP_DIR)/route.sha
 # ------------------------------------------------------------------------------
 
 # The repair runs on the routed database, with extracted parasitics, in the
-# hook ahead of the filler cells (flow/scripts/eco.tcl).
+# hook ahead of the filler cells (flow/scripts/eco.tcl). The first run plans
+# the swaps, and its database is dropped; the second makes them.
+ECO_SWAPS := $(abspath $(RESULTS_DIR))/5_3_eco_swaps.tcl
+
 eco: $(RESULTS_DIR)/5_route.odb
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_STEP=plan ECO_SWAPS=$(ECO_SWAPS) $(ORFS) do-5_3_fillcell
+	rm -f $(RESULTS_DIR)/5_3_fillcell.odb
+	ECO_STEP=apply ECO_SWAPS=$(ECO_SWAPS) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -8,6 +8,12 @@
 # A repair that adds or moves cells needs a new detailed route, and the
 # incremental detailed route of such an ECO on cts1 reported 950,138
 # violations in its first pass, so it is not used here.
+#
+# The resizer needs the global router set up, and the router then drops the
+# detailed wires of every net at a swapped cell (149 open nets at sign-off of
+# clean2). So the stage runs twice: the plan run finds the swaps and writes
+# them to ECO_SWAPS, and the apply run makes them on the routed database with
+# odb alone, which keeps the wires.
 
 source $::env(HOOK_DIR)/route_report.tcl
 
@@ -38,26 +44,51 @@ utl::info FLW 990 [format "Routed database: setup %.1f ps, hold %.1f ps." [worst
 # Threshold swaps
 # ------------------------------------------------------------------------------
 
+set block [ord::get_db_block]
+if { $::env(ECO_STEP) == "apply" } {
+  set stream [open $::env(ECO_SWAPS) r]
+  set swaps  [read $stream]
+  close $stream
+  foreach {name master} $swaps {
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if { $inst == "NULL" || $cell == "NULL" } {
+      utl::error FLW 995 "Swap of $name to $master names no instance or cell."
+    }
+    $inst swapMaster $cell
+  }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] > 1 } {
+      utl::error FLW 996 "Net [$net getName] lost its wires in the swaps."
+    }
+  }
+  report_corner_timing 5_3_eco
+  utl::info FLW 992 [format "Swapped %d cells: setup %.1f ps, hold %.1f ps (parasitics of the routed database before the swaps)." \
+    [expr { [llength $swaps] / 2 }] [worst_ps max] [worst_ps min]]
+  return
+}
+
 set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# A cell swap marks its nets for the global router, which must be set up
-# for that, or the swap stops on a null router. Its guides are not used again.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100
 global_route -end_incremental -allow_congestion
 
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
+set swaps {}
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     utl::error FLW 994 "The threshold swaps added $name."
   }
   if { [dict get $masters $name] != [[$inst getMaster] getName] } {
-    incr swapped
+    lappend swaps $name [[$inst getMaster] getName]
   }
 }
-report_corner_timing 5_3_eco
-utl::info FLW 992 [format "Swapped %d cells: setup %.1f ps, hold %.1f ps." $swapped [worst_ps max] [worst_ps min]]
+set stream [open $::env(ECO_SWAPS) w]
+puts $stream $swaps
+close $stream
+utl::info FLW 993 [format "Planned %d swaps: setup %.1f ps, hold %.1f ps." \
+  [expr { [llength $swaps] / 2 }] [worst_ps max] [worst_ps min]]

@@ -76,7 +76,9 @@ counts as signed off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: bench, mutants and coverage by `signoff`, flow to global placement, checks of the placed design and their fault tests, early sign-off |
-| `make` | synthesis to GDS, with the layout picture of the placement |
+| `make` | synthesis to GDS and the hand-off views, with the layout picture of the placement |
+| `make eco` | threshold swaps on the routed database (part of `make`) |
+| `make handoff` | LEF, Liberty for each corner, GDS, netlist, SPEF, both SDCs and the clock arrival table in `build/handoff` |
 | `make bench` | the twelve bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml` and the own checks |
