@@ -139,8 +139,8 @@ module csa_close_merge #(
   // The queue's allocation and removals of this edge arrive late too, so the
   // compare is made for every outcome and one result is chosen.
   logic [5:0]      reserved_before;
-  logic [1:0][7:0] clear_after;
-  logic [1:0][7:0] close_after;
+  logic [7:0]      clear_after [2];
+  logic [7:0]      close_after [2];
   logic            room_clear;
   logic            room_after_close;
 
