@@ -31,11 +31,15 @@ cts1       final         -32.2     -1,428       -1.1    0               12     7
 eco1       ECO on cts1   -10.9     -17.0        -1.1    0               12     7,354 um2     ECO kept to Vt swaps
 cts2       clock tree    -0.5      -1.1         n/a     n/a             n/a    not recorded  macro taps buffered
 cts3       clock tree    n/a       n/a          n/a     n/a             n/a    not recorded  gates cloned
+clean2     global route  -65.6     -933.1       +10.5   0               n/a    not recorded  route-stage split late
+clean2     sign-off      +1.3      0            +2.3    0               27,403 7,410 um2     ECO rebuilt in two runs
 =========  ============  ========  ===========  ======  ==============  =====  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
 after the stage for hier1, run3 and cts1 and at synthesis for place1. The
-DRC count of cts1 and eco1 is the detailed router's. cts2 and cts3 were
+DRC count of cts1 and eco1 is the detailed router's, that of clean2 the
+sign-off router check's, and the figures of the clean2 sign-off row are
+the sign-off command's. cts2 and cts3 were
 clock tree trials on run3's placement, cts3 without timing repair, and
 their hold was not read.
 
@@ -51,3 +55,4 @@ The records of the deciding runs are in the same folder:
 * ``cts1.rst``: first clock tree and global route
 * ``cts2.rst``: clock tree rebalanced by arrival, with gate clones (cts2, cts3)
 * ``signoff_cts1.rst``: sign-off of the first routed layout and the ECO trial
+* ``clean2.rst``: ``make signoff`` from a clean clone
