@@ -17,23 +17,23 @@ tree on, clocks are propagated, hold is the worst of both corners and the
 parasitics are estimated from placement (clock tree) or from the global
 route. The table lists the stage reached and the main figures of each run.
 
-=========  ============  ========  ===========  ======  ==============  =====  ============  =========================
-Run        Stage         WNS (ps)  TNS (ps)     Hold    Overflow        DRC    Cell area     Decision
-=========  ============  ========  ===========  ======  ==============  =====  ============  =========================
-place1     placement     -174.6    -92,886      n/a     1.40% tiles     n/a    6,043 um2     queue select rewritten
-place2     placement     -231.8    -142,125     n/a     not recorded    n/a    not recorded  slice and engine retimed
-place3     placement     -29.6     -2,753       n/a     not recorded    n/a    not recorded  SLVT added to the Vt list
-hier1      placement     -16.7     -50.4        n/a     1.64% tiles     n/a    7,066 um2     rejected
-run3       placement     -11.4     -69.8        n/a     1.60% tiles     n/a    6,617 um2     taken as the trial netlist
-cts1       clock tree    -1.8      -8.3         +6.6    n/a             n/a    7,225 um2     skew and insertion missed
-cts1       global route  -22.0     -938.9       -0.5    0               n/a    7,354 um2     detailed route started
-cts1       final         -32.2     -1,428       -1.1    0               12     7,354 um2     root rule and leaves fixed
-eco1       ECO on cts1   -10.9     -17.0        -1.1    0               12     7,354 um2     ECO kept to Vt swaps
-cts2       clock tree    -0.5      -1.1         n/a     n/a             n/a    not recorded  macro taps buffered
-cts3       clock tree    n/a       n/a          n/a     n/a             n/a    not recorded  gates cloned
-clean2     global route  -65.6     -933.1       +10.5   0               n/a    not recorded  route-stage split late
-clean2     sign-off      +1.3      0            +2.3    0               27,403 7,410 um2     ECO rebuilt in two runs
-=========  ============  ========  ===========  ======  ==============  =====  ============  =========================
+=========  ============  ========  ===========  ======  ==============  ======  ============  =========================
+Run        Stage         WNS (ps)  TNS (ps)     Hold    Overflow        DRC     Cell area     Decision
+=========  ============  ========  ===========  ======  ==============  ======  ============  =========================
+place1     placement     -174.6    -92,886      n/a     1.40% tiles     n/a     6,043 um2     queue select rewritten
+place2     placement     -231.8    -142,125     n/a     not recorded    n/a     not recorded  slice and engine retimed
+place3     placement     -29.6     -2,753       n/a     not recorded    n/a     not recorded  SLVT added to the Vt list
+hier1      placement     -16.7     -50.4        n/a     1.64% tiles     n/a     7,066 um2     rejected
+run3       placement     -11.4     -69.8        n/a     1.60% tiles     n/a     6,617 um2     taken as the trial netlist
+cts1       clock tree    -1.8      -8.3         +6.6    n/a             n/a     7,225 um2     skew and insertion missed
+cts1       global route  -22.0     -938.9       -0.5    0               n/a     7,354 um2     detailed route started
+cts1       final         -32.2     -1,428       -1.1    0               12      7,354 um2     root rule and leaves fixed
+eco1       ECO on cts1   -10.9     -17.0        -1.1    0               12      7,354 um2     ECO kept to Vt swaps
+cts2       clock tree    -0.5      -1.1         n/a     n/a             n/a     not recorded  macro taps buffered
+cts3       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  gates cloned
+clean2     global route  -65.6     -933.1       +10.5   0               n/a     not recorded  route-stage split late
+clean2     sign-off      +1.3      0            +2.3    0               27,403  7,410 um2     ECO rebuilt in two runs
+=========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
 after the stage for hier1, run3 and cts1 and at synthesis for place1. The
