@@ -16,33 +16,45 @@ the record macros along the north edge and the history macros along the
 south edge, the bank slices in the middle band, ingress and registers to
 the west, and the close merge, rate engine and weight lanes to the east.
 
-**Status: not signed off.** The design is placed (run3) and has a first
-clock tree and global route (cts1). Detailed routing, the GDS and the whole
-sign-off run are not done yet, so every layout, timing and deck check of the
-sign-off command is open and listed in `signoff/pending`.
+**Status: not signed off.** The whole flow, from RTL to GDS and the
+hand-off views, and the whole sign-off run have been made from a clean
+clone with `make signoff` (run clean2, runs/clean2.rst). Setup, hold and
+IR drop met the targets there. The open items are listed in
+`signoff/pending` and below.
+
+**RTL freeze.** The RTL is frozen at commit 8c7ca3e, whose only change
+after the layout of clean2 rewrote two combinational tables of the close
+merge as unpacked arrays for Icarus. Later RTL changes need a reason from
+a report, a review or a failing test. The outline that 53% starting
+utilization gives is a die of 207.684 x 106.110 um (22,037.3 um2), with a
+core of 203.364 x 101.790 um (20,700.4 um2).
 
 ## Targets and measured results
 
-Figures come from the run or test named beside them, at commit
-`git log -1 -- README.md`.
+Figures come from the run or test named beside them. Sign-off figures are
+the `signoff` command's; the own figures are the project's scripts on the
+final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | placed slow-corner WNS -11.4 ps with ideal clocks (run3), -22.0 ps after global route (cts1) | run3, cts1 |
-| Fabric clock | 2.222 ns | met after global route | cts1 |
+| Core clock | 1.111 ns | setup slack +1.3 ps (func, SS) | clean2, sign-off |
+| Fabric clock | 2.222 ns | met | clean2, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +2.3 ps worst (func, FF) | clean2, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
-| Cells | about 50,000 | 46,291 at synthesis | run3 |
-| Starting utilization | 53% | 52.9% at the floorplan | run3, check-floorplan |
-| SLVT share of cells | at most 32% | 12.5% | run3 |
-| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch | run3, check-floorplan |
-| Clock skew, macro delay included | at most 80 ps | 114.8 ps slow, 122.6 ps fast (missed) | cts1 |
-| Insertion delay | at most 350 ps | 509.4 ps slow, 347.2 ps fast on clk_core (missed) | cts1 |
-| Hold buffers | under 10% of cell area | 4.25% after the clock tree | cts1 |
-| Static IR drop | at most 3% per rail | not measured | open |
-| Setup and hold, SS and FF, 5% OCV | no violation | -22.0 ps setup (slow), -0.5 ps hold (fast) at global route, not extracted | cts1 |
-| Setup and hold with D in the macro arcs | no violation | -52.5 ps setup (slow), -45.3 ps hold (fast) at the clock tree | cts1, own check |
+| Cells | about 50,000 | 46,275 at synthesis, 55,918 placed | clean2 |
+| Starting utilization | 53% | 53.1% at the floorplan | clean2, own check |
+| SLVT share of cells | at most 32% | 13.0% | clean2, own check |
+| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch; shift simulation passes | clean2, own check |
+| Clock skew, macro delay included | at most 80 ps | 154.5 ps slow, 110.9 ps fast (missed) | clean2, own check |
+| Insertion delay | at most 350 ps | clk_core 428.0 ps slow (missed), 270.4 ps fast; clk_fabric 340.4 ps slow | clean2, own check |
+| Hold buffers | under 10% of cell area | 7.52% | clean2, own check |
+| Static IR drop | at most 3% per rail | 2.50% | clean2, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 52.3 ps | clean2, sign-off |
+| Setup and hold with D in the macro arcs | no violation | -87.2 ps setup, -35.2 ps hold at the slow corner (missed) | clean2, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | clean2, sign-off |
+| Mutants | 85% (70% control) | 86.7% (90.0%) | clean2, sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command (`signoff run signoff/csa.toml --only
@@ -89,15 +101,23 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* No detailed route, GDS or whole sign-off run yet.
-* The first clock tree misses skew (114.8 ps) and insertion delay
-  (509.4 ps) at the slow corner (cts1).
+* The first ECO of clean2 swapped 50 cells with the global router set up,
+  which dropped the detailed wires of their 149 nets. Routing, DRC, LVS and
+  parasitics fail on that layout for this reason. The ECO stage now plans
+  the swaps and makes them in a second run with odb alone.
+* Skew and insertion delay miss on clk_core. The route stage of clean2
+  split five slow clock leaves after the tree was balanced. The split has
+  moved ahead of the balance, but the extracted skew of clean2 is also
+  well above its placement estimate (58.8 ps), so the balance works from
+  an optimistic wire model (runs/cts2.rst, runs/clean2.rst).
+* Port register skew on clk_core (67.2 ps against 55.6 ps, at
+  `u_ingress.ev_ready`) and 33 pins over the 320 ps slew limit at SS.
 * With D in the macro arcs, macro-to-flop setup and flop-to-macro hold fail
   (second review, case 2). Sign-off times the macros with the kit's
   Liberty, which has no internal clock delay, so only the project's own
   check shows this.
+* `runs/signoff.csv` is not written yet, so the sign-off check `record`
+  stays open.
 * Two contexts that alternate in one bank can still saturate its write
   port, and their closes are then deferred for as long as the pattern
   lasts (specification 7.3, contention).
-* The worst placed path is the slice's saturating window sum, a MAJ carry
-  chain behind the macro read data (run3).
