@@ -88,9 +88,10 @@ The findings are listed in the following table.
        delay D included is D plus the tree skew, which meets 80 ps only for
        D below about 55 ps.
      - Medium
-     - D is fixed before the first tree. The tree builder clocks the macro
-       pins D early, and the skew script adds D at each macro pin.
-     - cts1 (skew still missed: 114.8 ps at the slow corner)
+     - D is fixed before the first tree. The macro pins hang on their own
+       buffers D ahead of the register mean, and the skew script adds D at
+       each macro pin.
+     - clean2 (skew still missed: 154.5 ps at the slow corner, extracted)
    * - R8
      - 105 um less two 33.6 um macros and two 2 um halos leaves 33.8 um for
        the band, not 36 um. Channel rows of 10 um get no stock tap, so a
@@ -106,8 +107,7 @@ The findings are listed in the following table.
      - Medium
      - ``ev_ready`` comes from a flop, and the queue no longer stalls
        events.
-     - open: ``ev_ready`` comes from a flop in the RTL, and the routed timing
-       run has not been made
+     - clean2 (sign-off setup met in every mode and corner, worst +1.3 ps)
    * - R10
      - A single-cycle fabric pulse is sampled by two core edges, and a
        single-cycle core pulse falls between fabric edges half the time.
@@ -126,7 +126,8 @@ The findings are listed in the following table.
        power.
      - Low
      - Clock wires use M5 to M7.
-     - cts1 (clock nets assigned to M5 to M7 at global route)
+     - clean2 (no wire on M8 or M9 at sign-off; clock layers set to M5 to
+       M7 for global routing)
    * - S1
      - A close reads the record in cycle 3 and looked up the queue in cycle
        5. If the context's queued entry merged into an event write or
@@ -145,8 +146,8 @@ The findings are listed in the following table.
      - High
      - A timing run with D in the macro's clock arcs, on the final
        parasitics, at both corners.
-     - own check macro_delay_timing on cts1: fails (-52.5 ps setup slow,
-       -45.3 ps hold fast), open
+     - own check macro_delay_timing on clean2: fails (-87.2 ps setup and
+       -35.2 ps hold at the slow corner), open
    * - S3
      - One hot context streaming in one bank writes its record high word in
        every cycle, so no entry of another context in that bank can drain.
