@@ -56,3 +56,21 @@ The records of the deciding runs are in the same folder:
 * ``cts2.rst``: clock tree rebalanced by arrival, with gate clones (cts2, cts3)
 * ``signoff_cts1.rst``: sign-off of the first routed layout and the ECO trial
 * ``clean2.rst``: ``make signoff`` from a clean clone
+
+3 RTL freeze
+============
+
+The RTL is frozen at commit 8c7ca3e. The layouts of clean2 and later runs
+were synthesized from the RTL of commit e8f35c9, which differs only in two
+combinational tables of the close merge, written as unpacked arrays in
+8c7ca3e so that Icarus can elaborate them. The outline that 53% starting
+utilization gives is listed below.
+
+=============  ==========  ===========  ==========
+Outline        Width (um)  Height (um)  Area (um2)
+=============  ==========  ===========  ==========
+Die            207.684     106.110      22,037.3
+Core           203.364     101.790      20,700.4
+=============  ==========  ===========  ==========
+
+Later RTL changes need a reason from a report, a review or a failing test.
