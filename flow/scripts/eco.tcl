@@ -13,7 +13,9 @@
 # detailed wires of every net at a swapped cell (149 open nets at sign-off of
 # clean2). So the stage runs twice: the plan run finds the swaps and writes
 # them to ECO_SWAPS, and the apply run makes them on the routed database with
-# odb alone, which keeps the wires.
+# odb alone, which keeps the wires. Only the plan run extracts parasitics,
+# because a database written after extraction reads as 27,000 spacing
+# violations at sign-off (cts4).
 
 source $::env(HOOK_DIR)/route_report.tcl
 
@@ -25,20 +27,6 @@ set_propagated_clock [all_clocks]
 proc worst_ps { min_max } {
   return [expr { [sta::worst_slack_cmd $min_max] * 1e12 }]
 }
-
-# ------------------------------------------------------------------------------
-# Extracted timing
-# ------------------------------------------------------------------------------
-
-set spef $::env(RESULTS_DIR)/5_3_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_corner_timing 5_3_eco_start
-utl::info FLW 990 [format "Routed database: setup %.1f ps, hold %.1f ps." [worst_ps max] [worst_ps min]]
 
 # ------------------------------------------------------------------------------
 # Threshold swaps
@@ -62,11 +50,24 @@ if { $::env(ECO_STEP) == "apply" } {
       utl::error FLW 996 "Net [$net getName] lost its wires in the swaps."
     }
   }
-  report_corner_timing 5_3_eco
-  utl::info FLW 992 [format "Swapped %d cells: setup %.1f ps, hold %.1f ps (parasitics of the routed database before the swaps)." \
-    [expr { [llength $swaps] / 2 }] [worst_ps max] [worst_ps min]]
+  utl::info FLW 992 "Swapped [expr { [llength $swaps] / 2 }] cells."
   return
 }
+
+# ------------------------------------------------------------------------------
+# Extracted timing of the plan run
+# ------------------------------------------------------------------------------
+
+set spef $::env(RESULTS_DIR)/5_3_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corner_timing 5_3_eco_start
+utl::info FLW 990 [format "Routed database: setup %.1f ps, hold %.1f ps." [worst_ps max] [worst_ps min]]
+
 
 set masters [dict create]
 foreach inst [$block getInsts] {
