@@ -18,9 +18,10 @@ the west, and the close merge, rate engine and weight lanes to the east.
 
 **Status: not signed off.** The whole flow, from RTL to GDS and the
 hand-off views, and the whole sign-off run have been made from a clean
-clone with `make signoff` (run clean2, runs/clean2.rst). Setup, hold and
-IR drop met the targets there. The open items are listed in
-`signoff/pending` and below.
+clone with `make signoff` (run clean2, runs/clean2.rst). Its fixes were
+then carried through a second layout, cts4 (runs/cts4.rst), from clean2's
+placement. The figures below are those of cts4 unless named otherwise; the
+open items are listed in `signoff/pending` and below.
 
 **RTL freeze.** The RTL is frozen at commit 8c7ca3e, whose only change
 after the layout of clean2 rewrote two combinational tables of the close
@@ -37,28 +38,30 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +1.3 ps (func, SS) | clean2, sign-off |
-| Fabric clock | 2.222 ns | met | clean2, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +2.3 ps worst (func, FF) | clean2, sign-off |
+| Core clock | 1.111 ns | setup slack +0.3 ps (func, SS) | cts4, sign-off |
+| Fabric clock | 2.222 ns | met | cts4, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | -8.5 ps on two scan inputs at FF (missed); +15.5 ps at TT | cts4, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
-| Cells | about 50,000 | 46,275 at synthesis, 55,918 placed | clean2 |
-| Starting utilization | 53% | 53.1% at the floorplan | clean2, own check |
-| SLVT share of cells | at most 32% | 13.0% | clean2, own check |
-| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch; shift simulation passes | clean2, own check |
-| Clock skew, macro delay included | at most 80 ps | 154.5 ps slow, 110.9 ps fast (missed) | clean2, own check |
-| Insertion delay | at most 350 ps | clk_core 428.0 ps slow (missed), 270.4 ps fast; clk_fabric 340.4 ps slow | clean2, own check |
-| Hold buffers | under 10% of cell area | 7.52% | clean2, own check |
-| Static IR drop | at most 3% per rail | 2.50% | clean2, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 52.3 ps | clean2, sign-off |
-| Setup and hold with D in the macro arcs | no violation | -87.2 ps setup, -35.2 ps hold at the slow corner (missed) | clean2, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | clean2, sign-off |
-| Mutants | 85% (70% control) | 86.7% (90.0%) | clean2, sign-off |
+| Cells | about 50,000 | 46,275 at synthesis, 54,104 placed | cts4 |
+| Starting utilization | 53% | 53.1% at the floorplan | cts4, own check |
+| SLVT share of cells | at most 32% | 12.8% | cts4, own check |
+| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch; shift simulation passes | cts4, own check |
+| Clock skew, macro delay included | at most 80 ps | 76.1 ps slow, 75.4 ps fast | cts4, own check |
+| Insertion delay | at most 350 ps | clk_core 379.9 ps slow (missed), 247.8 ps fast; clk_fabric 343.6 ps slow | cts4, own check |
+| Hold buffers | under 10% of cell area | 5.73% | cts4, own check |
+| Static IR drop | at most 3% per rail | 2.49% | cts4, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 46.1 ps | cts4, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 37.8 ps | cts4, sign-off |
+| Setup and hold with D in the macro arcs | no violation | -90.8 ps setup slow, -47.6 ps hold fast (missed) | cts4, own check |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | cts4, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | cts4, sign-off |
+| Mutants | 85% (70% control) | 86.7% (90.0%) | cts4, sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
-are judged by the sign-off command (`signoff run signoff/csa.toml --only
-lock,design,bench,mutants,coverage` passes).
+are judged by the sign-off command, which CI also runs (`signoff run
+signoff/csa.toml --only lock,design,bench,mutants,coverage`).
 
 ## Layout of the repository
 
@@ -101,17 +104,18 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* The first ECO of clean2 swapped 50 cells with the global router set up,
-  which dropped the detailed wires of their 149 nets. Routing, DRC, LVS and
-  parasitics fail on that layout for this reason. The ECO stage now plans
-  the swaps and makes them in a second run with odb alone.
-* Skew and insertion delay miss on clk_core. The route stage of clean2
-  split five slow clock leaves after the tree was balanced. The split has
-  moved ahead of the balance, but the extracted skew of clean2 is also
-  well above its placement estimate (58.8 ps), so the balance works from
-  an optimistic wire model (runs/cts2.rst, runs/clean2.rst).
-* Port register skew on clk_core (67.2 ps against 55.6 ps, at
-  `u_ingress.ev_ready`) and 33 pins over the 320 ps slew limit at SS.
+* Router and DRC markers (27,347 and 17,765 on cts4): the ECO's apply run
+  had extracted parasitics before writing the database, which reads as
+  spacing violations at sign-off. The detailed route itself passes the
+  routing check. The apply run no longer extracts (runs/cts4.rst).
+* Ten wires or vias of the database are missing from the GDS (lvs and drc,
+  item gds/wires).
+* Two scan-input hold paths into `u_ingress` miss by 8.5 ps at FF. The
+  global route stage could not repair them, and the ECO only swaps
+  thresholds.
+* 42 pins over the 320 ps slew limit at SS, worst at the input of the
+  output buffer `output990`.
+* Insertion delay on clk_core misses at the slow corner (379.9 ps).
 * With D in the macro arcs, macro-to-flop setup and flop-to-macro hold fail
   (second review, case 2). Sign-off times the macros with the kit's
   Liberty, which has no internal clock delay, so only the project's own
