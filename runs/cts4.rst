@@ -68,9 +68,25 @@ Macro paths with D, worst (own)    0           -87.2 ps          -90.8 ps
   ``u_ingress.rst_n``, fed from flops in the bank slices. The global route
   stage left them at -9.0 ps (RSZ-0064), and the ECO only swaps
   thresholds, so it cannot add the delay.
-* The router markers are not caused by the ECO's router: this layout made
-  its swaps with odb alone and shows as many as clean2. The detailed route
-  before the ECO of clean2 passed ``signoff run --only routing``, so they
-  arise between the detailed route and the final database.
-* Ten wires or vias of the database are missing from the GDS (lvs and drc
-  item gds/wires).
+* The router markers were not caused by the ECO's router: this layout
+  made its swaps with odb alone and showed as many as clean2. The detailed
+  route with filler cells passed ``signoff run --only routing``, and the
+  same database after ``extract_parasitics`` failed it with the same 27,347
+  markers. The ECO's apply run extracted before writing its database.
+
+4 Apply run without extraction (cts4b)
+======================================
+
+The apply run now only makes the swaps (commit fd685d6). It was run again
+on cts4's route with the same 38 planned swaps, followed by the final and
+GDS steps and a full ``signoff run``::
+
+    SIGNOFF FAIL csa (not signed off): 21 passed; failed: routing, drc, lvs, parasitics,
+    slack, clocks; open: electrical, record
+
+routing, drc, lvs, parasitics and clocks failed only on their pending rows:
+the router and DRC markers, the ten wires missing from the GDS and the
+nets without parasitics are all gone (router violations 0, DRC markers
+beyond a stock block 0). What remains is the hold miss of 8.5 ps on the
+two scan inputs, 42 slew pins at SS and the record. The pending list was
+rewritten from this run.

@@ -33,6 +33,8 @@ cts2       clock tree    -0.5      -1.1         n/a     n/a             n/a     
 cts3       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  gates cloned
 clean2     global route  -65.6     -933.1       +10.5   0               n/a     not recorded  route-stage split late
 clean2     sign-off      +1.3      0            +2.3    0               27,403  7,410 um2     ECO rebuilt in two runs
+cts4       sign-off      +0.3      0            -8.5    0               27,347  7,287 um2     extraction left out of apply
+cts4b      sign-off      +0.3      0            -8.5    0               0       7,287 um2     current layout
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -56,6 +58,7 @@ The records of the deciding runs are in the same folder:
 * ``cts2.rst``: clock tree rebalanced by arrival, with gate clones (cts2, cts3)
 * ``signoff_cts1.rst``: sign-off of the first routed layout and the ECO trial
 * ``clean2.rst``: ``make signoff`` from a clean clone
+* ``cts4.rst``: leaf split ahead of the balance, two-run ECO (cts4, cts4b)
 
 3 RTL freeze
 ============

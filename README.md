@@ -38,7 +38,7 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +0.3 ps (func, SS) | cts4, sign-off |
+| Core clock | 1.111 ns | setup slack +0.3 ps (func, SS) | cts4b, sign-off |
 | Fabric clock | 2.222 ns | met | cts4, sign-off |
 | Hold, SS, TT and FF, 5% OCV | no violation | -8.5 ps on two scan inputs at FF (missed); +15.5 ps at TT | cts4, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
@@ -104,12 +104,9 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* Router and DRC markers (27,347 and 17,765 on cts4): the ECO's apply run
-  had extracted parasitics before writing the database, which reads as
-  spacing violations at sign-off. The detailed route itself passes the
-  routing check. The apply run no longer extracts (runs/cts4.rst).
-* Ten wires or vias of the database are missing from the GDS (lvs and drc,
-  item gds/wires).
+* Routing, DRC and LVS pass on cts4b, the layout of cts4 after an ECO
+  apply run without extraction (runs/cts4.rst). No `make signoff` from a
+  clean clone has run with that ECO yet.
 * Two scan-input hold paths into `u_ingress` miss by 8.5 ps at FF. The
   global route stage could not repair them, and the ECO only swaps
   thresholds.
