@@ -23,6 +23,20 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Macro clock pins before the tree
+# The tree clocks every macro clock pin D ahead of the registers, and the
+# macro's timing view adds D inside the macro. Until the tree is built the
+# pins carry that early arrival, so that ideal-clock timing sees the same
+# alignment. The slow corner's D is used, since only setup is repaired
+# before the tree. A second reading after the tree removes it.
+set macro_cells       [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set macro_clock_pins  [get_pins -of_objects $macro_cells -filter "name == rclk || name == wclk"]
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  unset_clock_latency $macro_clock_pins
+} else {
+  set_clock_latency -140 $macro_clock_pins
+}
+
 # ------------------------------------------------------------------------------
 # Port drivers and loads
 # ------------------------------------------------------------------------------

@@ -27,10 +27,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Every scan flop takes its scan input and every clock gate is open while
-# the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is left free, so that its rise and fall are timed at every scan
+# flop and at the test enable of every clock gate. Both the shift paths and
+# the functional paths of the first capture are then timed at the shift clock.
 # Both resets are held inactive while the chains shift, because a reset
 # would clear the flops that carry the shifted data.
 set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]

@@ -173,19 +173,39 @@ The grid is built as follows:
   across the full macro width. With a VDD and VSS pair every 2.16 um, three
   or four pairs cross every 8.36 um macro.
 * M8 (horizontal) and M9 (vertical) straps form the mesh over the whole
-  block. Power rises from M6 to M8 through via stacks with a short M7
-  landing.
-* Each rail is fed at bump positions on its M9 straps. Until the chip's bump
-  map is given, the static IR run uses an assumed 50 um grid, VDD from
-  (25, 25) um and VSS from (50, 25) um, which gives eight points per rail.
+  block, 2.0 um wide with VDD and VSS 1.0 um apart and a pair every 7.2 um.
+  2.0 um is the widest strap that the kit allows on M8 and M9, and the pitch
+  puts 28% of each layer under each rail. Power rises from M6 to M8 through
+  via stacks with a short M7 landing.
+* Each rail is fed by the chip's bumps on its M9 straps. Until the chip's
+  bump map is given, the static IR analysis assumes a 50 um bump grid, VDD
+  from (25, 25) um and VSS from (50, 25) um, which gives eight bumps per rail.
+  Each bump feeds one point, on the M9 strap of its net nearest the bump, at
+  the bump's height. The points are listed below.
 
 Via arrays use the cut pitches given in the kit notes, 0.34 by 0.08 um from
 M6 to M7 and 0.114 um from M8 to M9.
 
+The feed points of the IR analysis are given in the table below (um, on M9).
+
+======  ==============================================================
+Rail    Points (x, y)
+======  ==============================================================
+VDD     x = 23.16, 73.56, 123.96, 174.36 at y = 25.0 and y = 75.0
+VSS     x = 48.96, 99.36, 149.76, 200.16 at y = 25.0 and y = 75.0
+======  ==============================================================
+
 Static IR drop must stay within 3% of the supply on VDD and on VSS, which is
-21 mV at the typical 0.7 V. The analysis adds 1.5 mW for each macro (24 mW
-for the 16), with the cell power from the activity of test=workload (to be
-measured).
+21 mV at the typical 0.7 V. The analysis takes the cell power from the
+activity of the sustained workload and 1.5 mW for each macro (24 mW for the
+16), as the requirements fix. The kit's macro view carries placeholder
+internal power of about 6.5 mW a macro at the workload, so the macro timing
+views that the project builds leave it out, and the 1.5 mW stands alone.
+
+The first grid had 1.6 um straps every 21.6 um on M8 and M9. On the cts4b
+layout, fed at the eight points of each rail, it dropped 7.8% on VDD and
+12.6% on VSS, with 6.5 mW of placeholder power in each macro on top of the
+1.5 mW. Fed along every M9 strap it had dropped 2.5%.
 
 8 Clock trees
 =============
@@ -237,10 +257,14 @@ Insertion delay, both clocks                350 ps      to be measured
 Skew over flops and macro pins, D included  80 ps       to be measured
 ==========================================  ==========  ===================
 
-The fabric tree serves the register block only. It is balanced to the core
-tree at the core shadow registers beside the register block, because each
-path between the clocks starts or ends there and is timed at one core
-period.
+The fabric tree serves the register block only. Every path between the
+clocks is timed at one core period, so the fabric tree is balanced to the
+mean clock arrival of the core registers at the other end of those paths.
+The tree script finds them in the timing graph, as the core registers in
+the fan-out of a fabric register's output or in the fan-in of its data
+input. On the cts4b layout these were 365 registers of ``u_counters``,
+``u_rate_engine`` and ``u_ingress``, nearly all within 25 um of the west
+edge, with core arrivals from 197 to 355 ps at the slow corner.
 
 8.2 Macro clock delay
 ---------------------

@@ -22,11 +22,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# The kit has one typical view of the macro, so both corners read it.
+# The kit has one typical view of the macro, which synthesis reads. Timing
+# reads a view per corner with the macro clock delay D inside, built by
+# make macro-libs.
+export MACRO_VIEW_DIR    = $(PROJECT_DIR)/build/macro
 export CORNER            = WC
 export CORNERS           = slow fast
-export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_VIEW_DIR)/$(MACRO_NAME)_slow.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_VIEW_DIR)/$(MACRO_NAME)_fast.lib
 export HOLD_SLACK_MARGIN = 10
 
 export MIN_ROUTING_LAYER = M2
@@ -47,16 +50,17 @@ export FABRIC_DELAY_CELL      = BUFx2_ASAP7_75t_L
 
 # Macro clock delay D at the slow corner (ps), from the specification
 export MACRO_CLOCK_DELAY_SLOW = 140
-export CLOCK_BALANCE_CELL     = BUFx12_ASAP7_75t_L
+export CLOCK_VT               = SL
+export CLOCK_BALANCE_CELL     = BUFx12_ASAP7_75t_SL
+export MACRO_CLOCK_CELL       = BUFx24_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP     = 25
 export CLOCK_BALANCE_WINDOW   = 60
-export CLOCK_TAP_PS_PER_UM    = 0.5
 export CLOCK_GATE_TILE        = 50
 export CLOCK_LEAF_SLEW        = 55
 export CLOCK_LEAF_TILE        = 25
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
-                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -102,11 +106,13 @@ export SYNTH_CANONICALIZE_TCL = $(HOOK_DIR)/synth_keep.tcl
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Outline fixed at the RTL freeze, 2:1 at 53% starting utilization
 export FLOORPLAN_UTILIZATION = 53
+export DIE_AREA              = 0 0 210.06 105.03
+export CORE_AREA             = 2.16 2.16 207.90 102.87
 export MACRO_CHANNEL_WIDTH   = 14.0
 export WEST_BAND_WIDTH       = 30.0
 export EAST_BAND_WIDTH       = 50.0
-export CORE_MARGIN           = 2.0
 
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2

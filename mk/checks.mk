@@ -7,7 +7,7 @@ CHECK_DIR        := build/checks
 PLACED_ODB       ?= $(RESULTS_DIR)/3_3_place_gp.odb
 FLOW_SETTINGS    := $(CHECK_DIR)/flow_settings.txt
 CHECKED_SETTINGS := FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                    MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+                    MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
 
 .PHONY: check-flow check-floorplan check-tests check-placed flow-settings placed-odb
 

@@ -19,17 +19,15 @@ OWN_FLOW_LOGS     ?= $(LOGS_DIR)
 OWN_SPEF          ?= $(RESULTS_DIR)/6_final.spef
 
 OWN_SETTINGS := FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+                MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
 OWN_CORNERS  := --corner slow=$(OWN_DIR)/libs_slow.txt --corner fast=$(OWN_DIR)/libs_fast.txt
 OWN_PARASITICS = $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
 OWN_RESULTS := four_state_reset four_state_reset_netlist scan_shift clock_skew clock_insertion \
-               clock_arrival_table slvt_share hold_buffer_area utilization_floorplan clock_slew \
-               macro_delay_timing
+               clock_arrival_table slvt_share hold_buffer_area utilization_floorplan clock_slew
 OWN_TARGETS := own-four-state-reset own-four-state-reset-netlist own-scan-shift \
                own-clock-skew-latency own-clock-arrival-table own-slvt-share \
-               own-hold-buffer-area own-utilization-floorplan own-clock-slew \
-               own-macro-delay-timing
+               own-hold-buffer-area own-utilization-floorplan own-clock-slew
 
 .PHONY: own-checks own-checks-tests own-pending own-flow-lists $(OWN_TARGETS)
 
@@ -75,9 +73,6 @@ own-utilization-floorplan: own-flow-lists
 
 own-clock-slew: own-flow-lists
 	$(OWN_SCRIPT)/clock_slew.py --odb $(OWN_FINAL_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
-
-own-macro-delay-timing: own-flow-lists
-	$(OWN_SCRIPT)/macro_delay_timing.py --odb $(OWN_FINAL_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
 
 own-pending:
 	@$(OWN_SCRIPT)/pending_rows.py --dir $(OWN_DIR) --expect $(OWN_RESULTS)

@@ -101,7 +101,7 @@ if {$settings_file eq "" || ![file exists $settings_file]} {
   }
   close $stream
 }
-foreach name {FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA} {
   if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
     lappend setting_errors "$name is not set"
   }
@@ -112,6 +112,37 @@ proc check_floorplan::setting {name} {
   upvar #0 settings settings
   return [expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}]
 }
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline is fixed at the RTL freeze: the database holds the DIE_AREA and
+# CORE_AREA of the settings, and the die is a 2:1 rectangle, long side east-west.
+set outline_errors {}
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set given [check_floorplan::setting $name]
+  if {[llength $given] != 4 || ![string is list $given]} {
+    lappend outline_errors "$name is '$given', not four numbers"
+    continue
+  }
+  foreach expected $given measured $box {
+    if {![string is double -strict $expected] || round($expected * $dbu) != $measured} {
+      lappend outline_errors [format "%s is {%s}, the database holds {%s}" $name $given \
+          [lmap value $box {check_floorplan::micron $value}]]
+      break
+    }
+  }
+}
+lassign $die ox1 oy1 ox2 oy2
+set die_width  [expr {double($ox2 - $ox1) / $dbu}]
+set die_height [expr {double($oy2 - $oy1) / $dbu}]
+set aspect     [expr {$die_width / $die_height}]
+if {$aspect < 1.99 || $aspect > 2.01} {
+  lappend outline_errors [format "die %.3f x %.3f um is %.4f:1, not 2:1" $die_width $die_height $aspect]
+}
+check_floorplan::result outline $outline_errors \
+    [format "die %.3f x %.3f um, %.1f um2, %.4f:1" $die_width $die_height [expr {$die_width * $die_height}] $aspect]
 
 # ------------------------------------------------------------------------------
 # Utilization

@@ -27,9 +27,13 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The kit has only a typical view, without the macro clock delay D. Each
+# corner's view adds D to clock-to-output and hold and takes it from setup
+# (make macro-libs).
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib   = { slow = "build/macro/fakeregfile_128x64_slow.lib", typical = "build/macro/fakeregfile_128x64_typical.lib", fast = "build/macro/fakeregfile_128x64_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -54,3 +58,16 @@ reason = "lockup latch where a scan chain passes from clk_core to clk_fabric flo
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "registers are 32-bit words, so the byte address bits are not decoded; only HTRANS[1] tells a NONSEQ or SEQ transfer from IDLE or BUSY"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each rail is fed by the chip's bumps on a 50 um grid, VDD from (25, 25) um
+# and VSS from (50, 25) um, at the M9 strap of its net nearest each bump.
+[power]
+sources.VDD = [["M9", 23.16, 25.0], ["M9", 73.56, 25.0], ["M9", 123.96, 25.0], ["M9", 174.36, 25.0],
+               ["M9", 23.16, 75.0], ["M9", 73.56, 75.0], ["M9", 123.96, 75.0], ["M9", 174.36, 75.0]]
+sources.VSS = [["M9", 48.96, 25.0], ["M9", 99.36, 25.0], ["M9", 149.76, 25.0], ["M9", 200.16, 25.0],
+               ["M9", 48.96, 75.0], ["M9", 99.36, 75.0], ["M9", 149.76, 75.0], ["M9", 200.16, 75.0]]
+

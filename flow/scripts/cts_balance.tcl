@@ -185,7 +185,10 @@ foreach net [$block getNets] {
   }
 }
 
-set split 0
+# The database edits come first and the parasitics are estimated again
+# before the buffers go in, since insert_buffer stops on parasitics of
+# removed cells (EST-0104).
+set tiled {}
 foreach leaf $spread {
   lassign $leaf net driver sinks dummies
   foreach dummy $dummies {
@@ -198,8 +201,14 @@ foreach leaf $spread {
   }
   if { [dict size $groups] == 1 } {
     [$driver getInst] setLocation {*}[centre $sinks]
-    continue
+  } else {
+    lappend tiled $groups
   }
+}
+estimate_parasitics -placement
+
+set split 0
+foreach groups $tiled {
   dict for {key members} $groups {
     lassign [centre $members] x y
     set name "clkleaf_$split"
@@ -285,9 +294,14 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 # ------------------------------------------------------------------------------
 
 # The macros left the tree builder's view, since it balances them as a tree of
-# their own. Each macro gets its own buffer at its clock pins, fed from the
-# ungated core tree net whose arrival puts the pins closest below D ahead of
-# the register mean, and is then delayed in steps up to that target.
+# their own. They get a trunk of their own: for each bank column a buffer
+# beside the clock pin on the port net and a buffer at the column's middle
+# height, then one buffer at the clock pins of each macro. Each macro is then delayed
+# in steps up to D ahead of the register mean. Taps on the register tree left
+# the macros 40 to 100 ps late, and a trunk from the root buffer at the die
+# centre left them 220 ps after the clock pin, 95 ps late: the root already
+# costs 83 ps, and D leaves the macros little more below the pin. One shared
+# trunk net from the pin cost 77 ps in its wire to the columns.
 set total 0.0
 set count 0
 dict for {net range} $leaves {
@@ -297,75 +311,69 @@ dict for {net range} $leaves {
 set mean   [expr { $total / $count }]
 set target [expr { $mean - $::env(MACRO_CLOCK_DELAY_SLOW) }]
 
-set taps {}
-foreach net [$block getNets] {
-  set driver [driver_iterm $net]
-  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    continue
-  }
-  lassign [tree_root $net] port gated
-  if { $port != "clk_core" || $gated } {
-    continue
-  }
-  set arrival [arrival_ps [[$driver getInst] findITerm Y]]
-  if { $arrival < $target } {
-    lappend taps [list [$net getName] $arrival {*}[location_um [$driver getInst]]]
-  }
-}
+set ::buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_CELL)]
 
-set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
-set tap_count 0
-set tap_plan  {}
-foreach iterm $::macro_clock_iterms {
-  set macro [$iterm getInst]
-  if { [dict exists $tap_plan $macro] } {
-    dict with tap_plan $macro {
-      lappend pins $iterm
-    }
-    continue
-  }
-  set box [$iterm getBBox]
-  set x   [expr { double([$box xCenter]) / $dbu }]
-  set y   [expr { double([$box yCenter]) / $dbu }]
-  set nearest ""
-  foreach tap $taps {
-    lassign $tap tap_net arrival tap_x tap_y
-    set expected [expr { $arrival + 2 * $step + $::env(CLOCK_TAP_PS_PER_UM) * (abs($tap_x - $x) + abs($tap_y - $y)) }]
-    set score [expr { $expected <= $target ? $target - $expected : 1e6 + $expected }]
-    if { $nearest == "" || $score < [lindex $nearest 1] } {
-      set nearest [list $tap_net $score]
-    }
-  }
-  set name "clktap_$tap_count"
-  incr tap_count
-  set tap_net [$block findNet [lindex $nearest 0]]
-  set feed    [odb::dbNet_create $block ${name}_feed]
-  $feed setSigType CLOCK
-  set net     [odb::dbNet_create $block ${name}_net]
+proc clock_buffer { name input x y } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-
-  # A buffer beside the tap's driver takes the long wire, so that the tree
-  # net it leaves carries one input pin more and no wire to the macro
-  set source [odb::dbInst_create $block $buffer_master ${name}_source]
-  lassign [[[driver_iterm $tap_net] getInst] getLocation] tap_x tap_y
-  $source setLocation $tap_x $tap_y
-  $source setPlacementStatus PLACED
-  [$source findITerm A] connect $tap_net
-  [$source findITerm Y] connect $feed
-
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  set inst  [odb::dbInst_create $block $::buffer_master $name]
   $inst setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $feed
+  [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  dict set tap_plan $macro [dict create pins [list $iterm] net ${name}_net]
+  return $net
 }
-dict for {macro plan} $tap_plan {
-  foreach iterm [dict get $plan pins] {
-    $iterm connect [$block findNet [dict get $plan net]]
+
+# Trunk buffers start at the clock pin
+set port_net [$block findNet clk_core]
+set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+set port_x   [expr { double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu }]
+set port_y   [expr { double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu }]
+
+# Clock pins of each macro, by bank column
+set columns [dict create]
+foreach iterm $::macro_clock_iterms {
+  set macro [$iterm getInst]
+  if { ![regexp {bank[^0-9]*([0-9]+)} [$macro getName] -> bank] } {
+    utl::error FLW 983 "Cannot tell the bank of macro [$macro getName]."
+  }
+  dict lappend columns $bank $iterm
+}
+
+set core_box  [$block getCoreArea]
+set middle_y  [expr { double([$core_box yMin] + [$core_box yMax]) / 2 / $dbu }]
+set tap_plan  [dict create]
+set tap_count 0
+dict for {bank iterms} $columns {
+  set pins_of [dict create]
+  foreach iterm $iterms {
+    dict lappend pins_of [$iterm getInst] $iterm
+  }
+  set x_sum 0.0
+  foreach macro [dict keys $pins_of] {
+    set box   [$macro getBBox]
+    set x_sum [expr { $x_sum + double([$box xMin] + [$box xMax]) / 2 / $dbu }]
+  }
+  set trunk      [clock_buffer macro_trunk_$bank $port_net $port_x $port_y]
+  set column_net [clock_buffer macro_column_$bank $trunk [expr { $x_sum / [dict size $pins_of] }] $middle_y]
+
+  dict for {macro pins} $pins_of {
+    set box [[lindex $pins 0] getBBox]
+    set net [clock_buffer clktap_$tap_count $column_net \
+               [expr { double([$box xCenter]) / $dbu }] [expr { double([$box yCenter]) / $dbu }]]
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    dict set tap_plan $macro [dict create pins $pins net [$net getName]]
+    incr tap_count
   }
 }
 estimate_parasitics -placement
+set macro_arrivals [lmap iterm $::macro_clock_iterms {arrival_ps $iterm}]
+utl::info FLW 984 [format "Macro trunk gives %.1f to %.1f ps before its delays, against %.1f ps." \
+  [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $target]
 
 # Each tap is delayed in steps up to its target
 for { set pass 0 } { $pass < 2 } { incr pass } {
@@ -384,9 +392,7 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   estimate_parasitics -placement
 }
 
-set worst 0.0
-foreach iterm $::macro_clock_iterms {
-  set worst [expr { max($worst, abs([arrival_ps $iterm] - $target)) }]
-}
-utl::info FLW 976 [format "Macro clock pins within %.1f ps of %.1f ps, register mean %.1f ps, core tree %s." \
-  $worst $target $mean [spread_line [leaf_arrivals clk_core]]]
+set macro_arrivals [lmap iterm $::macro_clock_iterms {arrival_ps $iterm}]
+utl::info FLW 976 [format "Macro clock pins %.1f to %.1f ps against %.1f ps, register mean %.1f ps, core tree %s." \
+  [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $target $mean \
+  [spread_line [leaf_arrivals clk_core]]]

@@ -3,8 +3,8 @@
 # Fabric tree delayed to the core tree at the register block
 # ==============================================================================
 
-# Every path between the clocks starts or ends at the register block, and the
-# core tree reaches that corner later than the short fabric tree does. Buffers
+# The fabric tree is short and reaches its registers before the core tree
+# reaches the core registers at the other end of the crossing paths. Buffers
 # go between the fabric port and its tree until the mean arrivals agree.
 
 proc mean_arrival { pins } {
@@ -21,30 +21,29 @@ set dbu   [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Core registers over the area of the fabric registers
-set fabric_pins [all_registers -clock clk_fabric -clock_pins]
-set x_low  1e9
-set x_high -1e9
-set y_low  1e9
-set y_high -1e9
-foreach pin $fabric_pins {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  lassign [$inst getLocation] x y
-  set x_low  [expr { min($x_low, $x) }]
-  set x_high [expr { max($x_high, $x) }]
-  set y_low  [expr { min($y_low, $y) }]
-  set y_high [expr { max($y_high, $y) }]
-}
-set core_pins {}
+# Core registers at the other end of the crossing paths
+set core_by_inst [dict create]
 foreach pin [all_registers -clock clk_core -clock_pins] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  lassign [$inst getLocation] x y
-  if { $x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high } {
-    lappend core_pins $pin
+  dict set core_by_inst [[sta::sta_to_db_pin $pin] getInst] $pin
+}
+set fabric_pins    [all_registers -clock clk_fabric -clock_pins]
+set fabric_outputs [all_registers -clock clk_fabric -output_pins]
+set fabric_inputs  [all_registers -clock clk_fabric -data_pins]
+set reached [dict create]
+foreach pin [concat [get_fanout -from $fabric_outputs -endpoints_only -flat] \
+                    [get_fanin -to $fabric_inputs -startpoints_only -flat]] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { $db_pin == "NULL" } {
+    continue
+  }
+  set inst [$db_pin getInst]
+  if { [dict exists $core_by_inst $inst] } {
+    dict set reached $inst [dict get $core_by_inst $inst]
   }
 }
+set core_pins [dict values $reached]
 if { [llength $core_pins] == 0 } {
-  utl::error FLW 971 "No core register lies among the fabric registers."
+  utl::error FLW 971 "No core register lies on a path from or to a fabric register."
 }
 
 # Delay chain at the fabric root, one buffer at a time

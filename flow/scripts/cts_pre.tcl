@@ -98,6 +98,22 @@ foreach gate $gates {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates in SLVT
+# ------------------------------------------------------------------------------
+
+# A gate is one stage of every branch below it, so its SLVT twin takes its
+# delay off the insertion delay of each register behind it.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [regexp {^(ICG\w+_ASAP7_75t)_[A-Z]+$} $name -> stem] && $name != "${stem}_$::env(CLOCK_VT)" } {
+    $inst swapMaster [[ord::get_db] findMaster "${stem}_$::env(CLOCK_VT)"]
+    incr swapped
+  }
+}
+utl::info FLW 977 "Swapped $swapped clock gates to their $::env(CLOCK_VT) twins."
+
 # The enables now reach further, so their nets are repaired before the tree
 estimate_parasitics -placement
 repair_design

@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan.tcl
-# Scan flops and core size from the synthesized netlist
+# Scan flops and the fixed outline
 # ==============================================================================
 
 source $::env(HOOK_DIR)/scan_replace.tcl
@@ -45,38 +45,38 @@ set macro_width  [expr { double([$macro_master getWidth]) / $dbu }]
 set macro_height [expr { double([$macro_master getHeight]) / $dbu }]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
-# A 2:1 core at the starting utilization, long side east-west
-set utilization [expr { $::env(FLOORPLAN_UTILIZATION) / 100.0 }]
-set core_area   [expr { ($cell_area + $macro_area) / $utilization }]
-set core_height [expr { sqrt($core_area / 2.0) }]
-set core_width  [expr { 2.0 * $core_height }]
+# The outline was fixed at the RTL freeze and is given by DIE_AREA and
+# CORE_AREA. It only has to hold the four bank pairs beside the west and east
+# bands, which may shrink to half their width.
+lassign $::env(DIE_AREA)  die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width  [expr { $core_right - $core_left }]
+set core_height [expr { $core_top - $core_bottom }]
 
-# Four bank pairs with their halos must fit beside the west and east bands,
-# which may shrink to half their width before the core is widened
 set pair_width  [expr { 2 * $macro_width + $::env(MACRO_CHANNEL_WIDTH) + 2 * $halo_x }]
 set band_width  [expr { $::env(WEST_BAND_WIDTH) + $::env(EAST_BAND_WIDTH) }]
 set least_width [expr { 4 * $pair_width + $band_width / 2.0 }]
 if { $core_width < $least_width } {
-  utl::warn FLW 910 [format "Core widened from %.1f to %.1f um for the bank columns." \
+  utl::error FLW 910 [format "Core width %.3f um is below %.3f um for the bank columns." \
     $core_width $least_width]
-  set core_width  $least_width
-  set core_height [expr { $core_width / 2.0 }]
+}
+if { 2 * ($macro_height + 2 * $halo_y) > $core_height } {
+  utl::error FLW 913 [format "Core height %.3f um cannot hold two macro rows." $core_height]
 }
 
-# Snap to the site grid and whole rows
-set core_width  [expr { ceil($core_width / $site_width) * $site_width }]
-set core_height [expr { ceil($core_height / $row_height) * $row_height }]
-set margin      [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
+# Whole sites and rows
+foreach {name value step} [list "core width" $core_width $site_width "core height" $core_height $row_height \
+                             "core offset" $core_bottom $row_height] {
+  if { abs($value / $step - round($value / $step)) > 1e-6 } {
+    utl::error FLW 914 [format "The %s %.3f um is not a multiple of %.3f um." $name $value $step]
+  }
+}
 
-set die_width  [expr { $core_width + 2 * $margin }]
-set die_height [expr { $core_height + 2 * $margin }]
-
-set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] \
-                        [expr { $margin + $core_height }]]
-
+set die_width   [expr { $die_right - $die_left }]
+set die_height  [expr { $die_top - $die_bottom }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
 utl::info FLW 911 [format "Cells %.1f um2, macros %.1f um2 (%d)." \
   $cell_area $macro_area [llength $macros]]
-utl::info FLW 912 [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%." \
-  $core_width $core_height $die_width $die_height $utilization]
+utl::info FLW 912 [format "Core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2, %.4f:1), utilization %.1f%%." \
+  $core_width $core_height $die_width $die_height [expr { $die_width * $die_height }] \
+  [expr { $die_width / $die_height }] $utilization]

@@ -26,8 +26,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 2.000 \
   -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.400
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.400
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch  7.20 -offset 3.600
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch  7.20 -offset 3.600
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -115,6 +115,7 @@ wait || true
 grep -v 'wt_valid wt_ctx' constraints/flow.sdc > "$work/unconstrained.sdc"
 grep -v '^MAX_ROUTING_LAYER:' "$settings" > "$work/unset.txt"
 { grep -v '^MAX_ROUTING_LAYER:' "$settings"; echo 'MAX_ROUTING_LAYER: M8'; } > "$work/high_layer.txt"
+{ grep -v '^DIE_AREA:' "$settings"; echo 'DIE_AREA: 0 0 212.00 105.03'; } > "$work/moved_outline.txt"
 
 sdc_fault unmatched_sdc "$work/unmatched.sdc" sdc_names "get_ports ev_spare" &
 throttle
@@ -123,6 +124,8 @@ throttle
 settings_fault unset_setting "$work/unset.txt" settings "MAX_ROUTING_LAYER is not set" &
 throttle
 settings_fault high_layer "$work/high_layer.txt" layers "MAX_ROUTING_LAYER is M8" &
+throttle
+settings_fault moved_outline "$work/moved_outline.txt" outline "DIE_AREA is {0 0 212.00 105.03}" &
 throttle
 
 # ------------------------------------------------------------------------------
@@ -148,7 +151,7 @@ wait || true
 
 caught=0
 missed=0
-for name in unmatched_sdc unconstrained_sdc unset_setting high_layer "${flow_faults[@]}" "${floorplan_faults[@]}"; do
+for name in unmatched_sdc unconstrained_sdc unset_setting high_layer moved_outline "${flow_faults[@]}" "${floorplan_faults[@]}"; do
   if [[ -f $work/$name.result ]]; then
     cat "$work/$name.result"
   else

@@ -131,10 +131,6 @@ add slew_tight 1 "clock-tree pins over the limit" python3 $script/clock_slew.py 
   --odb "$small/6_final.odb" "${small_corners[@]}"
 add slew_unparsed 2 "unparsed line" python3 $script/clock_slew.py --sdc "$work/unparsed_slew.sdc" \
   --odb "$small/6_final.odb" "${small_corners[@]}"
-add macro_delay_large 1 "negative slack: slow macro setup from" python3 $script/macro_delay_timing.py \
-  --odb "$small/4_cts.odb" "${small_corners[@]}" --sdc tests/own_checks/small/own_small.sdc --delay slow=1000
-add macro_delay_no_odb 2 "is missing" python3 $script/macro_delay_timing.py --odb "$work/none.odb" \
-  "${small_corners[@]}" --sdc tests/own_checks/small/own_small.sdc
 add pending_rows 1 "own_over  x is 12 against 10, 12 is over 10" python3 $script/pending_rows.py --dir "$work/pending_input"
 wait
 
