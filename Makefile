@@ -32,9 +32,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan ci-place place place-image cts route eco final gds flow-clean FORCE
+.PHONY: all synth floorplan ci-place place place-image route-image cts route eco final gds flow-clean FORCE
 
-all: place place-image gds handoff
+all: place place-image gds route-image handoff
 
 # ------------------------------------------------------------------------------
 # Stage stamps
@@ -49,7 +49,8 @@ all: place place-image gds handoff
 config_section = awk '/^\# [A-Z][a-z]+( [a-z]+)*$$/ {keep = (substr($$0, 3) == "$(1)")} keep' flow/config.mk
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/scripts/synth_keep.tcl
-FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
+FLOORPLAN_INPUTS = scripts/macro_lib.py mk/macro.mk \
+                   flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pins.tcl flow/scripts/macros.tcl \
                    flow/scripts/blockages.tcl flow/scripts/taps.tcl \
                    flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
@@ -111,7 +112,8 @@ $(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(STAMP_DIR)/floorplan.sha
+# Every stage from the floorplan on times the macros by their views with D
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(STAMP_DIR)/floorplan.sha | macro-libs
 	rm -f $(RESULTS_DIR)/2_*
 	$(ORFS) do-floorplan
 
@@ -136,8 +138,18 @@ place-image: $(FLOW_DIR)/place.png
 
 $(FLOW_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/scripts/image.tcl
 	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $@) \
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/image.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -exit flow/scripts/image.tcl \
 	    > $(LOGS_DIR)/place_image.log 2>&1
+	@grep '^IMAGE_UNIT' $(LOGS_DIR)/place_image.log
+	@ls -l $@
+
+route-image: $(FLOW_DIR)/route.png
+
+$(FLOW_DIR)/route.png: $(RESULTS_DIR)/6_final.odb flow/scripts/image.tcl
+	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -exit flow/scripts/image.tcl \
+	    > $(LOGS_DIR)/route_image.log 2>&1
+	@grep '^IMAGE_UNIT' $(LOGS_DIR)/route_image.log
 	@ls -l $@
 
 # ------------------------------------------------------------------------------
