@@ -114,7 +114,10 @@ their rising edges aligned. Any offset between the two pins adds directly to
 the paths between the clocks.
 
 Inside the block the core tree starts at the die centre and the fabric tree
-serves the register block only. Their figures are given in the table below.
+serves the register block only. The fabric tree is delayed at its root until
+its mean arrival equals the mean core arrival at the core registers that the
+paths between the clocks reach, so an integrator who delivers both clocks
+aligned at the pins needs no other offset. Their figures are given in the table below.
 
 ==========================================  ==========  ===================
 Figure                                      Limit       Measured
@@ -200,38 +203,160 @@ a lockup latch at each crossing.
 9 Hand-off views
 ================
 
-The views below are built from the final routed database.
+``make handoff`` builds the views from the final routed database, the
+extracted parasitics and the mode constraints, and reads each one back with
+the tool that uses it. The build fails where a view is missing or empty or
+a read-back cannot run. The views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 20 50 30
 
    * - View
      - Content
      - Corners and modes
-   * - GDS
+   * - GDS (``csa.gds``)
      - Routed block with the kit's cells. The kit has no layout of
        ``fakeregfile_128x64``, so each macro is an empty cell of that name,
        to be filled with the memory's own layout at chip assembly.
      - n/a
-   * - LEF
-     - Abstract with outline, pins and obstructions on M1 to M9.
+   * - LEF (``csa.lef``)
+     - Abstract with outline, signal pins, supply pins on M8 and M9 and
+       blockages on M1 to M7 (section 9.3).
      - n/a
-   * - Liberty
-     - Timing model of the block extracted from the routed database.
-     - slow and fast, functional mode
-   * - Netlist
+   * - Liberty (``csa_CORNER.lib``)
+     - Timing model of the block in the functional mode (section 9.4).
+     - slow, typical and fast
+   * - Netlist (``csa.v``)
      - Scan-inserted Verilog netlist.
      - n/a
-   * - SPEF
+   * - SPEF (``csa.spef``)
      - Extracted parasitics of the routed block.
      - the kit's single RC set
-   * - SDC
-     - Constraints of the block, one file for each mode.
-     - functional and shift
+   * - SDC (``MODE_CORNER.sdc``)
+     - Constraints of the block with all values resolved (section 9.1).
+     - functional and shift, each at slow, typical and fast
    * - Clock arrival table
      - Section 10.
      - slow and fast
+
+9.1 Constraints
+---------------
+
+Each hand-off SDC is written by ``write_sdc`` from a timing session of one
+mode and one corner, set up as sign-off sets it up: the final database with
+that corner's libraries and the extracted parasitics, the mode's
+constraints sourced with the built clock tree, and both clocks propagated.
+Every step of the hand-off times the register-file macro with the views of
+``make macro-libs``, as the flow and sign-off do, and with the kit's typical
+view where those do not exist.
+
+The file holds the clocks, the clock uncertainty, the derates (5% on cells
+and nets, 10% on the register-file macro), the case analysis of the mode,
+the BUFx2 input drivers, the 5 fF output loads and the port delays. It
+names ports, clocks and library cells only, and sources no other file.
+
+The mode constraints take their port budgets against the mean clock arrival
+at the block's registers, through a reference pin on the register nearest
+that mean. A user of the Liberty view cannot name that pin, so each port
+delay is resolved to a plain delay from the clock edge at the clock port.
+The timer counts a maximum delay from the late arrival at the reference
+register and a minimum delay from the early arrival. That arrival is added
+to input delays and subtracted from output delays, so the checks at the
+ports time as in sign-off. The arrival differs by 110 to 150 ps between the
+slow and fast corners, which is why each corner has a file of its own. The
+arrivals of run cts4b are given below, in ps.
+
+============  ========  =============  ============
+Clock         Corner    Early arrival  Late arrival
+============  ========  =============  ============
+clk_core      slow      284.2          335.5
+clk_core      typical   212.0          247.2
+clk_core      fast      170.7          199.5
+clk_fabric    slow      292.2          337.4
+clk_fabric    typical   211.6          242.9
+clk_fabric    fast      165.0          188.8
+============  ========  =============  ============
+
+For example, the 445 ps maximum input delay of ``ev_data`` is 780.5 ps in
+``func_slow.sdc``, and the 0 ps minimum output delay of ``wt_data`` is
+-284.2 ps there. A chip that reads the SDC with the block as its Liberty
+model gets two warnings, since it holds no ``fakeregfile_128x64`` library
+for the macro derate and the design is named ``csa``.
+
+9.2 Constraint read-back
+------------------------
+
+Each SDC is read in a fresh session on ``csa.v`` and ``csa.spef`` with the
+libraries of its corner, and its worst slack is compared with the sign-off
+report of the same layout. Run cts4b was signed off with the kit's macro
+view, and with that view its functional mode read back the figures below,
+in ps. Sign-off gave the same figures to within 0.05 ps, which is the
+rounding of its report.
+
+========  ======  ======  ============  ===========
+Corner    Setup   Hold    Output setup  Output hold
+========  ======  ======  ============  ===========
+slow      0.3     27.6    56.0          80.7
+typical   162.5   15.5    162.5         54.6
+fast      227.6   -8.5    227.6         39.9
+========  ======  ======  ============  ===========
+
+The shift mode of cts4b read back the sign-off figures as well, with a
+setup slack of 4,124 ps at slow and a hold slack of -8.5 ps at fast,
+although sign-off had read an earlier version of its constraints. With the
+views of ``make macro-libs``, which the layout of cts4b does not allow for,
+the worst slack falls to -90.8 ps for setup at slow and -47.6 ps for hold
+at fast on paths at the macros, while the port figures stay as above.
+
+9.3 Abstract
+------------
+
+The abstract is written by ``write_abstract_lef`` with each occupied layer
+blocked whole. M8 and M9 carry only the supply mesh, so their blockage is
+removed, and each M8 and M9 stripe of VDD and VSS becomes a shape of its
+supply pin. The chip may route over the gaps between the stripes. The
+build checks that no signal net of the block is routed above M7.
+
+The read-back in OpenROAD checks that ``csa`` is a block, that each pin
+lies on the edge given in section 6, that M1 to M7 are blocked and that M8
+and M9 hold nothing but supply pins. Run cts4b has an outline of 207.684 by
+106.110 um with 90 pins on the north edge, 66 on the west, 132 on the east
+and 33 on the south. The GDS is read back in KLayout, and its outline must
+match the abstract's.
+
+9.4 Timing model
+----------------
+
+Each Liberty view is written by ``write_timing_model`` from a session of its
+corner with the functional constraints of that corner. The input drivers are
+left out, because the model would count the clock port's driver into each
+arc. No path between a port and a register passes a macro, so the model of
+cts4b is the same with either macro view. The model holds a setup and a hold
+arc at each input that reaches a register, a clock-to-output arc at each
+output and the insertion delay of both clocks. ``scan_en`` has no arc, since
+the functional mode holds it at 0, and neither have ``ahb_haddr[1:0]`` and
+``ahb_htrans[0]``, which the block does not read. VDD and VSS appear as
+plain input pins.
+
+``write_timing_model`` ignores timing derates, so the model's arcs carry no
+OCV. A derate that the chip applies to the block's cell covers its
+clock-to-output arcs, but setup and hold arcs take no derate. The read-back
+instantiates the model in a top, times it with the hand-off SDC of its
+corner and compares each port's slack with the flat netlist's. The largest
+slack that the model shows beyond the netlist for run cts4b is given below,
+in ps.
+
+========  ===========  ==========  ============  ===========
+Corner    Input setup  Input hold  Output setup  Output hold
+========  ===========  ==========  ============  ===========
+slow      52.9         35.4        24.0          21.0
+typical   36.8         22.6        18.1          18.0
+fast      28.1         16.0        15.4          15.5
+========  ===========  ==========  ============  ===========
+
+Paths at the block's ports should therefore keep that margin at the chip, or
+be timed flat with ``csa.v`` and ``csa.spef``.
 
 10 Clock arrival table
 ======================
