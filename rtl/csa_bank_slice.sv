@@ -312,6 +312,22 @@ module csa_bank_slice #(
   logic [15:0] cum_ack_next;
   logic [15:0] bitmap_next;
 
+  // Unsigned compare in four levels. Synthesis maps a plain compare to a
+  // ripple carry chain, which was the longest path from the macro read data.
+  function automatic logic less_than(input logic [14:0] a, input logic [14:0] b);
+    logic [15:0] below;
+    logic [15:0] equal;
+    below = {1'b0, ~a & b};
+    equal = {1'b1, ~(a ^ b)};
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int low = 0; low < 16; low = low + 2 * span) begin
+        below[low] = below[low + span] | (equal[low + span] & below[low]);
+        equal[low] = equal[low + span] & equal[low];
+      end
+    end
+    return below[0];
+  endfunction
+
   // The distance d = seq - cum_ack is never formed as a whole, to keep the
   // read data path short. 1 <= d <= 16 holds when cum_ack - (seq - 16) lies
   // in 0 to 15, which is an equality test on the upper twelve bits against
@@ -319,7 +335,7 @@ module csa_bank_slice #(
   assign in_order      = cum_ack == seq;
   assign nibble_borrow = cum_ack[3:0] < seq[3:0];
   assign in_bitmap     = nibble_borrow ? (cum_ack[15:4] == seq[15:4]) : (cum_ack[15:4] == stage_seq_below);
-  assign behind        = seq[15] ^ cum_ack[15] ^ (seq[14:0] < cum_ack[14:0]);
+  assign behind        = seq[15] ^ cum_ack[15] ^ less_than(seq[14:0], cum_ack[14:0]);
   assign jump          = ~behind & ~in_order & ~in_bitmap;
   assign bit_index     = seq[3:0] + ~cum_ack[3:0];
   assign seen          = bitmap[bit_index];
