@@ -183,3 +183,99 @@ The findings are listed in the following table.
      - An entry is not drained into the row that its bank reads in that
        cycle (specification 8.3).
      - test=queue, make model (pipeline model)
+
+2 Findings on the first layout
+==============================
+
+The first full layout (cts4b, runs/cts4.rst) was reviewed against the
+requirements. Each finding below was shown with a failing case on that
+layout or its documents. The covering runs are named in runs/runs.rst.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The flow's repair and the sign-off read the kit's macro view, in
+       which the macro acts at its clock pin, while the tree clocks the pin
+       D early. cts4b signed off setup at +0.3 ps while the same layout read
+       -90.8 ps from macro to flop (slow) and -47.6 ps from flop to macro
+       (fast) with D in the arcs.
+     - High
+     - A macro view per corner with D in its arcs, built by
+       scripts/macro_lib.py and read by the flow, the sign-off and the
+       hand-off Liberty. Before the tree the macro clock pins carry -140 ps.
+       The longest macro-to-flop path was a ripple compare, now a prefix
+       tree in the RTL.
+     - sign-off slack in func and shift at every corner, closure run
+   * - C2
+     - 24 idle contexts of bank 0 each hold a queue entry, then two bank-0
+       contexts alternate in every cycle. No entry can drain, so every
+       close in banks 1 to 3 is deferred for as long as the pattern lasts.
+     - High
+     - Open: the deferral rule is being rewritten (specification 7.3 and
+       8), see the note below the table.
+     - open
+   * - C3
+     - The die was 207.684 x 106.110 um (1.957:1), and the floorplan
+       recomputed the outline from every new netlist.
+     - Medium
+     - DIE_AREA and CORE_AREA fixed at the freeze, 210.06 x 105.03 um
+       (2.000:1, 22,062.6 um2), derived in the floorplan document. The CI
+       floorplan check holds the database to them.
+     - make check-floorplan (outline), sign-off goals die_area_um2 and
+       die_aspect
+   * - C4
+     - Insertion delay on clk_core was 379.9 ps at the slow corner against
+       350 ps, and no tree attempt had aimed at it.
+     - Medium
+     - SLVT clock gates and tree buffers, the macros on a trunk of their
+       own from the clock pin rather than taps on the register tree.
+     - own clock_insertion and clock_skew, closure run
+   * - C5
+     - cts4 and cts4b were assembled from clean2's placement with the stage
+       commands of later commits, so no single commit rebuilds them.
+     - Medium
+     - One make signoff of one commit from a clean clone, named in runs/
+       and the README.
+     - closure run
+   * - C6
+     - scan_en was held by case analysis in both sign-off modes, so its
+       5,000 ps input delay had no effect and its fall at the end of a shift
+       was timed nowhere.
+     - Medium
+     - The shift mode leaves scan_en free; the budget is in the interface
+       document, section 7.
+     - sign-off slack in shift, closure run
+   * - C7
+     - The IR figure fed every rail along its whole M9 straps. Fed at the
+       eight bump points that the floorplan document states, the cts4b grid
+       dropped 7.8% on VDD and 12.6% on VSS.
+     - Medium
+     - power.sources at the bump points, M8 and M9 straps of 2.0 um every
+       7.2 um, and the macro power at the required 1.5 mW.
+     - sign-off ir, closure run
+   * - C8
+     - The fabric tree was balanced to the core registers inside the box of
+       the fabric registers, while crossing paths reach rate engine and
+       counter registers elsewhere.
+     - Low
+     - The core registers at the other end of the crossing paths are found
+       in the timing graph, and the fabric mean is matched to theirs.
+     - FLW-0972 in the closure run's tree log
+   * - H1
+     - The hand-off SDCs sourced a file of the sign-off installation and
+       referred port delays to an internal register pin. The hand-off
+       Liberty was built from the flow's SDC, which describes neither mode.
+     - High
+     - Each mode's SDC is written per corner from the final timing session
+       with every value resolved, and read back against the final netlist
+       and SPEF. The Liberty is built from the func constraints.
+     - make handoff read-back against the sign-off slack, closure run

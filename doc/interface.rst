@@ -143,3 +143,31 @@ core acts only on a request that it has seen low since the reset, and the
 fabric raises a new request only while the acknowledgment is low. If the
 core enters reset while a request waits, the fabric drops the request and
 ends the access with the ERROR response.
+
+7 Scan
+======
+
+The block has 16 scan chains, shifted at 100 MHz on both clocks while
+``scan_en`` is high and both resets are held inactive. A chain's data enters
+on ``scan_in[n]`` and leaves on ``scan_out[n]``. Whether a chain inverts the
+shifted data depends on its flops, since the kit's scan flop has only an
+inverting output, and the integration notes list it for each chain. ``scan_en`` also opens every
+clock gate through its test enable.
+
+Every scan port and ``scan_en`` itself are timed in the shift mode at the
+10 ns period, against ``clk_core``. ``scan_en`` is timed both when it rises
+and when it falls, at the scan-enable pin of every scan flop and at the test
+enable of every clock gate, so the cycle after the last shift edge captures
+functional data. The budgets below count from the mean clock arrival at the
+block's registers.
+
+==================  =========  ==========  ==========
+Port                Direction  Max (ps)    Min (ps)
+==================  =========  ==========  ==========
+``scan_en``         in         5,000       0
+``scan_in[15:0]``   in         5,000       0
+``scan_out[15:0]``  out        5,000       0
+==================  =========  ==========  ==========
+
+In the functional mode ``scan_en`` must be held low.
+

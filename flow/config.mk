@@ -54,7 +54,7 @@ export CLOCK_VT               = SL
 export CLOCK_BALANCE_CELL     = BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_CELL       = BUFx24_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP     = 25
-export CLOCK_BALANCE_WINDOW   = 60
+export CLOCK_BALANCE_WINDOW   = 40
 export CLOCK_GATE_TILE        = 50
 export CLOCK_LEAF_SLEW        = 55
 export CLOCK_LEAF_TILE        = 25
@@ -72,8 +72,8 @@ export POST_CTS_TCL = $(HOOK_DIR)/cts_post.tcl
 # ------------------------------------------------------------------------------
 
 export CLOCK_ROUTING_LAYERS = M5-M7
-export ROUTE_SLEW_MARGIN    = 10
-export ROUTE_HOLD_MARGIN    = 15
+export ROUTE_SLEW_MARGIN    = 20
+export ROUTE_HOLD_MARGIN    = 20
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl

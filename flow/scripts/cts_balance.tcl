@@ -294,14 +294,13 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 # ------------------------------------------------------------------------------
 
 # The macros left the tree builder's view, since it balances them as a tree of
-# their own. They get a trunk of their own: for each bank column a buffer
-# beside the clock pin on the port net and a buffer at the column's middle
-# height, then one buffer at the clock pins of each macro. Each macro is then delayed
-# in steps up to D ahead of the register mean. Taps on the register tree left
-# the macros 40 to 100 ps late, and a trunk from the root buffer at the die
-# centre left them 220 ps after the clock pin, 95 ps late: the root already
-# costs 83 ps, and D leaves the macros little more below the pin. One shared
-# trunk net from the pin cost 77 ps in its wire to the columns.
+# their own. They get a trunk of their own: a buffer on the port net beside
+# the root buffer, one buffer for each bank column at the core's middle
+# height, and one buffer at the clock pins of each macro. Each macro early of
+# its target is then delayed in steps up to D ahead of the register mean.
+# Taps on the register tree left the macros 40 to 100 ps late, a trunk behind
+# the root buffer 95 ps late, and trunk buffers at the clock pin loaded the
+# port net so that the whole register tree came 40 ps later.
 set total 0.0
 set count 0
 dict for {net range} $leaves {
@@ -326,11 +325,18 @@ proc clock_buffer { name input x y } {
   return $net
 }
 
-# Trunk buffers start at the clock pin
-set port_net [$block findNet clk_core]
-set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
-set port_x   [expr { double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu }]
-set port_y   [expr { double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu }]
+# Trunk buffer on the port net beside the root buffer, whose input lies at the
+# end of the port net's wire from the clock pin
+set root_inst NULL
+foreach iterm [[$block findNet clk_core] getITerms] {
+  if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+    set root_inst [$iterm getInst]
+  }
+}
+if { $root_inst == "NULL" } {
+  utl::error FLW 982 "No root buffer on clk_core."
+}
+set trunk [clock_buffer macro_trunk [$block findNet clk_core] {*}[location_um $root_inst]]
 
 # Clock pins of each macro, by bank column
 set columns [dict create]
@@ -356,7 +362,6 @@ dict for {bank iterms} $columns {
     set box   [$macro getBBox]
     set x_sum [expr { $x_sum + double([$box xMin] + [$box xMax]) / 2 / $dbu }]
   }
-  set trunk      [clock_buffer macro_trunk_$bank $port_net $port_x $port_y]
   set column_net [clock_buffer macro_column_$bank $trunk [expr { $x_sum / [dict size $pins_of] }] $middle_y]
 
   dict for {macro pins} $pins_of {
