@@ -99,7 +99,8 @@ $(STAMP_DIR)/final.sha:     SECTION = Finishing
 
 synth: $(RESULTS_DIR)/1_synth.odb
 
-$(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha
+# Every stage from the synthesized database on reads the macro views with D
+$(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha | macro-libs
 	rm -f $(RESULTS_DIR)/1_* $(RESULTS_DIR)/clock_period.txt
 	$(ORFS) $(abspath $(RESULTS_DIR))/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -112,7 +113,6 @@ $(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-# Every stage from the floorplan on times the macros by their views with D
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(STAMP_DIR)/floorplan.sha | macro-libs
 	rm -f $(RESULTS_DIR)/2_*
 	$(ORFS) do-floorplan
