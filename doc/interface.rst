@@ -50,9 +50,13 @@ Scan              south  clk_core      out  scan_out[15:0]         chain outputs
 An event is transferred at a rising edge of ``clk_core`` where ``ev_valid``
 and ``ev_ready`` are both high. ``ev_ready`` comes from a flop and never
 depends on ``ev_valid`` or ``ev_data`` in the same cycle. It is low during
-core reset, during the initialization sweep, and for one cycle before each
-indirect memory access, which takes the pipeline slot of that cycle.
-Outside those cycles an event is accepted in every cycle.
+core reset and during the initialization sweep. It is also low for one cycle
+before each indirect memory access, which takes the pipeline slot of that
+cycle, and for two consecutive cycles at each replay unit (Timberline-CSA
+Specification, section 7.5). Units run only after a close has been deferred,
+while the deferred list holds a context or its overflow flag is set, and
+start at most once in 32 cycles. Section 12 of the specification bounds how
+long they run. Outside those cycles an event is accepted in every cycle.
 
 3 Rate and weight outputs
 =========================

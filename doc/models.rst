@@ -14,9 +14,9 @@ Two Murphi models check the ordering and replay rules of ``csa``. The
 acknowledgment filter model (``murphi/ack_filter.m``) checks the ingress
 filter of the Timberline-CSA Specification, section 5, against acknowledgments
 that arrive out of order, duplicated and late. The rate pipeline model
-(``murphi/rate_pipeline.m``) follows the bank slice, the rate write-back queue
-and the rate engine cycle by cycle, as fixed in sections 7.3, 7.4, 8 and 12 of
-the specification.
+(``murphi/rate_pipeline.m``) follows the bank slice, the rate write-back queue,
+the rate engine and the replay of deferred closes cycle by cycle, as fixed in
+sections 7.3 to 7.5, 8 and 12 of the specification.
 
 ``make model`` generates each verifier with rumur on 4 threads, compiles it
 with ``cc -O2 -mcx16`` and runs it under a limit of 300 s. A model fails on an
@@ -100,36 +100,69 @@ and the event in cycle 3 may request a close. The model has the slice register
 (cycle 2, read address), the read data and write of cycle 3, one forwarding
 register for each bank, the macros with unknown read data on a same-row
 read and write at one edge, the write-back queue with merge, drain and write
-elision, the rate engine with its result snoop, and the reservation that
-defers a close.
+elision, the rate engine with its result snoop, and the claim rule that takes
+or defers a close, with the claims that end at the deciding edge.
+
+A deferral sets the context's pending flag, which the bank's pending count
+follows, and adds the context to the deferred list or sets the overflow
+flag. While the list holds a context or the flag is set, the model runs
+replay units of three cycles: an empty slot, a slot that carries the replay
+operation, and one free slot. A unit replays the head of the list, or with
+an empty list the context chosen by the walk pointer, which moves through A,
+C and B in the order of their context numbers and skips a bank whose count
+is zero. The environment chooses no operation while a unit fills the slots.
+A replay operation writes its high word even when an operation of its
+context follows. The flag is kept per context and not in the record words,
+because the age checks already prove that every operation in cycle 3 sees
+its context's newest record.
+
+The start states hold every set of pending flags with every list content and
+overflow flag that covers it and every walk pointer, as earlier traffic can
+leave them. Only from such a state does a unit meet several pending closes,
+a full list or a stale list entry, because in the reduced model a unit
+starts right after a deferral and no second deferral is reachable before it.
 
 Each close carries its own position in the sequence of closes of its context.
 The rate it starts from must be the result of the close before it in that
 sequence, which is the sequential ghost rate. The record words carry the
-number of events of their context since they were written, and an event must
-read the newest record.
+number of writes of their context since they were written, and an operation
+must read the newest record. A ghost counter times one pending close at a
+time, from its deferral, or from a start state in which it is pending, to the
+close that a replay or an event takes, against a bound fixed at that moment
+by the context's place in the list, or by the walk when it is not listed.
+Which deferral it times is a choice of
+the environment.
 
 3.2 Size
 --------
 
 The model is reduced as listed below. The engine keeps the close register,
-the close merge, one divider stage, one factor stage and the last stage.
+the close merge, one divider stage and the last stage.
 
-======================  ===========  ===========
-Parameter               Design       Model
-======================  ===========  ===========
-contexts                512          3
-banks                   4            2
-queue depth             24           4
-engine stages           15           5
-events per cycle        1            1
-======================  ===========  ===========
+==============================  ===========  ===========
+Parameter                       Design       Model
+==============================  ===========  ===========
+contexts                        512          3
+banks                           4            2
+queue depth                     24           6
+closes in cycles 4 to 19        16           5
+engine stages                   15           4
+replay unit period, cycles      32           3
+deferred list, contexts         8            1
+pending count of a bank         0 to 128     0 to 2
+events per cycle                1            1
+==============================  ===========  ===========
 
-With three contexts a queue of four entries cannot overflow, so the
-reservation rule is checked by counting claims against the depth. The ingress
-register is left out because it only delays an event by one cycle. The low
-word and the history words share one macro in the model, because they are
-read and written in the same cycles.
+The queue is one entry deeper than the closes in flight, so a full claim
+always includes a queued entry, which the replay rule of section 7.5 of the
+specification needs. The design has eight such entries. With three contexts
+the queue itself cannot overflow, so the claim rule is checked by counting
+claims against the depth. The ingress register is left out because it only
+delays an operation by one cycle, and a unit's empty slot therefore enters
+cycle 2 in the cycle in which the unit starts. The low word and the history
+words share one macro in the model, because they are read and written in the
+same cycles. A record age of zero is the only one that is checked, so record
+ages saturate at 1.
 
 3.3 Properties
 --------------
@@ -145,20 +178,43 @@ no older result overwrites a newer one     queue replacement, merge and drain (a
 no collision data is used                  read data of a same-edge write is never selected (assertion)
 event reads the newest record              forwarded or read record age is zero (assertion)
 every result has an entry                  queued entries plus closes from cycle 4 to the output register never exceed the depth (invariant)
+close deferred only by its own bank        at a deferral every entry of the other bank lies in the row read at that edge (assertion)
+replay close always taken                  a replay of a pending context finds room (assertion)
+pending counts follow the records          each bank's count equals its contexts with the flag set (invariant)
+deferred close taken in time               a timed pending close is taken within 5 cycles plus 3 for each context ahead of it in the list, or 14 when it is not listed (invariant)
+overflow flag only with a pending close     the flag is set only while a count is nonzero (invariant)
+no pending close forgotten                  without the flag every pending context is listed or its replay is under way (invariant)
 idle pipeline holds the newest rate        when nothing is in flight the macro holds the newest result (invariant)
-no deadlock                                rumur stuttering deadlock check, and the queue and engine can always drain (liveness)
+no deadlock                                rumur stuttering deadlock check, and the queue, the engine and the pending closes can always drain (liveness)
 =========================================  =============================================
 
 3.4 Not covered
 ---------------
 
 The model leaves out indirect accesses, so the reserved pipeline slot, the
-indirect read and write of the rate field, and an indirect access that follows
-an elided write of its context are not checked. It also leaves out the weight
-lanes and their deferral, the window sums and trim flags (any event may request
-a close, which also covers the repeated request after a deferral), the rate
-law itself, the configuration registers, the resets and the initialization
-sweep.
+indirect read and write of the rate field, an indirect access that follows
+an elided write of its context, the indirect write that leaves
+``close_pending`` and ``trim_pending`` unchanged and the rule that keeps
+indirect accesses out of a replay unit's slots are not checked. It also leaves out the weight lanes and their deferral, the window
+sums and trim flags (any event may request a close, which also covers the
+repeated request after a deferral), the rate law itself, the configuration
+registers, the resets and the initialization sweep.
+
+A bank of the model holds two contexts, and at three contexts no replay is
+reached that depends on the room rules of a unit. The model also passes when
+the unit's empty slot follows the replay operation, when the replay's write
+may be left out, and with a queue no deeper than the closes in flight. These
+three rules rest on the count in section 7.5 of the specification. A version
+with a deferred list of 2 contexts explored 3.6 million states without an
+error in 152 s, but its liveness check did not end within 10 minutes, so it
+is not part of ``make model``.
+
+The full-size bounds of section 12 of the specification are not checked,
+because they follow from the unit period of 32, the list of 8 and the 512
+context numbers. The model checks its own bounds, which the list and the walk
+reach in the same way. They are not tight for the reduced model, which also
+passes its safety checks with 4 for a listed context at the head and 13 for
+the walk.
 
 4 Results
 =========
@@ -169,8 +225,8 @@ threads.
 ===================  ===========  ===========  ==========  ==============
 Model                States       Rules fired  Time        Result
 ===================  ===========  ===========  ==========  ==============
-``ack_filter``       35,855       1,122,768    9 s         no error found
-``rate_pipeline``    219,148      1,650,592    23 s        no error found
+``ack_filter``       35,855       1,122,768    11 s        no error found
+``rate_pipeline``    961,537      7,544,598    169 s       no error found
 ===================  ===========  ===========  ==========  ==============
 
 5 Findings
@@ -275,11 +331,18 @@ each of them is needed:
 * the ban on a drain into the row that its bank reads at the same edge
 * the use of the forwarding register for consecutive events of one context
 * the reservation of a queue entry for every close
+* the claims that end at the deciding edge, without which a close is
+  deferred while the other bank could drain (section 7.3)
+* the rule that a result taking a new entry ends no claim, without which the
+  queue overflows
+* the deferred list ahead of the walk and the overflow flag, without which
+  a pending close of an idle context is found only by the walk
 
-Write elision means that an operation followed by one of its own context never
-merges, so the forwarding register never holds a merged rate when it is used.
-The sentence on the merged rate in section 8.2 is therefore harmless but not
-needed.
+A replay operation writes its high word even when an operation of its own
+context follows, so the forwarding register can hold a merged rate when the
+next operation uses it. The sentence on the merged rate in section 8.2 is
+needed for that case. Events are still left out of their write when one of
+their own context follows, and then never merge.
 
 6 Resulting rules
 =================
@@ -298,6 +361,20 @@ The models pass with the following rules in force:
    stage, and enters the queue at the end of that cycle.
 4. A result whose context's entry leaves the queue in the same cycle takes a
    new entry.
-5. A close is taken only when the queued entries plus the closes from the
-   close register to the output register are fewer than the queue depth.
-6. The choice among queued entries of a bank for a drain is free.
+5. A close is taken when the queued entries plus the closes from the close
+   register to the output register are fewer than the queue depth, or when
+   an entry leaves the queue or the output register's result replaces a
+   queued rate at the edge that ends the deciding cycle.
+6. The choice among queued entries of a bank for a drain is free in the
+   models, so the lowest numbered choice of the design is covered.
+7. A deferral sets ``close_pending``, and each bank's pending count follows
+   every change of it.
+8. A deferral that sets ``close_pending`` adds its context to the deferred
+   list unless the list holds it or the overflow flag is set, and sets the
+   flag when the list is full. The flag is cleared when no close is pending.
+9. A replay unit leaves one slot empty before its replay operation, and the
+   replay operation writes its high word even when an operation of its
+   context follows.
+10. A unit replays the head of the list, and only with an empty list the
+    context of the walk pointer, which moves only past the context that a
+    unit replays.

@@ -69,24 +69,27 @@ Bits       Field  Meaning
 The record of a context is two 64-bit words at row ctx[8:2] of its bank's
 record macros. The low word is written by every counted event. The rate
 field of the high word is written only by the rate write-back, the
-initialization sweep and indirect writes. Events write the other bits of the
-high word with the rate field masked off.
+initialization sweep and indirect writes. Events and replay operations
+(section 7.5) write the other bits of the high word with the rate field
+masked off.
 
-==========  ============  =====================================================
-Word, bits  Field         Meaning
-==========  ============  =====================================================
-low [15:0]  cum_ack       next expected sequence number
-low [31:16] bitmap        bit i set: sequence cum_ack + 1 + i was counted
-low [55:32] win_acked     acked bytes counted in the open window (saturating)
-low [63:56] win_pkts      packets counted in the open window (saturating)
-high [23:0] rate          current rate
-high [47:24] win_marked   marked bytes counted in the open window (saturating)
-high [55:48] window_len   window length in counted packets
-high [56]   valid         the context has received an event since the sweep
-high [57]   trim_done     a trim close was taken in the current window
-high [58]   trim_pending  a trim close was deferred (section 7.3)
-high [63:59] reserved     written as 0
-==========  ============  =====================================================
+============  =============  =====================================================
+Word, bits    Field          Meaning
+============  =============  =====================================================
+low [15:0]    cum_ack        next expected sequence number
+low [31:16]   bitmap         bit i set: sequence cum_ack + 1 + i was counted
+low [55:32]   win_acked      acked bytes counted in the open window (saturating)
+low [63:56]   win_pkts       packets counted in the open window (saturating)
+high [23:0]   rate           current rate
+high [47:24]  win_marked     marked bytes counted in the open window (saturating)
+high [55:48]  window_len     window length in counted packets
+high [56]     valid          the context has received an event since the sweep
+high [57]     trim_done      a trim close was taken in the current window
+high [58]     trim_pending   the deferred close is a trim close (section 7.3)
+high [59]     close_pending  a close was deferred and has not been taken yet
+high [62:60]  last_path      path class of the last counted event
+high [63]     reserved       written as 0
+============  =============  =====================================================
 
 4.2 Path history
 ----------------
@@ -156,7 +159,8 @@ m = 255 if marked is not zero, else 0, and r = rtt[8:1]:
 * ``rtt_avg[p]`` = rtt_avg[p] - (rtt_avg[p] >> 3) + (r >> 3)
 
 Both averages stay within 0 to 255 by construction. The other seven path
-classes are not changed.
+classes are not changed. The event's path class is also written into
+``last_path``.
 
 7 Window close
 ==============
@@ -171,40 +175,68 @@ order of priority:
    close.
 2. The updated ``win_pkts`` is at least ``window_len``: a normal close. A
    ``window_len`` of 0 or 1 closes at every counted event.
+3. ``close_pending`` is 1: a normal close.
 
 The close carries the window sums including the closing event itself
 (``win_acked``, ``win_marked`` and ``win_pkts`` after the update), the
 event's path class, the trim flag, the context's newest rate (section 7.4)
-and its updated path history.
+and its updated path history. A duplicate requests no close.
+
+A replay operation (section 7.5) requests a close when ``close_pending`` is
+1. The close is a trim close when ``trim_pending`` is 1 and a normal close
+otherwise. It carries the window sums as they stand in the record,
+``last_path`` as its path class, the trim flag, the newest rate and the
+path history as stored.
 
 7.2 State after a close
 -----------------------
 
-When a close is taken, ``win_acked``, ``win_marked`` and ``win_pkts`` are
-cleared. A trim close sets ``trim_done`` and clears ``trim_pending``. A
-normal close clears ``trim_done``. So at most one trim close is taken in a
-window.
+When a close is taken, ``win_acked``, ``win_marked``, ``win_pkts`` and
+``close_pending`` are cleared. A trim close sets ``trim_done`` and clears
+``trim_pending``. A normal close clears ``trim_done``. So at most one trim
+close is taken in a window.
 
 7.3 Deferred closes
 -------------------
 
-Every close needs one entry of the rate write-back queue (section 8). A
-close is taken only when the entries in use plus the closes in flight are
-fewer than the queue depth of 24. A close is in flight from the slice's
-close register until its result has entered the queue. Otherwise the close is
-deferred: the window stays open and its sums keep growing, a deferred trim
-close sets ``trim_pending``, and DEFERRED counts one. The next counted event
-of the context requests the close again.
+Every close needs an entry of the rate write-back queue (section 8) for its
+result. The claim is the number of queue entries in use plus the number of
+closes from the slice close register (cycle 4) to the output register
+(cycle 19), both counted in the cycle in which a close is decided, which is
+cycle 3 of its operation. A close is taken when the claim is at most 23, or
+when a claim ends at the edge that ends that cycle. A claim ends when an
+entry leaves the queue by a merge or a drain, or when the result in the
+output register replaces the queued rate of its context. Only one close is
+decided in a cycle, so no two closes compete for an entry. The claim never
+exceeds the queue depth of 24, and every result finds an entry.
 
-A deferral happens only when one bank's write port is saturated, that is,
-when event writes to a bank's record high word leave the queue no cycle to
-drain (section 8.3). This is the contention case of the design.
+Otherwise the close is deferred. The window stays open and its sums keep
+growing, ``close_pending`` is set, and a deferred trim close also sets
+``trim_pending``. Every later counted event of the context requests the
+close again (section 7.1), and a replay operation takes it even if no
+further event arrives (section 7.5). Section 12 gives the bounds.
+
+DEFERRED counts every request that is not taken, including a repeated
+request of a close that is already pending. Every request of an event or a
+replay operation is counted once, by CLOSES when it is taken and by DEFERRED
+when it is not.
+
+With 8 weight lanes, a close of bank b is deferred only when the claim is 24
+and no claim ends at that edge. At most 16 closes are in cycles 4 to 19, so
+at least 8 entries are then in use. The deferring event writes the high word
+of bank b, and every other bank, whose high word is free in that cycle,
+drains an entry unless its only entry lies in the row that it reads at that
+edge. At an edge only the bank of the operation in cycle 2 reads a row, so
+at least 7 of the entries belong to bank b and stay because the events of
+bank b use its write port in every cycle. This is the contention case of the
+design (section 8.3). Contention in one bank never defers a close of another
+bank.
 
 7.4 Newest rate
 ---------------
 
 The rate engine always starts from the context's newest rate. At the
-closing event's read-modify-write cycle the candidate is, by priority: the
+closing operation's read-modify-write cycle the candidate is, by priority: the
 result of that context leaving the rate engine in that cycle; else the
 context's write-back queue entry; else the rate from the forwarding
 register or the macro. Every later stage, up to the engine's last stage,
@@ -213,6 +245,68 @@ engine. A result leaves the engine in the cycle in which it is in the
 output register (cycle 19). The last stage takes its own result of the previous cycle when the
 context matches, so closes of one context in consecutive cycles chain
 correctly.
+
+7.5 Replay
+----------
+
+A replay operation takes a deferred close without an event of its context.
+The contexts whose close waits are held in the deferred list, which keeps
+up to 8 context numbers in the order in which they were added, and an
+overflow flag. Each bank also counts its records that have
+``close_pending`` set, from 0 to 128.
+
+A deferral that sets ``close_pending`` adds its context at the tail of the
+list, unless the list already holds that context or the flag is set. If the
+list already holds 8 contexts, the flag is set instead. Both choices use the
+list as it stands in the deciding cycle. A deferral that sets
+``close_pending`` and a taken close that clears it change the count of the
+bank. The flag is cleared at the edge at which the sum of the four counts
+becomes 0. The list, the flag and the counts change at the edge that ends
+the deciding cycle, also when the event leaves its high-word write to the
+next operation (section 8.3). A context stays in the list until a unit takes
+it, even if an event takes its close first.
+
+A unit starts in cycle u when, after edge u-1, the list holds a context or
+the flag is set, and no unit has started in cycles u-31 to u-1. While the
+list holds a context or the flag is set, units therefore start every 32
+cycles. ``ev_ready`` is low in cycles u+1 and u+2. Edge u+1 leaves the
+ingress register empty, which is the unit's empty slot, and edge u+2 loads
+the replay operation into the ingress register. Edge u+2 is edge 0 of the
+replay operation in the timing of section 12. No indirect access takes the
+slot of edge u+1 or u+2, and an access that is due then takes the slot of a
+later edge.
+
+The unit takes the context at the head of the list, which leaves the list at
+edge u. When the list is empty and the flag is set, the unit takes the
+context chosen by the walk pointer, which holds a context number. That is the
+first context at or after the pointer, in increasing context number and
+wrapping from 511 to 0, whose bank has a nonzero count after edge u-1. At
+edge u the pointer moves to the context number after it. The pointer moves
+only in this way.
+
+The replay operation passes the pipeline as an operation of its context, in
+order with the operations around it. The filter leaves its state unchanged,
+EVENTS and DUPLICATES do not count it, and the history words are not
+written. It writes its record high word in its own cycle 3 even when the
+next operation is of the same context, so write elision never applies to it
+and a queued rate of its context always merges into the write. If
+``close_pending`` is 1, it requests a close, which CLOSES and TRIM_CLOSES
+count as any other. The close clears the window sums in both record words as
+section 7.2 gives and leaves the filter fields unchanged. If
+``close_pending`` is 0, the replay writes the high word with its fields
+unchanged, leaves the low word unwritten, and the unit has cost two event
+slots.
+
+A replay close is always taken. In cycle 3 of the empty slot no close is
+decided and no high word is written, so every bank drains an entry unless
+its only entry lies in the row read at that edge. The only row read is the
+replay context's, because the replay operation is then in cycle 2. If the
+claim is 24 in that cycle, entries are in use, since at most 16 closes are
+in cycles 4 to 19. Either one of them drains at that edge, or the only entry
+is the replay context's own, which merges into the replay's write at the
+next edge. Either way a claim ends by the edge at which the replay close is
+decided. With 4 weight lanes the lanes are free then too, because no close
+was decided in the empty slot.
 
 8 Rate write-back
 =================
@@ -224,30 +318,37 @@ Every rate result enters the write-back queue (24 entries) in the cycle
 after it leaves the engine. The queue holds at most one entry for each
 context: a newer result of a context that is already queued replaces that
 entry's rate. A result whose context's entry leaves the queue in the same
-cycle, by a merge or a drain, takes a new entry.
+cycle, by a merge or a drain, takes a new entry. A result that needs an
+entry takes the lowest numbered entry that is free after the merges and
+drains of that edge, so an entry that leaves at an edge can be taken at the
+same edge.
 
 8.2 Merge
 ---------
 
-When an event or indirect write of context c writes its record high word
-and the queue holds an entry for c, the entry's rate is written with it
-(the rate field's mask bits are set) and the entry leaves the queue. The
-forwarding register takes the merged rate too.
+When an event, a replay operation or an indirect write of context c writes
+its record high word and the queue holds an entry for c, the entry's rate
+is written with it (the rate field's mask bits are set) and the entry leaves
+the queue. The forwarding register takes the merged rate too.
 
 8.3 Drain
 ---------
 
-In a cycle in which bank b's record high word is not written by an event
-or an indirect write, one queued entry of bank b is written into its row
-with only the rate field's mask bits set, and leaves the queue. Which of
-the bank's entries drains first is free (the design takes the lowest
-numbered). An entry is not drained into the row that bank b reads in that same cycle. It waits for
-the next opportunity or merges into that event's write.
+In a cycle in which bank b's record high word is not written by an event, a
+replay operation or an indirect write, one queued entry of bank b is written
+into its row with only the rate field's mask bits set, and leaves the queue.
+An entry is not drained into the row that bank b reads in that same cycle.
+It waits for the next opportunity or merges into that operation's write.
+Of the other entries of the bank, the lowest numbered drains. An entry may
+stay queued for as long as its bank's write port is saturated. Its rate is
+the newest rate of its context (section 7.4), and an indirect read returns
+it.
 
 An event leaves its record high-word write out when the next operation in
-its bank slice is of the same context. That operation writes the high word
-one cycle later from the forwarding register, and the free write cycle is
-used for a drain. So a single context that streams into one bank never
+its bank slice is of the same context (a replay operation never does). That
+operation writes the high word one cycle later from the forwarding register,
+and the free write cycle is used for a drain. So a single context that
+streams into one bank never
 keeps the queue from draining. Two or more contexts that alternate in one
 bank can still use every write cycle, which is the contention case of
 section 7.3.
@@ -258,6 +359,12 @@ section 7.3.
 An indirect write to record high word bits [23:0] removes any queued entry
 of its context, so the written value stands until the next result of the
 context leaves the engine.
+
+An indirect write to record high word bits [63:32] leaves ``trim_pending``,
+``close_pending`` and ``last_path`` (bits [62:58]) unchanged, and writes only
+the other bits. These three fields can be read through the indirect window
+but not written, so a read-modify-write of the word that races with a
+deferral or a replay neither loses a pending close nor repeats a trim close.
 
 9 Rate law
 ==========
@@ -297,7 +404,8 @@ eight 8-bit weights:
 
 ``wt_data`` bits [8p+7:8p] carry w_p. With ``WEIGHT_LANES`` = 8 the lanes
 take one vector per cycle. With 4 lanes they take one vector every two
-cycles, and a close that finds them busy is deferred as in section 7.3.
+cycles, and a close that finds them busy is deferred as in section 7.3 and
+replayed as in section 7.5. Section 12 gives the event rate that results.
 
 11 Rate update format
 =====================
@@ -311,7 +419,7 @@ Bits       Field
 [35]       trim close
 [36]       clamped
 [44:37]    packets counted in the closed window
-[47:45]    path class of the closing event
+[47:45]    path class of the closing event, ``last_path`` for a replay close
 =========  =================================================
 
 12 Pipeline and latency
@@ -345,6 +453,57 @@ of cycle 3. The operation of the same context that is in cycle 3 in the very
 next cycle uses it in place of the macro's read data, which the macro model
 returns as unknown. A later operation reads the macro.
 
+A replay operation passes the same stages as an event, so ``rate_valid`` for
+a replay close is sampled at edge 19 after the edge that loaded it.
+
+The bounds on a close are listed below. Edge a accepts the event whose
+deferral sets ``close_pending``. The context is listed when the deferred
+list holds it after edge a+3, and j is then the number of contexts ahead of
+it. A repeated request of a close that is already pending is taken with that
+close, so the bound of the first deferral covers it.
+
+====================================================  ===========================
+Case                                                  ``rate_valid`` sampled by
+====================================================  ===========================
+close taken when requested                            edge a+19
+deferred, list empty and flag clear after edge a+2    edge a+55
+deferred, listed behind j contexts                    edge a+56+32j, a+280 at most
+deferred, not listed, no other bank pending           edge a+4,376
+deferred, not listed, any traffic                     edge a+16,664
+====================================================  ===========================
+
+The deferred bounds follow edge by edge. The deferral is decided in cycle
+a+3, so after edge a+3 the list holds a context or the flag is set. The
+previous unit started in cycle a+3 or earlier, so the next one starts in a
+cycle from a+4 to a+35, and units then follow every 32 cycles until the
+context is taken. A unit that starts in cycle u loads its replay operation at
+edge u+2 and decides its close in cycle u+5, and the close is taken
+(section 7.5), so ``rate_valid`` is sampled at edge u+21. A context in the
+list is taken by the (j+1)th of these units, which starts by cycle a+35+32j.
+When the list was empty and the flag clear after edge a+2, no unit started
+in cycle a+3, so the first unit starts by cycle a+34. While the flag is set
+no context is added to the list, so at most 8 units take listed contexts
+before the walk begins. The walk moves past each context that it replays and
+skips only contexts of banks whose count is zero, so it reaches the waiting
+context within 512 units, or within 128 when no other bank holds a pending
+close meanwhile. That gives a+35+519x32+21 and a+35+135x32+21. A later event
+of the context that finds room takes the close earlier.
+
+Each unit holds ``ev_ready`` low for 2 of its 32 cycles, so while units run
+the pipeline takes 30 events in 32 cycles (0.9375 per cycle). Units run only
+after a deferral. When no close is deferred after edge d and the flag is
+clear, the list holds at most 8 contexts, so the last unit starts by cycle
+d+256. When the flag is set, units run until the walk has taken every
+pending close, which takes at most 520 units, or 136 when one bank holds all
+pending closes. Without a deferral no unit starts, and the pipeline takes one
+event and one close in every cycle.
+
+With 4 weight lanes, a close that finds the lanes busy is deferred and
+replayed like any other (section 10). Traffic that requests more than one
+close in two cycles then runs units without contention in the queue, so
+events fall to 0.9375 per cycle and closes to at most 0.5 per cycle. The
+bounds of the table hold for these deferrals too.
+
 13 Resets
 =========
 
@@ -360,8 +519,12 @@ ends is registered normally.
 Reset             Effect
 ================  ===========================================================
 ``rst_core_n``    clears the event pipeline, the queue, the rate engine, the
-                  weight lanes and the counters, drops ``ev_ready``, answers a
-                  waiting indirect access with ERROR, and starts the sweep
+                  weight lanes, the counters, the pending counts, the
+                  deferred list and its flag, sets the walk pointer to 0,
+                  ends any replay unit so that the next unit may start
+                  without spacing, drops ``ev_ready``, answers a waiting
+                  indirect access with ERROR, and starts the sweep, which
+                  clears ``close_pending`` in every record
 ``rst_fabric_n``  returns the configuration registers to their defaults,
                   ends the AHB-Lite slave's transfer state and drops the
                   indirect request; the core completes or drops its half of
