@@ -19,7 +19,7 @@ BENCH_PERIOD := 1.111
 # of its reset shows in the first cycles after the reset.
 
 BENCH_RUNS := workload hot_context one_bank queue starve resets reset_handshake \
-              ahb indirect filter random_1 random_2
+              ahb indirect filter random_1 random_2 contention overflow walk
 
 bench_args_workload        := +test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1
 bench_args_hot_context     := +test=hot_context +seed=2 +verilator+rand+reset+2 +verilator+seed+2
@@ -33,6 +33,9 @@ bench_args_indirect        := +test=indirect +seed=9 +verilator+rand+reset+2 +ve
 bench_args_filter          := +test=filter +seed=10 +verilator+rand+reset+2 +verilator+seed+10
 bench_args_random_1        := +test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11
 bench_args_random_2        := +test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12
+bench_args_contention      := +test=contention +seed=13 +verilator+rand+reset+2 +verilator+seed+13
+bench_args_overflow        := +test=overflow +seed=14 +verilator+rand+reset+2 +verilator+seed+14
+bench_args_walk            := +test=walk +seed=15 +verilator+rand+reset+2 +verilator+seed+15
 
 # ------------------------------------------------------------------------------
 # Build and run

@@ -85,6 +85,7 @@ module csa #(
   logic        op_valid;
   logic        op_indirect;
   logic        op_write;
+  logic        op_replay;
   logic [63:0] op_data;
   logic        sweep_write;
   logic [6:0]  sweep_row;
@@ -93,6 +94,8 @@ module csa #(
   logic        result_valid;
   logic [8:0]  result_ctx;
   logic [23:0] result_rate;
+  logic        next_valid;
+  logic [8:0]  next_ctx;
   logic [4:0]  in_flight;
 
   // Slices
@@ -108,6 +111,7 @@ module csa #(
   logic [4:0]       queue_count;
   logic             queue_allocated;
   logic [2:0]       queue_removed;
+  logic             result_replaces;
   logic             close_room;
 
   logic [3:0]       slice_close;
@@ -121,9 +125,16 @@ module csa #(
   logic [3:0][63:0] slice_mark;
   logic [3:0][63:0] slice_rtt;
   logic [3:0]       slice_deferred;
+  logic [3:0]       slice_pending_set;
+  logic [3:0]       slice_pending_clear;
   logic [3:0]       slice_duplicate;
   logic [3:0]       slice_ind_done;
   logic [3:0][31:0] slice_ind_rdata;
+
+  // Replay unit
+  logic        unit_hold;
+  logic        unit_load;
+  logic [8:0]  unit_ctx;
 
   // Close merge register
   logic        close_valid;
@@ -198,9 +209,13 @@ module csa #(
     .ind_rdata       (ind_rdata),
     .slice_ind_done  (slice_ind_done),
     .slice_ind_rdata (slice_ind_rdata),
+    .unit_hold       (unit_hold),
+    .unit_load       (unit_load),
+    .unit_ctx        (unit_ctx),
     .op_valid        (op_valid),
     .op_indirect     (op_indirect),
     .op_write        (op_write),
+    .op_replay       (op_replay),
     .op_data         (op_data),
     .event_accepted  (event_accepted),
     .sweep_write     (sweep_write),
@@ -222,6 +237,7 @@ module csa #(
       .op_valid       (op_valid),
       .op_indirect    (op_indirect),
       .op_write       (op_write),
+      .op_replay      (op_replay),
       .op_data        (op_data),
       .sweep_write    (sweep_write),
       .sweep_row      (sweep_row),
@@ -251,6 +267,8 @@ module csa #(
       .close_mark     (slice_mark[b]),
       .close_rtt      (slice_rtt[b]),
       .close_deferred (slice_deferred[b]),
+      .pending_set    (slice_pending_set[b]),
+      .pending_clear  (slice_pending_clear[b]),
       .duplicate      (slice_duplicate[b]),
       .ind_done       (slice_ind_done[b]),
       .ind_rdata      (slice_ind_rdata[b])
@@ -268,6 +286,8 @@ module csa #(
     .result_valid       (result_valid),
     .result_ctx         (result_ctx),
     .result_rate        (result_rate),
+    .next_valid         (next_valid),
+    .next_ctx           (next_ctx),
     .op_valid           (op_valid),
     .op_ctx             (op_data[8:0]),
     .read_valid         (read_valid),
@@ -281,7 +301,24 @@ module csa #(
     .drain_taken        (drain_taken),
     .queue_count        (queue_count),
     .queue_allocated    (queue_allocated),
-    .queue_removed      (queue_removed)
+    .queue_removed      (queue_removed),
+    .result_replaces    (result_replaces)
+  );
+
+  // ==========================================================================
+  // Deferred closes and replay
+  // ==========================================================================
+
+  csa_replay u_replay (
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .pending_set   (slice_pending_set),
+    .pending_clear (slice_pending_clear),
+    .slice_ctx     (slice_ctx),
+    .unit_hold     (unit_hold),
+    .unit_load     (unit_load),
+    .unit_ctx      (unit_ctx)
   );
 
   // ==========================================================================
@@ -310,6 +347,9 @@ module csa #(
     .queue_count        (queue_count),
     .queue_allocated    (queue_allocated),
     .queue_removed      (queue_removed),
+    .queue_take         (queue_take),
+    .drain_taken        (drain_taken),
+    .result_replaces    (result_replaces),
     .in_flight          (in_flight),
     .close_room         (close_room),
     .close_valid        (close_valid),
@@ -348,6 +388,8 @@ module csa #(
     .result_valid (result_valid),
     .result_ctx   (result_ctx),
     .result_rate  (result_rate),
+    .next_valid   (next_valid),
+    .next_ctx     (next_ctx),
     .rate_valid   (rate_valid),
     .rate_ctx     (rate_ctx),
     .rate_data    (rate_data),

@@ -14,6 +14,7 @@ module csa_bank_slice #(
   input  logic        op_valid,
   input  logic        op_indirect,
   input  logic        op_write,
+  input  logic        op_replay,
   input  logic [63:0] op_data,
 
   // Initialization sweep
@@ -22,7 +23,7 @@ module csa_bank_slice #(
   input  logic [23:0] init_rate,
   input  logic [7:0]  init_window,
 
-  // Close reservation and result bus
+  // Close claim and result bus
   input  logic        close_room,
   input  logic        result_valid,
   input  logic [8:0]  result_ctx,
@@ -51,8 +52,10 @@ module csa_bank_slice #(
   output logic [63:0] close_mark,
   output logic [63:0] close_rtt,
 
-  // Counter flags
+  // Counter flags and pending close changes
   output logic        close_deferred,
+  output logic        pending_set,
+  output logic        pending_clear,
   output logic        duplicate,
 
   // Indirect access completion
@@ -69,6 +72,7 @@ module csa_bank_slice #(
   logic        slice_valid;
   logic        slice_indirect;
   logic        slice_write;
+  logic        slice_replay;
   logic [63:2] slice_data;
   logic [6:0]  slice_row;
   logic        slice_writes_high;
@@ -99,6 +103,7 @@ module csa_bank_slice #(
   always_ff @(posedge slice_clk) begin
     slice_indirect <= op_indirect;
     slice_write    <= op_write;
+    slice_replay   <= op_replay;
     slice_data     <= op_data[63:2];
   end
 
@@ -118,6 +123,7 @@ module csa_bank_slice #(
   logic        stage_valid;
   logic        stage_indirect;
   logic        stage_write;
+  logic        stage_replay;
   logic [63:2] stage_data;
   logic [15:0] stage_seq_next;
   logic [11:0] stage_seq_below;
@@ -152,6 +158,7 @@ module csa_bank_slice #(
   always_ff @(posedge stage_clk) begin
     stage_indirect     <= slice_indirect;
     stage_write        <= slice_write;
+    stage_replay       <= slice_replay;
     stage_data         <= slice_data;
     stage_seq_next     <= slice_data[27:12] + 16'd1;
     stage_seq_below    <= slice_data[27:16] - 12'd1;
@@ -257,6 +264,8 @@ module csa_bank_slice #(
   logic        context_valid;
   logic        trim_done;
   logic        trim_pending;
+  logic        close_pending;
+  logic [2:0]  last_path;
 
   assign cum_ack       = low_word[15:0];
   assign bitmap        = low_word[31:16];
@@ -268,6 +277,8 @@ module csa_bank_slice #(
   assign context_valid = high_word[56];
   assign trim_done     = high_word[57];
   assign trim_pending  = high_word[58];
+  assign close_pending = high_word[59];
+  assign last_path     = high_word[62:60];
 
   // Event fields
   logic [2:0]  path;
@@ -277,6 +288,7 @@ module csa_bank_slice #(
   logic [4:0]  rtt_step;
   logic        trim;
   logic        stage_event;
+  logic        replay;
   logic        indirect_write;
   logic [2:0]  ind_word;
   logic [31:0] ind_wdata;
@@ -287,7 +299,8 @@ module csa_bank_slice #(
   assign marked         = stage_data[53:41];
   assign rtt_step       = stage_data[62:58];
   assign trim           = stage_data[63];
-  assign stage_event    = stage_valid & ~stage_indirect;
+  assign stage_event    = stage_valid & ~stage_indirect & ~stage_replay;
+  assign replay         = stage_valid & stage_replay;
   assign indirect_write = stage_valid & stage_indirect & stage_write;
   assign ind_word       = stage_data[11:9];
   assign ind_wdata      = stage_data[63:32];
@@ -384,27 +397,34 @@ module csa_bank_slice #(
   logic [23:0] marked_sum;
   logic        trim_request;
   logic        length_reached;
+  logic        close_reason;
   logic        close_due;
   logic        close_request;
   logic        close_taken;
   logic        trim_done_next;
   logic        trim_pending_next;
+  logic        close_pending_next;
 
-  assign pkts_sum     = (win_pkts == 8'hFF) ? 8'hFF : win_pkts + 8'd1;
+  // A replay operation carries zero acked and marked bytes and no trim flag,
+  // so the sums below give the record's own sums for it.
+  assign pkts_sum     = (win_pkts == 8'hFF) ? 8'hFF : win_pkts + {7'd0, ~stage_replay};
   assign acked_total  = {1'b0, win_acked} + {12'd0, acked};
   assign marked_total = {1'b0, win_marked} + {12'd0, marked};
   assign acked_sum    = acked_total[24] ? 24'hFFFFFF : acked_total[23:0];
   assign marked_sum   = marked_total[24] ? 24'hFFFFFF : marked_total[23:0];
 
-  // close_due leaves out the filter outcome, which only gates the writes
+  // close_due leaves out the filter outcome, which only gates the writes.
+  // A replay requests a close only for a pending one.
   assign trim_request   = (trim & ~trim_done) | trim_pending;
   assign length_reached = ({1'b0, win_pkts} + 9'd1) >= {1'b0, window_len};
-  assign close_due      = (trim_request | length_reached) & close_room;
-  assign close_request  = counted & (trim_request | length_reached);
-  assign close_taken    = counted & close_due;
+  assign close_reason   = close_pending | (~stage_replay & (trim_request | length_reached));
+  assign close_due      = close_reason & close_room;
+  assign close_request  = (counted | replay) & close_reason;
+  assign close_taken    = (counted | replay) & close_due;
 
-  assign trim_done_next    = close_due ? trim_request : trim_done;
-  assign trim_pending_next = trim_request & ~close_room;
+  assign trim_done_next     = close_due ? trim_request : trim_done;
+  assign trim_pending_next  = trim_request & ~close_room;
+  assign close_pending_next = close_reason & ~close_room;
 
   // ==========================================================================
   // Cycle 3: path history
@@ -442,6 +462,9 @@ module csa_bank_slice #(
   // Cycle 3: indirect write overlay
   // ==========================================================================
 
+  // An indirect write leaves trim_pending, close_pending and last_path as
+  // they are, so that a read-modify-write racing with a deferral or a replay
+  // neither loses nor repeats a close.
   logic [63:0] low_base;
   logic [63:0] high_base;
   logic [63:0] mark_base;
@@ -457,7 +480,7 @@ module csa_bank_slice #(
         3'd0:    low_base[31:0]   = ind_wdata;
         3'd1:    low_base[63:32]  = ind_wdata;
         3'd2:    high_base[31:0]  = ind_wdata;
-        3'd3:    high_base[63:32] = ind_wdata;
+        3'd3:    high_base[63:32] = {ind_wdata[31], high_word[62:58], ind_wdata[25:0]};
         3'd4:    mark_base[31:0]  = ind_wdata;
         3'd5:    mark_base[63:32] = ind_wdata;
         3'd6:    rtt_base[31:0]   = ind_wdata;
@@ -471,7 +494,9 @@ module csa_bank_slice #(
   // ==========================================================================
 
   logic [63:0] low_counted;
-  logic [58:24] high_counted;
+  logic [63:0] low_replay;
+  logic [62:24] high_counted;
+  logic        high_update;
   logic [63:0] low_next;
   logic [63:0] high_next;
   logic [63:0] mark_next;
@@ -482,15 +507,21 @@ module csa_bank_slice #(
   assign low_counted[55:32] = close_due ? 24'd0 : acked_sum;
   assign low_counted[63:56] = close_due ? 8'd0 : pkts_sum;
 
+  // A replay leaves the filter fields as they are
+  assign low_replay = {low_counted[63:32], low_word[31:0]};
+
   assign high_counted[47:24] = close_due ? 24'd0 : marked_sum;
   assign high_counted[55:48] = window_len;
-  assign high_counted[56]    = 1'b1;
+  assign high_counted[56]    = context_valid | ~stage_replay;
   assign high_counted[57]    = trim_done_next;
   assign high_counted[58]    = trim_pending_next;
+  assign high_counted[59]    = close_pending_next;
+  assign high_counted[62:60] = stage_replay ? last_path : path;
 
-  // Reserved bits are written as zero by every event
-  assign low_next  = counted ? low_counted : low_base;
-  assign high_next = stage_indirect ? high_base : {5'd0, counted ? high_counted : high_word[58:24], rate};
+  // Reserved bits are written as zero by every event and replay
+  assign high_update = counted | close_request;
+  assign low_next    = counted ? low_counted : (stage_replay ? low_replay : low_base);
+  assign high_next   = stage_indirect ? high_base : {1'b0, high_update ? high_counted : high_word[62:24], rate};
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -508,7 +539,8 @@ module csa_bank_slice #(
   // The write is left out when the next operation of this slice writes the
   // same row's high word one cycle later from the forwarding register. The
   // freed cycle goes to the drain, so one busy context cannot starve the
-  // queue entries of its bank.
+  // queue entries of its bank. A replay operation always writes, because its
+  // room rests on a queued rate of its context merging at its deciding edge.
   logic        ind_rate_write;
   logic        high_due;
   logic        high_write;
@@ -522,7 +554,7 @@ module csa_bank_slice #(
   // and occupancy follow from it in this cycle.
   assign ind_rate_write = stage_valid & stage_rate_write;
   assign high_due       = stage_valid & stage_writes_high;
-  assign high_elided    = high_due & same_row_next & slice_writes_high;
+  assign high_elided    = high_due & ~stage_replay & same_row_next & slice_writes_high;
   assign high_write     = high_due & ~high_elided;
 
   assign merge        = high_write & queue_hit & ~ind_rate_write;
@@ -544,7 +576,7 @@ module csa_bank_slice #(
   assign write_row = sweep_write ? sweep_row : stage_row;
   assign high_row  = sweep_write ? sweep_row : (high_write ? stage_row : drain_row);
 
-  assign low_enable  = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b00));
+  assign low_enable  = sweep_write | counted | (replay & close_taken) | (indirect_write & (ind_word[2:1] == 2'b00));
   assign high_enable = sweep_write | high_write | drain_valid;
   assign mark_enable = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b10));
   assign rtt_enable  = sweep_write | counted | (indirect_write & (ind_word[2:1] == 2'b11));
@@ -559,7 +591,7 @@ module csa_bank_slice #(
       mark_data = mark_base;
       rtt_data  = rtt_base;
     end else begin
-      low_data  = low_counted;
+      low_data  = stage_replay ? low_replay : low_counted;
       mark_data = mark_counted;
       rtt_data  = rtt_counted;
     end
@@ -584,7 +616,6 @@ module csa_bank_slice #(
 
   logic        hold_clk;
   logic [6:0]  close_row;
-  logic [2:0]  ind_word_held;
 
   csa_clock_gate u_hold_gate (
     .clk         (clk),
@@ -600,24 +631,27 @@ module csa_bank_slice #(
     forward_mark  <= mark_next;
     forward_rtt   <= rtt_next;
     close_row     <= stage_row;
-    close_path    <= path;
+    close_path    <= stage_replay ? last_path : path;
     close_trim    <= trim_request;
     close_pkts    <= pkts_sum;
     close_acked   <= acked_sum;
     close_marked  <= marked_sum;
     close_rate    <= candidate_rate;
-    ind_word_held <= ind_word;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_valid    <= 1'b0;
       close_deferred <= 1'b0;
+      pending_set    <= 1'b0;
+      pending_clear  <= 1'b0;
       duplicate      <= 1'b0;
       ind_done       <= 1'b0;
     end else begin
       close_valid    <= close_taken;
       close_deferred <= close_request & ~close_room;
+      pending_set    <= close_request & ~close_room & ~close_pending;
+      pending_clear  <= close_taken & close_pending;
       duplicate      <= stage_event & duplicate_found;
       ind_done       <= stage_valid & stage_indirect;
     end
@@ -627,9 +661,10 @@ module csa_bank_slice #(
   assign close_mark = forward_mark;
   assign close_rtt  = forward_rtt;
 
-  // Indirect read data, with the newest rate in the rate field
+  // Indirect read data, with the newest rate in the rate field. The word
+  // number is the path field of an indirect operation, so close_path holds it.
   always_comb begin
-    case (ind_word_held)
+    case (close_path)
       3'd0:    ind_rdata = forward_low[31:0];
       3'd1:    ind_rdata = forward_low[63:32];
       3'd2:    ind_rdata = {forward_high[31:24], close_rate};

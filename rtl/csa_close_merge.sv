@@ -1,6 +1,6 @@
 // ============================================================================
 // csa_close_merge.sv
-// Close merge register and queue entry reservation
+// Close merge register and queue entry claim
 // ============================================================================
 
 module csa_close_merge #(
@@ -27,10 +27,13 @@ module csa_close_merge #(
   input  logic [8:0]       result_ctx,
   input  logic [23:0]      result_rate,
 
-  // Reservation
+  // Claim
   input  logic [4:0]       queue_count,
   input  logic             queue_allocated,
   input  logic [2:0]       queue_removed,
+  input  logic [3:0]       queue_take,
+  input  logic [3:0]       drain_taken,
+  input  logic             result_replaces,
   input  logic [4:0]       in_flight,
   output logic             close_room,
 
@@ -130,7 +133,7 @@ module csa_close_merge #(
   end
 
   // ==========================================================================
-  // Queue entry reservation
+  // Queue entry claim
   // ==========================================================================
 
   // The entries in use and the closes in the merge register and the engine
@@ -143,6 +146,9 @@ module csa_close_merge #(
   logic [7:0]      close_after [2];
   logic            room_clear;
   logic            room_after_close;
+  logic            claim_room;
+  logic            claim_ends;
+  logic            lanes_free;
 
   assign reserved_before = 6'(queue_count) + 6'(in_flight) + 6'(close_valid) + 6'(any_close) - 6'(result_valid);
 
@@ -165,8 +171,17 @@ module csa_close_merge #(
     end
   end
 
+  assign claim_room = any_close ? room_after_close : room_clear;
+
+  // A full claim still takes the close when a merge or drain frees an entry
+  // at the deciding edge, or when the result register replaces a queued rate.
+  // The replace is registered by the queue, and the merge and drains follow
+  // from registers of this cycle, so the read data does not wait for them.
+  assign claim_ends = (|queue_take) | (|drain_taken) | result_replaces;
+
   // With fewer than eight weight lanes a close in a slice close register
   // keeps the lanes busy for the next cycle.
-  assign close_room = any_close ? (room_after_close & (WEIGHT_LANES >= 8)) : room_clear;
+  assign lanes_free = (WEIGHT_LANES >= 8) | ~any_close;
+  assign close_room = lanes_free & (claim_room | claim_ends);
 
 endmodule

@@ -27,10 +27,16 @@ module csa_ingress (
   input  logic [3:0]       slice_ind_done,
   input  logic [3:0][31:0] slice_ind_rdata,
 
+  // Replay unit
+  input  logic             unit_hold,
+  input  logic             unit_load,
+  input  logic [8:0]       unit_ctx,
+
   // Ingress register
   output logic             op_valid,
   output logic             op_indirect,
   output logic             op_write,
+  output logic             op_replay,
   output logic [63:0]      op_data,
   output logic             event_accepted,
 
@@ -115,7 +121,8 @@ module csa_ingress (
   logic ind_complete;
   logic rdata_clk;
 
-  assign ind_start    = core_ready & ind_armed & ind_req & ~ind_ack & ~ind_busy;
+  // A replay unit keeps the slots of its empty and replay operations
+  assign ind_start    = core_ready & ind_armed & ind_req & ~ind_ack & ~ind_busy & ~unit_hold;
   assign ind_inject   = ind_reserve & ind_req;
   assign ind_complete = |slice_ind_done;
 
@@ -177,7 +184,7 @@ module csa_ingress (
     if (!rst_n || !rst_core_n) begin
       ev_ready <= 1'b0;
     end else begin
-      ev_ready <= sweep_done_next & ~ind_start;
+      ev_ready <= sweep_done_next & ~ind_start & ~unit_hold;
     end
   end
 
@@ -190,7 +197,7 @@ module csa_ingress (
   logic op_clk;
 
   assign accept  = ev_valid & ev_ready;
-  assign op_load = accept | ind_inject;
+  assign op_load = accept | ind_inject | unit_load;
 
   csa_clock_gate u_op_gate (
     .clk         (clk),
@@ -209,17 +216,21 @@ module csa_ingress (
   end
 
   // An indirect operation carries the word in the path field and the write
-  // data in the upper half of the event word.
+  // data in the upper half of the event word. A replay operation carries its
+  // context with every other field zero.
   always_ff @(posedge op_clk) begin
     op_indirect <= ind_reserve;
     op_write    <= ind_reserve & ind_write;
+    op_replay   <= unit_load;
     if (ind_reserve) begin
       op_data <= {ind_wdata, 20'd0, ind_word, ind_ctx};
+    end else if (unit_load) begin
+      op_data <= {55'd0, unit_ctx};
     end else begin
       op_data <= ev_data;
     end
   end
 
-  assign event_accepted = op_valid & ~op_indirect;
+  assign event_accepted = op_valid & ~op_indirect & ~op_replay;
 
 endmodule

@@ -26,6 +26,8 @@ module csa_rate_engine (
   output logic        result_valid,
   output logic [8:0]  result_ctx,
   output logic [23:0] result_rate,
+  output logic        next_valid,
+  output logic [8:0]  next_ctx,
 
   output logic        rate_valid,
   output logic [8:0]  rate_ctx,
@@ -467,6 +469,8 @@ module csa_rate_engine (
   end
 
   assign result_rate = result_data[23:0];
+  assign next_valid  = g_stage[18].valid;
+  assign next_ctx    = g_stage[18].ctx;
   assign rate_valid  = result_valid;
   assign rate_ctx    = result_ctx;
   assign rate_data   = result_data;

@@ -13,6 +13,10 @@ module csa_writeback_queue (
   input  logic [8:0]       result_ctx,
   input  logic [23:0]      result_rate,
 
+  // Result of the next cycle, from the engine's last stage
+  input  logic             next_valid,
+  input  logic [8:0]       next_ctx,
+
   // Ingress register, the row each bank reads at the next edge
   input  logic             op_valid,
   input  logic [8:0]       op_ctx,
@@ -35,7 +39,8 @@ module csa_writeback_queue (
   // Entries in use and their change at this edge
   output logic [4:0]       queue_count,
   output logic             queue_allocated,
-  output logic [2:0]       queue_removed
+  output logic [2:0]       queue_removed,
+  output logic             result_replaces
 );
 
   localparam int DEPTH = 24;
@@ -49,28 +54,54 @@ module csa_writeback_queue (
   // ==========================================================================
 
   logic [DEPTH-1:0] result_match;
+  logic [DEPTH-1:0] entry_remove;
+  logic [DEPTH-1:0] entry_free;
   logic [DEPTH-1:0] allocate;
   logic [DEPTH-1:0] entry_load;
   logic             replace;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      result_match[i] = entry_valid[i] & (entry_ctx[i] == result_ctx);
-    end
-  end
-
-  // The reservation rule keeps a free entry for every result that needs one
-  assign replace = |result_match;
+  // A result takes the lowest entry that is free after this edge's removals.
+  // The claim rule keeps such an entry for every result that needs one.
+  assign entry_free = ~entry_valid | entry_remove;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_allocate
     if (i == 0) begin : g_first
-      assign allocate[i] = ~entry_valid[i] & result_valid & ~replace;
+      assign allocate[i] = entry_free[i] & result_valid & ~replace;
     end else begin : g_rest
-      assign allocate[i] = ~entry_valid[i] & (&entry_valid[i-1:0]) & result_valid & ~replace;
+      assign allocate[i] = entry_free[i] & ~(|entry_free[i-1:0]) & result_valid & ~replace;
     end
   end
 
   assign entry_load = (result_match & {DEPTH{result_valid}}) | allocate;
+
+  // The match of the result against the entries is made a cycle early from
+  // the engine's last stage and the entries as they stand after this edge,
+  // so no compare lies between the result register and the allocation.
+  logic [DEPTH-1:0] next_match_entry;
+  logic             next_match_result;
+  logic [DEPTH-1:0] result_match_next;
+
+  assign next_match_result = result_ctx == next_ctx;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_match_entry[i]  = entry_ctx[i] == next_ctx;
+      result_match_next[i] = next_valid & ((entry_valid[i] & ~entry_remove[i] & next_match_entry[i])
+                                         | (entry_load[i] & next_match_result));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_match <= '0;
+      replace      <= 1'b0;
+    end else begin
+      result_match <= result_match_next;
+      replace      <= |result_match_next;
+    end
+  end
+
+  assign result_replaces = replace;
 
   // ==========================================================================
   // Removal and next state
@@ -80,7 +111,6 @@ module csa_writeback_queue (
   logic [DEPTH-1:0]      take_remove;
   logic [3:0][DEPTH-1:0] drain_select;
   logic [DEPTH-1:0]      drain_remove;
-  logic [DEPTH-1:0]      entry_remove;
   logic [DEPTH-1:0]      entry_valid_next;
 
   assign take_remove = stage_match & {DEPTH{|queue_take}};
