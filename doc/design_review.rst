@@ -62,10 +62,11 @@ The findings are listed in the following table.
        needs an event write and a rate write in every cycle on one write
        port.
      - Medium
-     - None within the fixed memory organization. Events stay at one per
-       cycle, and closes are deferred while the port is saturated, which the
-       specification states as contention (7.3).
-     - test=one_bank (deferrals measured)
+     - None within the fixed memory organization. Closes are deferred
+       while the port is saturated, which the specification states as
+       contention (7.3), and replay units then take 2 event slots in 32
+       (0.939 events per cycle in test=one_bank).
+     - test=one_bank (deferrals and replay units measured)
    * - R5
      - The kit's Verilog of the macro is single-port and ORs each write
        into the array, so a sweep of zeros leaves every row unknown and an
@@ -220,9 +221,12 @@ The findings are listed in the following table.
        contexts alternate in every cycle. No entry can drain, so every
        close in banks 1 to 3 is deferred for as long as the pattern lasts.
      - High
-     - Open: the deferral rule is being rewritten (specification 7.3 and
-       8), see the note below the table.
-     - open
+     - The claim rule with same-edge credit, so a deferral needs at least
+       7 entries of the close's own bank, and replay units that answer a
+       deferred close without a new event within the bounds of
+       specification 12 (specification 7.3 to 7.5, 8).
+     - test=contention, test=overflow, test=walk, make model (pipeline
+       model); layout not yet rebuilt with it
    * - C3
      - The die was 207.684 x 106.110 um (1.957:1), and the floorplan
        recomputed the outline from every new netlist.
@@ -279,3 +283,39 @@ The findings are listed in the following table.
        with every value resolved, and read back against the final netlist
        and SPEF. The Liberty is built from the func constraints.
      - make handoff read-back against the sign-off slack, closure run
+
+The change for C2 was reviewed twice before its RTL, each time by a
+reviewer with no part in the text. The first review of a draft with a
+share of four entries per bank showed seven faults (a share of four
+protects nothing at one close in four cycles, a hot context lost a third
+of its closes, no bound for a particular close), and the design was
+redone. The second review of the redesign found four faults, which were
+fixed (a list of deferred contexts ahead of the walk, the bound of a
+repeated deferral, indirect writes masked on bits [62:58], the four-lane
+case stated as an exception). A third reading of the fixed text left the
+items below, which stay open.
+
+The open items of that reading are listed in the following table.
+
+=====  ====================================================================
+Item   Open point
+=====  ====================================================================
+C2.1   After the list overflows, units run at 30 in 32 cycles until the walk
+       has passed every context of a bank with a pending close, up to
+       16,640 cycles after contention ends (3,842 cycles in the reviewer's
+       model). A bit per context in place of the walk would end it.
+C2.2   An indirect write of record high word bits [63:32] still writes
+       ``trim_done`` (bit 57) and ``valid`` (bit 56). A stale
+       read-modify-write can allow a second trim close in one window or
+       count a packet again.
+C2.3   With four weight lanes a close that finds the lanes busy is
+       deferred, so the 22-cycle bound and one event per cycle hold only
+       with eight lanes. The four-lane build is linted, not simulated.
+C2.4   The interface does not yet state that IND_DATA3 bits [30:26] are
+       kept on a write, that DEFERRED counts every request not taken, and
+       what an indirect write does to the reserved bit 63 (the RTL stores
+       it).
+C2.5   The order of an indirect access against a replay operation is not
+       stated in the interface, nor that the access then takes edge u+3.
+=====  ====================================================================
+
