@@ -12,6 +12,7 @@
     "rtl/csa_rate_engine.sv",
     "rtl/csa_regs.sv",
     "rtl/csa_regs_field.sv",
+    "rtl/csa_replay.sv",
     "rtl/csa_weight_lanes.sv",
     "rtl/csa_writeback_queue.sv"
   ],
