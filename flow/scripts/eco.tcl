@@ -78,18 +78,37 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100
 global_route -end_incremental -allow_congestion
 
-set swaps {}
+# Only threshold swaps keep the footprint. repair_timing also sized up a few
+# cells in the vt_swap sequence on closure1, whose overlaps stopped the filler
+# placement (DPL-0033), so any other change is left out of the plan. Every
+# change is undone here, since this run's database is dropped and only the
+# filler placement that follows has to pass.
+set planned_setup [worst_ps max]
+set planned_hold  [worst_ps min]
+set swaps   {}
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     utl::error FLW 994 "The threshold swaps added $name."
   }
-  if { [dict get $masters $name] != [[$inst getMaster] getName] } {
-    lappend swaps $name [[$inst getMaster] getName]
+  set before [dict get $masters $name]
+  set after  [[$inst getMaster] getName]
+  if { $before == $after } {
+    continue
   }
+  regsub {_[A-Z]+$} $before {} before_stem
+  regsub {_[A-Z]+$} $after {} after_stem
+  if { $before_stem == $after_stem } {
+    lappend swaps $name $after
+  } else {
+    incr resized
+  }
+  $inst swapMaster [[ord::get_db] findMaster $before]
 }
+utl::info FLW 997 "Left $resized size changes out of the plan."
 set stream [open $::env(ECO_SWAPS) w]
 puts $stream $swaps
 close $stream
-utl::info FLW 993 [format "Planned %d swaps: setup %.1f ps, hold %.1f ps." \
-  [expr { [llength $swaps] / 2 }] [worst_ps max] [worst_ps min]]
+utl::info FLW 993 [format "Planned %d swaps: setup %.1f ps, hold %.1f ps with the size changes." \
+  [expr { [llength $swaps] / 2 }] $planned_setup $planned_hold]
