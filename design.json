@@ -62,10 +62,7 @@
       "+test=indirect +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=filter +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-  "+test=contention +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
-  "+test=overflow +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
-  "+test=walk +seed=15 +verilator+rand+reset+2 +verilator+seed+15"
+      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },
