@@ -36,11 +36,6 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-
-# The chip's clock tree ends in a clock buffer at each clock pin, as strong as
-# the block's own tree buffers. A BUFx2 there put 56 ps and a 117 ps edge on
-# the port net ahead of the tree.
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_SL -pin Y [get_ports {clk_core clk_fabric}]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -113,9 +113,9 @@ synchronizer, so the chip must deliver both clocks to the block's pins with
 their rising edges aligned. Any offset between the two pins adds directly to
 the paths between the clocks.
 
-The block's timing assumes that each clock pin is driven by a clock buffer
-of the chip's tree at least as strong as ``BUFx12_ASAP7_75t_SL``, placed at
-the pin. Every other input is assumed driven by ``BUFx2_ASAP7_75t_R``.
+The block's timing assumes that every input, the clock pins included, is
+driven by ``BUFx2_ASAP7_75t_R``, as the specification's port limits state. A
+stronger clock driver at the chip only makes the block's clocks earlier.
 
 Inside the block the core tree starts at the die centre and the fabric tree
 serves the register block only. The fabric tree is delayed at its root until
