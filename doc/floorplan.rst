@@ -36,12 +36,24 @@ the core height H and width W are::
    H = sqrt((A_macro + A_cell) / (2 x 0.53))
    W = 2 x H
 
-The estimate made before synthesis, A_cell = 7,000 um2, gives H =
-sqrt(11,494 / 1.06) = 104.1 um and W = 208.3 um. This is rounded up to a
-core of 210 by 105 um, which gives 52.1% utilization. The floorplan script
-snaps the core to the placement grid (sites of 0.054 by 0.270 um, 389 rows).
-The outline is recomputed from the cell area of the synthesis run, and the
-table of runs records the figure used.
+The estimate made before synthesis, A_cell = 7,000 um2, gave H =
+sqrt(11,494 / 1.06) = 104.1 um and W = 208.3 um. At the RTL freeze the
+outline was fixed from the frozen netlist, whose cell area of 6,462 um2 at
+53% gave a die of 22,037 um2 with the margin below. A 2:1 die of that area
+is 209.9 by 105.0 um. The core is snapped to whole sites and rows (sites of
+0.054 by 0.270 um) inside a margin of 8 rows (2.16 um), which gives the
+outline in the table below.
+
+==========  ==========================  =================
+Outline     Size (um)                   Area (um2)
+==========  ==========================  =================
+Core        205.740 x 100.710           20,720.1
+Die         210.060 x 105.030 (2.000:1) 22,062.6
+==========  ==========================  =================
+
+The flow takes these as DIE_AREA and CORE_AREA. The floorplan script
+checks that the bank columns and the macro rows fit and reports the
+utilization that results, 53.2% for the netlist of the closure run.
 
 After the macros and their halos are taken out, about 15,500 um2 of rows
 remain (estimate), so 7,000 um2 of cells fill about 45% of them.
@@ -49,11 +61,14 @@ remain (estimate), so 7,000 um2 of cells fill about 45% of them.
 3 Macro placement
 =================
 
-The banks share the 130 um between the west region (30 um) and the east
-region (50 um), so each bank column is 32.5 um wide. A macro pair with its
-channel is 8.36 + 14 + 8.36 = 30.72 um wide and is centred in its column.
-The backs of neighbouring pairs are therefore 1.78 um apart, inside their
-halos, so no cell rows form there.
+The banks share the core width between the west region and the east
+region, which the script narrows from their nominal 30 and 50 um in
+proportion when the core is short of width. On the fixed core the bank
+pitch is 34.72 um, with a west band of 25.07 um and an east band of
+41.79 um (FLW-0934). A macro pair with its channel is 8.36 + 14 + 8.36 =
+30.72 um wide and is centred in its column. The backs of neighbouring pairs
+are therefore 4.0 um apart, which their two 2 um halos fill, so no cell rows
+form there.
 
 In the macro's frame all pins lie on its west edge on M4. Read data
 occupies the bottom (0 to 9.1 um), write data, addresses and write masks lie
@@ -70,10 +85,10 @@ core coordinates) and orientations are listed below.
 ====  ==================  ==================  ==================  ==================
 Bank  Record low          Record high         History mark        History RTT
 ====  ==================  ==================  ==================  ==================
-0     (30.9, 71.4) MY     (53.3, 71.4) R0     (30.9, 0.0) R180    (53.3, 0.0) MX
-1     (63.4, 71.4) MY     (85.8, 71.4) R0     (63.4, 0.0) R180    (85.8, 0.0) MX
-2     (95.9, 71.4) MY     (118.3, 71.4) R0    (95.9, 0.0) R180    (118.3, 0.0) MX
-3     (128.4, 71.4) MY    (150.8, 71.4) R0    (128.4, 0.0) R180   (150.8, 0.0) MX
+0     (27.1, 67.1) MY     (49.4, 67.1) R0     (27.1, 0.0) R180    (49.4, 0.0) MX
+1     (61.8, 67.1) MY     (84.1, 67.1) R0     (61.8, 0.0) R180    (84.1, 0.0) MX
+2     (96.5, 67.1) MY     (118.9, 67.1) R0    (96.5, 0.0) R180    (118.9, 0.0) MX
+3     (131.2, 67.1) MY    (153.6, 67.1) R0    (131.2, 0.0) R180   (153.6, 0.0) MX
 ====  ==================  ==================  ==================  ==================
 
 4 Logic regions
@@ -82,7 +97,7 @@ Bank  Record low          Record high         History mark        History RTT
 4.1 Middle band and channels
 ----------------------------
 
-The middle band is 105 - 2 x 33.6 - 2 x 2 = 33.8 um tall (125 rows). Each
+The middle band is 100.71 - 2 x 33.6 = 33.5 um tall (124 rows). Each
 bank slice is placed in the band between its north and south pairs, so the
 read data of all four macros of a bank arrives at the band edges within a
 few micrometres of the slice.

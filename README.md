@@ -9,26 +9,31 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 46,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Placed csa, run3](runs/csa_placed.png)
+![Routed csa, closure1](runs/csa_routed.png)
 
-The picture shows run3 after detailed placement: four bank columns with
-the record macros along the north edge and the history macros along the
-south edge, the bank slices in the middle band, ingress and registers to
-the west, and the close merge, rate engine and weight lanes to the east.
+The picture shows the routed layout of closure1: the record macros along
+the north edge and the history macros along the south edge, four bank
+columns with their slices in the middle band, ingress and registers to the
+west, and the close merge, rate engine and weight lanes to the east. Cells
+are coloured by unit: ingress teal, registers lime, counters magenta, queue
+cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
+blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
+The clock pin and the root buffer are marked in yellow.
 
-**Status: not signed off.** The whole flow, from RTL to GDS and the
-hand-off views, and the whole sign-off run have been made from a clean
-clone with `make signoff` (run clean2, runs/clean2.rst). Its fixes were
-then carried through a second layout, cts4 (runs/cts4.rst), from clean2's
-placement. The figures below are those of cts4 unless named otherwise; the
+**Status: not signed off.** The last layout, closure1 (runs/closure1.rst),
+was built by `make signoff` from a clean clone of 86ec6d5, resumed once at
+the ECO stage with the ECO plan of fc586b1. Its sign-off passed 25 checks
+and left setup at the slow corner (-64.9 ps), 14 slew pins and the
+record open. The close claim and replay change (design review C2) came
+after it, so the layout has not been rebuilt with the current RTL. The
 open items are listed in `signoff/pending` and below.
 
-**RTL freeze.** The RTL is frozen at commit 8c7ca3e, whose only change
-after the layout of clean2 rewrote two combinational tables of the close
-merge as unpacked arrays for Icarus. Later RTL changes need a reason from
-a report, a review or a failing test. The outline that 53% starting
-utilization gives is a die of 207.684 x 106.110 um (22,037.3 um2), with a
-core of 203.364 x 101.790 um (20,700.4 um2).
+**RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
+freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
+close claim with replay units, each with its reason in runs/rtl_c2.rst.
+The outline is fixed at a die of 210.060 x 105.030 um (22,062.6 um2,
+2.000:1) with a core of 205.740 x 100.710 um, derived in the floorplan
+document; the closure1 netlist filled it to 53.2%.
 
 ## Targets and measured results
 
@@ -38,30 +43,33 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +0.3 ps (func, SS) | cts4b, sign-off |
-| Fabric clock | 2.222 ns | met | cts4, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | -8.5 ps on two scan inputs at FF (missed); +15.5 ps at TT | cts4, sign-off |
+| Core clock | 1.111 ns | setup slack -64.9 ps (func, SS; missed), +158.9 ps TT, +226.7 ps FF | closure1, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,133 ps, hold +11.5 ps | closure1, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +11.5 ps at FF, +21.8 ps at TT | closure1, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
-| Cells | about 50,000 | 46,275 at synthesis, 54,104 placed | cts4 |
-| Starting utilization | 53% | 53.1% at the floorplan | cts4, own check |
-| SLVT share of cells | at most 32% | 12.8% | cts4, own check |
-| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch; shift simulation passes | cts4, own check |
-| Clock skew, macro delay included | at most 80 ps | 76.1 ps slow, 75.4 ps fast | cts4, own check |
-| Insertion delay | at most 350 ps | clk_core 379.9 ps slow (missed), 247.8 ps fast; clk_fabric 343.6 ps slow | cts4, own check |
-| Hold buffers | under 10% of cell area | 5.73% | cts4, own check |
-| Static IR drop | at most 3% per rail | 2.49% | cts4, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 46.1 ps | cts4, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 37.8 ps | cts4, sign-off |
-| Setup and hold with D in the macro arcs | no violation | -90.8 ps setup slow, -47.6 ps hold fast (missed) | cts4, own check |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | cts4, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | cts4, sign-off |
-| Mutants | 85% (70% control) | 86.7% (90.0%) | cts4, sign-off |
+| Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
+| Cells | about 50,000 | 46,562 at synthesis, 55,855 placed | closure1 |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure1, sign-off goals |
+| Starting utilization | 53% | 53.2% at the floorplan | closure1 |
+| SLVT share of cells | at most 32% | OWN_SLVT | closure1, own check |
+| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch | closure1 |
+| Clock skew, macro delay included | at most 80 ps | OWN_SKEW | closure1, own check |
+| Insertion delay | at most 350 ps | OWN_INSERTION | closure1, own check |
+| Hold buffers | under 10% of cell area | OWN_HOLD | closure1, own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.93% VDD, 2.21% VSS | closure1, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | 14 pins over 320 ps at SS, worst 375.1 ps (missed) | closure1, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 38.4 ps | closure1, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 30.3 ps | closure1, sign-off |
+| Four-state reset, RTL and netlist | no unknown control output | OWN_RESET | closure1, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | closure1, sign-off |
+| Mutants | 85% (70% control) | 86.7% (95.0%) on closure1; 90.0% (27 of 30) with the testbench of 99a5ca7 | sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
-signoff/csa.toml --only lock,design,bench,mutants,coverage`).
+signoff/csa.toml --only lock,design,bench,mutants,coverage`). The bench
+figures are those of the current RTL.
 
 ## Layout of the repository
 
@@ -84,41 +92,60 @@ signoff/csa.toml --only lock,design,bench,mutants,coverage`).
 
 The project needs the installed EDA tools (Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus
-Verilog, KLayout), `rumur` for `make model`, and the sign-off command
+Verilog, KLayout), ImageMagick for the layout pictures, `rumur` for `make model`, and the sign-off command
 `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from it
 counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: bench, mutants and coverage by `signoff`, flow to global placement, checks of the placed design and their fault tests, early sign-off |
-| `make` | synthesis to GDS and the hand-off views, with the layout picture of the placement |
+| `bash .ci/run` | the test command of CI: macro views, bench, mutants and coverage by `signoff`, the three replay runs, flow to global placement, checks of the placed design and their fault tests, early sign-off |
+| `make` | synthesis to GDS, the layout pictures and the hand-off views |
+| `make macro-libs` | the macro timing views with D for slow, typical and fast (`build/macro`) |
 | `make eco` | threshold swaps on the routed database (part of `make`) |
-| `make handoff` | LEF, Liberty for each corner, GDS, netlist, SPEF, both SDCs and the clock arrival table in `build/handoff` |
-| `make bench` | the twelve bench runs under Verilator |
+| `make route-image` | the routed picture, cells coloured by unit (needs ImageMagick) |
+| `make handoff` | LEF, Liberty for each corner, GDS, netlist, SPEF, each mode's SDC per corner with resolved values, their read-back, and the clock arrival table in `build/handoff` |
+| `make bench` | the fifteen bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml` and the own checks |
+| `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml`, the hand-off with its read-back against the sign-off, and the own checks |
 | `make own-checks` | the own figures: four-state reset, scan shift, skew and insertion, clock arrival table, SLVT share, hold-buffer area, floorplan utilization, clock slew |
+
+The hook scripts in `flow/scripts` are, by stage:
+
+| Script | Stage and job |
+|---|---|
+| `floorplan.tcl`, `scan_replace.tcl` | floorplan: scan flops, the fixed outline and its utilization |
+| `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `pdn.tcl` | floorplan: pins by edge, bank columns of macros, channel blockages, taps, power grid to the M9 mesh |
+| `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
+| `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
+| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl` | clock tree: builder delays removed, spread leaves split, branches balanced, macro trunk, fabric tree balanced, repair |
+| `route_global.tcl`, `route_timing.tcl`, `route_report.tcl` | routing: clock layers and root rule, repair margins, timing and electrical summary |
+| `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
+| `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
+| `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
+| `image.tcl` | layout pictures |
 
 Flow stages rerun when the content of their inputs changes (hash stamps in
 `build/flow/stamps`). `build/` may be a link to a cache folder.
 
 ## Open items
 
-* Routing, DRC and LVS pass on cts4b, the layout of cts4 after an ECO
-  apply run without extraction (runs/cts4.rst). No `make signoff` from a
-  clean clone has run with that ECO yet.
-* Two scan-input hold paths into `u_ingress` miss by 8.5 ps at FF. The
-  global route stage could not repair them, and the ECO only swaps
-  thresholds.
-* 42 pins over the 320 ps slew limit at SS, worst at the input of the
-  output buffer `output990`.
-* Insertion delay on clk_core misses at the slow corner (379.9 ps).
-* With D in the macro arcs, macro-to-flop setup and flop-to-macro hold fail
-  (second review, case 2). Sign-off times the macros with the kit's
-  Liberty, which has no internal clock delay, so only the project's own
-  check shows this.
+* Setup at the slow corner misses by 64.9 ps on closure1, on the path from
+  the rate engine's result context through the queue's entry compare into
+  `u_queue.queue_count`. The current RTL registers that compare a cycle
+  early; the layout has not been rebuilt with it.
+* 14 pins over the 320 ps slew limit at SS on closure1, worst 375.1 ps at
+  `place9001/A`, placement buffers on long nets that the route-stage repair
+  left.
+* The layout has not been rebuilt with the close claim and replay change,
+  so no sign-off, hand-off or own figure covers it yet, and the outline's
+  utilization with its 179 more flop bits is not measured.
+* closure1 was resumed at the ECO stage with a changed ECO plan, so no
+  single commit of the main line has yet been built by one `make signoff`
+  from a clean clone (design review C5).
 * `runs/signoff.csv` is not written yet, so the sign-off check `record`
   stays open.
-* Two contexts that alternate in one bank can still saturate its write
-  port, and their closes are then deferred for as long as the pattern
-  lasts (specification 7.3, contention).
+* Open points of the replay design are listed in the design review
+  (C2.1 to C2.5), among them the slow tail after a list overflow.
+* `write_timing_model` leaves the timing derates out of the hand-off
+  Liberty, so the model reads up to 53 ps more slack at the ports than the
+  netlist (cts4b).
