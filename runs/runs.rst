@@ -34,16 +34,23 @@ cts3       clock tree    n/a       n/a          n/a     n/a             n/a     
 clean2     global route  -65.6     -933.1       +10.5   0               n/a     not recorded  route-stage split late
 clean2     sign-off      +1.3      0            +2.3    0               27,403  7,410 um2     ECO rebuilt in two runs
 cts4       sign-off      +0.3      0            -8.5    0               27,347  7,287 um2     extraction left out of apply
-cts4b      sign-off      +0.3      0            -8.5    0               0       7,287 um2     current layout
+cts4b      sign-off      +0.3      0            -8.5    0               0       7,287 um2     review C1 to C8, H1
+cts5       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  SLVT tree, taps late
+cts5b      clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  macro trunk kept
+dev5       clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  clock driver tried
+closure1   global route  -104.0    -2,151       +15.5   0               n/a     7,601 um2     queue match registered
+closure1   sign-off      -64.9     -909         +11.5   0               0       7,485 um2     current layout
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
 after the stage for hier1, run3 and cts1 and at synthesis for place1. The
 DRC count of cts1 and eco1 is the detailed router's, that of clean2 the
 sign-off router check's, and the figures of the clean2 sign-off row are
-the sign-off command's. cts2 and cts3 were
-clock tree trials on run3's placement, cts3 without timing repair, and
-their hold was not read.
+the sign-off command's, as are those of the cts4b and closure1 sign-off
+rows. cts2 and cts3 were clock tree trials on run3's placement, cts3
+without timing repair, and their hold was not read. cts5, cts5b and dev5
+were tree trials whose hold was not read; their WNS is the flow's after the
+tree, at the slow corner.
 
 2 Records
 =========
@@ -58,22 +65,25 @@ The records of the deciding runs are in the same folder:
 * ``cts2.rst``: clock tree rebalanced by arrival, with gate clones (cts2, cts3)
 * ``signoff_cts1.rst``: sign-off of the first routed layout and the ECO trial
 * ``clean2.rst``: ``make signoff`` from a clean clone
+* ``cts5.rst``: SLVT tree and macro trunk trials (cts5, cts5b, dev5)
+* ``closure1.rst``: the layout fixes from a clean clone to sign-off
+* ``rtl_c2.rst``: RTL changes after the freeze (behind compare, replay units)
 * ``cts4.rst``: leaf split ahead of the balance, two-run ECO (cts4, cts4b)
 
 3 RTL freeze
 ============
 
-The RTL is frozen at commit 8c7ca3e. The layouts of clean2 and later runs
-were synthesized from the RTL of commit e8f35c9, which differs only in two
-combinational tables of the close merge, written as unpacked arrays in
-8c7ca3e so that Icarus can elaborate them. The outline that 53% starting
-utilization gives is listed below.
+The RTL was first frozen at commit 8c7ca3e and is frozen again at 2ba54ad,
+after the two changes recorded in rtl_c2.rst (the four-level behind compare
+and the close claim with replay units). The outline was fixed at the
+freeze from the netlist of 8c7ca3e, whose 53% starting utilization gave a
+die of 22,037.3 um2, and made 2:1. The fixed outline is listed below.
 
 =============  ==========  ===========  ==========
 Outline        Width (um)  Height (um)  Area (um2)
 =============  ==========  ===========  ==========
-Die            207.684     106.110      22,037.3
-Core           203.364     101.790      20,700.4
+Die            210.060     105.030      22,062.6
+Core           205.740     100.710      20,720.1
 =============  ==========  ===========  ==========
 
 Later RTL changes need a reason from a report, a review or a failing test.
