@@ -215,7 +215,8 @@ The findings are listed in the following table.
        hand-off Liberty. Before the tree the macro clock pins carry -140 ps.
        The longest macro-to-flop path was a ripple compare, now a prefix
        tree in the RTL.
-     - sign-off slack in func and shift at every corner, closure run
+     - sign-off slack in func and shift at every corner, closure1
+       (setup -64.9 ps at SS remains, on a queue path)
    * - C2
      - 24 idle contexts of bank 0 each hold a queue entry, then two bank-0
        contexts alternate in every cycle. No entry can drain, so every
@@ -235,21 +236,22 @@ The findings are listed in the following table.
        (2.000:1, 22,062.6 um2), derived in the floorplan document. The CI
        floorplan check holds the database to them.
      - make check-floorplan (outline), sign-off goals die_area_um2 and
-       die_aspect
+       die_aspect, closure1
    * - C4
      - Insertion delay on clk_core was 379.9 ps at the slow corner against
        350 ps, and no tree attempt had aimed at it.
      - Medium
      - SLVT clock gates and tree buffers, the macros on a trunk of their
        own from the clock pin rather than taps on the register tree.
-     - own clock_insertion and clock_skew, closure run
+     - own clock_insertion (294.3 ps slow) and clock_skew (53.8 ps),
+       closure1
    * - C5
      - cts4 and cts4b were assembled from clean2's placement with the stage
        commands of later commits, so no single commit rebuilds them.
      - Medium
      - One make signoff of one commit from a clean clone, named in runs/
        and the README.
-     - closure run
+     - open: closure1 was resumed at the ECO stage with a changed plan
    * - C6
      - scan_en was held by case analysis in both sign-off modes, so its
        5,000 ps input delay had no effect and its fall at the end of a shift
@@ -257,7 +259,7 @@ The findings are listed in the following table.
      - Medium
      - The shift mode leaves scan_en free; the budget is in the interface
        document, section 7.
-     - sign-off slack in shift, closure run
+     - sign-off slack in shift, closure1 (setup +4,133 ps, hold +11.5 ps)
    * - C7
      - The IR figure fed every rail along its whole M9 straps. Fed at the
        eight bump points that the floorplan document states, the cts4b grid
@@ -265,7 +267,7 @@ The findings are listed in the following table.
      - Medium
      - power.sources at the bump points, M8 and M9 straps of 2.0 um every
        7.2 um, and the macro power at the required 1.5 mW.
-     - sign-off ir, closure run
+     - sign-off ir, closure1 (1.93% VDD, 2.21% VSS)
    * - C8
      - The fabric tree was balanced to the core registers inside the box of
        the fabric registers, while crossing paths reach rate engine and
@@ -273,7 +275,7 @@ The findings are listed in the following table.
      - Low
      - The core registers at the other end of the crossing paths are found
        in the timing graph, and the fabric mean is matched to theirs.
-     - FLW-0972 in the closure run's tree log
+     - FLW-0972 in closure1's tree log (365 core registers)
    * - H1
      - The hand-off SDCs sourced a file of the sign-off installation and
        referred port delays to an internal register pin. The hand-off
@@ -282,7 +284,8 @@ The findings are listed in the following table.
      - Each mode's SDC is written per corner from the final timing session
        with every value resolved, and read back against the final netlist
        and SPEF. The Liberty is built from the func constraints.
-     - make handoff read-back against the sign-off slack, closure run
+     - make handoff read-back against the sign-off slack, closure1
+       (within 0.03 ps)
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a

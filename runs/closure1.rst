@@ -101,9 +101,38 @@ crossings, power (41.5 mW, 24 mW of it the macros at 1.5 mW each),
 corners, parasitics, clocks, constrained, exceptions and the goals (die
 area 22,062.6 um2, aspect 2.000, throughput and latency) passed.
 
-4 Not checked
+4 Hand-off and own checks
+=========================
+
+``make handoff`` built every view and read each back. The constraints that
+it wrote per mode and corner, read back in a fresh session against the
+final netlist and SPEF, gave the sign-off's slack within 0.03 ps (func slow
+setup -64.878 ps in both, fast hold +11.532 ps in both, shift slow setup
++4,133.393 ps in both). The hand-off Liberty reads up to 48.7 ps more input
+setup slack than the netlist at the slow corner, because write_timing_model
+leaves the derates out.
+
+The own checks gave the figures below, from 6_final.odb with 6_final.spef.
+
+=========================  ===========================================  ==========
+Check                      Figure                                       Limit
+=========================  ===========================================  ==========
+clock_skew                 clk_core 53.8 ps slow, 41.3 ps fast          80 ps
+clock_insertion            clk_core 294.3 ps slow, 200.5 ps fast;       350 ps
+                           clk_fabric 263.0 ps slow
+slvt_share                 15.69%                                       32%
+hold_buffer_area           7.13%                                        10%
+utilization_floorplan      53.3%                                        53 +/- 2%
+four_state_reset           0 unknown samples, RTL and netlist           0
+scan_shift                 16 chains shift                              0 failing
+clock_arrival_table        32 macro clock pins tabulated                all
+=========================  ===========================================  ==========
+
+clock_slew had no limit to measure, since no constraint file sets a clock
+path transition.
+
+5 Not checked
 =============
 
 closure1 carries neither C2 nor the registered queue match, so it says
-nothing about their timing or area. The hand-off views and the own checks
-of this layout are given in section 5 where they ran.
+nothing about their timing or area.

@@ -52,17 +52,18 @@ final database with the flow's extracted parasitics.
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
 | Cells | about 50,000 | 46,562 at synthesis, 55,855 placed | closure1 |
 | Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure1, sign-off goals |
-| Starting utilization | 53% | 53.2% at the floorplan | closure1 |
-| SLVT share of cells | at most 32% | OWN_SLVT | closure1, own check |
-| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch | closure1 |
-| Clock skew, macro delay included | at most 80 ps | OWN_SKEW | closure1, own check |
-| Insertion delay | at most 350 ps | OWN_INSERTION | closure1, own check |
-| Hold buffers | under 10% of cell area | OWN_HOLD | closure1, own check |
+| Starting utilization | 53% | 53.3% at the floorplan | closure1, own check |
+| SLVT share of cells | at most 32% | 15.7% | closure1, own check |
+| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch; shift simulation passes | closure1, own check |
+| Clock skew, macro delay included | at most 80 ps | 53.8 ps slow, 41.3 ps fast | closure1, own check |
+| Insertion delay | at most 350 ps | clk_core 294.3 ps slow, 200.5 ps fast; clk_fabric 263.0 ps slow | closure1, own check |
+| Hold buffers | under 10% of cell area | 7.13% | closure1, own check |
 | Static IR drop, fed at the bumps | at most 3% per rail | 1.93% VDD, 2.21% VSS | closure1, sign-off |
 | Slew, capacitance, fanout | kit and SDC limits | 14 pins over 320 ps at SS, worst 375.1 ps (missed) | closure1, sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 38.4 ps | closure1, sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 30.3 ps | closure1, sign-off |
-| Four-state reset, RTL and netlist | no unknown control output | OWN_RESET | closure1, own check |
+| Hand-off constraints read back | sign-off slack | within 0.03 ps in both modes at every corner | closure1, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure1, own check |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | closure1, sign-off |
 | Mutants | 85% (70% control) | 86.7% (95.0%) on closure1; 90.0% (27 of 30) with the testbench of 99a5ca7 | sign-off |
 
