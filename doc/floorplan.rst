@@ -44,12 +44,12 @@ is 209.9 by 105.0 um. The core is snapped to whole sites and rows (sites of
 0.054 by 0.270 um) inside a margin of 8 rows (2.16 um), which gives the
 outline in the table below.
 
-==========  ==========================  =================
-Outline     Size (um)                   Area (um2)
-==========  ==========================  =================
-Core        205.740 x 100.710           20,720.1
-Die         210.060 x 105.030 (2.000:1) 22,062.6
-==========  ==========================  =================
+==========  ============================  ==========
+Outline     Size (um)                     Area (um2)
+==========  ============================  ==========
+Core        205.740 x 100.710             20,720.1
+Die         210.060 x 105.030 (2.000:1)   22,062.6
+==========  ============================  ==========
 
 The flow takes these as DIE_AREA and CORE_AREA. The floorplan script
 checks that the bank columns and the macro rows fit and reports the
@@ -268,8 +268,8 @@ The clock tree must meet the following limits at the slow and fast corners.
 ==========================================  ==========  ===================
 Figure                                      Limit       Measured
 ==========================================  ==========  ===================
-Insertion delay, both clocks                350 ps      to be measured
-Skew over flops and macro pins, D included  80 ps       to be measured
+Insertion delay, both clocks                350 ps      294.3 ps (closure1)
+Skew over flops and macro pins, D included  80 ps       53.8 ps (closure1)
 ==========================================  ==========  ===================
 
 The fabric tree serves the register block only. Every path between the
@@ -371,7 +371,7 @@ a port buffer and a short wire.
 
 Every flop is a scan flop in one of 16 chains, balanced to within one flop.
 The chain length is the flop count of the synthesis run divided by 16,
-rounded up (to be measured). The scan script divides the placed flops into
+rounded up, 405 to 406 flops on the closure1 netlist. The scan script divides the placed flops into
 16 strips of equal flop count from west to east and orders each strip by
 placement, starting at its ``scan_in`` pin on the south edge.
 

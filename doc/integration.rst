@@ -13,14 +13,13 @@ Timberline-CSA Integration Notes
 Timberline-CSA is delivered as one flat hard block named ``csa``. It sits
 between the transport engine (west) and the pacer and path selector (east),
 takes one acknowledgment event per core cycle, and sends rate updates and
-weight vectors. The core is about 210 by 105 um with 16
-``fakeregfile_128x64`` macros (an estimate made before synthesis, to be
-measured at the first synthesis run). The block uses all layers from M1 to
-M9, so the chip routes no signal across it.
+weight vectors. The die is 210.060 by 105.030 um (core 205.740 by 100.710 um) with 16
+``fakeregfile_128x64`` macros. Signals use M1 to M7 and the power mesh
+takes M8 and M9, so the chip routes no signal across the block.
 
-Figures marked "to be measured" are replaced by the figures of the named
-runs when they exist. Figures that rest on the macro's typical-only Liberty
-are estimates.
+Figures are those of the named runs. Figures that rest on the macro's
+typical-only Liberty, with the estimated macro clock delay D, are
+estimates.
 
 2 Ports and clocks
 ==================
@@ -51,12 +50,12 @@ input or output delays of section 5, in ps.
      - in
      - ``clk_core``
      - north
-     - to be agreed
+     - 445
    * - ``rst_fabric_n``
      - in
      - ``clk_fabric``
      - north
-     - to be agreed
+     - 445
    * - ``ev_valid``, ``ev_data[63:0]``
      - in
      - ``clk_core``
@@ -93,12 +92,12 @@ input or output delays of section 5, in ps.
      - in
      - ``clk_core`` in shift
      - south
-     - to be agreed
+     - 5,000
    * - ``scan_out[15:0]``
      - out
      - ``clk_core`` in shift
      - south
-     - to be agreed
+     - 5,000
 
 The protocols and registers behind these ports are specified in the
 Timberline-CSA Interface.
@@ -123,12 +122,13 @@ its mean arrival equals the mean core arrival at the core registers that the
 paths between the clocks reach, so an integrator who delivers both clocks
 aligned at the pins needs no other offset. Their figures are given in the table below.
 
-==========================================  ==========  ===================
-Figure                                      Limit       Measured
-==========================================  ==========  ===================
-Insertion delay, each clock                 350 ps      to be measured
-Skew, macro clock delay D included          80 ps       to be measured
-==========================================  ==========  ===================
+==========================================  ==========  ============================
+Figure                                      Limit       Measured (closure1)
+==========================================  ==========  ============================
+Insertion delay, clk_core (slow, fast)      350 ps      294.3 ps, 200.5 ps
+Insertion delay, clk_fabric (slow, fast)    350 ps      263.0 ps, 158.4 ps
+Skew, macro clock delay D included          80 ps       53.8 ps, 41.3 ps
+==========================================  ==========  ============================
 
 4 Resets
 ========
@@ -155,7 +155,7 @@ clock arrival table of section 10. Each input is driven by a BUFx2, and
 each output drives a 5 fF load. Timing is signed off at the slow corner
 (0.63 V, 100 C) with 5% OCV, and hold also at the fast corner. The setup
 uncertainty is 35 ps and the hold uncertainty 8 ps. The minimum input and
-output delays are to be agreed.
+output delays are 0 ps from that arrival.
 
 The time that each port leaves for the logic inside the block is derived in
 Timberline-CSA Floorplan, Power and Clocking, section 9.2.
@@ -188,17 +188,19 @@ below.
 ==============================  ========================================
 Item                            Power
 ==============================  ========================================
-Macros at full rate             24 mW (1.5 mW each, assumed)
-Cells, workload activity        to be measured
-Total                           to be measured
+Macros at full rate             26.1 mW (1.5 mW each assumed, with pin power)
+Cells, workload activity        15.4 mW (closure1, typical corner)
+Total                           41.5 mW (closure1); static IR drop 1.93%
+                                on VDD and 2.21% on VSS at the bumps
 ==============================  ========================================
 
 8 Scan
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop (length to be measured). Shift runs at 100 MHz
-with both clocks at 10 ns, ``scan_en`` held at 1 and both resets inactive.
+balanced to within one flop (405 to 406 flops, closure1). Shift runs at
+100 MHz with both clocks at 10 ns and both resets inactive; ``scan_en`` is
+timed in the shift mode, rising and falling (interface section 7).
 All clock gates are open in shift, because their test enable is ``scan_en``.
 Capture uses the functional mode with ``scan_en`` at 0, since the block has
 no separate capture mode. A chain that passes between the two clocks holds

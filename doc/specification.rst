@@ -29,12 +29,12 @@ The two clocks are listed below. Both come from one PLL with rising edges
 aligned, so every path between them is timed synchronously at one core
 period. No synchronizer is used.
 
-========================  ===========  ===========  ==================================
-Clock                     func period  shift period Serves
-========================  ===========  ===========  ==================================
-``clk_core``              1.111 ns     10 ns        event pipeline, macros, engines
-``clk_fabric``            2.222 ns     10 ns        AHB-Lite slave, configuration
-========================  ===========  ===========  ==================================
+========================  ===========  ============  ==================================
+Clock                     func period  shift period  Serves
+========================  ===========  ============  ==================================
+``clk_core``              1.111 ns     10 ns         event pipeline, macros, engines
+``clk_fabric``            2.222 ns     10 ns         AHB-Lite slave, configuration
+========================  ===========  ============  ==================================
 
 The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
 held at 1, both resets held inactive, both clocks at 10 ns).

@@ -75,25 +75,21 @@ The clock drivers came from 86ec6d5 and were taken back in a4054b5, since
 the specification's port limits name BUFx2 for every port. The table
 below compares the figures with those of cts4b.
 
-===============================  =================  ==================
-Figure                           cts4b              closure1
-===============================  =================  ==================
-Setup, func SS                   +0.3 ps (kit view) -64.9 ps (views
-                                                    with D)
-Setup, shift SS                  not timed with     +4,133 ps
-                                 scan_en
-Hold, FF                         -8.5 ps            +11.5 ps
-Slew over 320 ps at SS           42 pins, 504 ps    14 pins, 375 ps
-Static IR drop (bump-fed)        7.8% / 12.6%       1.93% VDD, 2.21% VSS
-Clock pin slew, TT               46.1 ps            38.4 ps
-Port register skew, SS           37.8 ps            31.5 ps
-Sign-off clock skew              not read           49.7 ps
-Die                              207.684 x 106.110  210.060 x 105.030
-                                 (1.957:1)          (2.000:1)
-Cell area (std cells)            7,287 um2          7,485 um2
-Mutants (control)                86.7% (90.0%)      86.7% (95.0%)
-Coverage lines, branches         100%, 99.5%        100%, 99.5%
-===============================  =================  ==================
+=============================  ======================  ======================
+Figure                         cts4b                   closure1
+=============================  ======================  ======================
+Setup, func SS                 +0.3 ps (kit view)      -64.9 ps (views with D)
+Setup, shift SS                scan_en not timed       +4,133 ps
+Hold, FF                       -8.5 ps                 +11.5 ps
+Slew over 320 ps at SS         42 pins, worst 504 ps   14 pins, worst 375 ps
+Static IR drop, bump-fed       7.8% VDD, 12.6% VSS     1.93% VDD, 2.21% VSS
+Clock pin slew, TT             46.1 ps                 38.4 ps
+Port register skew, SS         37.8 ps                 31.5 ps
+Die                            207.684 x 106.110 um    210.060 x 105.030 um
+Cell area (standard cells)     7,287 um2               7,485 um2
+Mutants (control)              86.7% (90.0%)           86.7% (95.0%)
+Coverage lines, branches       100%, 99.5%             100%, 99.5%
+=============================  ======================  ======================
 
 Routing (0 opens, 0 shorts, 0 rule violations), DRC (258 rules of the
 deck, nothing beyond a stock block), LVS, equivalence, rtl, gatesim,
