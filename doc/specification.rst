@@ -48,17 +48,17 @@ pulse twice and a fabric register misses a core pulse half the time.
 
 Each accepted event is one 64-bit word on ``ev_data``.
 
-=========  =====  ==============================================
-Bits       Field  Meaning
-=========  =====  ==============================================
-[8:0]      ctx    context (bank = ctx[1:0], row = ctx[8:2])
-[11:9]     path   path class, 0 to 7
-[27:12]    seq    packet sequence number, modulo 2^16
-[40:28]    acked  acknowledged bytes
-[53:41]    marked ECN-marked bytes
-[62:54]    rtt    RTT sample
-[63]       trim   the packet was trimmed in the fabric
-=========  =====  ==============================================
+=========  ======  ==============================================
+Bits       Field   Meaning
+=========  ======  ==============================================
+[8:0]      ctx     context (bank = ctx[1:0], row = ctx[8:2])
+[11:9]     path    path class, 0 to 7
+[27:12]    seq     packet sequence number, modulo 2^16
+[40:28]    acked   acknowledged bytes
+[53:41]    marked  ECN-marked bytes
+[62:54]    rtt     RTT sample
+[63]       trim    the packet was trimmed in the fabric
+=========  ======  ==============================================
 
 4 Context state
 ===============
