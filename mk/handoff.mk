@@ -33,6 +33,10 @@ handoff_cells_fast    := BC_NLDM_LIB_FILES
 # A list that the flow's own make printed, expanded by the shell of a recipe
 handoff_list = $$(sed -n 's/^$(1): //p' $(HANDOFF_WORK)/flow.txt)
 
+# Each session takes one thread and about 1 GB (closure1), so four run side
+# by side.
+HANDOFF_JOBS ?= 4
+
 HANDOFF_TOOL = /usr/bin/time -f 'elapsed %e s, peak memory %M KB' \
                openroad -no_init -no_splash -threads 1 -exit
 
@@ -52,7 +56,7 @@ HANDOFF_CHECKS  := $(patsubst $(HANDOFF_DIR)/%.sdc,$(HANDOFF_WORK)/readback_%.sl
 # what the flow has finished and never starts the flow.
 handoff: | $(if $(filter-out handoff,$(or $(MAKECMDGOALS),all)),$(RESULTS_DIR)/6_final.gds)
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@for view in $(HANDOFF_VIEWS); do \

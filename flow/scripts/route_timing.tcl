@@ -1,11 +1,31 @@
 # ==============================================================================
 # route_timing.tcl
-# Timing and supplies after global routing
+# Slew pass, timing and supplies after global routing
 # ==============================================================================
+
+source $::env(HOOK_DIR)/route_report.tcl
+
+# ------------------------------------------------------------------------------
+# Slew pass after the stage's timing repair
+# ------------------------------------------------------------------------------
+
+# The stage runs repair_design ahead of repair_timing, whose setup moves take
+# buffers out again and whose hold repair adds its own. On closure1, 26 pins
+# stood over the slew limit when the stage ended, the worst at 376.6 ps behind
+# a 100 um wire of rate_ctx (place9001/A), and 14 stayed to sign-off. One more
+# repair_design on the global-route parasitics, at the stage's margins, buffers
+# those wires again before the detailed route.
+estimate_parasitics -global_routing
+set slew_before [sta::max_slew_violation_count]
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 979 "Slew pass after timing repair: $slew_before pins over the slew limit before,\
+  [sta::max_slew_violation_count] after."
 
 # Repair adds buffers, which need their supply pins connected
 global_connect
 
-source $::env(HOOK_DIR)/route_report.tcl
-estimate_parasitics -global_routing
 report_corner_timing 5_1_grt
