@@ -40,6 +40,7 @@ cts5b      clock tree    -0.0      -0.0         n/a     n/a             n/a     
 dev5       clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  clock driver tried
 closure1   global route  -104.0    -2,151       +15.5   0               n/a     7,601 um2     queue match registered
 closure1   sign-off      -64.9     -909         +11.5   0               0       7,485 um2     current layout
+slew1      global route  -73.0     -873         +15.5   n/a             n/a     not recorded  slew pass kept
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -50,7 +51,8 @@ the sign-off command's, as are those of the cts4b and closure1 sign-off
 rows. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
-tree, at the slow corner.
+tree, at the slow corner. slew1 reran the route stage's closing hook on
+closure1's global-route database.
 
 2 Records
 =========
@@ -69,6 +71,7 @@ The records of the deciding runs are in the same folder:
 * ``closure1.rst``: the layout fixes from a clean clone to sign-off
 * ``rtl_c2.rst``: RTL changes after the freeze (behind compare, replay units)
 * ``cts4.rst``: leaf split ahead of the balance, two-run ECO (cts4, cts4b)
+* ``slew1.rst``: slew pass after the route stage's timing repair, on closure1
 
 3 RTL freeze
 ============
