@@ -224,6 +224,47 @@ set leaves [leaf_arrivals clk_core]
 utl::info FLW 981 "[llength $spread] clock leaves over $::env(CLOCK_LEAF_SLEW) ps, $split tile buffers added, core tree [spread_line $leaves]."
 
 # ------------------------------------------------------------------------------
+# Registers on upper tree nets
+# ------------------------------------------------------------------------------
+
+# A register on a net that also drives tree buffers or clock gates makes that
+# net a leaf, and the leaf passes below then delay every branch under it. On
+# closure2 one queue_count register on clknet_1_1_0 took seven balance buffers
+# there, which moved nine leaf buffers 140 ps later. Such registers get a
+# leaf buffer of their own at their centre.
+set lifted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [lindex [tree_root $net] 0] != "clk_core" } {
+    continue
+  }
+  set registers {}
+  set branches  0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { [is_register_clock $iterm] } {
+      lappend registers $iterm
+    } else {
+      incr branches
+    }
+  }
+  if { $registers == {} || $branches == 0 } {
+    continue
+  }
+  lassign [centre $registers] x y
+  set name "clkreg_$lifted"
+  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+    -load_pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/CLK"}] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
+  incr lifted
+}
+estimate_parasitics -placement
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 985 "$lifted upper tree nets gave their registers a leaf buffer, core tree [spread_line $leaves]."
+
+# ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
 
@@ -400,4 +441,24 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
 set macro_arrivals [lmap iterm $::macro_clock_iterms {arrival_ps $iterm}]
 utl::info FLW 976 [format "Macro clock pins %.1f to %.1f ps against %.1f ps, register mean %.1f ps, core tree %s." \
   [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $target $mean \
+  [spread_line [leaf_arrivals clk_core]]]
+
+# ------------------------------------------------------------------------------
+# Clock pin buffer
+# ------------------------------------------------------------------------------
+
+# The specification models the chip's driver of each port as a BUFx2, which
+# on closure2 took 70 ps and a 160 ps edge to bring clk_core over 75 um of
+# port net to the root and trunk buffers. A tree buffer at the pin leaves the
+# BUFx2 only its input to drive.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_y   [expr { min([$pin_box yMin], [$core_box yMax] - $dbu) }]
+set pin_y   [expr { max($pin_y, [$core_box yMin] + $dbu) }]
+insert_buffer -net clk_core -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+  -location [list [expr { double([$pin_box xCenter]) / $dbu }] [expr { double($pin_y) / $dbu }]] \
+  -buffer_name clock_pin_core -net_name clock_pin_core_net
+estimate_parasitics -placement
+set macro_arrivals [lmap iterm $::macro_clock_iterms {arrival_ps $iterm}]
+utl::info FLW 987 [format "Clock pin buffer: macro clock pins %.1f to %.1f ps, core tree %s." \
+  [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
   [spread_line [leaf_arrivals clk_core]]]
