@@ -322,3 +322,32 @@ C2.5   The order of an indirect access against a replay operation is not
        stated in the interface, nor that the access then takes edge u+3.
 =====  ====================================================================
 
+
+3 Bench weaknesses
+==================
+
+The mutation check of the sign-off draws 30 mutants of all logic and 20 of
+control logic. On the bench of da362a6 and the RTL of 2ba54ad it catches 29
+of 30 and 19 of 20 (sign-off runs of ``--only design,bench,mutants`` at
+4 cores). The two survivors and the weaknesses found while reading the
+bench are listed in the following table.
+
+=====  ====================================================================
+Item   Weakness
+=====  ====================================================================
+B1     ``~reset_n`` inverted in the clock gate of bank 2's slice registers
+       survives. Those registers have no reset and every reader qualifies
+       them with ``slice_valid``, which rises only after an edge at which
+       both gates are open, and all output ports matched in every cycle of
+       all 15 runs. The mutant is taken as equivalent by that reasoning and
+       comparison, not by a proof.
+B2     DEFERRED bit 29 stuck at 0 survives. The counters are read-only and
+       wrap, so the bit needs 2^29 deferrals, far beyond the bench's 40 s.
+B3     The one_bank run catches a fault in list entry 2 of the replay unit
+       only when a listed odd context still has its close pending when its
+       unit arrives (9 such closes with seed 3). No check requires it, so
+       another seed may not exercise it.
+B4     ``weight_hold_checks`` requires ``wt_ctx`` and ``wt_data`` to hold
+       while ``wt_valid`` is low, which the interface does not ask for. A
+       design that meets the interface could fail it.
+=====  ====================================================================
