@@ -77,6 +77,6 @@ in 0634070. cts6c is that commit's tree on the same placement.
     cts6c  [INFO FLW-0972] Fabric tree 191.3 to 298.2 ps by 6 buffers, core 300.7 ps over 365 registers.
     cts6c  [INFO FLW-0960] 4_1_cts at the slow corner: wns max -1.5 tns max -1.5
 
-The macro clock pins then stand about 5 to 17 ps behind their target (the
-middle of the core range less D, about 166 ps). The tree stage of closure3, a clean build of
-0634070 at 8 threads, gave the same lines.
+The macro clock pins then stand about 5 to 17 ps behind their target, the
+middle of the core range less D (about 166 ps). The tree stage of
+closure3, a clean build of 0634070 at 8 threads, gave the same lines.
