@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_timing.tcl
-# Slew pass, timing and supplies after global routing
+# Slew and hold passes after global routing
 # ==============================================================================
 
 source $::env(HOOK_DIR)/route_report.tcl
@@ -22,8 +22,23 @@ repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SL
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-utl::info FLW 979 "Slew pass after timing repair: $slew_before pins over the slew limit before,\
+utl::info FLW 988 "Slew pass after timing repair: $slew_before pins over the slew limit before,\
   [sta::max_slew_violation_count] after."
+
+# ------------------------------------------------------------------------------
+# Hold pass
+# ------------------------------------------------------------------------------
+
+# On closure3 four scan inputs in the queue stood 8.9 to 10.8 ps short of
+# hold at the fast corner when the stage ended, although the stage's hold
+# repair had ended at its margin after 5,000 iterations on one macro pin
+# (RSZ-0064). One more hold repair at the stage's margin, after the slew
+# pass, took 58 s on that database and left +19.7 ps with setup unchanged.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Repair adds buffers, which need their supply pins connected
 global_connect
