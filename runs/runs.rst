@@ -41,6 +41,9 @@ dev5       clock tree    -0.0      -0.0         n/a     n/a             n/a     
 closure1   global route  -104.0    -2,151       +15.5   0               n/a     7,601 um2     queue match registered
 closure1   sign-off      -64.9     -909         +11.5   0               0       7,485 um2     current layout
 slew1      global route  -73.0     -873         +15.5   n/a             n/a     not recorded  slew pass kept
+closure2   clock tree    -6.8      -38.7        n/a     n/a             n/a     not recorded  stopped, tree 170 ps wide
+cts6c      clock tree    -1.5      -1.5         n/a     n/a             n/a     not recorded  leaf lift, pin buffer kept
+closure3   global route  -33.6     -632         -10.8   0               n/a     not recorded  hold pass added
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -72,6 +75,8 @@ The records of the deciding runs are in the same folder:
 * ``rtl_c2.rst``: RTL changes after the freeze (behind compare, replay units)
 * ``cts4.rst``: leaf split ahead of the balance, two-run ECO (cts4, cts4b)
 * ``slew1.rst``: slew pass after the route stage's timing repair, on closure1
+* ``cts6.rst``: registers on upper tree nets and the clock pin buffer (closure2, cts6)
+* ``closure3.rst``: clean build of 0634070, hold short at global route
 
 3 RTL freeze
 ============
