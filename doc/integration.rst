@@ -116,8 +116,9 @@ The block's timing assumes that every input, the clock pins included, is
 driven by ``BUFx2_ASAP7_75t_R``, as the specification's port limits state. A
 stronger clock driver at the chip only makes the block's clocks earlier.
 
-Inside the block the core tree starts at the die centre and the fabric tree
-serves the register block only. The fabric tree is delayed at its root until
+Inside the block ``clk_core`` first drives one clock buffer at its pin,
+which feeds the register tree's root near the die centre and the macro
+trunk. The fabric tree serves the register block only. The fabric tree is delayed at its root until
 its mean arrival equals the mean core arrival at the core registers that the
 paths between the clocks reach, so an integrator who delivers both clocks
 aligned at the pins needs no other offset. Their figures are given in the table below.
