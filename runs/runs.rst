@@ -39,18 +39,20 @@ cts5       clock tree    n/a       n/a          n/a     n/a             n/a     
 cts5b      clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  macro trunk kept
 dev5       clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  clock driver tried
 closure1   global route  -104.0    -2,151       +15.5   0               n/a     7,601 um2     queue match registered
-closure1   sign-off      -64.9     -909         +11.5   0               0       7,485 um2     current layout
+closure1   sign-off      -64.9     -909         +11.5   0               0       7,485 um2     C2 RTL laid out
 slew1      global route  -73.0     -873         +15.5   n/a             n/a     not recorded  slew pass kept
 closure2   clock tree    -6.8      -38.7        n/a     n/a             n/a     not recorded  stopped, tree 170 ps wide
 cts6c      clock tree    -1.5      -1.5         n/a     n/a             n/a     not recorded  leaf lift, pin buffer kept
 closure3   global route  -33.6     -632         -10.8   0               n/a     not recorded  hold pass added
+closure4   global route  -33.6     -632         +16.3   0               n/a     not recorded  detailed route started
+closure4   sign-off      -28.9     -94          +7.0    0               0       7,721 um2     current layout
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
 after the stage for hier1, run3 and cts1 and at synthesis for place1. The
 DRC count of cts1 and eco1 is the detailed router's, that of clean2 the
 sign-off router check's, and the figures of the clean2 sign-off row are
-the sign-off command's, as are those of the cts4b and closure1 sign-off
+the sign-off command's, as are those of the cts4b, closure1 and closure4 sign-off
 rows. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
@@ -77,6 +79,7 @@ The records of the deciding runs are in the same folder:
 * ``slew1.rst``: slew pass after the route stage's timing repair, on closure1
 * ``cts6.rst``: registers on upper tree nets and the clock pin buffer (closure2, cts6)
 * ``closure3.rst``: clean build of 0634070, hold short at global route
+* ``closure4.rst``: clean build of 743ec77 to sign-off, hand-off and own checks
 
 3 RTL freeze
 ============
