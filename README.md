@@ -9,31 +9,34 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 46,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure1](runs/csa_routed.png)
+![Routed csa, closure4](runs/csa_routed.png)
 
-The picture shows the routed layout of closure1: the record macros along
+The picture shows the routed layout of closure4: the record macros along
 the north edge and the history macros along the south edge, four bank
 columns with their slices in the middle band, ingress and registers to the
 west, and the close merge, rate engine and weight lanes to the east. Cells
 are coloured by unit: ingress teal, registers lime, counters magenta, queue
 cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
-The clock pin and the root buffer are marked in yellow.
+The clock pin and the first tree buffer below it are marked in yellow.
 
-**Status: not signed off.** The last layout, closure1 (runs/closure1.rst),
-was built by `make signoff` from a clean clone of 86ec6d5, resumed once at
-the ECO stage with the ECO plan of fc586b1. Its sign-off passed 25 checks
-and left setup at the slow corner (-64.9 ps), 14 slew pins and the
-record open. The close claim and replay change (design review C2) came
-after it, so the layout has not been rebuilt with the current RTL. The
-open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The last layout, closure4 (runs/closure4.rst),
+was built by one `make signoff NUM_CORES=12` from a clean clone of 743ec77,
+with no stage resumed. Its sign-off passed 25 checks and failed three by
+small margins: setup at the slow corner (-28.9 ps on 13 endpoints), five
+scan-enable pins 1.3 ps over the slew limit at FF, and three clock pins of
+one leaf at 66.8 ps at TT against 60 ps. `record` stays open until a
+layout passes. Every own check passed. The hand-off views of `make
+handoff` come from this layout, which is the best routed database so far
+and is not signed off. The open items are listed in `signoff/pending` and
+below.
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
 close claim with replay units, each with its reason in runs/rtl_c2.rst.
 The outline is fixed at a die of 210.060 x 105.030 um (22,062.6 um2,
 2.000:1) with a core of 205.740 x 100.710 um, derived in the floorplan
-document; the closure1 netlist filled it to 53.2%.
+document; the netlist of 2ba54ad fills it to 54.0%.
 
 ## Targets and measured results
 
@@ -43,29 +46,29 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack -64.9 ps (func, SS; missed), +158.9 ps TT, +226.7 ps FF | closure1, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,133 ps, hold +11.5 ps | closure1, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +11.5 ps at FF, +21.8 ps at TT | closure1, sign-off |
+| Core clock | 1.111 ns | setup slack -28.9 ps (func, SS; missed), +176.4 ps TT, +255.0 ps FF | closure4, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,217 ps, hold +7.4 ps | closure4, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +7.0 ps at FF, +18.4 ps at TT, +21.4 ps at SS | closure4, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 46,562 at synthesis, 55,855 placed | closure1 |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure1, sign-off goals |
-| Starting utilization | 53% | 53.3% at the floorplan | closure1, own check |
-| SLVT share of cells | at most 32% | 15.7% | closure1, own check |
-| Scan | 16 chains, full scan | 16 chains of 405 to 406 flops, one lockup latch; shift simulation passes | closure1, own check |
-| Clock skew, macro delay included | at most 80 ps | 53.8 ps slow, 41.3 ps fast | closure1, own check |
-| Insertion delay | at most 350 ps | clk_core 294.3 ps slow, 200.5 ps fast; clk_fabric 263.0 ps slow | closure1, own check |
-| Hold buffers | under 10% of cell area | 7.13% | closure1, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.93% VDD, 2.21% VSS | closure1, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | 14 pins over 320 ps at SS, worst 375.1 ps (missed) | closure1, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 38.4 ps | closure1, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 30.3 ps | closure1, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.03 ps in both modes at every corner | closure1, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure1, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | closure1, sign-off |
-| Mutants | 85% (70% control) | 86.7% (95.0%) on closure1; 90.0% (27 of 30) with the testbench of 99a5ca7 | sign-off |
+| Cells | about 50,000 | 48,154 at synthesis, 57,882 placed | closure4, sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure4, sign-off goals |
+| Starting utilization | 53% | 54.2% at the floorplan | closure4, own check |
+| SLVT share of cells | at most 32% | 13.28% | closure4, own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure4, own check |
+| Clock skew, macro delay included | at most 80 ps | 53.4 ps slow, 61.2 ps fast | closure4, own check |
+| Insertion delay | at most 350 ps | clk_core 341.2 ps slow, 247.3 ps fast; clk_fabric 298.3 ps slow | closure4, own check |
+| Hold buffers | under 10% of cell area | 7.04% | closure4, own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.95% VDD, 2.24% VSS | closure4, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | 5 scan-enable pins over 320 ps at FF, worst 321.3 ps (missed) | closure4, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 66.8 ps on 3 pins of one leaf (missed) | closure4, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 39.5 ps (clk_core, FF) | closure4, sign-off |
+| Hand-off constraints read back | sign-off slack | within 0.013 ps in both modes at every corner | closure4, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure4, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure4, sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | closure4, sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
@@ -130,23 +133,29 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* Setup at the slow corner misses by 64.9 ps on closure1, on the path from
-  the rate engine's result context through the queue's entry compare into
-  `u_queue.queue_count`. The current RTL registers that compare a cycle
-  early; the layout has not been rebuilt with it.
-* 14 pins over the 320 ps slew limit at SS on closure1, worst 375.1 ps at
-  `place9001/A`, placement buffers on long nets that the route-stage repair
-  left.
-* The layout has not been rebuilt with the close claim and replay change,
-  so no sign-off, hand-off or own figure covers it yet, and the outline's
-  utilization with its 179 more flop bits is not measured.
-* closure1 was resumed at the ECO stage with a changed ECO plan, so no
-  single commit of the main line has yet been built by one `make signoff`
-  from a clean clone (design review C5).
+* Setup at the slow corner misses by 28.9 ps on closure4, on 13 endpoints
+  from bank 2's `stage_replay` register, clocked at the late end of the
+  tree (321.0 ps), into the queue's drain selects (268.4 ps). The ECO plan
+  met it only with five size changes, which the threshold-swap ECO leaves
+  out since they need a new detailed route.
+* Five scan-enable pins stand 0.9 to 1.3 ps over the 320 ps slew limit at
+  FF on closure4.
+* Three clock pins of one leaf of queue entry 1 reach 66.8 ps at TT against
+  the kit's 60 ps on closure4. The leaf is a BUFx12 with eight registers
+  within 16 x 11 um, and the cause has not been found.
 * `runs/signoff.csv` is not written yet, so the sign-off check `record`
-  stays open.
+  stays open, and release 1.0 has not been made.
+* The insertion delay of clk_core is 341.2 ps at the slow corner, 8.8 ps
+  under its limit, since the specification's BUFx2 at the clock pin and
+  the builder's upper tree leave the latest leaf at 354 ps before the
+  balance (runs/cts6.rst).
 * Open points of the replay design are listed in the design review
-  (C2.1 to C2.5), among them the slow tail after a list overflow.
+  (C2.1 to C2.5), among them the slow tail after a list overflow, and the
+  bench weaknesses in its section 3 (B1 to B4).
 * `write_timing_model` leaves the timing derates out of the hand-off
-  Liberty, so the model reads up to 53 ps more slack at the ports than the
-  netlist (cts4b).
+  Liberty, so the model reads up to 24.0 ps more slack at the ports than
+  the netlist (closure4, fast corner).
+* `flow/scripts/cts_balance.tcl` inserts a buffer at the centre of a set of
+  register clock pins in two places with the same code (leaf tiles and
+  registers on upper tree nets); it was left so, because any change there
+  would rebuild the layout from the tree stage.
