@@ -53,7 +53,8 @@ Die         210.060 x 105.030 (2.000:1)   22,062.6
 
 The flow takes these as DIE_AREA and CORE_AREA. The floorplan script
 checks that the bank columns and the macro rows fit and reports the
-utilization that results, 53.2% for the netlist of the closure run.
+utilization that results, 54.0% for the netlist of the freeze at 2ba54ad
+(closure4).
 
 After the macros and their halos are taken out, about 15,500 um2 of rows
 remain (estimate), so 7,000 um2 of cells fill about 45% of them.
@@ -229,8 +230,9 @@ layout, fed at the eight points of each rail, it dropped 7.8% on VDD and
 ---------
 
 Both clock pins enter at the north edge. The core tree is built from the
-die centre. ``clk_core`` is routed from its pin 52.5 um south to the root on
-M7 under the non-default rule, and the tree then serves all core flops and
+die centre. ``clk_core`` drives one BUFx12 at its pin, whose net runs about
+75 um south to the root and the macro trunk on M5 to M7 under the
+non-default rule, and the tree then serves all core flops and
 the 32 macro clock pins. Each macro pin is clocked D earlier than the flops,
 so that its internal clock lines up with them.
 
@@ -246,19 +248,24 @@ The tree is built in the following steps:
    engine's last stages serve registers across the whole die.
 3. The tree builder builds the register tree through the gates, with sink
    clusters of at most 12 registers within 25 um.
-4. The builder's delay buffers are removed, and every leaf net earlier than
-   60 ps below the latest register gets BUFx12 buffers in series at its
-   driver, first for a whole gated branch at the gate's output, then for
-   each leaf.
-5. Each macro gets a BUFx12 at its clock pins, fed by a second BUFx12 beside
-   the ungated tree net whose arrival leaves the pins closest below the
-   register mean less D, and is then delayed in steps of one buffer up to
-   that target. The second buffer keeps the long wire to the macro off the
-   tree net.
-6. Before global routing, a leaf whose registers see a clock edge slower
-   than 55 ps at the slow corner gets a buffer for each 25 um tile of its
-   registers, and its dummy loads are removed. The root nets get a rule of
-   double spacing at the default width.
+4. The builder's delay buffers are removed. A leaf whose registers see a
+   clock edge slower than 55 ps at the slow corner gets a buffer for each
+   25 um tile of its registers, and its dummy loads are removed. Registers
+   that the builder hung on a net that also feeds tree buffers or clock
+   gates get a leaf buffer of their own, so that the balance below never
+   delays a whole branch for them (closure2, runs/cts6.rst).
+5. Every leaf net earlier than 40 ps below the latest register gets BUFx12
+   buffers in series at its driver, first for a whole gated branch at the
+   gate's output, then for each leaf.
+6. The macros get a trunk of their own: a BUFx24 on the port net beside the
+   root buffer, one buffer for each bank column at the core's middle
+   height and one at each macro's clock pins. Each macro is then delayed in
+   steps of one buffer up to the register mean less D.
+7. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
+   BUFx2 that the specification assumes at the chip, which made the whole
+   tree 42 ps earlier on closure2's placement.
+8. Before global routing the root nets get a rule of double spacing at the
+   default width.
 
 The balance uses the slow corner and the placement wire estimate with the
 clock wires on M5. The deck allows no wire width of an even multiple of the
@@ -268,8 +275,8 @@ The clock tree must meet the following limits at the slow and fast corners.
 ==========================================  ==========  ===================
 Figure                                      Limit       Measured
 ==========================================  ==========  ===================
-Insertion delay, both clocks                350 ps      294.3 ps (closure1)
-Skew over flops and macro pins, D included  80 ps       53.8 ps (closure1)
+Insertion delay, both clocks                350 ps      341.2 ps (closure4)
+Skew over flops and macro pins, D included  80 ps       61.2 ps (closure4)
 ==========================================  ==========  ===================
 
 The fabric tree serves the register block only. Every path between the
@@ -371,7 +378,8 @@ a port buffer and a short wire.
 
 Every flop is a scan flop in one of 16 chains, balanced to within one flop.
 The chain length is the flop count of the synthesis run divided by 16,
-rounded up, 405 to 406 flops on the closure1 netlist. The scan script divides the placed flops into
+rounded up, 416 to 417 flops on the closure4 netlist. The scan script
+divides the placed flops into
 16 strips of equal flop count from west to east and orders each strip by
 placement, starting at its ``scan_in`` pin on the south edge.
 

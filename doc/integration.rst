@@ -118,17 +118,18 @@ stronger clock driver at the chip only makes the block's clocks earlier.
 
 Inside the block ``clk_core`` first drives one clock buffer at its pin,
 which feeds the register tree's root near the die centre and the macro
-trunk. The fabric tree serves the register block only. The fabric tree is delayed at its root until
-its mean arrival equals the mean core arrival at the core registers that the
-paths between the clocks reach, so an integrator who delivers both clocks
-aligned at the pins needs no other offset. Their figures are given in the table below.
+trunk. The fabric tree serves the register block only, and is delayed at
+its root until its mean arrival equals the mean core arrival at the core
+registers that the paths between the clocks reach. An integrator who
+delivers both clocks aligned at the pins therefore needs no other offset.
+The tree's figures are given in the table below.
 
 ==========================================  ==========  ============================
-Figure                                      Limit       Measured (closure1)
+Figure                                      Limit       Measured (closure4)
 ==========================================  ==========  ============================
-Insertion delay, clk_core (slow, fast)      350 ps      294.3 ps, 200.5 ps
-Insertion delay, clk_fabric (slow, fast)    350 ps      263.0 ps, 158.4 ps
-Skew, macro clock delay D included          80 ps       53.8 ps, 41.3 ps
+Insertion delay, clk_core (slow, fast)      350 ps      341.2 ps, 247.3 ps
+Insertion delay, clk_fabric (slow, fast)    350 ps      298.3 ps, 175.3 ps
+Skew, macro clock delay D included          80 ps       53.4 ps, 61.2 ps
 ==========================================  ==========  ============================
 
 4 Resets
@@ -190,16 +191,16 @@ below.
 Item                            Power
 ==============================  ========================================
 Macros at full rate             26.1 mW (1.5 mW each assumed, with pin power)
-Cells, workload activity        15.4 mW (closure1, typical corner)
-Total                           41.5 mW (closure1); static IR drop 1.93%
-                                on VDD and 2.21% on VSS at the bumps
+Cells, workload activity        15.8 mW (closure4, typical corner)
+Total                           41.9 mW (closure4); static IR drop 1.95%
+                                on VDD and 2.24% on VSS at the bumps
 ==============================  ========================================
 
 8 Scan
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop (405 to 406 flops, closure1). Shift runs at
+balanced to within one flop (416 to 417 flops, closure4). Shift runs at
 100 MHz with both clocks at 10 ns and both resets inactive; ``scan_en`` is
 timed in the shift mode, rising and falling (interface section 7).
 All clock gates are open in shift, because their test enable is ``scan_en``.
@@ -272,22 +273,22 @@ register and a minimum delay from the early arrival. That arrival is added
 to input delays and subtracted from output delays, so the checks at the
 ports time as in sign-off. The arrival differs by 110 to 150 ps between the
 slow and fast corners, which is why each corner has a file of its own. The
-arrivals of run cts4b are given below, in ps.
+arrivals of run closure4 are given below, in ps.
 
 ============  ========  =============  ============
 Clock         Corner    Early arrival  Late arrival
 ============  ========  =============  ============
-clk_core      slow      284.2          335.5
-clk_core      typical   212.0          247.2
-clk_core      fast      170.7          199.5
-clk_fabric    slow      292.2          337.4
-clk_fabric    typical   211.6          242.9
-clk_fabric    fast      165.0          188.8
+clk_core      slow      268.5          307.8
+clk_core      typical   210.8          241.1
+clk_core      fast      178.8          205.8
+clk_fabric    slow      255.7          294.2
+clk_fabric    typical   188.9          216.2
+clk_fabric    fast      150.8          171.9
 ============  ========  =============  ============
 
-For example, the 445 ps maximum input delay of ``ev_data`` is 780.5 ps in
+For example, the 445 ps maximum input delay of ``ev_data`` is 752.8 ps in
 ``func_slow.sdc``, and the 0 ps minimum output delay of ``wt_data`` is
--284.2 ps there. A chip that reads the SDC with the block as its Liberty
+-268.5 ps there. A chip that reads the SDC with the block as its Liberty
 model gets two warnings, since it holds no ``fakeregfile_128x64`` library
 for the macro derate and the design is named ``csa``.
 
@@ -296,25 +297,19 @@ for the macro derate and the design is named ``csa``.
 
 Each SDC is read in a fresh session on ``csa.v`` and ``csa.spef`` with the
 libraries of its corner, and its worst slack is compared with the sign-off
-report of the same layout. Run cts4b was signed off with the kit's macro
-view, and with that view its functional mode read back the figures below,
-in ps. Sign-off gave the same figures to within 0.05 ps, which is the
-rounding of its report.
+report of the same layout. Run closure4 read back the figures below, in ps,
+in its functional mode. Sign-off gave the same figures to within 0.013 ps.
 
 ========  ======  ======  ============  ===========
 Corner    Setup   Hold    Output setup  Output hold
 ========  ======  ======  ============  ===========
-slow      0.3     27.6    56.0          80.7
-typical   162.5   15.5    162.5         54.6
-fast      227.6   -8.5    227.6         39.9
+slow      -28.9   21.4    17.6          76.2
+typical   176.4   18.4    176.4         50.1
+fast      255.0   7.0     255.0         35.1
 ========  ======  ======  ============  ===========
 
-The shift mode of cts4b read back the sign-off figures as well, with a
-setup slack of 4,124 ps at slow and a hold slack of -8.5 ps at fast,
-although sign-off had read an earlier version of its constraints. With the
-views of ``make macro-libs``, which the layout of cts4b does not allow for,
-the worst slack falls to -90.8 ps for setup at slow and -47.6 ps for hold
-at fast on paths at the macros, while the port figures stay as above.
+The shift mode of closure4 read back a setup slack of 4,217 ps at slow and
+a hold slack of 7.4 ps at fast, as sign-off did.
 
 9.3 Abstract
 ------------
@@ -327,9 +322,9 @@ build checks that no signal net of the block is routed above M7.
 
 The read-back in OpenROAD checks that ``csa`` is a block, that each pin
 lies on the edge given in section 6, that M1 to M7 are blocked and that M8
-and M9 hold nothing but supply pins. Run cts4b has an outline of 207.684 by
-106.110 um with 90 pins on the north edge, 66 on the west, 132 on the east
-and 33 on the south. The GDS is read back in KLayout, and its outline must
+and M9 hold nothing but supply pins. Run closure4 has an outline of 210.060
+by 105.030 um with 90 pins on the north edge, 66 on the west, 132 on the
+east and 33 on the south. The GDS is read back in KLayout, and its outline must
 match the abstract's.
 
 9.4 Timing model
@@ -338,8 +333,8 @@ match the abstract's.
 Each Liberty view is written by ``write_timing_model`` from a session of its
 corner with the functional constraints of that corner. The input drivers are
 left out, because the model would count the clock port's driver into each
-arc. No path between a port and a register passes a macro, so the model of
-cts4b is the same with either macro view. The model holds a setup and a hold
+arc. No path between a port and a register passes a macro, so the model
+does not depend on the macro view. The model holds a setup and a hold
 arc at each input that reaches a register, a clock-to-output arc at each
 output and the insertion delay of both clocks. ``scan_en`` has no arc, since
 the functional mode holds it at 0, and neither have ``ahb_haddr[1:0]`` and
@@ -351,15 +346,15 @@ OCV. A derate that the chip applies to the block's cell covers its
 clock-to-output arcs, but setup and hold arcs take no derate. The read-back
 instantiates the model in a top, times it with the hand-off SDC of its
 corner and compares each port's slack with the flat netlist's. The largest
-slack that the model shows beyond the netlist for run cts4b is given below,
-in ps.
+slack that the model shows beyond the netlist for run closure4 is given
+below, in ps.
 
 ========  ===========  ==========  ============  ===========
 Corner    Input setup  Input hold  Output setup  Output hold
 ========  ===========  ==========  ============  ===========
-slow      52.9         35.4        24.0          21.0
-typical   36.8         22.6        18.1          18.0
-fast      28.1         16.0        15.4          15.5
+slow      43.9         24.6        15.4          22.5
+typical   30.9         18.2        15.4          17.6
+fast      24.0         15.8        16.0          14.9
 ========  ===========  ==========  ============  ===========
 
 Paths at the block's ports should therefore keep that margin at the chip, or
