@@ -17,7 +17,8 @@ the plan and S1 to S6 from the review of the specification. A finding whose
 covering test or run does not exist yet is marked open. Section numbers
 refer to the Timberline-CSA Specification and the Timberline-CSA Interface.
 
-The findings are listed in the following table.
+The findings C1 to C8 and H1 came from that review, and F1 to F3 from the
+closure runs that followed. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,8 @@ The first full layout (cts4b, runs/cts4.rst) was reviewed against the
 requirements. Each finding below was shown with a failing case on that
 layout or its documents. The covering runs are named in runs/runs.rst.
 
-The findings are listed in the following table.
+The findings C1 to C8 and H1 came from that review, and F1 to F3 from the
+closure runs that followed. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +217,8 @@ The findings are listed in the following table.
        hand-off Liberty. Before the tree the macro clock pins carry -140 ps.
        The longest macro-to-flop path was a ripple compare, now a prefix
        tree in the RTL.
-     - sign-off slack in func and shift at every corner, closure1
-       (setup -64.9 ps at SS remains, on a queue path)
+     - sign-off slack in func and shift at every corner, closure4
+       (setup -28.9 ps at SS remains, on a replay-to-queue path)
    * - C2
      - 24 idle contexts of bank 0 each hold a queue entry, then two bank-0
        contexts alternate in every cycle. No entry can drain, so every
@@ -227,7 +229,7 @@ The findings are listed in the following table.
        deferred close without a new event within the bounds of
        specification 12 (specification 7.3 to 7.5, 8).
      - test=contention, test=overflow, test=walk, make model (pipeline
-       model); layout not yet rebuilt with it
+       model); laid out in closure4
    * - C3
      - The die was 207.684 x 106.110 um (1.957:1), and the floorplan
        recomputed the outline from every new netlist.
@@ -236,22 +238,23 @@ The findings are listed in the following table.
        (2.000:1, 22,062.6 um2), derived in the floorplan document. The CI
        floorplan check holds the database to them.
      - make check-floorplan (outline), sign-off goals die_area_um2 and
-       die_aspect, closure1
+       die_aspect, closure4
    * - C4
      - Insertion delay on clk_core was 379.9 ps at the slow corner against
        350 ps, and no tree attempt had aimed at it.
      - Medium
      - SLVT clock gates and tree buffers, the macros on a trunk of their
        own from the clock pin rather than taps on the register tree.
-     - own clock_insertion (294.3 ps slow) and clock_skew (53.8 ps),
-       closure1
+     - own clock_insertion (341.2 ps slow) and clock_skew (53.4 ps
+       slow, 61.2 ps fast), closure4
    * - C5
      - cts4 and cts4b were assembled from clean2's placement with the stage
        commands of later commits, so no single commit rebuilds them.
      - Medium
      - One make signoff of one commit from a clean clone, named in runs/
        and the README.
-     - open: closure1 was resumed at the ECO stage with a changed plan
+     - closure4, one make signoff of 743ec77 from a clean clone with no
+       stage resumed
    * - C6
      - scan_en was held by case analysis in both sign-off modes, so its
        5,000 ps input delay had no effect and its fall at the end of a shift
@@ -259,7 +262,7 @@ The findings are listed in the following table.
      - Medium
      - The shift mode leaves scan_en free; the budget is in the interface
        document, section 7.
-     - sign-off slack in shift, closure1 (setup +4,133 ps, hold +11.5 ps)
+     - sign-off slack in shift, closure4 (setup +4,217 ps, hold +7.4 ps)
    * - C7
      - The IR figure fed every rail along its whole M9 straps. Fed at the
        eight bump points that the floorplan document states, the cts4b grid
@@ -267,7 +270,7 @@ The findings are listed in the following table.
      - Medium
      - power.sources at the bump points, M8 and M9 straps of 2.0 um every
        7.2 um, and the macro power at the required 1.5 mW.
-     - sign-off ir, closure1 (1.93% VDD, 2.21% VSS)
+     - sign-off ir, closure4 (1.95% VDD, 2.24% VSS)
    * - C8
      - The fabric tree was balanced to the core registers inside the box of
        the fabric registers, while crossing paths reach rate engine and
@@ -275,7 +278,7 @@ The findings are listed in the following table.
      - Low
      - The core registers at the other end of the crossing paths are found
        in the timing graph, and the fabric mean is matched to theirs.
-     - FLW-0972 in closure1's tree log (365 core registers)
+     - FLW-0972 in closure4's tree log (365 core registers)
    * - H1
      - The hand-off SDCs sourced a file of the sign-off installation and
        referred port delays to an internal register pin. The hand-off
@@ -284,8 +287,35 @@ The findings are listed in the following table.
      - Each mode's SDC is written per corner from the final timing session
        with every value resolved, and read back against the final netlist
        and SPEF. The Liberty is built from the func constraints.
-     - make handoff read-back against the sign-off slack, closure1
-       (within 0.03 ps)
+     - make handoff read-back against the sign-off slack, closure4
+       (within 0.013 ps)
+   * - F1
+     - The tree builder hung a register on a second-level tree net that
+       also fed nine leaf buffers. The balance took that net for an early
+       leaf and put seven buffers at its driver, so closure2's core tree
+       spread from 324.7 to 493.7 ps.
+     - High
+     - Registers on a net that also drives tree cells get a leaf buffer of
+       their own ahead of the balance (FLW-0985), and a BUFx12 at the
+       clock pin takes the port net off the assumed BUFx2 driver.
+     - cts6 trials and closure4's tree log (286.1 to 326.1 ps)
+   * - F2
+     - The route stage's setup repair removed buffers and its hold repair
+       added some after its slew repair, so closure1 ended the stage with
+       26 pins over the slew limit and signed off with 14.
+     - Medium
+     - A slew pass at the stage's margin after the timing repair
+       (FLW-0988).
+     - slew1 on closure1's database (26 pins to 0), closure4's global
+       route (8 to 0); 5 scan-enable pins remain 1.3 ps over at FF after
+       routing
+   * - F3
+     - closure3 ended its global route 10.8 ps short of hold on four scan
+       inputs of the queue at the fast corner, after the stage's hold repair
+       had spent 5,000 iterations on one macro pin.
+     - Medium
+     - A hold pass at the stage's margin after the slew pass.
+     - closure4 (global route +16.3 ps, sign-off +7.0 ps at FF)
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a
