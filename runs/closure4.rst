@@ -59,7 +59,10 @@ clock arrives at 321.0 ps, the late end of the tree, and ends at a drain
 select of the queue clocked at 268.4 ps. The five slew pins are scan
 enables of flops, 0.9 to 1.3 ps over the limit at FF. The three clock pins
 are on one leaf of queue entry 1, a BUFx12 with eight registers within
-16 x 11 um.
+16 x 11 um. The buffer's own edge is 15.2 ps at TT, but the routed net
+carries 17.2 fF of wire (clock nets route on M5 to M7), and the pin of
+``rate[9]``, 6 um from the driver, sees 18.8 ps of wire delay and a
+64.6 ps edge.
 
 The main sign-off figures are listed in the following table.
 

@@ -141,8 +141,10 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 * Five scan-enable pins stand 0.9 to 1.3 ps over the 320 ps slew limit at
   FF on closure4.
 * Three clock pins of one leaf of queue entry 1 reach 66.8 ps at TT against
-  the kit's 60 ps on closure4. The leaf is a BUFx12 with eight registers
-  within 16 x 11 um, and the cause has not been found.
+  the kit's 60 ps on closure4. The leaf's BUFx12 gives a 15.2 ps edge, but
+  its routed net carries 17.2 fF of wire for eight registers within 16 x
+  11 um, since clock nets route on M5 to M7, and a pin 6 um from the
+  driver sees 18.8 ps of wire delay.
 * `runs/signoff.csv` is not written yet, so the sign-off check `record`
   stays open, and release 1.0 has not been made.
 * The insertion delay of clk_core is 341.2 ps at the slow corner, 8.8 ps
