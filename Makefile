@@ -58,7 +58,8 @@ PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl fl
                    flow/scripts/timing_report.tcl
 CTS_INPUTS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_balance.tcl \
                    flow/scripts/cts_fabric.tcl flow/scripts/timing_report.tcl $(FLOW_SDC)
-ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl flow/scripts/route_report.tcl
+ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl flow/scripts/route_clock.tcl \
+                   flow/scripts/route_report.tcl
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
 

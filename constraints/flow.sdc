@@ -44,6 +44,18 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# ------------------------------------------------------------------------------
+# Fanout
+# ------------------------------------------------------------------------------
+
+# The lower metals of the kit are resistive enough that a net of many pins is
+# slow on its wire alone. In closure4 a BUFx10 drove 61 scan-enable pins with
+# a 78 ps edge, and its routed net of 15.7 fF of wire added 101 ps of delay
+# and gave the far pins 321 ps of slew at the fast corner, over the 320 ps
+# limit, while the global-route estimate had read 252 ps. A fanout limit
+# makes the repair split such nets into smaller ones before any route.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]

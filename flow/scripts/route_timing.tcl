@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_timing.tcl
-# Slew and hold passes after global routing
+# Slew, clock leaf, hold and setup passes after global routing
 # ==============================================================================
 
 source $::env(HOOK_DIR)/route_report.tcl
@@ -26,6 +26,14 @@ utl::info FLW 988 "Slew pass after timing repair: $slew_before pins over the sle
   [sta::max_slew_violation_count] after."
 
 # ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# A leaf split moves the clock edge of its registers, so it comes ahead of
+# the hold pass.
+source $::env(HOOK_DIR)/route_clock.tcl
+
+# ------------------------------------------------------------------------------
 # Hold pass
 # ------------------------------------------------------------------------------
 
@@ -39,6 +47,25 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Setup pass
+# ------------------------------------------------------------------------------
+
+# The stage's repair ended setup at 0.0 ps on closure4, but its hold repair
+# and the passes above left it at -33.6 ps when the stage ended, with no
+# setup repair to follow, and extraction after the detailed route read 20.7 ps
+# worse again. One setup repair on that stage's database reached +12.8 ps
+# against a 25 ps margin in 161 s and left hold at +13.1 ps, so the stage ends
+# with a setup repair at a margin for the detailed route.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 989 [format "Setup pass: setup %.1f ps, hold %.1f ps, %d slew pins." \
+  [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+  [sta::max_slew_violation_count]]
 
 # Repair adds buffers, which need their supply pins connected
 global_connect

@@ -122,7 +122,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
 | `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
-| `route_global.tcl`, `route_timing.tcl`, `route_report.tcl` | routing: clock layers and root rule, repair margins, slew and hold passes after the stage's repair, timing and electrical summary |
+| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; the repair on the global route in place of the stage's own (design rules, slow clock leaves split, setup with a margin for the detailed route, hold with bounded iterations, design rules again); timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
