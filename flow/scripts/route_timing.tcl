@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_timing.tcl
-# Slew, clock leaf, hold and setup passes after global routing
+# Slew, clock leaf, setup and hold passes after global routing
 # ==============================================================================
 
 source $::env(HOOK_DIR)/route_report.tcl
@@ -34,30 +34,16 @@ utl::info FLW 988 "Slew pass after timing repair: $slew_before pins over the sle
 source $::env(HOOK_DIR)/route_clock.tcl
 
 # ------------------------------------------------------------------------------
-# Hold pass
-# ------------------------------------------------------------------------------
-
-# On closure3 four scan inputs in the queue stood 8.9 to 10.8 ps short of
-# hold at the fast corner when the stage ended, although the stage's hold
-# repair had ended at its margin after 5,000 iterations on one macro pin
-# (RSZ-0064). One more hold repair at the stage's margin, after the slew
-# pass, took 58 s on that database and left +19.7 ps with setup unchanged.
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-# ------------------------------------------------------------------------------
 # Setup pass
 # ------------------------------------------------------------------------------
 
 # The stage's repair ended setup at 0.0 ps on closure4, but its hold repair
-# and the passes above left it at -33.6 ps when the stage ended, with no
-# setup repair to follow, and extraction after the detailed route read 20.7 ps
-# worse again. One setup repair on that stage's database reached +12.8 ps
-# against a 25 ps margin in 161 s and left hold at +13.1 ps, so the stage ends
-# with a setup repair at a margin for the detailed route.
+# and the slew pass left it at -33.6 ps when the stage ended, with no setup
+# repair to follow, and extraction after the detailed route read 20.7 ps
+# worse again. On that stage's database one setup repair reached +12.8 ps
+# against a 25 ps margin (161 s) and +35.7 ps against a 40 ps margin (257 s),
+# which took hold from +16.1 to +9.4 ps. So a setup pass at a margin for the
+# detailed route follows the leaf split, and the hold pass comes after it.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 detailed_placement
@@ -66,6 +52,22 @@ estimate_parasitics -global_routing
 utl::info FLW 989 [format "Setup pass: setup %.1f ps, hold %.1f ps, %d slew pins." \
   [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
   [sta::max_slew_violation_count]]
+
+# ------------------------------------------------------------------------------
+# Hold pass
+# ------------------------------------------------------------------------------
+
+# On closure3 four scan inputs in the queue stood 8.9 to 10.8 ps short of
+# hold at the fast corner when the stage ended, although the stage's hold
+# repair had ended at its margin after 5,000 iterations on one macro pin
+# (RSZ-0064). One more hold repair at the stage's margin, after the slew
+# pass, took 58 s on that database and left +19.7 ps with setup unchanged.
+# The hold repair keeps setup slack above zero but may spend the margin.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Repair adds buffers, which need their supply pins connected
 global_connect
