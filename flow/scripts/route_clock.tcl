@@ -66,7 +66,7 @@ foreach leaf $slow_leaves {
   }
   set inst [expr { $driver == "NULL" ? "NULL" : [$driver getInst] }]
   if { $inst == "NULL" || [$inst findITerm A] == "NULL" || [llength $sinks] < 2 } {
-    utl::warn FLW 975 "Clock leaf [$net getName] reads [format %.1f $slew] ps, and its\
+    utl::warn FLW 964 "Clock leaf [$net getName] reads [format %.1f $slew] ps, and its\
       driver is no buffer that can be split."
     continue
   }
@@ -100,12 +100,17 @@ foreach leaf $slow_leaves {
 }
 detailed_placement
 global_route -end_incremental
+
+# The timing repair that follows stops on the parasitics of nets edited here
+# unless they are estimated from placement once first (EST-0104 on the
+# closure4 trial).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 foreach pair $split_nets {
   lassign $pair net twin_net slew
-  utl::info FLW 976 [format "Clock leaf %s split: %.1f ps before, %.1f and %.1f ps after." \
+  utl::info FLW 965 [format "Clock leaf %s split: %.1f ps before, %.1f and %.1f ps after." \
     [$net getName] $slew [leaf_slew $net] [leaf_slew $twin_net]]
 }
-utl::info FLW 977 "[llength $slow_leaves] clock leaves over $::env(CLOCK_LEAF_SLEW) ps on the global route,\
+utl::info FLW 966 "[llength $slow_leaves] clock leaves over $::env(CLOCK_LEAF_SLEW) ps on the global route,\
   [llength $split_nets] split."
