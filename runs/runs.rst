@@ -46,6 +46,8 @@ cts6c      clock tree    -1.5      -1.5         n/a     n/a             n/a     
 closure3   global route  -33.6     -632         -10.8   0               n/a     not recorded  hold pass added
 closure4   global route  -33.6     -632         +16.3   0               n/a     not recorded  detailed route started
 closure4   sign-off      -28.9     -94          +7.0    0               0       7,721 um2     current layout
+grt5       global route  +3.3      n/a          -16.3   0               n/a     not recorded  stopped in hold, stage kept
+route5     global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -57,7 +59,10 @@ rows. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
-closure1's global-route database.
+closure1's global-route database. grt5 ran the route stage on closure4's
+tree database with the stage's repair replaced by the hook's own, and was
+stopped in its hold pass; its figures are those before that pass. route5
+is a setup repair at a 40 ps margin on closure4's global-route database.
 
 2 Records
 =========
@@ -80,6 +85,7 @@ The records of the deciding runs are in the same folder:
 * ``cts6.rst``: registers on upper tree nets and the clock pin buffer (closure2, cts6)
 * ``closure3.rst``: clean build of 0634070, hold short at global route
 * ``closure4.rst``: clean build of 743ec77 to sign-off, hand-off and own checks
+* ``route5.rst``: route-stage trials on closure4's databases (grt5, route5)
 
 3 RTL freeze
 ============
