@@ -48,6 +48,8 @@ closure4   global route  -33.6     -632         +16.3   0               n/a     
 closure4   sign-off      -28.9     -94          +7.0    0               0       7,721 um2     current layout
 grt5       global route  +3.3      n/a          -16.3   0               n/a     not recorded  stopped in hold, stage kept
 route5     global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
+closure5   global route  +35.9     0            +20.0   0               n/a     not recorded  detailed route started
+closure5   sign-off      +10.6     0            +9.7    0               0       7,724 um2     current layout
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -55,7 +57,8 @@ after the stage for hier1, run3 and cts1 and at synthesis for place1. The
 DRC count of cts1 and eco1 is the detailed router's, that of clean2 the
 sign-off router check's, and the figures of the clean2 sign-off row are
 the sign-off command's, as are those of the cts4b, closure1 and closure4 sign-off
-rows. cts2 and cts3 were clock tree trials on run3's placement, cts3
+rows, and of the closure5 sign-off row. The closure5 global-route setup
+is the setup pass's; its hold is the hold pass's. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
@@ -86,6 +89,7 @@ The records of the deciding runs are in the same folder:
 * ``closure3.rst``: clean build of 0634070, hold short at global route
 * ``closure4.rst``: clean build of 743ec77 to sign-off, hand-off and own checks
 * ``route5.rst``: route-stage trials on closure4's databases (grt5, route5)
+* ``closure5.rst``: clean build of ba02587 to sign-off, hand-off and own checks
 
 3 RTL freeze
 ============
