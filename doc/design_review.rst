@@ -17,7 +17,7 @@ the plan and S1 to S6 from the review of the specification. A finding whose
 covering test or run does not exist yet is marked open. Section numbers
 refer to the Timberline-CSA Specification and the Timberline-CSA Interface.
 
-The findings C1 to C8 and H1 came from that review, and F1 to F3 from the
+The findings C1 to C8 and H1 came from that review, and F1 to F6 from the
 closure runs that followed. They are listed in the following table.
 
 .. list-table::
@@ -193,7 +193,7 @@ The first full layout (cts4b, runs/cts4.rst) was reviewed against the
 requirements. Each finding below was shown with a failing case on that
 layout or its documents. The covering runs are named in runs/runs.rst.
 
-The findings C1 to C8 and H1 came from that review, and F1 to F3 from the
+The findings C1 to C8 and H1 came from that review, and F1 to F6 from the
 closure runs that followed. They are listed in the following table.
 
 .. list-table::
@@ -316,6 +316,38 @@ closure runs that followed. They are listed in the following table.
      - Medium
      - A hold pass at the stage's margin after the slew pass.
      - closure4 (global route +16.3 ps, sign-off +7.0 ps at FF)
+   * - F4
+     - The route stage's repair ended setup at 0.0 ps, but its hold repair
+       and the slew and hold passes after it left closure4's global route
+       at -33.6 ps, with no setup repair to follow; extraction read 20.7 ps
+       worse, and sign-off missed setup by 28.9 ps at SS.
+     - High
+     - A setup pass at a 40 ps margin after the leaf split, ahead of the
+       hold pass (route5 trials: -33.6 to +35.7 ps on closure4's stage
+       database).
+     - closure5 (sign-off setup +10.6 ps at SS)
+   * - F5
+     - Scan-enable nets of up to 89 pins: on the kit's resistive lower
+       metals a BUFx10 with a 78 ps edge gave 61 pins 321.3 ps at FF
+       behind 100.9 ps of wire delay, while the global route read 252 ps.
+     - Medium
+     - A fanout limit of 32 in the flow constraints, so that the repair
+       splits such nets before any route.
+     - closure5 (no scan-enable pin over the limit; one data pin
+       stays 9.1 ps over at SS, with no slew repair after the setup and
+       hold passes)
+   * - F6
+     - One clock leaf of seven registers within 16 x 11 um was routed with
+       119 um of wire; its placement estimate read 19.2 ps, its global
+       route 89.3 ps, and sign-off failed three of its pins at 66.8 ps
+       against 60 ps at TT.
+     - Medium
+     - Leaves are read on the global route, and a leaf over 55 ps is split
+       under twins of its buffer (route5: 89.3 ps to 16.7 and 15.3 ps).
+     - closure5 (clock pins at most 49.1 ps at TT); its split in halves
+       left a far register on a half at 84.3 ps on the global route, so
+       the split now goes by tile first (3dbf143, tried on the databases
+       of closure4 and closure5, not built clean)
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a

@@ -45,7 +45,7 @@ closure2   clock tree    -6.8      -38.7        n/a     n/a             n/a     
 cts6c      clock tree    -1.5      -1.5         n/a     n/a             n/a     not recorded  leaf lift, pin buffer kept
 closure3   global route  -33.6     -632         -10.8   0               n/a     not recorded  hold pass added
 closure4   global route  -33.6     -632         +16.3   0               n/a     not recorded  detailed route started
-closure4   sign-off      -28.9     -94          +7.0    0               0       7,721 um2     current layout
+closure4   sign-off      -28.9     -94          +7.0    0               0       7,721 um2     replaced by closure5
 grt5       global route  +3.3      n/a          -16.3   0               n/a     not recorded  stopped in hold, stage kept
 route5     global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
 closure5   global route  +35.9     0            +20.0   0               n/a     not recorded  detailed route started

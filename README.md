@@ -9,9 +9,9 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 46,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure4](runs/csa_routed.png)
+![Routed csa, closure5](runs/csa_routed.png)
 
-The picture shows the routed layout of closure4: the record macros along
+The picture shows the routed layout of closure5: the record macros along
 the north edge and the history macros along the south edge, four bank
 columns with their slices in the middle band, ingress and registers to the
 west, and the close merge, rate engine and weight lanes to the east. Cells
@@ -20,16 +20,18 @@ cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
 The clock pin and the first tree buffer below it are marked in yellow.
 
-**Status: not signed off.** The last layout, closure4 (runs/closure4.rst),
-was built by one `make signoff NUM_CORES=12` from a clean clone of 743ec77,
-with no stage resumed. Its sign-off passed 25 checks and failed three by
-small margins: setup at the slow corner (-28.9 ps on 13 endpoints), five
-scan-enable pins 1.3 ps over the slew limit at FF, and three clock pins of
-one leaf at 66.8 ps at TT against 60 ps. `record` stays open until a
-layout passes. Every own check passed. The hand-off views of `make
-handoff` come from this layout, which is the best routed database so far
-and is not signed off. The open items are listed in `signoff/pending` and
-below.
+**Status: not signed off.** The last layout, closure5 (runs/closure5.rst),
+was built by one `make signoff NUM_CORES=12` from a clean clone of ba02587,
+with no stage resumed. Its sign-off met setup (+10.6 ps at SS), hold
+(+9.7 ps at FF), clock pin slew (49.1 ps at TT), IR drop, routing, DRC and
+LVS; it ended in SIGNOFF FAIL only because two pending rows of closure4
+(setup and clock pins) found nothing to hold. Those rows are now removed;
+the other misses of that run are one data pin 9.1 ps over the slew limit at
+SS (`electrical`, open) and `record`, which stays open until a layout
+passes. The sign-off was not run again with the new pending list. The hand-off
+views of `make handoff` come from this layout, which is the best routed
+database so far and is not signed off. The open items are listed in
+`signoff/pending` and below.
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
@@ -46,29 +48,29 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack -28.9 ps (func, SS; missed), +176.4 ps TT, +255.0 ps FF | closure4, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,217 ps, hold +7.4 ps | closure4, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +7.0 ps at FF, +18.4 ps at TT, +21.4 ps at SS | closure4, sign-off |
+| Core clock | 1.111 ns | setup slack +10.6 ps (func, SS), +186.9 ps TT, +265.1 ps FF | closure5, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,179.8 ps, hold +9.7 ps | closure5, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +9.7 ps at FF, +16.8 ps at TT, +20.3 ps at SS | closure5, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,154 at synthesis, 57,882 placed | closure4, sign-off |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure4, sign-off goals |
+| Cells | about 50,000 | 48,154 at synthesis, 58,034 placed | closure5, sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure5, sign-off goals |
 | Starting utilization | 53% | 54.2% at the floorplan | closure4, own check |
 | SLVT share of cells | at most 32% | 13.28% | closure4, own check |
 | Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure4, own check |
 | Clock skew, macro delay included | at most 80 ps | 53.4 ps slow, 61.2 ps fast | closure4, own check |
 | Insertion delay | at most 350 ps | clk_core 341.2 ps slow, 247.3 ps fast; clk_fabric 298.3 ps slow | closure4, own check |
 | Hold buffers | under 10% of cell area | 7.04% | closure4, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.95% VDD, 2.24% VSS | closure4, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | 5 scan-enable pins over 320 ps at FF, worst 321.3 ps (missed) | closure4, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 66.8 ps on 3 pins of one leaf (missed) | closure4, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 39.5 ps (clk_core, FF) | closure4, sign-off |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.22% on the worst rail | closure5, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | 1 data pin over 320 ps at SS, 329.1 ps (missed) | closure5, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 49.1 ps | closure5, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 47.7 ps | closure5, sign-off |
 | Hand-off constraints read back | sign-off slack | within 0.013 ps in both modes at every corner | closure4, make handoff |
 | Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure4, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure4, sign-off |
-| Mutants | 85% (70% control) | 96.7% (95.0%) | closure4, sign-off |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure5, sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | closure5, sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
@@ -133,18 +135,15 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* Setup at the slow corner misses by 28.9 ps on closure4, on 13 endpoints
-  from bank 2's `stage_replay` register, clocked at the late end of the
-  tree (321.0 ps), into the queue's drain selects (268.4 ps). The ECO plan
-  met it only with five size changes, which the threshold-swap ECO leaves
-  out since they need a new detailed route.
-* Five scan-enable pins stand 0.9 to 1.3 ps over the 320 ps slew limit at
-  FF on closure4.
-* Three clock pins of one leaf of queue entry 1 reach 66.8 ps at TT against
-  the kit's 60 ps on closure4. The leaf's BUFx12 gives a 15.2 ps edge, but
-  its routed net carries 17.2 fF of wire for eight registers within 16 x
-  11 um, since clock nets route on M5 to M7, and a pin 6 um from the
-  driver sees 18.8 ps of wire delay.
+* One data pin, `u_rate_engine.g_stage[17].rate[10]$_DFF_P_/D`, stands
+  9.1 ps over the 320 ps slew limit at SS on closure5. The route stage
+  repairs slew ahead of its setup and hold passes, and nothing repairs it
+  after them.
+* The leaf split of closure5 cut its one slow leaf in halves and put a far
+  register of bank 2 on the half that read 84.3 ps on the global route; it
+  routed below the 60 ps limit at TT, but the split is now made by tile
+  first (commit 3dbf143, tried on the databases of closure4 and closure5,
+  not yet built clean).
 * `runs/signoff.csv` is not written yet, so the sign-off check `record`
   stays open, and release 1.0 has not been made.
 * The insertion delay of clk_core is 341.2 ps at the slow corner, 8.8 ps
@@ -160,4 +159,5 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 * `flow/scripts/cts_balance.tcl` inserts a buffer at the centre of a set of
   register clock pins in two places with the same code (leaf tiles and
   registers on upper tree nets); it was left so, because any change there
-  would rebuild the layout from the tree stage.
+  would rebuild the layout from the tree stage. `flow/scripts/route_clock.tcl`
+  repeats the centre procedure of that script, for the same reason.
