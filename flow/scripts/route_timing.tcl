@@ -1,6 +1,6 @@
 # ==============================================================================
 # route_timing.tcl
-# Slew, clock leaf, setup and hold passes after global routing
+# Slew, clock leaf, setup, hold and slew passes after global routing
 # ==============================================================================
 
 source $::env(HOOK_DIR)/route_report.tcl
@@ -68,6 +68,25 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Slew pass after the setup and hold passes
+# ------------------------------------------------------------------------------
+
+# closure5 ended its global route with no pin over the slew limit, but the
+# setup and hold passes came after the slew pass with its 20% margin, and the
+# routed database read u_rate_engine.g_stage[17].rate[10]$_DFF_P_/D at
+# 329.1 ps at SS against 320 ps. The design rules are repaired once more at
+# the stage's margins.
+set slew_before [sta::max_slew_violation_count]
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 986 [format "Slew pass after setup and hold: setup %.1f ps, hold %.1f ps, %d slew pins before, %d after." \
+  [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+  $slew_before [sta::max_slew_violation_count]]
 
 # Repair adds buffers, which need their supply pins connected
 global_connect

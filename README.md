@@ -124,7 +124,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
 | `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
-| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; the repair on the global route in place of the stage's own (design rules, slow clock leaves split, setup with a margin for the detailed route, hold with bounded iterations, design rules again); timing and electrical summary |
+| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; the repair on the global route in place of the stage's own (slew pass after the stage's repair, slow clock leaves split by tile, setup pass at a margin for the detailed route, hold pass, last slew pass); timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
@@ -136,9 +136,10 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 ## Open items
 
 * One data pin, `u_rate_engine.g_stage[17].rate[10]$_DFF_P_/D`, stands
-  9.1 ps over the 320 ps slew limit at SS on closure5. The route stage
-  repairs slew ahead of its setup and hold passes, and nothing repairs it
-  after them.
+  9.1 ps over the 320 ps slew limit at SS on closure5. The route stage of
+  ba02587 repairs slew only ahead of its setup and hold passes. A last slew
+  pass after them is committed; on closure5's global route it buffered 2
+  nets with setup and hold unchanged, and it has not been built clean.
 * The leaf split of closure5 cut its one slow leaf in halves and put a far
   register of bank 2 on the half that read 84.3 ps on the global route; it
   routed below the 60 ps limit at TT, but the split is now made by tile
