@@ -124,7 +124,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
 | `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
-| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; the repair on the global route in place of the stage's own (slew pass after the stage's repair, slow clock leaves split by tile, setup pass at a margin for the detailed route, hold pass, last slew pass); timing and electrical summary |
+| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile, setup pass at a margin for the detailed route, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
