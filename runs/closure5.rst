@@ -86,3 +86,31 @@ Coverage (lines, branches)      90%                    100%, 99.6%
 Against closure4, setup at SS went from -28.9 to +10.6 ps, the clock pin
 slew from 66.8 to 49.1 ps, and the five scan-enable pins at FF are gone;
 one data pin at SS is new.
+
+4 Hand-off and own checks
+=========================
+
+``make handoff`` wrote every view, and each mode's constraints read back
+on the final netlist and SPEF within 0.006 ps of the sign-off's slack at
+every corner where both give a figure. The own checks are listed in the
+following table; the insertion delay of clk_core missed, and ``make
+signoff`` stopped there with exit status 2 after 3 h 19 min (peak 12.0 GB).
+
+==================================  ===========  ============================
+Own check                           Limit        closure5
+==================================  ===========  ============================
+Insertion, clk_core (slow, fast)    350 ps       357.4 ps (missed), 249.7 ps
+Insertion, clk_fabric (slow, fast)  350 ps       282.7 ps, 165.5 ps
+Skew with D, clk_core (slow, fast)  80 ps        66.6 ps, 61.6 ps
+Hold buffer share of cell area      10%          6.72%
+SLVT share of cells                 32%          13.59%
+Utilization at the floorplan        53% +/- 2    54.2%
+Scan shift, four-state reset        no failure   pass, pass
+==================================  ===========  ============================
+
+The latest clock pin at the slow corner is ``g_bank[2].u_slice.stage_valid``
+at 357.4 ps, the far register of the leaf that the route stage split in
+halves (section 2). The split by tile of commit 3dbf143, on closure5's
+global-route database, gives that register a buffer of its own and reads
+14.4 and 13.0 ps on the two leaves in place of 84.3 ps; it has not been
+built clean.

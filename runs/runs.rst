@@ -49,7 +49,7 @@ closure4   sign-off      -28.9     -94          +7.0    0               0       
 grt5       global route  +3.3      n/a          -16.3   0               n/a     not recorded  stopped in hold, stage kept
 route5     global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
 closure5   global route  +35.9     0            +20.0   0               n/a     not recorded  detailed route started
-closure5   sign-off      +10.6     0            +9.7    0               0       7,724 um2     current layout
+closure5   sign-off      +10.6     0            +9.7    0               0       7,724 um2     insertion missed, split fixed
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),

@@ -28,7 +28,12 @@ LVS; it ended in SIGNOFF FAIL only because two pending rows of closure4
 (setup and clock pins) found nothing to hold. Those rows are now removed;
 the other misses of that run are one data pin 9.1 ps over the slew limit at
 SS (`electrical`, open) and `record`, which stays open until a layout
-passes. The sign-off was not run again with the new pending list. The hand-off
+passes. The sign-off was not run again with the new pending list. Of the own checks, the
+insertion delay of clk_core missed: 357.4 ps at the slow corner against
+350 ps, at the far register of the leaf that the route stage split in
+halves (bank 2's `stage_valid`); the split by tile, committed after the
+build, took that half from 84.3 to 14.4 and 13.0 ps on closure5's global
+route. Every other own check passed. The hand-off
 views of `make handoff` come from this layout, which is the best routed
 database so far and is not signed off. The open items are listed in
 `signoff/pending` and below.
@@ -57,18 +62,18 @@ final database with the flow's extracted parasitics.
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
 | Cells | about 50,000 | 48,154 at synthesis, 58,034 placed | closure5, sign-off |
 | Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure5, sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan | closure4, own check |
-| SLVT share of cells | at most 32% | 13.28% | closure4, own check |
-| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure4, own check |
-| Clock skew, macro delay included | at most 80 ps | 53.4 ps slow, 61.2 ps fast | closure4, own check |
-| Insertion delay | at most 350 ps | clk_core 341.2 ps slow, 247.3 ps fast; clk_fabric 298.3 ps slow | closure4, own check |
-| Hold buffers | under 10% of cell area | 7.04% | closure4, own check |
+| Starting utilization | 53% | 54.2% at the floorplan | closure5, own check |
+| SLVT share of cells | at most 32% | 13.59% | closure5, own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure5, own check |
+| Clock skew, macro delay included | at most 80 ps | 66.6 ps slow, 61.6 ps fast | closure5, own check |
+| Insertion delay | at most 350 ps | clk_core 357.4 ps slow (missed), 249.7 ps fast; clk_fabric 282.7 ps slow | closure5, own check |
+| Hold buffers | under 10% of cell area | 6.72% | closure5, own check |
 | Static IR drop, fed at the bumps | at most 3% per rail | 2.22% on the worst rail | closure5, sign-off |
 | Slew, capacitance, fanout | kit and SDC limits | 1 data pin over 320 ps at SS, 329.1 ps (missed) | closure5, sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 49.1 ps | closure5, sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 47.7 ps | closure5, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.013 ps in both modes at every corner | closure4, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure4, own check |
+| Hand-off constraints read back | sign-off slack | within 0.006 ps in both modes at every corner | closure5, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure5, own check |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure5, sign-off |
 | Mutants | 85% (70% control) | 96.7% (95.0%) | closure5, sign-off |
 
@@ -141,14 +146,16 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   pass after them is committed; on closure5's global route it buffered 2
   nets with setup and hold unchanged, and it has not been built clean.
 * The leaf split of closure5 cut its one slow leaf in halves and put a far
-  register of bank 2 on the half that read 84.3 ps on the global route; it
-  routed below the 60 ps limit at TT, but the split is now made by tile
+  register of bank 2 on the half that read 84.3 ps on the global route. Its
+  clock pin stayed under 60 ps at TT, but it is the latest clock pin of the
+  block, so clk_core's insertion delay missed its limit (357.4 ps at the
+  slow corner against 350 ps, own check). The split is now made by tile
   first (commit 3dbf143, tried on the databases of closure4 and closure5,
   not yet built clean).
 * `runs/signoff.csv` is not written yet, so the sign-off check `record`
   stays open, and release 1.0 has not been made.
-* The insertion delay of clk_core is 341.2 ps at the slow corner, 8.8 ps
-  under its limit, since the specification's BUFx2 at the clock pin and
+* Before the split, the insertion delay of clk_core was 341.2 ps at the
+  slow corner on closure4, 8.8 ps under its limit, since the specification's BUFx2 at the clock pin and
   the builder's upper tree leave the latest leaf at 354 ps before the
   balance (runs/cts6.rst).
 * Open points of the replay design are listed in the design review
