@@ -345,9 +345,10 @@ closure runs that followed. They are listed in the following table.
      - Leaves are read on the global route, and a leaf over 55 ps is split
        under twins of its buffer (route5: 89.3 ps to 16.7 and 15.3 ps).
      - closure5 (clock pins at most 49.1 ps at TT); its split in halves
-       left a far register on a half at 84.3 ps on the global route, so
-       the split now goes by tile first (3dbf143, tried on the databases
-       of closure4 and closure5, not built clean)
+       left a far register on a half at 84.3 ps on the global route, the
+       latest clock pin of the block (insertion 357.4 ps at slow against
+       350 ps, own check), so the split now goes by tile first (3dbf143,
+       tried on the databases of closure4 and closure5, not built clean)
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a

@@ -152,6 +152,9 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   slow corner against 350 ps, own check). The split is now made by tile
   first (commit 3dbf143, tried on the databases of closure4 and closure5,
   not yet built clean).
+* The integration notes and the floorplan document still give closure4's
+  figures (insertion, skew, power, port arrivals, model gaps); closure5's
+  are in runs/closure5.rst and in its build's hand-off tables.
 * `runs/signoff.csv` is not written yet, so the sign-off check `record`
   stays open, and release 1.0 has not been made.
 * Before the split, the insertion delay of clk_core was 341.2 ps at the
