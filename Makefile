@@ -57,9 +57,10 @@ FLOORPLAN_INPUTS = scripts/macro_lib.py mk/macro.mk \
 PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/resize.tcl \
                    flow/scripts/timing_report.tcl
 CTS_INPUTS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_balance.tcl \
-                   flow/scripts/cts_fabric.tcl flow/scripts/timing_report.tcl $(FLOW_SDC)
+                   flow/scripts/cts_fabric.tcl flow/scripts/clock_sinks.tcl flow/scripts/timing_report.tcl \
+                   $(FLOW_SDC)
 ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl flow/scripts/route_clock.tcl \
-                   flow/scripts/route_report.tcl
+                   flow/scripts/clock_sinks.tcl flow/scripts/route_report.tcl
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
 

@@ -3,6 +3,8 @@
 # Core tree balance and macro clock taps
 # ==============================================================================
 
+source $::env(HOOK_DIR)/clock_sinks.tcl
+
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set ::to_ps [expr { [sta::unit_scale time] / 1e-12 }]
@@ -148,15 +150,14 @@ utl::info FLW 973 "Removed $removed builder delay buffers, core tree [spread_lin
 # all share one tile.
 set tile [expr { $::env(CLOCK_LEAF_TILE) * $dbu }]
 
-proc centre { iterms } {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  return [list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]]
+# Leaf buffer driving the clock pins of the given registers from their centre
+proc leaf_buffer { name iterms } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [centre $iterms] x y
+  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+    -load_pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
 }
 
 set spread {}
@@ -210,12 +211,7 @@ estimate_parasitics -placement
 set split 0
 foreach groups $tiled {
   dict for {key members} $groups {
-    lassign [centre $members] x y
-    set name "clkleaf_$split"
-    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
-      -load_pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/CLK"}] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name $name -net_name ${name}_net
+    leaf_buffer "clkleaf_$split" $members
     incr split
   }
 }
@@ -252,12 +248,7 @@ foreach net [$block getNets] {
   if { $registers == {} || $branches == 0 } {
     continue
   }
-  lassign [centre $registers] x y
-  set name "clkreg_$lifted"
-  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
-    -load_pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/CLK"}] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name $name -net_name ${name}_net
+  leaf_buffer "clkreg_$lifted" $registers
   incr lifted
 }
 estimate_parasitics -placement

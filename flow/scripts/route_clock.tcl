@@ -3,6 +3,8 @@
 # Clock leaves that the global route made slow
 # ==============================================================================
 
+source $::env(HOOK_DIR)/clock_sinks.tcl
+
 # In closure4 one leaf of queue entry 1, a BUFx12 with seven registers within
 # 16 x 11 um, read 19.2 ps of clock slew on the placement estimate but 89.3 ps
 # on its global route and 70.9 ps once routed, with 17.2 fF of wire (49 um on
@@ -26,17 +28,6 @@ proc leaf_slew { net } {
     }
   }
   return $slowest
-}
-
-proc leaf_centre { iterms } {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  return [list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]]
 }
 
 estimate_parasitics -global_routing
@@ -101,7 +92,7 @@ foreach leaf $slow_leaves {
     set parts [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
   }
 
-  $inst setLocation {*}[leaf_centre [lindex $parts 0]]
+  $inst setLocation {*}[centre [lindex $parts 0]]
   set twin_nets {}
   foreach moved [lrange $parts 1 end] {
     set name "clkleaf_split_$split_count"
@@ -119,7 +110,7 @@ foreach leaf $slow_leaves {
       $iterm disconnect
       $iterm connect $twin_net
     }
-    $twin setLocation {*}[leaf_centre $moved]
+    $twin setLocation {*}[centre $moved]
     $twin setPlacementStatus PLACED
     lappend twin_nets $twin_net
   }

@@ -5,6 +5,16 @@
 
 source $::env(HOOK_DIR)/route_report.tcl
 
+# Repair step on the global route, with its cells legalized, the changed nets
+# rerouted and the parasitics estimated again
+proc on_global_route { args } {
+  global_route -start_incremental
+  {*}$args
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # ------------------------------------------------------------------------------
 # Slew pass after the stage's timing repair
 # ------------------------------------------------------------------------------
@@ -17,11 +27,7 @@ source $::env(HOOK_DIR)/route_report.tcl
 # those wires again before the detailed route.
 estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
-global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+on_global_route repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 utl::info FLW 988 "Slew pass after timing repair: $slew_before pins over the slew limit before,\
   [sta::max_slew_violation_count] after."
 
@@ -44,11 +50,7 @@ source $::env(HOOK_DIR)/route_clock.tcl
 # against a 25 ps margin (161 s) and +35.7 ps against a 40 ps margin (257 s),
 # which took hold from +16.1 to +9.4 ps. So a setup pass at a margin for the
 # detailed route follows the leaf split, and the hold pass comes after it.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+on_global_route repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 utl::info FLW 989 [format "Setup pass: setup %.1f ps, hold %.1f ps, %d slew pins." \
   [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
   [sta::max_slew_violation_count]]
@@ -63,11 +65,7 @@ utl::info FLW 989 [format "Setup pass: setup %.1f ps, hold %.1f ps, %d slew pins
 # (RSZ-0064). One more hold repair at the stage's margin, after the slew
 # pass, took 58 s on that database and left +19.7 ps with setup unchanged.
 # The hold repair keeps setup slack above zero but may spend the margin.
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+on_global_route repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations 3000
 
 # ------------------------------------------------------------------------------
 # Slew pass after the setup and hold passes
@@ -79,11 +77,7 @@ estimate_parasitics -global_routing
 # 329.1 ps at SS against 320 ps. The design rules are repaired once more at
 # the stage's margins.
 set slew_before [sta::max_slew_violation_count]
-global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+on_global_route repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 utl::info FLW 986 [format "Slew pass after setup and hold: setup %.1f ps, hold %.1f ps, %d slew pins before, %d after." \
   [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
   $slew_before [sta::max_slew_violation_count]]

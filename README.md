@@ -128,7 +128,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `pdn.tcl` | floorplan: pins by edge, bank columns of macros, channel blockages, taps, power grid to the M9 mesh |
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
-| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
+| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
 | `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile, setup pass at a margin for the detailed route, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
@@ -167,8 +167,3 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 * `write_timing_model` leaves the timing derates out of the hand-off
   Liberty, so the model reads up to 24.0 ps more slack at the ports than
   the netlist (closure4, fast corner).
-* `flow/scripts/cts_balance.tcl` inserts a buffer at the centre of a set of
-  register clock pins in two places with the same code (leaf tiles and
-  registers on upper tree nets); it was left so, because any change there
-  would rebuild the layout from the tree stage. `flow/scripts/route_clock.tcl`
-  repeats the centre procedure of that script, for the same reason.
