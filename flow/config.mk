@@ -71,10 +71,11 @@ export POST_CTS_TCL = $(HOOK_DIR)/cts_post.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
-export CLOCK_ROUTING_LAYERS = M5-M7
-export ROUTE_SLEW_MARGIN    = 20
-export ROUTE_SETUP_MARGIN   = 40
-export ROUTE_HOLD_MARGIN    = 20
+export CLOCK_ROUTING_LAYERS   = M5-M7
+export ROUTE_SLEW_MARGIN      = 20
+export ROUTE_WIDE_SLEW_MARGIN = 30
+export ROUTE_SETUP_MARGIN     = 40
+export ROUTE_HOLD_MARGIN      = 20
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl

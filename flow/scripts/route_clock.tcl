@@ -14,8 +14,9 @@ source $::env(HOOK_DIR)/clock_sinks.tcl
 # every other leaf, so the leaves are read here, on the global route, and a
 # leaf over CLOCK_LEAF_SLEW is split: twins of its buffer, on the same input
 # net, take the registers of the other tiles or of one half of the leaf, and
-# each buffer moves to the centre of its registers. The split adds no stage
-# to the tree.
+# each buffer moves to the centre of its registers. A tile beside another
+# register leaf of the same tree joins that leaf instead. The split adds no
+# stage to the tree.
 
 # Worst clock slew of the register clock pins on a net, over the corners (ps)
 proc leaf_slew { net } {
@@ -28,6 +29,28 @@ proc leaf_slew { net } {
     }
   }
   return $slowest
+}
+
+# First cell above a net that is not a buffer: the clock gate or root driver
+# of its tree, or the net's name at a port
+proc tree_top { net } {
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
 }
 
 estimate_parasitics -global_routing
@@ -43,8 +66,36 @@ foreach net [$block getNets] {
   }
 }
 
+# Register leaves driven by a buffer, with their tree and driver location, as
+# targets for registers that lie far from their own leaf. A leaf of clock
+# gates is no target, since the gates' own delay puts it about 100 ps ahead
+# of the register leaves of its tree.
+set leaf_index {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver    NULL
+  set registers 0
+  set gates     0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [string match ICG* [$master getName]] } {
+      incr gates
+    } elseif { [[$iterm getMTerm] getName] == "CLK" && [$master getType] == "CORE" } {
+      incr registers
+    }
+  }
+  if { $driver != "NULL" && $registers > 0 && $gates == 0 && [$driver findITerm A] != "NULL" } {
+    lappend leaf_index [list $net [tree_top $net] {*}[$driver getLocation]]
+  }
+}
+
 global_route -start_incremental
 set split_nets  {}
+set moves       {}
 set split_count 0
 foreach leaf $slow_leaves {
   lassign $leaf net slew
@@ -92,9 +143,35 @@ foreach leaf $slow_leaves {
     set parts [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
   }
 
+  # A tile that lies within CLOCK_LEAF_TILE of the driver of another leaf of
+  # the same tree joins that leaf, so that no twin hangs on a long input
+  # wire. In closure6 the tile split gave bank 2's stage_valid a twin 40 um
+  # from its input net, which read 16.5 ps of wire and took the register
+  # to 362.0 ps at the slow corner, the block's latest clock pin, while
+  # the leaf's other registers stood at 346.4 ps.
   $inst setLocation {*}[centre [lindex $parts 0]]
+  set top [tree_top $net]
   set twin_nets {}
   foreach moved [lrange $parts 1 end] {
+    lassign [centre $moved] moved_x moved_y
+    set target   NULL
+    set distance $tile
+    foreach entry $leaf_index {
+      lassign $entry other other_top other_x other_y
+      set gap [expr { abs($other_x - $moved_x) + abs($other_y - $moved_y) }]
+      if { $other != $net && $other_top == $top && $gap <= $distance } {
+        set target   $other
+        set distance $gap
+      }
+    }
+    if { $target != "NULL" } {
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $target
+      }
+      lappend moves [list $net $target [llength $moved] $distance]
+      continue
+    }
     set name "clkleaf_split_$split_count"
     while { [$block findInst $name] != "NULL" } {
       incr split_count
@@ -125,6 +202,12 @@ global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
+set dbu [$block getDbUnitsPerMicron]
+foreach move $moves {
+  lassign $move net target count distance
+  utl::info FLW 968 [format "%d registers of clock leaf %s joined leaf %s, whose driver is %.1f um from them; it reads %.1f ps." \
+    $count [$net getName] [$target getName] [expr { double($distance) / $dbu }] [leaf_slew $target]]
+}
 foreach pair $split_nets {
   lassign $pair net twin_nets slew
   set after [lmap leaf [concat [list $net] $twin_nets] {format %.1f [leaf_slew $leaf]}]

@@ -56,6 +56,23 @@ utl::info FLW 989 [format "Setup pass: setup %.1f ps, hold %.1f ps, %d slew pins
   [sta::max_slew_violation_count]]
 
 # ------------------------------------------------------------------------------
+# Wide slew pass
+# ------------------------------------------------------------------------------
+
+# closure6 routed u_rate_engine.g_stage[17].rate[10]$_DFF_P_/D at 334.0 ps
+# at SS against 320 ps, behind a 124 um wire on M2 to M4 that the global
+# route read at 241.3 ps, inside the 20% margin. Over every pin, the
+# extracted slew read up to 1.48 times the global route's, and 1.16 to 1.38
+# times on the 25 slowest, which a 30% margin covers (1 / 0.7 = 1.43). One
+# repair at that margin after the setup pass, on closure6's global route,
+# buffered 88 nets (140 buffers) and left setup at +25.0 ps and hold at
+# -4.4 ps, which the hold pass below restored to +20.0 ps.
+on_global_route repair_design -slew_margin $::env(ROUTE_WIDE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+utl::info FLW 969 [format "Wide slew pass: setup %.1f ps, hold %.1f ps, %d slew pins." \
+  [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+  [sta::max_slew_violation_count]]
+
+# ------------------------------------------------------------------------------
 # Hold pass
 # ------------------------------------------------------------------------------
 
