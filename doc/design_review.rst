@@ -17,8 +17,7 @@ the plan and S1 to S6 from the review of the specification. A finding whose
 covering test or run does not exist yet is marked open. Section numbers
 refer to the Timberline-CSA Specification and the Timberline-CSA Interface.
 
-The findings C1 to C8 and H1 came from that review, and F1 to F6 from the
-closure runs that followed. They are listed in the following table.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +192,7 @@ The first full layout (cts4b, runs/cts4.rst) was reviewed against the
 requirements. Each finding below was shown with a failing case on that
 layout or its documents. The covering runs are named in runs/runs.rst.
 
-The findings C1 to C8 and H1 came from that review, and F1 to F6 from the
+The findings C1 to C8 and H1 came from that review, and F1 to F8 from the
 closure runs that followed. They are listed in the following table.
 
 .. list-table::
@@ -345,10 +344,27 @@ closure runs that followed. They are listed in the following table.
      - Leaves are read on the global route, and a leaf over 55 ps is split
        under twins of its buffer (route5: 89.3 ps to 16.7 and 15.3 ps).
      - closure5 (clock pins at most 49.1 ps at TT); its split in halves
-       left a far register on a half at 84.3 ps on the global route, the
-       latest clock pin of the block (insertion 357.4 ps at slow against
-       350 ps, own check), so the split now goes by tile first (3dbf143,
-       tried on the databases of closure4 and closure5, not built clean)
+       left a far register on a half at 84.3 ps on the global route, so
+       the split goes by tile first, and closure6 read 38.8 ps at TT
+   * - F7
+     - The global route read the slew of long wires up to 32% low against
+       extraction, so the route stage's 20% margin let a 124 um wire
+       through at 241.3 ps that routed at 334.0 ps at SS (closure6,
+       ``u_rate_engine.g_stage[17].rate[10]``, limit 320 ps).
+     - Medium
+     - A slew pass at a 30% margin between the setup and hold passes
+       (route6: the pin at 83.3 ps on the global route, setup +21.7 ps,
+       hold +20.0 ps after the passes that follow).
+     - open: route6 trial on closure6's databases; not built clean
+   * - F8
+     - The tile split gave a far register its own twin on the leaf's input
+       net, 40 um away, so its clock came 15.6 ps after the leaf's other
+       registers, and clk_core's insertion delay missed at 362.0 ps at the
+       slow corner (closure6, bank 2's ``stage_valid``, own check).
+     - Medium
+     - A far tile joins the nearest register leaf of the same tree within
+       25 um (route6: 371.8 to 335.2 ps on the global route).
+     - open: route6 trial on closure6's global route; not built clean
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a

@@ -19,7 +19,10 @@ takes M8 and M9, so the chip routes no signal across the block.
 
 Figures are those of the named runs. Figures that rest on the macro's
 typical-only Liberty, with the estimated macro clock delay D, are
-estimates.
+estimates. The views of section 9 come from run closure6 (commit f4662b5),
+which is not signed off: one data pin stands 14.0 ps over the slew limit
+at the slow corner, and the insertion delay of clk_core misses its limit
+by 12.0 ps (section 3).
 
 2 Ports and clocks
 ==================
@@ -124,13 +127,18 @@ registers that the paths between the clocks reach. An integrator who
 delivers both clocks aligned at the pins therefore needs no other offset.
 The tree's figures are given in the table below.
 
-==========================================  ==========  ============================
-Figure                                      Limit       Measured (closure4)
-==========================================  ==========  ============================
-Insertion delay, clk_core (slow, fast)      350 ps      341.2 ps, 247.3 ps
-Insertion delay, clk_fabric (slow, fast)    350 ps      298.3 ps, 175.3 ps
-Skew, macro clock delay D included          80 ps       53.4 ps, 61.2 ps
-==========================================  ==========  ============================
+==========================================  ==========  ==================================
+Figure                                      Limit       Measured (closure6)
+==========================================  ==========  ==================================
+Insertion delay, clk_core (slow, fast)      350 ps      362.0 ps (missed), 253.1 ps
+Insertion delay, clk_fabric (slow, fast)    350 ps      282.8 ps, 165.5 ps
+Skew, macro clock delay D included          80 ps       71.5 ps, 64.4 ps
+==========================================  ==========  ==================================
+
+The clk_core figure at the slow corner is that of one register of bank 2
+on a buffer of its own, 15.6 ps after the next latest pin (346.4 ps). The
+block misses its insertion limit there, so the chip must budget 362.0 ps
+until a layout that meets it is handed over.
 
 4 Resets
 ========
@@ -191,16 +199,16 @@ below.
 Item                            Power
 ==============================  ========================================
 Macros at full rate             26.1 mW (1.5 mW each assumed, with pin power)
-Cells, workload activity        15.8 mW (closure4, typical corner)
-Total                           41.9 mW (closure4); static IR drop 1.95%
-                                on VDD and 2.24% on VSS at the bumps
+Cells, workload activity        15.6 mW (closure6, typical corner)
+Total                           41.7 mW (closure6); static IR drop 1.94%
+                                on VDD and 2.22% on VSS at the bumps
 ==============================  ========================================
 
 8 Scan
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop (416 to 417 flops, closure4). Shift runs at
+balanced to within one flop (416 to 417 flops, closure6). Shift runs at
 100 MHz with both clocks at 10 ns and both resets inactive; ``scan_en`` is
 timed in the shift mode, rising and falling (interface section 7).
 All clock gates are open in shift, because their test enable is ``scan_en``.
@@ -273,22 +281,22 @@ register and a minimum delay from the early arrival. That arrival is added
 to input delays and subtracted from output delays, so the checks at the
 ports time as in sign-off. The arrival differs by 110 to 150 ps between the
 slow and fast corners, which is why each corner has a file of its own. The
-arrivals of run closure4 are given below, in ps.
+arrivals of run closure6 are given below, in ps.
 
 ============  ========  =============  ============
 Clock         Corner    Early arrival  Late arrival
 ============  ========  =============  ============
-clk_core      slow      268.5          307.8
-clk_core      typical   210.8          241.1
-clk_core      fast      178.8          205.8
-clk_fabric    slow      255.7          294.2
-clk_fabric    typical   188.9          216.2
-clk_fabric    fast      150.8          171.9
+clk_core      slow      266.2          308.3
+clk_core      typical   208.4          240.2
+clk_core      fast      177.2          203.5
+clk_fabric    slow      242.4          278.9
+clk_fabric    typical   178.6          204.8
+clk_fabric    fast      142.6          162.7
 ============  ========  =============  ============
 
-For example, the 445 ps maximum input delay of ``ev_data`` is 752.8 ps in
+For example, the 445 ps maximum input delay of ``ev_data`` is 753.3 ps in
 ``func_slow.sdc``, and the 0 ps minimum output delay of ``wt_data`` is
--268.5 ps there. A chip that reads the SDC with the block as its Liberty
+-266.2 ps there. A chip that reads the SDC with the block as its Liberty
 model gets two warnings, since it holds no ``fakeregfile_128x64`` library
 for the macro derate and the design is named ``csa``.
 
@@ -297,19 +305,19 @@ for the macro derate and the design is named ``csa``.
 
 Each SDC is read in a fresh session on ``csa.v`` and ``csa.spef`` with the
 libraries of its corner, and its worst slack is compared with the sign-off
-report of the same layout. Run closure4 read back the figures below, in ps,
-in its functional mode. Sign-off gave the same figures to within 0.013 ps.
+report of the same layout. Run closure6 read back the figures below, in ps,
+in its functional mode. Sign-off gave the same figures to within 0.044 ps.
 
 ========  ======  ======  ============  ===========
 Corner    Setup   Hold    Output setup  Output hold
 ========  ======  ======  ============  ===========
-slow      -28.9   21.4    17.6          76.2
-typical   176.4   18.4    176.4         50.1
-fast      255.0   7.0     255.0         35.1
+slow      9.8     20.1    35.9          80.6
+typical   176.4   16.5    176.4         55.2
+fast      259.5   9.9     259.5         39.7
 ========  ======  ======  ============  ===========
 
-The shift mode of closure4 read back a setup slack of 4,217 ps at slow and
-a hold slack of 7.4 ps at fast, as sign-off did.
+The shift mode of closure6 read back a setup slack of 4,179.5 ps at slow and
+a hold slack of 9.9 ps at fast, as sign-off did.
 
 9.3 Abstract
 ------------
@@ -322,7 +330,7 @@ build checks that no signal net of the block is routed above M7.
 
 The read-back in OpenROAD checks that ``csa`` is a block, that each pin
 lies on the edge given in section 6, that M1 to M7 are blocked and that M8
-and M9 hold nothing but supply pins. Run closure4 has an outline of 210.060
+and M9 hold nothing but supply pins. Run closure6 has an outline of 210.060
 by 105.030 um with 90 pins on the north edge, 66 on the west, 132 on the
 east and 33 on the south. The GDS is read back in KLayout, and its outline must
 match the abstract's.
@@ -346,15 +354,15 @@ OCV. A derate that the chip applies to the block's cell covers its
 clock-to-output arcs, but setup and hold arcs take no derate. The read-back
 instantiates the model in a top, times it with the hand-off SDC of its
 corner and compares each port's slack with the flat netlist's. The largest
-slack that the model shows beyond the netlist for run closure4 is given
+slack that the model shows beyond the netlist for run closure6 is given
 below, in ps.
 
 ========  ===========  ==========  ============  ===========
 Corner    Input setup  Input hold  Output setup  Output hold
 ========  ===========  ==========  ============  ===========
-slow      43.9         24.6        15.4          22.5
-typical   30.9         18.2        15.4          17.6
-fast      24.0         15.8        16.0          14.9
+slow      43.8         25.2        17.2          25.6
+typical   30.7         18.6        15.9          19.8
+fast      23.6         14.8        15.7          15.9
 ========  ===========  ==========  ============  ===========
 
 Paths at the block's ports should therefore keep that margin at the chip, or

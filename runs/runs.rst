@@ -50,6 +50,9 @@ grt5       global route  +3.3      n/a          -16.3   0               n/a     
 route5     global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
 closure5   global route  +35.9     0            +20.0   0               n/a     not recorded  detailed route started
 closure5   sign-off      +10.6     0            +9.7    0               0       7,724 um2     insertion missed, split fixed
+closure6   global route  +24.0     0            +18.6   0               n/a     not recorded  detailed route started
+closure6   sign-off      +9.8      0            +9.9    0               0       7,726 um2     slew and insertion missed
+route6     global route  +21.7     0            +20.0   n/a             n/a     not recorded  wide slew pass, leaf join
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -57,8 +60,9 @@ after the stage for hier1, run3 and cts1 and at synthesis for place1. The
 DRC count of cts1 and eco1 is the detailed router's, that of clean2 the
 sign-off router check's, and the figures of the clean2 sign-off row are
 the sign-off command's, as are those of the cts4b, closure1 and closure4 sign-off
-rows, and of the closure5 sign-off row. The closure5 global-route setup
-is the setup pass's; its hold is the hold pass's. cts2 and cts3 were clock tree trials on run3's placement, cts3
+rows, and of the closure5 and closure6 sign-off rows. The closure5 and
+closure6 global-route setup is the setup pass's; their hold is the hold
+pass's. route6 is the 30% slew trial on closure6's global-route database. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
@@ -90,6 +94,8 @@ The records of the deciding runs are in the same folder:
 * ``closure4.rst``: clean build of 743ec77 to sign-off, hand-off and own checks
 * ``route5.rst``: route-stage trials on closure4's databases (grt5, route5)
 * ``closure5.rst``: clean build of ba02587 to sign-off, hand-off and own checks
+* ``closure6.rst``: clean build of f4662b5 to sign-off, hand-off and own checks
+* ``route6.rst``: slew and clock leaf trials on closure6's databases
 
 3 RTL freeze
 ============

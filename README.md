@@ -9,9 +9,9 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 46,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure5](runs/csa_routed.png)
+![Routed csa, closure6](runs/csa_routed.png)
 
-The picture shows the routed layout of closure5: the record macros along
+The picture shows the routed layout of closure6: the record macros along
 the north edge and the history macros along the south edge, four bank
 columns with their slices in the middle band, ingress and registers to the
 west, and the close merge, rate engine and weight lanes to the east. Cells
@@ -20,23 +20,21 @@ cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
 The clock pin and the first tree buffer below it are marked in yellow.
 
-**Status: not signed off.** The last layout, closure5 (runs/closure5.rst),
-was built by one `make signoff NUM_CORES=12` from a clean clone of ba02587,
-with no stage resumed. Its sign-off met setup (+10.6 ps at SS), hold
-(+9.7 ps at FF), clock pin slew (49.1 ps at TT), IR drop, routing, DRC and
-LVS; it ended in SIGNOFF FAIL only because two pending rows of closure4
-(setup and clock pins) found nothing to hold. Those rows are now removed;
-the other misses of that run are one data pin 9.1 ps over the slew limit at
-SS (`electrical`, open) and `record`, which stays open until a layout
-passes. The sign-off was not run again with the new pending list. Of the own checks, the
-insertion delay of clk_core missed: 357.4 ps at the slow corner against
-350 ps, at the far register of the leaf that the route stage split in
-halves (bank 2's `stage_valid`); the split by tile, committed after the
-build, took that half from 84.3 to 14.4 and 13.0 ps on closure5's global
-route. Every other own check passed. The hand-off
-views of `make handoff` come from this layout, which is the best routed
-database so far and is not signed off. The open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The last layout, closure6 (runs/closure6.rst),
+was built by one `make signoff NUM_CORES=12` from a clean clone of f4662b5,
+with no stage resumed (3 h 02 min). Its sign-off ended in SIGNOFF FAIL with
+28 checks passed, `record` among them: setup +9.8 ps at SS, hold +9.9 ps at
+FF, clock pin slew 38.8 ps at TT, IR drop, routing, DRC and LVS all met.
+`electrical` failed on one data pin, 14.0 ps over the slew limit at SS,
+behind a 124 um wire whose slew the global route read 28% low. Of the own
+checks, the insertion delay of clk_core missed: 362.0 ps at the slow corner
+against 350 ps, at a far register of bank 2 that the route stage's leaf
+split put on a buffer of its own at the end of a 40 um wire. Every other
+own check passed. Fixes for both misses are committed after the build and
+were tried on closure6's databases (runs/route6.rst); they have not been
+built clean. The hand-off views of `make handoff` come from closure6, the
+best routed database so far, which is not signed off. The open items are
+listed in `signoff/pending` and below.
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
@@ -53,29 +51,30 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +10.6 ps (func, SS), +186.9 ps TT, +265.1 ps FF | closure5, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,179.8 ps, hold +9.7 ps | closure5, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +9.7 ps at FF, +16.8 ps at TT, +20.3 ps at SS | closure5, sign-off |
+| Core clock | 1.111 ns | setup slack +9.8 ps (func, SS), +176.4 ps TT, +259.5 ps FF | closure6, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,179.5 ps, hold +9.9 ps | closure6, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +9.9 ps at FF, +16.5 ps at TT, +20.1 ps at SS | closure6, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,154 at synthesis, 58,034 placed | closure5, sign-off |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure5, sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan | closure5, own check |
-| SLVT share of cells | at most 32% | 13.59% | closure5, own check |
-| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure5, own check |
-| Clock skew, macro delay included | at most 80 ps | 66.6 ps slow, 61.6 ps fast | closure5, own check |
-| Insertion delay | at most 350 ps | clk_core 357.4 ps slow (missed), 249.7 ps fast; clk_fabric 282.7 ps slow | closure5, own check |
-| Hold buffers | under 10% of cell area | 6.72% | closure5, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.22% on the worst rail | closure5, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | 1 data pin over 320 ps at SS, 329.1 ps (missed) | closure5, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 49.1 ps | closure5, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 47.7 ps | closure5, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.006 ps in both modes at every corner | closure5, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure5, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure5, sign-off |
-| Mutants | 85% (70% control) | 96.7% (95.0%) | closure5, sign-off |
+| Cells | about 50,000 | 48,154 at synthesis, 58,045 placed | closure6, sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure6, sign-off goals |
+| Starting utilization | 53% | 54.2% at the floorplan | closure6, own check |
+| SLVT share of cells | at most 32% | 13.59% | closure6, own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure6, own check |
+| Clock skew, macro delay included | at most 80 ps | 71.5 ps slow, 64.4 ps fast | closure6, own check |
+| Insertion delay | at most 350 ps | clk_core 362.0 ps slow (missed), 253.1 ps fast; clk_fabric 282.8 ps slow | closure6, own check |
+| Hold buffers | under 10% of cell area | 6.72% | closure6, own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS | closure6, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | 1 data pin over 320 ps at SS, 334.0 ps (missed) | closure6, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 38.8 ps | closure6, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 33.0 ps func, 52.9 ps shift | closure6, sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 | closure6, sign-off |
+| Hand-off constraints read back | sign-off slack | within 0.044 ps in both modes at every corner | closure6, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure6, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure6, sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | closure6, sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
@@ -129,7 +128,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
 | `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
-| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile, setup pass at a margin for the detailed route, hold pass, a last slew pass; timing and electrical summary |
+| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile (a far tile joins a near leaf of its tree), setup pass at a margin for the detailed route, a slew pass at a wider margin, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
@@ -141,29 +140,31 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 ## Open items
 
 * One data pin, `u_rate_engine.g_stage[17].rate[10]$_DFF_P_/D`, stands
-  9.1 ps over the 320 ps slew limit at SS on closure5. The route stage of
-  ba02587 repairs slew only ahead of its setup and hold passes. A last slew
-  pass after them is committed; on closure5's global route it buffered 2
-  nets with setup and hold unchanged, and it has not been built clean.
-* The leaf split of closure5 cut its one slow leaf in halves and put a far
-  register of bank 2 on the half that read 84.3 ps on the global route. Its
-  clock pin stayed under 60 ps at TT, but it is the latest clock pin of the
-  block, so clk_core's insertion delay missed its limit (357.4 ps at the
-  slow corner against 350 ps, own check). The split is now made by tile
-  first (commit 3dbf143, tried on the databases of closure4 and closure5,
-  not yet built clean).
-* The integration notes and the floorplan document still give closure4's
-  figures (insertion, skew, power, port arrivals, model gaps); closure5's
-  are in runs/closure5.rst and in its build's hand-off tables.
-* `runs/signoff.csv` is not written yet, so the sign-off check `record`
-  stays open, and release 1.0 has not been made.
-* Before the split, the insertion delay of clk_core was 341.2 ps at the
-  slow corner on closure4, 8.8 ps under its limit, since the specification's BUFx2 at the clock pin and
-  the builder's upper tree leave the latest leaf at 354 ps before the
-  balance (runs/cts6.rst).
+  14.0 ps over the 320 ps slew limit at SS on closure6 (334.0 ps). Its
+  124 um wire read 241.3 ps on the global route, inside the route stage's
+  20% margin; over every pin, extraction read up to 1.48 times the global
+  route's slew. A slew pass at a 30% margin between the setup and hold
+  passes is committed; its trial on closure6's databases is in
+  runs/route6.rst, and it has not been built clean.
+* The insertion delay of clk_core missed its limit on closure6 (362.0 ps
+  at the slow corner against 350 ps, own check) at bank 2's `stage_valid`,
+  which the leaf split put on a twin buffer at the end of a 40 um input
+  wire. The split now lets a far tile join a register leaf of the same
+  tree within 25 um; on closure6's global route that took the pin from
+  371.8 to 335.2 ps. The next latest pins, queue registers at 346.4 ps,
+  leave 3.6 ps of the limit. Not built clean.
+* Release 1.0 has not been made, since no layout has passed.
+* Before any split, the insertion delay of clk_core was 341.2 ps at the
+  slow corner on closure4, 8.8 ps under its limit, since the
+  specification's BUFx2 at the clock pin and the builder's upper tree
+  leave the latest leaf at 354 ps before the balance (runs/cts6.rst).
+* The global route's wire estimate reads the slew of long wires up to 32%
+  low against extraction (closure6). The layer parasitics are the
+  platform's correlation values and were not fitted to this block's
+  extraction; the wider slew margin stands in for that fit.
 * Open points of the replay design are listed in the design review
   (C2.1 to C2.5), among them the slow tail after a list overflow, and the
   bench weaknesses in its section 3 (B1 to B4).
 * `write_timing_model` leaves the timing derates out of the hand-off
-  Liberty, so the model reads up to 24.0 ps more slack at the ports than
-  the netlist (closure4, fast corner).
+  Liberty, so the model reads up to 43.8 ps more slack at the ports than
+  the netlist (closure6, input setup at the slow corner).
