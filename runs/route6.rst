@@ -91,7 +91,7 @@ hold passes), so the change moved no timing but the register's.
 4 Detailed route of the slew pass
 =================================
 
-The global-route database of the 30% trial was routed by the flow's
-detailed-route step on eight threads.
-
-RESULT-DRT
+The global-route database of the 30% trial is being routed by the flow's
+detailed-route step on eight threads. Its result is not in this record
+yet, so the routed slew of the failing pin after the wide pass is not
+known.
