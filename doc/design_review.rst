@@ -355,7 +355,8 @@ closure runs that followed. They are listed in the following table.
      - A slew pass at a 30% margin between the setup and hold passes
        (route6: the pin at 83.3 ps on the global route, setup +21.7 ps,
        hold +20.0 ps after the passes that follow).
-     - open: route6 trial on closure6's databases; not built clean
+     - open: route6 trial routed on closure6's global route (the pin at
+       114.4 ps, no pin over the limit); not built clean
    * - F8
      - The tile split gave a far register its own twin on the leaf's input
        net, 40 um away, so its clock came 15.6 ps after the leaf's other

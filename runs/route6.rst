@@ -91,7 +91,17 @@ hold passes), so the change moved no timing but the register's.
 4 Detailed route of the slew pass
 =================================
 
-The global-route database of the 30% trial is being routed by the flow's
-detailed-route step on eight threads. Its result is not in this record
-yet, so the routed slew of the failing pin after the wide pass is not
-known.
+The global-route database of the 30% trial was routed by the flow's
+detailed-route step on eight threads (1 h 20 min, 14 iterations) and
+extracted with the kit's rules, as the ECO stage does::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    RESULT pin slew 114.4 ps, setup 15.3 ps, hold 10.7 ps, slew violations 0
+    TOP 297.824188 _77846_/A3
+
+The failing pin reads 114.4 ps in place of 334.0 ps, no pin is over the
+limit, and the slowest is 297.8 ps. Setup at SS reads +15.3 ps and hold
+at FF +10.7 ps, against +9.8 and +9.9 ps on closure6's routed database.
+The trial stops there: it has no ECO, sign-off or own checks, and its
+thread count differs from the clean builds', so only a clean build gives
+the figures of record. The leaf join of section 3 was not in this trial.

@@ -144,8 +144,9 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   124 um wire read 241.3 ps on the global route, inside the route stage's
   20% margin; over every pin, extraction read up to 1.48 times the global
   route's slew. A slew pass at a 30% margin between the setup and hold
-  passes is committed; its trial on closure6's databases is in
-  runs/route6.rst, and it has not been built clean.
+  passes is committed. Routed as a trial on closure6's global route, it
+  left the pin at 114.4 ps and no pin over the limit, with setup +15.3 ps
+  and hold +10.7 ps after extraction (runs/route6.rst). Not built clean.
 * The insertion delay of clk_core missed its limit on closure6 (362.0 ps
   at the slow corner against 350 ps, own check) at bank 2's `stage_valid`,
   which the leaf split put on a twin buffer at the end of a 40 um input
