@@ -364,8 +364,11 @@ closure runs that followed. They are listed in the following table.
        slow corner (closure6, bank 2's ``stage_valid``, own check).
      - Medium
      - A far tile joins the nearest register leaf of the same tree within
-       25 um (route6: 371.8 to 335.2 ps on the global route).
-     - open: route6 trial on closure6's global route; not built clean
+       25 um (route6: latest pin 371.8 to 354.8 ps on the global route;
+       the joined leaf read 78.5 ps at its far register and is not split
+       again).
+     - open: route6 route stage on closure6's tree database; not routed
+       or built clean
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a

@@ -105,3 +105,43 @@ at FF +10.7 ps, against +9.8 and +9.9 ps on closure6's routed database.
 The trial stops there: it has no ECO, sign-off or own checks, and its
 thread count differs from the clean builds', so only a clean build gives
 the figures of record. The leaf join of section 3 was not in this trial.
+
+5 Route stage of the new scripts
+================================
+
+The route stage of commit 2a4789e (both changes) ran on closure6's tree
+database, which the clean build of that commit would also produce, since
+nothing ahead of the route stage changed. It ran with the flow's
+``do-5_1_grt`` step at twelve threads (1 h 01 min) and gave::
+
+    [INFO FLW-0988] Slew pass after timing repair: 7 pins over the slew limit before, 0 after.
+    [INFO FLW-0968] 1 registers of clock leaf clknet_leaf_16_clk_core_regs joined leaf clknet_leaf_17_clk_core_regs, whose driver is 18.3 um from them; it reads 78.5 ps.
+    [INFO FLW-0965] Clock leaf clknet_leaf_16_clk_core_regs split in 1: 65.2 ps before, 17.6 ps after.
+    [INFO FLW-0989] Setup pass: setup 32.2 ps, hold 0.3 ps, 0 slew pins.
+    [INFO FLW-0969] Wide slew pass: setup 30.9 ps, hold -4.5 ps, 0 slew pins.
+    [INFO FLW-0986] Slew pass after setup and hold: setup 30.9 ps, hold 20.0 ps, 0 slew pins before, 0 after.
+
+The stage ended at setup +30.9 ps and hold +20.0 ps (closure6: +24.0 and
++18.6 ps). The joined leaf did not read as in section 3, though. The
+global route took its wire to 26.2 fF, and its far register, bank 3's
+``same_row_next``, read 78.5 ps of slew and an arrival of 354.8 ps on the
+global route, where section 3 read 33.0 ps on closure6's route of the same
+leaf. ``stage_valid`` itself read 344.1 ps. The latest arrivals on the
+global route compare as follows.
+
+=====================================  ========  ======
+Pin                                    closure6  route6
+=====================================  ========  ======
+bank 2 ``stage_valid``                 371.8     344.1
+bank 3 ``same_row_next``               n/a       354.8
+queue registers, latest                n/a       351.4
+=====================================  ========  ======
+
+On closure6, routing and extraction read ``stage_valid`` 9.8 ps earlier
+than its global route and the queue registers at 346.4 ps, so this stage
+may end near the 350 ps limit either way, and the figure is only known
+from a routed build. The 78.5 ps pin lies under closure5's 84.3 ps leaf
+half, whose pins routed at no more than 49.1 ps at TT (sign-off limit
+60 ps). The leaf check reads each leaf once, so a leaf that a join makes
+slow is not split again. That is a weakness of the change, and the
+detailed route of this database was not run.

@@ -54,6 +54,7 @@ closure6   global route  +24.0     0            +18.6   0               n/a     
 closure6   sign-off      +9.8      0            +9.9    0               0       7,726 um2     slew and insertion missed
 route6     global route  +21.7     0            +20.0   n/a             n/a     not recorded  wide slew pass, leaf join
 route6     detail route  +15.3     0            +10.7   n/a             0       not recorded  slew pin 114.4 ps
+route6     global route  +30.9     0            +20.0   0               n/a     not recorded  joined leaf 78.5 ps
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -65,7 +66,8 @@ rows, and of the closure5 and closure6 sign-off rows. The closure5 and
 closure6 global-route setup is the setup pass's; their hold is the hold
 pass's. route6 is the 30% slew trial on closure6's global-route database,
 and its detail-route row is that database routed and extracted, with no
-ECO or sign-off. cts2 and cts3 were clock tree trials on run3's placement, cts3
+ECO or sign-off. Its last row is the route stage of 2a4789e on closure6's
+tree database. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on

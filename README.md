@@ -151,9 +151,11 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   at the slow corner against 350 ps, own check) at bank 2's `stage_valid`,
   which the leaf split put on a twin buffer at the end of a 40 um input
   wire. The split now lets a far tile join a register leaf of the same
-  tree within 25 um; on closure6's global route that took the pin from
-  371.8 to 335.2 ps. The next latest pins, queue registers at 346.4 ps,
-  leave 3.6 ps of the limit. Not built clean.
+  tree within 25 um. The route stage of that commit, run on closure6's
+  tree database, read the latest clock pin at 354.8 ps on the global route
+  (closure6: 371.8 ps), now bank 3's `same_row_next` on the joined leaf,
+  which read 78.5 ps of slew; the leaf check does not read a joined leaf
+  again (runs/route6.rst). Not routed or built clean.
 * Release 1.0 has not been made, since no layout has passed.
 * Before any split, the insertion delay of clk_core was 341.2 ps at the
   slow corner on closure4, 8.8 ps under its limit, since the
