@@ -70,7 +70,7 @@ final database with the flow's extracted parasitics.
 | Slew, capacitance, fanout | kit and SDC limits | 1 data pin over 320 ps at SS, 334.0 ps (missed) | closure6, sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 38.8 ps | closure6, sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 33.0 ps func, 52.9 ps shift | closure6, sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 | closure6, sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure6, sign-off |
 | Hand-off constraints read back | sign-off slack | within 0.044 ps in both modes at every corner | closure6, make handoff |
 | Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure6, own check |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure6, sign-off |
