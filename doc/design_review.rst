@@ -364,9 +364,9 @@ closure runs that followed. They are listed in the following table.
        slow corner (closure6, bank 2's ``stage_valid``, own check).
      - Medium
      - A far tile joins the nearest register leaf of the same tree within
-       25 um (route6: latest pin 371.8 to 354.8 ps on the global route;
-       the joined leaf read 78.5 ps at its far register and is not split
-       again).
+       25 um, and the leaf check runs twice, since a join can make its
+       leaf slow (route6: latest pin 371.8 to 351.4 ps on the global
+       route).
      - open: route6 route stage on closure6's tree database; not routed
        or built clean
 

@@ -142,6 +142,23 @@ than its global route and the queue registers at 346.4 ps, so this stage
 may end near the 350 ps limit either way, and the figure is only known
 from a routed build. The 78.5 ps pin lies under closure5's 84.3 ps leaf
 half, whose pins routed at no more than 49.1 ps at TT (sign-off limit
-60 ps). The leaf check reads each leaf once, so a leaf that a join makes
-slow is not split again. That is a weakness of the change, and the
-detailed route of this database was not run.
+60 ps). The leaf check read each leaf once, so a leaf that a join made slow was
+not split again. The detailed route of this database was not run.
+
+6 Second leaf check
+===================
+
+On that global-route database the leaf check was run once more, and then
+the whole route hook with the check run twice::
+
+    [INFO FLW-0965] Clock leaf clknet_leaf_17_clk_core_regs split in 4: 78.5 ps before, 21.6, 12.9, 12.8, 13.0 ps after.
+    [INFO FLW-0966] 0 clock leaves over 55 ps on the global route, 0 split.
+    [INFO FLW-0989] Setup pass: setup 39.8 ps, hold 19.5 ps, 0 slew pins.
+    [INFO FLW-0986] Slew pass after setup and hold: setup 39.8 ps, hold 20.0 ps, 0 slew pins before, 0 after.
+
+The latest clock pins are then the queue registers at 351.4 ps on the
+global route, which closure6 routed at 346.4 ps, with 19.0 ps of slew.
+So the route hook now runs the leaf check twice. This database already
+held one round of the hook's passes, so these figures are not those of a
+clean build, and the 3.6 ps that closure6's routed queue registers left
+under the limit is the margin to expect.

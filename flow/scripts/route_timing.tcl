@@ -36,7 +36,12 @@ utl::info FLW 988 "Slew pass after timing repair: $slew_before pins over the sle
 # ------------------------------------------------------------------------------
 
 # A leaf split moves the clock edge of its registers, so it comes ahead of
-# the hold pass.
+# the hold pass. The check runs twice, because a tile that joins another
+# leaf can make that leaf slow: on closure6's tree database the join took
+# bank 3's same_row_next on clknet_leaf_17_clk_core_regs to 78.5 ps, and a
+# second check split that leaf in four (21.6 ps at most) and left the queue
+# registers, at 351.4 ps, as the latest clock pins on the global route.
+source $::env(HOOK_DIR)/route_clock.tcl
 source $::env(HOOK_DIR)/route_clock.tcl
 
 # ------------------------------------------------------------------------------

@@ -128,7 +128,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
 | `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
-| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile (a far tile joins a near leaf of its tree), setup pass at a margin for the detailed route, a slew pass at a wider margin, hold pass, a last slew pass; timing and electrical summary |
+| `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile (a far tile joins a near leaf of its tree; the check runs twice), setup pass at a margin for the detailed route, a slew pass at a wider margin, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
@@ -151,11 +151,11 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   at the slow corner against 350 ps, own check) at bank 2's `stage_valid`,
   which the leaf split put on a twin buffer at the end of a 40 um input
   wire. The split now lets a far tile join a register leaf of the same
-  tree within 25 um. The route stage of that commit, run on closure6's
-  tree database, read the latest clock pin at 354.8 ps on the global route
-  (closure6: 371.8 ps), now bank 3's `same_row_next` on the joined leaf,
-  which read 78.5 ps of slew; the leaf check does not read a joined leaf
-  again (runs/route6.rst). Not routed or built clean.
+  tree within 25 um, and the leaf check runs twice, since a join made one
+  leaf slow (78.5 ps) on closure6's tree database. With both, the latest
+  clock pins on the global route are the queue registers at 351.4 ps
+  (closure6: 371.8 ps at `stage_valid`), which closure6 routed at
+  346.4 ps (runs/route6.rst). Not routed or built clean.
 * Release 1.0 has not been made, since no layout has passed.
 * Before any split, the insertion delay of clk_core was 341.2 ps at the
   slow corner on closure4, 8.8 ps under its limit, since the
