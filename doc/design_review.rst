@@ -147,8 +147,9 @@ The findings are listed in the following table.
      - High
      - A timing run with D in the macro's clock arcs, on the final
        parasitics, at both corners.
-     - own check macro_delay_timing on clean2: fails (-87.2 ps setup and
-       -35.2 ps hold at the slow corner), open
+     - own check macro_delay_timing on clean2 failed (-87.2 ps setup and
+       -35.2 ps hold at the slow corner); replaced by the macro views of
+       C1, with which sign-off passed in closure7
    * - S3
      - One hot context streaming in one bank writes its record high word in
        every cycle, so no entry of another context in that bank can drain.
@@ -216,8 +217,9 @@ closure runs that followed. They are listed in the following table.
        hand-off Liberty. Before the tree the macro clock pins carry -140 ps.
        The longest macro-to-flop path was a ripple compare, now a prefix
        tree in the RTL.
-     - sign-off slack in func and shift at every corner, closure4
-       (setup -28.9 ps at SS remains, on a replay-to-queue path)
+     - sign-off slack in func and shift at every corner: closure4
+       (setup -28.9 ps at SS on a replay-to-queue path), closure7 (setup
+       +12.8 ps at SS, hold +9.1 ps at FF, SIGNOFF PASS)
    * - C2
      - 24 idle contexts of bank 0 each hold a queue entry, then two bank-0
        contexts alternate in every cycle. No entry can drain, so every
@@ -245,7 +247,8 @@ closure runs that followed. They are listed in the following table.
      - SLVT clock gates and tree buffers, the macros on a trunk of their
        own from the clock pin rather than taps on the register tree.
      - own clock_insertion (341.2 ps slow) and clock_skew (53.4 ps
-       slow, 61.2 ps fast), closure4
+       slow, 61.2 ps fast), closure4; closure7 (341.8 ps slow, skew
+       50.5 ps slow and 48.6 ps fast)
    * - C5
      - cts4 and cts4b were assembled from clean2's placement with the stage
        commands of later commits, so no single commit rebuilds them.
@@ -253,7 +256,7 @@ closure runs that followed. They are listed in the following table.
      - One make signoff of one commit from a clean clone, named in runs/
        and the README.
      - closure4, one make signoff of 743ec77 from a clean clone with no
-       stage resumed
+       stage resumed; closure7 of 0a1636c (release 1.0) likewise
    * - C6
      - scan_en was held by case analysis in both sign-off modes, so its
        5,000 ps input delay had no effect and its fall at the end of a shift
@@ -355,8 +358,8 @@ closure runs that followed. They are listed in the following table.
      - A slew pass at a 30% margin between the setup and hold passes
        (route6: the pin at 83.3 ps on the global route, setup +21.7 ps,
        hold +20.0 ps after the passes that follow).
-     - open: route6 trial routed on closure6's global route (the pin at
-       114.4 ps, no pin over the limit); not built clean
+     - closure7 (no pin over the limit at SS; worst 291.2 ps at
+       ``_77846_/A3``)
    * - F8
      - The tile split gave a far register its own twin on the leaf's input
        net, 40 um away, so its clock came 15.6 ps after the leaf's other
@@ -367,8 +370,8 @@ closure runs that followed. They are listed in the following table.
        25 um, and the leaf check runs twice, since a join can make its
        leaf slow (route6: latest pin 371.8 to 351.4 ps on the global
        route).
-     - open: route6 route stage on closure6's tree database; not routed
-       or built clean
+     - closure7 (clk_core 341.8 ps at the slow corner, own check; the
+       joined leaf split in four, 20.3 ps at most on the global route)
 
 The change for C2 was reviewed twice before its RTL, each time by a
 reviewer with no part in the text. The first review of a draft with a

@@ -54,7 +54,7 @@ Die         210.060 x 105.030 (2.000:1)   22,062.6
 The flow takes these as DIE_AREA and CORE_AREA. The floorplan script
 checks that the bank columns and the macro rows fit and reports the
 utilization that results, 54.0% for the netlist of the freeze at 2ba54ad
-(closure6).
+(closure7).
 
 After the macros and their halos are taken out, about 15,500 um2 of rows
 remain (estimate), so 7,000 um2 of cells fill about 45% of them.
@@ -275,13 +275,18 @@ The clock tree must meet the following limits at the slow and fast corners.
 ==========================================  ==========  ==============================
 Figure                                      Limit       Measured
 ==========================================  ==========  ==============================
-Insertion delay, both clocks                350 ps      362.0 ps (closure6, missed)
-Skew over flops and macro pins, D included  80 ps       71.5 ps (closure6)
+Insertion delay, both clocks                350 ps      341.8 ps (closure7)
+Skew over flops and macro pins, D included  80 ps       50.5 ps (closure7)
 ==========================================  ==========  ==============================
 
-The insertion figure is that of one far register of bank 2, which the
-route stage put on a buffer of its own at the end of a 40 um input wire;
-the next latest pin reads 346.4 ps (runs/closure6.rst).
+Both figures are clk_core's at the slow corner; at the fast corner they
+read 237.4 and 48.6 ps, and clk_fabric reads 283.0 ps at most. The latest
+pin is the write-back queue's ``entry_valid[3]`` on a padded leaf. The
+route stage splits a clock leaf that the global route reads over 55 ps of
+slew by tile, and a far tile joins the nearest register leaf of its tree
+within 25 um instead of taking a buffer at the end of a long input wire,
+which had put one register of bank 2 at 362.0 ps in closure6
+(runs/closure7.rst).
 
 The fabric tree serves the register block only. Every path between the
 clocks is timed at one core period, so the fabric tree is balanced to the
@@ -382,7 +387,7 @@ a port buffer and a short wire.
 
 Every flop is a scan flop in one of 16 chains, balanced to within one flop.
 The chain length is the flop count of the synthesis run divided by 16,
-rounded up, 416 to 417 flops on the closure6 netlist. The scan script
+rounded up, 416 to 417 flops on the closure7 netlist. The scan script
 divides the placed flops into
 16 strips of equal flop count from west to east and orders each strip by
 placement, starting at its ``scan_in`` pin on the south edge.

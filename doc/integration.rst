@@ -19,10 +19,9 @@ takes M8 and M9, so the chip routes no signal across the block.
 
 Figures are those of the named runs. Figures that rest on the macro's
 typical-only Liberty, with the estimated macro clock delay D, are
-estimates. The views of section 9 come from run closure6 (commit f4662b5),
-which is not signed off: one data pin stands 14.0 ps over the slew limit
-at the slow corner, and the insertion delay of clk_core misses its limit
-by 12.0 ps (section 3).
+estimates. The views of section 9 come from run closure7 (commit 0a1636c,
+release 1.0), which the sign-off command passed (SIGNOFF PASS) and whose
+own checks all passed.
 
 2 Ports and clocks
 ==================
@@ -128,17 +127,16 @@ delivers both clocks aligned at the pins therefore needs no other offset.
 The tree's figures are given in the table below.
 
 ==========================================  ==========  ==================================
-Figure                                      Limit       Measured (closure6)
+Figure                                      Limit       Measured (closure7)
 ==========================================  ==========  ==================================
-Insertion delay, clk_core (slow, fast)      350 ps      362.0 ps (missed), 253.1 ps
-Insertion delay, clk_fabric (slow, fast)    350 ps      282.8 ps, 165.5 ps
-Skew, macro clock delay D included          80 ps       71.5 ps, 64.4 ps
+Insertion delay, clk_core (slow, fast)      350 ps      341.8 ps, 237.4 ps
+Insertion delay, clk_fabric (slow, fast)    350 ps      283.0 ps, 165.6 ps
+Skew, macro clock delay D included          80 ps       50.5 ps, 48.6 ps
 ==========================================  ==========  ==================================
 
-The clk_core figure at the slow corner is that of one register of bank 2
-on a buffer of its own, 15.6 ps after the next latest pin (346.4 ps). The
-block misses its insertion limit there, so the chip must budget 362.0 ps
-until a layout that meets it is handed over.
+The clk_core figure at the slow corner is that of the write-back queue's
+``entry_valid[3]`` register; the earliest register pin reads 291.3 ps. The
+chip balances its tree against these insertion delays.
 
 4 Resets
 ========
@@ -199,8 +197,8 @@ below.
 Item                            Power
 ==============================  ========================================
 Macros at full rate             26.1 mW (1.5 mW each assumed, with pin power)
-Cells, workload activity        15.6 mW (closure6, typical corner)
-Total                           41.7 mW (closure6); static IR drop 1.94%
+Cells, workload activity        15.7 mW (closure7, typical corner)
+Total                           41.8 mW (closure7); static IR drop 1.94%
                                 on VDD and 2.22% on VSS at the bumps
 ==============================  ========================================
 
@@ -208,7 +206,7 @@ Total                           41.7 mW (closure6); static IR drop 1.94%
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop (416 to 417 flops, closure6). Shift runs at
+balanced to within one flop (416 to 417 flops, closure7). Shift runs at
 100 MHz with both clocks at 10 ns and both resets inactive; ``scan_en`` is
 timed in the shift mode, rising and falling (interface section 7).
 All clock gates are open in shift, because their test enable is ``scan_en``.
@@ -281,22 +279,22 @@ register and a minimum delay from the early arrival. That arrival is added
 to input delays and subtracted from output delays, so the checks at the
 ports time as in sign-off. The arrival differs by 110 to 150 ps between the
 slow and fast corners, which is why each corner has a file of its own. The
-arrivals of run closure6 are given below, in ps.
+arrivals of run closure7 are given below, in ps.
 
 ============  ========  =============  ============
 Clock         Corner    Early arrival  Late arrival
 ============  ========  =============  ============
-clk_core      slow      266.2          308.3
-clk_core      typical   208.4          240.2
-clk_core      fast      177.2          203.5
-clk_fabric    slow      242.4          278.9
-clk_fabric    typical   178.6          204.8
-clk_fabric    fast      142.6          162.7
+clk_core      slow      267.3          309.3
+clk_core      typical   209.7          240.9
+clk_core      fast      178.2          204.4
+clk_fabric    slow      242.7          279.2
+clk_fabric    typical   178.9          205.0
+clk_fabric    fast      142.7          162.8
 ============  ========  =============  ============
 
-For example, the 445 ps maximum input delay of ``ev_data`` is 753.3 ps in
+For example, the 445 ps maximum input delay of ``ev_data`` is 754.3 ps in
 ``func_slow.sdc``, and the 0 ps minimum output delay of ``wt_data`` is
--266.2 ps there. A chip that reads the SDC with the block as its Liberty
+-267.3 ps there. A chip that reads the SDC with the block as its Liberty
 model gets two warnings, since it holds no ``fakeregfile_128x64`` library
 for the macro derate and the design is named ``csa``.
 
@@ -305,19 +303,19 @@ for the macro derate and the design is named ``csa``.
 
 Each SDC is read in a fresh session on ``csa.v`` and ``csa.spef`` with the
 libraries of its corner, and its worst slack is compared with the sign-off
-report of the same layout. Run closure6 read back the figures below, in ps,
-in its functional mode. Sign-off gave the same figures to within 0.044 ps.
+report of the same layout. Run closure7 read back the figures below, in ps,
+in its functional mode. Sign-off gave the same figures to within 0.048 ps.
 
 ========  ======  ======  ============  ===========
 Corner    Setup   Hold    Output setup  Output hold
 ========  ======  ======  ============  ===========
-slow      9.8     20.1    35.9          80.6
-typical   176.4   16.5    176.4         55.2
-fast      259.5   9.9     259.5         39.7
+slow      12.8    17.8    12.8          81.5
+typical   154.6   14.9    154.6         55.6
+fast      238.9   9.1     238.9         40.3
 ========  ======  ======  ============  ===========
 
-The shift mode of closure6 read back a setup slack of 4,179.5 ps at slow and
-a hold slack of 9.9 ps at fast, as sign-off did.
+The shift mode of closure7 read back a setup slack of 4,180.9 ps at slow and
+a hold slack of 9.1 ps at fast, as sign-off did.
 
 9.3 Abstract
 ------------
@@ -330,7 +328,7 @@ build checks that no signal net of the block is routed above M7.
 
 The read-back in OpenROAD checks that ``csa`` is a block, that each pin
 lies on the edge given in section 6, that M1 to M7 are blocked and that M8
-and M9 hold nothing but supply pins. Run closure6 has an outline of 210.060
+and M9 hold nothing but supply pins. Run closure7 has an outline of 210.060
 by 105.030 um with 90 pins on the north edge, 66 on the west, 132 on the
 east and 33 on the south. The GDS is read back in KLayout, and its outline must
 match the abstract's.
@@ -354,15 +352,15 @@ OCV. A derate that the chip applies to the block's cell covers its
 clock-to-output arcs, but setup and hold arcs take no derate. The read-back
 instantiates the model in a top, times it with the hand-off SDC of its
 corner and compares each port's slack with the flat netlist's. The largest
-slack that the model shows beyond the netlist for run closure6 is given
+slack that the model shows beyond the netlist for run closure7 is given
 below, in ps.
 
 ========  ===========  ==========  ============  ===========
 Corner    Input setup  Input hold  Output setup  Output hold
 ========  ===========  ==========  ============  ===========
-slow      43.8         25.2        17.2          25.6
-typical   30.7         18.6        15.9          19.8
-fast      23.6         14.8        15.7          15.9
+slow      43.9         24.9        17.9          25.4
+typical   30.7         18.7        16.8          19.8
+fast      23.6         14.8        16.7          15.7
 ========  ===========  ==========  ============  ===========
 
 Paths at the block's ports should therefore keep that margin at the chip, or

@@ -55,6 +55,9 @@ closure6   sign-off      +9.8      0            +9.9    0               0       
 route6     global route  +21.7     0            +20.0   n/a             n/a     not recorded  wide slew pass, leaf join
 route6     detail route  +15.3     0            +10.7   n/a             0       not recorded  slew pin 114.4 ps
 route6     global route  +30.9     0            +20.0   0               n/a     not recorded  joined leaf 78.5 ps
+closure7   global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
+closure7   sign-off      +12.8     0            +9.1    0               0       7,756 um2     SIGNOFF PASS, release 1.0
+closure8   global route  +24.9     0            +19.8   0               n/a     not recorded  stopped, trim not released
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -62,12 +65,15 @@ after the stage for hier1, run3 and cts1 and at synthesis for place1. The
 DRC count of cts1 and eco1 is the detailed router's, that of clean2 the
 sign-off router check's, and the figures of the clean2 sign-off row are
 the sign-off command's, as are those of the cts4b, closure1 and closure4 sign-off
-rows, and of the closure5 and closure6 sign-off rows. The closure5 and
+rows, and of the closure5, closure6 and closure7 sign-off rows. The closure5 and
 closure6 global-route setup is the setup pass's; their hold is the hold
 pass's. route6 is the 30% slew trial on closure6's global-route database,
 and its detail-route row is that database routed and extracted, with no
 ECO or sign-off. Its last row is the route stage of 2a4789e on closure6's
-tree database. cts2 and cts3 were clock tree trials on run3's placement, cts3
+tree database. The closure7 rows are those of the release build, its
+global-route setup the setup pass's and its hold the last pass's.
+closure8, a clean build of the balance trim (5f824c7) on four threads,
+was stopped in its detailed route once closure7 passed. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
@@ -101,6 +107,7 @@ The records of the deciding runs are in the same folder:
 * ``closure5.rst``: clean build of ba02587 to sign-off, hand-off and own checks
 * ``closure6.rst``: clean build of f4662b5 to sign-off, hand-off and own checks
 * ``route6.rst``: slew and clock leaf trials on closure6's databases
+* ``closure7.rst``: clean build of 0a1636c to sign-off, hand-off and release (release 1.0)
 
 3 RTL freeze
 ============

@@ -6,12 +6,12 @@ filters it against the context's cumulative acknowledgment and selective
 bitmap, accumulates marked and acknowledged bytes for 512 contexts, and at
 each window close sends a rate update to the pacer and a spraying weight
 vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
-`fakeregfile_128x64` macros and about 46,000 cells, at 900 MHz on
+`fakeregfile_128x64` macros and about 48,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure6](runs/csa_routed.png)
+![Routed csa, closure7 (release 1.0)](runs/csa_routed.png)
 
-The picture shows the routed layout of closure6: the record macros along
+The picture shows the routed layout of closure7: the record macros along
 the north edge and the history macros along the south edge, four bank
 columns with their slices in the middle band, ingress and registers to the
 west, and the close merge, rate engine and weight lanes to the east. Cells
@@ -20,21 +20,17 @@ cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
 The clock pin and the first tree buffer below it are marked in yellow.
 
-**Status: not signed off.** The last layout, closure6 (runs/closure6.rst),
-was built by one `make signoff NUM_CORES=12` from a clean clone of f4662b5,
-with no stage resumed (3 h 02 min). Its sign-off ended in SIGNOFF FAIL with
-28 checks passed, `record` among them: setup +9.8 ps at SS, hold +9.9 ps at
-FF, clock pin slew 38.8 ps at TT, IR drop, routing, DRC and LVS all met.
-`electrical` failed on one data pin, 14.0 ps over the slew limit at SS,
-behind a 124 um wire whose slew the global route read 28% low. Of the own
-checks, the insertion delay of clk_core missed: 362.0 ps at the slow corner
-against 350 ps, at a far register of bank 2 that the route stage's leaf
-split put on a buffer of its own at the end of a 40 um wire. Every other
-own check passed. Fixes for both misses are committed after the build and
-were tried on closure6's databases (runs/route6.rst); they have not been
-built clean. The hand-off views of `make handoff` come from closure6, the
-best routed database so far, which is not signed off. The open items are
-listed in `signoff/pending` and below.
+**Release 1.0: signed off.** Release 1.0 is commit 0a1636c. Its release
+run, closure7 (runs/closure7.rst), was one `make signoff NUM_CORES=12`
+from a clean clone of that commit, with no stage resumed (3 h 04 min). The
+sign-off ended in `SIGNOFF PASS csa: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, and `signoff run signoff/csa.toml
+--release` on the same build ended in `SIGNOFF PASS` as well (14 min).
+The commit is tagged `release-1.0`. Every own check with a limit passed
+(`clock_slew` has none to measure, see Open items), and `make signoff`
+ended with exit status 0. The hand-off views of `make
+handoff` come from that build. `signoff/pending` is empty; the weaknesses
+that remain are listed under Open items.
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
@@ -51,30 +47,31 @@ final database with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +9.8 ps (func, SS), +176.4 ps TT, +259.5 ps FF | closure6, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,179.5 ps, hold +9.9 ps | closure6, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +9.9 ps at FF, +16.5 ps at TT, +20.1 ps at SS | closure6, sign-off |
+| Core clock | 1.111 ns | setup slack +12.8 ps (func, SS), +154.6 ps TT, +238.9 ps FF | closure7, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,180.9 ps, hold +9.1 ps | closure7, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +9.1 ps at FF, +14.9 ps at TT, +17.8 ps at SS | closure7, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,154 at synthesis, 58,045 placed | closure6, sign-off |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure6, sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan | closure6, own check |
-| SLVT share of cells | at most 32% | 13.59% | closure6, own check |
-| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure6, own check |
-| Clock skew, macro delay included | at most 80 ps | 71.5 ps slow, 64.4 ps fast | closure6, own check |
-| Insertion delay | at most 350 ps | clk_core 362.0 ps slow (missed), 253.1 ps fast; clk_fabric 282.8 ps slow | closure6, own check |
-| Hold buffers | under 10% of cell area | 6.72% | closure6, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS | closure6, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | 1 data pin over 320 ps at SS, 334.0 ps (missed) | closure6, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 38.8 ps | closure6, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 33.0 ps func, 52.9 ps shift | closure6, sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure6, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.044 ps in both modes at every corner | closure6, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure6, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure6, sign-off |
-| Mutants | 85% (70% control) | 96.7% (95.0%) | closure6, sign-off |
+| Cells | about 50,000 | 48,154 at synthesis, 58,206 placed | closure7, sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure7, sign-off goals |
+| Starting utilization | 53% | 54.2% at the floorplan | closure7, own check |
+| SLVT share of cells | at most 32% | 13.59% | closure7, own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure7, own check |
+| Clock skew, macro delay included | at most 80 ps | 50.5 ps slow, 48.6 ps fast | closure7, own check |
+| Insertion delay | at most 350 ps | clk_core 341.8 ps slow, 237.4 ps fast; clk_fabric 283.0 ps slow | closure7, own check |
+| Hold buffers | under 10% of cell area | 6.71% | closure7, own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS | closure7, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 291.2 ps at SS against 320 ps | closure7, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 41.4 ps | closure7, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 31.1 ps func, 32.3 ps shift | closure7, sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure7, sign-off |
+| Hand-off constraints read back | sign-off slack | within 0.048 ps in both modes at every corner | closure7, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure7, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure7, sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | closure7, sign-off |
+| Power, workload at TT | not limited | 41.8 mW (26.1 mW of it the macros at 1.5 mW each) | closure7, sign-off |
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
@@ -139,35 +136,28 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-* One data pin, `u_rate_engine.g_stage[17].rate[10]$_DFF_P_/D`, stands
-  14.0 ps over the 320 ps slew limit at SS on closure6 (334.0 ps). Its
-  124 um wire read 241.3 ps on the global route, inside the route stage's
-  20% margin; over every pin, extraction read up to 1.48 times the global
-  route's slew. A slew pass at a 30% margin between the setup and hold
-  passes is committed. Routed as a trial on closure6's global route, it
-  left the pin at 114.4 ps and no pin over the limit, with setup +15.3 ps
-  and hold +10.7 ps after extraction (runs/route6.rst). Not built clean.
-* The insertion delay of clk_core missed its limit on closure6 (362.0 ps
-  at the slow corner against 350 ps, own check) at bank 2's `stage_valid`,
-  which the leaf split put on a twin buffer at the end of a 40 um input
-  wire. The split now lets a far tile join a register leaf of the same
-  tree within 25 um, and the leaf check runs twice, since a join made one
-  leaf slow (78.5 ps) on closure6's tree database. With both, the latest
-  clock pins on the global route are the queue registers at 351.4 ps
-  (closure6: 371.8 ps at `stage_valid`), which closure6 routed at
-  346.4 ps (runs/route6.rst). Not routed or built clean.
-* Release 1.0 has not been made, since no layout has passed.
-* Before any split, the insertion delay of clk_core was 341.2 ps at the
-  slow corner on closure4, 8.8 ps under its limit, since the
-  specification's BUFx2 at the clock pin and the builder's upper tree
-  leave the latest leaf at 354 ps before the balance (runs/cts6.rst).
+Nothing is open against a target: `signoff/pending` is empty. The
+weaknesses below are listed plainly.
+
+* The own `clock_slew` script prints PASS with no figure, because no
+  constraint file sets `set_max_transition -clock_path`; there is no such
+  limit to measure. The clock pin slew is judged by the sign-off's
+  `clocks` check (41.4 ps at TT, closure7).
+* The insertion delay of clk_core meets its limit by 8.2 ps (341.8 ps at
+  the slow corner, closure7). The padded leaves of the register tree set
+  it, since the tree stage pads them on the placement estimate and the
+  global route reads the upper tree nets slower. A route-stage step that
+  shortens such balance chains (branch `balance-trim`, 5f824c7) took the
+  latest pin from 351.4 to 336.7 ps on the global route; its clean build
+  was stopped when closure7 passed, and it is not in release 1.0
+  (runs/closure7.rst, section 5).
 * The global route's wire estimate reads the slew of long wires up to 32%
   low against extraction (closure6). The layer parasitics are the
   platform's correlation values and were not fitted to this block's
-  extraction; the wider slew margin stands in for that fit.
+  extraction; the route stage's 30% slew margin stands in for that fit.
 * Open points of the replay design are listed in the design review
   (C2.1 to C2.5), among them the slow tail after a list overflow, and the
   bench weaknesses in its section 3 (B1 to B4).
 * `write_timing_model` leaves the timing derates out of the hand-off
-  Liberty, so the model reads up to 43.8 ps more slack at the ports than
-  the netlist (closure6, input setup at the slow corner).
+  Liberty, so the model reads up to 43.9 ps more slack at the ports than
+  the netlist (closure7, input setup at the slow corner).
