@@ -14,9 +14,9 @@ closure7 is ``make signoff NUM_CORES=12`` from a clean clone of commit
 0a1636c: closure6's design and scripts with the wide slew pass and the
 leaf join of 2a4789e, the second leaf check of a6cda5e, and an empty
 pending list. No stage was resumed or run by hand. ``runs/signoff.csv``
-is still the record written on closure5's build of ba02587. For its last
-two hours a second clean build (closure8, section 5) ran beside it on four
-threads. The whole run took 3 h 04 min (peak 12.2 GB). Commit 0a1636c is
+is still the record written on closure5's build of ba02587. From its 42nd
+minute until it passed, a second clean build (closure8, section 5) ran
+beside it on four threads. The whole run took 3 h 04 min (peak 12.2 GB). Commit 0a1636c is
 release 1.0.
 
 2 Flow
@@ -154,6 +154,7 @@ and ended::
 
     SIGNOFF PASS csa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its report holds ``"release": true`` and nothing in ``not_run``. Every
-figure equals the plain run's. Commit 0a1636c is therefore release 1.0,
+Its report holds ``"release": true`` and nothing in ``not_run``. Of its
+106 figures, all but the RTL simulation's run time (1.37 s against
+1.43 s) equal the plain run's. Commit 0a1636c is therefore release 1.0,
 tagged ``release-1.0``.
