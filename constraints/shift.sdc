@@ -23,6 +23,13 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Clock-path slew at every corner. The tree is built to 55 ps at the slow
+# corner on the global route, and the limit leaves 20 ps for the detailed
+# route on top of it (floorplan document, section 8.1). 75 ps at the slow
+# corner is about 55 ps at the typical one, inside the 60 ps that the
+# sign-off holds clock pins to there.
+set_max_transition -clock_path 75 [get_clocks {clk_core clk_fabric}]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
