@@ -18,10 +18,13 @@ OWN_FLOW_LOGS     ?= $(LOGS_DIR)
 # placement estimate instead.
 OWN_SPEF          ?= $(RESULTS_DIR)/6_final.spef
 
-OWN_SETTINGS := FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
-OWN_CORNERS  := --corner slow=$(OWN_DIR)/libs_slow.txt --corner fast=$(OWN_DIR)/libs_fast.txt
-OWN_PARASITICS = $(if $(OWN_SPEF),--spef $(OWN_SPEF))
+OWN_SETTINGS    := FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
+OWN_CORNERS     := --corner slow=$(OWN_DIR)/libs_slow.txt --corner fast=$(OWN_DIR)/libs_fast.txt
+OWN_ALL_CORNERS := --corner slow=$(OWN_DIR)/libs_slow.txt --corner typical=$(OWN_DIR)/libs_typical.txt \
+                   --corner fast=$(OWN_DIR)/libs_fast.txt
+OWN_MODES       := constraints/func.sdc constraints/shift.sdc
+OWN_PARASITICS   = $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
 OWN_RESULTS := four_state_reset four_state_reset_netlist scan_shift clock_skew clock_insertion \
                clock_arrival_table slvt_share hold_buffer_area utilization_floorplan clock_slew
@@ -36,11 +39,15 @@ OWN_TARGETS := own-four-state-reset own-four-state-reset-netlist own-scan-shift 
 # ------------------------------------------------------------------------------
 
 # Read from the flow's own make, so that each corner gets exactly the
-# Liberty files that the flow used.
-own-flow-lists:
+# Liberty files that the flow used. The flow times no typical corner, so that
+# list is the kit's typical cells with the typical register-file view of make
+# macro-libs, as sign-off and the hand-off read them.
+own-flow-lists: | macro-libs
 	@mkdir -p $(OWN_DIR)
 	$(ORFS) print-SLOW_LIB_FILES > $(OWN_DIR)/libs_slow.txt
 	$(ORFS) print-FAST_LIB_FILES > $(OWN_DIR)/libs_fast.txt
+	$(ORFS) print-TC_NLDM_LIB_FILES > $(OWN_DIR)/libs_typical.txt
+	echo "MACRO_VIEW: $(abspath $(MACRO_DIR))/fakeregfile_128x64_typical.lib" >> $(OWN_DIR)/libs_typical.txt
 	$(ORFS) $(addprefix print-,$(OWN_SETTINGS)) > $(OWN_DIR)/flow_settings.txt
 
 # ------------------------------------------------------------------------------
@@ -72,7 +79,7 @@ own-utilization-floorplan: own-flow-lists
 	$(OWN_SCRIPT)/utilization_floorplan.py --odb $(OWN_FLOORPLAN_ODB) --settings $(OWN_DIR)/flow_settings.txt
 
 own-clock-slew: own-flow-lists
-	$(OWN_SCRIPT)/clock_slew.py --odb $(OWN_FINAL_ODB) $(OWN_CORNERS) $(OWN_PARASITICS)
+	$(OWN_SCRIPT)/clock_slew.py --odb $(OWN_FINAL_ODB) --sdc $(OWN_MODES) $(OWN_ALL_CORNERS) $(OWN_PARASITICS)
 
 own-pending:
 	@$(OWN_SCRIPT)/pending_rows.py --dir $(OWN_DIR) --expect $(OWN_RESULTS)

@@ -3,7 +3,7 @@
 # Clock arrival and slew at every clock-tree pin, one corner
 # ==============================================================================
 
-foreach name {OWN_LIBS OWN_SDC OWN_CSV} {
+foreach name {OWN_LIBS OWN_SDC OWN_CSV OWN_LINKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "OWN_ERROR $name is not set"
     exit 2
@@ -47,35 +47,64 @@ set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 # Tree walk
 # ------------------------------------------------------------------------------
 
-# The walk passes through buffers, inverters and clock gates. Any other cell
-# that a clock net reaches is a leaf: a register, a macro or a clock used as
-# data.
-set tree_cells {^(BUF|INV|HB|CKINV|CKBUF|ICG)}
+# Cells that pass the clock on, by master name. The kit has no clock mux, so
+# the mux pattern covers a cell from another library. Any other cell that a
+# clock net reaches is a sink, which is a register, a macro or an unknown
+# sink that the checks stop on.
+set tree_kinds {
+  buffer   {^(BUF|HB|CKBUF)}
+  inverter {^(INV|CKINV)}
+  gate     {^ICG}
+  mux      {^(CK)?MUX}
+}
 
-proc pin_row {stream clock iterm kind} {
-  upvar #0 to_ps to_ps dbu dbu
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc tree_kind {master} {
+  foreach {kind pattern} $::tree_kinds {
+    if {[regexp $pattern $master]} {
+      return $kind
+    }
+  }
+  return ""
+}
+
+proc timing_pin {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
     puts "OWN_ERROR $name is not in the timing graph"
     exit 2
   }
-  set arrival [get_property $pin arrival_max_rise]
-  set slew    [get_property $pin slew_max]
+  return $pin
+}
+
+# A value that the timer did not compute reads as none, so that the checks
+# stop on it. An unset slew reads 0 and an unset arrival reads as infinite.
+proc reading {value positive} {
+  if {![string is double -strict $value]} {
+    return none
+  }
+  set ps [expr {$value * $::to_ps}]
+  if {abs($ps) > 1e6 || ($positive && $ps <= 0.0)} {
+    return none
+  }
+  return [format %.3f $ps]
+}
+
+proc pin_row {stream clock iterm kind} {
+  set inst [$iterm getInst]
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set pin [timing_pin $name]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$inst getLocation] x y
   }
-  set values {}
-  foreach value [list $arrival $slew] {
-    lappend values [expr {[string is double -strict $value] ? [format %.3f [expr {$value * $to_ps}]] : "none"}]
-  }
-  puts $stream [join [list $clock $name [[[$iterm getInst] getMaster] getName] $kind \
-      [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] {*}$values] "\t"]
+  puts $stream [join [list $clock $name [[$inst getMaster] getName] $kind \
+      [format %.3f [expr {double($x) / $::dbu}]] [format %.3f [expr {double($y) / $::dbu}]] \
+      [reading [get_property $pin arrival_max_rise] 0] [reading [get_property $pin slew_max] 1]] "\t"]
 }
 
 set stream [open $::env(OWN_CSV) w]
 puts $stream [join {clock pin master kind x_um y_um arrival_ps slew_ps} "\t"]
+set macro_pins {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set pending {}
@@ -97,23 +126,76 @@ foreach clock [all_clocks] {
       if {![$iterm isInputSignal]} continue
       set inst   [$iterm getInst]
       set master [$inst getMaster]
+      set kind   [tree_kind [$master getName]]
       if {[$master isBlock]} {
         pin_row $stream $clock_name $iterm macro
-      } elseif {[regexp $tree_cells [$master getName]]} {
-        pin_row $stream $clock_name $iterm tree
+        lappend macro_pins [list $clock_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif {$kind ne ""} {
+        pin_row $stream $clock_name $iterm $kind
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            pin_row $stream $clock_name $output tree
+            pin_row $stream $clock_name $output $kind
             lappend pending [$output getNet]
           }
         }
-      } elseif {[get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] is_register_clock]} {
+      } elseif {[get_property [timing_pin "[$inst getName]/[[$iterm getMTerm] getName]"] is_register_clock]} {
         pin_row $stream $clock_name $iterm register
       } else {
         pin_row $stream $clock_name $iterm other
       }
     }
   }
+}
+close $stream
+
+# ------------------------------------------------------------------------------
+# Flops around the macros
+# ------------------------------------------------------------------------------
+
+# A macro data pin belongs to the clock pin that has a timing arc to it, the
+# setup and hold checks of an input or the clock-to-output arc of an output.
+# Flops that launch into the macro are the register startpoints in the fan-in
+# of its inputs. Flops that capture from it are the registers whose data pins
+# are endpoints in the fan-out of its outputs.
+proc register_clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [tree_kind [[$inst getMaster] getName]] ne ""} continue
+    foreach iterm [$inst getITerms] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && [get_property [timing_pin $name] is_register_clock]} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set stream [open $::env(OWN_LINKS) w]
+puts $stream [join {clock macro_pin side register_pin} "\t"]
+foreach entry $macro_pins {
+  lassign $entry clock_name name
+  set clock_pin [timing_pin $name]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
+    if {[llength [get_timing_edges -from $clock_pin -to $pin]] == 0} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set launch  [expr {[llength $inputs]  ? [register_clock_pins [get_fanin -to $inputs -flat -startpoints_only]] : {}}]
+  set capture [expr {[llength $outputs] ? [register_clock_pins [get_fanout -from $outputs -flat -endpoints_only]] : {}}]
+  foreach {side registers} [list launch $launch capture $capture] {
+    foreach register $registers {
+      puts $stream [join [list $clock_name $name $side $register] "\t"]
+    }
+  }
+  puts "OWN_LINKS $name: [llength $inputs] inputs, [llength $outputs] outputs, [llength $launch] launch and [llength $capture] capture flops"
 }
 close $stream
 puts "OWN_DONE $::env(OWN_CSV)"

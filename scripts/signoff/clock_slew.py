@@ -5,7 +5,8 @@
 # ==============================================================================
 
 import argparse
-import glob
+import fnmatch
+import os
 import re
 import sys
 
@@ -15,9 +16,11 @@ from own_result import CannotRun
 
 COMMAND = re.compile(r"^\s*set_max_transition\b(.*)$")
 CLOCKS = re.compile(r"^\[\s*(all_clocks|get_clocks)\s*\{?([^\]\}]*)\}?\s*\]$")
+FIGURE = "clock-tree slew (ps)"
 
-parser = argparse.ArgumentParser(description="Clock slew against set_max_transition -clock_path")
-parser.add_argument("--sdc", nargs="+", help="constraint files (default constraints/*.sdc)")
+parser = argparse.ArgumentParser(description="Clock-tree slew against set_max_transition -clock_path")
+parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc"],
+                    help="constraint file of each mode")
 parser.add_argument("--odb", help="final database")
 parser.add_argument("--spef", help="parasitics; estimated from placement when not given")
 parser.add_argument("--corner", action="append", help="CORNER=LIST, a Liberty list per corner")
@@ -37,7 +40,7 @@ def commands(path):
 
 
 def clock_limits(path):
-    """Clock-path slew limits of one file, as {clock or *: ps}."""
+    """Clock-path slew limits of one file, as {clock pattern: ps}."""
     limits = {}
     for number, rest in commands(path):
         if "-clock_path" not in rest.split():
@@ -50,49 +53,55 @@ def clock_limits(path):
         names = ["*"] if objects.group(1) == "all_clocks" else objects.group(2).split()
         for name in names:
             limits[name] = min(float(found.group(2)), limits.get(name, float("inf")))
+    if not limits:
+        raise CannotRun(f"{path} sets no set_max_transition -clock_path, so its clock tree has no limit")
     return limits
+
+
+def limit_of(limits, clock, path):
+    matches = [value for pattern, value in limits.items() if fnmatch.fnmatchcase(clock, pattern)]
+    if not matches:
+        raise CannotRun(f"{path} sets no clock-path slew limit on {clock}")
+    return min(matches)
 
 
 def measure(modes):
     corners = own_clock.corner_lists(args.corner)
     own_result.require_file(args.odb, "database")
     worst = {}
+    limit = {}
+    lines = []
     missed = []
     for sdc, limits in modes.items():
+        mode = os.path.basename(sdc).rsplit(".", 1)[0]
         for corner, libs in corners.items():
             rows, log = own_clock.clock_pins(args.odb, corner, libs, sdc, args.spef)
+            key = f"{mode}/{corner}"
+            top = None
             for row in rows:
-                limit = limits.get(row["clock"], limits.get("*"))
-                if limit is None or row["kind"] == "other":
-                    continue
                 slew = own_clock.number(row, "slew_ps", log)
-                key = f"{row['clock']}/{sdc}/{corner}"
-                worst[key] = max(worst.get(key, 0.0), slew)
-                if slew > limit:
-                    missed.append(f"{row['pin']} {slew:.1f} ps over {limit:g} ps ({key})")
-    if not worst:
-        raise CannotRun(f"no clock-tree pin of a limited clock found in {args.odb}")
+                ceiling = limit_of(limits, row["clock"], sdc)
+                if top is None or slew - ceiling > top[0] - top[1]:
+                    top = (slew, ceiling, row)
+                if slew > ceiling:
+                    missed.append(f"{row['pin']} ({row['kind']}, {row['clock']}) {slew:.1f} ps over {ceiling:g} ps in {key}")
+            slew, ceiling, row = top
+            worst[key] = round(slew, 1)
+            limit[key] = ceiling
+            lines.append(f"{key}: {len(rows)} pins, worst {slew:.1f} ps against {ceiling:g} ps at {row['pin']} "
+                         f"({row['master']}, {row['kind']}, {row['clock']})")
     detail = [f"{args.odb}, " + ("SPEF " + args.spef if args.spef else "parasitics estimated from placement, clock wires on M5")]
-    detail += [f"{key}: worst {value:.1f} ps" for key, value in sorted(worst.items())]
-    detail += missed[:20]
+    detail += lines + missed[:20]
     if missed:
         detail.append(f"{len(missed)} clock-tree pins over the limit")
-    limit_text = {sdc: limits for sdc, limits in modes.items()}
-    return round(max(worst.values()), 1), limit_text, not missed, detail
+    limits = set(limit.values())
+    return worst, limits.pop() if len(limits) == 1 else limit, not missed, detail
 
 
-files = args.sdc or sorted(glob.glob("constraints/*.sdc"))
-try:
-    if not files:
-        raise CannotRun("no constraint file found")
-    modes = {path: clock_limits(own_result.require_file(path, "constraints")) for path in files}
-except CannotRun as problem:
-    own_result.write("clock_slew", "clock-tree slew (ps)", None, None, False, f"cannot run: {problem}")
-    sys.exit(2)
+def modes():
+    if not args.sdc:
+        raise CannotRun("no constraint file given")
+    return {path: clock_limits(own_result.require_file(path, "constraints")) for path in args.sdc}
 
-modes = {path: limits for path, limits in modes.items() if limits}
-if not modes:
-    sys.exit(own_result.write("clock_slew", "clock-tree slew (ps)", None, None, True,
-                              f"no clock slew limit is set: none of {', '.join(files)} has "
-                              f"set_max_transition -clock_path, so there is no limit to measure"))
-own_result.main("clock_slew", "clock-tree slew (ps)", lambda: measure(modes))
+
+own_result.main("clock_slew", FIGURE, lambda: measure(modes()))
