@@ -369,29 +369,55 @@ be timed flat with ``csa.v`` and ``csa.spef``.
 10 Clock arrival table
 ======================
 
-The clock arrival table lets the chip team check the macros' clocking
-against the flops around them. For each of the 32 macro clock pins (``rclk``
-and ``wclk`` of the 16 macros) it lists the pin and its 8 nearest flops on
-the same clock, at the slow and fast corners, measured on the routed
-database with its extracted parasitics (``make handoff`` writes
-``clock_arrival_table.csv`` and a summary ``clock_arrival_table.rst``). The
-columns of the full table are given below.
+The clock arrival table lets the chip team check the skew between each macro
+and the flops that exchange data with it. For each of the 32 macro clock
+pins (``rclk`` and ``wclk`` of the 16 macros) it lists the pin and those
+flops, at the slow and fast corners, measured on the routed database with
+its extracted parasitics in the functional mode (``make handoff`` writes
+``clock_arrival_table.csv`` and a summary ``clock_arrival_table.rst``).
+
+Both sets of flops come from the timing graph of the sign-off session. A
+macro data pin belongs to the clock pin that has a timing arc to it, which
+is the setup and hold check of an input or the clock-to-output arc of an
+output. The launch flops of a clock pin are the registers that start a path
+into one of its inputs, found by tracing the fan-in of those inputs back to
+register startpoints. The capture flops are the registers whose data pins end
+a path from one of its outputs, found by tracing the fan-out of those
+outputs. Input ports and other macros on such paths are left out. A flop
+that does both is listed once with the relation ``both``. The write clock
+of a macro has no capture flops, since the write side has no output.
+
+The table does not list the flops nearest a pin by placement. A flop near a
+macro need not exchange data with it, and the skew to such a flop
+constrains no path.
+
+The offset of a flop is its clock arrival minus the arrival at the macro
+pin with D added. A negative offset means that the macro's internal clock
+comes later than the flop's clock, which helps the setup of a launch flop's
+path into the macro and takes from its hold margin. For a capture flop it is
+the reverse. The columns of the full table are given below.
 
 =================  ========================================================
 Column             Content
 =================  ========================================================
 macro_pin          the macro clock pin that the row belongs to
-pin                the macro pin itself, or one of its nearest flops
+pin                the macro pin itself, or the clock pin of one of its flops
 kind               macro or register
+relation           macro, launch, capture or both
 clock              clock at the pin
 distance_um        distance from the macro pin
 slow_arrival_ps    clock arrival at the pin, slow corner
 slow_d_ps          D at a macro pin (140), 0 at a flop
 slow_clock_ps      arrival plus D, the internal clock of a macro
+slow_offset_ps     clock of the flop minus that of the macro pin, slow corner
 fast_arrival_ps    as above, fast corner
 fast_d_ps          D at a macro pin (81), 0 at a flop
 fast_clock_ps      as above, fast corner
+fast_offset_ps     as above, fast corner
 =================  ========================================================
+
+The summary gives, for each macro pin, its clock with D at both corners, the
+number of launch and capture flops and the range of their offsets.
 
 The macro clock delay D is derived in Timberline-CSA Floorplan, Power and
 Clocking, section 8.2.
