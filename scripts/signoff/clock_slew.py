@@ -84,16 +84,18 @@ def measure(modes):
                 if top is None or slew - ceiling > top[0] - top[1]:
                     top = (slew, ceiling, row)
                 if slew > ceiling:
-                    missed.append(f"{row['pin']} ({row['kind']}, {row['clock']}) {slew:.1f} ps over {ceiling:g} ps in {key}")
+                    missed.append((slew - ceiling, row["pin"], f"{row['pin']} ({row['kind']}, {row['clock']}) {slew:.1f} ps "
+                                                   f"over {ceiling:g} ps in {key}"))
             slew, ceiling, row = top
             worst[key] = round(slew, 1)
             limit[key] = ceiling
             lines.append(f"{key}: {len(rows)} pins, worst {slew:.1f} ps against {ceiling:g} ps at {row['pin']} "
                          f"({row['master']}, {row['kind']}, {row['clock']})")
     detail = [f"{args.odb}, " + ("SPEF " + args.spef if args.spef else "parasitics estimated from placement, clock wires on M5")]
-    detail += lines + missed[:20]
+    detail += lines + [text for _, _, text in sorted(missed, key=lambda item: -item[0])[:20]]
     if missed:
-        detail.append(f"{len(missed)} clock-tree pins over the limit")
+        detail.append(f"{len({pin for _, pin, _ in missed})} clock-tree pins over the limit "
+                      f"({len(missed)} readings over the modes and corners)")
     limits = set(limit.values())
     return worst, limits.pop() if len(limits) == 1 else limit, not missed, detail
 
