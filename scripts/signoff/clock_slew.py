@@ -8,7 +8,6 @@ import argparse
 import fnmatch
 import os
 import re
-import sys
 
 import own_clock
 import own_result
@@ -16,7 +15,6 @@ from own_result import CannotRun
 
 COMMAND = re.compile(r"^\s*set_max_transition\b(.*)$")
 CLOCKS = re.compile(r"^\[\s*(all_clocks|get_clocks)\s*\{?([^\]\}]*)\}?\s*\]$")
-FIGURE = "clock-tree slew (ps)"
 
 parser = argparse.ArgumentParser(description="Clock-tree slew against set_max_transition -clock_path")
 parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc"],
@@ -84,8 +82,8 @@ def measure(modes):
                 if top is None or slew - ceiling > top[0] - top[1]:
                     top = (slew, ceiling, row)
                 if slew > ceiling:
-                    missed.append((slew - ceiling, row["pin"], f"{row['pin']} ({row['kind']}, {row['clock']}) {slew:.1f} ps "
-                                                   f"over {ceiling:g} ps in {key}"))
+                    text = f"{row['pin']} ({row['kind']}, {row['clock']}) {slew:.1f} ps over {ceiling:g} ps in {key}"
+                    missed.append((slew - ceiling, row["pin"], text))
             slew, ceiling, row = top
             worst[key] = round(slew, 1)
             limit[key] = ceiling
@@ -106,4 +104,4 @@ def modes():
     return {path: clock_limits(own_result.require_file(path, "constraints")) for path in args.sdc}
 
 
-own_result.main("clock_slew", FIGURE, lambda: measure(modes()))
+own_result.main("clock_slew", "clock-tree slew (ps)", lambda: measure(modes()))
