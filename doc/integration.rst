@@ -385,7 +385,11 @@ register startpoints. The capture flops are the registers whose data pins end
 a path from one of its outputs, found by tracing the fan-out of those
 outputs. Input ports and other macros on such paths are left out. A flop
 that does both is listed once with the relation ``both``. The write clock
-of a macro has no capture flops, since the write side has no output.
+of a macro has no capture flops, since the write side has no output. Flops
+on ``clk_fabric`` that launch into a macro on ``clk_core``, such as the
+``init_window`` register, are listed with their clock. Their offset
+compares two clocks, so the summary counts them apart and leaves them out
+of its ranges.
 
 The table does not list the flops nearest a pin by placement. A flop near a
 macro need not exchange data with it, and the skew to such a flop
@@ -417,7 +421,8 @@ fast_offset_ps     as above, fast corner
 =================  ========================================================
 
 The summary gives, for each macro pin, its clock with D at both corners, the
-number of launch and capture flops and the range of their offsets.
+number of launch and capture flops on the same clock, the range of their
+offsets and the number of flops on the other clock.
 
 The macro clock delay D is derived in Timberline-CSA Floorplan, Power and
 Clocking, section 8.2.

@@ -81,20 +81,25 @@ def measure():
             if not flops:
                 lonely.append(macro)
             offsets = {(side, corner): [] for side in ("launch", "capture") for corner in CORNERS}
+            crossing = 0
             for flop in sorted(flops, key=lambda pin: (flops[pin], pin)):
                 other = pins[flop]
                 distance = math.hypot(float(other["x_um"]) - x, float(other["y_um"]) - y)
+                # A flop on the other clock is listed, but its offset compares
+                # two clocks and stays out of the summary
+                same = other["clock"] == row["clock"]
+                crossing += not same
                 cells = []
                 for corner in CORNERS:
                     offset = arrival[(flop, corner)] - line[corner]
                     for side in ("launch", "capture"):
-                        if flops[flop] in (side, "both"):
+                        if same and flops[flop] in (side, "both"):
                             offsets[(side, corner)].append(offset)
-                    if abs(offset) > widest[corner][0]:
+                    if same and abs(offset) > widest[corner][0]:
                         widest[corner] = (abs(offset), f"{flop} at {macro}")
                     cells += [f"{arrival[(flop, corner)]:.1f}", "0", f"{arrival[(flop, corner)]:.1f}", f"{offset:.1f}"]
                 writer.writerow([macro, flop, "register", flops[flop], other["clock"], f"{distance:.1f}"] + cells)
-            summary.append((macro, line, offsets))
+            summary.append((macro, line, offsets, crossing))
 
     with open(excerpt, "w") as stream:
         stream.write("Clock arrival at the macro clock pins\n")
@@ -105,15 +110,16 @@ def measure():
                      f"Launch flops drive the inputs that the pin times, and capture flops take the outputs "
                      f"that it launches, both found in the timing graph. An offset is the flop's clock "
                      f"arrival minus the pin's arrival with D, so a negative offset means that the macro "
-                     f"clocks later. Times are in ps. The full list is in clock_arrival_table.csv.\n\n")
+                     f"clocks later. The ranges cover flops on the macro's clock, and flops on the other clock "
+                     f"are counted apart. Times are in ps. The full list is in clock_arrival_table.csv.\n\n")
         heads = ("Macro pin", "Slow, with D", "Launch", "Slow launch", "Capture", "Slow capture",
-                 "Fast, with D", "Fast launch", "Fast capture")
+                 "Fast, with D", "Fast launch", "Fast capture", "Other clock")
         lines = []
-        for macro, line, offsets in summary:
+        for macro, line, offsets, crossing in summary:
             lines.append((macro, f"{line['slow']:.1f}", str(len(offsets[('launch', 'slow')])),
                           span(offsets[("launch", "slow")]), str(len(offsets[("capture", "slow")])),
                           span(offsets[("capture", "slow")]), f"{line['fast']:.1f}",
-                          span(offsets[("launch", "fast")]), span(offsets[("capture", "fast")])))
+                          span(offsets[("launch", "fast")]), span(offsets[("capture", "fast")]), str(crossing)))
         widths = [max(len(cells[index]) for cells in lines + [heads]) for index in range(len(heads))]
         rule = "  ".join("=" * width for width in widths)
         stream.write(rule + "\n" + "  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip() + "\n" + rule + "\n")
@@ -122,8 +128,9 @@ def measure():
         stream.write(rule + "\n")
 
     detail = [f"{table} and {excerpt} from {args.odb}",
-              f"{len(links['slow'])} launch and capture links over {len(macros)} macro clock pins"]
-    detail += [f"largest offset of a flop from its macro pin with D at {corner}: {widest[corner][0]:.1f} ps "
+              f"{len(links['slow'])} launch and capture links over {len(macros)} macro clock pins, "
+              f"{sum(entry[3] for entry in summary)} of them to flops on another clock"]
+    detail += [f"largest offset of a flop on the same clock from its macro pin with D at {corner}: {widest[corner][0]:.1f} ps "
                f"({widest[corner][1]})" for corner in CORNERS]
     if lonely:
         detail.append(f"no flop exchanges data with {', '.join(lonely)}")
