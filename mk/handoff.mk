@@ -8,22 +8,22 @@ HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
-# Sign-off report that the constraints' read-back is compared with. make
-# signoff names it, since the sign-off runs after the flow and before the
-# hand-off there. Without it the read-back figures stand alone.
-HANDOFF_SIGNOFF_REPORT ?=
+# Sign-off report that the constraints' read-back is compared with. The
+# read-back fails without it, so make all fails here until the sign-off has
+# judged the same layout.
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/csa/report.json
 
 # The final results are named by absolute path, which no rule of the flow
 # matches, so that the hand-off never rebuilds the layout. make all runs the
 # flow ahead of it.
 HANDOFF_FINAL := $(abspath $(RESULTS_DIR))/6_final
 
-# Register-file views of each corner for every step, as the flow and sign-off
-# time the macros. Those of make macro-libs are taken where they exist, the
-# kit's typical view otherwise or with HANDOFF_MACRO_VIEWS empty.
-HANDOFF_MACRO_VIEWS ?= build/macro
-HANDOFF_MACRO_KIT   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-handoff_macro_view   = $(or $(wildcard $(HANDOFF_MACRO_VIEWS)/fakeregfile_128x64_$(1).lib),$(HANDOFF_MACRO_KIT))
+# Register-file views with the macro clock delay D, for every step, as the
+# flow and sign-off time the macros. The kit's view lacks D, and a hand-off
+# timed with it agrees with itself, so there is no fallback: each step waits
+# for the check of the views below.
+HANDOFF_MACRO_VIEWS ?= $(MACRO_DIR)
+handoff_macro_view   = $(HANDOFF_MACRO_VIEWS)/fakeregfile_128x64_$(1).lib
 
 # Kit cell libraries of each corner
 handoff_cells_slow    := WC_NLDM_LIB_FILES
@@ -41,20 +41,23 @@ HANDOFF_TOOL = /usr/bin/time -f 'elapsed %e s, peak memory %M KB' \
                openroad -no_init -no_splash -threads 1 -exit
 
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/csa_$(corner).lib)
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/csa_$(corner)_late.lib $(HANDOFF_DIR)/csa_$(corner)_early.lib)
 HANDOFF_COPIES  := $(HANDOFF_DIR)/csa.gds $(HANDOFF_DIR)/csa.v $(HANDOFF_DIR)/csa.spef
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/csa.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
                    $(HANDOFF_DIR)/clock_arrival_table.csv $(HANDOFF_DIR)/clock_arrival_table.rst
 HANDOFF_CHECKS  := $(patsubst $(HANDOFF_DIR)/%.sdc,$(HANDOFF_WORK)/readback_%.slack,$(HANDOFF_SDCS)) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(corner).slack) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(corner).txt) \
                    $(HANDOFF_WORK)/gds.txt
 
-.PHONY: handoff handoff-views
+# View check tolerance (ps)
+HANDOFF_VIEW_TOLERANCE ?= 1.0
+
+.PHONY: handoff handoff-views handoff-tests
 
 # Every view is built afresh, so that none stays from another layout. Under
 # make all the views wait for the layout. Called alone, the hand-off reads
 # what the flow has finished and never starts the flow.
-handoff: | $(if $(filter-out handoff,$(or $(MAKECMDGOALS),all)),$(RESULTS_DIR)/6_final.gds)
+handoff: macro-libs | $(if $(filter-out handoff,$(or $(MAKECMDGOALS),all)),$(RESULTS_DIR)/6_final.gds)
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 
@@ -63,21 +66,38 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	  test -s $$view || { echo "FAIL  hand-off view missing or empty: $$view"; exit 1; }; \
 	done
 	python3 scripts/handoff_compare.py --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) \
-	  --corners $(HANDOFF_CORNERS) --odb $(HANDOFF_FINAL).odb --report $(HANDOFF_SIGNOFF_REPORT) \
+	  --corners $(HANDOFF_CORNERS) --odb $(HANDOFF_FINAL).odb --report "$(HANDOFF_SIGNOFF_REPORT)" \
 	  | tee $(HANDOFF_WORK)/compare.txt
-	@grep -H '^gap_' $(HANDOFF_WORK)/views_*.slack
+	@grep -h '^view check' $(HANDOFF_WORK)/views_*.txt
 	@grep -H '^elapsed' $(HANDOFF_WORK)/*.log
 	ls -l $(HANDOFF_DIR)
+
+# Faults that the view check, the read-back and the register-file check must
+# catch, on the views of the last make handoff
+handoff-tests:
+	bash tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_FINAL).odb
 
 # ------------------------------------------------------------------------------
 # Flow lists and copies
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_WORK)/flow.txt:
+$(HANDOFF_WORK)/flow.txt: $(HANDOFF_WORK)/macro.txt
 	@mkdir -p $(@D)
-	@echo "register-file views: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_view,$(corner)))"
 	$(ORFS) $(addprefix print-,WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES \
 	  TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER) > $@
+
+# Every step reads flow.txt, so none runs before the register-file views pass
+$(HANDOFF_WORK)/macro.txt:
+	@mkdir -p $(@D)
+	@rm -f $@.partial
+	@$(foreach corner,$(HANDOFF_CORNERS),view=$(call handoff_macro_view,$(corner)); delay=$(macro_delay_$(corner)); \
+	  test -n "$$delay" || { echo "FAIL  mk/macro.mk gives no macro clock delay at $(corner)"; exit 1; }; \
+	  test -s $$view || { echo "FAIL  register-file view $$view is missing: run make macro-libs"; exit 1; }; \
+	  grep -q "macro clock delay D = $$delay ps" $$view || \
+	    { echo "FAIL  register-file view $$view lacks the macro clock delay D = $$delay ps: run make macro-libs"; exit 1; }; \
+	  echo "register-file view $$view: D = $$delay ps" >> $@.partial;)
+	@mv $@.partial $@
+	@cat $@
 
 $(HANDOFF_DIR)/csa.gds: $(HANDOFF_FINAL).gds
 	@mkdir -p $(@D)
@@ -128,28 +148,59 @@ $(HANDOFF_DIR)/csa.lef: flow/scripts/handoff_lef.tcl $(HANDOFF_FINAL).odb $(HAND
 	$(HANDOFF_TOOL) $< > $(HANDOFF_WORK)/lef.log 2>&1
 	grep -E '^(layers|VDD|VSS)' $(HANDOFF_WORK)/lef.log
 
-# The view is written from the func constraints of its corner without the
+# The raw view is written from the func constraints of its corner without the
 # input drivers, because write_timing_model counts a clock port's driver into
-# every arc.
-$(HANDOFF_DIR)/csa_%.lib: $(HANDOFF_DIR)/func_%.sdc flow/scripts/handoff_lib.tcl \
-                          $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef
-	grep -v '^set_driving_cell' $< > $(HANDOFF_WORK)/model_$*.sdc
+# every arc, and without the case analysis of scan_en, so that it holds the
+# shift paths too. The stem is CORNER.
+$(HANDOFF_WORK)/raw_%.lib: $(HANDOFF_DIR)/func_%.sdc flow/scripts/handoff_lib.tcl \
+                           $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $(HANDOFF_WORK)/raw_$*.sdc
 	HANDOFF_LIBS="$(call handoff_list,$(handoff_cells_$*)) $(call handoff_macro_view,$*)" \
 	HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_FINAL).spef \
-	HANDOFF_SDC=$(HANDOFF_WORK)/model_$*.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
+	HANDOFF_SDC=$(HANDOFF_WORK)/raw_$*.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
 	$(HANDOFF_TOOL) flow/scripts/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1
 
-# LEF and Liberty read back by OpenROAD, with the Liberty timed in a top
-# against the flat netlist's port slack
-$(HANDOFF_WORK)/views_%.slack: $(HANDOFF_DIR)/csa.lef $(HANDOFF_DIR)/csa_%.lib $(HANDOFF_WORK)/readback_func_%.slack \
-                               flow/scripts/handoff_views.tcl
-	HANDOFF_CORNER=$* HANDOFF_CELL_LIBS="$(call handoff_list,$(handoff_cells_$*))" \
-	HANDOFF_LIB=$(HANDOFF_DIR)/csa_$*.lib HANDOFF_TECH_LEF=$(call handoff_list,TECH_LEF) \
+# A view timed in a one-instance top with the hand-off constraints of a mode
+# and corner: raw_MODE_CORNER.ports for the raw view, view_MODE_CORNER.ports
+# for the late and early views
+define handoff_view_timing
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).ports: $(HANDOFF_DIR)/$(2)_$(3).sdc $(4) $(5) $(HANDOFF_DIR)/csa.lef \
+    flow/scripts/handoff_model.tcl flow/scripts/handoff_ports.tcl
+	HANDOFF_TECH_LEF=$$(call handoff_list,TECH_LEF) HANDOFF_LEF=$(HANDOFF_DIR)/csa.lef \
+	HANDOFF_CELL_LIBS="$$(call handoff_list,$(handoff_cells_$(3)))" \
+	HANDOFF_LATE_LIB=$(4) HANDOFF_EARLY_LIB=$(5) HANDOFF_SDC=$(HANDOFF_DIR)/$(2)_$(3).sdc \
+	HANDOFF_TOP=$(HANDOFF_WORK)/$(1)_$(2)_$(3).v HANDOFF_PORTS=$$@ \
+	$$(HANDOFF_TOOL) flow/scripts/handoff_model.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1
+	grep '^view timed' $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view_timing,raw,$(mode),$(corner),$(HANDOFF_WORK)/raw_$(corner).lib,$(HANDOFF_WORK)/raw_$(corner).lib)) \
+  $(eval $(call handoff_view_timing,view,$(mode),$(corner),$(HANDOFF_DIR)/csa_$(corner)_late.lib,$(HANDOFF_DIR)/csa_$(corner)_early.lib))))
+
+# The raw view leaves out the OCV of the constraints, so each table takes the
+# largest slack that the view shows beyond the netlist in either mode
+$(HANDOFF_DIR)/csa_%_late.lib $(HANDOFF_DIR)/csa_%_early.lib &: $(HANDOFF_WORK)/raw_%.lib scripts/handoff_model.py \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/raw_$(mode)_%.ports $(HANDOFF_WORK)/readback_$(mode)_%.slack)
+	python3 scripts/handoff_model.py scale --corner $* --raw $< --sdc $(HANDOFF_DIR)/func_$*.sdc \
+	  --flat $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/readback_$(mode)_$*.ports) \
+	  --model $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/raw_$(mode)_$*.ports) \
+	  --late $(HANDOFF_DIR)/csa_$*_late.lib --early $(HANDOFF_DIR)/csa_$*_early.lib \
+	  | tee $(HANDOFF_WORK)/scale_$*.txt
+
+# Abstract and Liberty read back by OpenROAD, then the views' port slack in
+# both modes against the flat netlist's
+$(HANDOFF_WORK)/views_%.txt: $(HANDOFF_DIR)/csa.lef $(HANDOFF_DIR)/csa_%_late.lib flow/scripts/handoff_views.tcl \
+                             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/view_$(mode)_%.ports)
+	HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_DIR)/csa_$*_late.lib HANDOFF_TECH_LEF=$(call handoff_list,TECH_LEF) \
 	HANDOFF_LEF=$(HANDOFF_DIR)/csa.lef HANDOFF_MAX_ROUTING_LAYER=$(call handoff_list,MAX_ROUTING_LAYER) \
-	HANDOFF_TOP=$(HANDOFF_WORK)/top_$*.v HANDOFF_SDC=$(HANDOFF_DIR)/func_$*.sdc \
-	HANDOFF_FLAT_PORTS=$(HANDOFF_WORK)/readback_func_$*.ports HANDOFF_SLACK=$@ \
 	$(HANDOFF_TOOL) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1
-	grep -E '^(abstract|liberty|view|PASS|FAIL)' $(HANDOFF_WORK)/views_$*.log
+	grep -E '^(abstract|liberty|PASS|FAIL)' $(HANDOFF_WORK)/views_$*.log
+	python3 scripts/handoff_model.py check --corner $* --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --flat $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/readback_$(mode)_$*.ports) \
+	  --model $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/view_$(mode)_$*.ports) > $@.partial \
+	  || { cat $@.partial; exit 1; }
+	mv $@.partial $@
+	cat $@
 
 # The kit has no layout of the register file, so its cell stays empty
 $(HANDOFF_WORK)/gds.txt: $(HANDOFF_DIR)/csa.gds $(HANDOFF_DIR)/csa.lef scripts/handoff_gds.py

@@ -22,7 +22,7 @@ parser.add_argument("--work", required=True, help="folder of the readback_MODE_C
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--odb", required=True, help="final database that the views come from")
-parser.add_argument("--report", help="sign-off report.json")
+parser.add_argument("--report", default="", help="sign-off report.json of the same layout")
 args = parser.parse_args()
 
 
@@ -87,13 +87,14 @@ if args.report and os.path.exists(args.report):
 elif args.report:
     notes.append(f"FAIL no sign-off report at {args.report}")
 else:
-    notes.append("no sign-off report given, so the read-back is not compared")
+    notes.append("FAIL no sign-off report given, so the read-back is compared with nothing")
 
 # ------------------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------------------
 
 failed = False
+compared = {mode: 0 for mode in args.modes}
 print(f"{'mode':6} {'corner':8} {'figure':13} {'read-back':>10} {'sign-off':>10} {'difference':>10}  (ps)")
 for mode in args.modes:
     for corner in args.corners:
@@ -112,10 +113,14 @@ for mode in args.modes:
                 difference = value - reference[name]
                 verdict = "" if abs(difference) <= TOLERANCE_PS else "  FAIL"
                 failed = failed or bool(verdict)
+                compared[mode] += 1
                 print(f"{mode:6} {corner:8} {name:13} {value:10.3f} {reference[name]:10.3f} "
                       f"{difference:+10.3f}{verdict}")
             else:
                 print(f"{mode:6} {corner:8} {name:13} {value:10.3f} {'':>10} {'':>10}")
+for mode, count in compared.items():
+    if report and not count:
+        notes.append(f"FAIL the sign-off report gives no figure of the {mode} mode to compare with")
 for note in notes:
     print(f"note: {note}")
 failed = failed or any(note.startswith("FAIL") for note in notes)

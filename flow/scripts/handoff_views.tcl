@@ -6,7 +6,6 @@
 set problems {}
 set corner $::env(HANDOFF_CORNER)
 
-foreach lib $::env(HANDOFF_CELL_LIBS) { read_liberty $lib }
 read_liberty $::env(HANDOFF_LIB)
 read_lef $::env(HANDOFF_TECH_LEF)
 read_lef $::env(HANDOFF_LEF)
@@ -94,13 +93,14 @@ puts "abstract: blockages on [lsort [dict keys $blocked]], supply pins on [lsort
 # Liberty: cell, pins and arcs
 # ------------------------------------------------------------------------------
 
-set cell [get_lib_cells -quiet csa_$corner/csa]
+set library csa_${corner}_late
+set cell [get_lib_cells -quiet $library/csa]
 if {[llength $cell] != 1} {
-  puts "FAIL  no cell csa in library csa_$corner"
+  puts "FAIL  no cell csa in library $library"
   exit 1
 }
 set modelled {}
-foreach pin [get_lib_pins -quiet csa_$corner/csa/*] {
+foreach pin [get_lib_pins -quiet $library/csa/*] {
   dict set modelled [get_name $pin] [get_property $pin direction]
 }
 # Bus names stand beside their bits, so only the bits are kept
@@ -130,88 +130,6 @@ foreach role {setup hold {Reg Clk to Q}} {
 }
 puts "liberty: [dict size $modelled] pins, arcs $roles"
 puts "liberty: inputs without setup and hold arcs: [lsort -dictionary $untimed]"
-
-# ------------------------------------------------------------------------------
-# Top with one instance, timed with the hand-off constraints
-# ------------------------------------------------------------------------------
-
-set buses {}
-foreach name $signals {
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-    dict set buses $base [expr {[dict exists $buses $base] ? max($bit, [dict get $buses $base]) : $bit}]
-  } else {
-    dict set buses $name -1
-  }
-}
-set declarations {}
-set connections {}
-dict for {base msb} $buses {
-  set direction [dict get $modelled [expr {$msb < 0 ? $base : "$base\[0\]"}]]
-  set range [expr {$msb < 0 ? "" : "\[$msb:0\] "}]
-  lappend declarations "  $direction $range$base;"
-  lappend connections ".$base\($base\)"
-}
-set stream [open $::env(HANDOFF_TOP) w]
-puts $stream "module csa_top ([join [dict keys $buses] {, }]);"
-puts $stream [join $declarations \n]
-puts $stream "  csa u_csa ([join $connections {, }]);"
-puts $stream "endmodule"
-close $stream
-
-read_verilog $::env(HANDOFF_TOP)
-link_design csa_top
-read_sdc $::env(HANDOFF_SDC)
-
-report_checks -path_delay max -format full_clock_expanded -digits 3
-report_checks -path_delay min -format full_clock_expanded -digits 3
-
-# ------------------------------------------------------------------------------
-# Port slack against the flat netlist
-# ------------------------------------------------------------------------------
-
-set flat {}
-set stream [open $::env(HANDOFF_FLAT_PORTS)]
-foreach line [split [string trim [read $stream]] \n] {
-  lassign $line name figure slack
-  dict set flat "$name $figure" $slack
-}
-close $stream
-
-# A positive gap is slack that the view shows and the netlist does not
-set gaps {}
-set compared 0
-foreach {group ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
-  foreach port $ports {
-    set name [get_full_name $port]
-    foreach {side figure} {max setup min hold} {
-      set slack [get_property $port slack_$side]
-      if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-      if {$group eq "input" && ![llength [find_timing_paths -from $port -path_delay $side]]} continue
-      if {![dict exists $flat "$name $figure"]} {
-        lappend problems "$name has $figure slack in the view but none in the netlist"
-        continue
-      }
-      incr compared
-      lappend gaps [list [expr {$slack - [dict get $flat "$name $figure"]}] $name ${group}_$figure $slack]
-    }
-  }
-}
-set gaps [lsort -real -decreasing -index 0 $gaps]
-set widest {}
-foreach gap $gaps {
-  lassign $gap difference name figure slack
-  if {![dict exists $widest $figure]} { dict set widest $figure [list $difference $name $slack] }
-}
-set stream [open $::env(HANDOFF_SLACK) w]
-puts $stream [format "setup %.3f\nhold %.3f" [worst_slack -max] [worst_slack -min]]
-dict for {figure gap} $widest {
-  lassign $gap difference name slack
-  puts $stream [format "gap_%s %.3f %s" $figure $difference $name]
-  puts [format "view at %s: %-13s widest gap %+8.3f ps at %s" $corner $figure $difference $name]
-}
-close $stream
-puts [format "view at %s: worst setup %.3f ps, worst hold %.3f ps, %d port slacks compared" \
-  $corner [worst_slack -max] [worst_slack -min] $compared]
 
 # ------------------------------------------------------------------------------
 # Result
