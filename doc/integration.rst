@@ -238,8 +238,9 @@ a read-back cannot run. The views are listed below.
      - Abstract with outline, signal pins, supply pins on M8 and M9 and
        blockages on M1 to M7 (section 9.3).
      - n/a
-   * - Liberty (``csa_CORNER.lib``)
-     - Timing model of the block in the functional mode (section 9.4).
+   * - Liberty (``csa_CORNER_late.lib``, ``csa_CORNER_early.lib``)
+     - Timing model of the block in both modes, a late view for maximum
+       delays and an early view for minimum delays (section 9.4).
      - slow, typical and fast
    * - Netlist (``csa.v``)
      - Scan-inserted Verilog netlist.
@@ -262,8 +263,11 @@ mode and one corner, set up as sign-off sets it up: the final database with
 that corner's libraries and the extracted parasitics, the mode's
 constraints sourced with the built clock tree, and both clocks propagated.
 Every step of the hand-off times the register-file macro with the views of
-``make macro-libs``, as the flow and sign-off do, and with the kit's typical
-view where those do not exist.
+``make macro-libs``, as the flow and sign-off do. ``make handoff`` builds
+them first, and stops before any timing session if a view is missing or
+lacks the macro clock delay D of its corner. The kit's view has no D, and
+constraints, model and read-back timed with it would agree with each other
+while all of them missed D.
 
 The file holds the clocks, the clock uncertainty, the derates (5% on cells
 and nets, 10% on the register-file macro), the case analysis of the mode,
@@ -303,8 +307,11 @@ for the macro derate and the design is named ``csa``.
 
 Each SDC is read in a fresh session on ``csa.v`` and ``csa.spef`` with the
 libraries of its corner, and its worst slack is compared with the sign-off
-report of the same layout. Run closure7 read back the figures below, in ps,
-in its functional mode. Sign-off gave the same figures to within 0.048 ps.
+report of the same layout. The read-back fails when it has no report, a
+report of another layout, or a report without a figure of one of the
+modes, so ``make handoff`` called alone fails until the sign-off has judged
+the layout. ``make signoff`` runs the sign-off first. Run closure7 read back
+the figures below, in ps, in its functional mode. Sign-off gave the same figures to within 0.048 ps.
 
 ========  ======  ======  ============  ===========
 Corner    Setup   Hold    Output setup  Output hold

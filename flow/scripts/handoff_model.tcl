@@ -7,9 +7,14 @@ read_lef $::env(HANDOFF_TECH_LEF)
 read_lef $::env(HANDOFF_LEF)
 foreach lib $::env(HANDOFF_CELL_LIBS) { read_liberty $lib }
 
-# The late view serves maximum delays and the early view minimum delays
-read_liberty -max $::env(HANDOFF_LATE_LIB)
-read_liberty -min $::env(HANDOFF_EARLY_LIB)
+# The late view serves maximum delays and the early view minimum delays. The
+# raw view is both.
+if {$::env(HANDOFF_LATE_LIB) eq $::env(HANDOFF_EARLY_LIB)} {
+  read_liberty $::env(HANDOFF_LATE_LIB)
+} else {
+  read_liberty -max $::env(HANDOFF_LATE_LIB)
+  read_liberty -min $::env(HANDOFF_EARLY_LIB)
+}
 
 set cell [get_lib_cells -quiet */csa]
 if {![llength $cell]} { error "$::env(HANDOFF_LATE_LIB) has no cell csa" }
