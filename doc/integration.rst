@@ -267,7 +267,8 @@ Every step of the hand-off times the register-file macro with the views of
 them first, and stops before any timing session if a view is missing or
 lacks the macro clock delay D of its corner. The kit's view has no D, and
 constraints, model and read-back timed with it would agree with each other
-while all of them missed D.
+while all of them missed D. ``make handoff-tests`` shows the hand-off
+stopping on the kit's view and on a missing view.
 
 The file holds the clocks, the clock uncertainty, the derates (5% on cells
 and nets, 10% on the register-file macro), the case analysis of the mode,
@@ -310,7 +311,8 @@ libraries of its corner, and its worst slack is compared with the sign-off
 report of the same layout. The read-back fails when it has no report, a
 report of another layout, or a report without a figure of one of the
 modes, so ``make handoff`` called alone fails until the sign-off has judged
-the layout. ``make signoff`` runs the sign-off first. Run closure7 read back
+the layout, and ``make handoff-tests`` shows it failing without a report.
+``make signoff`` runs the sign-off first. Run closure7 read back
 the figures below, in ps, in its functional mode. Sign-off gave the same figures to within 0.048 ps.
 
 ========  ======  ======  ============  ===========
@@ -343,35 +345,91 @@ match the abstract's.
 9.4 Timing model
 ----------------
 
-Each Liberty view is written by ``write_timing_model`` from a session of its
-corner with the functional constraints of that corner. The input drivers are
-left out, because the model would count the clock port's driver into each
-arc. No path between a port and a register passes a macro, so the model
-does not depend on the macro view. The model holds a setup and a hold
-arc at each input that reaches a register, a clock-to-output arc at each
-output and the insertion delay of both clocks. ``scan_en`` has no arc, since
-the functional mode holds it at 0, and neither have ``ahb_haddr[1:0]`` and
-``ahb_htrans[0]``, which the block does not read. VDD and VSS appear as
-plain input pins.
+Each corner has two Liberty views of the block, ``csa_CORNER_late.lib`` for
+maximum delays and ``csa_CORNER_early.lib`` for minimum delays. The chip
+reads them as the late and the early library of the cell, in OpenSTA with
+``read_liberty -max`` and ``read_liberty -min``. Both hold the same arcs and
+the same setup and hold tables, and they differ only in their
+clock-to-output tables. One clock-to-output arc cannot hold both the latest
+and the earliest path to an output, so either view read alone is optimistic
+at the outputs on its other side.
 
-``write_timing_model`` ignores timing derates, so the model's arcs carry no
-OCV. A derate that the chip applies to the block's cell covers its
-clock-to-output arcs, but setup and hold arcs take no derate. The read-back
-instantiates the model in a top, times it with the hand-off SDC of its
-corner and compares each port's slack with the flat netlist's. The largest
-slack that the model shows beyond the netlist for run closure7 is given
-below, in ps.
+The views cover both modes. ``write_timing_model`` writes a raw view from a
+session of the corner with the functional constraints of that corner. The
+input drivers are left out, because the model would count the clock port's
+driver into each arc. The case analysis of ``scan_en`` is left out too, so
+that the shift paths are in the view. In the functional mode the chip holds
+``scan_en`` at 0, which removes its arcs, while any path that only the case
+analysis cuts stays in the view as pessimism. No path between a port and a
+register passes a macro, so the model does not depend on the macro view.
+The views hold a setup and a hold arc at each input that reaches a register,
+a clock-to-output arc at each output and the insertion delay of both clocks.
+``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` have no arc, since the block does
+not read them. VDD and VSS appear as plain input pins.
 
-========  ===========  ==========  ============  ===========
-Corner    Input setup  Input hold  Output setup  Output hold
-========  ===========  ==========  ============  ===========
-slow      43.9         24.9        17.9          25.4
-typical   30.7         18.7        16.8          19.8
-fast      23.6         14.8        16.7          15.7
-========  ===========  ==========  ============  ===========
+``write_timing_model`` leaves the derates out of its arcs. A derate that the
+chip applies to the block's cell covers the clock-to-output arcs, but setup
+and hold arcs take no derate. The raw view's setup value is therefore the
+data delay less the clock delay plus the register's setup time, where the
+netlist is timed with 1.05 times the data delay less 0.95 times the clock
+delay. At ``ahb_haddr[3]`` at the slow corner of run closure9 (commit
+918576f) the data path is 688.6 ps and the capture clock path 255.7 ps
+before derating. The netlist reads a setup slack of 292.89 ps with the
+derates and 340.24 ps without them, since the derates take 34.57 ps on the
+data path and 12.79 ps on the clock path. The raw view reads 336.79 ps,
+43.9 ps more than the netlist.
 
-Paths at the block's ports should therefore keep that margin at the chip, or
-be timed flat with ``csa.v`` and ``csa.spef``.
+``scripts/handoff_model.py`` corrects the raw view with the flat timing.
+The raw view is timed in a top that holds one instance of it, with the
+hand-off SDC of each mode at its corner, and each port's slack is compared
+with the flat netlist's read-back of the same SDC (section 9.2). The largest
+positive gap of an input over both modes is added to all its setup tables,
+or to all its hold tables. An output's setup gap, divided by the late
+derate, is added to its clock-to-output tables in the late view, and its
+hold gap, divided by the early derate, is taken off them in the early view.
+Each correction is a constant on a whole table. The setup and hold tables
+of ``write_timing_model`` are single values, so the views are exact at the
+hand-off's operating point (BUFx2 drivers, 5 fF loads, the clocks of the
+hand-off SDC) and not beyond it. A slower input slew at the chip is not
+covered.
+
+The view check times the late and early views again in both modes. It fails
+where a port shows more than 1 ps more slack than the flat netlist, and
+where the netlist times a port that the views do not. Ports that only the
+views time are listed as pessimism. ``make handoff-tests`` runs the check
+on the raw view, where it fails at every corner, and on views without the
+arcs of ``ev_valid``, where it fails as well. The widest gaps of run
+closure9 are given below in ps, positive where the view shows more slack
+than the netlist.
+
+========  ============  ========  ===============
+Corner    Figure        Raw view  Corrected views
+========  ============  ========  ===============
+slow      Input setup   43.9      0.001
+slow      Input hold    24.9      0.000
+slow      Output setup  17.9      0.001
+slow      Output hold   25.4      0.001
+typical   Input setup   30.7      0.002
+typical   Input hold    18.7      0.000
+typical   Output setup  16.8      0.001
+typical   Output hold   19.8      0.001
+fast      Input setup   23.6      0.001
+fast      Input hold    14.8      0.000
+fast      Output setup  16.7      0.001
+fast      Output hold   15.7      0.001
+========  ============  ========  ===============
+
+The figures are the wider of the two modes, which differ by at most
+0.004 ps. Setup is timed with the late view and hold with the early view.
+The raw view's functional gaps equal those of closure7's view, which was
+written with the case analysis of ``scan_en``, so covering the shift mode
+costs no margin in the functional mode at the 0.1 ps of these figures.
+
+The correction leaves pessimism only where the raw view already showed
+less slack than the netlist, or where the two modes differ. In closure9
+that is 0.004 ps at most, except for the output hold of ``rate_ctx[3]``,
+which the raw view reads 3.0 ps below the netlist at the typical corner and
+6.2 ps below it at the fast corner. No port is timed by the views alone.
 
 10 Clock arrival table
 ======================
