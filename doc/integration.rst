@@ -391,7 +391,10 @@ Each correction is a constant on a whole table. The setup and hold tables
 of ``write_timing_model`` are single values, so the views are exact at the
 hand-off's operating point (BUFx2 drivers, 5 fF loads, the clocks of the
 hand-off SDC) and not beyond it. A slower input slew at the chip is not
-covered.
+covered. The clock-to-output arcs still take the chip's derate of the
+block's cell, so the views assume the 0.95 and 1.05 of the hand-off SDC
+there. Without that derate an output's setup and hold slack would each read
+about 5% of the arc too much.
 
 The view check times the late and early views again in both modes. It fails
 where a port shows more than 1 ps more slack than the flat netlist, and
