@@ -1,0 +1,89 @@
+# ==============================================================================
+# whatif.mk
+# Macro paths with register-file views scaled per corner
+# ==============================================================================
+
+WHATIF_DIR     ?= build/whatif
+WHATIF_WORK    := $(WHATIF_DIR)/work
+WHATIF_MODES   := func shift
+WHATIF_CORNERS := slow fast
+WHATIF_MACRO   := fakeregfile_128x64
+WHATIF_JOBS    ?= 3
+
+# The final results are named by absolute path, so that no rule of the flow
+# rebuilds the layout for an analysis.
+WHATIF_FINAL ?= $(abspath $(RESULTS_DIR))/6_final
+WHATIF_ODB   := $(WHATIF_FINAL).odb
+WHATIF_SPEF  := $(WHATIF_FINAL).spef
+
+whatif_cells_slow := WC_NLDM_LIB_FILES
+whatif_cells_fast := BC_NLDM_LIB_FILES
+whatif_list        = $$(sed -n 's/^$(1): //p' $(WHATIF_WORK)/flow.txt)
+whatif_mode        = $(firstword $(subst _, ,$(1)))
+whatif_corner      = $(lastword $(subst _, ,$(1)))
+
+WHATIF_TOOL = /usr/bin/time -f 'elapsed %e s, peak memory %M KB' \
+              openroad -no_init -no_splash -threads 1 -exit
+
+WHATIF_SESSIONS := $(foreach mode,$(WHATIF_MODES),$(foreach corner,$(WHATIF_CORNERS),$(mode)_$(corner)))
+WHATIF_REPORT   := $(WHATIF_DIR)/macro_whatif.rst
+
+.PHONY: macro-whatif macro-whatif-report macro-whatif-faults
+
+# Every report is written afresh, so that none stays from another layout
+macro-whatif: macro-libs
+	rm -rf $(WHATIF_DIR)
+	@for input in $(WHATIF_ODB) $(WHATIF_SPEF); do \
+	  test -s $$input || { echo "FAIL  macro what-if input missing or empty: $$input"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j $(WHATIF_JOBS) macro-whatif-report
+
+macro-whatif-report: $(WHATIF_REPORT)
+	@grep -H '^elapsed' $(WHATIF_WORK)/*.log
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+$(WHATIF_WORK)/flow.txt:
+	@mkdir -p $(@D)
+	$(ORFS) $(addprefix print-,$(whatif_cells_slow) $(whatif_cells_fast)) > $@
+
+$(WHATIF_DIR)/ratio.txt: scripts/macro_whatif.py
+	python3 scripts/macro_whatif.py ratio $(dir $(MACRO_KIT_VIEW)) $@
+
+$(WHATIF_DIR)/$(WHATIF_MACRO)_%.lib: $(WHATIF_DIR)/ratio.txt $(MACRO_KIT_VIEW) mk/macro.mk
+	python3 scripts/macro_whatif.py view $(MACRO_KIT_VIEW) $< $* $(macro_delay_$*) $@
+
+# ------------------------------------------------------------------------------
+# Timing sessions
+# ------------------------------------------------------------------------------
+
+# The stem is MODE_CORNER. The session with the sign-off views times the
+# what-if's paths again between the same pins.
+$(WHATIF_WORK)/whatif_%.paths: scripts/macro_whatif.tcl $(WHATIF_WORK)/flow.txt \
+                               $(WHATIF_CORNERS:%=$(WHATIF_DIR)/$(WHATIF_MACRO)_%.lib)
+	WHATIF_LIBS="$(call whatif_list,$(whatif_cells_$(call whatif_corner,$*))) $(WHATIF_DIR)/$(WHATIF_MACRO)_$(call whatif_corner,$*).lib" \
+	WHATIF_VIEW=whatif WHATIF_SAME= \
+	WHATIF_ODB=$(WHATIF_ODB) WHATIF_SPEF=$(WHATIF_SPEF) WHATIF_MODE_SDC=constraints/$(call whatif_mode,$*).sdc \
+	WHATIF_MACRO=$(WHATIF_MACRO) WHATIF_PATHS=$@ \
+	$(WHATIF_TOOL) scripts/macro_whatif.tcl > $(WHATIF_WORK)/whatif_$*.log 2>&1
+	grep -E '^(launched|captured|[0-9]+ (macros|drivers))' $(WHATIF_WORK)/whatif_$*.log | sed 's/^/whatif $* /'
+
+$(WHATIF_WORK)/signoff_%.paths: $(WHATIF_WORK)/whatif_%.paths $(MACRO_VIEWS)
+	WHATIF_LIBS="$(call whatif_list,$(whatif_cells_$(call whatif_corner,$*))) $(MACRO_DIR)/$(WHATIF_MACRO)_$(call whatif_corner,$*).lib" \
+	WHATIF_VIEW=signoff WHATIF_SAME=$< \
+	WHATIF_ODB=$(WHATIF_ODB) WHATIF_SPEF=$(WHATIF_SPEF) WHATIF_MODE_SDC=constraints/$(call whatif_mode,$*).sdc \
+	WHATIF_MACRO=$(WHATIF_MACRO) WHATIF_PATHS=$@ \
+	$(WHATIF_TOOL) scripts/macro_whatif.tcl > $(WHATIF_WORK)/signoff_$*.log 2>&1
+	grep -E '^(launched|captured|[0-9]+ paths)' $(WHATIF_WORK)/signoff_$*.log | sed 's/^/signoff $* /'
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+$(WHATIF_REPORT): $(WHATIF_SESSIONS:%=$(WHATIF_WORK)/signoff_%.paths) scripts/macro_whatif.py
+	python3 scripts/macro_whatif.py report --dir $(WHATIF_WORK) --modes $(WHATIF_MODES) \
+	  --corners $(WHATIF_CORNERS) --delays $(foreach corner,$(WHATIF_CORNERS),$(corner)=$(macro_delay_$(corner))) \
+	  --ratio $(WHATIF_DIR)/ratio.txt --kit-view $(MACRO_KIT_VIEW) --odb $(WHATIF_ODB) --spef $(WHATIF_SPEF) \
+	  --output $@
