@@ -324,6 +324,64 @@ which the 350 ps insertion limit allows. D tracks the tree's buffers
 across corners, so a tree balanced at the slow corner stays close to
 balance at the fast corner.
 
+8.3 Macro arcs at the slow and fast corners
+-------------------------------------------
+
+The kit gives the register file's arcs at the typical corner only. For a
+what-if timing of the macro paths (``make macro-whatif``), they are scaled
+to the slow and fast corners by the kit's own ratio of a clocked storage
+cell's delay at that corner to its typical delay. The macro's
+clock-to-output, setup and hold are those of a clocked storage array, so
+the kit's DFFHQNx1 flop stands for them at two thresholds, RVT like the
+cells around the macro and the kit's SRAM threshold. Each delay is the mean
+of the rising and falling CLK to QN arcs in the kit's SEQ libraries at a
+40 ps clock slew and a 2.88 fF load, which is about one gate input and a
+few micrometres of wire at a macro output. The corners are slow (SS,
+0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
+
+===============================  =====  =======  =====  ==========  ==========
+Cell                             Slow   Typical  Fast   Slow ratio  Fast ratio
+                                 (ps)   (ps)     (ps)
+===============================  =====  =======  =====  ==========  ==========
+DFFHQNx1_ASAP7_75t_R             102.0  69.8     50.1   1.460       0.717
+DFFHQNx1_ASAP7_75t_SRAM          138.9  91.4     63.9   1.520       0.699
+Clock chain of D (section 8.2)   140    103      81     1.359       0.786
+===============================  =====  =======  =====  ==========  ==========
+
+The ratio of each corner is the wider of the two flops, 1.520 at the slow
+corner and 0.699 at the fast corner. Between 10 and 80 ps of clock slew and
+0.72 and 5.76 fF of load the flops' ratios stay within 1.43 to 1.60 and
+0.68 to 0.73. The flops spread more across corners than the buffer chain of
+D does. Their own setup and hold lie between -9 and 21 ps at the typical
+corner, too small to give a stable ratio, so the macro's setup and hold
+take the clock-to-output ratio as well.
+
+Each what-if view multiplies every timing table of the kit's typical view
+(clock-to-output, output transition, setup and hold) by the ratio of its
+corner, and then adds D as the sign-off views of ``make macro-libs`` do.
+The what-if views carry corner data, so the analysis gives the macro's
+arcs the 5% derate of the kit's cells in place of the 10% that the mode
+constraints set for a typical-only view. Setup and hold take no derate, as
+for the kit's flops. The kit view's 218 ps clock-to-output and 50 ps setup
+and hold then give the figures below (ps).
+
+=====================================  ==============  ==============
+Figure                                 Slow            Fast
+=====================================  ==============  ==============
+Clock-to-output, what-if view          471.4           233.4
+Clock-to-output, sign-off view         358.0           299.0
+Timed clock-to-output, what-if         494.9 (late)    221.7 (early)
+Timed clock-to-output, sign-off        393.8 (late)    269.1 (early)
+Setup, what-if and sign-off views      -64.0 and -90   -46.1 and -31
+Hold, what-if and sign-off views       216.0 and 190   116.0 and 131
+=====================================  ==============  ==============
+
+The what-if thus times the read data 101.1 ps later than sign-off at the
+slow corner and 47.4 ps earlier at the fast corner, and the write setup
+26 ps longer at the slow corner. It is an analysis of the exposure and not
+a sign-off, since the ratio is the kit flop's and not the memory's own.
+Run whatif_closure9 gives its figures on the closure9 layout.
+
 9 Timing budgets
 ================
 

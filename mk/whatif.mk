@@ -70,6 +70,9 @@ $(WHATIF_WORK)/whatif_%.paths: scripts/macro_whatif.tcl $(WHATIF_WORK)/flow.txt 
 	$(WHATIF_TOOL) scripts/macro_whatif.tcl > $(WHATIF_WORK)/whatif_$*.log 2>&1
 	grep -E '^(launched|captured|[0-9]+ (macros|drivers))' $(WHATIF_WORK)/whatif_$*.log | sed 's/^/whatif $* /'
 
+# Kept for the report and the fault tests, though make builds them on the way
+.SECONDARY: $(WHATIF_SESSIONS:%=$(WHATIF_WORK)/whatif_%.paths)
+
 $(WHATIF_WORK)/signoff_%.paths: $(WHATIF_WORK)/whatif_%.paths $(MACRO_VIEWS)
 	WHATIF_LIBS="$(call whatif_list,$(whatif_cells_$(call whatif_corner,$*))) $(MACRO_DIR)/$(WHATIF_MACRO)_$(call whatif_corner,$*).lib" \
 	WHATIF_VIEW=signoff WHATIF_SAME=$< \
@@ -87,3 +90,11 @@ $(WHATIF_REPORT): $(WHATIF_SESSIONS:%=$(WHATIF_WORK)/signoff_%.paths) scripts/ma
 	  --corners $(WHATIF_CORNERS) --delays $(foreach corner,$(WHATIF_CORNERS),$(corner)=$(macro_delay_$(corner))) \
 	  --ratio $(WHATIF_DIR)/ratio.txt --kit-view $(MACRO_KIT_VIEW) --odb $(WHATIF_ODB) --spef $(WHATIF_SPEF) \
 	  --output $@
+
+# ------------------------------------------------------------------------------
+# Fault tests
+# ------------------------------------------------------------------------------
+
+# Bad inputs next to the reports of a good run of make macro-whatif
+macro-whatif-faults:
+	bash tests/whatif/run.sh
