@@ -37,13 +37,13 @@ PATH_COUNT = 20
 # ------------------------------------------------------------------------------
 
 
-def read_liberty(path):
+def read_text(path, what):
     opener = gzip.open if path.endswith(".gz") else open
     try:
         with opener(path, "rt") as stream:
-            return without_comments(stream.read())
+            return stream.read()
     except OSError as error:
-        raise LibertyError(f"cannot read {path}: {error}")
+        raise LibertyError(f"cannot read {what}: {error}")
 
 
 def named_group(text, kind, name, start, end):
@@ -91,9 +91,10 @@ def look_up(indexes, rows, first, second):
 
 def clock_to_output(kit_dir, pattern, cell, corner):
     """Mean of the rising and falling clock-to-output in ps."""
-    text = read_liberty(os.path.join(kit_dir, pattern.format(code=KIT_CORNERS[corner])))
+    name = pattern.format(code=KIT_CORNERS[corner])
+    text = without_comments(read_text(os.path.join(kit_dir, name), name))
     if not re.search(r"\btime_unit\s*:\s*\"1ps\"", text):
-        raise LibertyError(f"{pattern.format(code=KIT_CORNERS[corner])} is not in ps")
+        raise LibertyError(f"{name} is not in ps")
     delays = [look_up(*arc_table(text, cell, "QN", "CLK", "rising_edge", table), CLOCK_SLEW_PS, OUTPUT_LOAD_FF)
               for table in ("cell_rise", "cell_fall")]
     return sum(delays) / len(delays)
@@ -196,11 +197,7 @@ def write_view(args):
     ratio = read_ratio(args.ratio, args.corner)
     if not args.delay_ps > 0:
         raise LibertyError(f"the macro clock delay must be positive, not {args.delay_ps:g} ps")
-    try:
-        with open(args.kit_view) as stream:
-            kit = stream.read()
-    except OSError as error:
-        raise LibertyError(f"cannot read the kit view: {error}")
+    kit = read_text(args.kit_view, "the kit view")
 
     view, counts = scaled(kit, ratio)
     view, arcs, _ = macro_lib.macro_view(view, args.delay_ps)
@@ -270,11 +267,7 @@ def instance(pin):
 
 def kit_ranges(kit_view):
     """Range of the kit's typical clock-to-output, setup and hold (ps)."""
-    try:
-        with open(kit_view) as stream:
-            text = stream.read()
-    except OSError as error:
-        raise ReportError(f"cannot read the kit view: {error}")
+    text = read_text(kit_view, "the kit view")
     scale = macro_lib.time_unit_ns(text) * 1e3
     values = {}
     for _, _, kind, _, rows in macro_lib.tables(text, macro_lib.clock_pins(without_comments(text))):
