@@ -231,7 +231,7 @@ def write_atomic(path, text):
 
 # The macro's derates of each view, early and late
 DERATES = {"whatif": (0.95, 1.05), "signoff": (0.90, 1.10)}
-LINE = re.compile(r"^(worst|same|macro (\S+)) (launched|captured) (setup|hold) (\d+) (-?[\d.]+) (\S+) (\S+) "
+LINE = re.compile(r"^(worst|same|loop|other|macro (\S+)) (launched|captured) (setup|hold) (\d+) (-?[\d.]+) (\S+) (\S+) "
                   r"(-?[\d.]+) (-?[\d.]+)$")
 
 
@@ -241,7 +241,7 @@ class ReportError(Exception):
 
 def read_paths(path):
     """The worst, same and macro records of one session."""
-    records = {"worst": [], "same": [], "macro": []}
+    records = {"worst": [], "same": [], "loop": [], "other": [], "macro": []}
     try:
         with open(path) as stream:
             lines = stream.read().splitlines()
@@ -289,7 +289,7 @@ def expected(kit, view, ratio, delay, record):
 
 
 def check_session(path, records, view, kit, ratio, delay, macros):
-    for kind in ("worst", "macro", "same"):
+    for kind in records:
         for record in records[kind]:
             low, high = expected(kit, view, ratio, delay, record)
             if not low - 0.05 <= record["figure"] <= high + 0.05:
@@ -315,6 +315,19 @@ def allowed(record):
     if record["set"] == "launched" and record["check"] == "hold":
         return record["figure"] - record["slack"]
     return record["figure"] + record["slack"]
+
+
+def loop_figure(record, view, kit, ratio, delay, check=None):
+    """Clock-to-output plus setup, or less hold, of a slice loop as timed: the record's own figure and the view's
+    value of the other arc, or both the view's where no record is given."""
+    check = record["check"] if record else check
+    launched = sum(expected(kit, view, ratio, delay, {"set": "launched", "check": check})) / 2
+    captured = sum(expected(kit, view, ratio, delay, {"set": "captured", "check": check})) / 2
+    if record and record["set"] == "launched":
+        launched = record["figure"]
+    elif record:
+        captured = record["figure"]
+    return launched + captured if check == "setup" else launched - captured
 
 
 def memory_figure(record, corner):
@@ -448,28 +461,39 @@ def write_report(args):
                             "Clock move (ps)"], rows)
 
     lines += title("Figures the block allows at the macro pins", "-")
-    lines += ["The macro figure at which the tightest path of each set reaches zero slack, D included, over the "
-              "listed paths and each macro's worst path. Clock-to-output is given as timed with the 5% derate and "
-              "as the memory's own view must show it. The clock column is the latency at the macro clock pins.", ""]
+    lines += ["Each figure is the value at which the tightest path reaches zero slack, D included, taken with the "
+              "what-if view's other arcs. Clock-to-output is given as timed, with the 5% derate, so a memory "
+              "view's own value is multiplied by 1.05 (setup) or 0.95 (hold) before it is compared. A slice loop "
+              "is launched and captured by the same macro, so its clock-to-output and its setup or hold share one "
+              "figure. The other paths run between a macro and the logic around it. Each comes from the first "
+              "path of its kind among the worst 200 of the set.", ""]
     rows = []
     for (mode, corner), session in sessions.items():
-        early, late = DERATES["whatif"]
-        for set_name in SETS:
-            for check in CHECKS:
-                found = listed(session["whatif"], "worst", set_name, check) + \
-                        listed(session["whatif"], "macro", set_name, check)
-                clocks = [record["clock"] for record in listed(session["whatif"], "macro", set_name, check)]
-                if set_name == "launched" and check == "setup":
-                    limit = min(allowed(record) for record in found)
-                    figure = f"clock-to-output at most {limit:.1f} ({limit / late:.1f} before derate)"
-                elif set_name == "launched":
-                    limit = max(allowed(record) for record in found)
-                    figure = f"clock-to-output at least {limit:.1f} ({limit / early:.1f} before derate)"
-                else:
-                    limit = min(allowed(record) for record in found)
-                    figure = f"{check} at most {limit:.1f}"
-                rows.append([mode, corner, set_name, check, figure, f"{min(clocks):.1f} to {max(clocks):.1f}"])
-    lines += table(["Mode", "Corner", "Paths", "Check", "Macro figure (ps)", "Clock (ps)"], rows)
+        for label, check, bound in (("Read data, clock-to-output", "setup", "at most"),
+                                    ("Read data, clock-to-output", "hold", "at least"),
+                                    ("Inputs, setup", "setup", "at most"), ("Inputs, hold", "hold", "at most"),
+                                    ("Slice loop, clock-to-output plus setup", "setup", "at most"),
+                                    ("Slice loop, clock-to-output less hold", "hold", "at least")):
+            if label.startswith("Slice"):
+                found = [(record, loop_figure(record, "whatif", kit, session["ratio"], session["delay"]))
+                         for record in listed(session["whatif"], "loop", "launched", check)
+                         + listed(session["whatif"], "loop", "captured", check)]
+                views = [loop_figure(None, view, kit, session["ratio"] if view == "whatif" else 1.0,
+                                     session["delay"], check) for view in ("whatif", "signoff")]
+            else:
+                set_name = "launched" if label.startswith("Read") else "captured"
+                found = [(record, record["figure"]) for record in listed(session["whatif"], "other", set_name, check)]
+                probe = {"set": set_name, "check": check}
+                views = [sum(expected(kit, view, session["ratio"] if view == "whatif" else 1.0, session["delay"],
+                                      probe)) / 2 for view in ("whatif", "signoff")]
+            if not found:
+                rows.append([mode, corner, label, check, "no path in the worst 200", "", ""])
+                continue
+            sign = -1 if (label.startswith("Read") or label.startswith("Slice")) and check == "hold" else 1
+            limits = [figure + sign * record["slack"] for record, figure in found]
+            limit = min(limits) if sign > 0 else max(limits)
+            rows.append([mode, corner, label, check, f"{bound} {limit:.1f}", f"{views[0]:.1f}", f"{views[1]:.1f}"])
+    lines += table(["Mode", "Corner", "Figure", "Check", "Allowed (ps)", "What-if (ps)", "Sign-off (ps)"], rows)
 
     lines += title("Listed paths", "-")
     for (mode, corner), session in sessions.items():

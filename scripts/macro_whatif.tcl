@@ -130,23 +130,36 @@ proc path_line {record} {
   return [format "%s %s %d %.2f %s %s %.2f %.2f" $set $check $rank $slack $start $end $macro $clock]
 }
 
+# The worst 20 of each set, and among the worst 200 the first slice loop,
+# launched and captured by the same macro, and the first other path
+proc macro_of {pin} { file dirname $pin }
+
 set stream [open $::env(WHATIF_PATHS).partial w]
 foreach set {launched captured} {
   foreach check {setup hold} {
     set side [expr {$check eq "setup" ? "max" : "min"}]
     if {$set eq "launched"} {
-      set paths [find_timing_paths -from $clock_pins -path_delay $side -group_path_count 20 \
+      set paths [find_timing_paths -from $clock_pins -path_delay $side -group_path_count 200 \
                    -endpoint_path_count 1 -sort_by_slack]
     } else {
-      set paths [find_timing_paths -to $input_pins -path_delay $side -group_path_count 20 \
+      set paths [find_timing_paths -to $input_pins -path_delay $side -group_path_count 200 \
                    -endpoint_path_count 1 -sort_by_slack]
     }
     set records {}
-    foreach path [lrange $paths 0 19] {
+    foreach path $paths {
       lappend records [path_record $set $check [expr {[llength $records] + 1}] $path]
     }
-    foreach record $records {
+    foreach record [lrange $records 0 19] {
       puts $stream "worst [path_line $record]"
+    }
+    foreach kind {loop other} {
+      foreach record $records {
+        set loop [expr {[macro_of [lindex $record 4]] eq [macro_of [lindex $record 5]]}]
+        if {$loop == ($kind eq "loop")} {
+          puts $stream "$kind [path_line $record]"
+          break
+        }
+      }
     }
     puts "$set $check: [llength $records] paths, worst [format %.2f [lindex $records 0 3]] ps"
   }
