@@ -395,3 +395,61 @@ fast_clock_ps      as above, fast corner
 
 The macro clock delay D is derived in Timberline-CSA Floorplan, Power and
 Clocking, section 8.2.
+
+11 Exposure to the memory's corners
+===================================
+
+The block is signed off with the register file's typical view, the macro
+clock delay D of each corner and a 10% derate on the macro's arcs. How the
+memory really behaves at the slow and fast corners is therefore not
+covered by sign-off. The memory's own corner views must be checked
+against the figures below, which the block allows at the macro pins of the
+final layout (run whatif_closure9, on the layout of commit 918576f) in the
+functional mode. The shift mode allows the same hold figures and several
+nanoseconds more for setup.
+
+Each figure counts from the macro's own clock pin, ``rclk`` for
+``rdata_out``, ``raddr_in`` and ``ren_in`` and ``wclk`` for the write
+inputs, with the memory's internal clock delay inside, as the memory's
+own view gives it. The latency at each macro clock pin is listed in the
+clock arrival table of section 10. Clock-to-output is given as timed. A
+view with corner data takes the 5% derate of the kit's cells, so its own
+clock-to-output is multiplied by 1.05 at the slow corner and by 0.95 at the
+fast corner before it is compared. On a path from one macro's read data to
+the write inputs of the same or another macro, as in the slice loop, the
+clock-to-output and the setup or hold share one figure. The read data and
+input rows hold for paths between a macro and the flops or ports around
+it.
+
+========  ==========================================  ==============  =============  =============
+Corner    Figure (ps)                                 Block allows    Sign-off view  What-if view
+========  ==========================================  ==============  =============  =============
+slow      Read data clock-to-output, setup            at most 425.8   393.8          494.9
+slow      Read data clock-to-output, hold             at least 133.9  322.2          447.8
+slow      Input setup                                 at most -52.3   -90.0          -64.0
+slow      Input hold                                  at most 270.0   190.0          216.0
+slow      Macro to macro, clock-to-output plus setup  at most 333.1   303.8          430.9
+slow      Macro to macro, clock-to-output less hold   at least -78.6  132.2          231.8
+fast      Read data clock-to-output, setup            at most 701.8   328.9          245.1
+fast      Read data clock-to-output, hold             at least 94.7   269.1          221.7
+fast      Input setup                                 at most 408.9   -31.0          -46.1
+fast      Input hold                                  at most 140.1   131.0          115.9
+fast      Macro to macro, clock-to-output plus setup  at most 633.0   297.9          199.0
+fast      Macro to macro, clock-to-output less hold   at least -40.0  138.1          105.8
+========  ==========================================  ==============  =============  =============
+
+The sign-off view meets every row. The what-if view scales the typical
+arcs by the corner ratio of the kit's flop (Timberline-CSA Floorplan,
+Power and Clocking, section 8.3). At the slow corner it misses the read
+data clock-to-output by 69.1 ps and the macro-to-macro figure by 97.8 ps,
+and meets the input setup by 11.7 ps. It meets every row at the fast
+corner. A memory that slows down at the slow corner as the kit's flops do
+would thus put paths of 15 of the 16 macros below zero, all of them from a
+macro's read data to the write inputs of the same macro (14 macros) or of
+another macro of its slice. No move of a macro's clock recovers a path
+that starts and ends at that macro. Such a memory needs a slow view within
+the figures above, or slice loops shorter by up to 97.8 ps.
+
+``make macro-whatif`` repeats the analysis on the current layout and
+writes these figures, with the worst 20 paths of each kind, to
+``build/whatif/macro_whatif.rst``.

@@ -318,7 +318,7 @@ def allowed(record):
 
 
 def loop_figure(record, view, kit, ratio, delay, check=None):
-    """Clock-to-output plus setup, or less hold, of a slice loop as timed: the record's own figure and the view's
+    """Clock-to-output plus setup, or less hold, of a path between macro pins as timed: the record's own figure and the view's
     value of the other arc, or both the view's where no record is given."""
     check = record["check"] if record else check
     launched = sum(expected(kit, view, ratio, delay, {"set": "launched", "check": check})) / 2
@@ -463,18 +463,18 @@ def write_report(args):
     lines += title("Figures the block allows at the macro pins", "-")
     lines += ["Each figure is the value at which the tightest path reaches zero slack, D included, taken with the "
               "what-if view's other arcs. Clock-to-output is given as timed, with the 5% derate, so a memory "
-              "view's own value is multiplied by 1.05 (setup) or 0.95 (hold) before it is compared. A slice loop "
-              "is launched and captured by the same macro, so its clock-to-output and its setup or hold share one "
-              "figure. The other paths run between a macro and the logic around it. Each comes from the first "
-              "path of its kind among the worst 200 of the set.", ""]
+              "view's own value is multiplied by 1.05 (setup) or 0.95 (hold) before it is compared. On a path "
+              "from one macro pin to another, as the slice loop, the clock-to-output and the setup or hold share "
+              "one figure. The other rows hold for paths between a macro and the flops or ports around it. Each "
+              "comes from the first path of its kind among the worst 200 of the set.", ""]
     rows = []
     for (mode, corner), session in sessions.items():
         for label, check, bound in (("Read data, clock-to-output", "setup", "at most"),
                                     ("Read data, clock-to-output", "hold", "at least"),
                                     ("Inputs, setup", "setup", "at most"), ("Inputs, hold", "hold", "at most"),
-                                    ("Slice loop, clock-to-output plus setup", "setup", "at most"),
-                                    ("Slice loop, clock-to-output less hold", "hold", "at least")):
-            if label.startswith("Slice"):
+                                    ("Macro to macro, clock-to-output plus setup", "setup", "at most"),
+                                    ("Macro to macro, clock-to-output less hold", "hold", "at least")):
+            if label.startswith("Macro"):
                 found = [(record, loop_figure(record, "whatif", kit, session["ratio"], session["delay"]))
                          for record in listed(session["whatif"], "loop", "launched", check)
                          + listed(session["whatif"], "loop", "captured", check)]
@@ -489,7 +489,7 @@ def write_report(args):
             if not found:
                 rows.append([mode, corner, label, check, "no path in the worst 200", "", ""])
                 continue
-            sign = -1 if (label.startswith("Read") or label.startswith("Slice")) and check == "hold" else 1
+            sign = -1 if label.startswith(("Read", "Macro")) and check == "hold" else 1
             limits = [figure + sign * record["slack"] for record, figure in found]
             limit = min(limits) if sign > 0 else max(limits)
             rows.append([mode, corner, label, check, f"{bound} {limit:.1f}", f"{views[0]:.1f}", f"{views[1]:.1f}"])

@@ -130,38 +130,47 @@ proc path_line {record} {
   return [format "%s %s %d %.2f %s %s %.2f %.2f" $set $check $rank $slack $start $end $macro $clock]
 }
 
-# The worst 20 of each set, and among the worst 200 the first slice loop,
-# launched and captured by the same macro, and the first other path
-proc macro_of {pin} { file dirname $pin }
+# Flop and port ends of the paths between a macro and other logic
+set macro_pins {}
+foreach pin [concat $clock_pins $input_pins] { dict set macro_pins [get_full_name $pin] 1 }
+set logic_starts [all_inputs]
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $macro_pins [get_full_name $pin]]} { lappend logic_starts $pin }
+}
+set logic_ends [all_outputs]
+foreach pin [all_registers -data_pins] {
+  if {![dict exists $macro_pins [get_full_name $pin]]} { lappend logic_ends $pin }
+}
 
+# The worst 20 of each set, the worst path between two macro pins, where the
+# clock-to-output meets the setup or hold, and the worst path between a macro
+# and other logic
 set stream [open $::env(WHATIF_PATHS).partial w]
 foreach set {launched captured} {
   foreach check {setup hold} {
     set side [expr {$check eq "setup" ? "max" : "min"}]
     if {$set eq "launched"} {
-      set paths [find_timing_paths -from $clock_pins -path_delay $side -group_path_count 200 \
-                   -endpoint_path_count 1 -sort_by_slack]
+      set ends [list -from $clock_pins]
+      set other [list -from $clock_pins -to $logic_ends]
     } else {
-      set paths [find_timing_paths -to $input_pins -path_delay $side -group_path_count 200 \
-                   -endpoint_path_count 1 -sort_by_slack]
+      set ends [list -to $input_pins]
+      set other [list -from $logic_starts -to $input_pins]
     }
+    set paths [find_timing_paths {*}$ends -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
     set records {}
-    foreach path $paths {
+    foreach path [lrange $paths 0 19] {
       lappend records [path_record $set $check [expr {[llength $records] + 1}] $path]
     }
-    foreach record [lrange $records 0 19] {
+    foreach record $records {
       puts $stream "worst [path_line $record]"
     }
-    foreach kind {loop other} {
-      foreach record $records {
-        set loop [expr {[macro_of [lindex $record 4]] eq [macro_of [lindex $record 5]]}]
-        if {$loop == ($kind eq "loop")} {
-          puts $stream "$kind [path_line $record]"
-          break
-        }
-      }
-    }
     puts "$set $check: [llength $records] paths, worst [format %.2f [lindex $records 0 3]] ps"
+
+    foreach kind {loop other} query [list [list -from $clock_pins -to $input_pins] $other] {
+      set path [lindex [find_timing_paths {*}$query -path_delay $side -sort_by_slack] 0]
+      if {$path eq ""} { error "no $set $check path of kind $kind" }
+      puts $stream "$kind [path_line [path_record $set $check 1 $path]]"
+    }
   }
 }
 
