@@ -400,7 +400,6 @@ def write_report(args):
                     raise ReportError(f"signoff_{mode}_{corner}.paths does not time {record['start']} to {record['end']}")
             sessions[(mode, corner)] = {"whatif": whatif, "signoff": signoff, "same": same, "ratio": ratio,
                                         "delay": delay}
-    whatifs = {key: session["whatif"] for key, session in sessions.items()}
 
     lines = title("Macro what-if timing", "=")
     lines += [f"Written by {SCRIPT} from the sessions in {args.dir}. An analysis, not a sign-off.", "",
@@ -427,8 +426,8 @@ def write_report(args):
 
     lines += title("Worst slack", "-")
     lines += ["Slack in ps. The sign-off column times the what-if's worst path with the views of make macro-libs "
-              "and the 10% derate, the last but two its own worst path of the set. Below zero counts the listed "
-              "paths and the macros whose worst path is negative.", ""]
+              "and the 10% derate. Sign-off worst is that session's own worst path of the set. Below zero counts "
+              "the listed paths and the macros whose worst path is negative.", ""]
     lines += table(["Mode", "Corner", "Paths", "Check", "What-if", "Same path, sign-off", "Sign-off worst",
                     "Paths below zero", "Macros below zero"], summary)
 
@@ -466,7 +465,7 @@ def write_report(args):
               "view's own value is multiplied by 1.05 (setup) or 0.95 (hold) before it is compared. On a path "
               "from one macro pin to another, as the slice loop, the clock-to-output and the setup or hold share "
               "one figure. The other rows hold for paths between a macro and the flops or ports around it. Each "
-              "comes from the first path of its kind among the worst 200 of the set.", ""]
+              "comes from the worst path of its kind.", ""]
     rows = []
     for (mode, corner), session in sessions.items():
         for label, check, bound in (("Read data, clock-to-output", "setup", "at most"),
@@ -487,8 +486,7 @@ def write_report(args):
                 views = [sum(expected(kit, view, session["ratio"] if view == "whatif" else 1.0, session["delay"],
                                       probe)) / 2 for view in ("whatif", "signoff")]
             if not found:
-                rows.append([mode, corner, label, check, "no path in the worst 200", "", ""])
-                continue
+                raise ReportError(f"whatif_{mode}_{corner}.paths has no path for '{label}, {check}'")
             sign = -1 if label.startswith(("Read", "Macro")) and check == "hold" else 1
             limits = [figure + sign * record["slack"] for record, figure in found]
             limit = min(limits) if sign > 0 else max(limits)
