@@ -18,7 +18,10 @@ thread each: the what-if views and the sign-off views of ``make
 macro-libs`` in the functional and shift modes at the slow and fast
 corners. The whole target took 3 min 13 s. Each session took 60 to 81 s
 with a peak of 1.27 GB. The fault tests (``make macro-whatif-faults``)
-then ran in 32 s, and all fourteen bad inputs failed as they must.
+then ran in 32 s, and all fourteen bad inputs failed as they must. A
+repeat of both targets after the report's last wording change (commit
+2d60e1d) took 3 min 29 s and 29 s and listed the same paths with the
+same slack.
 
 The ratio step read the kit's flops as below, so the what-if views scale
 the typical arcs by 1.520 at the slow corner and 0.699 at the fast corner
