@@ -34,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan ci-place place place-image route-image cts route eco final gds flow-clean FORCE
 
-all: place place-image gds route-image handoff
+all: place place-image gds route-image
 
 # ------------------------------------------------------------------------------
 # Stage stamps

@@ -437,3 +437,108 @@ B4     ``weight_hold_checks`` requires ``wt_ctx`` and ``wt_data`` to hold
        while ``wt_valid`` is low, which the interface does not ask for. A
        design that meets the interface could fail it.
 =====  ====================================================================
+
+4 Findings on release 1.0
+=========================
+
+Release 1.0 (closure7) was read again as a chip team would before taking
+the block into the chip. Each finding below was shown with a failing case
+on that release or its documents, and is covered in release 1.1
+(closure10, runs/closure10.rst). They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``write_timing_model`` leaves the derates out of its setup and hold
+       arcs, so the slow hand-off Liberty read 43.9 ps more input setup
+       slack at ``ahb_haddr[3]`` than the flat netlist. A chip path that
+       misses flat by 40 ps would pass against the model.
+     - High
+     - ``write_timing_model`` writes a raw view without the ``scan_en``
+       case, which is timed in a top in both modes; each pin's largest
+       positive gap against the flat netlist is added to its tables, in a
+       late view for setup and an early view for hold. The view check
+       fails on any port more than 1 ps optimistic in either mode.
+     - make handoff on closure10, make handoff-tests (the raw view fails the check)
+   * - V2
+     - No constraint set a clock-path slew limit, so at SS and FF a clock
+       pin was held only to the 320 ps data limit. A leaf such as
+       ``clknet_leaf_17_clk_core_regs``, which read 78.5 ps on the global
+       route, would have passed every check had it slowed after the
+       detailed route. The own ``clock_slew`` printed PASS with no figure.
+     - Medium
+     - ``set_max_transition -clock_path 75`` on both clocks in both modes
+       and in the flow constraints, derived in the floorplan document,
+       section 8.1. ``clock_slew`` reads every clock-tree pin at each
+       corner and mode and fails on a pin over the limit, an unread pin
+       or a mode without a limit.
+     - own clock_slew and the sign-off's electrical check on closure10, own fault tests
+   * - V3
+     - With the macro views missing, the hand-off fell back to the kit's
+       view without D, and its constraints, Liberty and read-back all
+       agreed without D. Without a sign-off report the read-back was
+       compared with nothing and passed.
+     - Medium
+     - ``make handoff`` depends on ``make macro-libs`` and checks D in each
+       view, with no fallback. A read-back without a sign-off report fails.
+     - make handoff-tests (kit views, no views, no report)
+   * - V4
+     - The slow and fast macro views are the kit's typical arcs plus D
+       with a 10% derate, while D itself scales with the corner. Scaled
+       alike, the macro's read data would arrive tens of ps later at SS
+       against a worst setup slack of +12.8 ps, and earlier at FF against
+       a worst hold slack of +9.1 ps. The README gave the macro paths'
+       figures without saying that they rest on a typical-only view.
+     - Medium
+     - A what-if timing (``make macro-whatif``) with the macro's arcs
+       scaled to each corner by the kit's own ratio (floorplan document,
+       section 8.3) and 5% OCV on them. The exposure is stated in the
+       integration notes and the README marks the figures that rest on
+       the typical-only view as estimates.
+     - make macro-whatif on closure10 (runs/whatif_closure10.rst), integration notes
+   * - V5
+     - The own clock scripts wrote a clock sink of neither kind as
+       ``other``, and the skew and insertion figures skipped it.
+     - Low
+     - Such a sink stops every clock check with its name.
+     - own fault tests (``make own-checks-tests``)
+   * - V6
+     - The clock arrival table listed the eight flops nearest each macro
+       by placement, not those that exchange data with it.
+     - Low
+     - For each macro clock pin the table gives the flops that launch
+       into it and capture from it, found in the timing graph, with their
+       offset against the pin's arrival with D.
+     - clock arrival table of closure10
+   * - V7
+     - The floorplan document still said that sign-off reads the macro
+       view without D. The README gave no skew for ``clk_fabric``, did not
+       explain the macros' 26.1 mW against 16 x 1.5 mW, and did not say
+       that the utilization of 54.0% at the floorplan is above the 53%
+       start because of the outline fixed at the first freeze.
+     - Low
+     - Floorplan document, section 9.1, and the README corrected.
+     - README, floorplan document
+   * - V8
+     - A repeat of the release run from a clean clone on another machine
+       gave the same verdict but setup +14.0 ps and hold +10.3 ps against
+       +12.8 and +9.1 ps, and the README did not say that the routed
+       figures do not repeat exactly.
+     - Low
+     - The stages of one commit were built twice at 12 threads and their
+       databases compared. The spread is stated in the README beside the
+       targets, and the margins are judged against it.
+     - closure9 against its repeats (runs/repeat9.rst)
+
+The route-stage balance trim of the insertion delay was not brought into
+release 1.1. Its branch never landed, and its one clean build was stopped
+in the detailed route, so release 1.1 would have been its first complete
+build. The margin that it was meant to widen is judged against the
+spread between builds in runs/repeat9.rst.

@@ -254,22 +254,48 @@ The tree is built in the following steps:
    that the builder hung on a net that also feeds tree buffers or clock
    gates get a leaf buffer of their own, so that the balance below never
    delays a whole branch for them (closure2, runs/cts6.rst).
-5. Every leaf net earlier than 40 ps below the latest register gets BUFx12
+5. An upper tree net whose tree cells see an edge slower than 75 ps at the
+   slow corner has its cells grouped by 50 um tile, and every group but the
+   one nearest the driver gets a BUFx12 at its centre. The builder drove
+   each half of the register tree from one buffer over up to 120 um of
+   wire, and on closure9 the far leaf buffers saw 164 ps after routing.
+   Only the far groups take the new stage, so the latest register stays
+   where it was.
+6. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.
-6. The macros get a trunk of their own: a BUFx24 on the port net beside the
+7. The macros get a trunk of their own: a BUFx24 on the port net beside the
    root buffer, one buffer for each bank column at the core's middle
    height and one at each macro's clock pins. Each macro is then delayed in
    steps of one buffer up to the register mean less D.
-7. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
+8. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
    BUFx2 that the specification assumes at the chip, which made the whole
    tree 42 ps earlier on closure2's placement.
-8. Before global routing the root nets get a rule of double spacing at the
+9. Before global routing the root nets get a rule of double spacing at the
    default width.
 
 The balance uses the slow corner and the placement wire estimate with the
 clock wires on M5. The deck allows no wire width of an even multiple of the
 minimum on M4 to M7 and no bend, so the root rule widens no wire.
+
+Every clock pin, tree buffer, clock gate and macro clock pin is held to a
+clock-path slew of 75 ps at every corner, set with ``set_max_transition
+-clock_path`` in the constraints of both modes and of the flow. The tree
+is built to 55 ps at the registers at the slow corner (step 4), and the
+route stage splits any leaf that the global route reads over 55 ps. The
+limit adds 20 ps to that target for the detailed route, the same margin
+that the route stage keeps for data slew. The kit's buffers are 1.36 times
+slower at the slow corner than at the typical one (section 8.2), so 75 ps
+at the slow corner is about 55 ps at the typical corner, inside the 60 ps
+to which the sign-off holds clock pins there.
+
+The upper tree nets are split at the limit itself on the placement
+estimate (step 5). Split at 55 ps, the trial on closure9's placement also
+split two nets above the clock gates, which read 64 and 74 ps, and the
+latest register moved from 341.7 to 353.4 ps. Those nets routed under
+75 ps on closure9. The own clock slew check holds every tree pin of the
+final layout to the limit.
+
 The clock tree must meet the following limits at the slow and fast corners.
 
 ==========================================  ==========  ==============================
@@ -410,10 +436,11 @@ macro setup by a flop setup of about 40 ps but add about 12 ps of clock
 derate on the unshared branches (estimate), so their budget is about the
 same.
 
-Sign-off timing reads the kit Liberty, which has no D. On macro-to-flop
-paths it therefore shows D more setup slack than the silicon has, and on
-flop-to-macro paths D more hold slack. Until a timing run with D in the
-macro arcs exists, such a path counts as met only with at least D of slack.
+Sign-off timing, the flow and the hand-off read the macro views of each
+corner with D added to the macro's clock-to-output and constraint arcs
+(section 8.2). The arcs themselves stay the kit's typical ones with the 10%
+derate, so the macro paths rest on a typical-only model. Their exposure to
+the macro's own corner behaviour is estimated in section 8.3.
 
 9.2 Ports
 ---------

@@ -9,13 +9,13 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
 # Sign-off report that the constraints' read-back is compared with. The
-# read-back fails without it, so make all fails here until the sign-off has
-# judged the same layout.
+# read-back fails without it, so the hand-off follows the sign-off in make
+# signoff and is not part of make all.
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/csa/report.json
 
 # The final results are named by absolute path, which no rule of the flow
-# matches, so that the hand-off never rebuilds the layout. make all runs the
-# flow ahead of it.
+# matches, so that the hand-off never rebuilds the layout. make signoff runs
+# the flow ahead of it.
 HANDOFF_FINAL := $(abspath $(RESULTS_DIR))/6_final
 
 # Register-file views with the macro clock delay D, for every step, as the
@@ -54,8 +54,8 @@ HANDOFF_VIEW_TOLERANCE ?= 1.0
 
 .PHONY: handoff handoff-views handoff-tests
 
-# Every view is built afresh, so that none stays from another layout. Under
-# make all the views wait for the layout. Called alone, the hand-off reads
+# Every view is built afresh, so that none stays from another layout. Beside
+# other goals the views wait for the layout. Called alone, the hand-off reads
 # what the flow has finished and never starts the flow.
 handoff: macro-libs | $(if $(filter-out handoff,$(or $(MAKECMDGOALS),all)),$(RESULTS_DIR)/6_final.gds)
 	rm -rf $(HANDOFF_DIR)

@@ -256,6 +256,107 @@ set leaves [leaf_arrivals clk_core]
 utl::info FLW 985 "$lifted upper tree nets gave their registers a leaf buffer, core tree [spread_line $leaves]."
 
 # ------------------------------------------------------------------------------
+# Slow upper tree nets
+# ------------------------------------------------------------------------------
+
+# The builder drives each half of the register tree from one buffer over up to
+# 120 um of wire, and on closure9 the far leaf buffers of both halves saw a
+# 164 ps edge after routing, over the clock-path slew limit. The tree cells of
+# such a net, one that reads over CLOCK_UPPER_SLEW on the placement estimate,
+# are grouped by tile of CLOCK_UPPER_TILE um, and each group gets a buffer at
+# its centre, except the group nearest the driver. That group keeps
+# the net, so that the new stage delays only the far groups, which gain more
+# from the shorter wire and the sharper edge than the stage costs.
+set upper_tile [expr { $::env(CLOCK_UPPER_TILE) * $dbu }]
+
+# Nets below the port through buffers, inverters and clock gates
+set tree_nets {}
+set pending [list [[[$block findBTerm clk_core] getNet] getName]]
+while { $pending != {} } {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]] } {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend pending [[$output getNet] getName]
+      }
+    }
+  }
+}
+
+# The port net is left out, since the buffer at the clock pin takes it below.
+set slow_nets {}
+foreach net [lrange $tree_nets 1 end] {
+  set cells   {}
+  set dummies {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [is_register_clock $iterm] } {
+      continue
+    }
+    if { [string match clkload* [$inst getName]] } {
+      lappend dummies $inst
+      continue
+    }
+    lappend cells $iterm
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slowest [expr { max($slowest, [get_property $pin slew_max]) }]
+  }
+  if { $cells != {} && $slowest > $::env(CLOCK_UPPER_SLEW) } {
+    lappend slow_nets [list [$net getName] $cells $dummies $slowest]
+  }
+}
+
+set tiled_upper {}
+foreach entry $slow_nets {
+  lassign $entry name cells dummies slowest
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  set groups [dict create]
+  foreach iterm $cells {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [list [expr { $x / $upper_tile }] [expr { $y / $upper_tile }]] $iterm
+  }
+  lassign [[[driver_iterm [$block findNet $name]] getInst] getLocation] driver_x driver_y
+  set nearest ""
+  set shortest inf
+  dict for {key members} $groups {
+    lassign [centre $members] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance < $shortest } {
+      set nearest  $key
+      set shortest $distance
+    }
+  }
+  lappend tiled_upper [dict remove $groups $nearest]
+  utl::info FLW 962 [format "Upper tree net %s reads %.1f ps at %d tree cells, %d tiles." \
+    $name $slowest [llength $cells] [dict size $groups]]
+}
+estimate_parasitics -placement
+
+set upper 0
+foreach groups $tiled_upper {
+  dict for {key members} $groups {
+    lassign [centre $members] x y
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+      -load_pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name "clkup_$upper" -net_name "clkup_${upper}_net"
+    incr upper
+  }
+}
+estimate_parasitics -placement
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 961 "[llength $slow_nets] upper tree nets over $::env(CLOCK_UPPER_SLEW) ps, $upper tile buffers added, core tree [spread_line $leaves]."
+
+# ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
 
