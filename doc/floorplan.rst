@@ -255,12 +255,13 @@ The tree is built in the following steps:
    gates get a leaf buffer of their own, so that the balance below never
    delays a whole branch for them (closure2, runs/cts6.rst).
 5. An upper tree net whose tree cells see an edge slower than 75 ps at the
-   slow corner has its cells grouped by 50 um tile, and every group but the
-   one nearest the driver gets a BUFx12 at its centre. The builder drove
-   each half of the register tree from one buffer over up to 120 um of
-   wire, and on closure9 the far leaf buffers saw 164 ps after routing.
-   Only the far groups take the new stage, so the latest register stays
-   where it was.
+   slow corner has its cells grouped by 25 um tile. The group nearest the
+   driver keeps the net if it lies within 40 um, and every other group gets
+   a BUFx12 at its centre, or 40 um from the driver towards it when it lies
+   further. The builder drove each half of the register tree from one
+   buffer over up to 120 um of wire, and on closure9 the far leaf buffers
+   saw 164 ps after routing. Only the far groups take the new stage, so the
+   latest register stays where it was.
 6. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.
@@ -290,11 +291,11 @@ at the slow corner is about 55 ps at the typical corner, inside the 60 ps
 to which the sign-off holds clock pins there.
 
 The upper tree nets are split at the limit itself on the placement
-estimate (step 5). Split at 55 ps, the trial on closure9's placement also
+estimate (step 5). Split at 55 ps, a trial on closure9's placement also
 split two nets above the clock gates, which read 64 and 74 ps, and the
-latest register moved from 341.7 to 353.4 ps. Those nets routed under
-75 ps on closure9. The own clock slew check holds every tree pin of the
-final layout to the limit.
+latest register moved from 341.7 to 353.4 ps. Those nets routed at 66 ps
+at most on closure9, under their estimate. The own clock slew check holds
+every tree pin of the final layout to the limit.
 
 The clock tree must meet the following limits at the slow and fast corners.
 

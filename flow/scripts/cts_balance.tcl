@@ -262,36 +262,42 @@ utl::info FLW 985 "$lifted upper tree nets gave their registers a leaf buffer, c
 # The builder drives each half of the register tree from one buffer over up to
 # 120 um of wire, and on closure9 the far leaf buffers of both halves saw a
 # 164 ps edge after routing, over the clock-path slew limit. The tree cells of
-# such a net, one that reads over CLOCK_UPPER_SLEW on the placement estimate,
-# are grouped by tile of CLOCK_UPPER_TILE um, and each group gets a buffer at
-# its centre, except the group nearest the driver. That group keeps
-# the net, so that the new stage delays only the far groups, which gain more
-# from the shorter wire and the sharper edge than the stage costs.
-set upper_tile [expr { $::env(CLOCK_UPPER_TILE) * $dbu }]
+# a net that reads over CLOCK_UPPER_SLEW on the placement estimate are grouped
+# by tile of CLOCK_UPPER_TILE um. The group nearest the driver keeps the net if
+# it lies within CLOCK_UPPER_REACH um of it. Every other group gets a buffer at
+# its centre, or CLOCK_UPPER_REACH um from the driver towards it when it lies
+# further. Only the far groups take a stage, and they gain more from the
+# shorter wire and the sharper edge than the stage costs.
+set upper_tile  [expr { $::env(CLOCK_UPPER_TILE) * $dbu }]
+set upper_reach [expr { $::env(CLOCK_UPPER_REACH) * $dbu }]
 
-# Nets below the port through buffers, inverters and clock gates
-set tree_nets {}
-set pending [list [[[$block findBTerm clk_core] getNet] getName]]
-while { $pending != {} } {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]] } {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-        lappend pending [[$output getNet] getName]
+# Nets below the port through buffers, inverters and clock gates, without the
+# port net, which the buffer at the clock pin takes below
+proc upper_tree_nets { port } {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [list [[[$block findBTerm $port] getNet] getName]]
+  while { $pending != {} } {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]] } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [[$output getNet] getName]
+        }
       }
     }
   }
+  return [lrange $nets 1 end]
 }
 
-# The port net is left out, since the buffer at the clock pin takes it below.
 set slow_nets {}
-foreach net [lrange $tree_nets 1 end] {
+foreach net [upper_tree_nets clk_core] {
   set cells   {}
   set dummies {}
   set slowest 0.0
@@ -313,7 +319,7 @@ foreach net [lrange $tree_nets 1 end] {
   }
 }
 
-set tiled_upper {}
+set placed {}
 foreach entry $slow_nets {
   lassign $entry name cells dummies slowest
   foreach dummy $dummies {
@@ -335,26 +341,33 @@ foreach entry $slow_nets {
       set shortest $distance
     }
   }
-  lappend tiled_upper [dict remove $groups $nearest]
-  utl::info FLW 962 [format "Upper tree net %s reads %.1f ps at %d tree cells, %d tiles." \
+  if { $shortest <= $upper_reach } {
+    set groups [dict remove $groups $nearest]
+  }
+  dict for {key members} $groups {
+    lassign [centre $members] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    set share [expr { $distance > $upper_reach ? double($upper_reach) / $distance : 1.0 }]
+    lappend placed [list $members [expr { $driver_x + ($x - $driver_x) * $share }] \
+                                  [expr { $driver_y + ($y - $driver_y) * $share }]]
+  }
+  utl::info FLW 962 [format "Upper tree net %s reads %.1f ps at %d tree cells, %d buffers." \
     $name $slowest [llength $cells] [dict size $groups]]
 }
 estimate_parasitics -placement
 
 set upper 0
-foreach groups $tiled_upper {
-  dict for {key members} $groups {
-    lassign [centre $members] x y
-    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
-      -load_pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name "clkup_$upper" -net_name "clkup_${upper}_net"
-    incr upper
-  }
+foreach entry $placed {
+  lassign $entry members x y
+  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+    -load_pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name "clkup_$upper" -net_name "clkup_${upper}_net"
+  incr upper
 }
 estimate_parasitics -placement
 set leaves [leaf_arrivals clk_core]
-utl::info FLW 961 "[llength $slow_nets] upper tree nets over $::env(CLOCK_UPPER_SLEW) ps, $upper tile buffers added, core tree [spread_line $leaves]."
+utl::info FLW 961 "[llength $slow_nets] upper tree nets over $::env(CLOCK_UPPER_SLEW) ps, $upper buffers added, core tree [spread_line $leaves]."
 
 # ------------------------------------------------------------------------------
 # Branch balance
