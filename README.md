@@ -106,15 +106,18 @@ counts as signed off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: macro views, bench, mutants and coverage by `signoff`, the three replay runs, flow to global placement, checks of the placed design and their fault tests, early sign-off |
-| `make` | synthesis to GDS, the layout pictures and the hand-off views |
+| `make` | synthesis to GDS and the layout pictures |
 | `make macro-libs` | the macro timing views with D for slow, typical and fast (`build/macro`) |
 | `make eco` | threshold swaps on the routed database (part of `make`) |
 | `make route-image` | the routed picture, cells coloured by unit (needs ImageMagick) |
-| `make handoff` | LEF, Liberty for each corner, GDS, netlist, SPEF, each mode's SDC per corner with resolved values, their read-back, and the clock arrival table in `build/handoff` |
+| `make handoff` | after the sign-off: LEF, a late and an early Liberty view for each corner with the flat timing's OCV, GDS, netlist, SPEF, each mode's SDC per corner with resolved values, their read-back against the sign-off report, the views' check against the flat netlist in both modes, and the clock arrival table in `build/handoff` |
+| `make handoff-tests` | faults that the hand-off must catch, on the views of the last `make handoff` |
+| `make macro-whatif` | what-if timing of the final layout with the macro's arcs scaled to each corner (`build/whatif`), and `make macro-whatif-faults` for its bad inputs |
 | `make bench` | the fifteen bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml`, the hand-off with its read-back against the sign-off, and the own checks |
-| `make own-checks` | the own figures: four-state reset, scan shift, skew and insertion, clock arrival table, SLVT share, hold-buffer area, floorplan utilization, clock slew |
+| `make own-checks` | the own figures: four-state reset, scan shift, skew and insertion, clock arrival table, SLVT share, hold-buffer area, floorplan utilization, clock-tree slew |
+| `make own-checks-tests` | bad inputs that each own check must fail on |
 
 The hook scripts in `flow/scripts` are, by stage:
 
@@ -124,11 +127,11 @@ The hook scripts in `flow/scripts` are, by stage:
 | `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `pdn.tcl` | floorplan: pins by edge, bank columns of macros, channel blockages, taps, power grid to the M9 mesh |
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
-| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
+| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, far cells of slow upper nets buffered, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
 | `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile (a far tile joins a near leaf of its tree; the check runs twice), setup pass at a margin for the detailed route, a slew pass at a wider margin, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
-| `handoff_*.tcl` | hand-off: SDC per mode and corner, Liberty, LEF, read-back |
+| `handoff_*.tcl` | hand-off: SDC per mode and corner, raw timing model and its port slack, LEF, read-back, view check |
 | `image.tcl` | layout pictures |
 
 Flow stages rerun when the content of their inputs changes (hash stamps in
