@@ -58,6 +58,11 @@ route6     global route  +30.9     0            +20.0   0               n/a     
 closure7   global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
 closure7   sign-off      +12.8     0            +9.1    0               0       7,756 um2     SIGNOFF PASS, release 1.0
 closure8   global route  +24.9     0            +19.8   0               n/a     not recorded  stopped, trim not released
+closure9   global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
+closure9   sign-off      +12.8     0            +9.1    0               0       7,756 um2     clock-tree slew 164.1 ps
+ctsup5     clock tree    0.0       0            n/a     n/a             n/a     not recorded  far buffers too far out
+ctsup6     clock tree    0.0       0            n/a     n/a             n/a     not recorded  upper tree step kept
+repeat9    final         +12.2     0            +9.1    0               0       not recorded  same layout as closure9
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -73,7 +78,11 @@ ECO or sign-off. Its last row is the route stage of 2a4789e on closure6's
 tree database. The closure7 rows are those of the release build, its
 global-route setup the setup pass's and its hold the last pass's.
 closure8, a clean build of the balance trim (5f824c7) on four threads,
-was stopped in its detailed route once closure7 passed. cts2 and cts3 were clock tree trials on run3's placement, cts3
+was stopped in its detailed route once closure7 passed. closure9 is the
+clean build of 918576f, whose rows equal closure7's. ctsup5 and ctsup6 ran
+the tree stage of the upper tree step on closure9's placement; their WNS
+is the flow's after the tree. repeat9 rebuilt closure9's stages, and its
+row gives the routed database's figures (FLW-0990). cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
@@ -108,6 +117,9 @@ The records of the deciding runs are in the same folder:
 * ``closure6.rst``: clean build of f4662b5 to sign-off, hand-off and own checks
 * ``route6.rst``: slew and clock leaf trials on closure6's databases
 * ``closure7.rst``: clean build of 0a1636c to sign-off, hand-off and release (release 1.0)
+* ``closure9.rst``: clean build of 918576f, the clock-path slew limit and the upper tree step
+* ``repeat9.rst``: the stages of closure9 built a second time, and the spread between builds
+* ``whatif_closure9.rst``: macro what-if timing on closure9's layout
 
 3 RTL freeze
 ============

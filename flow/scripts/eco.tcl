@@ -66,7 +66,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_corner_timing 5_3_eco_start
-utl::info FLW 990 [format "Routed database: setup %.1f ps, hold %.1f ps." [worst_ps max] [worst_ps min]]
+set routed_hold [worst_ps min]
+utl::info FLW 990 [format "Routed database: setup %.1f ps, hold %.1f ps." [worst_ps max] $routed_hold]
 
 
 set masters [dict create]
@@ -107,8 +108,20 @@ foreach inst [$block getInsts] {
   $inst swapMaster [[ord::get_db] findMaster $before]
 }
 utl::info FLW 997 "Left $resized size changes out of the plan."
+utl::info FLW 993 [format "Planned %d swaps: setup %.1f ps, hold %.1f ps with the size changes." \
+  [expr { [llength $swaps] / 2 }] $planned_setup $planned_hold]
+
+# The flow constraints time scan_en at the core period, which neither mode
+# does. On closure10 the swaps met those paths at the clock gates' test
+# enables and took hold from +0.7 to -1.3 ps, and sign-off then missed the
+# shift mode's hold at FF by 1.4 ps on a scan-enable pin. A plan that takes
+# hold below zero is therefore dropped whole.
+if { $planned_hold < 0 && $planned_hold < $routed_hold } {
+  utl::info FLW 958 [format "Plan of %d swaps dropped: it takes hold from %.1f to %.1f ps." \
+    [expr { [llength $swaps] / 2 }] $routed_hold $planned_hold]
+  set swaps {}
+}
+
 set stream [open $::env(ECO_SWAPS) w]
 puts $stream $swaps
 close $stream
-utl::info FLW 993 [format "Planned %d swaps: setup %.1f ps, hold %.1f ps with the size changes." \
-  [expr { [llength $swaps] / 2 }] $planned_setup $planned_hold]
