@@ -254,25 +254,17 @@ The tree is built in the following steps:
    that the builder hung on a net that also feeds tree buffers or clock
    gates get a leaf buffer of their own, so that the balance below never
    delays a whole branch for them (closure2, runs/cts6.rst).
-5. An upper tree net whose tree cells see an edge slower than 75 ps at the
-   slow corner has its cells grouped by 25 um tile. The group nearest the
-   driver keeps the net if it lies within 40 um, and every other group gets
-   a BUFx12 at its centre, or 40 um from the driver towards it when it lies
-   further. The builder drove each half of the register tree from one
-   buffer over up to 120 um of wire, and on closure9 the far leaf buffers
-   saw 164 ps after routing. Only the far groups take the new stage, so the
-   latest register stays where it was.
-6. Every leaf net earlier than 40 ps below the latest register gets BUFx12
+5. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.
-7. The macros get a trunk of their own: a BUFx24 on the port net beside the
+6. The macros get a trunk of their own: a BUFx24 on the port net beside the
    root buffer, one buffer for each bank column at the core's middle
    height and one at each macro's clock pins. Each macro is then delayed in
    steps of one buffer up to the register mean less D.
-8. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
+7. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
    BUFx2 that the specification assumes at the chip, which made the whole
    tree 42 ps earlier on closure2's placement.
-9. Before global routing the root nets get a rule of double spacing at the
+8. Before global routing the root nets get a rule of double spacing at the
    default width.
 
 The balance uses the slow corner and the placement wire estimate with the
@@ -290,12 +282,15 @@ slower at the slow corner than at the typical one (section 8.2), so 75 ps
 at the slow corner is about 55 ps at the typical corner, inside the 60 ps
 to which the sign-off holds clock pins there.
 
-The upper tree nets are split at the limit itself on the placement
-estimate (step 5). Split at 55 ps, a trial on closure9's placement also
-split two nets above the clock gates, which read 64 and 74 ps, and the
-latest register moved from 341.7 to 353.4 ps. Those nets routed at 66 ps
-at most on closure9, under their estimate. The own clock slew check holds
-every tree pin of the final layout to the limit.
+The tree meets the limit at the registers but not yet above them. On
+closure9 the far leaf buffers of the register tree's two halves, each half
+driven by one BUFx12 over up to 120 um of wire, read up to 164.1 ps at the
+slow corner. A step that buffered the far groups of such nets (closure10)
+took those pins to 92.6 ps at most but left the root net of the gated tree
+at 103.3 ps and the latest register at 359.9 ps, over the insertion limit,
+and was taken out again (runs/closure10.rst). The own clock slew check
+holds every tree pin of the final layout to the limit and fails until the
+tree meets it.
 
 The clock tree must meet the following limits at the slow and fast corners.
 

@@ -58,9 +58,6 @@ export CLOCK_BALANCE_WINDOW   = 40
 export CLOCK_GATE_TILE        = 50
 export CLOCK_LEAF_SLEW        = 55
 export CLOCK_LEAF_TILE        = 25
-export CLOCK_UPPER_SLEW       = 75
-export CLOCK_UPPER_TILE       = 25
-export CLOCK_UPPER_REACH      = 40
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
                                 -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
