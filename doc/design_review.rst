@@ -443,8 +443,10 @@ B4     ``weight_hold_checks`` requires ``wt_ctx`` and ``wt_data`` to hold
 
 Release 1.0 (closure7) was read again as a chip team would before taking
 the block into the chip. Each finding below was shown with a failing case
-on that release or its documents, and is covered in release 1.1
-(closure10, runs/closure10.rst). They are listed in the following table.
+on that release or its documents. The fixes were run on closure9, a clean
+build of release 1.0's layout with the clock-path limit, and on closure10.
+No release has been made with them yet, and V2 stays open. They are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +468,8 @@ on that release or its documents, and is covered in release 1.1
        positive gap against the flat netlist is added to its tables, in a
        late view for setup and an early view for hold. The view check
        fails on any port more than 1 ps optimistic in either mode.
-     - make handoff on closure10, make handoff-tests (the raw view fails the check)
+     - make handoff on closure9 and closure10 (0.002 ps at most), make
+       handoff-tests (the raw view fails the check at every corner)
    * - V2
      - No constraint set a clock-path slew limit, so at SS and FF a clock
        pin was held only to the 320 ps data limit. A leaf such as
@@ -478,8 +481,11 @@ on that release or its documents, and is covered in release 1.1
        and in the flow constraints, derived in the floorplan document,
        section 8.1. ``clock_slew`` reads every clock-tree pin at each
        corner and mode and fails on a pin over the limit, an unread pin
-       or a mode without a limit.
-     - own clock_slew and the sign-off's electrical check on closure10, own fault tests
+       or a mode without a limit. The tree does not meet the limit yet
+       above the registers (runs/closure10.rst).
+     - open: own clock_slew fails on closure9 (164.1 ps) and closure10
+       (103.3 ps, insertion then 359.9 ps), signoff/pending; own fault
+       tests
    * - V3
      - With the macro views missing, the hand-off fell back to the kit's
        view without D, and its constraints, Liberty and read-back all
@@ -502,7 +508,8 @@ on that release or its documents, and is covered in release 1.1
        section 8.3) and 5% OCV on them. The exposure is stated in the
        integration notes and the README marks the figures that rest on
        the typical-only view as estimates.
-     - make macro-whatif on closure10 (runs/whatif_closure10.rst), integration notes
+     - make macro-whatif on closure9 (runs/whatif_closure9.rst), integration
+       notes, section 11
    * - V5
      - The own clock scripts wrote a clock sink of neither kind as
        ``other``, and the skew and insertion figures skipped it.
@@ -516,7 +523,7 @@ on that release or its documents, and is covered in release 1.1
      - For each macro clock pin the table gives the flops that launch
        into it and capture from it, found in the timing graph, with their
        offset against the pin's arrival with D.
-     - clock arrival table of closure10
+     - clock arrival table of closure9 and closure10
    * - V7
      - The floorplan document still said that sign-off reads the macro
        view without D. The README gave no skew for ``clk_fabric``, did not

@@ -19,9 +19,13 @@ takes M8 and M9, so the chip routes no signal across the block.
 
 Figures are those of the named runs. Figures that rest on the macro's
 typical-only Liberty, with the estimated macro clock delay D, are
-estimates. The views of section 9 come from run closure7 (commit 0a1636c,
-release 1.0), which the sign-off command passed (SIGNOFF PASS) and whose
-own checks all passed.
+estimates. Release 1.0 is commit 0a1636c, run closure7, which the
+sign-off command passed (SIGNOFF PASS) and whose own checks all passed.
+The views of section 9 as described here come from run closure9 (commit
+918576f), which rebuilt the same layout with the same sign-off figures.
+Its clock tree misses the clock-path slew limit of 75 ps above the
+registers (164.1 ps at a leaf buffer's input at the slow corner), while
+every register and macro clock pin meets it.
 
 2 Ports and clocks
 ==================

@@ -63,6 +63,9 @@ closure9   sign-off      +12.8     0            +9.1    0               0       
 ctsup5     clock tree    0.0       0            n/a     n/a             n/a     not recorded  far buffers too far out
 ctsup6     clock tree    0.0       0            n/a     n/a             n/a     not recorded  upper tree step kept
 repeat9    final         +12.2     0            +9.1    0               0       not recorded  same layout as closure9
+closure10  global route  -10.6     -17.9        +3.8    0               n/a     not recorded  detailed route started
+closure10  sign-off      +29.5     0            -1.4    0               0       7,779 um2     insertion 359.9 ps, taken out
+closure10e sign-off      +29.5     0            +0.5    0               0       7,779 um2     ECO guard kept
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -82,7 +85,11 @@ was stopped in its detailed route once closure7 passed. closure9 is the
 clean build of 918576f, whose rows equal closure7's. ctsup5 and ctsup6 ran
 the tree stage of the upper tree step on closure9's placement; their WNS
 is the flow's after the tree. repeat9 rebuilt closure9's stages, and its
-row gives the routed database's figures (FLW-0990). cts2 and cts3 were clock tree trials on run3's placement, cts3
+row gives the routed database's figures (FLW-0990). closure10 is the clean
+build of 2bb8f5c with the upper tree step; its global-route setup is the
+flow constraints' figure, set by scan_en paths that neither sign-off mode
+times. closure10e reran the ECO stage of 1f8a486 and every step after it
+on closure10's routed database. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
@@ -120,6 +127,7 @@ The records of the deciding runs are in the same folder:
 * ``closure9.rst``: clean build of 918576f, the clock-path slew limit and the upper tree step
 * ``repeat9.rst``: the stages of closure9 built a second time, and the spread between builds
 * ``whatif_closure9.rst``: macro what-if timing on closure9's layout
+* ``closure10.rst``: clean build of 2bb8f5c with the upper tree step, and the ECO guard on its routed database (closure10e)
 
 3 RTL freeze
 ============

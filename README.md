@@ -20,58 +20,99 @@ cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
 The clock pin and the first tree buffer below it are marked in yellow.
 
-**Release 1.0: signed off.** Release 1.0 is commit 0a1636c. Its release
-run, closure7 (runs/closure7.rst), was one `make signoff NUM_CORES=12`
-from a clean clone of that commit, with no stage resumed (3 h 04 min). The
-sign-off ended in `SIGNOFF PASS csa: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, and `signoff run signoff/csa.toml
---release` on the same build ended in `SIGNOFF PASS` as well (14 min).
-The commit is tagged `release-1.0`. Every own check with a limit passed
-(`clock_slew` has none to measure, see Open items), and `make signoff`
-ended with exit status 0. The hand-off views of `make
-handoff` come from that build. `signoff/pending` is empty; the weaknesses
-that remain are listed under Open items.
+**Release 1.0 is the signed-off release; release 1.1 is not made.**
+Release 1.0 is commit 0a1636c. Its release run, closure7
+(runs/closure7.rst), was one `make signoff NUM_CORES=12` from a clean clone
+of that commit, with no stage resumed (3 h 04 min). The sign-off ended in
+`SIGNOFF PASS csa: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and `signoff run signoff/csa.toml --release` on the same
+build ended in `SIGNOFF PASS` as well (14 min). Releases are named by
+their commit in the table below, and the repository holds no release tag.
+
+| Release | Commit | Run | Verdict | Date of the run |
+|---|---|---|---|---|
+| 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
+| 1.1 | none | closure10 of 2bb8f5c | SIGNOFF FAIL (shift hold -1.4 ps at FF); own insertion and clock-tree slew missed | 2026-12-27 |
+
+The current commit carries the fixes of the review of release 1.0 (design
+review, section 4). The hand-off Liberty carries the flat timing's OCV in
+a late and an early view per corner and covers both modes, the hand-off
+cannot drop the macro clock delay D, the constraints set a clock-path slew
+limit of 75 ps that the own `clock_slew` check measures at every tree pin,
+and the macro paths' exposure to the memory's own corners is stated
+(integration notes, section 11). Its layout is release 1.0's: closure9, a
+clean build of 918576f, gave closure7's figures in every stage and in the
+sign-off (`SIGNOFF PASS`), and the flow has not changed since except for
+an ECO guard that closure9's plan of no swaps does not reach. That layout
+misses the new clock-path limit (164.1 ps at the slow corner), which is
+the one row of `signoff/pending`. A tree step for it (closure10) broke the
+insertion limit and was taken out (runs/closure10.rst).
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
 close claim with replay units, each with its reason in runs/rtl_c2.rst.
 The outline is fixed at a die of 210.060 x 105.030 um (22,062.6 um2,
 2.000:1) with a core of 205.740 x 100.710 um, derived in the floorplan
-document; the netlist of 2ba54ad fills it to 54.0%.
+document. The outline was fixed at the first freeze for a starting
+utilization of 53%, which the netlist of 8c7ca3e gave (53.1%, clean2). The
+close claim with replay units added 0.9 point, so the netlist of 2ba54ad
+fills the core to 54.0% in the flow's floorplan line and 54.2% in the own
+check, which leaves taps, end caps, fill and decaps out. Both lie within
+the target's 2 points.
 
 ## Targets and measured results
 
 Figures come from the run or test named beside them. Sign-off figures are
 the `signoff` command's; the own figures are the project's scripts on the
-final database with the flow's extracted parasitics.
+final database with the flow's extracted parasitics. closure9 rebuilt
+closure7's layout and read the same sign-off figures. Figures marked
+(estimate) rest on the register file's typical-only view or on the
+estimated macro clock delay D, and the macro paths' exposure to the
+memory's own corners is given in the integration notes, section 11.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +12.8 ps (func, SS), +154.6 ps TT, +238.9 ps FF | closure7, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,180.9 ps, hold +9.1 ps | closure7, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +9.1 ps at FF, +14.9 ps at TT, +17.8 ps at SS | closure7, sign-off |
+| Core clock | 1.111 ns | setup slack +12.8 ps (func, SS), +154.6 ps TT, +238.9 ps FF; macro paths +31.7 ps at SS (estimate) | closure7 and closure9, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,180.9 ps, hold +9.1 ps | closure9, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +9.1 ps at FF on a path into a macro (estimate), +14.9 ps at TT, +17.8 ps at SS | closure9, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,154 at synthesis, 58,206 placed | closure7, sign-off |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure7, sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan | closure7, own check |
-| SLVT share of cells | at most 32% | 13.59% | closure7, own check |
-| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure7, own check |
-| Clock skew, macro delay included | at most 80 ps | 50.5 ps slow, 48.6 ps fast | closure7, own check |
-| Insertion delay | at most 350 ps | clk_core 341.8 ps slow, 237.4 ps fast; clk_fabric 283.0 ps slow | closure7, own check |
-| Hold buffers | under 10% of cell area | 6.71% | closure7, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS | closure7, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 291.2 ps at SS against 320 ps | closure7, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 41.4 ps | closure7, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 31.1 ps func, 32.3 ps shift | closure7, sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure7, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.048 ps in both modes at every corner | closure7, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure7, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure7, sign-off |
-| Mutants | 85% (70% control) | 96.7% (95.0%) | closure7, sign-off |
-| Power, workload at TT | not limited | 41.8 mW (26.1 mW of it the macros at 1.5 mW each) | closure7, sign-off |
+| Cells | about 50,000 | 48,154 at synthesis, 58,206 placed | closure9, sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure9, sign-off goals |
+| Starting utilization | 53% | 54.2% at the floorplan (see RTL freeze) | closure9, own check |
+| SLVT share of cells | at most 32% | 13.59% | closure9, own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure9, own check |
+| Clock skew, macro delay included | at most 80 ps | clk_core 50.5 ps slow, 48.6 ps fast; clk_fabric 13.0 ps slow, 8.0 ps fast (estimate) | closure9, own check |
+| Insertion delay | at most 350 ps | clk_core 341.8 ps slow, 237.4 ps fast; clk_fabric 283.0 ps slow (estimate) | closure9, own check |
+| Clock-tree slew, every tree pin | at most 75 ps (constraints) | **missed**: 164.1 ps slow at `clkbuf_leaf_23_clk_core_regs/A`, 20 pins over | closure9, own check |
+| Hold buffers | under 10% of cell area | 6.71% | closure9, own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | closure9, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 291.2 ps at SS against 320 ps | closure9, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 41.4 ps | closure9, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 31.1 ps func, 32.3 ps shift | closure9, sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure9, sign-off |
+| Hand-off constraints read back | sign-off slack | within 0.048 ps in both modes at every corner | closure9, make handoff |
+| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | 0.002 ps at most in both modes at every corner (raw model: 43.9 ps) | closure9, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure9, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure9, sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | closure9, sign-off |
+| Power, workload at TT | not limited | 41.8 mW, of which 26.1 mW are the macros (estimate) | closure9, sign-off |
+
+The macros' 26.1 mW are the 1.5 mW that the requirements fix for each of
+the 16 (24.0 mW), which the sign-off adds to each instance, and 2.1 mW that
+the kit's view still gives them: 2.06 mW of leakage (0.129 mW a macro) and
+0.05 mW of switching on their outputs. The view's leakage thus counts on
+top of the fixed figure, which makes the power and the IR drop about 5%
+pessimistic on the macros.
+
+The routed figures repeat exactly between builds of one commit at
+12 threads on one machine (runs/repeat9.rst). A repeat of release 1.0 on
+another machine of the same kind differed from the detailed route on, by
+up to 1.2 ps of setup, 1.2 ps of hold at FF, 3.6 ps of hold at SS, 3.0 ps
+of port skew, 0.6 ps of insertion delay and 1.8 ps of skew. Every margin
+above is at least seven times that spread.
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
@@ -127,7 +168,7 @@ The hook scripts in `flow/scripts` are, by stage:
 | `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `pdn.tcl` | floorplan: pins by edge, bank columns of macros, channel blockages, taps, power grid to the M9 mesh |
 | `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl` | clock tree: macro pins off the tree, gate clones per tile, SLVT gates |
-| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, far cells of slow upper nets buffered, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
+| `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
 | `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile (a far tile joins a near leaf of its tree; the check runs twice), setup pass at a margin for the detailed route, a slew pass at a wider margin, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
@@ -139,28 +180,44 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-Nothing is open against a target: `signoff/pending` is empty. The
-weaknesses below are listed plainly.
+`signoff/pending` holds one row, the own `clock_slew` check. The misses
+and weaknesses are listed plainly below.
 
-* The own `clock_slew` script prints PASS with no figure, because no
-  constraint file sets `set_max_transition -clock_path`; there is no such
-  limit to measure. The clock pin slew is judged by the sign-off's
-  `clocks` check (41.4 ps at TT, closure7).
-* The insertion delay of clk_core meets its limit by 8.2 ps (341.8 ps at
-  the slow corner, closure7). The padded leaves of the register tree set
-  it, since the tree stage pads them on the placement estimate and the
-  global route reads the upper tree nets slower. A route-stage step that
-  shortens such balance chains (branch `balance-trim`, 5f824c7) took the
-  latest pin from 351.4 to 336.7 ps on the global route; its clean build
-  was stopped when closure7 passed, and it is not in release 1.0
-  (runs/closure7.rst, section 5).
+* Clock-tree slew (missed). The constraints hold every clock-tree pin to
+  75 ps (floorplan document, section 8.1), and release 1.0's layout reads
+  up to 164.1 ps at the inputs of the leaf buffers on the register tree's
+  two upper nets (closure9). The register clock pins meet it. A tree step
+  that buffered the far groups of those nets (closure10) took their inputs
+  to 92.6 ps but left the gated tree's root net at 103.3 ps and the
+  insertion delay at 359.9 ps, and was taken out. A tree that meets both
+  limits is the next work.
+* The sign-off's electrical check does not hold the inputs of clock-tree
+  buffers to the constraints' clock-path limit: it passed closure9 with
+  the 20 pins above, and a timing session with the same constraints lists
+  none of them under `report_check_types -max_slew`. The own `clock_slew`
+  check holds every tree pin to the limit in its place.
+* The macro paths rest on the register file's typical view with D. A
+  what-if timing with the macro's arcs scaled by the kit flop's corner
+  ratio (`make macro-whatif`, runs/whatif_closure9.rst) puts the slice
+  loops of 15 macros below zero at the slow corner, down to -97.8 ps. The
+  memory's own slow view must meet the figures of the integration notes,
+  section 11.
+* The hand-off Liberty views are exact at the hand-off's operating point
+  (BUFx2 drivers, 5 fF loads) and assume that the chip derates the block's
+  cell by 0.95 and 1.05. A slower input slew at the chip is not covered.
+* The shift mode's hold at the scan-enable pins has little margin. On
+  closure10's layout it read +0.2 ps at TT and -1.4 ps at FF after the
+  ECO's swaps, since the flow constraints time `scan_en` at the core
+  period and the route stage's hold pass could not add delay to it. The
+  ECO now drops a plan that takes hold below zero.
 * The global route's wire estimate reads the slew of long wires up to 32%
-  low against extraction (closure6). The layer parasitics are the
-  platform's correlation values and were not fitted to this block's
-  extraction; the route stage's 30% slew margin stands in for that fit.
+  low against extraction (closure6), and the placement estimate of the
+  clock tree read the upper tree nets of closure10 up to 37% low. The
+  layer parasitics are the platform's correlation values and were not
+  fitted to this block's extraction; the route stage's 30% slew margin
+  stands in for that fit.
 * Open points of the replay design are listed in the design review
   (C2.1 to C2.5), among them the slow tail after a list overflow, and the
-  bench weaknesses in its section 3 (B1 to B4).
-* `write_timing_model` leaves the timing derates out of the hand-off
-  Liberty, so the model reads up to 43.9 ps more slack at the ports than
-  the netlist (closure7, input setup at the slow corner).
+  bench weaknesses in its section 3 (B1 to B4). C2.2, an indirect write of
+  the record high word that still writes `trim_done` and `valid`, is a
+  functional fault left for a functional ECO.
