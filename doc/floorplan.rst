@@ -254,17 +254,32 @@ The tree is built in the following steps:
    that the builder hung on a net that also feeds tree buffers or clock
    gates get a leaf buffer of their own, so that the balance below never
    delays a whole branch for them (closure2, runs/cts6.rst).
-5. Every leaf net earlier than 40 ps below the latest register gets BUFx12
+5. The register tree between its root buffer and its leaf buffers is built
+   again. The builder stops dividing a tree at 15 sinks a region, so it hung
+   the register tree's 24 leaf buffers from two buffers over up to 120 um of
+   wire each, and on closure9 their far leaf buffers read 164.1 ps after
+   routing. The leaf buffers are now split into two groups around two
+   centres, which move to their groups' centres until no leaf buffer changes
+   group, so that a spread group splits at its widest gap. The split repeats
+   until a group holds at most 4 leaf buffers within 40 um of half perimeter
+   together with its driver. Each group gets a BUFx12 at its centre, and a
+   buffer more than 30 um from its driver is fed through repeaters on the
+   line between them.
+6. A net of the core tree that drives only tree cells and reads over 55 ps
+   on the placement estimate gets a twin of its buffer on the same input
+   net. Its loads fall into two groups as in step 5, and each of the two
+   buffers moves to the centre of its group, so the twin adds no stage.
+7. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.
-6. The macros get a trunk of their own: a BUFx24 on the port net beside the
+8. The macros get a trunk of their own: a BUFx24 on the port net beside the
    root buffer, one buffer for each bank column at the core's middle
    height and one at each macro's clock pins. Each macro is then delayed in
    steps of one buffer up to the register mean less D.
-7. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
+9. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
    BUFx2 that the specification assumes at the chip, which made the whole
    tree 42 ps earlier on closure2's placement.
-8. Before global routing the root nets get a rule of double spacing at the
+10. Before global routing the root nets get a rule of double spacing at the
    default width.
 
 The balance uses the slow corner and the placement wire estimate with the
@@ -274,7 +289,8 @@ minimum on M4 to M7 and no bend, so the root rule widens no wire.
 Every clock pin, tree buffer, clock gate and macro clock pin is held to a
 clock-path slew of 75 ps at every corner, set with ``set_max_transition
 -clock_path`` in the constraints of both modes and of the flow. The tree
-is built to 55 ps at the registers at the slow corner (step 4), and the
+is built to 55 ps at the slow corner on the placement estimate, at the
+registers (step 4) and above them (steps 5 and 6), and the
 route stage splits any leaf that the global route reads over 55 ps. The
 limit adds 20 ps to that target for the detailed route, the same margin
 that the route stage keeps for data slew. The kit's buffers are 1.36 times
@@ -282,15 +298,18 @@ slower at the slow corner than at the typical one (section 8.2), so 75 ps
 at the slow corner is about 55 ps at the typical corner, inside the 60 ps
 to which the sign-off holds clock pins there.
 
-The tree meets the limit at the registers but not yet above them. On
-closure9 the far leaf buffers of the register tree's two halves, each half
-driven by one BUFx12 over up to 120 um of wire, read up to 164.1 ps at the
-slow corner. A step that buffered the far groups of such nets (closure10)
-took those pins to 92.6 ps at most but left the root net of the gated tree
-at 103.3 ps and the latest register at 359.9 ps, over the insertion limit,
-and was taken out again (runs/closure10.rst). The own clock slew check
-holds every tree pin of the final layout to the limit and fails until the
-tree meets it.
+The tree first met the limit at the registers only. On closure9 the far
+leaf buffers of the register tree's two halves read up to 164.1 ps at the
+slow corner. A step that buffered only the far groups of such nets
+(closure10) took those pins to 92.6 ps at most, but the longer nets that it
+left routed over the limit, and the latest register moved to 359.9 ps, over
+the insertion limit (runs/closure10.rst). Steps 5 and 6 replace that step.
+On closure9's placement they put 25 buffers into the register tree in place
+of 3, and twins on the two quarter nets above the clock gates that read 74.4
+and 64.4 ps. Every tree pin then reads 54.6 ps at most on the placement
+estimate, against 147.5 ps before, and the latest register is 1.8 ps earlier
+(runs/tree2.rst). The own clock slew check holds every tree pin of the final
+layout to the limit.
 
 The clock tree must meet the following limits at the slow and fast corners.
 

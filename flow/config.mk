@@ -58,6 +58,10 @@ export CLOCK_BALANCE_WINDOW   = 40
 export CLOCK_GATE_TILE        = 50
 export CLOCK_LEAF_SLEW        = 55
 export CLOCK_LEAF_TILE        = 25
+# Register tree above its leaf buffers (floorplan document, section 8.1)
+export CLOCK_TOP_FANOUT       = 4
+export CLOCK_TOP_SPAN         = 40
+export CLOCK_TOP_REACH        = 30
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
                                 -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \

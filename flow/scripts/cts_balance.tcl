@@ -256,6 +256,386 @@ set leaves [leaf_arrivals clk_core]
 utl::info FLW 985 "$lifted upper tree nets gave their registers a leaf buffer, core tree [spread_line $leaves]."
 
 # ------------------------------------------------------------------------------
+# Register tree above its leaves
+# ------------------------------------------------------------------------------
+
+# The builder stops dividing a tree at 15 sinks a region, so it hung the 24
+# leaf buffers of the register tree from two buffers, each over up to 120 um
+# of wire. On closure9 the far leaf buffers of both halves saw a 164 ps edge
+# after routing, against the clock-path limit of 75 ps, and buffers added for
+# the far groups on those nets (closure10) left nets with several long
+# branches, whose buffer inputs routed at up to 92.6 ps. The tree between the
+# register tree's root buffer and its leaf buffers is therefore built again:
+# a group of leaf buffers is halved along the longer side of its box until it
+# holds at most CLOCK_TOP_FANOUT of them within CLOCK_TOP_SPAN um of half
+# perimeter together with its driver; each half is driven by a buffer at its
+# centre, and a buffer further than CLOCK_TOP_REACH um from its driver is fed
+# through repeaters on the straight line between them. Every net of the upper
+# register tree then has short branches.
+set ::top_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+set ::top_reach  [expr { $::env(CLOCK_TOP_REACH) * $dbu }]
+set ::top_span   [expr { $::env(CLOCK_TOP_SPAN) * $dbu }]
+set ::top_fanout $::env(CLOCK_TOP_FANOUT)
+set ::top_count  0
+
+# Clock buffer of the given master at (x, y) in um, fed by the given net;
+# returns its output net
+proc tree_buffer { master name input x y } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst  [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Buffer of the upper register tree at (x, y) in database units
+proc top_buffer { input x y } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [tree_buffer $::top_master "clktop_$::top_count" $input \
+             [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  incr ::top_count
+  return $net
+}
+
+# Repeaters from a driver at (x0, y0) towards (x, y) until the rest lies
+# within reach; returns the net to connect there and its driver's place
+proc reach_toward { net x0 y0 x y } {
+  while { abs($x - $x0) + abs($y - $y0) > $::top_reach } {
+    set share [expr { double($::top_reach) / (abs($x - $x0) + abs($y - $y0)) }]
+    set x0  [expr { round($x0 + ($x - $x0) * $share) }]
+    set y0  [expr { round($y0 + ($y - $y0) * $share) }]
+    set net [top_buffer $net $x0 $y0]
+  }
+  return [list $net $x0 $y0]
+}
+
+# Drive the sinks, each {input x y}, from a net whose driver stands at (x0, y0)
+proc grow_top { net x0 y0 sinks } {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_low  [tcl::mathfunc::min $x0 {*}$xs]
+  set x_high [tcl::mathfunc::max $x0 {*}$xs]
+  set y_low  [tcl::mathfunc::min $y0 {*}$ys]
+  set y_high [tcl::mathfunc::max $y0 {*}$ys]
+  set span   [expr { $x_high - $x_low + $y_high - $y_low }]
+  if { [llength $sinks] == 1 } {
+    lassign [lindex $sinks 0] input x y
+    $input connect [lindex [reach_toward $net $x0 $y0 $x $y] 0]
+    return
+  }
+  if { [llength $sinks] <= $::top_fanout && $span <= $::top_span } {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  foreach group [two_groups $sinks] {
+    lassign [sink_centre $group] x y
+    lassign [reach_toward $net $x0 $y0 $x $y] feed
+    grow_top [top_buffer $feed $x $y] $x $y $group
+  }
+}
+
+# Centre of sinks, each {input x y}
+proc sink_centre { sinks } {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr { $x + [lindex $sink 1] }]
+    set y [expr { $y + [lindex $sink 2] }]
+  }
+  return [list [expr { round($x / [llength $sinks]) }] [expr { round($y / [llength $sinks]) }]]
+}
+
+# Sinks in two groups around two centres, which start at the two halves of
+# the longer side and move to their groups' centres until no sink changes
+# group, so that a group of sinks far apart splits at its widest gap
+proc two_groups { sinks } {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted  [lsort -integer -index $axis $sinks]
+  set half    [expr { [llength $sorted] / 2 }]
+  set groups  [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+  set centres [lmap group $groups {sink_centre $group}]
+  for { set pass 0 } { $pass < 32 } { incr pass } {
+    set next [list {} {}]
+    foreach sink $sorted {
+      lassign $sink input x y
+      set near [lmap centre $centres {
+        expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }
+      }]
+      set side [expr { [lindex $near 1] < [lindex $near 0] ? 1 : 0 }]
+      lset next $side [concat [lindex $next $side] [list $sink]]
+    }
+    if { $next == $groups || [lindex $next 0] == {} || [lindex $next 1] == {} } {
+      break
+    }
+    set groups  $next
+    set centres [lmap group $groups {sink_centre $group}]
+  }
+  return $groups
+}
+
+# Whether a net drives register clock pins
+proc drives_registers { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [is_register_clock $iterm] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells below a tree buffer: buffers whose nets drive register clock pins are
+# leaves and the other buffers intermediate; a cell whose output is
+# unconnected is a dummy load, and a clock gate is noted
+proc tree_below { inst } {
+  set below [dict create leaves {} middle {} dummies {} gated 0 other {}]
+  set pending [list [[$inst findITerm Y] getNet]]
+  while { $pending != {} } {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [drives_registers $net] } {
+      break
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set cell   [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      set output [$cell findITerm Y]
+      if { [string match ICG* $master] } {
+        dict set below gated 1
+      } elseif { $output != "NULL" && [$output getNet] == "NULL" } {
+        dict lappend below dummies $cell
+      } elseif { [string match BUF* $master] && $output != "NULL" } {
+        if { [drives_registers [$output getNet]] } {
+          dict lappend below leaves $cell
+        } else {
+          dict lappend below middle $cell
+          lappend pending [$output getNet]
+        }
+      } else {
+        dict lappend below other $cell
+      }
+    }
+  }
+  return $below
+}
+
+set top_root  NULL
+set top_below {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+  set cell [$iterm getInst]
+  if { [$iterm isOutputSignal] || ![string match BUF* [[$cell getMaster] getName]] } {
+    continue
+  }
+  set below [tree_below $cell]
+  if { ![dict get $below gated] } {
+    if { $top_root != "NULL" } {
+      utl::error FLW 957 "Two register trees below clk_core: [$top_root getName] and [$cell getName]."
+    }
+    set top_root  $cell
+    set top_below $below
+  }
+}
+if { $top_root == "NULL" } {
+  utl::error FLW 956 "No register tree below clk_core."
+}
+if { [dict get $top_below other] != {} } {
+  utl::error FLW 955 "Register tree cells of unknown kind: [lmap cell [dict get $top_below other] {$cell getName}]."
+}
+
+# The database edits come first, then the new buffers. The builder marks its
+# buffers and nets dont-touch; the leaf buffers and the root net get the mark
+# back once connected.
+set top_root_net [[$top_root findITerm Y] getNet]
+set top_marked [dict create]
+foreach object [concat [dict get $top_below leaves] [dict get $top_below middle] \
+                  [dict get $top_below dummies] [list $top_root_net]] {
+  dict set top_marked $object [$object isDoNotTouch]
+  $object setDoNotTouch 0
+}
+set top_sinks {}
+foreach leaf [dict get $top_below leaves] {
+  set input [$leaf findITerm A]
+  lassign [$leaf getLocation] x y
+  lappend top_sinks [list $input $x $y]
+  $input disconnect
+}
+foreach cell [dict get $top_below dummies] {
+  odb::dbInst_destroy $cell
+}
+set top_nets {}
+foreach cell [dict get $top_below middle] {
+  lappend top_nets [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+}
+foreach net $top_nets {
+  odb::dbNet_destroy $net
+}
+lassign [$top_root getLocation] x y
+grow_top $top_root_net $x $y $top_sinks
+foreach object [concat [dict get $top_below leaves] [list $top_root_net]] {
+  $object setDoNotTouch [dict get $top_marked $object]
+}
+estimate_parasitics -placement
+
+set top_slew 0.0
+set top_pin  ""
+set top_cells [dict get $top_below leaves]
+foreach inst [$block getInsts] {
+  if { [string match clktop_* [$inst getName]] } {
+    lappend top_cells $inst
+  }
+}
+foreach inst $top_cells {
+  set pin  [get_pins "[$inst getName]/A"]
+  set slew [get_property $pin slew_max]
+  if { $slew > $top_slew } {
+    set top_slew $slew
+    set top_pin  [$inst getName]/A
+  }
+}
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 959 [format "Register tree below %s: %d leaf buffers, %d buffers and %d dummy loads out, %d buffers in; worst input edge %.1f ps at %s; core tree %s." \
+  [$top_root getName] [llength $top_sinks] [llength [dict get $top_below middle]] \
+  [llength [dict get $top_below dummies]] $::top_count $top_slew $top_pin \
+  [spread_line $leaves]]
+# ------------------------------------------------------------------------------
+# Upper nets of the gated trees
+# ------------------------------------------------------------------------------
+
+# Above the clock gates the builder drives each quarter of the core from one
+# buffer, and on closure9's placement the north-east one read 74.6 ps at its
+# loads on the placement estimate, over the tree's design target of
+# CLOCK_LEAF_SLEW. A net of the core tree that drives only tree cells and reads
+# over that target gets a twin of its buffer on the same input net: its loads
+# fall in two groups as above, and each of the two buffers moves to the centre
+# of its group. The twin adds no stage to the tree.
+# Output of a tree buffer or clock gate, or NULL for any other cell; a dummy
+# load is a tree buffer or inverter with its output unconnected
+proc tree_output { cell } {
+  set master [[$cell getMaster] getName]
+  if { [string match ICG* $master] } {
+    return [$cell findITerm GCLK]
+  }
+  if { [regexp {^(BUF|INV|CKINV)} $master] } {
+    set output [$cell findITerm Y]
+    if { $output != "NULL" && ([string match BUF* $master] || [$output getNet] == "NULL") } {
+      return $output
+    }
+  }
+  return NULL
+}
+
+proc tree_cell_nets { port } {
+  set block   [ord::get_db_block]
+  set nets    {}
+  set pending [list [$block findNet $port]]
+  while { $pending != {} } {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set cells   1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set output [tree_output [$iterm getInst]]
+      if { $output == "NULL" } {
+        set cells 0
+      } elseif { [$output getNet] != "NULL" } {
+        lappend pending [$output getNet]
+      }
+    }
+    if { $cells && [$net getName] != $port } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set twins {}
+foreach net [tree_cell_nets clk_core] {
+  set driver [driver_iterm $net]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set sinks   {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set cell [$iterm getInst]
+    if { [$cell findITerm Y] != "NULL" && [[$cell findITerm Y] getNet] == "NULL" } {
+      continue
+    }
+    lassign [$cell getLocation] x y
+    lappend sinks [list $iterm $x $y]
+    set pin [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
+    set slowest [expr { max($slowest, [get_property $pin slew_max]) }]
+  }
+  if { [llength $sinks] > 1 && $slowest > $::env(CLOCK_LEAF_SLEW) } {
+    lappend twins [list $net $driver $sinks $slowest]
+  }
+}
+
+set twin_count 0
+set twin_nets  {}
+foreach entry $twins {
+  lassign $entry net driver sinks slowest
+  set buffer [$driver getInst]
+  set marked [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  lassign [two_groups $sinks] stay move
+  set moved {}
+  foreach sink $move {
+    set cell [[lindex $sink 0] getInst]
+    set cell_marked [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    [lindex $sink 0] disconnect
+    lappend moved [list [lindex $sink 0] $cell $cell_marked]
+  }
+  lassign [sink_centre $move] x y
+  set twin_net [tree_buffer [$buffer getMaster] "clktwin_$twin_count" [clock_input $buffer] \
+                  [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  foreach item $moved {
+    lassign $item iterm cell cell_marked
+    $iterm connect $twin_net
+    $cell setDoNotTouch $cell_marked
+  }
+  $buffer setLocation {*}[sink_centre $stay]
+  $buffer setDoNotTouch $marked
+  [[ord::get_db_block] findInst "clktwin_$twin_count"] setDoNotTouch $marked
+  lappend twin_nets $net $twin_net
+  utl::info FLW 954 [format "Tree net %s read %.1f ps at %d tree cells; twin clktwin_%d takes %d of them." \
+    [$net getName] $slowest [llength $sinks] $twin_count [llength $move]]
+  incr twin_count
+}
+estimate_parasitics -placement
+set twin_slew 0.0
+foreach net $twin_nets {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set twin_slew [expr { max($twin_slew, [get_property $pin slew_max]) }]
+    }
+  }
+}
+set leaves [leaf_arrivals clk_core]
+utl::info FLW 953 [format "%d tree nets over %s ps took a twin; their loads now read %.1f ps at most; core tree %s." \
+  [llength $twins] $::env(CLOCK_LEAF_SLEW) $twin_slew [spread_line $leaves]]
+
+# ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
 
@@ -345,16 +725,7 @@ set target [expr { $mean - $::env(MACRO_CLOCK_DELAY_SLOW) }]
 set ::buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_CELL)]
 
 proc clock_buffer { name input x y } {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set net   [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set inst  [odb::dbInst_create $block $::buffer_master $name]
-  $inst setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $net
+  return [tree_buffer $::buffer_master $name $input $x $y]
 }
 
 # Trunk buffer on the port net beside the root buffer, whose input lies at the
