@@ -108,19 +108,8 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # scan_en has no case analysis here, so that placement and repair time the
 # shift paths and fix their hold. The func and shift constraints hold it.
-# Only the shift mode times scan_en, at a clock of 10 ns with 5,000 ps of
-# external delay, which leaves 4,965 ps to its paths inside the block. The
-# flow has the core period only, so scan_en's external delay is set here to
-# 5,000 - (10,000 - 1,111) = -3,889 ps, which leaves its paths the same
-# budget. At 445 ps its paths to the test enables of the clock gates, which
-# are clocked early at the top of the gated trees, set the flow's setup
-# figure (+1.0 ps on closure9's tree, u_rate_engine.g_stage[16].u_gate.u_icg)
-# and kept the hold repair from adding delay on the scan-enable pins of
-# late registers (closure10, and +1.9 ps of hold on the global route of
-# run tree1).
-set_input_delay  {*}$core   -max 445   [get_ports {rst_core_n scan_in[*]}]
-set_input_delay  {*}$core   -max -3889 [get_ports scan_en]
-set_input_delay  {*}$core   -min 0     [get_ports {rst_core_n scan_en scan_in[*]}]
+set_input_delay  {*}$core   -max 445 [get_ports {rst_core_n scan_en scan_in[*]}]
+set_input_delay  {*}$core   -min 0   [get_ports {rst_core_n scan_en scan_in[*]}]
 set_input_delay  {*}$fabric -max 445 [get_ports rst_fabric_n]
 set_input_delay  {*}$fabric -min 0   [get_ports rst_fabric_n]
 set_output_delay {*}$core   -max 500 [get_ports {scan_out[*]}]
