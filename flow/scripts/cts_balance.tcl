@@ -516,11 +516,14 @@ utl::info FLW 959 [format "Register tree below %s: %d leaf buffers, %d buffers a
 
 # Above the clock gates the builder drives each quarter of the core from one
 # buffer, and on closure9's placement the north-east one read 74.6 ps at its
-# loads on the placement estimate, over the tree's design target of
-# CLOCK_LEAF_SLEW. A net of the core tree that drives only tree cells and reads
-# over that target gets a twin of its buffer on the same input net: its loads
-# fall in two groups as above, and each of the two buffers moves to the centre
-# of its group. The twin adds no stage to the tree.
+# loads on the placement estimate. A net of the core tree that drives only
+# tree cells and reads over CLOCK_TWIN_SLEW gets a twin of its buffer on the
+# same input net: its loads fall in two groups as above, and each of the two
+# buffers moves to the centre of its group. The twin adds no stage to the
+# tree, but its input lengthens the net above. On closure11 a twin for a net
+# that read 64.4 ps hung 78 um from its driver, its input read 78.6 ps after
+# routing, and the latest register, below that net, came 5.2 ps later than on
+# closure9; so only a net near the clock-path limit takes a twin.
 # Output of a tree buffer or clock gate, or NULL for any other cell; a dummy
 # load is a tree buffer or inverter with its output unconnected
 proc tree_output { cell } {
@@ -584,7 +587,7 @@ foreach net [tree_cell_nets clk_core] {
     set pin [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
     set slowest [expr { max($slowest, [get_property $pin slew_max]) }]
   }
-  if { [llength $sinks] > 1 && $slowest > $::env(CLOCK_LEAF_SLEW) } {
+  if { [llength $sinks] > 1 && $slowest > $::env(CLOCK_TWIN_SLEW) } {
     lappend twins [list $net $driver $sinks $slowest]
   }
 }
@@ -633,7 +636,7 @@ foreach net $twin_nets {
 }
 set leaves [leaf_arrivals clk_core]
 utl::info FLW 953 [format "%d tree nets over %s ps took a twin; their loads now read %.1f ps at most; core tree %s." \
-  [llength $twins] $::env(CLOCK_LEAF_SLEW) $twin_slew [spread_line $leaves]]
+  [llength $twins] $::env(CLOCK_TWIN_SLEW) $twin_slew [spread_line $leaves]]
 
 # ------------------------------------------------------------------------------
 # Branch balance
@@ -728,8 +731,32 @@ proc clock_buffer { name input x y } {
   return [tree_buffer $::buffer_master $name $input $x $y]
 }
 
-# Trunk buffer on the port net beside the root buffer, whose input lies at the
-# end of the port net's wire from the clock pin
+# Clock pins of each macro, by bank column, and each column's centre
+set core_box [$block getCoreArea]
+set middle_y [expr { double([$core_box yMin] + [$core_box yMax]) / 2 / $dbu }]
+set columns  [dict create]
+foreach iterm $::macro_clock_iterms {
+  set macro [$iterm getInst]
+  if { ![regexp {bank[^0-9]*([0-9]+)} [$macro getName] -> bank] } {
+    utl::error FLW 983 "Cannot tell the bank of macro [$macro getName]."
+  }
+  dict lappend columns $bank $iterm
+}
+set column_x [dict create]
+dict for {bank iterms} $columns {
+  set macros [lsort -unique [lmap iterm $iterms {$iterm getInst}]]
+  set x_sum 0.0
+  foreach macro $macros {
+    set box   [$macro getBBox]
+    set x_sum [expr { $x_sum + double([$box xMin] + [$box xMax]) / 2 / $dbu }]
+  }
+  dict set column_x $bank [expr { $x_sum / [llength $macros] }]
+}
+
+# Trunk buffer on the port net, midway between the outer columns at the
+# core's middle height. Beside the root buffer, as up to closure11, it drove
+# the west column over 63 um of wire, and that column buffer's input read
+# 81.0 ps after routing, over the clock-path limit.
 set root_inst NULL
 foreach iterm [[$block findNet clk_core] getITerms] {
   if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
@@ -739,20 +766,10 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 if { $root_inst == "NULL" } {
   utl::error FLW 982 "No root buffer on clk_core."
 }
-set trunk [clock_buffer macro_trunk [$block findNet clk_core] {*}[location_um $root_inst]]
+set trunk_x [expr { ([tcl::mathfunc::min {*}[dict values $column_x]] + \
+                     [tcl::mathfunc::max {*}[dict values $column_x]]) / 2 }]
+set trunk [clock_buffer macro_trunk [$block findNet clk_core] $trunk_x $middle_y]
 
-# Clock pins of each macro, by bank column
-set columns [dict create]
-foreach iterm $::macro_clock_iterms {
-  set macro [$iterm getInst]
-  if { ![regexp {bank[^0-9]*([0-9]+)} [$macro getName] -> bank] } {
-    utl::error FLW 983 "Cannot tell the bank of macro [$macro getName]."
-  }
-  dict lappend columns $bank $iterm
-}
-
-set core_box  [$block getCoreArea]
-set middle_y  [expr { double([$core_box yMin] + [$core_box yMax]) / 2 / $dbu }]
 set tap_plan  [dict create]
 set tap_count 0
 dict for {bank iterms} $columns {
@@ -760,12 +777,7 @@ dict for {bank iterms} $columns {
   foreach iterm $iterms {
     dict lappend pins_of [$iterm getInst] $iterm
   }
-  set x_sum 0.0
-  foreach macro [dict keys $pins_of] {
-    set box   [$macro getBBox]
-    set x_sum [expr { $x_sum + double([$box xMin] + [$box xMax]) / 2 / $dbu }]
-  }
-  set column_net [clock_buffer macro_column_$bank $trunk [expr { $x_sum / [dict size $pins_of] }] $middle_y]
+  set column_net [clock_buffer macro_column_$bank $trunk [dict get $column_x $bank] $middle_y]
 
   dict for {macro pins} $pins_of {
     set box [[lindex $pins 0] getBBox]

@@ -148,7 +148,10 @@ foreach leaf $slow_leaves {
   # wire. In closure6 the tile split gave bank 2's stage_valid a twin 40 um
   # from its input net, which read 16.5 ps of wire and took the register
   # to 362.0 ps at the slow corner, the block's latest clock pin, while
-  # the leaf's other registers stood at 346.4 ps.
+  # the leaf's other registers stood at 346.4 ps. A tile that holds a clock
+  # gate joins no leaf: on closure12 the weight lanes' gate left a leaf of
+  # gates for a register leaf of the same root, far deeper in the tree, and
+  # the registers below the gate came at 390.2 ps, over the 350 ps limit.
   $inst setLocation {*}[centre [lindex $parts 0]]
   set top [tree_top $net]
   set twin_nets {}
@@ -156,7 +159,13 @@ foreach leaf $slow_leaves {
     lassign [centre $moved] moved_x moved_y
     set target   NULL
     set distance $tile
-    foreach entry $leaf_index {
+    set targets  $leaf_index
+    foreach iterm $moved {
+      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set targets {}
+      }
+    }
+    foreach entry $targets {
       lassign $entry other other_top other_x other_y
       set gap [expr { abs($other_x - $moved_x) + abs($other_y - $moved_y) }]
       if { $other != $net && $other_top == $top && $gap <= $distance } {
