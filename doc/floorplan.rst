@@ -265,17 +265,24 @@ The tree is built in the following steps:
    together with its driver. Each group gets a BUFx12 at its centre, and a
    buffer more than 30 um from its driver is fed through repeaters on the
    line between them.
-6. A net of the core tree that drives only tree cells and reads over 55 ps
+6. A net of the core tree that drives only tree cells and reads over 70 ps
    on the placement estimate gets a twin of its buffer on the same input
    net. Its loads fall into two groups as in step 5, and each of the two
-   buffers moves to the centre of its group, so the twin adds no stage.
+   buffers moves to the centre of its group, so the twin adds no stage. The
+   twin's input lengthens the net above it, so a net below 70 ps takes
+   none: on closure11 the twin of a 64.4 ps net stood 78 um from its
+   driver, its input read 78.6 ps after routing, and the latest register,
+   on that branch, came at 347.0 ps against 341.8 ps on closure9.
 7. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.
-8. The macros get a trunk of their own: a BUFx24 on the port net beside the
-   root buffer, one buffer for each bank column at the core's middle
-   height and one at each macro's clock pins. Each macro is then delayed in
-   steps of one buffer up to the register mean less D.
+8. The macros get a trunk of their own: a BUFx24 on the port net midway
+   between the outer bank columns, one buffer for each bank column at the
+   core's middle height and one at each macro's clock pins. Beside the root
+   buffer, where it stood up to closure11, the trunk drove the west column
+   over 63 um of wire, whose buffer input read 81.0 ps after routing. Each
+   macro is then delayed in steps of one buffer up to the register mean
+   less D.
 9. A BUFx12 at the ``clk_core`` pin takes the load of the port net off the
    BUFx2 that the specification assumes at the chip, which made the whole
    tree 42 ps earlier on closure2's placement.
@@ -290,7 +297,8 @@ Every clock pin, tree buffer, clock gate and macro clock pin is held to a
 clock-path slew of 75 ps at every corner, set with ``set_max_transition
 -clock_path`` in the constraints of both modes and of the flow. The tree
 is built to 55 ps at the slow corner on the placement estimate, at the
-registers (step 4) and above them (steps 5 and 6), and the
+registers (step 4) and in the register tree (step 5), a net above the clock
+gates that reads over 70 ps takes a twin (step 6), and the
 route stage splits any leaf that the global route reads over 55 ps. The
 limit adds 20 ps to that target for the detailed route, the same margin
 that the route stage keeps for data slew. The kit's buffers are 1.36 times
@@ -303,13 +311,20 @@ leaf buffers of the register tree's two halves read up to 164.1 ps at the
 slow corner. A step that buffered only the far groups of such nets
 (closure10) took those pins to 92.6 ps at most, but the longer nets that it
 left routed over the limit, and the latest register moved to 359.9 ps, over
-the insertion limit (runs/closure10.rst). Steps 5 and 6 replace that step.
-On closure9's placement they put 25 buffers into the register tree in place
-of 3, and twins on the two quarter nets above the clock gates that read 74.4
-and 64.4 ps. Every tree pin then reads 54.6 ps at most on the placement
-estimate, against 147.5 ps before, and the latest register is 1.8 ps earlier
-(runs/tree2.rst). The own clock slew check holds every tree pin of the final
-layout to the limit.
+the insertion limit (runs/closure10.rst). Step 5 replaces that step. On
+closure9's placement it put 25 buffers into the register tree in place of
+3, whose inputs then read 27.9 ps at most on the placement estimate against
+147.5 ps before (runs/tree2.rst). closure11, the first build with it and
+with twins on every net over 55 ps, met the limit everywhere but at two
+inputs above the clock gates: the west column buffer of the macro trunk
+(81.0 ps) and a twin 78 um from its driver (78.6 ps), and its latest
+register came at 347.0 ps (runs/closure11.rst). Steps 6 and 8 took their
+present form from that run. After routing, the upper tree nets read up to
+1.5 times the slew of their placement estimate on closure11 (the twin's
+input: 52.4 ps estimated, 78.6 ps routed), and the global route takes some
+of them well off the straight line (runs/tree2.rst, section 5).
+The own clock slew check holds every tree pin of the final layout to the
+limit.
 
 The clock tree must meet the following limits at the slow and fast corners.
 

@@ -66,6 +66,16 @@ repeat9    final         +12.2     0            +9.1    0               0       
 closure10  global route  -10.6     -17.9        +3.8    0               n/a     not recorded  detailed route started
 closure10  sign-off      +29.5     0            -1.4    0               0       7,779 um2     insertion 359.9 ps, taken out
 closure10e sign-off      +29.5     0            +0.5    0               0       7,779 um2     ECO guard kept
+tree1      clock tree    0.0       0            n/a     n/a             n/a     not recorded  register tree rebuilt
+tree1      global route  +10.5     0            +1.9    0               n/a     not recorded  stopped, twins added
+tree2      clock tree    -1.0      -1.0         n/a     n/a             n/a     not recorded  closure11 started
+closure11  global route  +9.9      0            +20.0   0               n/a     not recorded  detailed route started
+closure11  sign-off      +9.1      0            +11.0   0               0       7,742 um2     clock-tree slew 81.0 ps
+closure12  global route  -5.0      -5.0         -12.8   0               n/a     not recorded  detailed route started
+closure12  sign-off      +12.7     0            -6.1    0               0       7,742 um2     gate moved, 390.2 ps
+closure13  global route  n/a       n/a          n/a     not finished    n/a     not recorded  stopped after 50 min
+tree3      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  closure14 started
+tree4      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  pin BUFx24 not kept
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -89,7 +99,14 @@ row gives the routed database's figures (FLW-0990). closure10 is the clean
 build of 2bb8f5c with the upper tree step; its global-route setup is the
 flow constraints' figure, set by scan_en paths that neither sign-off mode
 times. closure10e reran the ECO stage of 1f8a486 and every step after it
-on closure10's routed database. cts2 and cts3 were clock tree trials on run3's placement, cts3
+on closure10's routed database. tree1 to tree4 are the tree trials of
+runs/tree2.rst on closure9's placement; tree1's global route ran the route
+stage's hooks on its tree (with no twins), tree3 and tree4 were read at the
+tree step's log lines only. closure11 and closure12 are the clean builds
+of 8670e37 and f318924 (runs/closure11.rst, runs/closure12.rst); their
+global-route rows are the last pass's, with the flow constraints. closure13,
+the clean build of ee259bd with the spacing rule on 647 clock nets, was
+stopped in the global route's overflow iterations. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on

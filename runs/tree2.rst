@@ -1,12 +1,12 @@
 .. ============================================================================
 .. tree2.rst
-.. Trials of the register tree rebuild and the twin step on closure9's
-.. placement
+.. Trials of the register tree rebuild, the twin step and the macro trunk
+.. on closure9's placement
 .. ============================================================================
 
-==========================================================
-Runs tree1 and tree2: register tree rebuilt, twins above gates
-==========================================================
+==============================================================
+Runs tree1 to tree4: register tree rebuilt, twins above gates
+==============================================================
 
 1 Setup
 =======
@@ -68,7 +68,9 @@ to 234.5 ps before the balance, which then needed fewer buffers.
 ==========
 
 Both steps were kept (8670e37), and closure11, a clean build of that
-commit, was started as the release build of release 1.1.
+commit, was started as the release build of release 1.1. It missed the
+clock-path limit at two inputs above the clock gates (runs/closure11.rst),
+which led to the trials of section 6.
 
 5 The gated tree's root net on closure10
 =========================================
@@ -85,3 +87,28 @@ measured. Every clock net takes M5 to M7, where the root nets, the macro
 trunk at the core's middle height and the leaf nets share the tracks, and
 that may fill the middle band's M6. No step keeps the upper tree nets off
 such detours; the own clock slew check catches one on the final layout.
+
+6 Trials tree3 and tree4 after closure11
+========================================
+
+Both are the tree stage alone in the same copy of closure9's build, on
+three threads, read from the stage's log lines. tree3 is commit 0f488c7:
+a twin only on a net over 70 ps, and the macro trunk midway between the
+outer bank columns in place of beside the root buffer. tree4 adds a BUFx24
+in place of the BUFx12 at the ``clk_core`` pin::
+
+    tree3  [INFO FLW-0953] 1 tree nets over 70 ps took a twin; their loads now read 30.3 ps at most; core tree 692 leaves, 234.5 to 341.7 ps.
+    tree3  [INFO FLW-0976] Macro clock pins 219.0 to 225.1 ps against 174.9 ps, register mean 314.9 ps, core tree 692 leaves, 320.6 to 360.6 ps.
+    tree3  [INFO FLW-0987] Clock pin buffer: macro clock pins 175.4 to 181.6 ps, core tree 692 leaves, 277.3 to 317.2 ps.
+    tree4  [INFO FLW-0987] Clock pin buffer: macro clock pins 178.7 to 185.0 ps, core tree 692 leaves, 280.7 to 320.6 ps.
+
+Only ``clknet_2_3__leaf_clk_core`` (74.4 ps) took a twin. The trunk's new
+place lengthens the port net, and the latest leaf at the tree stage came
+4.2 ps later than tree2's (317.2 ps against 313.0 ps); the macro clock pins
+spread over 6.2 ps in place of 12.4 ps. On the placement estimate of
+closure11's tree the west column buffer's input read 47.7 ps, and the same
+pin read 51.9 ps on closure9's routed layout and 81.0 ps on closure11's.
+tree4's larger pin buffer loaded the port's BUFx2 driver and made the tree
+3.4 ps later still, so it was not kept. closure14, a clean build of
+0f488c7, was started from tree3's scripts. Neither trial's database was
+kept past its log lines, and their hold was not read.

@@ -33,6 +33,7 @@ their commit in the table below, and the repository holds no release tag.
 |---|---|---|---|---|
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
 | 1.1 | none | closure10 of 2bb8f5c | SIGNOFF FAIL (shift hold -1.4 ps at FF); own insertion and clock-tree slew missed | 2026-12-27 |
+| 1.1 | none | closure11 of 8670e37 | SIGNOFF PASS; own clock-tree slew missed (81.0 ps at two pins above the clock gates); every other own check passed | 2026-12-27 |
 
 The current commit carries the fixes of the review of release 1.0 (design
 review, section 4). The hand-off Liberty carries the flat timing's OCV in
@@ -40,13 +41,18 @@ a late and an early view per corner and covers both modes, the hand-off
 cannot drop the macro clock delay D, the constraints set a clock-path slew
 limit of 75 ps that the own `clock_slew` check measures at every tree pin,
 and the macro paths' exposure to the memory's own corners is stated
-(integration notes, section 11). Its layout is release 1.0's: closure9, a
-clean build of 918576f, gave closure7's figures in every stage and in the
-sign-off (`SIGNOFF PASS`), and the flow has not changed since except for
-an ECO guard that closure9's plan of no swaps does not reach. That layout
-misses the new clock-path limit (164.1 ps at the slow corner), which is
-the one row of `signoff/pending`. A tree step for it (closure10) broke the
-insertion limit and was taken out (runs/closure10.rst).
+(integration notes, section 11). Release 1.0's layout (closure9) misses
+the clock-path limit at 164.1 ps on the register tree's two upper nets.
+The tree is now built again above the register tree's leaves, with short
+nets (floorplan document, section 8.1, steps 5, 6 and 8). closure11, a
+clean build of 8670e37 with that tree, passed the sign-off and every own
+check but the clock-tree slew, which read 81.0 ps on the macro trunk and
+78.6 ps on a twin's input, both above the clock gates; its insertion delay
+was 347.0 ps against 350 ps (runs/closure11.rst). The current commit moves
+the macro trunk to the middle of the bank columns, keeps twins for nets
+near the limit only and keeps the route stage from moving a clock gate onto
+another leaf (runs/closure12.rst); it has no clean build yet. The clock-tree
+slew stays the one row of `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
@@ -86,7 +92,7 @@ memory's own corners is given in the integration notes, section 11.
 | Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure9, own check |
 | Clock skew, macro delay included | at most 80 ps | clk_core 50.5 ps slow, 48.6 ps fast; clk_fabric 13.0 ps slow, 8.0 ps fast (estimate) | closure9, own check |
 | Insertion delay | at most 350 ps | clk_core 341.8 ps slow, 237.4 ps fast; clk_fabric 283.0 ps slow (estimate) | closure9, own check |
-| Clock-tree slew, every tree pin | at most 75 ps (constraints) | **missed**: 164.1 ps slow at `clkbuf_leaf_23_clk_core_regs/A`, 20 pins over | closure9, own check |
+| Clock-tree slew, every tree pin | at most 75 ps (constraints) | **missed**: 164.1 ps slow at `clkbuf_leaf_23_clk_core_regs/A`, 20 pins over (closure9); 81.0 ps at `macro_column_0/A`, 2 pins over, with the rebuilt tree (closure11) | closure9 and closure11, own check |
 | Hold buffers | under 10% of cell area | 6.71% | closure9, own check |
 | Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | closure9, sign-off |
 | Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 291.2 ps at SS against 320 ps | closure9, sign-off |
@@ -184,13 +190,28 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 and weaknesses are listed plainly below.
 
 * Clock-tree slew (missed). The constraints hold every clock-tree pin to
-  75 ps (floorplan document, section 8.1), and release 1.0's layout reads
-  up to 164.1 ps at the inputs of the leaf buffers on the register tree's
-  two upper nets (closure9). The register clock pins meet it. A tree step
-  that buffered the far groups of those nets (closure10) took their inputs
-  to 92.6 ps but left the gated tree's root net at 103.3 ps and the
-  insertion delay at 359.9 ps, and was taken out. A tree that meets both
-  limits is the next work.
+  75 ps (floorplan document, section 8.1). Release 1.0's layout reads up
+  to 164.1 ps at the inputs of the leaf buffers on the register tree's two
+  upper nets (closure9). With the register tree built again (closure11)
+  every register tree pin meets it, but the macro trunk's west column
+  buffer read 81.0 ps and a twin's input 78.6 ps. The current commit's
+  changes for those two pins have no clean build yet.
+* The upper tree nets read up to 1.5 times the slew of their placement
+  estimate after routing (closure11), and the global route takes some of
+  them well off the straight line (runs/tree2.rst, section 5); the cause
+  was not measured. A spacing rule on all 647 clock nets above the leaves
+  (closure13) left the global route unable to clear its overflow.
+* The insertion delay has little margin: 347.0 ps against 350 ps on
+  closure11, 341.8 ps on closure9.
+* The route stage's split of a slow clock leaf moves the leaf's buffer to
+  the centre of the part it keeps, which can lengthen the buffer's input
+  wire: on closure12 such an input read 151.5 ps.
+* The flow constraints time `scan_en` at the core period with 445 ps of
+  external delay, which neither sign-off mode does, so its paths to the
+  clock gates' test enables set the flow's setup figure. A budget equal to
+  the shift mode's (closure12) was taken out again, since that build's
+  setup pass took hold to -56.1 ps on the global route for a cause not
+  found.
 * The sign-off's electrical check does not hold the inputs of clock-tree
   buffers to the constraints' clock-path limit: it passed closure9 with
   the 20 pins above, and a timing session with the same constraints lists
