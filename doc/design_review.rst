@@ -444,7 +444,8 @@ B4     ``weight_hold_checks`` requires ``wt_ctx`` and ``wt_data`` to hold
 Release 1.0 (closure7) was read again as a chip team would before taking
 the block into the chip. Each finding below was shown with a failing case
 on that release or its documents. The fixes were run on closure9, a clean
-build of release 1.0's layout with the clock-path limit, and on closure10.
+build of release 1.0's layout with the clock-path limit, on closure10 and
+on closure11.
 No release has been made with them yet, and V2 stays open. They are
 listed in the following table.
 
@@ -481,11 +482,13 @@ listed in the following table.
        and in the flow constraints, derived in the floorplan document,
        section 8.1. ``clock_slew`` reads every clock-tree pin at each
        corner and mode and fails on a pin over the limit, an unread pin
-       or a mode without a limit. The tree does not meet the limit yet
-       above the registers (runs/closure10.rst).
-     - open: own clock_slew fails on closure9 (164.1 ps) and closure10
-       (103.3 ps, insertion then 359.9 ps), signoff/pending; own fault
-       tests
+       or a mode without a limit. The register tree is built again above
+       its leaves with short nets (floorplan document, section 8.1), and
+       every register tree pin meets the limit on closure11; two inputs
+       above the clock gates do not yet (runs/closure11.rst).
+     - open: own clock_slew fails on closure9 (164.1 ps), closure10
+       (103.3 ps, insertion then 359.9 ps) and closure11 (81.0 ps),
+       signoff/pending; own fault tests
    * - V3
      - With the macro views missing, the hand-off fell back to the kit's
        view without D, and its constraints, Liberty and read-back all
