@@ -445,9 +445,8 @@ Release 1.0 (closure7) was read again as a chip team would before taking
 the block into the chip. Each finding below was shown with a failing case
 on that release or its documents. The fixes were run on closure9, a clean
 build of release 1.0's layout with the clock-path limit, on closure10 and
-on closure11.
-No release has been made with them yet, and V2 stays open. They are
-listed in the following table.
+on closure11. Release 1.1 (0f488c7, closure14) carries all of them. They are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -483,12 +482,13 @@ listed in the following table.
        section 8.1. ``clock_slew`` reads every clock-tree pin at each
        corner and mode and fails on a pin over the limit, an unread pin
        or a mode without a limit. The register tree is built again above
-       its leaves with short nets (floorplan document, section 8.1), and
-       every register tree pin meets the limit on closure11; two inputs
-       above the clock gates do not yet (runs/closure11.rst).
-     - open: own clock_slew fails on closure9 (164.1 ps), closure10
-       (103.3 ps, insertion then 359.9 ps) and closure11 (81.0 ps),
-       signoff/pending; own fault tests
+       its leaves with short nets, a net above the clock gates near the
+       limit takes a twin of its buffer, and the macro trunk stands
+       midway between the bank columns (floorplan document, section 8.1).
+     - own clock_slew on closure14, release 1.1: 70.1 ps at most in both
+       modes at every corner, with insertion 338.9 ps (runs/closure14.rst);
+       it failed on closure9 (164.1 ps), closure10 (103.3 ps) and
+       closure11 (81.0 ps); own fault tests
    * - V3
      - With the macro views missing, the hand-off fell back to the kit's
        view without D, and its constraints, Liberty and read-back all

@@ -322,27 +322,32 @@ register came at 347.0 ps (runs/closure11.rst). Steps 6 and 8 took their
 present form from that run. After routing, the upper tree nets read up to
 1.5 times the slew of their placement estimate on closure11 (the twin's
 input: 52.4 ps estimated, 78.6 ps routed), and the global route takes some
-of them well off the straight line (runs/tree2.rst, section 5).
-The own clock slew check holds every tree pin of the final layout to the
-limit.
+of them well off the straight line (runs/tree2.rst, section 5). On
+closure14, the release build of release 1.1, every tree pin reads 70.1 ps
+at most at the slow corner, at the macro trunk's east column buffer, and
+the insertion delay is 338.9 ps (runs/closure14.rst). The own clock slew
+check holds every tree pin of the final layout to the limit.
 
 The clock tree must meet the following limits at the slow and fast corners.
 
 ==========================================  ==========  ==============================
 Figure                                      Limit       Measured
 ==========================================  ==========  ==============================
-Insertion delay, both clocks                350 ps      341.8 ps (closure7)
-Skew over flops and macro pins, D included  80 ps       50.5 ps (closure7)
+Insertion delay, both clocks                350 ps      338.9 ps (closure14)
+Skew over flops and macro pins, D included  80 ps       50.7 ps (closure14)
+Clock-path slew, every tree pin             75 ps       70.1 ps (closure14)
 ==========================================  ==========  ==============================
 
 Both figures are clk_core's at the slow corner; at the fast corner they
-read 237.4 and 48.6 ps, and clk_fabric reads 283.0 ps at most. The latest
-pin is the write-back queue's ``entry_valid[3]`` on a padded leaf. The
-route stage splits a clock leaf that the global route reads over 55 ps of
+read 225.7 and 38.1 ps, and clk_fabric reads 286.0 ps at most. The latest
+flop, at 338.7 ps in a timing session of the same layout, is bank 2's
+``close_acked[7]``, below a clone of its hold gate. The route stage splits a clock leaf that the global route reads over 55 ps of
 slew by tile, and a far tile joins the nearest register leaf of its tree
 within 25 um instead of taking a buffer at the end of a long input wire,
 which had put one register of bank 2 at 362.0 ps in closure6
-(runs/closure7.rst).
+(runs/closure7.rst). A tile that holds a clock gate joins no other leaf,
+since a gate moved onto a register leaf of closure12 put its registers at
+390.2 ps (runs/closure12.rst).
 
 The fabric tree serves the register block only. Every path between the
 clocks is timed at one core period, so the fabric tree is balanced to the

@@ -19,13 +19,16 @@ takes M8 and M9, so the chip routes no signal across the block.
 
 Figures are those of the named runs. Figures that rest on the macro's
 typical-only Liberty, with the estimated macro clock delay D, are
-estimates. Release 1.0 is commit 0a1636c, run closure7, which the
-sign-off command passed (SIGNOFF PASS) and whose own checks all passed.
-The views of section 9 as described here come from run closure9 (commit
-918576f), which rebuilt the same layout with the same sign-off figures.
-Its clock tree misses the clock-path slew limit of 75 ps above the
-registers (164.1 ps at a leaf buffer's input at the slow corner), while
-every register and macro clock pin meets it.
+estimates. Release 1.1 is commit 0f488c7, run closure14, which the
+sign-off command passed (SIGNOFF PASS, also with ``--release``) and whose
+own checks all passed, among them the clock-path slew limit of 75 ps at
+every tree pin (70.1 ps at most). Its hand-off views passed the view check
+at every corner in both modes, with no port more than 0.001 ps optimistic,
+and their constraints read back within 0.033 ps of the sign-off. The
+raw-view figures of section 9 come from run closure9 (commit 918576f,
+release 1.0's layout) and were not tabulated again for closure14; the
+exposure figures of section 11 come from closure14. Release 1.0 is commit
+0a1636c, run closure7.
 
 2 Ports and clocks
 ==================
@@ -507,8 +510,8 @@ clock delay D of each corner and a 10% derate on the macro's arcs. How the
 memory really behaves at the slow and fast corners is therefore not
 covered by sign-off. The memory's own corner views must be checked
 against the figures below, which the block allows at the macro pins of the
-final layout (run whatif_closure9, on the layout of commit 918576f) in the
-functional mode. The shift mode allows the same hold figures and several
+final layout (run whatif_closure14, on the layout of commit 0f488c7,
+release 1.1) in the functional mode. The shift mode allows the same hold figures and several
 nanoseconds more for setup.
 
 Each figure counts from the macro's own clock pin, ``rclk`` for
@@ -527,31 +530,33 @@ it.
 ========  ==========================================  ==============  =============  =============
 Corner    Figure (ps)                                 Block allows    Sign-off view  What-if view
 ========  ==========================================  ==============  =============  =============
-slow      Read data clock-to-output, setup            at most 425.8   393.8          494.9
-slow      Read data clock-to-output, hold             at least 133.9  322.2          447.8
-slow      Input setup                                 at most -52.3   -90.0          -64.0
-slow      Input hold                                  at most 270.0   190.0          216.0
-slow      Macro to macro, clock-to-output plus setup  at most 333.1   303.8          430.9
-slow      Macro to macro, clock-to-output less hold   at least -78.6  132.2          231.8
-fast      Read data clock-to-output, setup            at most 701.8   328.9          245.1
-fast      Read data clock-to-output, hold             at least 94.7   269.1          221.7
-fast      Input setup                                 at most 408.9   -31.0          -46.1
-fast      Input hold                                  at most 140.1   131.0          115.9
-fast      Macro to macro, clock-to-output plus setup  at most 633.0   297.9          199.0
-fast      Macro to macro, clock-to-output less hold   at least -40.0  138.1          105.8
+slow      Read data clock-to-output, setup            at most 435.1   393.8          494.9
+slow      Read data clock-to-output, hold             at least 129.3  322.2          447.8
+slow      Input setup                                 at most -45.8   -90.0          -64.0
+slow      Input hold                                  at most 275.3   190.0          216.0
+slow      Macro to macro, clock-to-output plus setup  at most 331.5   303.8          430.9
+slow      Macro to macro, clock-to-output less hold   at least -78.7  132.2          231.8
+fast      Read data clock-to-output, setup            at most 686.2   328.9          245.1
+fast      Read data clock-to-output, hold             at least 88.6   269.1          221.7
+fast      Input setup                                 at most 412.3   -31.0          -46.1
+fast      Input hold                                  at most 141.9   131.0          115.9
+fast      Macro to macro, clock-to-output plus setup  at most 631.7   297.9          199.0
+fast      Macro to macro, clock-to-output less hold   at least -40.2  138.1          105.8
 ========  ==========================================  ==============  =============  =============
 
 The sign-off view meets every row. The what-if view scales the typical
 arcs by the corner ratio of the kit's flop (Timberline-CSA Floorplan,
 Power and Clocking, section 8.3). At the slow corner it misses the read
-data clock-to-output by 69.1 ps and the macro-to-macro figure by 97.8 ps,
-and meets the input setup by 11.7 ps. It meets every row at the fast
+data clock-to-output by 59.8 ps and the macro-to-macro figure by 99.4 ps,
+and meets the input setup by 18.2 ps. It meets every row at the fast
 corner. A memory that slows down at the slow corner as the kit's flops do
-would thus put paths of 15 of the 16 macros below zero, all of them from a
-macro's read data to the write inputs of the same macro (14 macros) or of
-another macro of its slice. No move of a macro's clock recovers a path
-that starts and ends at that macro. Such a memory needs a slow view within
-the figures above, or slice loops shorter by up to 97.8 ps.
+would thus put paths of 13 of the 16 macros below zero, down to -99.5 ps
+on the slice loop of bank 1's record low macro, from its read data to its
+own write inputs. Bank 3's history mark macro would be recovered by moving
+its clock 21.3 ps later; for the other 12 no move of the macro's clock
+recovers its paths (runs/whatif_closure14.rst). Such a memory
+needs a slow view within the figures above, or slice loops shorter by up
+to 99.5 ps.
 
 ``make macro-whatif`` repeats the analysis on the current layout and
 writes these figures, with the worst 20 paths of each kind, to

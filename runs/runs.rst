@@ -76,6 +76,8 @@ closure12  sign-off      +12.7     0            -6.1    0               0       
 closure13  global route  n/a       n/a          n/a     not finished    n/a     not recorded  stopped after 50 min
 tree3      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  closure14 started
 tree4      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  pin BUFx24 not kept
+closure14  global route  +1.0      0            +19.7   0               n/a     not recorded  detailed route started
+closure14  sign-off      +11.0     0            +7.5    0               0       7,738 um2     SIGNOFF PASS, release 1.1
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -106,7 +108,10 @@ tree step's log lines only. closure11 and closure12 are the clean builds
 of 8670e37 and f318924 (runs/closure11.rst, runs/closure12.rst); their
 global-route rows are the last pass's, with the flow constraints. closure13,
 the clean build of ee259bd with the spacing rule on 647 clock nets, was
-stopped in the global route's overflow iterations. cts2 and cts3 were clock tree trials on run3's placement, cts3
+stopped in the global route's overflow iterations. closure14 is the
+release build of release 1.1, the clean build of 0f488c7
+(runs/closure14.rst); its global-route row is the last pass's, with the
+flow constraints. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on

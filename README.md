@@ -9,9 +9,9 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 48,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure7 (release 1.0)](runs/csa_routed.png)
+![Routed csa, closure14 (release 1.1)](runs/csa_routed.png)
 
-The picture shows the routed layout of closure7: the record macros along
+The picture shows the routed layout of closure14: the record macros along
 the north edge and the history macros along the south edge, four bank
 columns with their slices in the middle band, ingress and registers to the
 west, and the close merge, rate engine and weight lanes to the east. Cells
@@ -20,39 +20,43 @@ cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
 The clock pin and the first tree buffer below it are marked in yellow.
 
-**Release 1.0 is the signed-off release; release 1.1 is not made.**
-Release 1.0 is commit 0a1636c. Its release run, closure7
-(runs/closure7.rst), was one `make signoff NUM_CORES=12` from a clean clone
-of that commit, with no stage resumed (3 h 04 min). The sign-off ended in
-`SIGNOFF PASS csa: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, and `signoff run signoff/csa.toml --release` on the same
-build ended in `SIGNOFF PASS` as well (14 min). Releases are named by
-their commit in the table below, and the repository holds no release tag.
+**Release 1.1 is the signed-off release.** Release 1.1 is commit 0f488c7.
+Its release run, closure14 (runs/closure14.rst), was one `make signoff
+NUM_CORES=12` from a clean clone of that commit, with no stage resumed
+(1 h 57 min for the flow, sign-off, hand-off and own checks). The sign-off
+ended in `SIGNOFF PASS csa: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, every own check passed, and `signoff run
+signoff/csa.toml --release` on the same build ended in `SIGNOFF PASS` as
+well. Release 1.0 (0a1636c, closure7) stays buildable at its commit.
+Releases are named by their commit in the table below, and the repository
+holds no release tag. The commits after 0f488c7 change documents, records
+and the pending list only.
 
 | Release | Commit | Run | Verdict | Date of the run |
 |---|---|---|---|---|
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
-| 1.1 | none | closure10 of 2bb8f5c | SIGNOFF FAIL (shift hold -1.4 ps at FF); own insertion and clock-tree slew missed | 2026-12-27 |
-| 1.1 | none | closure11 of 8670e37 | SIGNOFF PASS; own clock-tree slew missed (81.0 ps at two pins above the clock gates); every other own check passed | 2026-12-27 |
+| 1.1 | 0f488c7 | closure14 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-27 |
 
-The current commit carries the fixes of the review of release 1.0 (design
-review, section 4). The hand-off Liberty carries the flat timing's OCV in
-a late and an early view per corner and covers both modes, the hand-off
-cannot drop the macro clock delay D, the constraints set a clock-path slew
-limit of 75 ps that the own `clock_slew` check measures at every tree pin,
-and the macro paths' exposure to the memory's own corners is stated
-(integration notes, section 11). Release 1.0's layout (closure9) misses
-the clock-path limit at 164.1 ps on the register tree's two upper nets.
-The tree is now built again above the register tree's leaves, with short
-nets (floorplan document, section 8.1, steps 5, 6 and 8). closure11, a
-clean build of 8670e37 with that tree, passed the sign-off and every own
-check but the clock-tree slew, which read 81.0 ps on the macro trunk and
-78.6 ps on a twin's input, both above the clock gates; its insertion delay
-was 347.0 ps against 350 ps (runs/closure11.rst). The current commit moves
-the macro trunk to the middle of the bank columns, keeps twins for nets
-near the limit only and keeps the route stage from moving a clock gate onto
-another leaf (runs/closure12.rst); it has no clean build yet. The clock-tree
-slew stays the one row of `signoff/pending`.
+Builds for release 1.1 that were not releases: closure10 of 2bb8f5c
+(SIGNOFF FAIL, shift hold -1.4 ps at FF; own insertion and clock-tree slew
+missed), closure11 of 8670e37 (SIGNOFF PASS; own clock-tree slew 81.0 ps
+at two pins above the clock gates), closure12 of f318924 (SIGNOFF FAIL,
+hold -6.1 ps at FF and port skew; a clock gate moved onto a register leaf)
+and closure13 of ee259bd (stopped in the global route).
+
+Release 1.1 carries the fixes of the review of release 1.0 (design review,
+section 4). The hand-off Liberty carries the flat timing's OCV in a late
+and an early view per corner and covers both modes, the hand-off cannot
+drop the macro clock delay D, the constraints set a clock-path slew limit
+of 75 ps that the own `clock_slew` check measures at every tree pin, and
+the macro paths' exposure to the memory's own corners is stated
+(integration notes, section 11). Release 1.0's layout missed that limit at
+164.1 ps on the register tree's two upper nets (closure9). The tree is now
+built again above the register tree's leaves with short nets, a net above
+the clock gates near the limit takes a twin of its buffer, and the macro
+trunk stands midway between the bank columns (floorplan document, section
+8.1, steps 5, 6 and 8). On closure14 every tree pin reads 70.1 ps at most
+at the slow corner, and the insertion delay is 338.9 ps.
 
 **RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
@@ -70,41 +74,41 @@ the target's 2 points.
 
 Figures come from the run or test named beside them. Sign-off figures are
 the `signoff` command's; the own figures are the project's scripts on the
-final database with the flow's extracted parasitics. closure9 rebuilt
-closure7's layout and read the same sign-off figures. Figures marked
+final database with the flow's extracted parasitics, on closure14, the
+release build of release 1.1, unless another run is named. Figures marked
 (estimate) rest on the register file's typical-only view or on the
 estimated macro clock delay D, and the macro paths' exposure to the
 memory's own corners is given in the integration notes, section 11.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns | setup slack +12.8 ps (func, SS), +154.6 ps TT, +238.9 ps FF; macro paths +31.7 ps at SS (estimate) | closure7 and closure9, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,180.9 ps, hold +9.1 ps | closure9, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +9.1 ps at FF on a path into a macro (estimate), +14.9 ps at TT, +17.8 ps at SS | closure9, sign-off |
+| Core clock | 1.111 ns | setup slack +11.0 ps (func, SS), +167.7 ps TT, +243.1 ps FF; macro paths +29.6 ps at SS (estimate) | closure14, sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,184.5 ps, hold +7.5 ps | closure14, sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +7.5 ps at FF (`scan_in[8]` to a scan input of bank 3), +19.7 ps at TT, +28.6 ps at SS | closure14, sign-off |
 | Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,154 at synthesis, 58,206 placed | closure9, sign-off |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure9, sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan (see RTL freeze) | closure9, own check |
-| SLVT share of cells | at most 32% | 13.59% | closure9, own check |
-| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure9, own check |
-| Clock skew, macro delay included | at most 80 ps | clk_core 50.5 ps slow, 48.6 ps fast; clk_fabric 13.0 ps slow, 8.0 ps fast (estimate) | closure9, own check |
-| Insertion delay | at most 350 ps | clk_core 341.8 ps slow, 237.4 ps fast; clk_fabric 283.0 ps slow (estimate) | closure9, own check |
-| Clock-tree slew, every tree pin | at most 75 ps (constraints) | **missed**: 164.1 ps slow at `clkbuf_leaf_23_clk_core_regs/A`, 20 pins over (closure9); 81.0 ps at `macro_column_0/A`, 2 pins over, with the rebuilt tree (closure11) | closure9 and closure11, own check |
-| Hold buffers | under 10% of cell area | 6.71% | closure9, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | closure9, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 291.2 ps at SS against 320 ps | closure9, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 41.4 ps | closure9, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 31.1 ps func, 32.3 ps shift | closure9, sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure9, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.048 ps in both modes at every corner | closure9, make handoff |
-| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | 0.002 ps at most in both modes at every corner (raw model: 43.9 ps) | closure9, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure9, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure9, sign-off |
-| Mutants | 85% (70% control) | 96.7% (95.0%) | closure9, sign-off |
-| Power, workload at TT | not limited | 41.8 mW, of which 26.1 mW are the macros (estimate) | closure9, sign-off |
+| Cells | about 50,000 | 48,154 at synthesis, 58,161 placed | closure14, sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure14, sign-off goals |
+| Starting utilization | 53% | 54.2% at the floorplan (see RTL freeze) | closure14, own check |
+| SLVT share of cells | at most 32% | 13.66% | closure14, own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure14, own check |
+| Clock skew, macro delay included | at most 80 ps | clk_core 50.7 ps slow, 38.1 ps fast; clk_fabric 12.5 ps slow, 8.2 ps fast (estimate) | closure14, own check |
+| Insertion delay | at most 350 ps | clk_core 338.9 ps slow, 225.7 ps fast; clk_fabric 286.0 ps slow (estimate) | closure14, own check |
+| Clock-tree slew, every tree pin | at most 75 ps (constraints) | 70.1 ps slow, 66.1 ps typical, 65.6 ps fast, at `macro_column_3/A`, 9,935 pins in each mode (release 1.0's layout: 164.1 ps, closure9) | closure14, own check |
+| Hold buffers | under 10% of cell area | 6.77% | closure14, own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | closure14, sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 280.1 ps at SS against 320 ps | closure14, sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 49.2 ps | closure14, sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 19.8 ps func, 26.2 ps shift | closure14, sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure14, sign-off |
+| Hand-off constraints read back | sign-off slack | within 0.033 ps in both modes at every corner | closure14, make handoff |
+| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | 0.001 ps at most in both modes at every corner (raw model of closure9: 43.9 ps) | closure14, make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure14, own check |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure14, sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | closure14, sign-off |
+| Power, workload at TT | not limited | 41.3 mW, of which 26.1 mW are the macros (estimate) | closure14, sign-off |
 
 The macros' 26.1 mW are the 1.5 mW that the requirements fix for each of
 the 16 (24.0 mW), which the sign-off adds to each instance, and 2.1 mW that
@@ -114,11 +118,14 @@ top of the fixed figure, which makes the power and the IR drop about 5%
 pessimistic on the macros.
 
 The routed figures repeat exactly between builds of one commit at
-12 threads on one machine (runs/repeat9.rst). A repeat of release 1.0 on
-another machine of the same kind differed from the detailed route on, by
-up to 1.2 ps of setup, 1.2 ps of hold at FF, 3.6 ps of hold at SS, 3.0 ps
-of port skew, 0.6 ps of insertion delay and 1.8 ps of skew. Every margin
-above is at least seven times that spread.
+12 threads on one machine (runs/repeat9.rst), and closure11's tree stage
+gave the same database as trial tree2 at 4 threads. A repeat of release 1.0 on another machine
+of the same kind differed from the detailed route on, by up to 1.2 ps of
+setup, 1.2 ps of hold at FF, 3.6 ps of hold at SS, 3.0 ps of port skew,
+0.6 ps of insertion delay and 1.8 ps of skew. Every margin of release 1.1
+above is at least six times that spread (hold at FF: 7.5 ps). The spread
+of the clock-tree slew between machines was not measured, and its margin
+is 4.9 ps.
 
 The acknowledgment-to-rate latency, throughputs, bench, mutants and coverage
 are judged by the sign-off command, which CI also runs (`signoff run
@@ -186,23 +193,22 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-`signoff/pending` holds one row, the own `clock_slew` check. The misses
-and weaknesses are listed plainly below.
+`signoff/pending` is empty: release 1.1 meets every check. The weaknesses
+are listed plainly below.
 
-* Clock-tree slew (missed). The constraints hold every clock-tree pin to
-  75 ps (floorplan document, section 8.1). Release 1.0's layout reads up
-  to 164.1 ps at the inputs of the leaf buffers on the register tree's two
-  upper nets (closure9). With the register tree built again (closure11)
-  every register tree pin meets it, but the macro trunk's west column
-  buffer read 81.0 ps and a twin's input 78.6 ps. The current commit's
-  changes for those two pins have no clean build yet.
-* The upper tree nets read up to 1.5 times the slew of their placement
-  estimate after routing (closure11), and the global route takes some of
-  them well off the straight line (runs/tree2.rst, section 5); the cause
-  was not measured. A spacing rule on all 647 clock nets above the leaves
-  (closure13) left the global route unable to clear its overflow.
-* The insertion delay has little margin: 347.0 ps against 350 ps on
-  closure11, 341.8 ps on closure9.
+* The clock-tree slew has 4.9 ps of margin on closure14 (70.1 ps at the
+  macro trunk's east column buffer). The upper tree nets read up to 1.5
+  times the slew of their placement estimate after routing (closure11),
+  and the global route takes some of them well off the straight line
+  (runs/tree2.rst, section 5); the cause was not measured. A spacing rule
+  on all 647 clock nets above the leaves (closure13) left the global route
+  unable to clear its overflow, and a build whose routes detour more may
+  miss the limit.
+* The insertion delay has 11.1 ps of margin on closure14 (338.9 ps), and
+  read 347.0 ps on closure11 with a twin on the latest register's branch.
+* The tree steps were tuned on one placement. On closure12's placement,
+  made from other flow constraints, the route stage moved a clock gate onto
+  a register leaf (fixed since) and the tree missed its limits.
 * The route stage's split of a slow clock leaf moves the leaf's buffer to
   the centre of the part it keeps, which can lengthen the buffer's input
   wire: on closure12 such an input read 151.5 ps.
@@ -214,23 +220,25 @@ and weaknesses are listed plainly below.
   found.
 * The sign-off's electrical check does not hold the inputs of clock-tree
   buffers to the constraints' clock-path limit: it passed closure9 with
-  the 20 pins above, and a timing session with the same constraints lists
+  20 leaf-buffer inputs over it, and a timing session with the same constraints lists
   none of them under `report_check_types -max_slew`. The own `clock_slew`
   check holds every tree pin to the limit in its place.
 * The macro paths rest on the register file's typical view with D. A
   what-if timing with the macro's arcs scaled by the kit flop's corner
-  ratio (`make macro-whatif`, runs/whatif_closure9.rst) puts the slice
-  loops of 15 macros below zero at the slow corner, down to -97.8 ps. The
+  ratio (`make macro-whatif`, runs/whatif_closure14.rst) puts paths of
+  13 macros below zero at the slow corner, down to -99.5 ps, nearly all of
+  them slice loops. The
   memory's own slow view must meet the figures of the integration notes,
   section 11.
 * The hand-off Liberty views are exact at the hand-off's operating point
   (BUFx2 drivers, 5 fF loads) and assume that the chip derates the block's
   cell by 0.95 and 1.05. A slower input slew at the chip is not covered.
-* The shift mode's hold at the scan-enable pins has little margin. On
-  closure10's layout it read +0.2 ps at TT and -1.4 ps at FF after the
-  ECO's swaps, since the flow constraints time `scan_en` at the core
-  period and the route stage's hold pass could not add delay to it. The
-  ECO now drops a plan that takes hold below zero.
+* Hold at the fast corner has 7.5 ps of margin on closure14, on a scan
+  input path from `scan_in[8]`. On closure10's layout the shift mode's
+  hold at the scan-enable pins read -1.4 ps at FF after the ECO's swaps,
+  since the flow constraints time `scan_en` at the core period and the
+  route stage's hold pass could not add delay to it. The ECO now drops a
+  plan that takes hold below zero.
 * The global route's wire estimate reads the slew of long wires up to 32%
   low against extraction (closure6), and the placement estimate of the
   clock tree read the upper tree nets of closure10 up to 37% low. The
