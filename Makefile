@@ -63,6 +63,7 @@ ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl f
                    flow/scripts/clock_sinks.tcl flow/scripts/route_report.tcl
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
+ECO1_INPUTS      = $(sort $(wildcard eco/*)) mk/eco1.mk
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)
@@ -71,6 +72,7 @@ CTS_SETTINGS       = $(shell openroad -version)
 ROUTE_SETTINGS     = $(shell openroad -version)
 ECO_SETTINGS       = $(shell openroad -version)
 FINAL_SETTINGS     = $(shell openroad -version) | $(shell klayout -v)
+ECO1_SETTINGS      = $(shell openroad -version) | $(shell klayout -v)
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -94,6 +96,8 @@ $(STAMP_DIR)/eco.sha:       STAGE = ECO
 $(STAMP_DIR)/eco.sha:       SECTION = Repair after routing
 $(STAMP_DIR)/final.sha:     STAGE = FINAL
 $(STAMP_DIR)/final.sha:     SECTION = Finishing
+$(STAMP_DIR)/eco1.sha:      STAGE = ECO1
+$(STAMP_DIR)/eco1.sha:      SECTION = Finishing
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -382,9 +382,10 @@ redone. The second review of the redesign found four faults, which were
 fixed (a list of deferred contexts ahead of the walk, the bound of a
 repeated deferral, indirect writes masked on bits [62:58], the four-lane
 case stated as an exception). A third reading of the fixed text left the
-items below, which stay open.
+items below. C2.2, C2.4 and C2.5 are closed by functional ECO 1 (release
+1.2, section 5), and C2.1 and C2.3 stay open.
 
-The open items of that reading are listed in the following table.
+The items of that reading are listed in the following table.
 
 =====  ====================================================================
 Item   Open point
@@ -396,16 +397,27 @@ C2.1   After the list overflows, units run at 30 in 32 cycles until the walk
 C2.2   An indirect write of record high word bits [63:32] still writes
        ``trim_done`` (bit 57) and ``valid`` (bit 56). A stale
        read-modify-write can allow a second trim close in one window or
-       count a packet again.
+       count a packet again. Closed in release 1.2: the write keeps bits
+       [62:56] (Timberline-CSA Interface, section 6.3). The directed case
+       of bench run ``indirect`` writes the stale word back at each slot
+       from 7 before to 11 after a trim close and fails on release 1.1's
+       RTL (``make eco1-bench-base``).
 C2.3   With four weight lanes a close that finds the lanes busy is
        deferred, so the 22-cycle bound and one event per cycle hold only
        with eight lanes. The four-lane build is linted, not simulated.
 C2.4   The interface does not yet state that IND_DATA3 bits [30:26] are
        kept on a write, that DEFERRED counts every request not taken, and
        what an indirect write does to the reserved bit 63 (the RTL stores
-       it).
+       it). Closed in release 1.2 by the interface, sections 5 and 6.3
+       (bits [30:24] kept, bit 63 stored until the next event or replay
+       writes it as 0). The bench checks CLOSES plus DEFERRED against the
+       requests in every run. Bit 63 is not checked (B6).
 C2.5   The order of an indirect access against a replay operation is not
        stated in the interface, nor that the access then takes edge u+3.
+       Closed in release 1.2 by the interface, section 6.2. The bench's
+       overflow and contention runs check every access that a replay unit
+       delays against the model. The case of an access that would have
+       taken slot u+2 was not seen in any run and rests on the RTL.
 =====  ====================================================================
 
 
@@ -436,6 +448,18 @@ B3     The one_bank run catches a fault in list entry 2 of the replay unit
 B4     ``weight_hold_checks`` requires ``wt_ctx`` and ``wt_data`` to hold
        while ``wt_valid`` is low, which the interface does not ask for. A
        design that meets the interface could fail it.
+B5     Since release 1.2 the older lines of the ``indirect`` run that set
+       ``trim_done`` or ``valid`` through IND_DATA3 (the trim-flag writes
+       to context 21, ``set_window``, case 2 of the random read-modify-write)
+       still pass, but no longer set up the states that they were written
+       for, because the write keeps those bits.
+B6     The model never clears reserved bit 63 on an event or a replay, and
+       the bench never writes IND_DATA3 bit 31 as 1, so the behaviour of
+       bit 63 given in the interface, section 6.3, is not checked.
+B7     The directed case of C2.2 has no replay unit or deferral between the
+       read and the write-back. A stale ``trim_pending`` or
+       ``close_pending`` is covered only by the random read-modify-write of
+       the contention run.
 =====  ====================================================================
 
 4 Findings on release 1.0
@@ -552,3 +576,68 @@ release 1.1. Its branch never landed, and its one clean build was stopped
 in the detailed route, so release 1.1 would have been its first complete
 build. The margin that it was meant to widen is judged against the
 spread between builds in runs/repeat9.rst.
+
+5 Findings on release 1.1
+=========================
+
+Release 1.1 (0f488c7, closure14) was read again ahead of functional ECO 1,
+which fixes C2.2 on its routed database as release 1.2. Each finding below
+was shown with a failing case on that release or its documents, and each
+fix was run in the ECO stage (runs/eco1.rst). They are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The clock-tree slew had 4.9 ps of margin on closure14 (70.1 ps at
+       ``macro_column_3/A``), upper tree nets route at up to 1.5 times
+       their estimate, and an incremental detailed route also moves wires
+       of nets that it was not asked to route, clock trunks included. The
+       ECO's route could detour a clock net beside a changed slice, and the
+       ECO database miss the clock-path limit or the insertion delay while
+       the release passes.
+     - Medium
+     - ``clock_tree`` is kept in the ECO's ``[frozen]`` table. During the
+       ECO's detailed route every clock net is a special net whose wire is
+       copied into special wires, which the router takes as fixed shapes,
+       and its own wire is restored afterwards. The rerouted nets are
+       counted from the two final DEF files, clock nets named, and
+       ``clock_slew``, insertion and skew read on the ECO database.
+     - ECO1_W1_RUN
+   * - W2
+     - The flow constraints time ``scan_en`` at the core period, which
+       neither sign-off mode does. On closure10 threshold swaps made under
+       them took shift hold at FF to -1.4 ps. An ECO repair judged by them
+       could leave a shift hold miss.
+     - Medium
+     - The ECO stage times the change with ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``, each at the slow and at the fast corner
+       in a session of its own, with the extracted parasitics of the
+       database that it reads. Its repair is judged there.
+     - ECO1_W2_RUN
+   * - W3
+     - The change sits on the record-high macros' write data, in the slice
+       loop that sets the worst macro path (+29.6 ps at SS on the sign-off
+       views, -99.5 ps on the what-if views). A patch that adds a logic
+       level ahead of ``wdata_in[57:56]`` eats that margin.
+     - Medium
+     - The slack at every changed endpoint is read before and after the
+       ECO in both modes at both corners, and ``make macro-whatif`` runs on
+       the ECO database.
+     - ECO1_W3_RUN
+   * - W4
+     - The integration notes' raw-view gap table (section 9) still gave
+       closure9's figures while the views were closure14's, and the
+       what-if record printed the clone's absolute path.
+     - Low
+     - The hand-off of release 1.2 comes from the ECO database, every
+       figure in the integration notes names its run, and the what-if
+       report gives paths relative to the checkout.
+     - ECO1_W4_RUN

@@ -102,7 +102,7 @@ Offset   Name          Type  Reset         Fields and function
 0x040    EVENTS        RO    0             accepted events, modulo 2^32
 0x044    DUPLICATES    RO    0             events found to be duplicates
 0x048    CLOSES        RO    0             closes taken
-0x04C    DEFERRED      RO    0             closes deferred
+0x04C    DEFERRED      RO    0             close requests not taken
 0x050    TRIM_CLOSES   RO    0             trim closes taken
 0x080    IND_CTX       RW    0             [8:0] context of the indirect window
 0x100    IND_DATA0     RW    n/a           record low word [31:0]
@@ -116,28 +116,108 @@ Offset   Name          Type  Reset         Fields and function
 =======  ============  ====  ============  ==================================================
 
 Counters are cleared by core reset and wrap. The five counters live in the
-core domain. Configuration registers live in the fabric domain and are read
-by the core synchronously. A configuration write takes effect for closes
-that reach the factor stage from the fourth core cycle after the write's
-data phase; which close first sees it within that window is free.
+core domain. Every close request of a counted event or a replay operation
+(Timberline-CSA Specification, section 7.1) is counted once, by CLOSES when
+the close is taken and by DEFERRED when it is not. A context whose close is
+pending requests it again at each counted event, and each of these requests
+that is not taken adds to DEFERRED again. DEFERRED therefore counts requests,
+not deferred windows. Duplicates and indirect accesses request no close.
+TRIM_CLOSES counts the trim closes among those in CLOSES.
+
+Configuration registers live in the fabric domain and are read by the core
+synchronously. A configuration write takes effect for closes that reach the
+factor stage from the fourth core cycle after the write's data phase; which
+close first sees it within that window is free.
 
 6 Indirect access
 =================
+
+6.1 Pipeline slot
+-----------------
 
 An access to IND_DATA0 to IND_DATA7 reads or writes 32 bits of the record
 or history of context IND_CTX. The fabric passes the request to the core as
 a level, together with context, word, direction and data, all held until
 the core answers. The core reserves one pipeline slot by dropping
-``ev_ready`` for one cycle, and the access then passes through the bank
-slice in order with the events around it: it sees every event accepted
-before it and none accepted after it. An indirect write changes only the 32
-bits addressed.
+``ev_ready`` for one cycle. When the core takes the request in cycle k,
+``ev_ready`` is low in cycle k+1, no event is accepted at edge k+1, and the
+access is loaded into the ingress register at that edge in place of an
+event. Edge k+1 is the edge s of the access's slot. The access then passes
+through the bank slice in order with the events around it, as an event
+accepted at edge s would: it sees every event accepted before it and none
+accepted after it. It reads or writes the record and history at edge s+3,
+in cycle 3 of its operation (Timberline-CSA Specification, section 12).
+
+The fabric raises the request at the first ``clk_fabric`` edge after the
+edge that registers the address phase, and the core takes it in the core
+cycle that follows. Without a replay unit, an access therefore takes the
+slot of the fourth core edge after the edge that registers its address
+phase.
+
+6.2 Order against replay units
+------------------------------
+
+A replay unit has priority over an indirect access. A unit that starts in
+cycle u holds ``ev_ready`` low in cycles u+1 and u+2 and owns the slots of
+edges u+1 (its empty slot) and u+2 (its replay operation), as section 7.5 of
+the specification gives. The core takes no request in cycles u and u+1, and
+a request that is waiting then is taken in cycle u+2. An access that would
+otherwise take the slot of edge u+1 or u+2 therefore takes the slot of edge
+u+3, directly behind the replay operation, and is performed at edge u+6.
+The replay operation is performed at edge u+5, so the access sees its
+result, for example ``close_pending`` cleared by a replay close of the
+access's context. An access that takes the slot of edge u or an earlier one
+is performed ahead of the replay operation. A unit never waits for an
+access.
+
+6.3 Writes
+----------
+
+An indirect write changes no bit outside the 32 addressed. Of IND_DATA3 it
+changes only bits [23:0] and bit 31, and keeps bits [30:24], which hold
+record high word bits [62:56]. The fields of IND_DATA3 are listed in the
+table below with the effect of a write on each.
+
+===========  ==========  ==================  ==========================
+IND_DATA3    Record      Field               Indirect write
+===========  ==========  ==================  ==========================
+[15:0]       [47:32]     win_marked [23:8]   written
+[23:16]      [55:48]     window_len          written
+[24]         [56]        valid               kept
+[25]         [57]        trim_done           kept
+[26]         [58]        trim_pending        kept
+[27]         [59]        close_pending       kept
+[30:28]      [62:60]     last_path           kept
+[31]         [63]        reserved            written, must be 0
+===========  ==========  ==================  ==========================
+
+The kept fields are changed by the pipeline itself. A read-modify-write of
+IND_DATA3 spans several fabric cycles, and an event, a deferral or a replay
+operation of the context can be performed between its read and its write.
+Written back from a stale read, ``valid`` could let the filter count a
+packet again, ``trim_done`` could allow a second trim close in one window,
+``trim_pending`` or ``close_pending`` could lose a pending close or repeat
+it, and ``last_path`` could give a replay close the path class of an older
+event. A kept field takes no value from the write. It holds the value
+that it has when the write is performed at edge s+3, which includes the
+effect of every operation ahead of the write. These fields can be read
+through the window but not set or cleared by software.
+
+Bit 31 of IND_DATA3 is stored into the reserved bit 63 and reads back as
+written until the next event or replay operation of the context, which
+writes the bit as 0. The bit has no function. Software must write it as 0.
+
+6.4 Rate field
+--------------
 
 An indirect read of the rate field returns the newest rate that has left
 the rate engine (section 7.4 of the specification's rules applies to it).
 An indirect write of the rate field removes any queued rate of the context,
 and a result of the context that leaves the engine afterwards overwrites
 the written value.
+
+6.5 Handshake
+-------------
 
 The request and acknowledgment form a four-phase handshake. The fabric
 raises the request, the core performs the access and raises the

@@ -85,8 +85,8 @@ base always advances                  from every state ``cum_ack`` can reach the
 ---------------
 
 The model leaves out the close rules of section 7 (window sums, trim flags,
-deferral), the counters, the reset of ``valid`` by an indirect write and the
-pipeline, which the second model covers.
+deferral), the counters, the indirect window and the pipeline, which the
+second model covers.
 
 3 Rate pipeline model
 =====================
@@ -193,8 +193,9 @@ no deadlock                                rumur stuttering deadlock check, and 
 
 The model leaves out indirect accesses, so the reserved pipeline slot, the
 indirect read and write of the rate field, an indirect access that follows
-an elided write of its context, the indirect write that leaves
-``close_pending`` and ``trim_pending`` unchanged and the rule that keeps
+an elided write of its context, the indirect write that leaves record
+high word bits [62:56] unchanged (Timberline-CSA Interface, section 6.3)
+and the rule that keeps
 indirect accesses out of a replay unit's slots are not checked. It also leaves out the weight lanes and their deferral, the window
 sums and trim flags (any event may request a close, which also covers the
 repeated request after a deferral), the rate law itself, the configuration

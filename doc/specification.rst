@@ -71,7 +71,8 @@ record macros. The low word is written by every counted event. The rate
 field of the high word is written only by the rate write-back, the
 initialization sweep and indirect writes. Events and replay operations
 (section 7.5) write the other bits of the high word with the rate field
-masked off.
+masked off. An indirect write of the high word leaves bits [62:56] as they
+are (section 8.4).
 
 ============  =============  =====================================================
 Word, bits    Field          Meaning
@@ -88,7 +89,7 @@ high [57]     trim_done      a trim close was taken in the current window
 high [58]     trim_pending   the deferred close is a trim close (section 7.3)
 high [59]     close_pending  a close was deferred and has not been taken yet
 high [62:60]  last_path      path class of the last counted event
-high [63]     reserved       written as 0
+high [63]     reserved       written as 0 by events and replay operations
 ============  =============  =====================================================
 
 4.2 Path history
@@ -273,8 +274,8 @@ cycles. ``ev_ready`` is low in cycles u+1 and u+2. Edge u+1 leaves the
 ingress register empty, which is the unit's empty slot, and edge u+2 loads
 the replay operation into the ingress register. Edge u+2 is edge 0 of the
 replay operation in the timing of section 12. No indirect access takes the
-slot of edge u+1 or u+2, and an access that is due then takes the slot of a
-later edge.
+slot of edge u+1 or u+2. An access that is due then takes a later slot,
+which the interface document fixes (Timberline-CSA Interface, section 6.2).
 
 The unit takes the context at the head of the list, which leaves the list at
 edge u. When the list is empty and the flag is set, the unit takes the
@@ -360,11 +361,14 @@ An indirect write to record high word bits [23:0] removes any queued entry
 of its context, so the written value stands until the next result of the
 context leaves the engine.
 
-An indirect write to record high word bits [63:32] leaves ``trim_pending``,
-``close_pending`` and ``last_path`` (bits [62:58]) unchanged, and writes only
-the other bits. These three fields can be read through the indirect window
-but not written, so a read-modify-write of the word that races with a
-deferral or a replay neither loses a pending close nor repeats a trim close.
+An indirect write to record high word bits [63:32] leaves ``valid``,
+``trim_done``, ``trim_pending``, ``close_pending`` and ``last_path`` (bits
+[62:56]) unchanged, and writes only the other bits. These five fields can be
+read through the indirect window but not written. A read-modify-write of the
+word that races with an event, a deferral or a replay operation therefore
+neither counts a packet again, nor loses a pending close, nor takes a second
+trim close in one window. The reserved bit 63 takes the written value
+(Timberline-CSA Interface, section 6.3).
 
 9 Rate law
 ==========

@@ -12,6 +12,7 @@ OWN_CLOCK_ODB     ?= $(OWN_FINAL_ODB)
 OWN_FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
 OWN_SCAN_NETLIST  ?= $(OWN_FINAL_NETLIST)
 OWN_FLOW_LOGS     ?= $(LOGS_DIR)
+OWN_DESIGN        ?= design.json
 
 # Figures on the final layout read its extracted parasitics. An empty
 # OWN_SPEF, with OWN_CLOCK_ODB at the clock-tree database, gives the
@@ -55,10 +56,10 @@ own-flow-lists: | macro-libs
 # ------------------------------------------------------------------------------
 
 own-four-state-reset:
-	$(OWN_SCRIPT)/four_state_reset.py
+	$(OWN_SCRIPT)/four_state_reset.py --design $(OWN_DESIGN)
 
 own-four-state-reset-netlist:
-	$(OWN_SCRIPT)/four_state_reset.py --netlist $(OWN_FINAL_NETLIST)
+	$(OWN_SCRIPT)/four_state_reset.py --design $(OWN_DESIGN) --netlist $(OWN_FINAL_NETLIST)
 
 own-scan-shift:
 	$(OWN_SCRIPT)/scan_shift.py --netlist $(OWN_SCAN_NETLIST)

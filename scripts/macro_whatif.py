@@ -403,7 +403,7 @@ def write_report(args):
 
     lines = title("Macro what-if timing", "=")
     lines += [f"Written by {SCRIPT} from the sessions in {args.dir}. An analysis, not a sign-off.", "",
-              f"Database {args.odb}, parasitics {args.spef}.", ""]
+              f"Database {os.path.relpath(args.odb)}, parasitics {os.path.relpath(args.spef)}.", ""]
     lines += table(["Corner", "Ratio", "D (ps)", "What-if derate", "Sign-off derate"],
                    [[corner, f"{sessions[(args.modes[0], corner)]['ratio']:.3f}", delays[corner], "0.95, 1.05",
                      "0.90, 1.10"] for corner in args.corners])
