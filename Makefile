@@ -63,7 +63,7 @@ ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl f
                    flow/scripts/clock_sinks.tcl flow/scripts/route_report.tcl
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
-ECO1_INPUTS      = $(sort $(wildcard eco/*)) mk/eco1.mk
+ECO1_INPUTS      = $(sort $(wildcard eco/*)) mk/eco1.mk constraints/func.sdc constraints/shift.sdc
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)

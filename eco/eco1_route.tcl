@@ -3,8 +3,15 @@
 # Patched cones placed and routed on the release database
 # ==============================================================================
 
+# The release database with the functional mode's constraints, by which
+# the change is repaired, and the flow's layer RC for the placement estimate
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_start.odb 6_0_start.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_start.odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -125,7 +132,7 @@ utl::info FLW 902 "Removed [llength $removed] dead cells: [join $removed {, }]"
 # Placement of the new cells
 # ------------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells that it connects to, found
+# Each new cell starts at the mean of the pins that it connects to, found
 # again a few times so that a chain of new cells settles between its ends.
 set new_names [dict create]
 foreach cell $eco_new_cells {
@@ -146,8 +153,7 @@ foreach round {1 2 3 4} {
         if { $inst eq $cell || ([dict exists $new_names [$inst getName]] && $round == 1) } {
           continue
         }
-        lassign [$inst getLocation] x y
-        set box [$inst getBBox]
+        set box [$other getBBox]
         incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
         incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
         incr count
@@ -160,25 +166,72 @@ foreach round {1 2 3 4} {
   }
 }
 
-# Only the new cells may move
-set locked {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the cells that the ECO added may move
+proc place_new_cells {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+place_new_cells
+
+# ------------------------------------------------------------------------------
+# Repair of the changed cones
+# ------------------------------------------------------------------------------
+
+# Synthesis gives the new cones its smallest cells, which the release's
+# repair never saw. Only the new cells and the nets that they drive may
+# change here, so every other cell and net is marked dont_touch for the
+# repair, which then sizes the new cells and buffers their nets.
+set new_nets [dict create]
+foreach cell $eco_new_cells {
+  foreach iterm [$cell getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
 }
-check_placement
+foreach net [$block getNets] {
+  if { ![dict exists $new_nets [$net getName]] && ![$net isSpecial] } {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+report_worst_slack -max
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+place_new_cells
 
-foreach cell $eco_new_cells {
-  lassign [$cell getLocation] x y
-  utl::info FLW 903 [format "%s %s at (%.3f, %.3f) um" [$cell getName] [[$cell getMaster] getName] \
-    [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    lappend added [$inst getName]
+    utl::info FLW 903 [format "%s %s at (%.3f, %.3f) um" [$inst getName] [[$inst getMaster] getName] \
+      [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+  }
 }
+utl::info FLW 910 "[llength $added] cells added in all, [expr { [llength $added] - [llength $eco_new_cells] }] of them by the repair."
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -116,12 +116,17 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
 
+# Setup margin of the repair on the placement estimate (ps). The detailed
+# route read the new cones' wires up to 30 ps slower than the estimate.
+ECO1_SETUP_MARGIN := 30
+
 $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	rm -f $(ECO1_RESULTS)/6_*
 	cp $(RESULTS_DIR)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	  ECO_EDITS=$(abspath $<) > /dev/null
+	  ECO_EDITS=$(abspath $<) ECO_SDC=$(abspath constraints/func.sdc) \
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) > /dev/null
 	grep -E '^\[(INFO|WARNING|ERROR) (FLW|DPL|GRT)' $(ECO1_LOGS)/6_0_eco_route.log | cut -c1-200
 
 # The sign-off's finishing steps of the flow, on the changed database
