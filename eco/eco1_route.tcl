@@ -191,7 +191,8 @@ place_new_cells
 # Synthesis gives the new cones its smallest cells, which the release's
 # repair never saw. Only the new cells and the nets that they drive may
 # change here, so every other cell and net is marked dont_touch for the
-# repair, which then sizes the new cells and buffers their nets.
+# repair, which then sizes the new cells and buffers their nets for setup
+# and for hold.
 set new_nets [dict create]
 foreach cell $eco_new_cells {
   foreach iterm [$cell getITerms] {
@@ -214,6 +215,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 report_worst_slack -max
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -min
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

@@ -116,9 +116,15 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
 
-# Setup margin of the repair on the placement estimate (ps). The detailed
-# route read the new cones' wires up to 30 ps slower than the estimate.
+# Margins of the new cones' repair on the placement estimate (ps). The
+# detailed route read the new cones' wires up to 30 ps slower than the
+# estimate (eco1-r7), and bank 0's new cone 6.1 ps short of the release's
+# hold at FF.
 ECO1_SETUP_MARGIN := 30
+ECO1_HOLD_MARGIN  := 15
+
+# Setup margin of the threshold swaps after the route, on extraction (ps)
+ECO1_SWAP_MARGIN  := 12
 
 $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	rm -f $(ECO1_RESULTS)/6_*
@@ -126,11 +132,24 @@ $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_EDITS=$(abspath $<) ECO_SDC=$(abspath constraints/func.sdc) \
-	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) > /dev/null
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) > /dev/null
 	grep -E '^\[(INFO|WARNING|ERROR) (FLW|DPL|GRT)' $(ECO1_LOGS)/6_0_eco_route.log | cut -c1-200
 
+# Threshold swaps after the route: the plan run's database is dropped and
+# the apply run makes the swaps with odb alone (eco/eco1_swap.tcl)
+ECO1_SWAPS := $(abspath $(ECO1_RESULTS))/6_0_eco_swaps.tcl
+
+$(ECO1_RESULTS)/6_0_eco_swap.odb: $(ECO1_RESULTS)/6_0_eco_route.odb
+	rm -f $@ $(ECO1_SWAPS)
+	for step in plan apply; do \
+	  $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap_$$step \
+	    ECO_STEP=$$step ECO_SWAPS=$(ECO1_SWAPS) ECO_SDC=$(abspath constraints/func.sdc) \
+	    ECO_SETUP_MARGIN=$(ECO1_SWAP_MARGIN) > /dev/null || exit 1; \
+	done
+	grep -h -E '^\[(INFO|WARNING|ERROR) (FLW|RSZ)' $(ECO1_LOGS)/6_0_eco_swap_plan.log $(ECO1_LOGS)/6_0_eco_swap_apply.log
+
 # The sign-off's finishing steps of the flow, on the changed database
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_0_eco_route.odb
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_0_eco_swap.odb
 	rm -f $(ECO1_RESULTS)/6_1_* $(ECO1_RESULTS)/6_final.*
 	cp $< $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
