@@ -604,13 +604,18 @@ following table.
        ECO database miss the clock-path limit or the insertion delay while
        the release passes.
      - Medium
-     - ``clock_tree`` is kept in the ECO's ``[frozen]`` table. During the
-       ECO's detailed route every clock net is a special net whose wire is
-       copied into special wires, which the router takes as fixed shapes,
-       and its own wire is restored afterwards. The rerouted nets are
-       counted from the two final DEF files, clock nets named, and
-       ``clock_slew``, insertion and skew read on the ECO database.
-     - ECO1_W1_RUN
+     - ``clock_tree`` is kept in the ECO's ``[frozen]`` table. The
+       clock wires were not held. An incremental route among the existing
+       wires ended with 906 violations, and with 1,918 when the clock nets
+       were held as special wires (runs/eco1_route.rst), so the ECO's
+       detailed route runs over the whole block from the guides and routes
+       the clock nets again from their own. The rerouted nets are counted
+       from the two final DEF files with the clock nets among them, and
+       ``clock_slew``, insertion and skew are read on the ECO database.
+     - eco1 on closure15 (runs/eco1.rst, sections 4 and 6): frozen
+       ``clock_tree`` passed, own ``clock_slew``, insertion and skew on the
+       ECO database; route trials eco1-r1 to eco1-r6
+       (runs/eco1_route.rst)
    * - W2
      - The flow constraints time ``scan_en`` at the core period, which
        neither sign-off mode does. On closure10 threshold swaps made under
@@ -621,7 +626,8 @@ following table.
        ``constraints/shift.sdc``, each at the slow and at the fast corner
        in a session of its own, with the extracted parasitics of the
        database that it reads. Its repair is judged there.
-     - ECO1_W2_RUN
+     - eco1 on closure15 (runs/eco1.rst, section 5): both modes at
+       both corners before and after
    * - W3
      - The change sits on the record-high macros' write data, in the slice
        loop that sets the worst macro path (+29.6 ps at SS on the sign-off
@@ -631,7 +637,8 @@ following table.
      - The slack at every changed endpoint is read before and after the
        ECO in both modes at both corners, and ``make macro-whatif`` runs on
        the ECO database.
-     - ECO1_W3_RUN
+     - eco1 on closure15 (runs/eco1.rst, sections 5 and 7): slack at
+       the 16 changed endpoints, macro what-if on the ECO database
    * - W4
      - The integration notes' raw-view gap table (section 9) still gave
        closure9's figures while the views were closure14's, and the
@@ -640,4 +647,5 @@ following table.
      - The hand-off of release 1.2 comes from the ECO database, every
        figure in the integration notes names its run, and the what-if
        report gives paths relative to the checkout.
-     - ECO1_W4_RUN
+     - make handoff on the ECO database of closure15, integration
+       notes

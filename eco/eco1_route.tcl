@@ -191,8 +191,10 @@ place_new_cells
 # Synthesis gives the new cones its smallest cells, which the release's
 # repair never saw. Only the new cells and the nets that they drive may
 # change here, so every other cell and net is marked dont_touch for the
-# repair, which then sizes the new cells and buffers their nets for setup
-# and for hold.
+# repair, which then sizes the new cells and buffers their nets. Hold is
+# left to the threshold swaps after the route: the repair's hold pass stops
+# with RSZ-3009 where the only loads of a new net are dont_touch, and the
+# placement estimate read bank 0's new cone 23 ps short of the routed hold.
 set new_nets [dict create]
 foreach cell $eco_new_cells {
   foreach iterm [$cell getITerms] {
@@ -215,8 +217,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 report_worst_slack -max
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-report_worst_slack -min
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

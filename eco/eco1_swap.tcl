@@ -98,6 +98,51 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 980 [format "Planned %d swaps, left out %d size changes: setup %.1f ps, hold %.1f ps." \
   [expr { [llength $swaps] / 2 }] $resized $planned_setup $planned_hold]
+foreach {name master} $swaps {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Hold of the changed endpoints: where one is under the margin, the
+# register that starts its worst hold path takes the next slower threshold,
+# if setup stays at the swaps' margin or at the planned figure
+set setup_floor [expr { min($planned_setup, $::env(ECO_SETUP_MARGIN)) }]
+set stream [open $::env(ECO_DIFF) r]
+set endpoints [regexp -all -inline -line {^  changed endpoint (\S+)$} [read $stream]]
+close $stream
+foreach {line name} $endpoints {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 974 "Changed endpoint $name not found."
+  }
+  set hold [get_property $pin slack_min]
+  if { $hold >= $::env(ECO_HOLD_MARGIN) } {
+    continue
+  }
+  set path  [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+  set before [[$start getMaster] getName]
+  set slower [string map {_SL _L _L _R} $before]
+  if { ![string match "*DFF*" $before] && ![string match "SDF*" $before] || $slower eq $before } {
+    utl::info FLW 978 [format "Hold %.1f ps at %s: no slower register at %s." $hold $name [$start getName]]
+    continue
+  }
+  $start swapMaster [[ord::get_db] findMaster $slower]
+  set after_hold  [get_property $pin slack_min]
+  set after_setup [worst_ps max]
+  if { $after_setup < $setup_floor || $after_hold <= $hold } {
+    $start swapMaster [[ord::get_db] findMaster $before]
+    utl::info FLW 977 [format "Hold %.1f ps at %s: %s to %s left out (setup %.1f ps, hold %.1f ps)." \
+      $hold $name [$start getName] $slower $after_setup $after_hold]
+    continue
+  }
+  lappend swaps [$start getName] $slower
+  utl::info FLW 976 [format "Hold %.1f ps at %s: %s to %s, hold %.1f ps, setup %.1f ps." \
+    $hold $name [$start getName] $slower $after_hold $after_setup]
+}
+set planned_setup [worst_ps max]
+set planned_hold  [worst_ps min]
+utl::info FLW 975 [format "Planned %d swaps in all: setup %.1f ps, hold %.1f ps." \
+  [expr { [llength $swaps] / 2 }] $planned_setup $planned_hold]
 
 # A plan that takes hold below zero is dropped whole, as in the release's
 # repair after routing (closure10)

@@ -116,15 +116,16 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
 
-# Margins of the new cones' repair on the placement estimate (ps). The
+# Setup margin of the new cones' repair on the placement estimate (ps). The
 # detailed route read the new cones' wires up to 30 ps slower than the
-# estimate (eco1-r7), and bank 0's new cone 6.1 ps short of the release's
-# hold at FF.
+# estimate (eco1-r6).
 ECO1_SETUP_MARGIN := 30
-ECO1_HOLD_MARGIN  := 15
 
-# Setup margin of the threshold swaps after the route, on extraction (ps)
+# Margins of the threshold swaps after the route, on extraction (ps). The
+# hold margin applies at the changed endpoints, where bank 0's new cone read
+# 6.1 ps at FF on eco1-r7 against the release's 7.5 ps.
 ECO1_SWAP_MARGIN  := 12
+ECO1_HOLD_MARGIN  := 10
 
 $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	rm -f $(ECO1_RESULTS)/6_*
@@ -132,7 +133,7 @@ $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_EDITS=$(abspath $<) ECO_SDC=$(abspath constraints/func.sdc) \
-	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) > /dev/null
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) > /dev/null
 	grep -E '^\[(INFO|WARNING|ERROR) (FLW|DPL|GRT)' $(ECO1_LOGS)/6_0_eco_route.log | cut -c1-200
 
 # Threshold swaps after the route: the plan run's database is dropped and
@@ -144,7 +145,8 @@ $(ECO1_RESULTS)/6_0_eco_swap.odb: $(ECO1_RESULTS)/6_0_eco_route.odb
 	for step in plan apply; do \
 	  $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap_$$step \
 	    ECO_STEP=$$step ECO_SWAPS=$(ECO1_SWAPS) ECO_SDC=$(abspath constraints/func.sdc) \
-	    ECO_SETUP_MARGIN=$(ECO1_SWAP_MARGIN) > /dev/null || exit 1; \
+	    ECO_SETUP_MARGIN=$(ECO1_SWAP_MARGIN) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	    ECO_DIFF=$(abspath $(ECO1_REPORTS))/eco_diff.rpt > /dev/null || exit 1; \
 	done
 	grep -h -E '^\[(INFO|WARNING|ERROR) (FLW|RSZ)' $(ECO1_LOGS)/6_0_eco_swap_plan.log $(ECO1_LOGS)/6_0_eco_swap_apply.log
 

@@ -144,7 +144,8 @@ figures are those of the current RTL.
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `flow.sdc` for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | CI checks of the placed design and the own sign-off figures |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | functional ECO 1: patches of the RTL, model and bench, and the ECO stage's scripts |
+| `signoff/` | sign-off configurations of the release and of ECO 1, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan and clocking, review, integration notes, models |
 | `runs/` | run table, records of deciding runs, layout picture |
 | `tests/` | fault tests of the project's own checks |
@@ -159,7 +160,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: macro views, bench, mutants and coverage by `signoff`, the three replay runs, flow to global placement, checks of the placed design and their fault tests, early sign-off |
+| `bash .ci/run` | the test command of CI: macro views, bench, mutants and coverage by `signoff`, the three replay runs, the ECO configuration's lock, design and bench on the patched copy, flow to global placement, checks of the placed design and their fault tests, early sign-off |
 | `make` | synthesis to GDS and the layout pictures |
 | `make macro-libs` | the macro timing views with D for slow, typical and fast (`build/macro`) |
 | `make eco` | threshold swaps on the routed database (part of `make`) |
@@ -169,7 +170,11 @@ counts as signed off.
 | `make macro-whatif` | what-if timing of the final layout with the macro's arcs scaled to each corner (`build/whatif`), and `make macro-whatif-faults` for its bad inputs |
 | `make bench` | the fifteen bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml`, the hand-off with its read-back against the sign-off, and the own checks |
+| `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml` on release 1.1's database beside ECO 1 (`make eco1-all`), then `signoff run signoff/csa_eco1.toml`, the hand-off of the ECO database with its read-back against that sign-off, the own checks and the macro what-if on the ECO database |
+| `make eco1-src` | the patched copy of the RTL, model and bench in `build/eco1/src`, and its design file |
+| `make eco1-bench`, `make eco1-bench-base` | the fifteen bench runs on the patched copy; the patched bench's `indirect` run on release 1.1's RTL, which must fail |
+| `make eco1-function` | `signoff run signoff/csa_eco1.toml --only lock,design,bench` on the patched copy (run by CI) |
+| `make eco1-all` | ECO 1 on the routed database: patched synthesis, changed cones, placement and repair, route, threshold swaps, finishing, GDS, route comparison, picture, and timing of both modes at both corners before and after (`build/eco1`) |
 | `make own-checks` | the own figures: four-state reset, scan shift, skew and insertion, clock arrival table, SLVT share, hold-buffer area, floorplan utilization, clock-tree slew |
 | `make own-checks-tests` | bad inputs that each own check must fail on |
 
@@ -187,6 +192,16 @@ The hook scripts in `flow/scripts` are, by stage:
 | `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, raw timing model and its port slack, LEF, read-back, view check |
 | `image.tcl` | layout pictures |
+
+The ECO scripts in `eco/` are, by step:
+
+| Script | Step and job |
+|---|---|
+| `eco1_*.patch`, `design_copy.py` | the RTL, model and bench changes, applied to a copy, and that copy's design file |
+| `netlist_dump.tcl`, `netlist_diff.py` | connectivity of the synthesized and routed databases; changed endpoints by structure and simulation, and the edits that copy the patched cones |
+| `eco1_route.tcl` | edits, dead-cell sweep, placement of the new cells with every other cell locked, repair of the new cones, incremental global route, detailed route from the guides, fillers |
+| `eco1_swap.tcl` | threshold swaps after the route, planned with extraction and made with odb |
+| `eco1_timing.tcl`, `def_compare.py` | both modes at both corners with each database's parasitics; nets, clock nets and layers that the route changed |
 
 Flow stages rerun when the content of their inputs changes (hash stamps in
 `build/flow/stamps`). `build/` may be a link to a cache folder.
