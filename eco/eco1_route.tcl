@@ -189,9 +189,11 @@ place_new_cells
 # ------------------------------------------------------------------------------
 
 # Synthesis gives the new cones its smallest cells, which the release's
-# repair never saw. Only the new cells and the nets that they drive may
-# change here, so every other cell and net is marked dont_touch for the
-# repair, which then sizes the new cells and buffers their nets. Hold is
+# repair never saw. Only the new cells, the nets that they drive and the
+# nets that gained a new load may change here, so every other cell and net
+# is marked dont_touch for the repair, which then sizes the new cells and
+# buffers those nets. On eco1-r7 a net with a new load and a new cone's
+# net read 328.6 and 326.2 ps of slew at SS against 320 ps. Hold is
 # left to the threshold swaps after the route: the repair's hold pass stops
 # with RSZ-3009 where the only loads of a new net are dont_touch, and the
 # placement estimate read bank 0's new cone 23 ps short of the routed hold.
@@ -209,11 +211,13 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if { ![dict exists $new_nets [$net getName]] && ![$net isSpecial] } {
+  set name [$net getName]
+  if { ![dict exists $new_nets $name] && ![dict exists $joined $name] && ![$net isSpecial] } {
     $net setDoNotTouch 1
   }
 }
 estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 report_worst_slack -max

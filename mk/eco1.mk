@@ -121,6 +121,10 @@ eco1-gds: $(ECO1_RESULTS)/6_final.gds
 # estimate (eco1-r6).
 ECO1_SETUP_MARGIN := 30
 
+# Slew and capacitance margin of that repair (%), as the route stage's wide
+# slew pass
+ECO1_SLEW_MARGIN  := 30
+
 # Margins of the threshold swaps after the route, on extraction (ps). The
 # hold margin applies at the changed endpoints, where bank 0's new cone read
 # 6.1 ps at FF on eco1-r7 against the release's 7.5 ps.
@@ -133,7 +137,7 @@ $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_EDITS=$(abspath $<) ECO_SDC=$(abspath constraints/func.sdc) \
-	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) > /dev/null
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO1_SLEW_MARGIN) > /dev/null
 	grep -E '^\[(INFO|WARNING|ERROR) (FLW|DPL|GRT)' $(ECO1_LOGS)/6_0_eco_route.log | cut -c1-200
 
 # Threshold swaps after the route: the plan run's database is dropped and
