@@ -192,8 +192,8 @@ place_new_cells
 # repair never saw. Only the new cells, the nets that they drive and the
 # nets that gained a new load may change here, so every other cell and net
 # is marked dont_touch for the repair, which then sizes the new cells and
-# buffers those nets. On eco1-r7 a net with a new load and a new cone's
-# net read 328.6 and 326.2 ps of slew at SS against 320 ps. Hold is
+# buffers those nets. On eco1-r7 a new cone's net read 328.6 ps of slew at
+# SS against 320 ps. Hold is
 # left to the threshold swaps after the route: the repair's hold pass stops
 # with RSZ-3009 where the only loads of a new net are dont_touch, and the
 # placement estimate read bank 0's new cone 23 ps short of the routed hold.

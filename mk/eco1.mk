@@ -121,9 +121,10 @@ eco1-gds: $(ECO1_RESULTS)/6_final.gds
 # estimate (eco1-r6).
 ECO1_SETUP_MARGIN := 30
 
-# Slew and capacitance margin of that repair (%), as the route stage's wide
-# slew pass
-ECO1_SLEW_MARGIN  := 30
+# Slew and capacitance margin of that repair (%). On eco1-r7 the placement
+# estimate read the new net eco1_net_57 at 207.9 ps and the routed database
+# at 328.6 ps, 58% more, against the limit of 320 ps.
+ECO1_SLEW_MARGIN  := 60
 
 # Margins of the threshold swaps after the route, on extraction (ps). The
 # hold margin applies at the changed endpoints, where bank 0's new cone read
