@@ -189,11 +189,10 @@ place_new_cells
 # ------------------------------------------------------------------------------
 
 # Synthesis gives the new cones its smallest cells, which the release's
-# repair never saw. Only the new cells, the nets that they drive and the
-# nets that gained a new load may change here, so every other cell and net
-# is marked dont_touch for the repair, which then sizes the new cells and
-# buffers those nets. On eco1-r7 a new cone's net read 328.6 ps of slew at
-# SS against 320 ps. Hold is
+# repair never saw. Only the new cells and the nets that they drive may
+# change here, so every other cell and net is marked dont_touch for the
+# repair, which then sizes the new cells and buffers their nets. On eco1-r7
+# a new cone's net read 328.6 ps of slew at SS against 320 ps. Hold is
 # left to the threshold swaps after the route: the repair's hold pass stops
 # with RSZ-3009 where the only loads of a new net are dont_touch, and the
 # placement estimate read bank 0's new cone 23 ps short of the routed hold.
@@ -211,13 +210,40 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![dict exists $new_nets $name] && ![dict exists $joined $name] && ![$net isSpecial] } {
+  if { ![dict exists $new_nets [$net getName]] && ![$net isSpecial] } {
     $net setDoNotTouch 1
   }
 }
 estimate_parasitics -placement
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# Slew of the new nets. repair_design stops with RSZ-3006 where it would
+# buffer ahead of a dont_touch load, so a new cell whose output is over the
+# limit with the margin takes the next stronger size of its own kind.
+set slew_target [expr { $::env(ECO_SLEW_LIMIT) / (1.0 + $::env(ECO_SLEW_MARGIN) / 100.0) }]
+foreach cell $eco_new_cells {
+  set pin [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == output"]
+  set master [[$cell getMaster] getName]
+  if { ![regexp {^([A-Za-z0-9]+?)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master all stem drive suffix] } {
+    continue
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells "*/${stem}x*${suffix}"] {
+    set name [get_name $lib_cell]
+    if { [regexp "^${stem}x(\[0-9\]+)${suffix}\$" $name all size] && $size > $drive } {
+      lappend sizes [list $size $name]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $sizes] {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $slew_target } {
+      break
+    }
+    $cell swapMaster [$db findMaster [lindex $candidate 1]]
+    estimate_parasitics -placement
+    utl::info FLW 911 [format "%s: %s to %s, output slew %.1f ps, then %.1f ps." [$cell getName] $master \
+      [lindex $candidate 1] $slew [get_property $pin slew_max]]
+  }
+}
 report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 report_worst_slack -max

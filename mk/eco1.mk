@@ -123,8 +123,9 @@ ECO1_SETUP_MARGIN := 30
 
 # Slew and capacitance margin of that repair (%). On eco1-r7 the placement
 # estimate read the new net eco1_net_57 at 207.9 ps and the routed database
-# at 328.6 ps, 58% more, against the limit of 320 ps.
+# at 328.6 ps, 58% more, against the kit's limit of 320 ps.
 ECO1_SLEW_MARGIN  := 60
+ECO1_SLEW_LIMIT   := 320
 
 # Margins of the threshold swaps after the route, on extraction (ps). The
 # hold margin applies at the changed endpoints, where bank 0's new cone read
@@ -138,7 +139,8 @@ $(ECO1_RESULTS)/6_0_eco_route.odb: $(ECO1_RESULTS)/eco_edits.tcl
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_EDITS=$(abspath $<) ECO_SDC=$(abspath constraints/func.sdc) \
-	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO1_SLEW_MARGIN) > /dev/null
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO1_SLEW_MARGIN) \
+	  ECO_SLEW_LIMIT=$(ECO1_SLEW_LIMIT) > /dev/null
 	grep -E '^\[(INFO|WARNING|ERROR) (FLW|DPL|GRT)' $(ECO1_LOGS)/6_0_eco_route.log | cut -c1-200
 
 # Threshold swaps after the route: the plan run's database is dropped and
