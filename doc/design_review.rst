@@ -612,8 +612,9 @@ following table.
        the clock nets again from their own. The rerouted nets are counted
        from the two final DEF files with the clock nets among them, and
        ``clock_slew``, insertion and skew are read on the ECO database.
-     - eco1 on closure15 (runs/eco1.rst, sections 4 and 6): frozen
-       ``clock_tree`` passed, own ``clock_slew``, insertion and skew on the
+     - eco1 on closure15 (runs/eco1.rst, sections 4, 6 and 7): 938
+       clock nets rerouted and named, frozen ``clock_tree`` passed, own
+       ``clock_slew`` 69.4 ps, insertion 342.6 ps and skew 53.4 ps on the
        ECO database; route trials eco1-r1 to eco1-r6
        (runs/eco1_route.rst)
    * - W2
@@ -627,7 +628,8 @@ following table.
        in a session of its own, with the extracted parasitics of the
        database that it reads. Its repair is judged there.
      - eco1 on closure15 (runs/eco1.rst, section 5): both modes at
-       both corners before and after
+       both corners before and after; sign-off hold +8.3 ps at FF in both
+       modes
    * - W3
      - The change sits on the record-high macros' write data, in the slice
        loop that sets the worst macro path (+29.6 ps at SS on the sign-off
@@ -637,8 +639,10 @@ following table.
      - The slack at every changed endpoint is read before and after the
        ECO in both modes at both corners, and ``make macro-whatif`` runs on
        the ECO database.
-     - eco1 on closure15 (runs/eco1.rst, sections 5 and 7): slack at
-       the 16 changed endpoints, macro what-if on the ECO database
+     - eco1 on closure15 (runs/eco1.rst, sections 5 and 7): the changed
+       ``wdata_in[57]`` pins from +52.4 to +13.8 ps, now the block's worst
+       path; what-if -115.0 ps against closure14's -99.5 ps
+       (runs/whatif_eco1.rst)
    * - W4
      - The integration notes' raw-view gap table (section 9) still gave
        closure9's figures while the views were closure14's, and the
@@ -647,5 +651,5 @@ following table.
      - The hand-off of release 1.2 comes from the ECO database, every
        figure in the integration notes names its run, and the what-if
        report gives paths relative to the checkout.
-     - make handoff on the ECO database of closure15, integration
-       notes
+     - make handoff on the ECO database of closure15 (read-back within
+       0.049 ps, no port beyond 1 ps), integration notes

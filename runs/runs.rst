@@ -78,6 +78,13 @@ tree3      clock tree    n/a       n/a          n/a     n/a             n/a     
 tree4      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  pin BUFx24 not kept
 closure14  global route  +1.0      0            +19.7   0               n/a     not recorded  detailed route started
 closure14  sign-off      +11.0     0            +7.5    0               0       7,738 um2     SIGNOFF PASS, release 1.1
+eco1-r2    detail route  n/a       n/a          n/a     0               868     not recorded  incremental route stuck
+eco1-r3    detail route  n/a       n/a          n/a     0               906     not recorded  incremental route stuck
+eco1-r5    detail route  n/a       n/a          n/a     0               1,918   not recorded  clock wires not held
+eco1-r6    ECO timing    -62.2     n/a          +6.9    0               0       not recorded  pin placement, repair
+eco1-r7    ECO timing    -7.3      n/a          +6.1    0               0       7,742 um2     swaps after the route
+closure15  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
+closure15  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -111,7 +118,13 @@ the clean build of ee259bd with the spacing rule on 647 clock nets, was
 stopped in the global route's overflow iterations. closure14 is the
 release build of release 1.1, the clean build of 0f488c7
 (runs/closure14.rst); its global-route row is the last pass's, with the
-flow constraints. cts2 and cts3 were clock tree trials on run3's placement, cts3
+flow constraints. eco1-r2 to eco1-r7 are the route trials of functional
+ECO 1 on closure14's routed database (runs/eco1_route.rst); the DRC count
+of their detail-route rows is the router's own, and their ECO timing rows
+are the stage's own sessions in the functional mode, with extraction,
+before the threshold swaps. closure15 is the release build of release 1.2
+(runs/closure15.rst, runs/eco1.rst); its ECO sign-off row is
+``signoff/csa_eco1.toml``'s. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on

@@ -1,0 +1,65 @@
+.. ============================================================================
+.. closure15.rst
+.. Release build of release 1.2: release 1.1's database and ECO 1
+.. ============================================================================
+
+=====================================================================
+Run closure15: release 1.1's database and functional ECO 1
+=====================================================================
+
+1 Setup
+=======
+
+closure15 is a clean clone of commit cb3f192, whose sources of release 1.1
+(``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``flow/`` and the stage
+rules) equal those of 0f488c7. ``make place place-image gds route-image
+NUM_CORES=12`` built release 1.1's database in 2 h 12 min, beside the ECO
+trials of runs/eco1_route.rst on the same machine. The clone was then
+brought to the ECO's commits by fast-forward pulls, and ``make signoff
+NUM_CORES=12`` found the release stages up to date by their content stamps
+and ran the rest. It was started four times:
+
+==========  ==========================================  ================================
+Commit      What the attempt did                        Why it was stopped
+==========  ==========================================  ================================
+728af83     patched synthesis; ECO route started        eco1-r6 showed -62.2 ps at SS
+5b032e2     ECO route started                           the new cones' hold repair
+                                                        stopped with RSZ-3009 (eco1-r7)
+b7bbfc4     new cones' repair                           ``repair_design`` stopped with
+                                                        RSZ-3006
+d8a8153     every step; ``runs/signoff.csv`` of fff2089  finished
+            pulled in ahead of the ECO's sign-off
+==========  ==========================================  ================================
+
+The patched synthesis of the first attempt was reused by the later ones,
+since its inputs did not change. So closure15 is not one uninterrupted
+``make signoff`` of one commit from a clean clone. Every file that the
+finished attempt read equals its file at fff2089, which is therefore
+release 1.2.
+
+2 Release 1.1's database
+========================
+
+The base stages gave the same flow lines as closure14. The detailed
+route's database differs from closure14's in its bytes (as the global
+route's did in runs/repeat9.rst), and the sign-off read every figure equal
+to closure14's: ``signoff run signoff/csa.toml`` ended in ``SIGNOFF PASS
+csa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with setup +11.0 ps at SS and hold +7.5 ps at FF, and its record
+check passed with 21 of 21 figures.
+
+3 ECO and sign-off
+==================
+
+The ECO stage and its figures are recorded in runs/eco1.rst. ``signoff run
+signoff/csa_eco1.toml`` ended in ``SIGNOFF PASS csa_eco1: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``. The hand-off, the own
+checks and the macro what-if then ran on the ECO database.
+The finished ``make signoff`` took 60 min and exited with status 0.
+``signoff run signoff/csa_eco1.toml --release`` then passed on the same
+build (runs/eco1.rst, section 8).
+
+4 Decision
+==========
+
+closure15's ECO database, at commit fff2089, is release 1.2.

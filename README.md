@@ -9,9 +9,9 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 48,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure14 (release 1.1)](runs/csa_routed.png)
+![Routed csa, closure15 ECO database (release 1.2)](runs/csa_routed.png)
 
-The picture shows the routed layout of closure14: the record macros along
+The picture shows the routed layout of closure15's ECO database: the record macros along
 the north edge and the history macros along the south edge, four bank
 columns with their slices in the middle band, ingress and registers to the
 west, and the close merge, rate engine and weight lanes to the east. Cells
@@ -20,22 +20,39 @@ cyan, weight lanes orange, rate engine green, close merge pink, banks 0 to 3
 blue, turquoise, dark magenta and brown, clock tree red, other cells grey.
 The clock pin and the first tree buffer below it are marked in yellow.
 
-**Release 1.1 is the signed-off release.** Release 1.1 is commit 0f488c7.
-Its release run, closure14 (runs/closure14.rst), was one `make signoff
-NUM_CORES=12` from a clean clone of that commit, with no stage resumed
-(1 h 57 min for the flow, sign-off, hand-off and own checks). The sign-off
-ended in `SIGNOFF PASS csa: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, every own check passed, and `signoff run
-signoff/csa.toml --release` on the same build ended in `SIGNOFF PASS` as
-well. Release 1.0 (0a1636c, closure7) stays buildable at its commit.
-Releases are named by their commit in the table below, and the repository
-holds no release tag. The commits after 0f488c7 change documents, records
-and the pending list only.
+**Release 1.2 is functional ECO 1 on release 1.1.** An indirect write of
+the record high word (IND_DATA3) now keeps record bits [62:56], so a stale
+read-modify-write can neither take a second trim close in one window nor
+count a packet again (Timberline-CSA Interface, section 6.3; design
+review, C2.2). The change was made as an ECO on release 1.1's routed
+database: release 1.1's RTL, scripts and database stay as they are, the
+RTL, model and bench changes are patches in `eco/`, and a scripted stage
+copies the changed logic into the routed database (runs/eco1.rst).
+Release 1.2 is commit fff2089, release build closure15 (runs/eco1.rst,
+runs/closure15.rst). `signoff run signoff/csa_eco1.toml` on the ECO
+database ended in `SIGNOFF PASS csa_eco1: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`, with the `[frozen]` table kept against
+release 1.1's routed database and the ECO netlist proved equal to the
+patched RTL's synthesis; `signoff run signoff/csa.toml` on the release 1.1
+database of the same build ended in `SIGNOFF PASS csa: 29 passed`, and
+every own check passed on the ECO database. `signoff run
+signoff/csa_eco1.toml --release` on the same build also ended in
+`SIGNOFF PASS` (9 min 9 s), with `release` true in its report. closure15
+was not one uninterrupted `make signoff`: a clean clone of cb3f192, whose
+release 1.1 sources equal 0f488c7's, built release 1.1's database with
+`make place place-image gds route-image`, and `make signoff` in the same
+clone, brought to the ECO's commits, found those stages up to date by
+their content stamps and ran the rest. Three of its attempts were stopped
+and the ECO stage changed between them (runs/closure15.rst). Release 1.1
+(0f488c7, closure14) and release 1.0 (0a1636c, closure7) stay buildable at
+their commits. Releases are named by their commit in the table below, and
+the repository holds no release tag.
 
 | Release | Commit | Run | Verdict | Date of the run |
 |---|---|---|---|---|
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
 | 1.1 | 0f488c7 | closure14 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-27 |
+| 1.2 | fff2089 | closure15 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
 
 Builds for release 1.1 that were not releases: closure10 of 2bb8f5c
 (SIGNOFF FAIL, shift hold -1.4 ps at FF; own insertion and clock-tree slew
@@ -58,7 +75,17 @@ trunk stands midway between the bank columns (floorplan document, section
 8.1, steps 5, 6 and 8). On closure14 every tree pin reads 70.1 ps at most
 at the slow corner, and the insertion delay is 338.9 ps.
 
-**RTL freeze.** The RTL is frozen at 2ba54ad. The changes after the first
+Release 1.2 carries the fixes of the review of release 1.1 (design
+review, section 5). The ECO stage keeps the clock tree's cells, places and
+sinks (`[frozen]` `clock_tree`), counts the rerouted nets and the clock
+nets among them, and the own checks read the clock-tree slew, insertion and
+skew on the ECO database (W1). It times and repairs with the two sign-off
+modes' constraints rather than the flow's (W2), reads the slack at every
+changed endpoint before and after and runs the macro what-if on the ECO
+database (W3), and the hand-off comes from the ECO database (W4).
+
+**RTL freeze.** The RTL is frozen at 2ba54ad; release 1.2's change is the
+patch `eco/eco1_rtl.patch`, which the ECO applies to a copy. The changes after the first
 freeze (8c7ca3e) are the four-level `behind` compare of the filter and the
 close claim with replay units, each with its reason in runs/rtl_c2.rst.
 The outline is fixed at a die of 210.060 x 105.030 um (22,062.6 um2,
@@ -72,43 +99,48 @@ the target's 2 points.
 
 ## Targets and measured results
 
-Figures come from the run or test named beside them. Sign-off figures are
-the `signoff` command's; the own figures are the project's scripts on the
-final database with the flow's extracted parasitics, on closure14, the
-release build of release 1.1, unless another run is named. Figures marked
+Figures come from the run named beside them. Release 1.2's are those of
+closure15's ECO database, release 1.1's those of closure15's base
+database, which the sign-off read equal to closure14's in every figure
+below. Sign-off figures are the `signoff` command's (`signoff/csa_eco1.toml`
+and `signoff/csa.toml`); the own figures are the project's scripts on each
+final database with the flow's extracted parasitics. Figures marked
 (estimate) rest on the register file's typical-only view or on the
 estimated macro clock delay D, and the macro paths' exposure to the
 memory's own corners is given in the integration notes, section 11.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.111 ns | setup slack +11.0 ps (func, SS), +167.7 ps TT, +243.1 ps FF; macro paths +29.6 ps at SS (estimate) | closure14, sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,184.5 ps, hold +7.5 ps | closure14, sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +7.5 ps at FF (`scan_in[8]` to a scan input of bank 3), +19.7 ps at TT, +28.6 ps at SS | closure14, sign-off |
-| Events per cycle | at least 1.0 | 1.000 | bench, test=workload |
-| Window closes per cycle | at least 1.0 | 1.000 | bench, test=workload |
-| Acknowledgment to rate update | at most 22 cycles | 19 | bench, test=workload |
-| Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,154 at synthesis, 58,161 placed | closure14, sign-off |
-| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | closure14, sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan (see RTL freeze) | closure14, own check |
-| SLVT share of cells | at most 32% | 13.66% | closure14, own check |
-| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | closure14, own check |
-| Clock skew, macro delay included | at most 80 ps | clk_core 50.7 ps slow, 38.1 ps fast; clk_fabric 12.5 ps slow, 8.2 ps fast (estimate) | closure14, own check |
-| Insertion delay | at most 350 ps | clk_core 338.9 ps slow, 225.7 ps fast; clk_fabric 286.0 ps slow (estimate) | closure14, own check |
-| Clock-tree slew, every tree pin | at most 75 ps (constraints) | 70.1 ps slow, 66.1 ps typical, 65.6 ps fast, at `macro_column_3/A`, 9,935 pins in each mode (release 1.0's layout: 164.1 ps, closure9) | closure14, own check |
-| Hold buffers | under 10% of cell area | 6.77% | closure14, own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | closure14, sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 280.1 ps at SS against 320 ps | closure14, sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 49.2 ps | closure14, sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 19.8 ps func, 26.2 ps shift | closure14, sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv (written by `signoff run --record` on closure5's build) | 21 of 21 | closure14, sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.033 ps in both modes at every corner | closure14, make handoff |
-| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | 0.001 ps at most in both modes at every corner (raw model of closure9: 43.9 ps) | closure14, make handoff |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | closure14, own check |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | closure14, sign-off |
-| Mutants | 85% (70% control) | 96.7% (95.0%) | closure14, sign-off |
-| Power, workload at TT | not limited | 41.3 mW, of which 26.1 mW are the macros (estimate) | closure14, sign-off |
+| Target | Limit | Release 1.2 (ECO) | Release 1.1 | Source |
+|---|---|---|---|---|
+| Core clock | 1.111 ns | setup +13.8 ps (func, SS), +164.7 ps TT, +240.2 ps FF | +11.0, +167.7, +243.1 ps | sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +4,183.4 ps, hold +8.3 ps | +4,184.5 ps, +7.5 ps | sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +8.3 ps at FF, +20.4 ps at TT, +30.8 ps at SS | +7.5, +19.7, +28.6 ps | sign-off |
+| ECO setup and hold against release 1.1 | no worse than the spread (1.2 ps; 3.6 ps of hold at SS) | +2.8 ps setup, +0.8 ps hold at FF, +2.2 ps hold at SS | | sign-off goals |
+| ECO cells | 86 added, 50 removed (runs/eco1.rst) | 78 added, 45 removed, 10 resized, 0 moved | | sign-off frozen |
+| Events per cycle | at least 1.0 | 1.000 | 1.000 | bench, test=workload |
+| Window closes per cycle | at least 1.0 | 1.000 | 1.000 | bench, test=workload |
+| Acknowledgment to rate update | at most 22 cycles | 19 | 19 | bench, test=workload |
+| Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | the same | bench, test=contention, overflow, walk |
+| Cells | about 50,000 | 48,770 at synthesis, 58,194 placed | 48,154, 58,161 | sign-off |
+| Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | the same | sign-off goals |
+| Starting utilization | 53% | 54.2% at the floorplan (see RTL freeze) | 54.2% | own check |
+| SLVT share of cells | at most 32% | 13.71% | 13.66% | own check |
+| Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | the same | own check |
+| Clock skew, macro delay included | at most 80 ps | clk_core 53.4 ps slow, 41.4 ps fast; clk_fabric 12.8, 8.6 ps (estimate) | 50.7, 38.1; 12.5, 8.2 ps (closure14) | own check |
+| Insertion delay | at most 350 ps | clk_core 342.6 ps slow, 229.6 ps fast; clk_fabric 285.7 ps slow (estimate) | 338.9, 225.7; 286.0 ps (closure14) | own check |
+| Clock-tree slew, every tree pin | at most 75 ps (constraints) | 69.4 ps slow, 65.3 ps typical, 64.9 ps fast, at `macro_column_3/A`, 9,935 pins in each mode | 70.1, 66.1, 65.6 ps (closure14) | own check |
+| Hold buffers | under 10% of cell area | 6.77% | 6.77% (closure14) | own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | the same | sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.5 ps at SS (`eco1_cell_76/A`) against 320 ps | 280.1 ps | sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 49.4 ps | 49.2 ps | sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 20.1 ps func, 28.2 ps shift | 19.8, 26.2 ps | sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (record of csa_eco1 written on trial eco1-r7) | 21 of 21 | sign-off |
+| Equivalence of the ECO netlist | the patched RTL's synthesis | 6,670 registers, 167 outputs, 2,336 macro inputs proved equal | | sign-off equiv |
+| Hand-off constraints read back | sign-off slack | within 0.049 ps in both modes at every corner | within 0.033 ps (closure14) | make handoff |
+| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | no port beyond 1 ps in both modes at every corner | 0.001 ps at most (closure14) | make handoff |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | 0 | own check |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | the same | sign-off |
+| Mutants | 85% (70% control) | 96.7% (95.0%) | the same | sign-off |
+| Power, workload at TT | not limited | 41.3 mW, of which 26.1 mW are the macros (estimate) | 41.3 mW | sign-off |
 
 The macros' 26.1 mW are the 1.5 mW that the requirements fix for each of
 the 16 (24.0 mW), which the sign-off adds to each instance, and 2.1 mW that
@@ -208,19 +240,28 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 
 ## Open items
 
-`signoff/pending` is empty: release 1.1 meets every check. The weaknesses
-are listed plainly below.
+`signoff/pending` is empty: release 1.2 meets every check of both configurations. The weaknesses are listed plainly below.
 
-* The clock-tree slew has 4.9 ps of margin on closure14 (70.1 ps at the
-  macro trunk's east column buffer). The upper tree nets read up to 1.5
-  times the slew of their placement estimate after routing (closure11),
-  and the global route takes some of them well off the straight line
-  (runs/tree2.rst, section 5); the cause was not measured. A spacing rule
-  on all 647 clock nets above the leaves (closure13) left the global route
-  unable to clear its overflow, and a build whose routes detour more may
-  miss the limit.
-* The insertion delay has 11.1 ps of margin on closure14 (338.9 ps), and
-  read 347.0 ps on closure11 with a twin on the latest register's branch.
+* ECO 1's detailed route runs over the whole block from the guides. An
+  incremental route among the existing wires did not converge on this
+  block (906 violations after 64 iterations, and 1,918 with the clock
+  wires held as special wires; runs/eco1_route.rst), so the clock nets
+  were routed again from their own guides rather than held, and the
+  route changed the wires of most nets. The clock figures of the ECO
+  database are measured again in the table above.
+* The full route moved the timing of paths far from the change by a few
+  ps (eco1-r7: setup -7.3 ps at SS before the threshold swaps). Five
+  threshold swaps after the route restore it; one of them slows the
+  sweep register `u_ingress.sweep_write`, the start of the changed cone's
+  shortest hold path.
+* The ECO's changed logic was found by comparing the two synthesized
+  netlists by structure and by random simulation. Simulation can take two
+  functions that differ only in rare cases as equal; the sign-off's
+  equivalence proof of the ECO netlist against the patched synthesis is
+  what decides, and it passed.
+* The clock-tree slew and insertion margins are small: see the table
+  above. Upper tree nets read up to 1.5 times the slew of their placement
+  estimate after routing (closure11), for a cause not measured.
 * The tree steps were tuned on one placement. On closure12's placement,
   made from other flow constraints, the route stage moved a clock gate onto
   a register leaf (fixed since) and the tree missed its limits.
@@ -228,40 +269,25 @@ are listed plainly below.
   the centre of the part it keeps, which can lengthen the buffer's input
   wire: on closure12 such an input read 151.5 ps.
 * The flow constraints time `scan_en` at the core period with 445 ps of
-  external delay, which neither sign-off mode does, so its paths to the
-  clock gates' test enables set the flow's setup figure. A budget equal to
-  the shift mode's (closure12) was taken out again, since that build's
-  setup pass took hold to -56.1 ps on the global route for a cause not
-  found.
+  external delay, which neither sign-off mode does. The ECO stage times and
+  repairs with the mode constraints instead.
 * The sign-off's electrical check does not hold the inputs of clock-tree
   buffers to the constraints' clock-path limit: it passed closure9 with
-  20 leaf-buffer inputs over it, and a timing session with the same constraints lists
-  none of them under `report_check_types -max_slew`. The own `clock_slew`
-  check holds every tree pin to the limit in its place.
-* The macro paths rest on the register file's typical view with D. A
+  20 leaf-buffer inputs over it. The own `clock_slew` check holds every
+  tree pin to the limit in its place.
+* The macro paths rest on the register file's typical view with D. The
   what-if timing with the macro's arcs scaled by the kit flop's corner
-  ratio (`make macro-whatif`, runs/whatif_closure14.rst) puts paths of
-  13 macros below zero at the slow corner, down to -99.5 ps, nearly all of
-  them slice loops. The
-  memory's own slow view must meet the figures of the integration notes,
-  section 11.
+  ratio (`make macro-whatif`) puts slice-loop paths below zero at the slow
+  corner (runs/whatif_closure14.rst, runs/whatif_eco1.rst). The memory's own
+  slow view must meet the figures of the integration notes, section 11.
 * The hand-off Liberty views are exact at the hand-off's operating point
   (BUFx2 drivers, 5 fF loads) and assume that the chip derates the block's
   cell by 0.95 and 1.05. A slower input slew at the chip is not covered.
-* Hold at the fast corner has 7.5 ps of margin on closure14, on a scan
-  input path from `scan_in[8]`. On closure10's layout the shift mode's
-  hold at the scan-enable pins read -1.4 ps at FF after the ECO's swaps,
-  since the flow constraints time `scan_en` at the core period and the
-  route stage's hold pass could not add delay to it. The ECO now drops a
-  plan that takes hold below zero.
-* The global route's wire estimate reads the slew of long wires up to 32%
-  low against extraction (closure6), and the placement estimate of the
-  clock tree read the upper tree nets of closure10 up to 37% low. The
-  layer parasitics are the platform's correlation values and were not
-  fitted to this block's extraction; the route stage's 30% slew margin
-  stands in for that fit.
+* The layer parasitics are the platform's correlation values and were not
+  fitted to this block's extraction; the placement estimate read a new
+  net of ECO 1 at 207.9 ps against 328.6 ps routed.
 * Open points of the replay design are listed in the design review
-  (C2.1 to C2.5), among them the slow tail after a list overflow, and the
-  bench weaknesses in its section 3 (B1 to B4). C2.2, an indirect write of
-  the record high word that still writes `trim_done` and `valid`, is a
-  functional fault left for a functional ECO.
+  (C2.1 and C2.3), and the bench weaknesses in its section 3 (B1 to B7),
+  among them that the model never clears the reserved bit 63 and that the
+  directed case of C2.2 has no replay unit between the read and the
+  write-back.
