@@ -100,9 +100,10 @@ the target's 2 points.
 ## Targets and measured results
 
 Figures come from the run named beside them. Release 1.2's are those of
-closure15's ECO database, release 1.1's those of closure15's base
-database, which the sign-off read equal to closure14's in every figure
-below. Sign-off figures are the `signoff` command's (`signoff/csa_eco1.toml`
+closure15's ECO database. Release 1.1's sign-off figures are those of
+closure15's base database, which the sign-off read equal to closure14's in
+every figure below, and its own-check figures are closure14's, since
+closure15 ran the own checks on the ECO database only. Sign-off figures are the `signoff` command's (`signoff/csa_eco1.toml`
 and `signoff/csa.toml`); the own figures are the project's scripts on each
 final database with the flow's extracted parasitics. Figures marked
 (estimate) rest on the register file's typical-only view or on the
@@ -254,6 +255,10 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   threshold swaps after the route restore it; one of them slows the
   sweep register `u_ingress.sweep_write`, the start of the changed cone's
   shortest hold path.
+* `eco/eco1_swap.tcl` repeats the swap plan of `flow/scripts/eco.tcl`
+  (`duplicates` reports the pair), with the mode constraints in place of
+  the flow's. The release's flow scripts stay as release 1.1 built them,
+  so the common part was not moved into a shared procedure.
 * The ECO's changed logic was found by comparing the two synthesized
   netlists by structure and by random simulation. Simulation can take two
   functions that differ only in rare cases as equal; the sign-off's
