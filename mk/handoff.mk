@@ -217,5 +217,5 @@ $(HANDOFF_DIR)/clock_arrival_table.csv $(HANDOFF_DIR)/clock_arrival_table.rst &:
     | $(filter-out $(HANDOFF_DIR)/clock_arrival_table.%,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
 	@mkdir -p $(HANDOFF_WORK)/own
 	OWN_DIR=$(HANDOFF_WORK)/own $(MAKE) --no-print-directory own-clock-arrival-table \
-	  OWN_DIR=$(HANDOFF_WORK)/own
+	  OWN_DIR=$(HANDOFF_WORK)/own OWN_FINAL_ODB=$(HANDOFF_FINAL).odb OWN_SPEF=$(HANDOFF_FINAL).spef
 	cp $(HANDOFF_WORK)/own/clock_arrival_table.csv $(HANDOFF_WORK)/own/clock_arrival_table.rst $(HANDOFF_DIR)/
