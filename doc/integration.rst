@@ -17,18 +17,60 @@ weight vectors. The die is 210.060 by 105.030 um (core 205.740 by 100.710 um) wi
 ``fakeregfile_128x64`` macros. Signals use M1 to M7 and the power mesh
 takes M8 and M9, so the chip routes no signal across the block.
 
-Figures are those of the named runs. Figures that rest on the macro's
-typical-only Liberty, with the estimated macro clock delay D, are
-estimates. Release 1.1 is commit 0f488c7, run closure14, which the
-sign-off command passed (SIGNOFF PASS, also with ``--release``) and whose
-own checks all passed, among them the clock-path slew limit of 75 ps at
-every tree pin (70.1 ps at most). Its hand-off views passed the view check
-at every corner in both modes, with no port more than 0.001 ps optimistic,
-and their constraints read back within 0.033 ps of the sign-off. The
-raw-view figures of section 9 come from run closure9 (commit 918576f,
-release 1.0's layout) and were not tabulated again for closure14; the
-exposure figures of section 11 come from closure14. Release 1.0 is commit
-0a1636c, run closure7.
+Release 1.2 is functional ECO 1 on release 1.1. An indirect write of
+IND_DATA3 now keeps record bits [62:56] (Timberline-CSA Interface, section
+6.3). The changed logic cones were copied into release 1.1's routed
+database, which added 78 cells, removed 45 dead cells and changed 16
+endpoints (``wdata_in[57:56]`` of the four record-high macros and
+``forward_high[57:56]`` of the four slices). The new cones were repaired,
+the block was routed again from its guides, and threshold swaps were made
+after the route. The outline, the pins, the clock tree and the placement
+of every other cell are those of release 1.1. Release 1.2 is the commit
+named in the README's release table.
+
+The views of release 1.2 are those of the ECO database of run closure15.
+In that run a clean clone built release 1.1's database (``make place
+place-image gds route-image``), and ``make signoff`` in the same clone then
+signed off that database, made the ECO, signed off the ECO database and
+ran the hand-off, the own checks and the macro what-if on it. The results
+of closure15 are listed below.
+
+=====================================  ==============================================
+Step                                   Result
+=====================================  ==============================================
+Sign-off of release 1.1's database     SIGNOFF PASS, 29 checks passed
+                                       (``signoff/csa.toml``)
+Sign-off of the ECO database           SIGNOFF PASS, 30 checks passed
+                                       (``signoff/csa_eco1.toml``)
+Hand-off of the ECO database           view check passed at every corner in both
+                                       modes, constraints read back within 0.049 ps
+Own checks on the ECO database         every check passed
+Macro what-if on the ECO database      written (section 11)
+=====================================  ==============================================
+
+The sign-off of release 1.1's database in closure15 gave every figure of
+closure14's sign-off again, apart from the simulation time.
+
+Figures are those of the named runs, and the sources of each section are
+given below. Figures that rest on the macro's typical-only Liberty, with
+the estimated macro clock delay D, are estimates.
+
+=======  ==================================================================
+Section  Source of the figures
+=======  ==================================================================
+3        closure15, ECO database, own checks
+7        closure15, ECO database, sign-off
+8        closure15, ECO database, own checks
+9        closure15, ECO database, ``make handoff``; the derate example and
+         the case-analysis comparison of section 9.4 are closure9's and
+         were not measured again
+10       closure15, ECO database, own check ``clock_arrival_table``
+11       closure15, ECO database, ``make eco1-whatif``, beside closure14
+=======  ==================================================================
+
+Release 1.1 is commit 0f488c7, run closure14, and release 1.0 is commit
+0a1636c, run closure7. Both passed the sign-off, also with ``--release``,
+and every own check.
 
 2 Ports and clocks
 ==================
@@ -131,19 +173,26 @@ trunk. The fabric tree serves the register block only, and is delayed at
 its root until its mean arrival equals the mean core arrival at the core
 registers that the paths between the clocks reach. An integrator who
 delivers both clocks aligned at the pins therefore needs no other offset.
-The tree's figures are given in the table below.
+The tree's figures on the ECO database of closure15 are given in the
+table below.
 
-==========================================  ==========  ==================================
-Figure                                      Limit       Measured (closure7)
-==========================================  ==========  ==================================
-Insertion delay, clk_core (slow, fast)      350 ps      341.8 ps, 237.4 ps
-Insertion delay, clk_fabric (slow, fast)    350 ps      283.0 ps, 165.6 ps
-Skew, macro clock delay D included          80 ps       50.5 ps, 48.6 ps
-==========================================  ==========  ==================================
+=============================================  ==========  ==================================
+Figure                                         Limit       Measured (closure15, ECO database)
+=============================================  ==========  ==================================
+Insertion delay, clk_core (slow, fast)         350 ps      342.6 ps, 229.6 ps
+Insertion delay, clk_fabric (slow, fast)       350 ps      285.7 ps, 167.6 ps
+Skew with D, clk_core (slow, fast)             80 ps       53.4 ps, 41.4 ps
+Skew, clk_fabric (slow, fast)                  80 ps       12.8 ps, 8.6 ps
+Clock-tree slew (slow, typical, fast)          75 ps       69.4 ps, 65.3 ps, 64.9 ps
+=============================================  ==========  ==================================
 
-The clk_core figure at the slow corner is that of the write-back queue's
-``entry_valid[3]`` register; the earliest register pin reads 291.3 ps. The
-chip balances its tree against these insertion delays.
+The clk_core insertion delay at the slow corner is that of the register
+``g_bank[2].u_slice.close_marked[12]``, and the earliest register pin
+reads 289.2 ps. The ECO routed the clock nets again with the rest of the
+block, and the latest pin of the ECO database is 3.7 ps later than that of
+release 1.1's database (338.9 ps, closure14). The slew figure is the worst of the 9,935
+tree pins in both modes, at ``macro_column_3/A``. The chip balances its
+tree against these insertion delays.
 
 4 Resets
 ========
@@ -197,23 +246,24 @@ is given.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the feed points. The chip's drop up to the feed points
-adds to it, so the chip's share must be budgeted separately. Power is given
-below.
+adds to it, so the chip's share must be budgeted separately. On the ECO
+database of closure15 the static IR drop is 1.94% on VDD and 2.22% on VSS.
+The power of that database at the typical corner is given below.
 
-==============================  ========================================
-Item                            Power
-==============================  ========================================
+==============================  =============================================
+Item                            Power (closure15, ECO database)
+==============================  =============================================
 Macros at full rate             26.1 mW (1.5 mW each assumed, with pin power)
-Cells, workload activity        15.7 mW (closure7, typical corner)
-Total                           41.8 mW (closure7); static IR drop 1.94%
-                                on VDD and 2.22% on VSS at the bumps
-==============================  ========================================
+Cells, workload activity        15.2 mW
+Total                           41.3 mW
+==============================  =============================================
 
 8 Scan
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop (416 to 417 flops, closure7). Shift runs at
+balanced to within one flop (416 to 417 flops on the ECO database of
+closure15, whose shift simulation passes on every chain). Shift runs at
 100 MHz with both clocks at 10 ns and both resets inactive; ``scan_en`` is
 timed in the shift mode, rising and falling (interface section 7).
 All clock gates are open in shift, because their test enable is ``scan_en``.
@@ -227,7 +277,10 @@ a lockup latch at each crossing.
 ``make handoff`` builds the views from the final routed database, the
 extracted parasitics and the mode constraints, and reads each one back with
 the tool that uses it. The build fails where a view is missing or empty or
-a read-back cannot run. The views are listed below.
+a read-back cannot run. For release 1.2, ``make signoff`` runs it on the ECO
+database (``build/flow/results/asap7/csa/eco1/6_final``) and compares the
+read-back with the ECO's sign-off report
+(``build/signoff/csa_eco1/report.json``). The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -289,24 +342,24 @@ delay is resolved to a plain delay from the clock edge at the clock port.
 The timer counts a maximum delay from the late arrival at the reference
 register and a minimum delay from the early arrival. That arrival is added
 to input delays and subtracted from output delays, so the checks at the
-ports time as in sign-off. The arrival differs by 110 to 150 ps between the
+ports time as in sign-off. The arrival differs by 90 to 118 ps between the
 slow and fast corners, which is why each corner has a file of its own. The
-arrivals of run closure7 are given below, in ps.
+arrivals on the ECO database of closure15 are given below, in ps.
 
 ============  ========  =============  ============
 Clock         Corner    Early arrival  Late arrival
 ============  ========  =============  ============
-clk_core      slow      267.3          309.3
-clk_core      typical   209.7          240.9
-clk_core      fast      178.2          204.4
-clk_fabric    slow      242.7          279.2
-clk_fabric    typical   178.9          205.0
-clk_fabric    fast      142.7          162.8
+clk_core      slow      270.4          311.4
+clk_core      typical   212.3          243.5
+clk_core      fast      180.4          206.7
+clk_fabric    slow      245.2          281.9
+clk_fabric    typical   180.8          207.1
+clk_fabric    fast      144.2          164.4
 ============  ========  =============  ============
 
-For example, the 445 ps maximum input delay of ``ev_data`` is 754.3 ps in
+For example, the 445 ps maximum input delay of ``ev_data`` is 756.4 ps in
 ``func_slow.sdc``, and the 0 ps minimum output delay of ``wt_data`` is
--267.3 ps there. A chip that reads the SDC with the block as its Liberty
+-270.4 ps there. A chip that reads the SDC with the block as its Liberty
 model gets two warnings, since it holds no ``fakeregfile_128x64`` library
 for the macro derate and the design is named ``csa``.
 
@@ -319,19 +372,20 @@ report of the same layout. The read-back fails when it has no report, a
 report of another layout, or a report without a figure of one of the
 modes, so ``make handoff`` called alone fails until the sign-off has judged
 the layout, and ``make handoff-tests`` shows it failing without a report.
-``make signoff`` runs the sign-off first. Run closure7 read back
-the figures below, in ps, in its functional mode. Sign-off gave the same figures to within 0.048 ps.
+``make signoff`` runs the sign-off first. On the ECO database of
+closure15 the functional mode read back the figures below, in ps. The ECO's
+sign-off gave the same figures to within 0.049 ps in both modes.
 
 ========  ======  ======  ============  ===========
 Corner    Setup   Hold    Output setup  Output hold
 ========  ======  ======  ============  ===========
-slow      12.8    17.8    12.8          81.5
-typical   154.6   14.9    154.6         55.6
-fast      238.9   9.1     238.9         40.3
+slow      13.8    30.8    40.4          82.3
+typical   164.7   20.4    164.7         55.6
+fast      240.2   8.3     240.2         39.7
 ========  ======  ======  ============  ===========
 
-The shift mode of closure7 read back a setup slack of 4,180.9 ps at slow and
-a hold slack of 9.1 ps at fast, as sign-off did.
+The shift mode read back a setup slack of 4,183.4 ps at slow and a hold
+slack of 8.3 ps at fast, as the sign-off did.
 
 9.3 Abstract
 ------------
@@ -344,9 +398,9 @@ build checks that no signal net of the block is routed above M7.
 
 The read-back in OpenROAD checks that ``csa`` is a block, that each pin
 lies on the edge given in section 6, that M1 to M7 are blocked and that M8
-and M9 hold nothing but supply pins. Run closure7 has an outline of 210.060
-by 105.030 um with 90 pins on the north edge, 66 on the west, 132 on the
-east and 33 on the south. The GDS is read back in KLayout, and its outline must
+and M9 hold nothing but supply pins. The abstract of the ECO database of
+closure15 has an outline of 210.060 by 105.030 um with 90 pins on the north
+edge, 66 on the west, 132 on the east and 33 on the south. The GDS is read back in KLayout, and its outline must
 match the abstract's.
 
 9.4 Timing model
@@ -384,7 +438,9 @@ delay. At ``ahb_haddr[3]`` at the slow corner of run closure9 (commit
 before derating. The netlist reads a setup slack of 292.89 ps with the
 derates and 340.24 ps without them, since the derates take 34.57 ps on the
 data path and 12.79 ps on the clock path. The raw view reads 336.79 ps,
-43.9 ps more than the netlist.
+43.9 ps more than the netlist. This example was not measured again. On the
+ECO database of closure15 the raw view reads 44.2 ps more than the netlist
+at the same port.
 
 ``scripts/handoff_model.py`` corrects the raw view with the flat timing.
 The raw view is timed in a top that holds one instance of it, with the
@@ -408,38 +464,47 @@ where a port shows more than 1 ps more slack than the flat netlist, and
 where the netlist times a port that the views do not. Ports that only the
 views time are listed as pessimism. ``make handoff-tests`` runs the check
 on the raw view, where it fails at every corner, and on views without the
-arcs of ``ev_valid``, where it fails as well. The widest gaps of run
-closure9 are given below in ps, positive where the view shows more slack
-than the netlist.
+arcs of ``ev_valid``, where it fails as well. The widest gaps of the ECO
+database's hand-off in closure15 are given below in ps, positive where the
+view shows more slack than the netlist. The raw view's figures come from
+``build/handoff/work/scale_CORNER.txt`` and those of the corrected views
+from ``build/handoff/work/views_CORNER.txt``.
 
 ========  ============  ========  ===============
 Corner    Figure        Raw view  Corrected views
 ========  ============  ========  ===============
-slow      Input setup   43.9      0.001
-slow      Input hold    24.9      0.000
-slow      Output setup  17.9      0.001
-slow      Output hold   25.4      0.001
-typical   Input setup   30.7      0.002
-typical   Input hold    18.7      0.000
-typical   Output setup  16.8      0.001
-typical   Output hold   19.8      0.001
-fast      Input setup   23.6      0.001
-fast      Input hold    14.8      0.000
-fast      Output setup  16.7      0.001
-fast      Output hold   15.7      0.001
+slow      Input setup   44.2      0.001
+slow      Input hold    24.8      0.000
+slow      Output setup  18.6      0.001
+slow      Output hold   26.4      0.001
+typical   Input setup   30.9      0.001
+typical   Input hold    17.6      0.001
+typical   Output setup  17.9      0.001
+typical   Output hold   20.7      0.001
+fast      Input setup   23.7      0.001
+fast      Input hold    14.5      0.000
+fast      Output setup  18.0      0.001
+fast      Output hold   16.5      0.000
 ========  ============  ========  ===============
 
-The figures are the wider of the two modes, which differ by at most
-0.004 ps. Setup is timed with the late view and hold with the early view.
-The raw view's functional gaps equal those of closure7's view, which was
-written with the case analysis of ``scan_en``, so covering the shift mode
-costs no margin in the functional mode at the 0.1 ps of these figures.
+The figures are the wider of the two modes. Setup is timed with the late
+view and hold with the early view. The modes differ by at most 0.002 ps,
+except for the raw view's input hold at the fast corner. There the widest
+functional gap lies at ``rst_core_n``, which is held inactive in the shift
+mode, and the widest shift gap is 13.8 ps at ``scan_in[14]``.
+
+The raw view is written without the case analysis of ``scan_en``, so that
+it covers the shift mode. In run closure9 its functional gaps equalled
+those of closure7's view, which was written with that case analysis, to
+within 0.1 ps, so covering the shift mode costs no margin in the functional
+mode. That comparison was not made again on the ECO database.
 
 The correction leaves pessimism only where the raw view already showed
-less slack than the netlist, or where the two modes differ. In closure9
-that is 0.004 ps at most, except for the output hold of ``rate_ctx[3]``,
-which the raw view reads 3.0 ps below the netlist at the typical corner and
-6.2 ps below it at the fast corner. No port is timed by the views alone.
+less slack than the netlist, or where the two modes differ. On the ECO
+database of closure15 that is 0.006 ps at most, except for the output hold
+of ``rate_ctx[4]``. The views read it 1.2 ps below the netlist at the slow
+corner, 6.1 ps below it at the typical corner and 8.5 ps below it at the
+fast corner, as the raw view does. No port is timed by the views alone.
 
 10 Clock arrival table
 ======================
@@ -499,6 +564,26 @@ The summary gives, for each macro pin, its clock with D at both corners, the
 number of launch and capture flops on the same clock, the range of their
 offsets and the number of flops on the other clock.
 
+On the ECO database of closure15 the table holds 9,644 launch and capture
+links over the 32 macro clock pins, 128 of them to flops on the other
+clock. Its ranges are given below, in ps.
+
+========  ==================  ==================================
+Corner    Macro pins, with D  Offsets of flops on the same clock
+========  ==================  ==================================
+slow      312.2 to 339.1      -44.4 to +21.7
+fast      200.3 to 225.7      -32.6 to +23.4
+========  ==================  ==================================
+
+The most negative offset at the slow corner is that of
+``u_close_merge.room_after_close`` at the write clock of bank 3's
+record-low macro. These figures are those of the ECO database
+(``build/handoff/clock_arrival_table.csv``). The first hand-off of
+closure15 tabulated release 1.1's database, whose offsets differ by up to
+7.0 ps and which holds one capture link that the ECO database does not
+have. The hand-off was run again with the table read on its own database,
+and that table equals the own check's on the ECO database.
+
 The macro clock delay D is derived in Timberline-CSA Floorplan, Power and
 Clocking, section 8.2.
 
@@ -509,10 +594,11 @@ The block is signed off with the register file's typical view, the macro
 clock delay D of each corner and a 10% derate on the macro's arcs. How the
 memory really behaves at the slow and fast corners is therefore not
 covered by sign-off. The memory's own corner views must be checked
-against the figures below, which the block allows at the macro pins of the
-final layout (run whatif_closure14, on the layout of commit 0f488c7,
-release 1.1) in the functional mode. The shift mode allows the same hold figures and several
-nanoseconds more for setup.
+against the figures below, which the block allows at the macro pins in the
+functional mode. The figures of release 1.2 come from the ECO database of
+closure15 (``make eco1-whatif``), and those of release 1.1 from run
+whatif_closure14 on closure14's database. The shift mode allows the same
+hold figures and several nanoseconds more for setup.
 
 Each figure counts from the macro's own clock pin, ``rclk`` for
 ``rdata_out``, ``raddr_in`` and ``ren_in`` and ``wclk`` for the write
@@ -527,37 +613,57 @@ clock-to-output and the setup or hold share one figure. The read data and
 input rows hold for paths between a macro and the flops or ports around
 it.
 
-========  ==========================================  ==============  =============  =============
-Corner    Figure (ps)                                 Block allows    Sign-off view  What-if view
-========  ==========================================  ==============  =============  =============
-slow      Read data clock-to-output, setup            at most 435.1   393.8          494.9
-slow      Read data clock-to-output, hold             at least 129.3  322.2          447.8
-slow      Input setup                                 at most -45.8   -90.0          -64.0
-slow      Input hold                                  at most 275.3   190.0          216.0
-slow      Macro to macro, clock-to-output plus setup  at most 331.5   303.8          430.9
-slow      Macro to macro, clock-to-output less hold   at least -78.7  132.2          231.8
-fast      Read data clock-to-output, setup            at most 686.2   328.9          245.1
-fast      Read data clock-to-output, hold             at least 88.6   269.1          221.7
-fast      Input setup                                 at most 412.3   -31.0          -46.1
-fast      Input hold                                  at most 141.9   131.0          115.9
-fast      Macro to macro, clock-to-output plus setup  at most 631.7   297.9          199.0
-fast      Macro to macro, clock-to-output less hold   at least -40.2  138.1          105.8
-========  ==========================================  ==============  =============  =============
+The figures are given below. The view columns are the same on both
+layouts.
 
-The sign-off view meets every row. The what-if view scales the typical
-arcs by the corner ratio of the kit's flop (Timberline-CSA Floorplan,
-Power and Clocking, section 8.3). At the slow corner it misses the read
-data clock-to-output by 59.8 ps and the macro-to-macro figure by 99.4 ps,
-and meets the input setup by 18.2 ps. It meets every row at the fast
-corner. A memory that slows down at the slow corner as the kit's flops do
-would thus put paths of 13 of the 16 macros below zero, down to -99.5 ps
-on the slice loop of bank 1's record low macro, from its read data to its
-own write inputs. Bank 3's history mark macro would be recovered by moving
-its clock 21.3 ps later; for the other 12 no move of the macro's clock
-recovers its paths (runs/whatif_closure14.rst). Such a memory
-needs a slow view within the figures above, or slice loops shorter by up
-to 99.5 ps.
+========  ==========================================  ================  ================  =============  ============
+Corner    Figure (ps)                                 closure15 allows  closure14 allows  Sign-off view  What-if view
+========  ==========================================  ================  ================  =============  ============
+slow      Read data clock-to-output, setup            at most 437.5     at most 435.1     393.8          494.9
+slow      Read data clock-to-output, hold             at least 129.0    at least 129.3    322.2          447.8
+slow      Input setup                                 at most -72.9     at most -45.8     -90.0          -64.0
+slow      Input hold                                  at most 275.2     at most 275.3     190.0          216.0
+slow      Macro to macro, clock-to-output plus setup  at most 316.0     at most 331.5     303.8          430.9
+slow      Macro to macro, clock-to-output less hold   at least -79.3    at least -78.7    132.2          231.8
+fast      Read data clock-to-output, setup            at most 688.8     at most 686.2     328.9          245.1
+fast      Read data clock-to-output, hold             at least 91.9     at least 88.6     269.1          221.7
+fast      Input setup                                 at most 386.8     at most 412.3     -31.0          -46.1
+fast      Input hold                                  at most 143.0     at most 141.9     131.0          115.9
+fast      Macro to macro, clock-to-output plus setup  at most 630.9     at most 631.7     297.9          199.0
+fast      Macro to macro, clock-to-output less hold   at least -40.4    at least -40.2    138.1          105.8
+========  ==========================================  ================  ================  =============  ============
 
-``make macro-whatif`` repeats the analysis on the current layout and
+The sign-off view meets every row on both layouts. On the ECO database
+12.2 ps are left on the macro-to-macro setup row, against 27.7 ps on
+closure14. The what-if view scales the typical arcs by the corner ratio of
+the kit's flop (Timberline-CSA Floorplan, Power and Clocking, section 8.3).
+On the ECO database at the slow corner it misses the read data
+clock-to-output by 57.4 ps, the macro-to-macro figure by 114.9 ps and the
+input setup by 8.9 ps. On closure14 it missed the first two by 59.8 and
+99.4 ps and met the input setup by 18.2 ps. It meets every row at the fast
+corner on both layouts.
+
+The worst path of the ECO database runs from the read data of bank 0's
+record-low macro to ``wdata_in[57]`` of its record-high macro, one of the
+endpoints that the ECO changed. It reads -115.0 ps with the what-if view
+and +13.8 ps with the sign-off view, which is also the block's worst setup
+slack at the slow corner. In each bank the worst path runs from the
+record-low macro's read data to ``wdata_in[57]`` of the record-high macro,
+at -104.1 to -115.0 ps. The input setup miss lies on a path
+that the ECO did not change, from the ``stage_forward`` register of bank
+2's slice to ``wdata_in[22]`` of that bank's history-mark macro.
+
+A memory that slows down at the slow corner as the kit's flops do would
+thus put paths of 13 of the 16 macros below zero on both layouts, down to
+-115.0 ps on the ECO database and -99.5 ps on closure14, where the worst was
+the slice loop of bank 1's record-low macro from its read data to its own
+write inputs. Bank 3's history-mark macro would be recovered by moving its
+clock 25.9 ps later (21.3 ps on closure14). For the other 12 no move of the
+macro's clock recovers its paths (``build/eco1/whatif/macro_whatif.rst``
+of closure15, runs/whatif_closure14.rst). Such a memory needs a slow view
+within the figures above, or slice loops shorter by up to 115.0 ps.
+
+``make macro-whatif`` repeats the analysis on release 1.1's database and
 writes these figures, with the worst 20 paths of each kind, to
-``build/whatif/macro_whatif.rst``.
+``build/whatif/macro_whatif.rst``. ``make eco1-whatif`` does the same on
+the ECO database and writes ``build/eco1/whatif/macro_whatif.rst``.

@@ -32,10 +32,13 @@ d8a8153     every step; ``runs/signoff.csv`` of fff2089  finished
 ==========  ==========================================  ================================
 
 The patched synthesis of the first attempt was reused by the later ones,
-since its inputs did not change. So closure15 is not one uninterrupted
-``make signoff`` of one commit from a clean clone. Every file that the
-finished attempt read equals its file at fff2089, which is therefore
-release 1.2.
+since its inputs did not change. The finished attempt's hand-off tabulated
+the clock arrivals of release 1.1's database, because the table's step
+took the own checks' default database. That step was fixed in 51d8020,
+and ``make handoff`` on the ECO database was run again in the clone at
+that commit (section 3). So closure15 is not one uninterrupted ``make
+signoff`` of one commit from a clean clone. Every file that its steps read
+equals its file at 51d8020, which is therefore release 1.2.
 
 2 Release 1.1's database
 ========================
@@ -55,11 +58,17 @@ The ECO stage and its figures are recorded in runs/eco1.rst. ``signoff run
 signoff/csa_eco1.toml`` ended in ``SIGNOFF PASS csa_eco1: 30 passed; not
 applicable: antenna, rebuilt, levels, faults``. The hand-off, the own
 checks and the macro what-if then ran on the ECO database.
-The finished ``make signoff`` took 60 min and exited with status 0.
+The finished ``make signoff`` took 60 min and exited with status 0. Its
+hand-off tabulated release 1.1's clock arrivals (the views, the read-back
+and the view check were the ECO database's). At 51d8020 ``make handoff``
+with the ECO database ran again in 3 min 52 s: the view check passed at
+every corner in both modes with no port beyond 1 ps, the constraints read
+back within 0.049 ps of the ECO's sign-off, and the clock arrival table
+equals the own check's on the ECO database.
 ``signoff run signoff/csa_eco1.toml --release`` then passed on the same
 build (runs/eco1.rst, section 8).
 
 4 Decision
 ==========
 
-closure15's ECO database, at commit fff2089, is release 1.2.
+closure15's ECO database, at commit 51d8020, is release 1.2.

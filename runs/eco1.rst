@@ -279,11 +279,12 @@ views (closure14: +29.6 ps) and -115.0 ps on the what-if views (closure14:
 =============
 
 ``signoff run signoff/csa_eco1.toml --release -j 8 --out
-build/signoff_release_eco1`` in closure15, at fff2089, ran in 9 min 9 s
+build/signoff_release_eco1`` in closure15, at fff2089 (whose sign-off
+inputs equal 51d8020's), ran in 9 min 9 s
 beside the own checks and the macro what-if and ended in ``SIGNOFF PASS
 csa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
 with ``release`` true in its report and the same figures as section 6
-(setup 0.013761 ns, hold 0.008255 ns). ECO 1 on closure15, commit fff2089,
+(setup 0.013761 ns, hold 0.008255 ns). ECO 1 on closure15, commit 51d8020,
 is release 1.2.
 
 9 Not checked

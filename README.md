@@ -28,7 +28,7 @@ review, C2.2). The change was made as an ECO on release 1.1's routed
 database: release 1.1's RTL, scripts and database stay as they are, the
 RTL, model and bench changes are patches in `eco/`, and a scripted stage
 copies the changed logic into the routed database (runs/eco1.rst).
-Release 1.2 is commit fff2089, release build closure15 (runs/eco1.rst,
+Release 1.2 is commit 51d8020, release build closure15 (runs/eco1.rst,
 runs/closure15.rst). `signoff run signoff/csa_eco1.toml` on the ECO
 database ended in `SIGNOFF PASS csa_eco1: 30 passed; not applicable:
 antenna, rebuilt, levels, faults`, with the `[frozen]` table kept against
@@ -43,7 +43,9 @@ release 1.1 sources equal 0f488c7's, built release 1.1's database with
 `make place place-image gds route-image`, and `make signoff` in the same
 clone, brought to the ECO's commits, found those stages up to date by
 their content stamps and ran the rest. Three of its attempts were stopped
-and the ECO stage changed between them (runs/closure15.rst). Release 1.1
+and the ECO stage changed between them, and the hand-off was run again
+at 51d8020, which reads the clock arrival table on the hand-off's own
+database (runs/closure15.rst). Release 1.1
 (0f488c7, closure14) and release 1.0 (0a1636c, closure7) stay buildable at
 their commits. Releases are named by their commit in the table below, and
 the repository holds no release tag.
@@ -52,7 +54,7 @@ the repository holds no release tag.
 |---|---|---|---|---|
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
 | 1.1 | 0f488c7 | closure14 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-27 |
-| 1.2 | fff2089 | closure15 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
+| 1.2 | 51d8020 | closure15 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
 
 Builds for release 1.1 that were not releases: closure10 of 2bb8f5c
 (SIGNOFF FAIL, shift hold -1.4 ps at FF; own insertion and clock-tree slew
