@@ -17,19 +17,24 @@ NUM_CORES=12`` built release 1.1's database in 2 h 12 min, beside the ECO
 trials of runs/eco1_route.rst on the same machine. The clone was then
 brought to the ECO's commits by fast-forward pulls, and ``make signoff
 NUM_CORES=12`` found the release stages up to date by their content stamps
-and ran the rest. It was started four times:
+and ran the rest. It was started seven times, the ECO stage being fixed
+between the starts:
 
-==========  ==========================================  ================================
-Commit      What the attempt did                        Why it was stopped
-==========  ==========================================  ================================
-728af83     patched synthesis; ECO route started        eco1-r6 showed -62.2 ps at SS
-5b032e2     ECO route started                           the new cones' hold repair
-                                                        stopped with RSZ-3009 (eco1-r7)
-b7bbfc4     new cones' repair                           ``repair_design`` stopped with
-                                                        RSZ-3006
-d8a8153     every step; ``runs/signoff.csv`` of fff2089  finished
-            pulled in ahead of the ECO's sign-off
-==========  ==========================================  ================================
+==========  =======================================================
+Commit      Why the attempt was stopped
+==========  =======================================================
+728af83     eco1-r7, the same stage on closure14's database, read
+            setup -7.3 ps at SS and hold +6.1 ps at FF
+72a5f5c     the new cones' hold repair stopped with RSZ-3009
+5b032e2     eco1-r7's sign-off record run showed two slew pins over
+            320 ps
+b7bbfc4     stopped twice: the first start overlapped the sign-off of
+            the attempt before it, and the second stopped in
+            ``repair_design`` with RSZ-3006
+50a685b     ``repair_design`` stopped with RSZ-3006 again
+d8a8153     finished; ``runs/signoff.csv`` of fff2089 was pulled in
+            ahead of the ECO's sign-off
+==========  =======================================================
 
 The patched synthesis of the first attempt was reused by the later ones,
 since its inputs did not change. The finished attempt's hand-off tabulated

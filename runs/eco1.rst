@@ -212,28 +212,28 @@ least +9.8 ps, hold +8.3 ps at FF against +6.3 ps and +30.8 ps at SS against
 ``--record`` wrote on eco1-r7's database. The figures before and after are
 given in the following table.
 
-==============================  ==========  ===========  ===========
-Figure                          Limit       Release 1.1  ECO
-==============================  ==========  ===========  ===========
-Setup, func SS                  0           +11.0 ps     +13.8 ps
-Setup, func TT and FF           0           +167.7,      +164.7,
-                                            +243.1 ps    +240.2 ps
-Setup, shift SS                 0           +4,184.5 ps  +4,183.4 ps
-Hold, func and shift, SS        0           +28.6 ps     +30.8 ps
-Hold, func and shift, TT        0           +19.7 ps     +20.4 ps
-Hold, func and shift, FF        0           +7.5 ps      +8.3 ps
-Worst data slew, SS             320 ps      280.1 ps     299.5 ps
-Clock pin slew at TT            60 ps       49.2 ps      49.4 ps
-Port register skew, func SS     55.6 ps     19.8 ps      20.1 ps
-Port register skew, shift SS    500 ps      26.2 ps      28.2 ps
-Static IR drop, VDD and VSS     3%          1.94, 2.22%  1.94, 2.22%
-Cells at synthesis              not limited 48,154       48,770
-Cells placed                    not limited 58,161       58,194
-Cell area                       not limited 7,738 um2    7,742 um2
-Wire length                     not limited 512,416 um   513,482 um
-Power, workload at TT           not limited 41.3 mW      41.3 mW
-Router violations, DRC, LVS     0, pass     0, 0, pass   0, 0, pass
-==============================  ==========  ===========  ===========
+==============================  ===========  ===========  ===========
+Figure                          Limit        Release 1.1  ECO
+==============================  ===========  ===========  ===========
+Setup, func SS                  0            +11.0 ps     +13.8 ps
+Setup, func TT and FF           0            +167.7,      +164.7,
+                                             +243.1 ps    +240.2 ps
+Setup, shift SS                 0            +4,184.5 ps  +4,183.4 ps
+Hold, func and shift, SS        0            +28.6 ps     +30.8 ps
+Hold, func and shift, TT        0            +19.7 ps     +20.4 ps
+Hold, func and shift, FF        0            +7.5 ps      +8.3 ps
+Worst data slew, SS             320 ps       280.1 ps     299.5 ps
+Clock pin slew at TT            60 ps        49.2 ps      49.4 ps
+Port register skew, func SS     55.6 ps      19.8 ps      20.1 ps
+Port register skew, shift SS    500 ps       26.2 ps      28.2 ps
+Static IR drop, VDD and VSS     3%           1.94, 2.22%  1.94, 2.22%
+Cells at synthesis              not limited  48,154       48,770
+Cells placed                    not limited  58,161       58,194
+Cell area                       not limited  7,738 um2    7,742 um2
+Wire length                     not limited  512,416 um   513,482 um
+Power, workload at TT           not limited  41.3 mW      41.3 mW
+Router violations, DRC, LVS     0, pass      0, 0, pass   0, 0, pass
+==============================  ===========  ===========  ===========
 
 The worst data slew is the input of the new cell ``eco1_cell_76``.
 

@@ -32,7 +32,7 @@ own count after its last iteration.
 ========  ================================================  =============================
 Trial     Detailed route given                              Result
 ========  ================================================  =============================
-eco1-r1   201 nets without wires, all others kept            stopped after 9.7 min with
+eco1-r1   201 nets without wires, all others kept           stopped after 9.7 min with
                                                             DRT-1231 on 3 pins of nets
                                                             that the ECO did not touch
 eco1-c    no edit, every wire kept                          the same DRT-1231 on the same

@@ -42,8 +42,8 @@ was not one uninterrupted `make signoff`: a clean clone of cb3f192, whose
 release 1.1 sources equal 0f488c7's, built release 1.1's database with
 `make place place-image gds route-image`, and `make signoff` in the same
 clone, brought to the ECO's commits, found those stages up to date by
-their content stamps and ran the rest. Three of its attempts were stopped
-and the ECO stage changed between them, and the hand-off was run again
+their content stamps and ran the rest. Six of its seven starts were
+stopped and the ECO stage changed between them, and the hand-off was run again
 at 51d8020, which reads the clock arrival table on the hand-off's own
 database (runs/closure15.rst). Release 1.1
 (0f488c7, closure14) and release 1.0 (0a1636c, closure7) stay buildable at
