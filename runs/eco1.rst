@@ -195,7 +195,10 @@ csa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
 Its ``[frozen]`` table starts at release 1.1's routed database and keeps
 ports, pins, pin order, outline, clock tree and placement; the 45 dead
 cells are listed under ``except``. It keeps no layer, since the route
-changed every signal layer. ``frozen`` reported::
+changed every signal layer. ``netlist`` and ``logic`` cannot be kept,
+because the change adds and removes logic cells and changes the function
+at 16 endpoints, and ``base_layers`` cannot, because 78 cells were placed
+in sites that fillers held and every layer was routed again. ``frozen`` reported::
 
     figures: cells_added=78 cells_removed=45 cells_resized=10 cells_moved=0 nets_rerouted=32086
 
