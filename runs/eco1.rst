@@ -212,7 +212,12 @@ netlist equal to the patched synthesis at 6,670 registers, 167 outputs and
 change needs 78 and 45, with 10% of margin), setup +13.8 ps against at
 least +9.8 ps, hold +8.3 ps at FF against +6.3 ps and +30.8 ps at SS against
 +25.0 ps. The record check passed 21 of 21 figures against the record that
-``--record`` wrote on eco1-r7's database. The figures before and after are
+``--record`` wrote on eco1-r7's database. ``signoff run
+signoff/csa_eco1.toml --record -j 12`` on closure15's ECO database then
+wrote the record anew (SIGNOFF PASS, 29 passed; record not compared), so
+runs/signoff.csv now holds the release build's figures: setup +13.8 ps
+(was +13.2 ps from eco1-r7), hold +8.3 ps (+6.1 ps), power 41.30 mW and
+wire length 513,482 um (513,668 um). The figures before and after are
 given in the following table.
 
 ==============================  ===========  ===========  ===========

@@ -24,16 +24,16 @@ csa_eco1,bench_cycles,3123
 csa_eco1,bench_events_per_cycle,1
 csa_eco1,bench_workload_end_ns,2395.3
 csa_eco1,bench_workload_start_ns,174.4
-csa_eco1,cell_area_um2,7741.57
+csa_eco1,cell_area_um2,7741.63
 csa_eco1,core_area_um2,20720.1
 csa_eco1,die_area_um2,22062.6
 csa_eco1,die_aspect,2
 csa_eco1,excepted_endpoints,0
 csa_eco1,exceptions,2
-csa_eco1,hold_slack_ns,0.00608
+csa_eco1,hold_slack_ns,0.008255
 csa_eco1,period_ns,1.111
-csa_eco1,power_mw,41.2967
-csa_eco1,setup_slack_ns,0.01321
+csa_eco1,power_mw,41.2975
+csa_eco1,setup_slack_ns,0.013761
 csa_eco1,synth_cells,48770
 csa_eco1,timed_endpoints,37219
-csa_eco1,wire_length_um,513668
+csa_eco1,wire_length_um,513482

@@ -136,7 +136,7 @@ memory's own corners is given in the integration notes, section 11.
 | Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.5 ps at SS (`eco1_cell_76/A`) against 320 ps | 280.1 ps | sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 49.4 ps | 49.2 ps | sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 20.1 ps func, 28.2 ps shift | 19.8, 26.2 ps | sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (record of csa_eco1 written on trial eco1-r7) | 21 of 21 | sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (against the record of csa_eco1 then written on trial eco1-r7; the record is now closure15's) | 21 of 21 | sign-off |
 | Equivalence of the ECO netlist | the patched RTL's synthesis | 6,670 registers, 167 outputs, 2,336 macro inputs proved equal | | sign-off equiv |
 | Hand-off constraints read back | sign-off slack | within 0.049 ps in both modes at every corner | within 0.033 ps (closure14) | make handoff |
 | Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | no port beyond 1 ps in both modes at every corner | 0.001 ps at most (closure14) | make handoff |
