@@ -63,7 +63,8 @@ ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl f
                    flow/scripts/clock_sinks.tcl flow/scripts/route_report.tcl
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
-ECO1_INPUTS      = $(sort $(wildcard eco/*)) mk/eco1.mk constraints/func.sdc constraints/shift.sdc
+ECO1_INPUTS      = $(filter-out eco/eco1_model.patch eco/eco1_tb.patch,$(sort $(wildcard eco/*))) \
+                   mk/eco1.mk constraints/func.sdc constraints/shift.sdc
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)

@@ -411,7 +411,7 @@ C2.4   The interface does not yet state that IND_DATA3 bits [30:26] are
        it). Closed in release 1.2 by the interface, sections 5 and 6.3
        (bits [30:24] kept, bit 63 stored until the next event or replay
        writes it as 0). The bench checks CLOSES plus DEFERRED against the
-       requests in every run. Bit 63 is not checked (B6).
+       requests in every run. Bit 63 is checked since B6 was closed.
 C2.5   The order of an indirect access against a replay operation is not
        stated in the interface, nor that the access then takes edge u+3.
        Closed in release 1.2 by the interface, section 6.2. The bench's
@@ -453,13 +453,28 @@ B5     Since release 1.2 the older lines of the ``indirect`` run that set
        to context 21, ``set_window``, case 2 of the random read-modify-write)
        still pass, but no longer set up the states that they were written
        for, because the write keeps those bits.
-B6     The model never clears reserved bit 63 on an event or a replay, and
-       the bench never writes IND_DATA3 bit 31 as 1, so the behaviour of
-       bit 63 given in the interface, section 6.3, is not checked.
-B7     The directed case of C2.2 has no replay unit or deferral between the
-       read and the write-back. A stale ``trim_pending`` or
-       ``close_pending`` is covered only by the random read-modify-write of
-       the contention run.
+B6     The model never cleared reserved bit 63 on an event or a replay,
+       and the bench never wrote IND_DATA3 bit 31 as 1, so the behaviour of
+       bit 63 given in the interface, section 6.3, was not checked. Closed
+       after release 1.2 by the model patch of ECO 1 (every event, a
+       duplicate too, and every replay operation write the bit as 0) and
+       three cases of bench run ``indirect``: a counted event and a
+       duplicate of the context, a replay close, and a replay that finds
+       no close pending. Each clears the bit, and an event of another
+       context of the bank keeps it. A replay picked by the walk, and a
+       write of bit 31 within a few slots of an event of the context, are
+       not exercised.
+B7     The directed case of C2.2 had no replay unit or deferral between the
+       read and the write-back. Closed after release 1.2 by a case of bench
+       run ``indirect`` that saturates bank 0 so that a trim close of
+       context 504 is deferred, writes back a word read before the deferral
+       (161 slots after the read, 27 before the write-back) and a word read
+       before the replay close (127 and 42 slots), and requires one rate
+       update of the context and one trim close. Each distance is a single
+       one, and ``trim_pending`` and ``close_pending`` are stale together,
+       so a write-back next to the replay operation (slot u+3) and a
+       normal close with only ``close_pending`` stale rest on the random
+       read-modify-write of the contention run.
 =====  ====================================================================
 
 4 Findings on release 1.0

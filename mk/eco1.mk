@@ -35,6 +35,12 @@ $(ECO1_SRC)/patched.sha: FORCE
 	fi
 	@python3 eco/design_copy.py design.json $(ECO1_SRC) $(ECO1_DIR)/design.json
 
+# The layout reads only the patched RTL, so a bench or model patch does not
+# start the ECO's synthesis and route again
+$(ECO1_SRC)/rtl.sha: $(ECO1_SRC)/patched.sha FORCE
+	@sha256sum eco/eco1_rtl.patch rtl/*.sv | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "patched RTL changed"; fi
+
 # ------------------------------------------------------------------------------
 # Bench
 # ------------------------------------------------------------------------------
@@ -79,7 +85,7 @@ ORFS_ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(abspath $(ECO1_RTL))"
 
 eco1-synth: $(ECO1_RESULTS)/1_synth.v
 
-$(ECO1_RESULTS)/1_synth.v: $(ECO1_SRC)/patched.sha $(STAMP_DIR)/synth.sha | macro-libs
+$(ECO1_RESULTS)/1_synth.v: $(ECO1_SRC)/rtl.sha $(STAMP_DIR)/synth.sha | macro-libs
 	rm -f $(ECO1_RESULTS)/1_* $(ECO1_RESULTS)/clock_period.txt
 	$(ORFS_ECO1) $(abspath $(ECO1_RESULTS))/clock_period.txt
 	$(ORFS_ECO1) do-yosys-canonicalize do-yosys do-1_synth

@@ -298,10 +298,81 @@ is release 1.2.
 9 Not checked
 =============
 
-The directed case has no replay unit or deferral between the read and the
-write-back, and the model does not check reserved bit 63 (design review,
-B6 and B7). The route did not hold the clock wires (runs/eco1_route.rst),
-so W1 rests on the clock figures measured on the ECO database. The stage's
+At release 1.2 the directed case had no replay unit or deferral between
+the read and the write-back, and the model did not check reserved bit 63
+(design review, B6 and B7). Cases for both were added to the bench patch
+after release 1.2 (section 10). The route did not hold the clock wires
+(runs/eco1_route.rst), so W1 rests on the clock figures measured on the
+ECO database. The stage's
 own timing reads the flow's extraction at both corners, as the sign-off
 reads one set of RC rules at both. The DRC deck ran on the sign-off's
 sample of the die's windows, as for release 1.1.
+
+10 Bench cases after release 1.2
+================================
+
+The model patch now writes reserved bit 63 as 0 on every event, a
+duplicate too, and on every replay operation, as the interface, section
+6.3, states. Four cases were added at the end of bench run ``indirect``,
+after the existing ones, so that the earlier random streams are unchanged.
+They are listed in the following table.
+
+=============================  =============================================
+Case                           Check
+=============================  =============================================
+``reserved_bit_event``         bit 31 written, kept across an event of
+(contexts 200 and 201)         another context of the bank, cleared by a
+                               counted event (200) or a duplicate (201)
+``stale_pending_write_back``   a word read before a deferred trim close is
+(context 504)                  written back after the deferral with bit 31
+                               set, and a word read while the close was
+                               pending is written back after the replay
+                               close; one rate update and one trim close,
+                               and the replay close clears bit 31
+``reserved_bit_replay``        a replay of a stale list entry that finds no
+(context 508)                  close pending clears bit 31
+=============================  =============================================
+
+The stale-pending case saturates bank 0 as the contention run does, with
+24 idle contexts holding the write-back queue and 5 decoys ahead of the
+context in the list. The run printed:
+
+.. code-block:: text
+
+   stale pending flags of IND_DATA3: deferral 161 slots after the read and 27 before the write-back, replay close 127 and 42
+   reserved bit 63: replay with no close pending 53 slots after the read of bit 31
+
+``make eco1-bench-indirect`` passed with 29,945 cycles (28,137 before),
+all 15 runs of ``make eco1-bench`` passed, and ``make eco1-bench-base``
+still fails on release 1.1's RTL, where the run reaches its error limit in
+the earlier stale ``trim_done`` case. Each new check was seen to fail on a
+bad copy of the patched sources, as the following table shows.
+
+=====================================  =====================================
+Bad input                              First failing line
+=====================================  =====================================
+RTL keeps bit 63 on events and         ``IND_DATA3 of ctx 200 read as
+replays                                b1020000 after a counted event``
+RTL keeps bit 63 on replays only       ``IND_DATA3 of ctx 504 read as
+                                       b3400000 after the replay close``
+RTL keeps bit 63 on duplicates only    ``IND_DATA3 of ctx 201 read as
+                                       a1020000 after a duplicate``
+Model of release 1.2 (bit 63 never     ``indirect read of ctx 200 word 3:
+cleared), patched RTL                  expected b1020000, got 31020000``
+RTL writes ``close_pending`` from the  ``IND_DATA3 of ctx 504 read as
+write (close lost)                     b5400000 after a write-back``
+RTL lets a write set                   ``2 rate updates of the context,
+``close_pending`` (close repeated)     TRIM_CLOSES rose by 1``
+RTL lets a write clear                 ``IND_DATA3 of ctx 504 read as
+``trim_pending``                       b9400000 after a write-back``
+=====================================  =====================================
+
+An RTL that writes ``trim_pending`` from the write is caught first by the
+existing case of context 21, so the run stops before the new case. Each
+distance of the stale-pending case is a single one, and both pending flags
+are stale together. A write-back next to the replay operation and a
+normal close with only ``close_pending`` stale rest on the contention
+run's random read-modify-write. The bench and model patches are not
+inputs of the layout. The ECO stage's content stamp and the patched
+synthesis now read only the RTL patch and the release's RTL, so this
+change does not start the ECO's synthesis and route again.

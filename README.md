@@ -294,7 +294,7 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
   fitted to this block's extraction; the placement estimate read a new
   net of ECO 1 at 207.9 ps against 328.6 ps routed.
 * Open points of the replay design are listed in the design review
-  (C2.1 and C2.3), and the bench weaknesses in its section 3 (B1 to B7),
-  among them that the model never clears the reserved bit 63 and that the
-  directed case of C2.2 has no replay unit between the read and the
-  write-back.
+  (C2.1 and C2.3), and the bench weaknesses in its section 3 (B1 to B5,
+  and what B6 and B7 still leave out). B6 and B7 were closed after release
+  1.2 by bench cases of reserved bit 63 and of stale pending flags against
+  a deferral and a replay close, which pass on release 1.2's patched RTL.
