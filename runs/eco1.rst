@@ -374,5 +374,5 @@ are stale together. A write-back next to the replay operation and a
 normal close with only ``close_pending`` stale rest on the contention
 run's random read-modify-write. The bench and model patches are not
 inputs of the layout. The ECO stage's content stamp and the patched
-synthesis now read only the RTL patch and the release's RTL, so this
-change does not start the ECO's synthesis and route again.
+synthesis now read only the RTL patch and the release's RTL, so a later
+bench or model change does not start the ECO's synthesis and route again.
