@@ -28,12 +28,14 @@ after the route. The outline, the pins, the clock tree and the placement
 of every other cell are those of release 1.1. Release 1.2 is the commit
 named in the README's release table.
 
-The views of release 1.2 are those of the ECO database of run closure15.
-In that run a clean clone built release 1.1's database (``make place
-place-image gds route-image``), and ``make signoff`` in the same clone then
-signed off that database, made the ECO, signed off the ECO database and
-ran the hand-off, the own checks and the macro what-if on it. The results
-of closure15 are listed below.
+The views of release 1.2 are those of the ECO database of run closure16,
+one ``make signoff`` from a clean clone of the release commit. It signed
+off release 1.1's database, made the ECO, signed off the ECO database and
+ran the hand-off, the own checks and the macro what-if on it. Its
+databases are byte for byte those of closure15, the build on which the
+ECO stage was developed, and its views and figures equal closure15's, so
+the figures below that name closure15 are also closure16's. The results
+of closure16 are listed below.
 
 =====================================  ==============================================
 Step                                   Result
@@ -48,8 +50,9 @@ Own checks on the ECO database         every check passed
 Macro what-if on the ECO database      written (section 11)
 =====================================  ==============================================
 
-The sign-off of release 1.1's database in closure15 gave every figure of
-closure14's sign-off again, apart from the simulation time.
+The sign-off of release 1.1's database in closure15 and closure16 gave
+every figure of closure14's sign-off again, apart from the simulation
+time.
 
 Figures are those of the named runs, and the sources of each section are
 given below. Figures that rest on the macro's typical-only Liberty, with

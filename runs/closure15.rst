@@ -76,4 +76,7 @@ build (runs/eco1.rst, section 8).
 4 Decision
 ==========
 
-closure15's ECO database, at commit 51d8020, is release 1.2.
+closure15's ECO database, at commit 51d8020, was taken as release 1.2
+first. Since its ``make signoff`` was not one uninterrupted run, the
+release build is closure16 (runs/closure16.rst), which rebuilt both
+databases byte for byte from a clean clone of a5c6acc.

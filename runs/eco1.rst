@@ -288,12 +288,19 @@ views (closure14: +29.6 ps) and -115.0 ps on the what-if views (closure14:
 
 ``signoff run signoff/csa_eco1.toml --release -j 8 --out
 build/signoff_release_eco1`` in closure15, at fff2089 (whose sign-off
-inputs equal 51d8020's), ran in 9 min 9 s
-beside the own checks and the macro what-if and ended in ``SIGNOFF PASS
-csa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
-with ``release`` true in its report and the same figures as section 6
-(setup 0.013761 ns, hold 0.008255 ns). ECO 1 on closure15, commit 51d8020,
-is release 1.2.
+inputs equal 51d8020's), ran in 9 min 9 s beside the own checks and the
+macro what-if and ended in ``SIGNOFF PASS csa_eco1: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``, with ``release`` true in
+its report and the same figures as section 6 (setup 0.013761 ns, hold
+0.008255 ns).
+
+closure15's ``make signoff`` had been started seven times, so the release
+build is closure16 (runs/closure16.rst): one ``make signoff
+NUM_CORES=12`` from a clean clone of a5c6acc, 1 h 57 min, exit status 0.
+Its ECO database is byte for byte closure15's, and ``--release`` on it
+ended in ``SIGNOFF PASS csa_eco1: 30 passed`` in 6 min 44 s with
+``release`` true. ECO 1 at commit a5c6acc, build closure16, is release
+1.2.
 
 9 Not checked
 =============

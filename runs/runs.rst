@@ -84,7 +84,9 @@ eco1-r5    detail route  n/a       n/a          n/a     0               1,918   
 eco1-r6    ECO timing    -62.2     n/a          +6.9    0               0       not recorded  pin placement, repair
 eco1-r7    ECO timing    -7.3      n/a          +6.1    0               0       7,742 um2     swaps after the route
 closure15  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
-closure15  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
+closure15  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, development
+closure16  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
+closure16  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -122,9 +124,11 @@ flow constraints. eco1-r2 to eco1-r7 are the route trials of functional
 ECO 1 on closure14's routed database (runs/eco1_route.rst); the DRC count
 of their detail-route rows is the router's own, and their ECO timing rows
 are the stage's own sessions in the functional mode, with extraction,
-before the threshold swaps. closure15 is the release build of release 1.2
-(runs/closure15.rst, runs/eco1.rst); its ECO sign-off row is
-``signoff/csa_eco1.toml``'s. cts2 and cts3 were clock tree trials on run3's placement, cts3
+before the threshold swaps. closure15 is the build on which the ECO
+stage was developed (runs/closure15.rst, runs/eco1.rst), and closure16 the
+release build of release 1.2, one clean-clone ``make signoff`` of a5c6acc
+that rebuilt closure15's databases byte for byte (runs/closure16.rst). Their
+ECO sign-off rows are ``signoff/csa_eco1.toml``'s. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on
@@ -163,6 +167,12 @@ The records of the deciding runs are in the same folder:
 * ``repeat9.rst``: the stages of closure9 built a second time, and the spread between builds
 * ``whatif_closure9.rst``: macro what-if timing on closure9's layout
 * ``closure10.rst``: clean build of 2bb8f5c with the upper tree step, and the ECO guard on its routed database (closure10e)
+* ``tree2.rst``: trials of the register tree rebuild, the twin step and the macro trunk (tree1 to tree4)
+* ``closure11.rst``, ``closure12.rst``, ``closure13.rst``, ``closure14.rst``: clean builds for release 1.1
+* ``whatif_closure14.rst``: macro what-if timing on closure14's layout
+* ``eco1.rst``, ``eco1_route.rst``, ``whatif_eco1.rst``: functional ECO 1, its route trials and its macro what-if
+* ``closure15.rst``: build on which ECO 1 was developed
+* ``closure16.rst``: clean build of a5c6acc, release 1.2
 
 3 RTL freeze
 ============

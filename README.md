@@ -28,24 +28,23 @@ review, C2.2). The change was made as an ECO on release 1.1's routed
 database: release 1.1's RTL, scripts and database stay as they are, the
 RTL, model and bench changes are patches in `eco/`, and a scripted stage
 copies the changed logic into the routed database (runs/eco1.rst).
-Release 1.2 is commit 51d8020, release build closure15 (runs/eco1.rst,
-runs/closure15.rst). `signoff run signoff/csa_eco1.toml` on the ECO
-database ended in `SIGNOFF PASS csa_eco1: 30 passed; not applicable:
-antenna, rebuilt, levels, faults`, with the `[frozen]` table kept against
-release 1.1's routed database and the ECO netlist proved equal to the
-patched RTL's synthesis; `signoff run signoff/csa.toml` on the release 1.1
-database of the same build ended in `SIGNOFF PASS csa: 29 passed`, and
-every own check passed on the ECO database. `signoff run
-signoff/csa_eco1.toml --release` on the same build also ended in
-`SIGNOFF PASS` (9 min 9 s), with `release` true in its report. closure15
-was not one uninterrupted `make signoff`: a clean clone of cb3f192, whose
-release 1.1 sources equal 0f488c7's, built release 1.1's database with
-`make place place-image gds route-image`, and `make signoff` in the same
-clone, brought to the ECO's commits, found those stages up to date by
-their content stamps and ran the rest. Six of its seven starts were
-stopped and the ECO stage changed between them, and the hand-off was run again
-at 51d8020, which reads the clock arrival table on the hand-off's own
-database (runs/closure15.rst). Release 1.1
+Release 1.2 is commit a5c6acc, release build closure16 (runs/closure16.rst,
+runs/eco1.rst). One `make signoff NUM_CORES=12` from a clean clone of
+a5c6acc with an empty build folder ran in 1 h 57 min and exited with
+status 0. It ended in `SIGNOFF PASS csa: 29 passed` on release 1.1's
+database and `SIGNOFF PASS csa_eco1: 30 passed; not applicable: antenna,
+rebuilt, levels, faults` on the ECO database, with the `[frozen]` table
+kept against release 1.1's routed database and the ECO netlist proved
+equal to the patched RTL's synthesis, and every own check passed on the
+ECO database. `signoff run signoff/csa_eco1.toml --release` on the same
+build also ended in `SIGNOFF PASS` (6 min 44 s), with `release` true in
+its report. closure16's two final databases are byte for byte those of
+closure15, the build on which the ECO stage was developed (runs/closure15.rst),
+and every sign-off, own-check and hand-off figure equals closure15's, so
+the figures below that name closure15 are also closure16's. Later commits
+add bench cases to the ECO's bench and model patches and narrow the ECO
+stage's content stamp to the RTL patch; they change no result of the
+layout. Release 1.1
 (0f488c7, closure14) and release 1.0 (0a1636c, closure7) stay buildable at
 their commits. Releases are named by their commit in the table below, and
 the repository holds no release tag.
@@ -54,14 +53,17 @@ the repository holds no release tag.
 |---|---|---|---|---|
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
 | 1.1 | 0f488c7 | closure14 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-27 |
-| 1.2 | 51d8020 | closure15 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
+| 1.2 | a5c6acc | closure16 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
 
 Builds for release 1.1 that were not releases: closure10 of 2bb8f5c
 (SIGNOFF FAIL, shift hold -1.4 ps at FF; own insertion and clock-tree slew
 missed), closure11 of 8670e37 (SIGNOFF PASS; own clock-tree slew 81.0 ps
 at two pins above the clock gates), closure12 of f318924 (SIGNOFF FAIL,
 hold -6.1 ps at FF and port skew; a clock gate moved onto a register leaf)
-and closure13 of ee259bd (stopped in the global route).
+and closure13 of ee259bd (stopped in the global route). The build for
+release 1.2 that was not a release is closure15 at 51d8020 (SIGNOFF PASS
+for both configurations and with `--release`, but its `make signoff` was
+started seven times while the ECO stage was fixed).
 
 Release 1.1 carries the fixes of the review of release 1.0 (design review,
 section 4). The hand-off Liberty carries the flat timing's OCV in a late
@@ -102,7 +104,7 @@ the target's 2 points.
 ## Targets and measured results
 
 Figures come from the run named beside them. Release 1.2's are those of
-closure15's ECO database. Release 1.1's sign-off figures are those of
+closure15's ECO database, which closure16 rebuilt byte for byte. Release 1.1's sign-off figures are those of
 closure15's base database, which the sign-off read equal to closure14's in
 every figure below, and its own-check figures are closure14's, since
 closure15 ran the own checks on the ECO database only. Sign-off figures are the `signoff` command's (`signoff/csa_eco1.toml`
@@ -136,7 +138,7 @@ memory's own corners is given in the integration notes, section 11.
 | Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.5 ps at SS (`eco1_cell_76/A`) against 320 ps | 280.1 ps | sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 49.4 ps | 49.2 ps | sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 20.1 ps func, 28.2 ps shift | 19.8, 26.2 ps | sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (against the record of csa_eco1 then written on trial eco1-r7; the record is now closure15's) | 21 of 21 | sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (closure16, against the record of csa_eco1 written on closure15) | 21 of 21 | sign-off |
 | Equivalence of the ECO netlist | the patched RTL's synthesis | 6,670 registers, 167 outputs, 2,336 macro inputs proved equal | | sign-off equiv |
 | Hand-off constraints read back | sign-off slack | within 0.049 ps in both modes at every corner | within 0.033 ps (closure14) | make handoff |
 | Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | no port beyond 1 ps in both modes at every corner | 0.001 ps at most (closure14) | make handoff |
