@@ -87,6 +87,24 @@ about 17 min.
 4 Decision
 ==========
 
-closure16, the build of commit a5c6acc, is release 1.2. Later commits
-change records, the bench and model patches of ECO 1 (runs/eco1.rst,
-section 10) and the content stamp of the ECO stage.
+closure16, the build of commit a5c6acc, is release 1.2.
+
+5 Later commit 8232b29
+======================
+
+Later commits change records, the bench and model patches of ECO 1
+(runs/eco1.rst, section 10) and the content stamp of the ECO stage. A copy
+of closure16's build folder in a clone of 8232b29 (closure17) was brought
+up to date by ``make signoff NUM_CORES=12`` from 20:47:07 to 21:37:00 (50
+min, exit status 0). Only the ECO's stamp had changed, so the release 1.1
+stages stayed as built and the patched synthesis, the ECO stage, both
+sign-offs, the hand-off, the own checks and the what-if ran again. The ECO
+route's database and the ECO's final database came out byte for byte
+closure16's. Both sign-offs ended in ``SIGNOFF PASS`` (csa 29 passed,
+csa_eco1 30 passed), the ECO configuration's bench passing 16 of 16 items
+with the new cases (29,945 cycles in the ``indirect`` run), and every own
+check passed with closure16's figures. A dry run of ``.ci/run`` with an
+empty HOME from a clean clone of 8232b29 ended in ``ci: 7 passed, 0
+failed`` after about 14 min on 12 cores, and one of d3b70a2, which added
+the bench cases, passed with the same count after about 19 min on 3
+cores.

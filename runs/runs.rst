@@ -87,6 +87,7 @@ closure15  sign-off      +11.0     0            +7.5    0               0       
 closure15  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, development
 closure16  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
 closure16  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
+closure17  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     8232b29, new bench cases
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -127,8 +128,9 @@ are the stage's own sessions in the functional mode, with extraction,
 before the threshold swaps. closure15 is the build on which the ECO
 stage was developed (runs/closure15.rst, runs/eco1.rst), and closure16 the
 release build of release 1.2, one clean-clone ``make signoff`` of a5c6acc
-that rebuilt closure15's databases byte for byte (runs/closure16.rst). Their
-ECO sign-off rows are ``signoff/csa_eco1.toml``'s. cts2 and cts3 were clock tree trials on run3's placement, cts3
+that rebuilt closure15's databases byte for byte (runs/closure16.rst).
+closure17 brought a copy of closure16's build to 8232b29 (runs/closure16.rst,
+section 5). Their ECO sign-off rows are ``signoff/csa_eco1.toml``'s. cts2 and cts3 were clock tree trials on run3's placement, cts3
 without timing repair, and their hold was not read. cts5, cts5b and dev5
 were tree trials whose hold was not read; their WNS is the flow's after the
 tree, at the slow corner. slew1 reran the route stage's closing hook on

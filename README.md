@@ -43,8 +43,10 @@ closure15, the build on which the ECO stage was developed (runs/closure15.rst),
 and every sign-off, own-check and hand-off figure equals closure15's, so
 the figures below that name closure15 are also closure16's. Later commits
 add bench cases to the ECO's bench and model patches and narrow the ECO
-stage's content stamp to the RTL patch; they change no result of the
-layout. Release 1.1
+stage's content stamp to the RTL patch. `make signoff` at 8232b29 on a
+copy of closure16's build (closure17, 50 min) ran the ECO again, gave the
+same ECO database byte for byte and passed both sign-offs with the new
+bench cases. Release 1.1
 (0f488c7, closure14) and release 1.0 (0a1636c, closure7) stay buildable at
 their commits. Releases are named by their commit in the table below, and
 the repository holds no release tag.
