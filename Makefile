@@ -63,8 +63,8 @@ ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl f
                    flow/scripts/clock_sinks.tcl flow/scripts/route_report.tcl
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
-ECO1_INPUTS      = $(filter-out eco/eco1_model.patch eco/eco1_tb.patch,$(sort $(wildcard eco/*))) \
-                   mk/eco1.mk constraints/func.sdc constraints/shift.sdc
+CHANGE_INPUTS    = $(sort $(wildcard eco/*.tcl eco/*.py eco/$(CHANGE_NAME)_rtl.patch)) \
+                   mk/change.mk constraints/func.sdc constraints/shift.sdc
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)
@@ -73,7 +73,7 @@ CTS_SETTINGS       = $(shell openroad -version)
 ROUTE_SETTINGS     = $(shell openroad -version)
 ECO_SETTINGS       = $(shell openroad -version)
 FINAL_SETTINGS     = $(shell openroad -version) | $(shell klayout -v)
-ECO1_SETTINGS      = $(shell openroad -version) | $(shell klayout -v)
+CHANGE_SETTINGS    = $(shell openroad -version) | $(shell klayout -v)
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -97,8 +97,8 @@ $(STAMP_DIR)/eco.sha:       STAGE = ECO
 $(STAMP_DIR)/eco.sha:       SECTION = Repair after routing
 $(STAMP_DIR)/final.sha:     STAGE = FINAL
 $(STAMP_DIR)/final.sha:     SECTION = Finishing
-$(STAMP_DIR)/eco1.sha:      STAGE = ECO1
-$(STAMP_DIR)/eco1.sha:      SECTION = Finishing
+$(STAMP_DIR)/change.sha:    STAGE = CHANGE
+$(STAMP_DIR)/change.sha:    SECTION = Finishing
 
 # ------------------------------------------------------------------------------
 # Synthesis

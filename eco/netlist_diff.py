@@ -208,7 +208,7 @@ def main():
     parser.add_argument("--routed", required=True, help="release's routed database, dumped")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries with functions")
     parser.add_argument("--width", type=int, default=4096, help="random patterns per net")
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", default="eco")
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
     parser.add_argument("--report", required=True, help="text report to write")
     args = parser.parse_args()

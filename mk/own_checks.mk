@@ -98,7 +98,7 @@ own-checks:
 	for target in $(OWN_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
-	echo "own checks: rows for signoff/pending"; \
+	echo "own checks: rows for tb/pending"; \
 	$(OWN_SCRIPT)/pending_rows.py --dir $(OWN_DIR) --expect $(OWN_RESULTS) || failed=1; \
 	exit $$failed
 

@@ -10,7 +10,7 @@ import json
 import os
 import sys
 
-parser = argparse.ArgumentParser(description="Rows for signoff/pending from build/own/*.json")
+parser = argparse.ArgumentParser(description="Rows for tb/pending from build/own/*.json")
 parser.add_argument("--dir", default="build/own")
 parser.add_argument("--expect", nargs="*", default=[], help="result names that must be present")
 args = parser.parse_args()

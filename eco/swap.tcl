@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco1_swap.tcl
+# swap.tcl
 # Threshold swaps on the ECO's routed database
 # ==============================================================================
 

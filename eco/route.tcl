@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco1_route.tcl
+# route.tcl
 # Patched cones placed and routed on the release database
 # ==============================================================================
 
@@ -191,11 +191,11 @@ place_new_cells
 # Synthesis gives the new cones its smallest cells, which the release's
 # repair never saw. Only the new cells and the nets that they drive may
 # change here, so every other cell and net is marked dont_touch for the
-# repair, which then sizes the new cells and buffers their nets. On eco1-r7
-# a new cone's net read 328.6 ps of slew at SS against 320 ps. Hold is
+# repair, which then sizes the new cells and buffers their nets. A new
+# cone's net has read 328.6 ps of slew at SS against 320 ps. Hold is
 # left to the threshold swaps after the route: the repair's hold pass stops
 # with RSZ-3009 where the only loads of a new net are dont_touch, and the
-# placement estimate read bank 0's new cone 23 ps short of the routed hold.
+# placement estimate has read a new cone 23 ps short of the routed hold.
 set new_nets [dict create]
 foreach cell $eco_new_cells {
   foreach iterm [$cell getITerms] {
@@ -282,7 +282,7 @@ global_route -end_incremental -verbose
 # flow's own route does. Incremental routes of the changed and joined nets
 # among the existing wires did not converge: they ended with 868 to 906
 # violations that no further iteration cleared, and with 1,918 when the clock
-# nets were held as special wires (runs/eco1.rst). So every wire is removed
+# nets were held as special wires. So every wire is removed
 # and the routing guides are kept; only the changed nets' guides are new.
 set routed 0
 foreach net [$block getNets] {

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco1_timing.tcl
+# timing.tcl
 # One mode at one corner, with extracted parasitics
 # ==============================================================================
 
