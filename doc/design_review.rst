@@ -668,3 +668,87 @@ following table.
        report gives paths relative to the checkout.
      - make handoff on the ECO database of closure15 (read-back within
        0.049 ps, no port beyond 1 ps), integration notes
+
+6 Findings on release 1.2
+=========================
+
+Release 1.2 (a5c6acc, closure16) was read again ahead of release 1.3, which
+folds ECO 1 into the source and restructures the slice for timing. Each
+finding was shown with a failing case on that release or its documents. They
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The slice loops need a register file faster than the kit's own logic
+       at the slow corner. With the macro's arcs scaled like the kit's
+       flops (1.520), 13 macros miss setup, worst -115.0 ps from bank 0's
+       record-low ``rdata_out[0]`` to its record-high ``wdata_in[57]``. The
+       integration notes ask for a macro-to-macro clock-to-output plus
+       setup of at most 316.0 ps against 430.9 ps, a read-data
+       clock-to-output of at most 437.5 ps against 494.9 ps, and an input
+       setup of at most -72.9 ps against -64.0 ps.
+     - High
+     - Release 1.3 restructures how cycle 3 of the slice is built, timing
+       only, with the bench locked (runs/loop1.rst).
+     - Open: the macro what-if on release 1.3's final layout
+   * - X2
+     - ECO 1's route replaced 33,759 of 58,858 nets, 938 clock nets among
+       them, and ``[frozen]`` kept no layer. The incremental route stopped
+       at 906 violations, and no trial placed the new cells with more room
+       or opened the route around them. The next ECO after a tape-out must
+       keep the metal that it does not need.
+     - Medium
+     - None in release 1.3, which has no ECO. It stays an open item for
+       the next functional ECO.
+     - Open
+   * - X3
+     - About 80 lines of release history stood between the README's
+       picture and its targets table.
+     - Medium
+     - The README opens with the design, the picture and the targets
+       table, then a short status, the release table and the open items.
+       The release histories are in the release notes.
+     - README, release notes
+   * - X4
+     - The layer RC is the platform's, not fitted to this block. The
+       placement estimate read an ECO net at 207.9 ps of slew against
+       328.6 ps routed, and upper clock-tree nets route at up to 1.5 times
+       their estimate, so a change judged good at placement can lose its
+       gain after the route.
+     - Medium
+     - The layer RC is fitted per layer from closure16's extraction, for
+       signal and clock nets (runs/rcfit1.rst).
+     - Open: the same comparison on release 1.3's own layout
+
+The plan of release 1.3 was read once before work began. Its items are
+listed in the following table.
+
+=====  ====================================================================
+Item   Point and what was done
+=====  ====================================================================
+Q1     Copying the locked bench alone would fail CI, because the locked
+       bench fails on release 1.1's RTL and the ECO step would apply its
+       patches again. One change took the lock, applied the RTL patch and
+       took out ECO 1's configuration and steps (cd19407).
+Q2     Two restructurings first named in the plan were void. The filter
+       already compares for equality, and the forwarded word exists only
+       at the end of the previous cycle 3. Only terms that depend on the
+       event alone may move to cycle 2.
+Q3     The what-if stops without extracted parasitics, so at placement a
+       restructuring is judged on the sign-off views, with the what-if's
+       change per path (128.7 to 130.9 ps on the loop paths of
+       whatif_eco1) as the bar.
+Q4     The read-data row and the input-setup row miss as well, and the
+       input row is no loop. All three kinds of macro path are judged.
+Q5     About 80 um2 of cell area is left below the 55.0% at which the
+       floorplan check fails. The folded netlist reads 54.5% (run fold1),
+       so each candidate carries an area budget.
+=====  ====================================================================

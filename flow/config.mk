@@ -108,6 +108,8 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_CANONICALIZE_TCL = $(HOOK_DIR)/synth_keep.tcl
+export SYNTH_SCRIPT           = $(HOOK_DIR)/synth.tcl
+export SYNTH_MAP_APART        = csa_bank_slice*
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -98,3 +98,31 @@ $(WHATIF_REPORT): $(WHATIF_SESSIONS:%=$(WHATIF_WORK)/signoff_%.paths) scripts/ma
 # Bad inputs next to the reports of a good run of make macro-whatif
 macro-whatif-faults:
 	bash tests/whatif/run.sh
+
+# ------------------------------------------------------------------------------
+# Placement estimate
+# ------------------------------------------------------------------------------
+
+# The worst macro path of each kind on a placed database at the slow corner,
+# with the sign-off view and with the what-if view, from placement parasitics
+# and ideal clocks. An estimate to judge a change of the slice before the
+# route; make macro-whatif stays the measure on the final layout.
+PATHS_DIR ?= build/macro_paths
+PATHS_ODB ?= $(RESULTS_DIR)/3_place.odb
+
+.PHONY: macro-paths
+
+macro-paths: macro-libs
+	@test -s $(PATHS_ODB) || { echo "FAIL  placed database missing or empty: $(PATHS_ODB)"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	$(MAKE) --no-print-directory WHATIF_DIR=$(PATHS_DIR) $(PATHS_DIR)/work/flow.txt $(PATHS_DIR)/$(WHATIF_MACRO)_slow.lib
+	@for view in signoff whatif; do \
+	  macro_lib=$(MACRO_DIR)/$(WHATIF_MACRO)_slow.lib; \
+	  if [ $$view = whatif ]; then macro_lib=$(PATHS_DIR)/$(WHATIF_MACRO)_slow.lib; fi; \
+	  PATHS_LIBS="$$(sed -n 's/^WC_NLDM_LIB_FILES: //p' $(PATHS_DIR)/work/flow.txt) $$macro_lib" \
+	  PATHS_ODB=$(PATHS_ODB) PATHS_SDC=constraints/func.sdc PATHS_TAG=$$view \
+	  PATHS_LAYER_RC=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/macro_paths.tcl > $(PATHS_DIR)/$$view.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/$$view.log; echo "FAIL  macro paths, $$view view"; exit 1; }; \
+	  grep '^PATHS' $(PATHS_DIR)/$$view.log; \
+	done
