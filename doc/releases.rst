@@ -130,10 +130,12 @@ with ``release`` true in its report.
 closure16's two final databases are byte for byte those of closure15, the
 build on which the ECO stage was developed, and every sign-off, own-check
 and hand-off figure equals closure15's. Later commits added bench cases to
-the ECO's bench and model patches and narrowed the ECO stage's content stamp
-to the RTL patch. ``make signoff`` at 8232b29 on a copy of closure16's build
-(closure17, 50 min) ran the ECO again, gave the same ECO database byte for
-byte and passed both sign-offs with the new bench cases.
+the ECO's bench and model patches (reserved bit 63, and stale pending flags
+across a deferral and a replay close, which closed B6 and B7 of the design
+review) and narrowed the ECO stage's content stamp to the RTL patch. ``make
+signoff`` at 8232b29 on a copy of closure16's build (closure17, 50 min) ran
+the ECO again, gave the same ECO database byte for byte and passed both
+sign-offs with the new bench cases.
 
 4.3 ECO goals
 -------------

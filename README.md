@@ -55,10 +55,11 @@ register file's typical-only view or on the estimated macro clock delay D.
 | Power, workload at TT | not limited | 41.3 mW, of which 26.1 mW are the macros (estimate) | 41.3 mW | sign-off |
 
 The macros' 26.1 mW are the required 1.5 mW for each of the 16 (24.0 mW)
-plus 2.1 mW that the kit's view still gives them (2.06 mW of leakage, 0.05 mW
-of output switching), so power and IR drop are about 5% pessimistic on the
-macros. The utilization lies above 53% because the outline was fixed at the
-first RTL freeze, ahead of the close claim (doc/releases.rst, section 6).
+plus 2.1 mW that the kit's view still gives them (2.06 mW of leakage, 0.129
+mW a macro, and 0.05 mW of output switching), so power and IR drop are
+about 5% pessimistic on the macros. The utilization lies above 53% because
+the outline was fixed at the first RTL freeze, ahead of the close claim
+(doc/releases.rst, section 6).
 
 Builds of one commit at 12 threads on one machine give the same routed
 figures (repeat9). A repeat of release 1.0 on another machine of the same
