@@ -4,10 +4,17 @@
 # ==============================================================================
 
 PROOF_DIR       ?= build/proof
+PROOF_CANDIDATE ?= rtl/csa_bank_slice.sv
 PROOF_REFERENCE := proof/reference/csa_bank_slice.sv
 PROOF_RELEASE   := cd19407
+PROOF_TIMEOUT   ?= 1800
+PROOF_JOBS      ?= 4
 
-.PHONY: proof-reference proof-reference-check
+# EQY matches registers by name. A candidate with added registers can leave
+# it undecided, and is then proved by the SBY miter alone with PROOF_EQY=0.
+PROOF_EQY ?= 1
+
+.PHONY: proof proof-reference proof-reference-check
 
 # ------------------------------------------------------------------------------
 # Reference
@@ -26,8 +33,16 @@ proof-reference:
 	$(proof_reference) > $(PROOF_REFERENCE)
 
 proof-reference-check:
-	@mkdir -p $(PROOF_DIR)
+	@mkdir -p $(dir $(PROOF_DIR))
 	@$(proof_reference) > $(PROOF_DIR).reference.sv || \
 	  { echo "PROOF FAIL  release $(PROOF_RELEASE) not readable from git"; exit 1; }
 	@cmp -s $(PROOF_DIR).reference.sv $(PROOF_REFERENCE) || \
 	  { echo "PROOF FAIL  $(PROOF_REFERENCE) differs from the slice of release $(PROOF_RELEASE)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+proof: proof-reference-check
+	@PROOF_TIMEOUT=$(PROOF_TIMEOUT) PROOF_EQY=$(PROOF_EQY) PROOF_JOBS=$(PROOF_JOBS) \
+	  bash scripts/proof_slice.sh $(PROOF_CANDIDATE) $(PROOF_REFERENCE) $(PROOF_DIR)

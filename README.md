@@ -185,6 +185,7 @@ figures are those of the current RTL.
 | `scripts/` | CI checks of the placed design and the own sign-off figures |
 | `eco/` | functional ECO 1: patches of the RTL, model and bench, and the ECO stage's scripts |
 | `signoff/` | sign-off configurations of the release and of ECO 1, locked limits and the pending list |
+| `proof/` | equivalence proof of the bank slice: reference copy, miter, SBY and EQY configurations |
 | `doc/` | specification, interface, floorplan and clocking, review, integration notes, models |
 | `runs/` | run table, records of deciding runs, layout picture |
 | `tests/` | fault tests of the project's own checks |
@@ -209,6 +210,8 @@ counts as signed off.
 | `make macro-whatif` | what-if timing of the final layout with the macro's arcs scaled to each corner (`build/whatif`), and `make macro-whatif-faults` for its bad inputs |
 | `make bench` | the fifteen bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
+| `make proof` | equivalence of `rtl/csa_bank_slice.sv` (or `PROOF_CANDIDATE`) with the released slice for BANK 0 to 3, by EQY with registers matched by name (left out with `PROOF_EQY=0`) and by the SBY miter from reset, in `build/proof`, ending in one `PROOF PASS` or `PROOF FAIL` line (outside CI) |
+| `make proof-reference` | the released slice of cd19407, module renamed, as the proof's reference |
 | `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml` on release 1.1's database beside ECO 1 (`make eco1-all`), then `signoff run signoff/csa_eco1.toml`, the hand-off of the ECO database with its read-back against that sign-off, the own checks and the macro what-if on the ECO database |
 | `make eco1-src` | the patched copy of the RTL, model and bench in `build/eco1/src`, and its design file |
 | `make eco1-bench`, `make eco1-bench-base` | the fifteen bench runs on the patched copy; the patched bench's `indirect` run on release 1.1's RTL, which must fail |
