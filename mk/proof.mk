@@ -10,11 +10,13 @@ PROOF_RELEASE   := cd19407
 PROOF_TIMEOUT   ?= 1800
 PROOF_JOBS      ?= 4
 
-# EQY matches registers by name. A candidate with added registers can leave
-# it undecided, and is then proved by the SBY miter alone with PROOF_EQY=0.
+# EQY matches registers by name and takes an added register as free, so it
+# fails the partitions that read one. Such a candidate is proved by the SBY
+# miter alone with PROOF_EQY=0, once the failing partitions are seen to be
+# those that read the new registers.
 PROOF_EQY ?= 1
 
-.PHONY: proof proof-reference proof-reference-check
+.PHONY: proof proof-faults proof-reference proof-reference-check
 
 # ------------------------------------------------------------------------------
 # Reference
@@ -46,3 +48,6 @@ proof-reference-check:
 proof: proof-reference-check
 	@PROOF_TIMEOUT=$(PROOF_TIMEOUT) PROOF_EQY=$(PROOF_EQY) PROOF_JOBS=$(PROOF_JOBS) \
 	  bash scripts/proof_slice.sh $(PROOF_CANDIDATE) $(PROOF_REFERENCE) $(PROOF_DIR)
+
+proof-faults:
+	bash tests/proof/run.sh
