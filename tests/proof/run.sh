@@ -118,6 +118,14 @@ fi
 # A budget too short for the miter must fail, not pass
 cp "$source_slice" "$work/short_budget.sv"
 expect_failure short_budget PROOF_EQY=0 PROOF_TIMEOUT=20 -- 'SBY timed out'
+sleep 2
+for process in /proc/[0-9]*; do
+  if [[ $(readlink "$process/cwd" 2> /dev/null) == "$(realpath "$work")/short_budget"* ]]; then
+    echo "FAIL  short_budget: process ${process#/proc/} still running after the time-out"
+    failures=$((failures + 1))
+    break
+  fi
+done
 
 echo "proof tests: $failures failure(s)"
 exit $((failures > 0))
