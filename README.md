@@ -146,6 +146,7 @@ The sign-off takes one list of open items, `tb/pending`, which replaces
 | `eco/` | the ECO stage's scripts, kept for a later functional ECO |
 | `signoff/` | the sign-off configuration `csa.toml` and its locked limits |
 | `doc/`, `runs/` | specification, interface, floorplan, review, integration notes, models, releases; run table, run records, picture |
+| `proof/` | equivalence proof of the bank slice: reference copy, miter, SBY and EQY configurations |
 
 ## Tools and commands
 
@@ -168,6 +169,8 @@ from it counts as signed off.
 | `make own-checks`, `make own-checks-tests` | reset, scan, skew, insertion, arrival table, SLVT share, hold buffers, utilization, clock-tree slew, rows for `tb/pending`; their bad inputs |
 | `make change-src`, `-bench`, `-bench-base`, `-synth`, `-function` | with `CHANGE_NAME=<name>`: `eco/<name>_*.patch` on a copy of `rtl/`, `model/`, `tb/`; its bench; the patched bench failing on the release RTL; its synthesis; `signoff/csa_<name>.toml --only lock,design,bench` |
 | `make change-all` (`change`, `-gds`, `-timing`, `-compare`, `-image`), `change-own-checks`, `change-whatif` | the ECO on the routed database: changed cones, placement, repair, route, swaps, GDS, both modes and corners before and after, rerouted nets, picture; own checks and what-if on it |
+| `make proof`, `make proof-faults` | equivalence of `rtl/csa_bank_slice.sv` (or `PROOF_CANDIDATE`) with release 1.2's slice for BANK 0 to 3, by EQY with registers matched by name (left out with `PROOF_EQY=0`) and by the SBY miter from reset, in `build/proof`, ending in one `PROOF PASS` or `PROOF FAIL` line (outside CI); bad copies that it must fail on |
+| `make proof-reference` | release 1.2's slice (cd19407), module renamed, as the proof's reference |
 
 The change rules and the `eco/` scripts were last exercised as ECO 1 on
 release 1.1, as `eco1-*`, and have not run under their new names. `make
