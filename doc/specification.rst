@@ -455,10 +455,7 @@ Events of one context may follow each other in every cycle. The forwarding
 register of each bank slice holds the record and history written at the end
 of cycle 3. The operation of the same context that is in cycle 3 in the very
 next cycle uses it in place of the macro's read data, which the macro model
-returns as unknown. A later operation reads the macro. The choice between
-the two is made in cycle 2 from the rows of the two operations and is
-registered in sixteen equal copies, each selecting 16 bits of one of the
-four words, so that no single register drives the select of all 256 bits.
+returns as unknown. A later operation reads the macro.
 
 A replay operation passes the same stages as an event, so ``rate_valid`` for
 a replay close is sampled at edge 19 after the edge that loaded it.

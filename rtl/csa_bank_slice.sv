@@ -128,7 +128,7 @@ module csa_bank_slice #(
   logic [15:0] stage_seq_next;
   logic [11:0] stage_seq_below;
   logic [10:0] stage_seq_upper;
-  (* keep *) logic [15:0] stage_forward;
+  logic        stage_forward;
   logic        stage_after_elided;
   logic        stage_writes_high;
   logic        stage_rate_write;
@@ -163,7 +163,7 @@ module csa_bank_slice #(
     stage_seq_next     <= slice_data[27:12] + 16'd1;
     stage_seq_below    <= slice_data[27:16] - 12'd1;
     stage_seq_upper    <= 11'((slice_data[27:12] + 16'd33) >> 5);
-    stage_forward      <= {16{same_row_next}};
+    stage_forward      <= same_row_next;
     stage_after_elided <= high_elided;
     stage_writes_high  <= slice_writes_high;
     stage_rate_write   <= slice_indirect & slice_write & (slice_data[11:9] == 3'd2);
@@ -248,17 +248,10 @@ module csa_bank_slice #(
   logic [63:0] mark_word;
   logic [63:0] rtt_word;
 
-  // The forward select is registered in sixteen copies, each driving 16 bits,
-  // because one register fanned out to all 256 (runs/loop1.rst). The copies
-  // carry keep so that synthesis does not merge them again.
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      low_word[16*part +: 16]  = stage_forward[part]      ? forward_low[16*part +: 16]  : read_low[16*part +: 16];
-      high_word[16*part +: 16] = stage_forward[4 + part]  ? forward_high[16*part +: 16] : read_high[16*part +: 16];
-      mark_word[16*part +: 16] = stage_forward[8 + part]  ? forward_mark[16*part +: 16] : read_mark[16*part +: 16];
-      rtt_word[16*part +: 16]  = stage_forward[12 + part] ? forward_rtt[16*part +: 16]  : read_rtt[16*part +: 16];
-    end
-  end
+  assign low_word  = stage_forward ? forward_low  : read_low;
+  assign high_word = stage_forward ? forward_high : read_high;
+  assign mark_word = stage_forward ? forward_mark : read_mark;
+  assign rtt_word  = stage_forward ? forward_rtt  : read_rtt;
 
   // Record fields
   logic [15:0] cum_ack;
