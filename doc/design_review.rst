@@ -752,3 +752,29 @@ Q5     About 80 um2 of cell area is left below the 55.0% at which the
        floorplan check fails. The folded netlist reads 54.5% (run fold1),
        so each candidate carries an area budget.
 =====  ====================================================================
+
+The restructuring of release 1.3 (runs/loop1.rst) got one review reading by
+a reader who had no part in it, of the synthesis script of change A and the
+forward-select copies of change B. Its findings are listed in the following
+table.
+
+=====  ========  ====================================================================
+Item   Severity  Finding and what was done
+=====  ========  ====================================================================
+Y1     High      B's sixteen ``stage_forward`` copies do not reach the netlist.
+                 Synthesis folds the equal bits of the register into one, and
+                 ``keep`` on the wire leaves 60 buffers without loads. B was
+                 taken out (425ed51), and its figures are recorded as those of
+                 another ABC course.
+Y2     Medium    ``make proof-faults`` failed on B's source, because its bad
+                 copies are made by editing lines that B had rewritten. With B
+                 taken out the edits apply again.
+Y3     Low       ``make proof`` at its defaults failed on B, since EQY cannot
+                 match an added register. The miter alone (``PROOF_EQY=0``)
+                 passed in 137 s.
+Y4     Low       The loop record was cited before it was committed.
+=====  ========  ====================================================================
+
+The reading found no fault in change A. Its script keeps every step that
+the flow's own script takes for these settings except the memory size
+report, and the flops, clock gates and macros keep their names and types.
