@@ -1,0 +1,668 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# rc_fit.py
+# Layer RC fitted to a routed layout's extraction
+# ==============================================================================
+
+import argparse
+import math
+import os
+import statistics
+import sys
+
+
+class Failure(Exception):
+    pass
+
+
+LENGTH_BINS = [(1, 10), (10, 25), (25, 50), (50, 100), (100, math.inf)]
+
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+UNITS = {"F": 1e15, "PF": 1e3, "FF": 1.0, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_spef(path, listed=True):
+    """Total, coupling and resistance of every net, in fF and ohm."""
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    names = {}
+    nets = {}
+    scale = {}
+    flow = ""
+    net = None
+    section = None
+    number = 0
+    with stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            if net is None:
+                if key in ("*C_UNIT", "*R_UNIT") and len(fields) == 3:
+                    scale[key] = float(fields[1]) * UNITS.get(fields[2].upper(), math.nan)
+                elif key == "*DESIGN_FLOW":
+                    flow = line
+                elif key == "*NAME_MAP":
+                    section = "map"
+                elif key == "*D_NET":
+                    if len(fields) != 3:
+                        raise Failure(f"{path}:{number}: cannot parse {line.strip()}")
+                    name = plain(names.get(fields[1], fields[1]))
+                    try:
+                        net = [name, float(fields[2]), 0.0, 0.0, 0.0]
+                    except ValueError:
+                        raise Failure(f"{path}:{number}: net {name} has no total capacitance")
+                    section = None
+                elif section == "map" and key.startswith("*") and len(fields) == 2:
+                    names[key] = fields[1]
+                elif key.startswith("*") and section == "map":
+                    section = None
+                continue
+
+            if key in ("*CONN", "*CAP", "*RES"):
+                section = key
+            elif key == "*END":
+                name, total, ground, coupling, resistance = net
+                if listed and abs(ground + coupling - total) > 1e-3 * total + 1e-9:
+                    raise Failure(f"{path}:{number}: net {name} lists {ground + coupling:.6g} of its "
+                                  f"{total:.6g} capacitance")
+                nets[name] = (total, coupling, resistance)
+                net = None
+                section = None
+            elif section == "*CAP" or section == "*RES":
+                try:
+                    value = float(fields[-1])
+                except ValueError:
+                    raise Failure(f"{path}:{number}: cannot parse {line.strip()} in net {net[0]}")
+                if section == "*RES" and len(fields) == 4:
+                    net[4] += value
+                elif section == "*CAP" and len(fields) == 3:
+                    net[2] += value
+                elif section == "*CAP" and len(fields) == 4:
+                    net[3] += value
+                else:
+                    raise Failure(f"{path}:{number}: cannot parse {line.strip()} in net {net[0]}")
+            elif section != "*CONN" or key not in ("*P", "*I", "*N"):
+                raise Failure(f"{path}:{number}: cannot parse {line.strip()} in net {net[0]}")
+    if net is not None:
+        raise Failure(f"{path} ends inside net {net[0]}, so it is cut short")
+    if not nets:
+        raise Failure(f"{path} holds no net")
+    for key in ("*C_UNIT", "*R_UNIT"):
+        if not scale.get(key) or math.isnan(scale[key]):
+            raise Failure(f"{path} gives no usable {key}")
+    # OpenRCX writes wire capacitance only. Pin capacitance in the totals would
+    # need the libraries to take it off again.
+    if "PIN_CAP NONE" not in flow:
+        raise Failure(f"{path} does not declare PIN_CAP NONE")
+    farad = scale["*C_UNIT"]
+    ohm = scale["*R_UNIT"]
+    return {name: (total * farad, coupling * farad, resistance * ohm)
+            for name, (total, coupling, resistance) in nets.items()}
+
+
+# ------------------------------------------------------------------------------
+# Wires
+# ------------------------------------------------------------------------------
+
+def read_table(path, what):
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    if len(lines) < 2:
+        raise Failure(f"{path} holds no {what}")
+    header = lines[0].split("\t")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Failure(f"{path}:{number}: {len(fields)} fields where the header has {len(header)}")
+        rows.append(dict(zip(header, fields)))
+    return header, rows
+
+
+def read_wires(path):
+    header, rows = read_table(path, "routed net")
+    layers = [name for name in header[3:] if name.startswith("M")]
+    cuts = [name for name in header[3:] if name.startswith("V")]
+    nets = {}
+    for row in rows:
+        try:
+            lengths = {layer: float(row[layer]) for layer in layers}
+            vias = {cut: int(row[cut]) for cut in cuts}
+        except ValueError:
+            raise Failure(f"{path}: cannot parse the wire of net {row['net']}")
+        nets[plain(row["net"])] = (row["class"], lengths, vias)
+    return layers, cuts, nets
+
+
+# ------------------------------------------------------------------------------
+# Least squares
+# ------------------------------------------------------------------------------
+
+def eigenvalues(matrix):
+    """Eigenvalues of a small symmetric matrix by Jacobi rotations."""
+    size = len(matrix)
+    a = [row[:] for row in matrix]
+    for _ in range(100):
+        off = sum(a[i][j] ** 2 for i in range(size) for j in range(size) if i != j)
+        if off < 1e-22:
+            break
+        for p in range(size - 1):
+            for q in range(p + 1, size):
+                if abs(a[p][q]) < 1e-300:
+                    continue
+                theta = (a[q][q] - a[p][p]) / (2 * a[p][q])
+                t = math.copysign(1.0, theta) / (abs(theta) + math.sqrt(theta * theta + 1))
+                c = 1 / math.sqrt(t * t + 1)
+                s = t * c
+                for k in range(size):
+                    akp, akq = a[k][p], a[k][q]
+                    a[k][p], a[k][q] = c * akp - s * akq, s * akp + c * akq
+                for k in range(size):
+                    apk, aqk = a[p][k], a[q][k]
+                    a[p][k], a[q][k] = c * apk - s * aqk, s * apk + c * aqk
+    return [a[i][i] for i in range(size)]
+
+
+def solve(matrix, vector):
+    size = len(vector)
+    a = [matrix[i][:] + [vector[i]] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(a[row][column]))
+        a[column], a[pivot] = a[pivot], a[column]
+        for row in range(column + 1, size):
+            factor = a[row][column] / a[column][column]
+            for k in range(column, size + 1):
+                a[row][k] -= factor * a[column][k]
+    result = [0.0] * size
+    for row in reversed(range(size)):
+        result[row] = (a[row][size] - sum(a[row][k] * result[k] for k in range(row + 1, size))) / a[row][row]
+    return result
+
+
+def inverse(matrix):
+    size = len(matrix)
+    columns = [solve(matrix, [1.0 if i == j else 0.0 for i in range(size)]) for j in range(size)]
+    return [[columns[j][i] for j in range(size)] for i in range(size)]
+
+
+def least_squares(samples, columns, weighted, limit, what):
+    """Weighted least squares through the origin. A sample is (x dict, y, length)."""
+    size = len(columns)
+    gram = [[0.0] * size for _ in range(size)]
+    right = [0.0] * size
+    for x, y, length in samples:
+        weight = 1 / length if weighted else 1.0
+        row = [x[name] for name in columns]
+        for i in range(size):
+            if row[i] == 0:
+                continue
+            right[i] += weight * row[i] * y
+            for j in range(size):
+                gram[i][j] += weight * row[i] * row[j]
+    for i, name in enumerate(columns):
+        if gram[i][i] <= 0:
+            raise Failure(f"{what}: no net uses {name}, so the fit is ill-conditioned")
+
+    # Columns scaled to unit norm, so that microns and via counts compare
+    norm = [math.sqrt(gram[i][i]) for i in range(size)]
+    scaled = [[gram[i][j] / (norm[i] * norm[j]) for j in range(size)] for i in range(size)]
+    values = eigenvalues(scaled)
+    condition = math.sqrt(max(values) / min(values)) if min(values) > 0 else math.inf
+    if condition > limit:
+        raise Failure(f"{what}: condition number {condition:.3g} is above {limit:g}, so the fit is ill-conditioned")
+    solution = [value / norm[i] for i, value in enumerate(solve(scaled, [right[i] / norm[i] for i in range(size)]))]
+
+    residual = 0.0
+    for x, y, length in samples:
+        weight = 1 / length if weighted else 1.0
+        residual += weight * (y - sum(solution[i] * x[name] for i, name in enumerate(columns))) ** 2
+    variance = residual / max(len(samples) - size, 1)
+    covariance = inverse(scaled)
+    errors = [math.sqrt(max(covariance[i][i], 0) * variance) / norm[i] for i in range(size)]
+    return dict(zip(columns, solution)), dict(zip(columns, errors)), condition
+
+
+def length_bin(length):
+    for low, high in LENGTH_BINS:
+        if low <= length < high:
+            return f"{low} to {high} um" if high < math.inf else f"{low} um and over"
+    return None
+
+
+def spread(values):
+    values = sorted(values)
+    if not values:
+        return math.nan, math.nan, math.nan
+    pick = lambda share: values[min(int(share * len(values)), len(values) - 1)]
+    return pick(0.1), statistics.median(values), pick(0.9)
+
+
+# ------------------------------------------------------------------------------
+# Fit
+# ------------------------------------------------------------------------------
+
+def command_fit(options):
+    layers, cuts, wires = read_wires(options.wires)
+    parasitics = read_spef(options.spef)
+    missing = [name for name in wires if name not in parasitics]
+    if missing:
+        raise Failure(f"{len(missing)} routed nets have no parasitics in {options.spef}, first {missing[0]}")
+
+    nets = {"signal": [], "clock": []}
+    for name, (kind, lengths, vias) in wires.items():
+        length = sum(lengths.values())
+        if length < options.min_length:
+            continue
+        capacitance, coupling, resistance = parasitics[name]
+        nets[kind].append((name, lengths, vias, length, capacitance, coupling, resistance))
+    for kind in nets:
+        if len(nets[kind]) < options.min_nets:
+            raise Failure(f"{len(nets[kind])} {kind} nets of at least {options.min_length} um, "
+                          f"fewer than {options.min_nets}")
+
+    # Signal nets first, since a layer that carries little clock wire keeps the
+    # signal value in the clock fit.
+    fitted = {}
+    for kind in ("signal", "clock"):
+        total = {layer: sum(net[1][layer] for net in nets[kind]) for layer in layers}
+        count = {cut: sum(net[2][cut] for net in nets[kind]) for cut in cuts}
+        length = sum(total.values())
+        vias = sum(count.values())
+        share = options.min_share if kind == "clock" else 0
+        free_layers = [layer for layer in layers if total[layer] > share * length]
+        free_cuts = [cut for cut in cuts if count[cut] > share * vias]
+        held = [name for name in layers + cuts
+                if (total.get(name, 0) or count.get(name, 0)) and name not in free_layers + free_cuts]
+
+        fitted[kind] = {}
+        for quantity, columns in (("capacitance", free_layers), ("resistance", free_layers + free_cuts)):
+            data = []
+            for name, lengths, cut_count, net_length, capacitance, coupling, resistance in nets[kind]:
+                x = dict(lengths)
+                x.update(cut_count)
+                y = capacitance if quantity == "capacitance" else resistance
+                for other in held:
+                    y -= fitted["signal"][quantity][0].get(other, 0) * x[other]
+                data.append((x, y, net_length))
+            what = f"{kind} {quantity}"
+            values, errors, condition = least_squares(data, columns, True, options.max_condition, what)
+            plain_values, _, _ = least_squares(data, columns, False, math.inf, what)
+            for name, value in values.items():
+                if value <= 0:
+                    raise Failure(f"{what}: {name} fitted to {value:.4g}, not a positive value")
+            ratios = []
+            for x, y, net_length in data:
+                estimate = sum(values[name] * x[name] for name in columns)
+                if y > 0 and estimate > 0:
+                    ratios.append(estimate / y)
+            fitted[kind][quantity] = (values, errors, plain_values, condition, spread(ratios))
+        fitted[kind]["held"] = held
+        fitted[kind]["total"] = total
+        fitted[kind]["count"] = count
+        fitted[kind]["nets"] = len(nets[kind])
+        bins = {}
+        for name, lengths, cut_count, net_length, capacitance, coupling, resistance in nets[kind]:
+            wire = sum(layer_value(fitted, kind, "resistance", layer) * lengths[layer] for layer in layers if lengths[layer])
+            via = sum(layer_value(fitted, kind, "resistance", cut) * cut_count[cut] for cut in cuts if cut_count[cut])
+            totals = bins.setdefault(length_bin(net_length), [0, 0.0, 0.0, 0.0])
+            totals[0] += 1
+            totals[1] += net_length
+            totals[2] += wire
+            totals[3] += via
+        fitted[kind]["bins"] = bins
+        fitted[kind]["coupling"] = sum(net[5] for net in nets[kind]) / sum(net[4] for net in nets[kind])
+
+    write_outputs(options, layers, cuts, fitted)
+
+
+def layer_value(fitted, kind, quantity, name):
+    values = fitted[kind][quantity][0]
+    if name in values:
+        return values[name]
+    return fitted["signal"][quantity][0][name]
+
+
+def mix(fitted, kind, layers):
+    """Length-weighted layer values, and the via resistance per micron of wire."""
+    total = fitted[kind]["total"]
+    length = sum(total[layer] for layer in layers)
+    resistance = sum(layer_value(fitted, kind, "resistance", layer) * total[layer] for layer in layers) / length
+    capacitance = sum(layer_value(fitted, kind, "capacitance", layer) * total[layer] for layer in layers) / length
+    count = fitted[kind]["count"]
+    via = sum(layer_value(fitted, kind, "resistance", cut) * count[cut] for cut in count if count[cut]) / length
+    return resistance, capacitance, via
+
+
+def write_outputs(options, layers, cuts, fitted):
+    used = [layer for layer in layers if fitted["signal"]["total"][layer] > 0]
+    used_cuts = [cut for cut in cuts if fitted["signal"]["count"][cut] > 0]
+    platform = read_platform(options.platform) if options.platform else {}
+
+    # Resistances in kohm and capacitances in fF, the units of the libraries
+    lines = [
+        "# ==============================================================================",
+        f"# {os.path.basename(options.tcl)}",
+        "# Layer RC written by scripts/rc_fit.py",
+        "# ==============================================================================",
+        "",
+        f"# From {options.odb}",
+        f"# and {options.spef}",
+        "",
+    ]
+    for layer in used:
+        resistance = layer_value(fitted, "signal", "resistance", layer) / 1000
+        capacitance = layer_value(fitted, "signal", "capacitance", layer)
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+    for cut in used_cuts:
+        lines.append(f"set_layer_rc -via {cut} -resistance {layer_value(fitted, 'signal', 'resistance', cut) / 1000:.5E}")
+    for kind in ("signal", "clock"):
+        resistance, capacitance, via = mix(fitted, kind, used)
+        lines.append(f"set_wire_rc -{kind} -resistance {resistance / 1000:.5E} -capacitance {capacitance:.5E}")
+    with open(options.tcl, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    out = [
+        "Layer RC fit",
+        "============",
+        "",
+        "Written by scripts/rc_fit.py.",
+        "",
+        f"Database {options.odb}, parasitics {options.spef}.",
+        f"Nets of at least {options.min_length} um of routed wire. Least squares through the origin, "
+        "each net weighted by the inverse of its length. A layer or via layer carrying less than "
+        f"{options.min_share:.0%} of a class's wire or vias keeps the signal value in that class.",
+        "",
+    ]
+    for kind in ("signal", "clock"):
+        data = fitted[kind]
+        held = ", ".join(data["held"]) or "none"
+        cap = data["capacitance"]
+        res = data["resistance"]
+        out += [
+            f"{kind.capitalize()} nets",
+            "-" * (len(kind) + 5),
+            "",
+            f"{data['nets']} nets, {sum(data['total'].values()):.0f} um of wire, {data['coupling']:.0%} of the "
+            f"extracted capacitance to other nets. Held at the signal value: {held}. "
+            f"Condition number {cap[3]:.1f} (capacitance) and {res[3]:.1f} (resistance).",
+            "",
+        ]
+        rows = []
+        for layer in used:
+            platform_r, platform_c = platform.get(layer, (math.nan, math.nan))
+            fitted_r = layer_value(fitted, kind, "resistance", layer)
+            fitted_c = layer_value(fitted, kind, "capacitance", layer)
+            error_r = f"{res[1][layer]:.3f}" if layer in res[1] else "held"
+            error_c = f"{cap[1][layer]:.4f}" if layer in cap[1] else "held"
+            rows.append([layer, f"{data['total'][layer]:.0f}",
+                         f"{platform_r * 1000:.2f}", f"{fitted_r:.2f}", error_r, f"{res[2].get(layer, math.nan):.2f}",
+                         f"{platform_c:.4f}", f"{fitted_c:.4f}", error_c, f"{cap[2].get(layer, math.nan):.4f}"])
+        for cut in used_cuts:
+            platform_r = platform.get(cut, (math.nan, math.nan))[0]
+            rows.append([cut, f"{data['count'][cut]}", f"{platform_r * 1000:.2f}",
+                         f"{layer_value(fitted, kind, 'resistance', cut):.2f}",
+                         f"{res[1][cut]:.3f}" if cut in res[1] else "held",
+                         f"{res[2].get(cut, math.nan):.2f}", "", "", "", ""])
+        out += table(["Layer", "Wire (um) or vias", "R platform", "R fit", "R error", "R unweighted",
+                      "C platform", "C fit", "C error", "C unweighted"], rows)
+        out += [
+            "",
+            "R in ohm per um (ohm per via), C in fF per um. Error is one standard error of the weighted fit.",
+            "",
+            "Fitted resistance of wire and vias per um of routed wire, by routed length of the net:",
+            "",
+        ]
+        rows = []
+        for low, _ in LENGTH_BINS:
+            if length_bin(low) in data["bins"]:
+                count, length, wire, vias = data["bins"][length_bin(low)]
+                rows.append([length_bin(low), str(count), f"{wire / length:.1f}", f"{vias / length:.1f}"])
+        out += table(["Length", "Nets", "Wire (ohm/um)", "Vias (ohm/um)"], rows)
+        resistance, capacitance, via = mix(fitted, kind, used)
+        out += [
+            "",
+            f"Length-weighted mix: {resistance:.2f} ohm/um and {capacitance:.4f} fF/um. "
+            f"Vias add {via:.2f} ohm per um of wire on top.",
+            "",
+            "Fitted over extracted, per net (10th percentile, median, 90th percentile): "
+            "capacitance {:.3f} {:.3f} {:.3f}, resistance {:.3f} {:.3f} {:.3f}.".format(*cap[4], *res[4]),
+            "",
+        ]
+    with open(options.report, "w") as stream:
+        stream.write("\n".join(out))
+    for kind in ("signal", "clock"):
+        resistance, capacitance, via = mix(fitted, kind, used)
+        print(f"{kind} nets: {fitted[kind]['nets']}, mix {resistance:.2f} ohm/um {capacitance:.4f} fF/um, "
+              f"condition {fitted[kind]['capacitance'][3]:.1f} and {fitted[kind]['resistance'][3]:.1f}")
+    print(f"wrote {options.tcl} and {options.report}")
+
+
+def read_platform(path):
+    values = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if len(fields) < 5 or fields[0] != "set_layer_rc":
+                    continue
+                settings = dict(zip(fields[1::2], fields[2::2]))
+                name = settings.get("-layer") or settings.get("-via")
+                values[name] = (float(settings.get("-resistance", "nan")), float(settings.get("-capacitance", "nan")))
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    return values
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+
+METRICS = [("capacitance", "Wire C"), ("resistance", "Wire R"), ("slew", "Load slew"), ("delay", "Wire delay")]
+
+
+def read_pins(path):
+    _, rows = read_table(path, "load pin")
+    pins = {}
+    for row in rows:
+        try:
+            slew = float(row["slew"])
+            delays = [float(row[edge]) for edge in ("rise", "fall") if row[edge] != "-"]
+        except ValueError:
+            raise Failure(f"{path}: cannot parse load pin {row['load']}")
+        pins[plain(row["load"])] = (plain(row["net"]), slew, max(delays) if delays else None)
+    return pins
+
+
+def cell(values):
+    low, middle, high = spread(values)
+    if math.isnan(middle):
+        return ""
+    return f"{middle:.3f} ({low:.2f} {high:.2f})"
+
+
+def command_compare(options):
+    layers, _, wires = read_wires(options.wires)
+    extracted = read_spef(options.spef)
+    extracted_pins = read_pins(options.pins)
+    sessions = []
+    for text in options.session:
+        label, _, files = text.partition("=")
+        pins, _, spef = files.partition(",")
+        if not label or not pins or not spef:
+            raise Failure(f"session {text} is not LABEL=PINS,SPEF")
+        # The estimate's SPEF leaves some node capacitances out of its listing,
+        # while its net totals are those the timer holds.
+        sessions.append((label, read_pins(pins), read_spef(spef, listed=False)))
+
+    # Every net and load pin of the extraction must have an estimate to compare
+    groups = {}
+    for name, (kind, lengths, vias) in wires.items():
+        length = sum(lengths.values())
+        bins = [("length", length_bin(length)), ("layer", max(layers, key=lambda layer: lengths[layer]))]
+        if bins[0][1] is None:
+            continue
+        for axis, value in bins:
+            groups.setdefault((kind, axis, value), []).append(name)
+    ratios = {}
+    for label, pins, parasitics in sessions:
+        missing = [name for name in wires if name in extracted and name not in parasitics]
+        if len(missing) > options.max_missing * len(wires):
+            raise Failure(f"{label}: {len(missing)} nets have no estimate, first {missing[0]}")
+        for name, (capacitance, _, resistance) in extracted.items():
+            if name in parasitics and name in wires and capacitance > 0 and resistance > 0:
+                ratios[(label, "capacitance", name)] = [parasitics[name][0] / capacitance]
+                ratios[(label, "resistance", name)] = [parasitics[name][2] / resistance]
+        for load, (net, slew, delay) in extracted_pins.items():
+            if load not in pins:
+                continue
+            estimate = pins[load]
+            if slew > 0:
+                ratios.setdefault((label, "slew", net), []).append(estimate[1] / slew)
+            if delay is not None and delay >= options.min_delay and estimate[2] is not None:
+                ratios.setdefault((label, "delay", net), []).append(estimate[2] / delay)
+
+    out = [
+        "Estimate against extraction",
+        "===========================",
+        "",
+        "Written by scripts/rc_fit.py.",
+        "",
+        f"Extraction {options.spef}, routed wire of {options.wires}. "
+        "Each cell is the median ratio of estimate over extraction with the 10th and 90th percentiles. "
+        "Wire C and wire R are ratios per net, load slew and wire delay per load pin "
+        f"(wire delay where the extraction reads at least {options.min_delay:g} ps). "
+        "Nets are binned by their routed length and by the layer that carries most of their wire.",
+        "",
+    ]
+    for kind in ("signal", "clock"):
+        for metric, title in METRICS:
+            header = ["Bin", "Nets"] + [label for label, _, _ in sessions]
+            rows = []
+            for axis in ("all", "length", "layer"):
+                if axis == "all":
+                    keys = [(kind, "all", "All nets")]
+                    members = {keys[0]: [name for (k, a, _), names in groups.items() if k == kind and a == "length"
+                                         for name in names]}
+                else:
+                    keys = sorted([key for key in groups if key[0] == kind and key[1] == axis],
+                                  key=lambda key: (float(key[2].split()[0]) if axis == "length" else key[2]))
+                    members = {key: groups[key] for key in keys}
+                for key in keys:
+                    names = members[key]
+                    row = [key[2], str(len(names))]
+                    for label, _, _ in sessions:
+                        values = [value for name in names for value in ratios.get((label, metric, name), [])]
+                        row.append(cell(values))
+                    rows.append(row)
+            out += [f"{kind.capitalize()} nets, {title.lower()}", "-" * (len(kind) + len(title) + 7), ""]
+            out += table(header, rows) + [""]
+
+    # Totals over the nets that carry real wire, the scale that a single value
+    # per micron would need
+    rows = []
+    for kind in ("signal", "clock"):
+        names = [name for name in wires if wires[name][0] == kind and name in extracted
+                 and sum(wires[name][1].values()) >= options.long_net]
+        for label, _, parasitics in sessions:
+            present = [name for name in names if name in parasitics]
+            capacitance = sum(parasitics[name][0] for name in present) / sum(extracted[name][0] for name in present)
+            resistance = sum(parasitics[name][2] for name in present) / sum(extracted[name][2] for name in present)
+            rows.append([kind, label, str(len(present)), f"{capacitance:.3f}", f"{resistance:.3f}"])
+    out += [f"Totals over nets of at least {options.long_net:g} um", "-" * (30 + len(f"{options.long_net:g}")), "",
+            "Sum of the estimate over sum of the extraction.", ""]
+    out += table(["Class", "Estimate", "Nets", "Wire C", "Wire R"], rows) + [""]
+
+    # Load pins whose first estimate of slew falls furthest short, the worst
+    # pin of each net
+    label = sessions[0][0]
+    worst = {}
+    for load, (net, slew, _) in extracted_pins.items():
+        if net in wires and wires[net][0] == "signal" and slew >= options.min_slew and load in sessions[0][1]:
+            ratio = sessions[0][1][load][1] / slew
+            if net not in worst or ratio < worst[net][0]:
+                worst[net] = (ratio, load, net, slew)
+    rows = []
+    for ratio, load, net, slew in sorted(worst.values())[:options.worst]:
+        length = sum(wires[net][1].values())
+        rows.append([load, net, f"{length:.1f}", f"{slew:.1f}"] +
+                    [f"{pins[load][1]:.1f}" if load in pins else "" for _, pins, _ in sessions])
+    out += [f"Signal load pins read furthest short by {label}", "-" * (39 + len(label)), "",
+            f"Slew in ps, at the worst load pin of each net whose extracted slew is at least {options.min_slew:g} ps.",
+            ""]
+    out += table(["Load pin", "Net", "Wire (um)", "Extracted"] + [label for label, _, _ in sessions], rows) + [""]
+
+    with open(options.report, "w") as stream:
+        stream.write("\n".join(out))
+    for kind in ("signal", "clock"):
+        for metric, title in METRICS:
+            names = [name for (k, a, _), members in groups.items() if k == kind and a == "length" for name in members]
+            line = "  ".join(f"{label} {spread([v for n in names for v in ratios.get((label, metric, n), [])])[1]:.3f}"
+                             for label, _, _ in sessions)
+            print(f"{kind} {metric}: {line}")
+    print(f"wrote {options.report}")
+
+
+# ------------------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    fit = commands.add_parser("fit")
+    fit.add_argument("--wires", required=True)
+    fit.add_argument("--spef", required=True)
+    fit.add_argument("--odb", required=True)
+    fit.add_argument("--platform")
+    fit.add_argument("--tcl", required=True)
+    fit.add_argument("--report", required=True)
+    fit.add_argument("--min-length", type=float, default=1.0)
+    fit.add_argument("--min-nets", type=int, default=100)
+    fit.add_argument("--min-share", type=float, default=0.02)
+    fit.add_argument("--max-condition", type=float, default=100.0)
+    compare = commands.add_parser("compare")
+    compare.add_argument("--wires", required=True)
+    compare.add_argument("--spef", required=True)
+    compare.add_argument("--pins", required=True)
+    compare.add_argument("--session", action="append", required=True)
+    compare.add_argument("--report", required=True)
+    compare.add_argument("--min-delay", type=float, default=1.0)
+    compare.add_argument("--min-slew", type=float, default=200.0)
+    compare.add_argument("--long-net", type=float, default=25.0)
+    compare.add_argument("--max-missing", type=float, default=0.01)
+    compare.add_argument("--worst", type=int, default=10)
+    options = parser.parse_args()
+    try:
+        if options.command == "fit":
+            command_fit(options)
+        else:
+            command_compare(options)
+    except Failure as failure:
+        print(f"FAIL  {failure}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
