@@ -393,10 +393,8 @@ def write_outputs(options, layers, cuts, fitted):
         held = ", ".join(data["held"]) or "none"
         cap = data["capacitance"]
         res = data["resistance"]
+        out += heading(f"{kind.capitalize()} nets")
         out += [
-            f"{kind.capitalize()} nets",
-            "-" * (len(kind) + 5),
-            "",
             f"{data['nets']} nets, {sum(data['total'].values()):.0f} um of wire, {data['coupling']:.0%} of the "
             f"extracted capacitance to other nets. Held at the signal value: {held}. "
             f"Condition number {cap[3]:.1f} (capacitance) and {res[3]:.1f} (resistance).",
@@ -468,6 +466,10 @@ def read_platform(path):
     return values
 
 
+def heading(text):
+    return [text, "-" * len(text), ""]
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -479,7 +481,8 @@ def table(header, rows):
 # Comparison
 # ------------------------------------------------------------------------------
 
-METRICS = [("capacitance", "Wire C"), ("resistance", "Wire R"), ("slew", "Load slew"), ("delay", "Wire delay")]
+METRICS = [("capacitance", "wire capacitance"), ("resistance", "wire resistance"), ("slew", "load slew"),
+           ("delay", "wire delay")]
 
 
 def read_pins(path):
@@ -576,7 +579,7 @@ def command_compare(options):
                         values = [value for name in names for value in ratios.get((label, metric, name), [])]
                         row.append(cell(values))
                     rows.append(row)
-            out += [f"{kind.capitalize()} nets, {title.lower()}", "-" * (len(kind) + len(title) + 7), ""]
+            out += heading(f"{kind.capitalize()} nets, {title}")
             out += table(header, rows) + [""]
 
     # Totals over the nets that carry real wire, the scale that a single value
@@ -590,8 +593,8 @@ def command_compare(options):
             capacitance = sum(parasitics[name][0] for name in present) / sum(extracted[name][0] for name in present)
             resistance = sum(parasitics[name][2] for name in present) / sum(extracted[name][2] for name in present)
             rows.append([kind, label, str(len(present)), f"{capacitance:.3f}", f"{resistance:.3f}"])
-    out += [f"Totals over nets of at least {options.long_net:g} um", "-" * (30 + len(f"{options.long_net:g}")), "",
-            "Sum of the estimate over sum of the extraction.", ""]
+    out += heading(f"Totals over nets of at least {options.long_net:g} um")
+    out += ["Sum of the estimate over sum of the extraction.", ""]
     out += table(["Class", "Estimate", "Nets", "Wire C", "Wire R"], rows) + [""]
 
     # Load pins whose first estimate of slew falls furthest short, the worst
@@ -608,8 +611,8 @@ def command_compare(options):
         length = sum(wires[net][1].values())
         rows.append([load, net, f"{length:.1f}", f"{slew:.1f}"] +
                     [f"{pins[load][1]:.1f}" if load in pins else "" for _, pins, _ in sessions])
-    out += [f"Signal load pins read furthest short by {label}", "-" * (39 + len(label)), "",
-            f"Slew in ps, at the worst load pin of each net whose extracted slew is at least {options.min_slew:g} ps.",
+    out += heading(f"Signal load pins read furthest short by {label}")
+    out += [f"Slew in ps, at the worst load pin of each net whose extracted slew is at least {options.min_slew:g} ps.",
             ""]
     out += table(["Load pin", "Net", "Wire (um)", "Extracted"] + [label for label, _, _ in sessions], rows) + [""]
 
