@@ -207,6 +207,7 @@ counts as signed off.
 | `make handoff` | after the sign-off: LEF, a late and an early Liberty view for each corner with the flat timing's OCV, GDS, netlist, SPEF, each mode's SDC per corner with resolved values, their read-back against the sign-off report, the views' check against the flat netlist in both modes, and the clock arrival table in `build/handoff` |
 | `make handoff-tests` | faults that the hand-off must catch, on the views of the last `make handoff` |
 | `make macro-whatif` | what-if timing of the final layout with the macro's arcs scaled to each corner (`build/whatif`), and `make macro-whatif-faults` for its bad inputs |
+| `make rc-fit`, `make rc-compare` | layer RC fitted to the final layout's extraction (`build/rc_fit`); the placement and global-route estimates before and after the fit against that extraction, and `make rc-fit-faults` for bad inputs of the fit |
 | `make bench` | the fifteen bench runs under Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | rebuilds what the flow has, runs `signoff run signoff/csa.toml` on release 1.1's database beside ECO 1 (`make eco1-all`), then `signoff run signoff/csa_eco1.toml`, the hand-off of the ECO database with its read-back against that sign-off, the own checks and the macro what-if on the ECO database |
@@ -228,7 +229,8 @@ The hook scripts in `flow/scripts` are, by stage:
 | `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: builder delays removed, spread leaves split, registers on upper tree nets given a leaf buffer, branches balanced, macro trunk, buffer at the clock pin, fabric tree balanced, repair |
 | `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule; after the stage's own repair on the global route: a slew pass, slow clock leaves split by tile (a far tile joins a near leaf of its tree; the check runs twice), setup pass at a margin for the detailed route, a slew pass at a wider margin, hold pass, a last slew pass; timing and electrical summary |
 | `eco.tcl` | repair after routing: threshold swaps planned with extraction and made with odb |
-| `final_corners.tcl`, `layer_rc.tcl` | finishing: each corner's parasitics, M8 and M9 resistance |
+| `final_corners.tcl` | finishing: each corner's parasitics |
+| `layer_rc.tcl` | every stage: layer RC fitted to closure16's extraction, M8 and M9 resistance |
 | `handoff_*.tcl` | hand-off: SDC per mode and corner, raw timing model and its port slack, LEF, read-back, view check |
 | `image.tcl` | layout pictures |
 
@@ -294,9 +296,14 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 * The hand-off Liberty views are exact at the hand-off's operating point
   (BUFx2 drivers, 5 fF loads) and assume that the chip derates the block's
   cell by 0.95 and 1.05. A slower input slew at the chip is not covered.
-* The layer parasitics are the platform's correlation values and were not
-  fitted to this block's extraction; the placement estimate read a new
-  net of ECO 1 at 207.9 ps against 328.6 ps routed.
+* The layer RC is fitted to closure16's extraction (run record rcfit1).
+  The fit reads every net's wire capacitance and resistance on the routed
+  wire, but the placement estimate has neither the vias nor the detours of
+  the route. It still reads the resistance of signal nets of 25 um and more
+  at 0.63 of the extraction (0.87 with the platform's values), and the
+  load slew of nets of 50 um and more at 0.74 to 0.85 of it (0.76 to
+  0.84). The placement estimate had read a new net of ECO 1 at 207.9 ps
+  against 328.6 ps routed. No stage has yet run with the fitted values.
 * Open points of the replay design are listed in the design review
   (C2.1 and C2.3), and the bench weaknesses in its section 3 (B1 to B5,
   and what B6 and B7 still leave out). B6 and B7 were closed after release
