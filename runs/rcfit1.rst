@@ -299,6 +299,13 @@ clock values.
   That step is part of OpenROAD-flow-scripts and was not changed.
 * Coupling capacitance counts at its full value to ground, both in the
   fit and in the timer.
+* The own clock checks on a placed database and CI's early sign-off read
+  the flow's layer file with the M5 clock values, so their estimated
+  figures move with the fit. Neither was run here, and the layer file's
+  change reruns the flow from the floorplan on the next build.
+* A second run of ``make rc-compare`` with the committed layer file as the
+  estimate before the fit read the same ratios before and after, which
+  shows that the file holds the fitted values.
 
 9 Reports
 =========
