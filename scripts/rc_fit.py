@@ -478,6 +478,296 @@ def table(header, rows):
 
 
 # ------------------------------------------------------------------------------
+# Wire seen by the estimates
+# ------------------------------------------------------------------------------
+
+def read_probe(directory, name):
+    return read_spef(os.path.join(directory, f"{name}.spef"), listed=False)
+
+
+def command_lengths(options):
+    """Per-net wire of an estimate, from the SPEF files of its unit-value probes."""
+    layers, cuts, wires = read_wires(options.wires)
+    if options.source == "placement":
+        length = read_probe(options.probes, "length")
+        horizontal = read_probe(options.probes, "horizontal")
+        header = ["net", "class", "length", "horizontal"]
+        rows = []
+        for name, (capacitance, _, resistance) in sorted(length.items()):
+            if name not in horizontal:
+                raise Failure(f"net {name} is in the length probe but not in the horizontal one")
+            # Clock nets were given twice the signal resistance
+            kind = wires[name][0] if name in wires else "signal"
+            if capacitance >= options.min_length:
+                ratio = resistance / 1000 / capacitance
+                if abs(ratio - 1) < 0.02:
+                    kind = "signal"
+                elif abs(ratio - 2) < 0.04:
+                    kind = "clock"
+                else:
+                    raise Failure(f"net {name} reads {ratio:.3f} kohm per fF in the length probe, "
+                                  "neither the signal's 1 nor the clock's 2")
+            rows.append([name, kind, f"{capacitance:.3f}", f"{horizontal[name][2] / 1000:.3f}"])
+    else:
+        probes = {layer: read_probe(options.probes, layer) for layer in layers}
+        names = sorted(set().union(*probes.values()))
+        header = ["net", "class", "pins"] + layers + cuts
+        rows = []
+        for name in names:
+            kind = wires[name][0] if name in wires else "signal"
+            row = [name, kind, "-"]
+            row += [f"{probes[layer][name][0]:.3f}" if name in probes[layer] else "0" for layer in layers]
+            # The probe of a layer carries the resistance of the cut above it
+            for layer, cut in zip(layers, cuts):
+                count = probes[layer][name][2] / 1000 if name in probes[layer] else 0.0
+                if abs(count - round(count)) > 0.05:
+                    raise Failure(f"net {name} reads {count:.3f} cuts of {cut}, not a whole number")
+                row.append(str(round(count)))
+            rows.append(row)
+    if not rows:
+        raise Failure(f"the probes in {options.probes} hold no net")
+    with open(options.out + ".partial", "w") as stream:
+        stream.write("\n".join("\t".join(row) for row in [header] + rows) + "\n")
+    os.replace(options.out + ".partial", options.out)
+    print(f"{len(rows)} nets of the {options.source} estimate in {options.out}")
+
+
+# ------------------------------------------------------------------------------
+# Values of the estimates
+# ------------------------------------------------------------------------------
+
+def command_estimates(options):
+    """Effective values, fitted to the extraction against each estimate's own wire."""
+    extracted = read_spef(options.spef)
+    platform = read_platform(options.platform) if options.platform else {}
+    out = [
+        "Estimate RC fit",
+        "===============",
+        "",
+        "Written by scripts/rc_fit.py.",
+        "",
+        f"Extraction {options.spef}. Each estimate's values are fitted to the extracted totals of every "
+        "net against that estimate's own wire of the net. Least squares through the origin, each net weighted "
+        "by the inverse of its length, which makes a single value the ratio of the totals. Nets of at least "
+        f"{options.placement_length:g} um of Steiner wire in the placement estimate and {options.route_length:g} um "
+        "of guide wire in the global-route estimate.",
+        "",
+    ]
+    lines = []
+
+    # Placement: one value per class over the Steiner length
+    _, rows = read_table(options.placement, "net of the placement estimate")
+    wire = {}
+    for kind in ("signal", "clock"):
+        data = {"capacitance": [], "resistance": []}
+        split = {"capacitance": [], "resistance": []}
+        for row in rows:
+            length = float(row["length"])
+            if row["class"] != kind or length < options.placement_length or row["net"] not in extracted:
+                continue
+            capacitance, _, resistance = extracted[row["net"]]
+            horizontal = float(row["horizontal"])
+            for quantity, y in (("capacitance", capacitance), ("resistance", resistance)):
+                data[quantity].append(({"wire": length}, y, length))
+                split[quantity].append(({"horizontal": horizontal, "vertical": length - horizontal}, y, length))
+        if len(data["resistance"]) < options.min_nets:
+            raise Failure(f"{len(data['resistance'])} {kind} nets of the placement estimate of at least "
+                          f"{options.placement_length:g} um, fewer than {options.min_nets}")
+        wire[kind] = {}
+        for quantity in ("capacitance", "resistance"):
+            what = f"placement {kind} {quantity}"
+            values, errors, _ = least_squares(data[quantity], ["wire"], True, math.inf, what)
+            plain_values, _, _ = least_squares(data[quantity], ["wire"], False, math.inf, what)
+            split_values, _, _ = least_squares(split[quantity], ["horizontal", "vertical"], True, math.inf, what)
+            ratios = [values["wire"] * x["wire"] / y for x, y, _ in data[quantity] if y > 0]
+            wire[kind][quantity] = (values["wire"], errors["wire"], plain_values["wire"], split_values,
+                                    spread(ratios))
+        lines.append(f"set_wire_rc -{kind} -resistance {wire[kind]['resistance'][0] / 1000:.5E} "
+                     f"-capacitance {wire[kind]['capacitance'][0]:.5E}")
+
+    out += heading("Placement estimate")
+    out += ["Values of set_wire_rc, in ohm and fF per um of the estimate's Steiner length.", ""]
+    table_rows = []
+    for kind in ("signal", "clock"):
+        count = len([row for row in rows if row["class"] == kind and float(row["length"]) >= options.placement_length])
+        for quantity, scale, digits in (("resistance", 1, 2), ("capacitance", 1, 4)):
+            value, error, plain_value, split_values, ratios = wire[kind][quantity]
+            table_rows.append([kind, quantity, str(count), f"{value:.{digits}f}", f"{error:.{digits}f}",
+                               f"{plain_value:.{digits}f}", f"{split_values['horizontal']:.{digits}f}",
+                               f"{split_values['vertical']:.{digits}f}",
+                               "{:.3f} {:.3f} {:.3f}".format(*ratios)])
+    out += table(["Class", "Quantity", "Nets", "Fit", "Error", "Unweighted", "Horizontal", "Vertical",
+                  "Fit over extracted"], table_rows)
+    out += ["", "Fit over extracted is the 10th percentile, median and 90th percentile per net.", ""]
+
+    # Global route: one value per layer and cut over the guides of the signal
+    # nets. The estimate treats clock nets alike, but on closure16 their few
+    # upper vias fitted to negative values.
+    layers, cuts, routes = read_wires(options.route)
+    samples = []
+    for name, (kind, lengths, vias) in routes.items():
+        length = sum(lengths.values())
+        if kind != "signal" or length < options.route_length or name not in extracted:
+            continue
+        samples.append((name, kind, lengths, vias, length) + extracted[name])
+    if len(samples) < options.min_nets:
+        raise Failure(f"{len(samples)} nets of the global-route estimate of at least {options.route_length:g} um, "
+                      f"fewer than {options.min_nets}")
+    total = {layer: sum(sample[2][layer] for sample in samples) for layer in layers}
+    count = {cut: sum(sample[3][cut] for sample in samples) for cut in cuts}
+    length = sum(total.values())
+    vias = sum(count.values())
+    free_layers = [layer for layer in layers if total[layer] > options.min_share * length]
+    free_cuts = [cut for cut in cuts if count[cut] > options.min_share * vias]
+    held = [name for name in layers + cuts if (total.get(name) or count.get(name)) and name not in free_layers + free_cuts]
+    for name in held:
+        if name not in platform:
+            raise Failure(f"{name} carries too little of the estimate to fit, and {options.platform} gives no value")
+    route = {}
+    for quantity, columns in (("capacitance", free_layers), ("resistance", free_layers + free_cuts)):
+        data = []
+        for name, kind, lengths, cut_count, net_length, capacitance, coupling, resistance in samples:
+            x = dict(lengths)
+            x.update(cut_count)
+            y = capacitance if quantity == "capacitance" else resistance
+            # Platform values are in kohm
+            for other in held:
+                if x[other]:
+                    value = platform[other][0] * 1000 if quantity == "resistance" else platform[other][1]
+                    y -= (0 if math.isnan(value) else value) * x[other]
+            data.append((x, y, net_length))
+        what = f"global-route {quantity}"
+        values, errors, condition = least_squares(data, columns, True, options.max_condition, what)
+        plain_values, _, _ = least_squares(data, columns, False, math.inf, what)
+        for name, value in values.items():
+            if value <= 0:
+                raise Failure(f"{what}: {name} fitted to {value:.4g}, not a positive value")
+        ratios = []
+        for x, y, _ in data:
+            estimate = sum(values[name] * x[name] for name in columns)
+            if y > 0 and estimate > 0:
+                ratios.append(estimate / y)
+        route[quantity] = (values, errors, plain_values, condition, spread(ratios))
+    for layer in free_layers:
+        lines.append(f"set_layer_rc -layer {layer} -resistance {route['resistance'][0][layer] / 1000:.5E} "
+                     f"-capacitance {route['capacitance'][0][layer]:.5E}")
+    for cut in free_cuts:
+        lines.append(f"set_layer_rc -via {cut} -resistance {route['resistance'][0][cut] / 1000:.5E}")
+    # Held values are written too, so that the file does not lean on the one
+    # sourced before it
+    for name in held:
+        resistance, capacitance = platform[name]
+        if name in total:
+            lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+        else:
+            lines.append(f"set_layer_rc -via {name} -resistance {resistance:.5E}")
+
+    out += heading("Global-route estimate")
+    out += [
+        f"{len(samples)} nets, {length:.0f} um of guide wire and {vias} vias. Held at the platform value: "
+        f"{', '.join(held) or 'none'}. Condition number {route['capacitance'][3]:.1f} (capacitance) and "
+        f"{route['resistance'][3]:.1f} (resistance).",
+        "",
+    ]
+    table_rows = []
+    for name in free_layers + free_cuts:
+        platform_r, platform_c = platform.get(name, (math.nan, math.nan))
+        amount = f"{total[name]:.0f}" if name in total else f"{count[name]}"
+        row = [name, amount, f"{platform_r * 1000:.2f}", f"{route['resistance'][0][name]:.2f}",
+               f"{route['resistance'][1][name]:.3f}", f"{route['resistance'][2][name]:.2f}"]
+        if name in route["capacitance"][0]:
+            row += [f"{platform_c:.4f}", f"{route['capacitance'][0][name]:.4f}",
+                    f"{route['capacitance'][1][name]:.4f}", f"{route['capacitance'][2][name]:.4f}"]
+        else:
+            row += ["", "", "", ""]
+        table_rows.append(row)
+    out += table(["Layer", "Wire (um) or vias", "R platform", "R fit", "R error", "R unweighted",
+                  "C platform", "C fit", "C error", "C unweighted"], table_rows)
+    out += [
+        "",
+        "R in ohm per um (ohm per via), C in fF per um. Error is one standard error of the weighted fit.",
+        "",
+        "Fitted over extracted, per net (10th percentile, median, 90th percentile): "
+        "capacitance {:.3f} {:.3f} {:.3f}, resistance {:.3f} {:.3f} {:.3f}.".format(
+            *route["capacitance"][4], *route["resistance"][4]),
+        "",
+    ]
+
+    with open(options.tcl, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    with open(options.report, "w") as stream:
+        stream.write("\n".join(out))
+    for kind in ("signal", "clock"):
+        print(f"placement {kind}: {wire[kind]['resistance'][0]:.2f} ohm/um {wire[kind]['capacitance'][0]:.4f} fF/um")
+    print(f"global route: condition {route['capacitance'][3]:.1f} and {route['resistance'][3]:.1f}, held {held}")
+    print(f"wrote {options.tcl} and {options.report}")
+
+
+# ------------------------------------------------------------------------------
+# Delay calibration
+# ------------------------------------------------------------------------------
+
+def command_calibrate(options):
+    """Resistance of an estimate scaled so that its median wire delay is the extraction's."""
+    _, _, wires = read_wires(options.wires)
+    extracted = read_pins(options.pins)
+    estimated = read_pins(options.session)
+    ratios = {"signal": [], "clock": []}
+    for load, (net, _, delay) in extracted.items():
+        if net not in wires or load not in estimated or delay is None or delay < options.min_delay:
+            continue
+        kind, lengths, _ = wires[net]
+        if sum(lengths.values()) >= options.long_net and estimated[load][2] is not None:
+            ratios[kind].append(estimated[load][2] / delay)
+    for kind in ratios:
+        if len(ratios[kind]) < options.min_pins:
+            raise Failure(f"{len(ratios[kind])} {kind} load pins on nets of at least {options.long_net:g} um, "
+                          f"fewer than {options.min_pins}")
+    medians = {kind: statistics.median(values) for kind, values in ratios.items()}
+
+    # The route's layer values are shared by both classes, so its scale is
+    # taken from the signal nets alone
+    lines = []
+    try:
+        with open(options.values) as stream:
+            for line in stream.read().splitlines():
+                fields = line.split()
+                scale = 1.0
+                if options.estimate == "global_routing" and fields[:1] == ["set_layer_rc"]:
+                    scale = 1 / medians["signal"]
+                elif options.estimate == "placement" and fields[:1] == ["set_wire_rc"]:
+                    scale = 1 / medians[fields[1].lstrip("-")]
+                if scale != 1.0 and "-resistance" in fields:
+                    index = fields.index("-resistance") + 1
+                    fields[index] = f"{float(fields[index]) * scale:.5E}"
+                    line = " ".join(fields)
+                lines.append(line)
+    except OSError as error:
+        raise Failure(f"cannot read {options.values}: {error.strerror}")
+    with open(options.out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    label = "Global-route" if options.estimate == "global_routing" else "Placement"
+    scaled = "every layer and via" if options.estimate == "global_routing" else "set_wire_rc of each class"
+    out = heading(f"{label} delay calibration")
+    out += [
+        f"Median wire delay of the fitted values over the extraction's, at the load pins of nets of at least "
+        f"{options.long_net:g} um, and the factor applied to the resistance of {scaled}.",
+        "",
+    ]
+    rows = []
+    for kind in ("signal", "clock"):
+        used = options.estimate == "placement" or kind == "signal"
+        rows.append([kind, str(len(ratios[kind])), f"{medians[kind]:.3f}", f"{1 / medians[kind]:.3f}" if used else "none"])
+    out += table(["Class", "Load pins", "Median", "Factor"], rows) + [""]
+    with open(options.report, "w") as stream:
+        stream.write("\n".join(out) + "\n")
+    for row in rows:
+        print(f"{options.estimate} {row[0]}: median wire delay {row[2]}, factor {row[3]}")
+    print(f"wrote {options.out}")
+
+
+# ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
 
@@ -656,12 +946,40 @@ def main():
     compare.add_argument("--long-net", type=float, default=25.0)
     compare.add_argument("--max-missing", type=float, default=0.01)
     compare.add_argument("--worst", type=int, default=10)
+    lengths = commands.add_parser("lengths")
+    lengths.add_argument("--source", required=True, choices=["placement", "global_routing"])
+    lengths.add_argument("--probes", required=True)
+    lengths.add_argument("--wires", required=True)
+    lengths.add_argument("--out", required=True)
+    lengths.add_argument("--min-length", type=float, default=1.0)
+    estimates = commands.add_parser("estimates")
+    estimates.add_argument("--placement", required=True)
+    estimates.add_argument("--route", required=True)
+    estimates.add_argument("--spef", required=True)
+    estimates.add_argument("--platform")
+    estimates.add_argument("--tcl", required=True)
+    estimates.add_argument("--report", required=True)
+    estimates.add_argument("--placement-length", type=float, default=25.0)
+    estimates.add_argument("--route-length", type=float, default=1.0)
+    estimates.add_argument("--min-nets", type=int, default=50)
+    estimates.add_argument("--min-share", type=float, default=0.01)
+    estimates.add_argument("--max-condition", type=float, default=100.0)
+    calibrate = commands.add_parser("calibrate")
+    calibrate.add_argument("--estimate", required=True, choices=["placement", "global_routing"])
+    calibrate.add_argument("--wires", required=True)
+    calibrate.add_argument("--pins", required=True)
+    calibrate.add_argument("--session", required=True)
+    calibrate.add_argument("--values", required=True)
+    calibrate.add_argument("--out", required=True)
+    calibrate.add_argument("--report", required=True)
+    calibrate.add_argument("--long-net", type=float, default=25.0)
+    calibrate.add_argument("--min-delay", type=float, default=1.0)
+    calibrate.add_argument("--min-pins", type=int, default=100)
     options = parser.parse_args()
+    commands = {"fit": command_fit, "compare": command_compare, "lengths": command_lengths,
+                "estimates": command_estimates, "calibrate": command_calibrate}
     try:
-        if options.command == "fit":
-            command_fit(options)
-        else:
-            command_compare(options)
+        commands[options.command](options)
     except Failure as failure:
         print(f"FAIL  {failure}")
         sys.exit(1)

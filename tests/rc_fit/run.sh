@@ -7,13 +7,15 @@
 set -uo pipefail
 
 final=${RC_FIT_TEST_FINAL:-$PWD/build/flow/results/asap7/csa/base/6_final}
+route=${RC_FIT_TEST_GRT_ODB:-$(dirname "$final")/5_1_grt.odb}
 good=${RC_FIT_TEST_GOOD:-build/rc_fit}
 work=build/rc_fit_tests
 
 rm -rf "$work"
 mkdir -p "$work"
 
-for fixture in "$final.odb" "$final.spef" "$good/work/wires.tsv" "$good/layer_rc.tcl"; do
+for fixture in "$final.odb" "$final.spef" "$final.sdc" "$route" "$good/work/wires.tsv" "$good/work/placement.tsv" \
+               "$good/work/global_routing.tsv" "$good/layer_rc.tcl"; do
   if [[ ! -s $fixture ]]; then
     echo "rc fit tests: fixture $fixture is missing; run make rc-fit first"
     exit 1
@@ -42,12 +44,18 @@ expect_failure() {
 }
 
 fit_make() {
-  make --no-print-directory rc-fit RC_FIT_DIR="$work/$1" "${@:2}"
+  make --no-print-directory rc-fit RC_FIT_DIR="$work/$1" RC_FIT_FINAL="$final" RC_FIT_GRT_ODB="$route" "${@:2}"
 }
 
 fit() {
   python3 scripts/rc_fit.py fit --wires "${2:-$good/work/wires.tsv}" --spef "$1" --odb "$final.odb" \
     --tcl "$work/layer_rc.tcl" --report "$work/fit.rst"
+}
+
+estimates() {
+  python3 scripts/rc_fit.py estimates --placement "$good/work/placement.tsv" --route "$1" --spef "$final.spef" \
+    --platform "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/setRC.tcl" \
+    --tcl "$work/totals.tcl" --report "$work/totals.rst"
 }
 
 # A copy of the extraction spoiled by an awk program, fitted, then removed,
@@ -69,6 +77,9 @@ expect_failure missing_spef "input missing or empty" \
 : > "$work/empty.odb"
 expect_failure empty_database "input missing or empty" \
   fit_make empty_database RC_FIT_ODB="$PWD/$work/empty.odb" RC_FIT_SPEF="$final.spef"
+
+expect_failure missing_route "input missing or empty" \
+  fit_make missing_route RC_FIT_GRT_ODB="$PWD/$work/none.odb"
 
 echo "not a database" > "$work/text.odb"
 expect_failure foreign_database "^FAIL  rc fit wire table" \
@@ -111,6 +122,17 @@ expect_failure collinear_layers "ill-conditioned" fit "$final.spef" "$work/colli
 
 head -n 60 "$good/work/wires.tsv" > "$work/few_nets.tsv"
 expect_failure few_nets "fewer than" fit "$final.spef" "$work/few_nets.tsv"
+
+# ------------------------------------------------------------------------------
+# Wire of the global-route estimate
+# ------------------------------------------------------------------------------
+
+awk -F'\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i } NR > 1 { $column["M6"] = $column["M5"] } { print }' \
+  "$good/work/global_routing.tsv" > "$work/collinear_route.tsv"
+expect_failure collinear_route "ill-conditioned" estimates "$work/collinear_route.tsv"
+
+head -n 30 "$good/work/global_routing.tsv" > "$work/few_routes.tsv"
+expect_failure few_routes "fewer than" estimates "$work/few_routes.tsv"
 
 # ------------------------------------------------------------------------------
 # Verdict
