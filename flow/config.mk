@@ -45,7 +45,6 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # name below, because the flow unsets SDC_FILE before it gets there.
 export FLOW_SDC_FILE := $(SDC_FILE)
 
-export CLOCK_WIRE_LAYER       = M5
 export FABRIC_DELAY_CELL      = BUFx2_ASAP7_75t_L
 
 # Macro clock delay D at the slow corner (ps), from the specification

@@ -1,13 +1,7 @@
 # ==============================================================================
 # cts_pre.tcl
-# Clock wire estimate and macro clock pins ahead of the tree
+# Macro clock pins and clock gates ahead of the tree
 # ==============================================================================
-
-# The tree is sized with the fitted M5 values rather than the clock mix of the
-# layer file. Given a layer, the estimate also counts the vias up to it at each
-# pin, and on closure16 it read the resistance of the M5 and M6 tree nets
-# within 5% of the extraction, where the mix read them 27% to 38% low.
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # ------------------------------------------------------------------------------
 # Macro clock pins

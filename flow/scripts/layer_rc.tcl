@@ -6,29 +6,35 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ------------------------------------------------------------------------------
-# Routing layers M2 to M7
+# Global-route estimate
 # ------------------------------------------------------------------------------
 
-# Written by scripts/rc_fit.py (make rc-fit, run record rcfit1) from the final
-# database and extraction of release build closure16. Resistance in kohm per um
-# or per cut, capacitance in fF per um. M1, V7 and V8 keep the platform values.
-set_layer_rc -layer M2 -resistance 2.97400E-02 -capacitance 1.87699E-01
-set_layer_rc -layer M3 -resistance 3.12984E-02 -capacitance 1.64937E-01
-set_layer_rc -layer M4 -resistance 1.79923E-02 -capacitance 2.22870E-01
-set_layer_rc -layer M5 -resistance 1.89757E-02 -capacitance 1.61979E-01
-set_layer_rc -layer M6 -resistance 1.18735E-02 -capacitance 2.02086E-01
-set_layer_rc -layer M7 -resistance 1.25052E-02 -capacitance 1.69935E-01
-set_layer_rc -via V1 -resistance 1.74793E-02
-set_layer_rc -via V2 -resistance 1.77173E-02
-set_layer_rc -via V3 -resistance 1.77415E-02
-set_layer_rc -via V4 -resistance 1.23475E-02
-set_layer_rc -via V5 -resistance 1.21602E-02
-set_layer_rc -via V6 -resistance 8.54450E-03
+# Written by scripts/rc_fit.py (make rc-fit, run record rcfit2) from the final
+# database, global route and extraction of release build closure16. Resistance
+# in kohm per um or per cut, capacitance in fF per um. These are effective
+# values of the estimate over the guides, not properties of the layers (V2 at
+# 4.3 ohm, M2 at 58.4 ohm per um). M1, V7 and V8 keep the platform values.
+set_layer_rc -layer M2 -resistance 5.83633E-02 -capacitance 1.37499E-01
+set_layer_rc -layer M3 -resistance 5.23996E-02 -capacitance 1.61631E-01
+set_layer_rc -layer M4 -resistance 2.89331E-02 -capacitance 2.29847E-01
+set_layer_rc -layer M5 -resistance 2.37130E-02 -capacitance 1.58831E-01
+set_layer_rc -layer M6 -resistance 1.48760E-02 -capacitance 2.01664E-01
+set_layer_rc -layer M7 -resistance 1.49356E-02 -capacitance 1.63066E-01
+set_layer_rc -via V1 -resistance 1.27989E-02
+set_layer_rc -via V2 -resistance 4.30203E-03
+set_layer_rc -via V3 -resistance 2.37411E-02
+set_layer_rc -via V4 -resistance 1.79186E-02
+set_layer_rc -via V5 -resistance 1.49811E-02
+set_layer_rc -via V6 -resistance 1.04203E-02
 
-# Mix of the layers by the routed length of each class. The clock tree is
-# still sized with the M5 values (cts_pre.tcl).
-set_wire_rc -signal -resistance 2.26821E-02 -capacitance 1.88004E-01
-set_wire_rc -clock  -resistance 2.40738E-02 -capacitance 1.82074E-01
+# ------------------------------------------------------------------------------
+# Placement estimate
+# ------------------------------------------------------------------------------
+
+# Per um of Steiner length, from the same run. The clock tree is sized with the
+# clock values. The estimate adds the mean of V2 to V6 above at every pin.
+set_wire_rc -signal -resistance 5.68573E-02 -capacitance 2.21361E-01
+set_wire_rc -clock  -resistance 3.45723E-02 -capacitance 1.90143E-01
 
 # ------------------------------------------------------------------------------
 # Power mesh layers
