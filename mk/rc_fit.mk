@@ -99,7 +99,7 @@ $(RC_FIT_WORK)/%.tsv: scripts/rc_lengths.tcl scripts/rc_fit.py $(RC_FIT_WORK)/wi
 # ------------------------------------------------------------------------------
 
 # Totals of each net against the estimate's own wire, then the resistance of
-# each estimate scaled to the extraction's wire delay: the route's first,
+# each estimate scaled to the extraction's wire delay. The route goes first,
 # since the placement estimate takes its pin vias from the via values.
 $(RC_FIT_WORK)/totals.tcl: $(RC_FIT_WORK)/placement.tsv $(RC_FIT_WORK)/global_routing.tsv scripts/rc_fit.py
 	python3 scripts/rc_fit.py estimates --placement $(RC_FIT_WORK)/placement.tsv \
@@ -111,11 +111,21 @@ $(RC_FIT_WORK)/route.tcl: $(RC_FIT_WORK)/global_routing_totals.pins $(RC_FIT_WOR
 	  --pins $(RC_FIT_WORK)/extraction.pins --session $< --values $(RC_FIT_WORK)/totals.tcl \
 	  --out $@ --report $(RC_FIT_WORK)/route.rst
 
-$(RC_FIT_DIR)/layer_rc.tcl: $(RC_FIT_WORK)/placement_totals.pins $(RC_FIT_WORK)/extraction.pins
+$(RC_FIT_WORK)/placement.tcl: $(RC_FIT_WORK)/placement_totals.pins $(RC_FIT_WORK)/extraction.pins
 	python3 scripts/rc_fit.py calibrate --estimate placement --wires $(RC_FIT_WORK)/wires.tsv \
 	  --pins $(RC_FIT_WORK)/extraction.pins --session $< --values $(RC_FIT_WORK)/route.tcl \
 	  --out $@ --report $(RC_FIT_WORK)/placement.rst
-	cat $(RC_FIT_WORK)/totals.rst $(RC_FIT_WORK)/route.rst $(RC_FIT_WORK)/placement.rst > $(RC_FIT_DIR)/fit.rst
+
+# The driver shields more of a net as its resistance grows, so the placement
+# estimate's wire delay rises faster than its resistance (on closure16 a
+# clock factor of 1.16 gave 1.14 of the extraction). A second pass takes the
+# rest.
+$(RC_FIT_DIR)/layer_rc.tcl: $(RC_FIT_WORK)/placement_check.pins $(RC_FIT_WORK)/extraction.pins
+	python3 scripts/rc_fit.py calibrate --estimate placement --wires $(RC_FIT_WORK)/wires.tsv \
+	  --pins $(RC_FIT_WORK)/extraction.pins --session $< --values $(RC_FIT_WORK)/placement.tcl \
+	  --out $@ --report $(RC_FIT_WORK)/placement_check.rst --title "Placement delay calibration, second pass"
+	cat $(RC_FIT_WORK)/totals.rst $(RC_FIT_WORK)/route.rst $(RC_FIT_WORK)/placement.rst \
+	  $(RC_FIT_WORK)/placement_check.rst > $(RC_FIT_DIR)/fit.rst
 
 # ------------------------------------------------------------------------------
 # Estimates
@@ -126,6 +136,9 @@ $(RC_FIT_WORK)/totals_rc.tcl: $(RC_FIT_WORK)/totals.tcl
 	printf 'source %s\nsource %s\n' $(abspath $(RC_FIT_BEFORE)) $(abspath $<) > $@
 
 $(RC_FIT_WORK)/route_rc.tcl: $(RC_FIT_WORK)/route.tcl
+	printf 'source %s\nsource %s\n' $(abspath $(RC_FIT_BEFORE)) $(abspath $<) > $@
+
+$(RC_FIT_WORK)/placement_rc.tcl: $(RC_FIT_WORK)/placement.tcl
 	printf 'source %s\nsource %s\n' $(abspath $(RC_FIT_BEFORE)) $(abspath $<) > $@
 
 $(RC_FIT_WORK)/after.tcl: $(RC_FIT_DIR)/layer_rc.tcl
@@ -139,11 +152,13 @@ rc_fit_rc     = $(strip \
   $(if $(filter %_before,$(1)),$(abspath $(RC_FIT_BEFORE)), \
   $(if $(filter global_routing_totals,$(1)),$(RC_FIT_WORK)/totals_rc.tcl, \
   $(if $(filter placement_totals,$(1)),$(RC_FIT_WORK)/route_rc.tcl, \
-  $(RC_FIT_WORK)/after.tcl)))))
+  $(if $(filter placement_check,$(1)),$(RC_FIT_WORK)/placement_rc.tcl, \
+  $(RC_FIT_WORK)/after.tcl))))))
 rc_fit_clock  = $(if $(filter %_platform %_before,$(1)),$(RC_FIT_BEFORE_CLOCK_LAYER))
 
 $(RC_FIT_WORK)/global_routing_totals.pins: $(RC_FIT_WORK)/totals_rc.tcl
 $(RC_FIT_WORK)/placement_totals.pins: $(RC_FIT_WORK)/route_rc.tcl
+$(RC_FIT_WORK)/placement_check.pins: $(RC_FIT_WORK)/placement_rc.tcl
 $(RC_FIT_WORK)/placement_after.pins $(RC_FIT_WORK)/global_routing_after.pins: $(RC_FIT_WORK)/after.tcl
 
 $(RC_FIT_WORK)/%.pins: scripts/rc_compare.tcl $(RC_FIT_WORK)/libs.txt $(RC_FIT_MACRO_VIEW)
@@ -158,7 +173,7 @@ $(RC_FIT_WORK)/%.pins: scripts/rc_compare.tcl $(RC_FIT_WORK)/libs.txt $(RC_FIT_M
 	@grep 'load pins of' $(RC_FIT_WORK)/$*.log | sed 's/^/$* /'
 
 .SECONDARY: $(RC_FIT_SESSIONS:%=$(RC_FIT_WORK)/%.pins) $(RC_FIT_WORK)/placement_totals.pins \
-            $(RC_FIT_WORK)/global_routing_totals.pins
+            $(RC_FIT_WORK)/placement_check.pins $(RC_FIT_WORK)/global_routing_totals.pins
 
 # ------------------------------------------------------------------------------
 # Report

@@ -749,7 +749,7 @@ def command_calibrate(options):
 
     label = "Global-route" if options.estimate == "global_routing" else "Placement"
     scaled = "every layer and via" if options.estimate == "global_routing" else "set_wire_rc of each class"
-    out = heading(f"{label} delay calibration")
+    out = heading(options.title or f"{label} delay calibration")
     out += [
         f"Median wire delay of the fitted values over the extraction's, at the load pins of nets of at least "
         f"{options.long_net:g} um, and the factor applied to the resistance of {scaled}.",
@@ -975,6 +975,7 @@ def main():
     calibrate.add_argument("--long-net", type=float, default=25.0)
     calibrate.add_argument("--min-delay", type=float, default=1.0)
     calibrate.add_argument("--min-pins", type=int, default=100)
+    calibrate.add_argument("--title")
     options = parser.parse_args()
     commands = {"fit": command_fit, "compare": command_compare, "lengths": command_lengths,
                 "estimates": command_estimates, "calibrate": command_calibrate}
