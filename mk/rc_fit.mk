@@ -114,15 +114,16 @@ $(RC_FIT_WORK)/route.tcl: $(RC_FIT_WORK)/global_routing_totals.pins $(RC_FIT_WOR
 $(RC_FIT_WORK)/placement.tcl: $(RC_FIT_WORK)/placement_totals.pins $(RC_FIT_WORK)/extraction.pins
 	python3 scripts/rc_fit.py calibrate --estimate placement --wires $(RC_FIT_WORK)/wires.tsv \
 	  --pins $(RC_FIT_WORK)/extraction.pins --session $< --values $(RC_FIT_WORK)/route.tcl \
+	  --classes $(RC_FIT_WORK)/placement.tsv \
 	  --out $@ --report $(RC_FIT_WORK)/placement.rst
 
-# The driver shields more of a net as its resistance grows, so the placement
-# estimate's wire delay rises faster than its resistance (on closure16 a
-# clock factor of 1.16 gave 1.14 of the extraction). A second pass takes the
-# rest.
+# The placement estimate's wire delay does not follow its resistance exactly
+# (on closure16 a signal factor of 1.469 gave 0.966 of the extraction), so a
+# second pass takes the rest.
 $(RC_FIT_DIR)/layer_rc.tcl: $(RC_FIT_WORK)/placement_check.pins $(RC_FIT_WORK)/extraction.pins
 	python3 scripts/rc_fit.py calibrate --estimate placement --wires $(RC_FIT_WORK)/wires.tsv \
 	  --pins $(RC_FIT_WORK)/extraction.pins --session $< --values $(RC_FIT_WORK)/placement.tcl \
+	  --classes $(RC_FIT_WORK)/placement.tsv \
 	  --out $@ --report $(RC_FIT_WORK)/placement_check.rst --title "Placement delay calibration, second pass"
 	cat $(RC_FIT_WORK)/totals.rst $(RC_FIT_WORK)/route.rst $(RC_FIT_WORK)/placement.rst \
 	  $(RC_FIT_WORK)/placement_check.rst > $(RC_FIT_DIR)/fit.rst

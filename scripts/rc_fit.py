@@ -712,13 +712,21 @@ def command_calibrate(options):
     _, _, wires = read_wires(options.wires)
     extracted = read_pins(options.pins)
     estimated = read_pins(options.session)
+
+    # The placement estimate times many nets of the clock tree (the gated
+    # leaf nets) with the signal values, so each value is scaled on the nets
+    # that the estimate itself gives it.
+    classes = {name: kind for name, (kind, _, _) in wires.items()}
+    if options.classes:
+        _, rows = read_table(options.classes, "net of the placement estimate")
+        classes.update({row["net"]: row["class"] for row in rows})
     ratios = {"signal": [], "clock": []}
     for load, (net, _, delay) in extracted.items():
         if net not in wires or load not in estimated or delay is None or delay < options.min_delay:
             continue
-        kind, lengths, _ = wires[net]
+        lengths = wires[net][1]
         if sum(lengths.values()) >= options.long_net and estimated[load][2] is not None:
-            ratios[kind].append(estimated[load][2] / delay)
+            ratios[classes[net]].append(estimated[load][2] / delay)
     for kind in ratios:
         if len(ratios[kind]) < options.min_pins:
             raise Failure(f"{len(ratios[kind])} {kind} load pins on nets of at least {options.long_net:g} um, "
@@ -752,7 +760,8 @@ def command_calibrate(options):
     out = heading(options.title or f"{label} delay calibration")
     out += [
         f"Median wire delay of the fitted values over the extraction's, at the load pins of nets of at least "
-        f"{options.long_net:g} um, and the factor applied to the resistance of {scaled}.",
+        f"{options.long_net:g} um, and the factor applied to the resistance of {scaled}. Nets are classed "
+        f"{'as the placement estimate classes them' if options.classes else 'by their type in the database'}.",
         "",
     ]
     rows = []
@@ -976,6 +985,7 @@ def main():
     calibrate.add_argument("--min-delay", type=float, default=1.0)
     calibrate.add_argument("--min-pins", type=int, default=100)
     calibrate.add_argument("--title")
+    calibrate.add_argument("--classes")
     options = parser.parse_args()
     commands = {"fit": command_fit, "compare": command_compare, "lengths": command_lengths,
                 "estimates": command_estimates, "calibrate": command_calibrate}

@@ -33,8 +33,8 @@ set_layer_rc -via V6 -resistance 1.04203E-02
 
 # Per um of Steiner length, from the same run. The clock tree is sized with the
 # clock values. The estimate adds the mean of V2 to V6 above at every pin.
-set_wire_rc -signal -resistance 5.88560E-02 -capacitance 2.21361E-01
-set_wire_rc -clock  -resistance 3.02122E-02 -capacitance 1.90143E-01
+set_wire_rc -signal -resistance 5.84551E-02 -capacitance 2.21361E-01
+set_wire_rc -clock  -resistance 2.93922E-02 -capacitance 1.90143E-01
 
 # ------------------------------------------------------------------------------
 # Power mesh layers

@@ -81,6 +81,9 @@ expect_failure empty_database "input missing or empty" \
 expect_failure missing_route "input missing or empty" \
   fit_make missing_route RC_FIT_GRT_ODB="$PWD/$work/none.odb"
 
+expect_failure missing_constraints "input missing or empty" \
+  fit_make missing_constraints RC_FIT_SDC="$PWD/$work/none.sdc"
+
 echo "not a database" > "$work/text.odb"
 expect_failure foreign_database "^FAIL  rc fit wire table" \
   fit_make foreign_database RC_FIT_ODB="$PWD/$work/text.odb" RC_FIT_SPEF="$final.spef"
