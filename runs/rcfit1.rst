@@ -7,6 +7,10 @@
 Run rcfit1: layer RC fitted to closure16's extraction
 =====================================================
 
+The flow's layer file no longer holds these values. It holds the
+effective values of Run rcfit2 (section 3), fitted to the wire that each
+estimate sees.
+
 1 Setup
 =======
 

@@ -296,14 +296,11 @@ Flow stages rerun when the content of their inputs changes (hash stamps in
 * The hand-off Liberty views are exact at the hand-off's operating point
   (BUFx2 drivers, 5 fF loads) and assume that the chip derates the block's
   cell by 0.95 and 1.05. A slower input slew at the chip is not covered.
-* The layer RC is fitted to closure16's extraction (run record rcfit1).
-  The fit reads every net's wire capacitance and resistance on the routed
-  wire, but the placement estimate has neither the vias nor the detours of
-  the route. It still reads the resistance of signal nets of 25 um and more
-  at 0.63 of the extraction (0.87 with the platform's values), and the
-  load slew of nets of 50 um and more at 0.74 to 0.85 of it (0.76 to
-  0.84). The placement estimate had read a new net of ECO 1 at 207.9 ps
-  against 328.6 ps routed. No stage has yet run with the fitted values.
+* The layer RC holds effective values of each estimate, fitted to
+  closure16's extraction (run record rcfit2). On nets of 25 um and more
+  the global route reads the clock wire delay at 1.28 to 1.30 of the
+  extraction, and the placement estimate reads the signal wire delay of
+  nets of 100 um and more at 1.26. No stage has yet run with these values.
 * Open points of the replay design are listed in the design review
   (C2.1 and C2.3), and the bench weaknesses in its section 3 (B1 to B5,
   and what B6 and B7 still leave out). B6 and B7 were closed after release
