@@ -74,8 +74,9 @@ The fit then runs in three steps:
    weighted by the inverse of its length, so that a single value is the
    ratio of the totals. The global-route fit takes the signal nets of at
    least 1 um of guide wire (49,505 nets), per layer and per via. With the
-   clock nets included, V5 fitted to a negative value. The placement fit takes the
-   nets of at least 25 um of Steiner wire (5,260 signal and 94 clock nets),
+   clock nets included, V5 fitted to a negative value. The placement fit
+   takes the nets of at least 25 um of Steiner wire (5,260 signal and 94
+   clock nets),
    because the resistance per um of short nets is mostly their vias (78
    ohm per um on nets under 10 um, 29 on nets of 100 um and more).
 2. Global-route delay. The totals read the resistance right but the wire
@@ -231,9 +232,12 @@ carries the delay of the pin vias.
   extraction on nets of 25 um and more (platform 1.08 to 1.12, rcfit1
   0.98 to 1.10). The layer values are shared by both classes and scaled on
   the signal nets, whose delay needs 27% more resistance than their
-  totals. The totals alone read the clock nets at 1.03. The error is
-  nearly the same in every bin, so it lengthens the estimated insertion
-  delay and scales the skew, and it falls on launch and capture alike.
+  totals. The totals alone read the clock nets at 1.02 to 1.06 and the
+  signal nets at 0.77 to 0.81. A scale between the two (near 1.1) would
+  read both about 13% off. The signal nets were preferred, since they
+  carry the paths that repair works on. The clock error is nearly the same
+  in every bin, so it lengthens the estimated insertion delay and scales
+  the skew, and it falls on launch and capture alike.
 * The placement estimate's signal wire delay rises with length (0.93,
   1.04 and 1.26 in the three bins), since a single value per um cannot
   follow the share of the vias. Nets of 100 um and over read 26% high,
