@@ -89,14 +89,17 @@ The fit then runs in three steps:
    the platform's values, 14.3 now). Each class's resistance is scaled by
    the inverse of its median wire delay, in two passes, because the wire
    delay does not follow the resistance exactly (a signal factor of 1.469
-   gave 0.966 of the extraction). Each value is
-   scaled on the nets that the estimate gives it, so the clock value on
-   the 652 nets above. The others of the tree, mostly the gated leaf nets,
-   take the signal value.
+   gave 0.966 of the extraction). Each value is scaled on the nets that
+   the estimate gives it, so the clock value on the 652 nets above. The
+   others of the tree, mostly the gated leaf nets, take the signal value.
 
-The totals alone leave the wire delay short, because the extraction holds
-much of a net's resistance in the via stacks at the pins, which every load
-sees in series, while both estimates spread it along the branches.
+Why the right totals leave the wire delay short was not established. The
+most likely cause is where the resistance sits: a load sees only the
+resistance on its own path, and the estimates' trees do not share their
+branches as the routed wire does. A trial that held the route's vias at
+their physical values and fitted only the layers read the global route's
+signal wire delay at 0.67 to 0.77, so the vias' share alone does not
+explain it.
 
 3 Values
 ========
