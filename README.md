@@ -127,9 +127,11 @@ The sign-off takes one list of open items, `tb/pending`, which replaces
 * The hand-off Liberty views are exact only at the hand-off's operating
   point (BUFx2 drivers, 5 fF loads, chip derates of 0.95 and 1.05 on the
   block's cells). A slower input slew at the chip is not covered.
-* The layer RC has not been fitted to this block's extraction (design
-  review, X4). The placement estimate read a new net of ECO 1 at 207.9 ps
-  against 328.6 ps routed (eco1-r7).
+* The estimates' layer RC is fitted to closure16's extraction as
+  effective values (rcfit2, design review X4). The global route still
+  reads clock wire delay at about 1.3 times the extraction, and the
+  placement estimate reads signal nets of 100 um and more at 1.26 times.
+  The comparison on release 1.3's own layout is still to be made.
 * C2.1 and C2.3 of the replay design stay open, as do the bench weaknesses
   B1 to B5 (design review, section 3) and what B6 and B7 leave out.
 
@@ -171,6 +173,7 @@ from it counts as signed off.
 | `make change-all` (`change`, `-gds`, `-timing`, `-compare`, `-image`), `change-own-checks`, `change-whatif` | the ECO on the routed database: changed cones, placement, repair, route, swaps, GDS, both modes and corners before and after, rerouted nets, picture; own checks and what-if on it |
 | `make proof`, `make proof-faults` | equivalence of `rtl/csa_bank_slice.sv` (or `PROOF_CANDIDATE`) with release 1.2's slice for BANK 0 to 3, by EQY with registers matched by name (left out with `PROOF_EQY=0`) and by the SBY miter from reset, in `build/proof`, ending in one `PROOF PASS` or `PROOF FAIL` line (outside CI); bad copies that it must fail on |
 | `make proof-reference` | release 1.2's slice (cd19407), module renamed, as the proof's reference |
+| `make rc-fit`, `make rc-compare`, `make rc-fit-faults` | layer RC of the flow's placement and global-route estimates fitted to a final layout's extraction (`build/rc_fit`); both estimates before and after against that extraction; bad inputs of the fit |
 
 The change rules and the `eco/` scripts were last exercised as ECO 1 on
 release 1.1, as `eco1-*`, and have not run under their new names. `make
@@ -181,7 +184,7 @@ signoff` does not run them.
 | `floorplan.tcl`, `scan_replace.tcl`, `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `pdn.tcl`, `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | floorplan: scan flops, fixed outline, pins by edge, macro bank columns, channel blockages, taps, power grid to M9; placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl`, `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: macro pins off the tree, gate clones, SLVT gates, spread leaves split, leaf buffers on upper nets, balance, macro trunk, pin buffer, fabric tree |
 | `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule, then on the global route slew, leaf split, setup, wide slew, hold and last slew passes |
-| `eco.tcl`, `final_corners.tcl`, `layer_rc.tcl`, `handoff_*.tcl`, `image.tcl` | threshold swaps after routing; each corner's parasitics, M8 and M9 resistance; hand-off views and their checks; layout pictures |
+| `eco.tcl`, `final_corners.tcl`, `layer_rc.tcl`, `handoff_*.tcl`, `image.tcl` | threshold swaps after routing; each corner's parasitics; the estimates' layer RC fitted to closure16's extraction (rcfit2), M8 and M9 resistance; hand-off views and their checks; layout pictures |
 
 Flow stages rerun when the content of their inputs changes (hash stamps in
 `build/flow/stamps`). `build/` may be a link to a cache folder.
