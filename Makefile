@@ -49,7 +49,7 @@ all: place place-image gds route-image
 config_section = awk '/^\# [A-Z][a-z]+( [a-z]+)*$$/ {keep = (substr($$0, 3) == "$(1)")} keep' flow/config.mk
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/scripts/synth_keep.tcl flow/scripts/synth.tcl
-FLOORPLAN_INPUTS = scripts/macro_lib.py mk/macro.mk \
+FLOORPLAN_INPUTS = scripts/macro_lib.py scripts/macro_whatif.py mk/macro.mk \
                    flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pins.tcl flow/scripts/macros.tcl \
                    flow/scripts/blockages.tcl flow/scripts/taps.tcl \

@@ -24,11 +24,13 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # The kit has one typical view of the macro, which synthesis reads. Timing
 # reads a view per corner with the macro clock delay D inside, built by
-# make macro-libs.
+# make macro-libs. At the slow corner the flow reads the macro's arcs scaled
+# like the kit's flops, so that its repairs leave the slice loops the margin
+# that such a register file needs (runs/loop1.rst).
 export MACRO_VIEW_DIR    = $(PROJECT_DIR)/build/macro
 export CORNER            = WC
 export CORNERS           = slow fast
-export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_VIEW_DIR)/$(MACRO_NAME)_slow.lib
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_VIEW_DIR)/$(MACRO_NAME)_slow_scaled.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_VIEW_DIR)/$(MACRO_NAME)_fast.lib
 export HOLD_SLACK_MARGIN = 10
 

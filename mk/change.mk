@@ -196,7 +196,8 @@ change_part      = $(word $(2),$(subst _, ,$(1)))
 change-timing: $(CHANGE_RESULTS)/6_final.odb
 	rm -rf $(CHANGE_TIMING)
 	mkdir -p $(CHANGE_TIMING)
-	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(CHANGE_TIMING)/libs.txt
+	{ echo "SLOW_LIB_FILES: $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p') $(abspath $(MACRO_DIR))/fakeregfile_128x64_slow.lib"; \
+	  $(ORFS) print-FAST_LIB_FILES; } > $(CHANGE_TIMING)/libs.txt
 	sed -n 's/^  changed endpoint //p' $(CHANGE_REPORTS)/eco_diff.rpt > $(CHANGE_TIMING)/endpoints.txt
 	$(MAKE) --no-print-directory -j 4 $(addprefix $(CHANGE_TIMING)/,$(addsuffix .log,$(CHANGE_SESSIONS)))
 	@grep -h '^ECO_ERROR' $(CHANGE_TIMING)/*.log && exit 1 || true

@@ -39,13 +39,14 @@ OWN_TARGETS := own-four-state-reset own-four-state-reset-netlist own-scan-shift 
 # Flow settings and Liberty lists
 # ------------------------------------------------------------------------------
 
-# Read from the flow's own make, so that each corner gets exactly the
-# Liberty files that the flow used. The flow times no typical corner, so that
-# list is the kit's typical cells with the typical register-file view of make
-# macro-libs, as sign-off and the hand-off read them.
+# The kit's cells of each corner from the flow's own make, with the
+# register-file views of make macro-libs as sign-off and the hand-off read
+# them. The flow's slow list holds the scaled repair view of the macro in
+# their place.
 own-flow-lists: | macro-libs
 	@mkdir -p $(OWN_DIR)
-	$(ORFS) print-SLOW_LIB_FILES > $(OWN_DIR)/libs_slow.txt
+	$(ORFS) print-WC_NLDM_LIB_FILES > $(OWN_DIR)/libs_slow.txt
+	echo "MACRO_VIEW: $(abspath $(MACRO_DIR))/fakeregfile_128x64_slow.lib" >> $(OWN_DIR)/libs_slow.txt
 	$(ORFS) print-FAST_LIB_FILES > $(OWN_DIR)/libs_fast.txt
 	$(ORFS) print-TC_NLDM_LIB_FILES > $(OWN_DIR)/libs_typical.txt
 	echo "MACRO_VIEW: $(abspath $(MACRO_DIR))/fakeregfile_128x64_typical.lib" >> $(OWN_DIR)/libs_typical.txt
