@@ -47,6 +47,7 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # name below, because the flow unsets SDC_FILE before it gets there.
 export FLOW_SDC_FILE := $(SDC_FILE)
 
+export CLOCK_WIRE_LAYER       = M5
 export FABRIC_DELAY_CELL      = BUFx2_ASAP7_75t_L
 
 # Macro clock delay D at the slow corner (ps), from the specification
@@ -91,6 +92,11 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl
 # ------------------------------------------------------------------------------
 
 export PRE_FILLCELL_TCL = $(HOOK_DIR)/eco.tcl
+
+# Setup margin of the threshold swaps (ps). The routed slack of one commit
+# differed by up to 1.2 ps between machines (repeat9), and the queue's drain
+# select reads close to zero after the slices are mapped apart (runs/loop1.rst).
+export ROUTED_SETUP_MARGIN = 20
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -180,3 +180,52 @@ flops to macros (whatif_eco1, which also holds ECO 1's cells). Added to A's
 placement, these give about -12, +19 and +69 ps on the final layout. The
 loop would still miss, so A went on to a full build alone (candA) and with
 C (candC). C changes nothing before the tree, so its placement is A's.
+
+6 Full builds
+=============
+
+Two full builds were made from the placement on. candC is A with C and the
+platform's layer RC (``make final NUM_CORES=6`` in a clone). closure18 is
+the first clean build of commit bbccbde, which holds A, C and the layer RC
+fitted to closure16's extraction (rcfit2), by ``make signoff
+NUM_CORES=12``. The fitted values make the placement estimate's wire delay
+about twice the platform's (58.5 against 32.3 ohm/um on signal nets), so
+placement figures from before and after the fit do not compare. The
+following table gives the flow's figures at the slow corner. The flow times
+the macro with the scaled view there (C), so its setup figure is the what-if
+view's with the flow's 10% derate on the macro.
+
+================================  ===============  ===============
+Figure                            candC            closure18
+================================  ===============  ===============
+Setup after the tree              0.0              -56.6
+Setup after the global route      +20.6            -42.1
+Setup, routed and extracted       +0.5             -44.7
+Worst endpoint, routed            queue drain      queue drain
+                                  ``pending``      ``pending``
+================================  ===============  ===============
+
+Both builds' worst path runs from a slice's ``read_valid`` or
+``slice_data`` register through the write-back queue's drain select, not
+through a macro. The fitted RC predicted closure18's routed slack within
+2.6 ps at the global route, but the repairs made under it did not close the
+path, while those made under the platform's values left it at +0.5 ps. So
+the release flow keeps the platform's values, and the fit stays a record
+(design review, X4). closure18 was stopped after its final report.
+
+The queue path became critical through A. At synthesis it reads +302.5 ps
+on the flat netlist of release 1.2 and -53.9 ps with the slices mapped
+apart, because ABC now maps the slice's outputs towards the queue and the
+queue's drain select as paths of separate runs, each relaxed to its own
+run's deepest path. Mapping the queue apart as well gave +202.3 ps, but
+added 120 um2 of cells and would take the floorplan to about 55.3%, over
+the 55.0% at which its check fails. An area script for the rest of the
+block added 300 um2, and a delay target on ABC's mapping of the queue
+changed nothing. Neither was kept.
+
+candC's routed setup of +0.5 ps at SS left no room for the 1.2 ps spread
+between machines. The threshold swaps after the route were therefore given
+a setup margin of 20 ps (``ROUTED_SETUP_MARGIN``), which changes nothing
+before the repair after routing. On candC's routed database they planned 36
+swaps (3 at a margin of 0) and took setup from -5.6 to +14.5 ps on the
+flow's views, with hold unchanged at +5.4 ps.

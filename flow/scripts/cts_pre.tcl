@@ -1,7 +1,11 @@
 # ==============================================================================
 # cts_pre.tcl
-# Macro clock pins and clock gates ahead of the tree
+# Clock wire estimate and macro clock pins ahead of the tree
 # ==============================================================================
+
+# The platform estimates clock wires at 51 ohm/um, which sizes the tree for a
+# lower layer than the M5 to M7 that its wires take.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # ------------------------------------------------------------------------------
 # Macro clock pins

@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100
 global_route -end_incremental -allow_congestion
 
 # Only threshold swaps keep the footprint. repair_timing also sized up a few
