@@ -696,9 +696,14 @@ are listed in the following table.
        clock-to-output of at most 437.5 ps against 494.9 ps, and an input
        setup of at most -72.9 ps against -64.0 ps.
      - High
-     - Release 1.3 restructures how cycle 3 of the slice is built, timing
-       only, with the bench locked (runs/loop1.rst).
-     - Open: the macro what-if on release 1.3's final layout
+     - Release 1.3 maps each bank slice in an ABC run of its own, so that
+       the loop's compare and sums keep their prefix structure, and the
+       flow repairs at SS against the macro view scaled like the kit's
+       flops (runs/loop1.rst, changes A and C). Function and cycle
+       behaviour are unchanged, and the bench is locked.
+     - candC (runs/loop1.rst): no macro path below zero on the what-if
+       views, every row of the integration notes' section 11 met; the
+       release build's what-if
    * - X2
      - ECO 1's route replaced 33,759 of 58,858 nets, 938 clock nets among
        them, and ``[frozen]`` kept no layer. The incremental route stopped
@@ -724,9 +729,13 @@ are listed in the following table.
        their estimate, so a change judged good at placement can lose its
        gain after the route.
      - Medium
-     - The layer RC is fitted per layer from closure16's extraction, for
-       signal and clock nets (runs/rcfit1.rst).
-     - Open: the same comparison on release 1.3's own layout
+     - The estimates' layer RC was fitted to closure16's extraction as
+       effective values (runs/rcfit1.rst, runs/rcfit2.rst). The flow
+       with the fitted values left the queue's drain select at -44.7 ps
+       routed (closure18) where the platform's values gave +0.5 ps
+       (candC), so the release flow keeps the platform's values.
+     - Open: the fit is recorded but not used by the release flow, and
+       the comparison on release 1.3's own layout is not made
 
 The plan of release 1.3 was read once before work began. Its items are
 listed in the following table.
