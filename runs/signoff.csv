@@ -5,19 +5,19 @@ csa,bench_cycles,3123
 csa,bench_events_per_cycle,1
 csa,bench_workload_end_ns,2395.3
 csa,bench_workload_start_ns,174.4
-csa,cell_area_um2,7723.81
+csa,cell_area_um2,7784.13
 csa,core_area_um2,20720.1
 csa,die_area_um2,22062.6
 csa,die_aspect,2
 csa,excepted_endpoints,0
 csa,exceptions,2
-csa,hold_slack_ns,0.009711
+csa,hold_slack_ns,0.005414
 csa,period_ns,1.111
-csa,power_mw,41.7504
-csa,setup_slack_ns,0.01064
-csa,synth_cells,48154
-csa,timed_endpoints,37219
-csa,wire_length_um,512619
+csa,power_mw,41.6186
+csa,setup_slack_ns,0.014459
+csa,synth_cells,49205
+csa,timed_endpoints,37213
+csa,wire_length_um,496482
 csa_eco1,bench_ack_to_rate_cycles,19
 csa_eco1,bench_closes_per_cycle,1
 csa_eco1,bench_cycles,3123
