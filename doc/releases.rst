@@ -170,8 +170,8 @@ section 5), all made in the ECO stage:
   runs the macro what-if on the ECO database.
 * W4: the hand-off comes from the ECO database.
 
-5 After release 1.2
-===================
+5 Release 1.3
+=============
 
 Commit cd19407 folded ECO 1 into the source. ``eco/eco1_rtl.patch`` is
 applied to ``rtl/csa_bank_slice.sv``, and the bench and model
@@ -196,7 +196,36 @@ register file faster than the kit's logic at the slow corner (design
 review, X1). The macro what-if of release 1.2 (whatif_eco1) puts 13 macros
 below zero at SS, worst -115.0 ps from bank 0's record-low
 ``rdata_out[0]`` to its record-high ``wdata_in[57]``. That miss is the only
-row of ``tb/pending``. Release 1.3 has no build yet.
+row of ``tb/pending``.
+
+Release 1.3 is commit e9f87f4, release build closure19. Its way there is
+recorded in the loop record (loop1). The worst macro paths of release 1.2
+held ripple chains where the RTL wrote prefix compares and sums, because the
+flat ABC run could not see the macro's late read data and relaxed the slice
+loop to the block's deepest path. Synthesis now maps each bank slice in an
+ABC run of its own (change A), and the flow repairs at the slow corner
+against the register-file view scaled like the kit's flops (change C). A
+copy of the forward-select register (change B) was merged again by
+synthesis and taken out. The threshold swaps after the route take a 20 ps
+setup margin, because mapping the slices apart made the write-back queue's
+drain select the block's worst path. The layer RC fitted to closure16's
+extraction (rcfit1, rcfit2) was tried in closure18 and left that path at
+-44.7 ps, so the release flow keeps the platform's values. The builds of
+release 1.3 are listed in the following table.
+
+==========  ===========  ==========================================================
+Build       Commit       Result
+==========  ===========  ==========================================================
+candA       126fafc      change A alone, placed and globally routed, then stopped
+                         for closure18
+candC       A and C      routed in a clone at 6 threads; setup +0.5 ps, +14.5 ps
+                         with the 20 ps swap margin; SIGNOFF PASS with
+                         ``--record``; what-if with no macro path below zero
+closure18   bbccbde      A, C and the fitted layer RC; setup -44.7 ps routed;
+                         stopped after its final report
+closure19   e9f87f4      release build, ``make signoff NUM_CORES=6`` from a clean
+                         clone
+==========  ===========  ==========================================================
 
 6 RTL freeze
 ============

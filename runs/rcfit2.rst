@@ -283,3 +283,35 @@ in ``build/rc_fit/fit.rst``, the physical fit of Run rcfit1 in
 ``build/rc_fit/physical.rst``, and the comparison in
 ``build/rc_fit/compare.rst``. They are taken into the flow's layer file by
 hand with the name of the run.
+
+7 On release 1.3's layout
+=========================
+
+``make rc-compare`` was run again on candC's routed layout, which closure19
+rebuilds (``RC_FIT_FINAL`` and ``RC_FIT_GRT_ODB`` at candC's results, and
+``RC_FIT_BEFORE`` at this record's values). So "before" below is closure16's
+fit applied to a layout that it was not fitted on, and "after" a fit made on
+the new layout itself. The following table gives the medians of estimate
+over extraction over all nets.
+
+=================================  ========  ===================  ==========
+Figure                             Platform  rcfit2 (closure16)   Refitted
+=================================  ========  ===================  ==========
+Placement, signal wire C           0.902     1.152                1.130
+Placement, signal load slew        0.951     1.022                1.017
+Placement, signal wire delay       0.515     0.960                0.940
+Placement, clock load slew         0.980     1.022                1.018
+Placement, clock wire delay        0.637     1.073                1.061
+Global route, signal wire C        1.152     1.039                1.040
+Global route, signal load slew     1.010     0.991                0.992
+Global route, signal wire delay    0.842     0.978                0.981
+Global route, clock load slew      1.031     1.027                1.027
+Global route, clock wire delay     1.139     1.269                1.269
+=================================  ========  ===================  ==========
+
+closure16's fit predicts the new layout about as well as a fit made on it,
+so the values carry from one layout to the next. The release flow does not
+use them (design review, X4): with them, closure18's repairs left the
+write-back queue's drain select at -44.7 ps (runs/loop1.rst, section 6).
+The report is ``build/rc_fit_release13/compare.rst`` of that run; it was
+not committed.

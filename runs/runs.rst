@@ -88,6 +88,15 @@ closure15  ECO sign-off  +13.8     0            +8.3    0               0       
 closure16  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
 closure16  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
 closure17  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     8232b29, new bench cases
+fold1      floorplan     n/a       n/a          n/a     n/a             n/a     6,196.6 um2   ECO 1 folded, 54.5%
+candA      placement     -40.9     -430.9       n/a     not recorded    n/a     not recorded  slices mapped apart
+candA      global route  +22.4     0            +20.0   0               n/a     not recorded  stopped for closure18
+candB      placement     -89.5     -2,194.5     n/a     not recorded    n/a     not recorded  copies merged, taken out
+candC      global route  +20.6     0            +20.0   0               n/a     not recorded  scaled view repaired
+candC      final         +0.5      0            +5.4    0               0       not recorded  swap margin raised
+candC      sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, record
+closure18  global route  -42.1     -312.4       +18.6   0               n/a     not recorded  fitted layer RC
+closure18  final         -44.7     -336.0       n/a     0               n/a     not recorded  fitted RC not kept
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -175,6 +184,9 @@ The records of the deciding runs are in the same folder:
 * ``eco1.rst``, ``eco1_route.rst``, ``whatif_eco1.rst``: functional ECO 1, its route trials and its macro what-if
 * ``closure15.rst``: build on which ECO 1 was developed
 * ``closure16.rst``: clean build of a5c6acc, release 1.2
+* ``loop1.rst``: where the slice loop's cycle goes, the restructuring of release 1.3 and its builds (fold1, candA to candC, closure18)
+* ``rcfit1.rst``, ``rcfit2.rst``: layer RC of the estimates fitted to closure16's extraction
+* ``proof1.rst``: equivalence proof of the bank slice
 
 3 RTL freeze
 ============

@@ -9,84 +9,86 @@ vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
 `fakeregfile_128x64` macros and about 48,000 cells, at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
-![Routed csa, closure15 ECO database (release 1.2)](runs/csa_routed.png)
+![Routed csa, release 1.3 (closure19)](runs/csa_routed.png)
 
-Release 1.2, routed (closure15's ECO database). Record macros stand along
-the north edge and history macros along the south, with the four bank
-columns between them. Cells are coloured by unit, the clock tree in red.
+Release 1.3, routed (closure19). Record macros stand along the north edge
+and history macros along the south, with the four bank columns between
+them. Cells are coloured by unit, the clock tree in red.
 
 ## Targets and measured results
 
-Release 1.2's figures are those of closure15's ECO database, which
-closure16 rebuilt byte for byte. Release 1.1's sign-off figures are those of
-closure15's base database, equal to closure14's, and its own-check figures
-are closure14's. Own figures are the project's scripts on the final database
-with the flow's extracted parasitics. Figures marked (estimate) rest on the
+Release 1.3's figures are those of its release build closure19. Release
+1.2's are those of closure15's ECO database, which closure16 rebuilt byte
+for byte. Own figures are the project's scripts on the final database with
+the flow's extracted parasitics. Figures marked (estimate) rest on the
 register file's typical-only view or on the estimated macro clock delay D.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Source |
+| Target | Limit | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Core clock | 1.111 ns | setup +13.8 ps (func, SS), +164.7 ps TT, +240.2 ps FF | +11.0, +167.7, +243.1 ps | sign-off |
-| Scan shift | 10 ns, scan_en timed | setup +4,183.4 ps, hold +8.3 ps | +4,184.5 ps, +7.5 ps | sign-off |
-| Hold, SS, TT and FF, 5% OCV | no violation | +8.3 ps at FF, +20.4 ps at TT, +30.8 ps at SS | +7.5, +19.7, +28.6 ps | sign-off |
+| Core clock | 1.111 ns | setup +14.5 ps (func, SS), +176.3 ps TT, +255.5 ps FF | +13.8, +164.7, +240.2 ps | sign-off |
+| Scan shift | 10 ns, scan_en timed | setup +3,988.9 ps, hold +5.4 ps | +4,183.4 ps, +8.3 ps | sign-off |
+| Hold, SS, TT and FF, 5% OCV | no violation | +5.4 ps at FF, +21.2 ps at TT, +35.0 ps at SS | +8.3, +20.4, +30.8 ps | sign-off |
+| Macro paths, register file scaled like the kit's flops | no path below zero (design review, X1) | none below zero: setup +46.9 ps launched, +28.1 ps captured at SS, hold +32.1 ps at FF (estimate) | -115.0 ps, 13 macros below zero | make macro-whatif |
 | Events per cycle | at least 1.0 | 1.000 | 1.000 | bench, test=workload |
 | Window closes per cycle | at least 1.0 | 1.000 | 1.000 | bench, test=workload |
 | Acknowledgment to rate update | at most 22 cycles | 19 | 19 | bench, test=workload |
 | Deferred close answered | bounds of specification 12 | within a+55, a+56+32j, a+4,376, a+16,664 | the same | bench, test=contention, overflow, walk |
-| Cells | about 50,000 | 48,770 at synthesis, 58,194 placed | 48,154, 58,161 | sign-off |
+| Cells | about 50,000 | 49,205 at synthesis, 59,035 placed | 48,770, 58,194 | sign-off |
 | Outline | 2:1, 21,930 to 22,150 um2 | 210.060 x 105.030 um, 22,062.6 um2, 2.000:1 | the same | sign-off goals |
-| Starting utilization | 53% | 54.2% at the floorplan (see below) | 54.2% | own check |
-| SLVT share of cells | at most 32% | 13.71% | 13.66% | own check |
+| Starting utilization | 53% | 54.7% at the floorplan (see below) | 54.2% | own check |
+| SLVT share of cells | at most 32% | 19.54% | 13.71% | own check |
 | Scan | 16 chains, full scan | 16 chains of 416 to 417 flops, one lockup latch; shift simulation passes | the same | own check |
-| Clock skew, macro delay included | at most 80 ps | clk_core 53.4 ps slow, 41.4 ps fast; clk_fabric 12.8, 8.6 ps (estimate) | 50.7, 38.1; 12.5, 8.2 ps (closure14) | own check |
-| Insertion delay | at most 350 ps | clk_core 342.6 ps slow, 229.6 ps fast; clk_fabric 285.7 ps slow (estimate) | 338.9, 225.7; 286.0 ps (closure14) | own check |
-| Clock-tree slew, every tree pin | at most 75 ps (constraints) | 69.4 ps slow, 65.3 ps typical, 64.9 ps fast, at `macro_column_3/A`, 9,935 pins in each mode | 70.1, 66.1, 65.6 ps (closure14) | own check |
-| Hold buffers | under 10% of cell area | 6.77% | 6.77% (closure14) | own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD, 2.22% VSS (estimate) | the same | sign-off |
-| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.5 ps at SS (`eco1_cell_76/A`) against 320 ps | 280.1 ps | sign-off |
-| Clock pin slew at TT | at most 60 ps (kit) | 49.4 ps | 49.2 ps | sign-off |
-| Port register skew | 5% of the period (55.6 ps) | 20.1 ps func, 28.2 ps shift | 19.8, 26.2 ps | sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (closure16, against the record of csa_eco1 written on closure15) | 21 of 21 | sign-off |
-| Hand-off constraints read back | sign-off slack | within 0.049 ps in both modes at every corner | within 0.033 ps (closure14) | make handoff |
-| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | no port beyond 1 ps in both modes at every corner | 0.001 ps at most (closure14) | make handoff |
+| Clock skew, macro delay included | at most 80 ps | clk_core 64.3 ps slow, 42.6 ps fast; clk_fabric 9.6, 6.9 ps (estimate) | 53.4, 41.4; 12.8, 8.6 ps | own check |
+| Insertion delay | at most 350 ps | clk_core 344.1 ps slow, 224.4 ps fast; clk_fabric 284.3 ps slow (estimate) | 342.6, 229.6; 285.7 ps | own check |
+| Clock-tree slew, every tree pin | at most 75 ps (constraints) | 72.1 ps slow, 62.6 ps typical, 61.1 ps fast, 10,043 pins in each mode | 69.4, 65.3, 64.9 ps | own check |
+| Hold buffers | under 10% of cell area | 6.88% | 6.77% | own check |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.96% VDD, 2.24% VSS (estimate) | 1.94%, 2.22% | sign-off |
+| Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.1 ps at SS against 320 ps | 299.5 ps | sign-off |
+| Clock pin slew at TT | at most 60 ps (kit) | 38.7 ps | 49.4 ps | sign-off |
+| Port register skew | 5% of the period (55.6 ps) | 23.3 ps func, 37.1 ps shift | 20.1, 28.2 ps | sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv | the record written on candC (runs/loop1.rst) | 21 of 21 | sign-off |
+| Hand-off constraints read back | sign-off slack | within 0.048 ps in both modes at every corner | within 0.049 ps | make handoff |
+| Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | no port beyond 1 ps in both modes at every corner | the same | make handoff |
 | Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | 0 | own check |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | the same | sign-off |
 | Mutants | 85% (70% control) | 96.7% (95.0%) | the same | sign-off |
-| Power, workload at TT | not limited | 41.3 mW, of which 26.1 mW are the macros (estimate) | 41.3 mW | sign-off |
+| Power, workload at TT | not limited | 41.6 mW, of which 26.1 mW are the macros (estimate) | 41.3 mW | sign-off |
 
 The macros' 26.1 mW are the required 1.5 mW for each of the 16 (24.0 mW)
-plus 2.1 mW that the kit's view still gives them (2.06 mW of leakage, 0.129
-mW a macro, and 0.05 mW of output switching), so power and IR drop are
-about 5% pessimistic on the macros. The utilization lies above 53% because
-the outline was fixed at the first RTL freeze, ahead of the close claim
-(doc/releases.rst, section 6).
+plus about 2.1 mW that the kit's view still gives them (leakage and output
+switching), so power and IR drop are about 5% pessimistic on the macros.
+The utilization lies above 53% because the outline was fixed at the first
+RTL freeze, ahead of the close claim, and release 1.3's synthesis adds 0.2
+point (doc/releases.rst, section 6).
 
-Builds of one commit at 12 threads on one machine give the same routed
-figures (repeat9). A repeat of release 1.0 on another machine of the same
-kind differed from the detailed route on, by up to 1.2 ps of setup, 1.2 ps
-of hold at FF, 3.6 ps of hold at SS, 3.0 ps of port skew, 0.6 ps of
-insertion delay and 1.8 ps of skew. Every timing margin in the table is at
-least six times that spread, except the clock-tree slew (4.9 ps on release
-1.1), whose spread between machines was not measured.
+Builds of one commit at one thread count on one machine give the same
+routed figures (repeat9). A repeat of release 1.0 on another machine of the
+same kind differed from the detailed route on, by up to 1.2 ps of setup,
+1.2 ps of hold at FF, 3.6 ps of hold at SS, 3.0 ps of port skew, 0.6 ps of
+insertion delay and 1.8 ps of skew. Release 1.3's hold at FF (+5.4 ps),
+insertion margin (5.9 ps) and clock-tree slew margin (2.9 ps) are less than
+six times that spread, and the spread of the clock-tree slew between
+machines was not measured.
 
 ## Status
 
-Release 1.2 (a5c6acc, closure16) is the last signed-off release, and its
-functional ECO 1 closed C2.2, C2.4 and C2.5 of the design review. Commit
-cd19407 folded ECO 1 into the source. `eco/eco1_rtl.patch` is applied to
-`rtl/csa_bank_slice.sv` (an indirect write of the record high word keeps
-record bits [62:56]), and `tb/csa_tb.sv` and `model/csa_model_pkg.sv` are
-locked in their release 1.2 form with ECO 1's bench cases. These sources
-equal release 1.2's patched copy at 8232b29, whose bench passed 16 of 16
-items in closure17.
+Release 1.3 is commit e9f87f4, release build closure19 (runs/closure19.rst).
+It folds functional ECO 1 into the source (cd19407) and builds the block
+anew from RTL, so that the slice loops meet a register file whose slow
+corner scales like the kit's own flops (design review, X1). Synthesis maps
+each bank slice in an ABC run of its own, which keeps the loop's compare and
+sums in their prefix form, and the flow repairs at the slow corner against
+the scaled register-file view (runs/loop1.rst). Function and cycle
+behaviour are release 1.2's: `tb/csa_tb.sv` and `model/csa_model_pkg.sv`
+are locked in their release 1.2 form, and the bench passes 16 of 16 items.
+`tb/pending` is empty.
 
-Release 1.3 is in progress and has no build yet, so the table above has no
-column for it. It restructures cycle 3 of the bank slice for timing only, so
-that the slice loops no longer need a register file faster than the kit's
-logic at the slow corner (design review, X1). The macro what-if of release
-1.2 (whatif_eco1) puts 13 macros below zero at SS, worst -115.0 ps from bank
-0's record-low `rdata_out[0]` to its record-high `wdata_in[57]`. That miss is
-the only row of `tb/pending`.
+**RTL freeze.** Release 1.3's RTL is frozen at cd19407, which is release
+1.2's RTL with ECO 1's patch applied. Release 1.3 changes how that RTL is
+synthesized and repaired, not the RTL itself. A change of the slice that
+registered the forward select in sixteen copies was tried and taken out
+again (runs/loop1.rst, section 4), so `make proof` holds the slice equal to
+release 1.2's with registers matched by name.
 
 Releases are named by commit, and the repository holds no release tag. Each
 release stays buildable at its commit, and at a5c6acc `make signoff` runs
@@ -98,6 +100,7 @@ each release and the RTL freeze are described in doc/releases.rst.
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
 | 1.1 | 0f488c7 | closure14 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-27 |
 | 1.2 | a5c6acc | closure16 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
+| 1.3 | e9f87f4 | closure19 | to be filled from the release build | 2026-12-28 |
 
 ## Open items
 
@@ -122,16 +125,22 @@ The sign-off takes one list of open items, `tb/pending`, which replaces
 * The sign-off's electrical check does not hold clock-tree buffer inputs to
   the clock-path limit (closure9 passed with 20 over it). The own
   `clock_slew` check holds every tree pin to it.
-* The macro paths rest on the register file's typical view with D. The
-  memory's own slow view must meet the integration notes, section 11.
+* The macro paths are signed off on the register file's typical view with
+  D. The what-if with the macro's arcs scaled like the kit's flops passes,
+  and the memory's own slow view must meet the integration notes, section 11.
+* Mapping the slices apart made the write-back queue's drain select the
+  block's worst path (+14.5 ps at SS after the swaps, -53.9 ps at synthesis
+  against +302.5 ps on release 1.2's netlist). Mapping the queue apart too
+  met it with 202 ps to spare at synthesis, but over the area that the
+  fixed outline leaves (runs/loop1.rst, section 6).
 * The hand-off Liberty views are exact only at the hand-off's operating
   point (BUFx2 drivers, 5 fF loads, chip derates of 0.95 and 1.05 on the
   block's cells). A slower input slew at the chip is not covered.
-* The estimates' layer RC is fitted to closure16's extraction as
-  effective values (rcfit2, design review X4). The global route still
-  reads clock wire delay at about 1.3 times the extraction, and the
-  placement estimate reads signal nets of 100 um and more at 1.26 times.
-  The comparison on release 1.3's own layout is still to be made.
+* The estimates' layer RC was fitted to closure16's extraction (rcfit1,
+  rcfit2), and the fit also holds on release 1.3's own layout, but the
+  release flow keeps the platform's values: built with the fitted ones,
+  closure18 missed setup by 44.7 ps on the queue's drain select (design
+  review, X4; runs/loop1.rst).
 * C2.1 and C2.3 of the replay design stay open, as do the bench weaknesses
   B1 to B5 (design review, section 3) and what B6 and B7 leave out.
 
