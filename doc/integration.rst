@@ -17,42 +17,35 @@ weight vectors. The die is 210.060 by 105.030 um (core 205.740 by 100.710 um) wi
 ``fakeregfile_128x64`` macros. Signals use M1 to M7 and the power mesh
 takes M8 and M9, so the chip routes no signal across the block.
 
-Release 1.2 is functional ECO 1 on release 1.1. An indirect write of
-IND_DATA3 now keeps record bits [62:56] (Timberline-CSA Interface, section
-6.3). The changed logic cones were copied into release 1.1's routed
-database, which added 78 cells, removed 45 dead cells and changed 16
-endpoints (``wdata_in[57:56]`` of the four record-high macros and
-``forward_high[57:56]`` of the four slices). The new cones were repaired,
-the block was routed again from its guides, and threshold swaps were made
-after the route. The outline, the pins, the clock tree and the placement
-of every other cell are those of release 1.1. Release 1.2 is the commit
-named in the README's release table.
+Release 1.3 is a new build of the whole block from RTL, with no ECO. Its
+RTL is that of release 1.2 with functional ECO 1 folded into the source,
+so an indirect write of IND_DATA3 keeps record bits [62:56]
+(Timberline-CSA Interface, section 6.3), and function and cycle behaviour
+are unchanged. Synthesis maps each bank slice in an ABC run of its own, so
+that the compares and sums of the slice loop keep their prefix structure.
+The flow repairs the slow corner against the register file's view scaled
+like the kit's flops, while sign-off, the hand-off and the own checks time
+the macro with the sign-off views (run loop1). The outline and the pin
+edges are those of release 1.2, and the placement and the clock tree are
+built anew.
 
-The views of release 1.2 are those of the ECO database of run closure16,
-one ``make signoff`` from a clean clone of the release commit. It signed
-off release 1.1's database, made the ECO, signed off the ECO database and
-ran the hand-off, the own checks and the macro what-if on it. Its
-databases are byte for byte those of closure15, the build on which the
-ECO stage was developed, and its views and figures equal closure15's, so
-the figures below that name closure15 are also closure16's. The results
-of closure16 are listed below.
+The views of release 1.3 (closure19) are those of run closure19, one
+``make signoff`` from a clean clone of the release commit, which rebuilds
+the layout of run candC (run loop1, section 6). It builds the block from
+RTL to GDS, signs off the final database and runs ``make handoff``, the own
+checks and ``make macro-whatif`` on that database. The results of
+closure19 are listed below.
 
 =====================================  ==============================================
 Step                                   Result
 =====================================  ==============================================
-Sign-off of release 1.1's database     SIGNOFF PASS, 29 checks passed
+Sign-off of the final database         SIGNOFF PASS, 28 checks passed
                                        (``signoff/csa.toml``)
-Sign-off of the ECO database           SIGNOFF PASS, 30 checks passed
-                                       (``signoff/csa_eco1.toml``)
-Hand-off of the ECO database           view check passed at every corner in both
-                                       modes, constraints read back within 0.049 ps
-Own checks on the ECO database         every check passed
-Macro what-if on the ECO database      written (section 11)
+Hand-off of the final database         view check passed at every corner in both
+                                       modes, constraints read back within 0.048 ps
+Own checks on the final database       every check passed
+Macro what-if on the final layout      no macro path below zero (section 11)
 =====================================  ==============================================
-
-The sign-off of release 1.1's database in closure15 and closure16 gave
-every figure of closure14's sign-off again, apart from the simulation
-time.
 
 Figures are those of the named runs, and the sources of each section are
 given below. Figures that rest on the macro's typical-only Liberty, with
@@ -61,19 +54,23 @@ the estimated macro clock delay D, are estimates.
 =======  ==================================================================
 Section  Source of the figures
 =======  ==================================================================
-3        closure15, ECO database, own checks
-7        closure15, ECO database, sign-off
-8        closure15, ECO database, own checks
-9        closure15, ECO database, ``make handoff``; the derate example and
-         the case-analysis comparison of section 9.4 are closure9's and
-         were not measured again
-10       closure15, ECO database, own check ``clock_arrival_table``
-11       closure15, ECO database, ``make eco1-whatif``, beside closure14
+3        closure19, own checks
+7        closure19, sign-off
+8        closure19, own checks
+9        closure19, ``make handoff``; the derate example and the
+         case-analysis comparison of section 9.4 are closure9's and were
+         not measured again
+10       closure19, ``make handoff`` and own check ``clock_arrival_table``
+11       closure19, ``make macro-whatif``, beside release 1.2 (closure15,
+         run whatif_eco1)
 =======  ==================================================================
 
-Release 1.1 is commit 0f488c7, run closure14, and release 1.0 is commit
-0a1636c, run closure7. Both passed the sign-off, also with ``--release``,
-and every own check.
+Release 1.2 is commit a5c6acc, run closure16, functional ECO 1 on release
+1.1's routed database. closure16 rebuilt the ECO database of closure15
+byte for byte, so the figures of release 1.2 that these notes quote name
+closure15. Release 1.1 is commit 0f488c7, run closure14, and release 1.0 is
+commit 0a1636c, run closure7. Each of the three passed the sign-off, also
+with ``--release``, and every own check.
 
 2 Ports and clocks
 ==================
