@@ -173,26 +173,26 @@ trunk. The fabric tree serves the register block only, and is delayed at
 its root until its mean arrival equals the mean core arrival at the core
 registers that the paths between the clocks reach. An integrator who
 delivers both clocks aligned at the pins therefore needs no other offset.
-The tree's figures on the ECO database of closure15 are given in the
-table below.
+The tree's figures in closure19 are given in the table below.
 
-=============================================  ==========  ==================================
-Figure                                         Limit       Measured (closure15, ECO database)
-=============================================  ==========  ==================================
-Insertion delay, clk_core (slow, fast)         350 ps      342.6 ps, 229.6 ps
-Insertion delay, clk_fabric (slow, fast)       350 ps      285.7 ps, 167.6 ps
-Skew with D, clk_core (slow, fast)             80 ps       53.4 ps, 41.4 ps
-Skew, clk_fabric (slow, fast)                  80 ps       12.8 ps, 8.6 ps
-Clock-tree slew (slow, typical, fast)          75 ps       69.4 ps, 65.3 ps, 64.9 ps
-=============================================  ==========  ==================================
+=============================================  ==========  ==========================
+Figure                                         Limit       Measured (closure19)
+=============================================  ==========  ==========================
+Insertion delay, clk_core (slow, fast)         350 ps      344.1 ps, 224.4 ps
+Insertion delay, clk_fabric (slow, fast)       350 ps      284.3 ps, 168.3 ps
+Skew with D, clk_core (slow, fast)             80 ps       64.3 ps, 42.6 ps
+Skew, clk_fabric (slow, fast)                  80 ps       9.6 ps, 6.9 ps
+Clock-tree slew (slow, typical, fast)          75 ps       72.1 ps, 62.6 ps, 61.1 ps
+=============================================  ==========  ==========================
 
 The clk_core insertion delay at the slow corner is that of the register
-``g_bank[2].u_slice.close_marked[12]``, and the earliest register pin
-reads 289.2 ps. The ECO routed the clock nets again with the rest of the
-block, and the latest pin of the ECO database is 3.7 ps later than that of
-release 1.1's database (338.9 ps, closure14). The slew figure is the worst of the 9,935
-tree pins in both modes, at ``macro_column_3/A``. The chip balances its
-tree against these insertion delays.
+``g_bank[0].u_slice.close_row[5]``, and the earliest register pin reads
+279.7 ps. Release 1.3 builds its tree anew, and its latest pin is 1.5 ps
+later than that of release 1.2 (342.6 ps, closure15). The slew figure is
+the worst of the 10,043 tree pins in both modes, at
+``clkbuf_leaf_14_clk_core/A`` at the slow corner and at
+``clkbuf_leaf_32_clk_core/A`` at the typical and fast corners. The chip
+balances its tree against these insertion delays.
 
 4 Resets
 ========
@@ -246,24 +246,24 @@ is given.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the feed points. The chip's drop up to the feed points
-adds to it, so the chip's share must be budgeted separately. On the ECO
-database of closure15 the static IR drop is 1.94% on VDD and 2.22% on VSS.
-The power of that database at the typical corner is given below.
+adds to it, so the chip's share must be budgeted separately. In closure19
+the static IR drop is 1.96% on VDD and 2.24% on VSS. The power of its final
+database at the typical corner is given below.
 
 ==============================  =============================================
-Item                            Power (closure15, ECO database)
+Item                            Power (closure19)
 ==============================  =============================================
 Macros at full rate             26.1 mW (1.5 mW each assumed, with pin power)
-Cells, workload activity        15.2 mW
-Total                           41.3 mW
+Cells, workload activity        15.5 mW
+Total                           41.6 mW
 ==============================  =============================================
 
 8 Scan
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop (416 to 417 flops on the ECO database of
-closure15, whose shift simulation passes on every chain). Shift runs at
+balanced to within one flop (416 to 417 flops in closure19, whose shift
+simulation passes on every chain). Shift runs at
 100 MHz with both clocks at 10 ns and both resets inactive; ``scan_en`` is
 timed in the shift mode, rising and falling (interface section 7).
 All clock gates are open in shift, because their test enable is ``scan_en``.
