@@ -277,10 +277,10 @@ a lockup latch at each crossing.
 ``make handoff`` builds the views from the final routed database, the
 extracted parasitics and the mode constraints, and reads each one back with
 the tool that uses it. The build fails where a view is missing or empty or
-a read-back cannot run. For release 1.2, ``make signoff`` runs it on the ECO
-database (``build/flow/results/asap7/csa/eco1/6_final``) and compares the
-read-back with the ECO's sign-off report
-(``build/signoff/csa_eco1/report.json``). The views are listed below.
+a read-back cannot run. ``make signoff`` runs it on the final database
+(``build/flow/results/asap7/csa/base/6_final``) and compares the read-back
+with the sign-off report (``build/signoff/csa/report.json``). The views are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -342,24 +342,24 @@ delay is resolved to a plain delay from the clock edge at the clock port.
 The timer counts a maximum delay from the late arrival at the reference
 register and a minimum delay from the early arrival. That arrival is added
 to input delays and subtracted from output delays, so the checks at the
-ports time as in sign-off. The arrival differs by 90 to 118 ps between the
+ports time as in sign-off. The arrival differs by 90 to 115 ps between the
 slow and fast corners, which is why each corner has a file of its own. The
-arrivals on the ECO database of closure15 are given below, in ps.
+arrivals in closure19 are given below, in ps.
 
 ============  ========  =============  ============
 Clock         Corner    Early arrival  Late arrival
 ============  ========  =============  ============
-clk_core      slow      270.4          311.4
-clk_core      typical   212.3          243.5
-clk_core      fast      180.4          206.7
-clk_fabric    slow      245.2          281.9
-clk_fabric    typical   180.8          207.1
-clk_fabric    fast      144.2          164.4
+clk_core      slow      265.3          305.1
+clk_core      typical   206.7          236.6
+clk_core      fast      174.9          199.7
+clk_fabric    slow      243.5          280.5
+clk_fabric    typical   180.7          207.3
+clk_fabric    fast      145.0          165.5
 ============  ========  =============  ============
 
-For example, the 445 ps maximum input delay of ``ev_data`` is 756.4 ps in
+For example, the 445 ps maximum input delay of ``ev_data`` is 750.1 ps in
 ``func_slow.sdc``, and the 0 ps minimum output delay of ``wt_data`` is
--270.4 ps there. A chip that reads the SDC with the block as its Liberty
+-265.3 ps there. A chip that reads the SDC with the block as its Liberty
 model gets two warnings, since it holds no ``fakeregfile_128x64`` library
 for the macro derate and the design is named ``csa``.
 
@@ -372,20 +372,20 @@ report of the same layout. The read-back fails when it has no report, a
 report of another layout, or a report without a figure of one of the
 modes, so ``make handoff`` called alone fails until the sign-off has judged
 the layout, and ``make handoff-tests`` shows it failing without a report.
-``make signoff`` runs the sign-off first. On the ECO database of
-closure15 the functional mode read back the figures below, in ps. The ECO's
-sign-off gave the same figures to within 0.049 ps in both modes.
+``make signoff`` runs the sign-off first. In closure19 the functional mode
+read back the figures below, in ps. The sign-off gave the same figures to
+within 0.048 ps in both modes.
 
 ========  ======  ======  ============  ===========
 Corner    Setup   Hold    Output setup  Output hold
 ========  ======  ======  ============  ===========
-slow      13.8    30.8    40.4          82.3
-typical   164.7   20.4    164.7         55.6
-fast      240.2   8.3     240.2         39.7
+slow      14.5    35.0    33.9          80.4
+typical   176.3   21.2    176.3         53.3
+fast      255.5   5.4     255.5         37.4
 ========  ======  ======  ============  ===========
 
-The shift mode read back a setup slack of 4,183.4 ps at slow and a hold
-slack of 8.3 ps at fast, as the sign-off did.
+The shift mode read back a setup slack of 3,988.9 ps at slow and a hold
+slack of 5.4 ps at fast, as the sign-off did.
 
 9.3 Abstract
 ------------
@@ -398,9 +398,9 @@ build checks that no signal net of the block is routed above M7.
 
 The read-back in OpenROAD checks that ``csa`` is a block, that each pin
 lies on the edge given in section 6, that M1 to M7 are blocked and that M8
-and M9 hold nothing but supply pins. The abstract of the ECO database of
-closure15 has an outline of 210.060 by 105.030 um with 90 pins on the north
-edge, 66 on the west, 132 on the east and 33 on the south. The GDS is read back in KLayout, and its outline must
+and M9 hold nothing but supply pins. The abstract of closure19 has an
+outline of 210.060 by 105.030 um with 90 pins on the north edge, 66 on the
+west, 132 on the east and 33 on the south. The GDS is read back in KLayout, and its outline must
 match the abstract's.
 
 9.4 Timing model
@@ -438,9 +438,9 @@ delay. At ``ahb_haddr[3]`` at the slow corner of run closure9 (commit
 before derating. The netlist reads a setup slack of 292.89 ps with the
 derates and 340.24 ps without them, since the derates take 34.57 ps on the
 data path and 12.79 ps on the clock path. The raw view reads 336.79 ps,
-43.9 ps more than the netlist. This example was not measured again. On the
-ECO database of closure15 the raw view reads 44.2 ps more than the netlist
-at the same port.
+43.9 ps more than the netlist. This example was not measured again. In
+closure19 the raw view reads 56.9 ps more than the netlist at the same
+port.
 
 ``scripts/handoff_model.py`` corrects the raw view with the flat timing.
 The raw view is timed in a top that holds one instance of it, with the
@@ -464,47 +464,44 @@ where a port shows more than 1 ps more slack than the flat netlist, and
 where the netlist times a port that the views do not. Ports that only the
 views time are listed as pessimism. ``make handoff-tests`` runs the check
 on the raw view, where it fails at every corner, and on views without the
-arcs of ``ev_valid``, where it fails as well. The widest gaps of the ECO
-database's hand-off in closure15 are given below in ps, positive where the
-view shows more slack than the netlist. The raw view's figures come from
+arcs of ``ev_valid``, where it fails as well. The widest gaps of
+closure19's hand-off are given below in ps, positive where the view shows
+more slack than the netlist. The raw view's figures come from
 ``build/handoff/work/scale_CORNER.txt`` and those of the corrected views
 from ``build/handoff/work/views_CORNER.txt``.
 
 ========  ============  ========  ===============
 Corner    Figure        Raw view  Corrected views
 ========  ============  ========  ===============
-slow      Input setup   44.2      0.001
-slow      Input hold    24.8      0.000
-slow      Output setup  18.6      0.001
-slow      Output hold   26.4      0.001
-typical   Input setup   30.9      0.001
-typical   Input hold    17.6      0.001
-typical   Output setup  17.9      0.001
-typical   Output hold   20.7      0.001
-fast      Input setup   23.7      0.001
-fast      Input hold    14.5      0.000
-fast      Output setup  18.0      0.001
-fast      Output hold   16.5      0.000
+slow      Input setup   57.1      0.001
+slow      Input hold    25.5      0.000
+slow      Output setup  14.8      0.001
+slow      Output hold   30.4      0.001
+typical   Input setup   39.6      0.001
+typical   Input hold    19.3      0.000
+typical   Output setup  15.0      0.001
+typical   Output hold   22.7      0.001
+fast      Input setup   30.0      0.001
+fast      Input hold    15.1      0.000
+fast      Output setup  15.0      0.001
+fast      Output hold   18.9      0.001
 ========  ============  ========  ===============
 
 The figures are the wider of the two modes. Setup is timed with the late
-view and hold with the early view. The modes differ by at most 0.002 ps,
-except for the raw view's input hold at the fast corner. There the widest
-functional gap lies at ``rst_core_n``, which is held inactive in the shift
-mode, and the widest shift gap is 13.8 ps at ``scan_in[14]``.
+view and hold with the early view. The modes differ by at most 0.003 ps.
 
 The raw view is written without the case analysis of ``scan_en``, so that
 it covers the shift mode. In run closure9 its functional gaps equalled
 those of closure7's view, which was written with that case analysis, to
 within 0.1 ps, so covering the shift mode costs no margin in the functional
-mode. That comparison was not made again on the ECO database.
+mode. That comparison was not made again.
 
 The correction leaves pessimism only where the raw view already showed
-less slack than the netlist, or where the two modes differ. On the ECO
-database of closure15 that is 0.006 ps at most, except for the output hold
-of ``rate_ctx[4]``. The views read it 1.2 ps below the netlist at the slow
-corner, 6.1 ps below it at the typical corner and 8.5 ps below it at the
-fast corner, as the raw view does. No port is timed by the views alone.
+less slack than the netlist, or where the two modes differ. In closure19
+that is 0.004 ps at most, except for the output hold of ``scan_out[13]``.
+The views read it 0.9 ps below the netlist at the typical corner and 3.4 ps
+below it at the fast corner, as the raw view does. No port is timed by the
+views alone.
 
 10 Clock arrival table
 ======================
