@@ -561,25 +561,24 @@ The summary gives, for each macro pin, its clock with D at both corners, the
 number of launch and capture flops on the same clock, the range of their
 offsets and the number of flops on the other clock.
 
-On the ECO database of closure15 the table holds 9,644 launch and capture
-links over the 32 macro clock pins, 128 of them to flops on the other
-clock. Its ranges are given below, in ps.
+In closure19 the table holds 9,644 launch and capture links over the 32
+macro clock pins, 128 of them to flops on the other clock. Its ranges are
+given below, in ps.
 
 ========  ==================  ==================================
 Corner    Macro pins, with D  Offsets of flops on the same clock
 ========  ==================  ==================================
-slow      312.2 to 339.1      -44.4 to +21.7
-fast      200.3 to 225.7      -32.6 to +23.4
+slow      311.4 to 324.5      -30.9 to +24.8
+fast      200.0 to 213.3      -25.6 to +16.5
 ========  ==================  ==================================
 
-The most negative offset at the slow corner is that of
-``u_close_merge.room_after_close`` at the write clock of bank 3's
-record-low macro. These figures are those of the ECO database
-(``build/handoff/clock_arrival_table.csv``). The first hand-off of
-closure15 tabulated release 1.1's database, whose offsets differ by up to
-7.0 ps and which holds one capture link that the ECO database does not
-have. The hand-off was run again with the table read on its own database,
-and that table equals the own check's on the ECO database.
+The most negative offset at both corners lies at the write clock of bank
+3's record-low macro. At the slow corner three launch flops read -30.9 ps
+there, ``stage_forward`` and ``stage_writes_high`` of bank 3 and
+``slice_data[10]`` of bank 1, and at the fast corner ``slice_data[10]`` of
+bank 1 reads -25.6 ps. These figures come from the hand-off's table
+(``build/handoff/clock_arrival_table.csv``), which equals the own check's
+table of the same database.
 
 The macro clock delay D is derived in Timberline-CSA Floorplan, Power and
 Clocking, section 8.2.
