@@ -591,10 +591,10 @@ clock delay D of each corner and a 10% derate on the macro's arcs. How the
 memory really behaves at the slow and fast corners is therefore not
 covered by sign-off. The memory's own corner views must be checked
 against the figures below, which the block allows at the macro pins in the
-functional mode. The figures of release 1.2 come from the ECO database of
-closure15 (``make eco1-whatif``), and those of release 1.1 from run
-whatif_closure14 on closure14's database. The shift mode allows the same
-hold figures and several nanoseconds more for setup.
+functional mode. The figures of release 1.3 come from ``make
+macro-whatif`` on the final layout of closure19, and those of release 1.2
+from run whatif_eco1 on the ECO database of closure15. The shift mode
+allows the same hold figures and several nanoseconds more for setup.
 
 Each figure counts from the macro's own clock pin, ``rclk`` for
 ``rdata_out``, ``raddr_in`` and ``ren_in`` and ``wclk`` for the write
@@ -613,53 +613,48 @@ The figures are given below. The view columns are the same on both
 layouts.
 
 ========  ==========================================  ================  ================  =============  ============
-Corner    Figure (ps)                                 closure15 allows  closure14 allows  Sign-off view  What-if view
+Corner    Figure (ps)                                 closure19 allows  closure15 allows  Sign-off view  What-if view
 ========  ==========================================  ================  ================  =============  ============
-slow      Read data clock-to-output, setup            at most 437.5     at most 435.1     393.8          494.9
-slow      Read data clock-to-output, hold             at least 129.0    at least 129.3    322.2          447.8
-slow      Input setup                                 at most -72.9     at most -45.8     -90.0          -64.0
-slow      Input hold                                  at most 275.2     at most 275.3     190.0          216.0
-slow      Macro to macro, clock-to-output plus setup  at most 316.0     at most 331.5     303.8          430.9
-slow      Macro to macro, clock-to-output less hold   at least -79.3    at least -78.7    132.2          231.8
-fast      Read data clock-to-output, setup            at most 688.8     at most 686.2     328.9          245.1
-fast      Read data clock-to-output, hold             at least 91.9     at least 88.6     269.1          221.7
-fast      Input setup                                 at most 386.8     at most 412.3     -31.0          -46.1
-fast      Input hold                                  at most 143.0     at most 141.9     131.0          115.9
-fast      Macro to macro, clock-to-output plus setup  at most 630.9     at most 631.7     297.9          199.0
-fast      Macro to macro, clock-to-output less hold   at least -40.4    at least -40.2    138.1          105.8
+slow      Read data clock-to-output, setup            at most 556.7     at most 437.5     393.8          494.9
+slow      Read data clock-to-output, hold             at least 136.3    at least 129.0    322.2          447.8
+slow      Input setup                                 at most -35.9     at most -72.9     -90.0          -64.0
+slow      Input hold                                  at most 269.3     at most 275.2     190.0          216.0
+slow      Macro to macro, clock-to-output plus setup  at most 477.8     at most 316.0     303.8          430.9
+slow      Macro to macro, clock-to-output less hold   at least -67.0    at least -79.3    132.2          231.8
+fast      Read data clock-to-output, setup            at most 731.7     at most 688.8     328.9          245.1
+fast      Read data clock-to-output, hold             at least 85.1     at least 91.9     269.1          221.7
+fast      Input setup                                 at most 436.6     at most 386.8     -31.0          -46.1
+fast      Input hold                                  at most 148.1     at most 143.0     131.0          115.9
+fast      Macro to macro, clock-to-output plus setup  at most 724.0     at most 630.9     297.9          199.0
+fast      Macro to macro, clock-to-output less hold   at least -35.4    at least -40.4    138.1          105.8
 ========  ==========================================  ================  ================  =============  ============
 
-The sign-off view meets every row on both layouts. On the ECO database
-12.2 ps are left on the macro-to-macro setup row, against 27.7 ps on
-closure14. The what-if view scales the typical arcs by the corner ratio of
-the kit's flop (Timberline-CSA Floorplan, Power and Clocking, section 8.3).
-On the ECO database at the slow corner it misses the read data
-clock-to-output by 57.4 ps, the macro-to-macro figure by 114.9 ps and the
-input setup by 8.9 ps. On closure14 it missed the first two by 59.8 and
-99.4 ps and met the input setup by 18.2 ps. It meets every row at the fast
-corner on both layouts.
+The sign-off view meets every row on both layouts. In closure19 its least
+margin is 17.1 ps, on the input hold at the fast corner (12.0 ps in
+closure15), and 174.0 ps are left on the macro-to-macro setup row, against
+12.2 ps in closure15. The what-if view scales the typical arcs by the
+corner ratio of the kit's flop (Timberline-CSA Floorplan, Power and
+Clocking, section 8.3), which is 1.520 at the slow corner and 0.699 at the
+fast corner on both layouts. In closure19 it meets every row at both
+corners. At the slow corner it leaves 61.8 ps on the read data
+clock-to-output, 46.9 ps on the macro-to-macro figure and 28.1 ps on the
+input setup, where in closure15 it missed them by 57.4, 114.9 and 8.9 ps.
 
-The worst path of the ECO database runs from the read data of bank 0's
-record-low macro to ``wdata_in[57]`` of its record-high macro, one of the
-endpoints that the ECO changed. It reads -115.0 ps with the what-if view
-and +13.8 ps with the sign-off view, which is also the block's worst setup
-slack at the slow corner. In each bank the worst path runs from the
-record-low macro's read data to ``wdata_in[57]`` of the record-high macro,
-at -104.1 to -115.0 ps. The input setup miss lies on a path
-that the ECO did not change, from the ``stage_forward`` register of bank
-2's slice to ``wdata_in[22]`` of that bank's history-mark macro.
+No macro path of closure19 is below zero on the what-if views, in either
+mode or corner, so the slice loops meet a register file whose arcs scale
+like the kit's flops. The worst loop path runs from the read data of bank
+1's history-mark macro (``rdata_out[45]``) to its own ``wdata_in[31]``, at
++46.9 ps with the what-if view and +176.2 ps with the sign-off view. The
+tightest macro path is an input setup, from bank 0's ``close_valid``
+register to ``wdata_in[57]`` of bank 3's record-high macro, at +28.1 ps
+with the what-if view and +54.1 ps with the sign-off view. The block's
+worst setup slack at the slow corner (+14.5 ps) lies on the write-back
+queue's drain select and on no macro path. In closure15 the what-if views
+put paths of 13 of the 16 macros below zero, down to -115.0 ps on the slice
+loop from bank 0's record-low read data to its record-high
+``wdata_in[57]`` (run whatif_eco1).
 
-A memory that slows down at the slow corner as the kit's flops do would
-thus put paths of 13 of the 16 macros below zero on both layouts, down to
--115.0 ps on the ECO database and -99.5 ps on closure14, where the worst was
-the slice loop of bank 1's record-low macro from its read data to its own
-write inputs. Bank 3's history-mark macro would be recovered by moving its
-clock 25.9 ps later (21.3 ps on closure14). For the other 12 no move of the
-macro's clock recovers its paths (``build/eco1/whatif/macro_whatif.rst``
-of closure15, runs/whatif_closure14.rst). Such a memory needs a slow view
-within the figures above, or slice loops shorter by up to 115.0 ps.
-
-``make macro-whatif`` repeats the analysis on release 1.1's database and
-writes these figures, with the worst 20 paths of each kind, to
-``build/whatif/macro_whatif.rst``. ``make eco1-whatif`` does the same on
-the ECO database and writes ``build/eco1/whatif/macro_whatif.rst``.
+A memory view must therefore meet the allowed figure of each row in the
+closure19 column. ``make macro-whatif`` repeats the analysis on the final
+layout and writes these figures, with the worst 20 paths of each kind, to
+``build/whatif/macro_whatif.rst``.
