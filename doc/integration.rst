@@ -630,15 +630,16 @@ fast      Macro to macro, clock-to-output less hold   at least -35.4    at least
 ========  ==========================================  ================  ================  =============  ============
 
 The sign-off view meets every row on both layouts. In closure19 its least
-margin is 17.1 ps, on the input hold at the fast corner (12.0 ps in
-closure15), and 174.0 ps are left on the macro-to-macro setup row, against
-12.2 ps in closure15. The what-if view scales the typical arcs by the
+margin is 17.1 ps, on the input hold at the fast corner, and 174.0 ps are
+left on the macro-to-macro setup row. Release 1.2 left 12.0 and 12.2 ps on
+these rows (closure15). The what-if view scales the typical arcs by the
 corner ratio of the kit's flop (Timberline-CSA Floorplan, Power and
 Clocking, section 8.3), which is 1.520 at the slow corner and 0.699 at the
 fast corner on both layouts. In closure19 it meets every row at both
 corners. At the slow corner it leaves 61.8 ps on the read data
 clock-to-output, 46.9 ps on the macro-to-macro figure and 28.1 ps on the
-input setup, where in closure15 it missed them by 57.4, 114.9 and 8.9 ps.
+input setup. On release 1.2 (closure15) it missed these rows by 57.4,
+114.9 and 8.9 ps.
 
 No macro path of closure19 is below zero on the what-if views, in either
 mode or corner, so the slice loops meet a register file whose arcs scale
@@ -649,10 +650,10 @@ tightest macro path is an input setup, from bank 0's ``close_valid``
 register to ``wdata_in[57]`` of bank 3's record-high macro, at +28.1 ps
 with the what-if view and +54.1 ps with the sign-off view. The block's
 worst setup slack at the slow corner (+14.5 ps) lies on the write-back
-queue's drain select and on no macro path. In closure15 the what-if views
-put paths of 13 of the 16 macros below zero, down to -115.0 ps on the slice
-loop from bank 0's record-low read data to its record-high
-``wdata_in[57]`` (run whatif_eco1).
+queue's drain select and on no macro path. On release 1.2 (closure15) the
+what-if views put paths of 13 of the 16 macros below zero, down to
+-115.0 ps on the slice loop from bank 0's record-low read data to its
+record-high ``wdata_in[57]`` (run whatif_eco1).
 
 A memory view must therefore meet the allowed figure of each row in the
 closure19 column. ``make macro-whatif`` repeats the analysis on the final
