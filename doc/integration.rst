@@ -322,10 +322,12 @@ Each hand-off SDC is written by ``write_sdc`` from a timing session of one
 mode and one corner, set up as sign-off sets it up: the final database with
 that corner's libraries and the extracted parasitics, the mode's
 constraints sourced with the built clock tree, and both clocks propagated.
-Every step of the hand-off times the register-file macro with the views of
-``make macro-libs``, as the flow and sign-off do. ``make handoff`` builds
-them first, and stops before any timing session if a view is missing or
-lacks the macro clock delay D of its corner. The kit's view has no D, and
+Every step of the hand-off times the register-file macro with the sign-off
+views of ``make macro-libs`` (typical arcs with D), as sign-off does. The
+flow's timing reads the same views except at the slow corner, where it
+repairs against the scaled view of section 1. ``make handoff`` builds them
+first, and stops before any timing session if a view is missing or lacks
+the macro clock delay D of its corner. The kit's view has no D, and
 constraints, model and read-back timed with it would agree with each other
 while all of them missed D. ``make handoff-tests`` shows the hand-off
 stopping on the kit's view and on a missing view.
