@@ -237,6 +237,21 @@ def least_squares(samples, columns, weighted, limit, what):
     return dict(zip(columns, solution)), dict(zip(columns, errors)), condition
 
 
+def fit_positive(data, columns, options, what):
+    """Weighted fit, its plain twin, and the spread of estimate over extraction."""
+    values, errors, condition = least_squares(data, columns, True, options.max_condition, what)
+    plain_values, _, _ = least_squares(data, columns, False, math.inf, what)
+    for name, value in values.items():
+        if value <= 0:
+            raise Failure(f"{what}: {name} fitted to {value:.4g}, not a positive value")
+    ratios = []
+    for x, y, _ in data:
+        estimate = sum(values[name] * x[name] for name in columns)
+        if y > 0 and estimate > 0:
+            ratios.append(estimate / y)
+    return values, errors, plain_values, condition, spread(ratios)
+
+
 def length_bin(length):
     for low, high in LENGTH_BINS:
         if low <= length < high:
@@ -299,18 +314,7 @@ def command_fit(options):
                 for other in held:
                     y -= fitted["signal"][quantity][0].get(other, 0) * x[other]
                 data.append((x, y, net_length))
-            what = f"{kind} {quantity}"
-            values, errors, condition = least_squares(data, columns, True, options.max_condition, what)
-            plain_values, _, _ = least_squares(data, columns, False, math.inf, what)
-            for name, value in values.items():
-                if value <= 0:
-                    raise Failure(f"{what}: {name} fitted to {value:.4g}, not a positive value")
-            ratios = []
-            for x, y, net_length in data:
-                estimate = sum(values[name] * x[name] for name in columns)
-                if y > 0 and estimate > 0:
-                    ratios.append(estimate / y)
-            fitted[kind][quantity] = (values, errors, plain_values, condition, spread(ratios))
+            fitted[kind][quantity] = fit_positive(data, columns, options, f"{kind} {quantity}")
         fitted[kind]["held"] = held
         fitted[kind]["total"] = total
         fitted[kind]["count"] = count
@@ -636,18 +640,7 @@ def command_estimates(options):
                     value = platform[other][0] * 1000 if quantity == "resistance" else platform[other][1]
                     y -= (0 if math.isnan(value) else value) * x[other]
             data.append((x, y, net_length))
-        what = f"global-route {quantity}"
-        values, errors, condition = least_squares(data, columns, True, options.max_condition, what)
-        plain_values, _, _ = least_squares(data, columns, False, math.inf, what)
-        for name, value in values.items():
-            if value <= 0:
-                raise Failure(f"{what}: {name} fitted to {value:.4g}, not a positive value")
-        ratios = []
-        for x, y, _ in data:
-            estimate = sum(values[name] * x[name] for name in columns)
-            if y > 0 and estimate > 0:
-                ratios.append(estimate / y)
-        route[quantity] = (values, errors, plain_values, condition, spread(ratios))
+        route[quantity] = fit_positive(data, columns, options, f"global-route {quantity}")
     for layer in free_layers:
         lines.append(f"set_layer_rc -layer {layer} -resistance {route['resistance'][0][layer] / 1000:.5E} "
                      f"-capacitance {route['capacitance'][0][layer]:.5E}")
