@@ -176,6 +176,7 @@ from it counts as signed off.
 | `make eco`, `make route-image` | threshold swaps on the routed database (part of `make`); the routed picture |
 | `make handoff`, `make handoff-tests` | LEF, late and early Liberty per corner, GDS, netlist, SPEF, SDC per mode and corner, read-back, view check, clock arrival table (`build/handoff`); faults that it must catch |
 | `make macro-whatif` | the final layout timed with the macro's arcs scaled per corner (`build/whatif`); `make macro-whatif-faults` for bad inputs |
+| `make macro-paths` | the worst macro path of each kind on a placed database at SS, sign-off and what-if view, from placement parasitics (an estimate, `build/macro_paths`) |
 | `make bench`, `make model` | the fifteen bench runs under Verilator; the two Murphi models (outside CI) |
 | `make own-checks`, `make own-checks-tests` | reset, scan, skew, insertion, arrival table, SLVT share, hold buffers, utilization, clock-tree slew, rows for `tb/pending`; their bad inputs |
 | `make change-src`, `-bench`, `-bench-base`, `-synth`, `-function` | with `CHANGE_NAME=<name>`: `eco/<name>_*.patch` on a copy of `rtl/`, `model/`, `tb/`; its bench; the patched bench failing on the release RTL; its synthesis; `signoff/csa_<name>.toml --only lock,design,bench` |
