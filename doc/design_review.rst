@@ -701,9 +701,10 @@ are listed in the following table.
        flow repairs at SS against the macro view scaled like the kit's
        flops (runs/loop1.rst, changes A and C). Function and cycle
        behaviour are unchanged, and the bench is locked.
-     - candC (runs/loop1.rst): no macro path below zero on the what-if
-       views, every row of the integration notes' section 11 met; the
-       release build's what-if
+     - whatif_closure19 on release 1.3's final layout: no macro path
+       below zero on the what-if views, every row of the integration
+       notes' section 11 met (worst setup +28.1 ps at SS, hold +32.1 ps
+       at FF)
    * - X2
      - ECO 1's route replaced 33,759 of 58,858 nets, 938 clock nets among
        them, and ``[frozen]`` kept no layer. The incremental route stopped
@@ -734,8 +735,11 @@ are listed in the following table.
        with the fitted values left the queue's drain select at -44.7 ps
        routed (closure18) where the platform's values gave +0.5 ps
        (candC), so the release flow keeps the platform's values.
-     - Open: the fit is recorded but not used by the release flow, and
-       the comparison on release 1.3's own layout is not made
+     - Open: the fit is recorded but not used by the release flow. On
+       release 1.3's own layout closure16's fit reads signal wire delay at
+       0.960 (placement) and 0.978 (global route) of the extraction,
+       against 0.515 and 0.842 with the platform's values
+       (runs/rcfit2.rst, section 7)
 
 The plan of release 1.3 was read once before work began. Its items are
 listed in the following table.

@@ -29,9 +29,9 @@ the macro with the sign-off views (run loop1). The outline and the pin
 edges are those of release 1.2, and the placement and the clock tree are
 built anew.
 
-The views of release 1.3 (closure19) are those of run closure19, one
-``make signoff`` from a clean clone of the release commit, which rebuilds
-the layout of run candC (run loop1, section 6). It builds the block from
+Release 1.3 is commit e9f87f4. Its views are those of run closure19, one
+``make signoff`` from a clean clone of that commit, which rebuilds the
+layout of run candC (run loop1, section 6). It builds the block from
 RTL to GDS, signs off the final database and runs ``make handoff``, the own
 checks and ``make macro-whatif`` on that database. The results of
 closure19 are listed below.
@@ -39,8 +39,9 @@ closure19 are listed below.
 =====================================  ==============================================
 Step                                   Result
 =====================================  ==============================================
-Sign-off of the final database         SIGNOFF PASS, 28 checks passed
-                                       (``signoff/csa.toml``)
+Sign-off of the final database         SIGNOFF PASS, 29 checks passed
+                                       (``signoff/csa.toml``), also with
+                                       ``--release``
 Hand-off of the final database         view check passed at every corner in both
                                        modes, constraints read back within 0.048 ps
 Own checks on the final database       every check passed

@@ -16,7 +16,9 @@ check. Releases are named by their commit, and the repository holds no
 release tag. Each release stays buildable at its commit. Release 1.0 laid
 out the fixes of the review of the first layout, release 1.1 carries the
 fixes of the review of release 1.0, and release 1.2 is functional ECO 1 on
-release 1.1's routed database. Release 1.3 is in progress (section 5).
+release 1.1's routed database. Release 1.3 folds ECO 1 into the source
+and builds the block anew, so that the slice loops meet a register file
+that scales like the kit's flops (section 5).
 
 The builds made for each release are listed in the following table.
 
@@ -37,6 +39,10 @@ Release  Build      Commit   Outcome
                              seven times while the ECO stage was fixed
 1.2      closure16  a5c6acc  release build
 1.2      closure17  8232b29  copy of closure16's build, brought to 8232b29
+1.3      candC      fc05b44  development build in a clone (candC's own
+                             commit), SIGNOFF PASS with ``--record``
+1.3      closure18  bbccbde  setup -44.7 ps with the fitted layer RC, stopped
+1.3      closure19  e9f87f4  release build
 =======  =========  =======  =================================================
 
 2 Release 1.0
@@ -224,7 +230,9 @@ candC       A and C      routed in a clone at 6 threads; setup +0.5 ps, +14.5 ps
 closure18   bbccbde      A, C and the fitted layer RC; setup -44.7 ps routed;
                          stopped after its final report
 closure19   e9f87f4      release build, ``make signoff NUM_CORES=6`` from a clean
-                         clone
+                         clone in 1 h 22 min; SIGNOFF PASS, also with
+                         ``--release``; every own check passed; what-if with
+                         no macro path below zero; candC's layout
 ==========  ===========  ==========================================================
 
 6 RTL freeze

@@ -97,6 +97,7 @@ candC      final         +0.5      0            +5.4    0               0       
 candC      sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, record
 closure18  global route  -42.1     -312.4       +18.6   0               n/a     not recorded  fitted layer RC
 closure18  final         -44.7     -336.0       n/a     0               n/a     not recorded  fitted RC not kept
+closure19  sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, release 1.3
 =========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -187,6 +188,7 @@ The records of the deciding runs are in the same folder:
 * ``loop1.rst``: where the slice loop's cycle goes, the restructuring of release 1.3 and its builds (fold1, candA to candC, closure18)
 * ``rcfit1.rst``, ``rcfit2.rst``: layer RC of the estimates fitted to closure16's extraction
 * ``proof1.rst``: equivalence proof of the bank slice
+* ``closure19.rst``, ``whatif_closure19.rst``: clean build of e9f87f4, release 1.3, and its macro what-if
 
 3 RTL freeze
 ============

@@ -46,7 +46,7 @@ register file's typical-only view or on the estimated macro clock delay D.
 | Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.1 ps at SS against 320 ps | 299.5 ps | sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 38.7 ps | 49.4 ps | sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 23.3 ps func, 37.1 ps shift | 20.1, 28.2 ps | sign-off |
-| Main figures against the record | within 2% of runs/signoff.csv | the record written on candC (runs/loop1.rst) | 21 of 21 | sign-off |
+| Main figures against the record | within 2% of runs/signoff.csv | 21 of 21 (closure19, against the record written on candC) | 21 of 21 | sign-off |
 | Hand-off constraints read back | sign-off slack | within 0.048 ps in both modes at every corner | within 0.049 ps | make handoff |
 | Hand-off Liberty against the flat netlist | no port more than 1 ps optimistic | no port beyond 1 ps in both modes at every corner | the same | make handoff |
 | Four-state reset, RTL and netlist | no unknown control output | 0 unknown samples | 0 | own check |
@@ -73,6 +73,11 @@ machines was not measured.
 ## Status
 
 Release 1.3 is commit e9f87f4, release build closure19 (runs/closure19.rst).
+One `make signoff NUM_CORES=6` from a clean clone ran in 1 h 22 min, exited
+with status 0 and ended in `SIGNOFF PASS csa: 29 passed`, and `signoff run
+signoff/csa.toml --release` on the same build also passed, with every own
+check and the hand-off passing and no macro path below zero on the what-if
+views (whatif_closure19).
 It folds functional ECO 1 into the source (cd19407) and builds the block
 anew from RTL, so that the slice loops meet a register file whose slow
 corner scales like the kit's own flops (design review, X1). Synthesis maps
@@ -100,7 +105,7 @@ each release and the RTL freeze are described in doc/releases.rst.
 | 1.0 | 0a1636c | closure7 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-26 |
 | 1.1 | 0f488c7 | closure14 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed | 2026-12-27 |
 | 1.2 | a5c6acc | closure16 | SIGNOFF PASS for csa and csa_eco1, and SIGNOFF PASS with `--release` for csa_eco1; every own check passed on the ECO database | 2026-12-27 |
-| 1.3 | e9f87f4 | closure19 | to be filled from the release build | 2026-12-28 |
+| 1.3 | e9f87f4 | closure19 | SIGNOFF PASS, and SIGNOFF PASS with `--release`; every own check passed; no macro path below zero on the what-if views | 2026-12-28 |
 
 ## Open items
 
