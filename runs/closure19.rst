@@ -19,18 +19,18 @@ layer RC comparison and document work ran on the machine beside it. The
 stages finished at the times given in the following table (file times of
 the results).
 
-=======================================  ========
-Result                                   Time
-=======================================  ========
-Synthesis                                00:58:54
-Placement                                01:05:12
-Clock tree                               01:10:10
-Detailed route                           01:59:11
-Final database                           02:01:02
-GDS                                      02:03:58
-Sign-off                                 02:09:48
-End, after hand-off, own checks, what-if 02:19:08
-=======================================  ========
+==========================================  ========
+Result                                      Time
+==========================================  ========
+Synthesis                                   00:58:54
+Placement                                   01:05:12
+Clock tree                                  01:10:10
+Detailed route                              01:59:11
+Final database                              02:01:02
+GDS                                         02:03:58
+Sign-off                                    02:09:48
+End, after hand-off, own checks, what-if    02:19:08
+==========================================  ========
 
 2 Results
 =========
@@ -57,24 +57,24 @@ the RTL simulation time differs. The databases are not equal byte for byte
 (5_2_route.odb, 5_route.odb), although their DEF is. The own checks and the
 what-if gave candC's figures, which are given in the following table.
 
-================================  ====================================  ==========
-Figure                            closure19                             Limit
-================================  ====================================  ==========
-Setup at SS, func                 +14.5 ps                              0
-Hold at FF, func and shift        +5.4 ps                               0
-Hold at SS                        +35.0 ps                              0
-Port register skew, func          23.3 ps                               55.6 ps
+================================  ========================================  ==========
+Figure                            closure19                                 Limit
+================================  ========================================  ==========
+Setup at SS, func                 +14.5 ps                                  0
+Hold at FF, func and shift        +5.4 ps                                   0
+Hold at SS                        +35.0 ps                                  0
+Port register skew, func          23.3 ps                                   55.6 ps
 Cells, synthesis and placed       49,205 and 59,035
-IR drop, VDD and VSS              1.96% and 2.24%                       3%
-Clock skew with D, clk_core       64.3 ps slow, 42.6 ps fast            80 ps
-Insertion delay, clk_core         344.1 ps slow, 224.4 ps fast          350 ps
-Clock-tree slew, every tree pin   72.1 ps slow, 62.6 typical, 61.1 fast 75 ps
-SLVT share of cells               19.54%                                32%
-Hold buffers                      6.88% of cell area                    10%
-Utilization at the floorplan      54.7%                                 53 +/- 2%
-Macro what-if, setup at SS        +46.9 ps launched, +28.1 ps captured  0
-Macro what-if, hold at FF         +32.1 ps                              0
-================================  ====================================  ==========
+IR drop, VDD and VSS              1.96% and 2.24%                           3%
+Clock skew with D, clk_core       64.3 ps slow, 42.6 ps fast                80 ps
+Insertion delay, clk_core         344.1 ps slow, 224.4 ps fast              350 ps
+Clock-tree slew, every tree pin   72.1 ps slow, 62.6 typical, 61.1 fast     75 ps
+SLVT share of cells               19.54%                                    32%
+Hold buffers                      6.88% of cell area                        10%
+Utilization at the floorplan      54.7%                                     53 +/- 2%
+Macro what-if, setup at SS        +46.9 ps launched, +28.1 ps captured      0
+Macro what-if, hold at FF         +32.1 ps                                  0
+================================  ========================================  ==========
 
 3 What was not run
 ==================

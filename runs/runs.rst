@@ -17,88 +17,88 @@ tree on, clocks are propagated, hold is the worst of both corners and the
 parasitics are estimated from placement (clock tree) or from the global
 route. The table lists the stage reached and the main figures of each run.
 
-=========  ============  ========  ===========  ======  ==============  ======  ============  =========================
-Run        Stage         WNS (ps)  TNS (ps)     Hold    Overflow        DRC     Cell area     Decision
-=========  ============  ========  ===========  ======  ==============  ======  ============  =========================
-place1     placement     -174.6    -92,886      n/a     1.40% tiles     n/a     6,043 um2     queue select rewritten
-place2     placement     -231.8    -142,125     n/a     not recorded    n/a     not recorded  slice and engine retimed
-place3     placement     -29.6     -2,753       n/a     not recorded    n/a     not recorded  SLVT added to the Vt list
-hier1      placement     -16.7     -50.4        n/a     1.64% tiles     n/a     7,066 um2     rejected
-run3       placement     -11.4     -69.8        n/a     1.60% tiles     n/a     6,617 um2     taken as the trial netlist
-cts1       clock tree    -1.8      -8.3         +6.6    n/a             n/a     7,225 um2     skew and insertion missed
-cts1       global route  -22.0     -938.9       -0.5    0               n/a     7,354 um2     detailed route started
-cts1       final         -32.2     -1,428       -1.1    0               12      7,354 um2     root rule and leaves fixed
-eco1       ECO on cts1   -10.9     -17.0        -1.1    0               12      7,354 um2     ECO kept to Vt swaps
-cts2       clock tree    -0.5      -1.1         n/a     n/a             n/a     not recorded  macro taps buffered
-cts3       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  gates cloned
-clean2     global route  -65.6     -933.1       +10.5   0               n/a     not recorded  route-stage split late
-clean2     sign-off      +1.3      0            +2.3    0               27,403  7,410 um2     ECO rebuilt in two runs
-cts4       sign-off      +0.3      0            -8.5    0               27,347  7,287 um2     extraction left out of apply
-cts4b      sign-off      +0.3      0            -8.5    0               0       7,287 um2     review C1 to C8, H1
-cts5       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  SLVT tree, taps late
-cts5b      clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  macro trunk kept
-dev5       clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  clock driver tried
-closure1   global route  -104.0    -2,151       +15.5   0               n/a     7,601 um2     queue match registered
-closure1   sign-off      -64.9     -909         +11.5   0               0       7,485 um2     C2 RTL laid out
-slew1      global route  -73.0     -873         +15.5   n/a             n/a     not recorded  slew pass kept
-closure2   clock tree    -6.8      -38.7        n/a     n/a             n/a     not recorded  stopped, tree 170 ps wide
-cts6c      clock tree    -1.5      -1.5         n/a     n/a             n/a     not recorded  leaf lift, pin buffer kept
-closure3   global route  -33.6     -632         -10.8   0               n/a     not recorded  hold pass added
-closure4   global route  -33.6     -632         +16.3   0               n/a     not recorded  detailed route started
-closure4   sign-off      -28.9     -94          +7.0    0               0       7,721 um2     replaced by closure5
-grt5       global route  +3.3      n/a          -16.3   0               n/a     not recorded  stopped in hold, stage kept
-route5     global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
-closure5   global route  +35.9     0            +20.0   0               n/a     not recorded  detailed route started
-closure5   sign-off      +10.6     0            +9.7    0               0       7,724 um2     insertion missed, split fixed
-closure6   global route  +24.0     0            +18.6   0               n/a     not recorded  detailed route started
-closure6   sign-off      +9.8      0            +9.9    0               0       7,726 um2     slew and insertion missed
-route6     global route  +21.7     0            +20.0   n/a             n/a     not recorded  wide slew pass, leaf join
-route6     detail route  +15.3     0            +10.7   n/a             0       not recorded  slew pin 114.4 ps
-route6     global route  +30.9     0            +20.0   0               n/a     not recorded  joined leaf 78.5 ps
-closure7   global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
-closure7   sign-off      +12.8     0            +9.1    0               0       7,756 um2     SIGNOFF PASS, release 1.0
-closure8   global route  +24.9     0            +19.8   0               n/a     not recorded  stopped, trim not released
-closure9   global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
-closure9   sign-off      +12.8     0            +9.1    0               0       7,756 um2     clock-tree slew 164.1 ps
-ctsup5     clock tree    0.0       0            n/a     n/a             n/a     not recorded  far buffers too far out
-ctsup6     clock tree    0.0       0            n/a     n/a             n/a     not recorded  upper tree step kept
-repeat9    final         +12.2     0            +9.1    0               0       not recorded  same layout as closure9
-closure10  global route  -10.6     -17.9        +3.8    0               n/a     not recorded  detailed route started
-closure10  sign-off      +29.5     0            -1.4    0               0       7,779 um2     insertion 359.9 ps, taken out
-closure10e sign-off      +29.5     0            +0.5    0               0       7,779 um2     ECO guard kept
-tree1      clock tree    0.0       0            n/a     n/a             n/a     not recorded  register tree rebuilt
-tree1      global route  +10.5     0            +1.9    0               n/a     not recorded  stopped, twins added
-tree2      clock tree    -1.0      -1.0         n/a     n/a             n/a     not recorded  closure11 started
-closure11  global route  +9.9      0            +20.0   0               n/a     not recorded  detailed route started
-closure11  sign-off      +9.1      0            +11.0   0               0       7,742 um2     clock-tree slew 81.0 ps
-closure12  global route  -5.0      -5.0         -12.8   0               n/a     not recorded  detailed route started
-closure12  sign-off      +12.7     0            -6.1    0               0       7,742 um2     gate moved, 390.2 ps
-closure13  global route  n/a       n/a          n/a     not finished    n/a     not recorded  stopped after 50 min
-tree3      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  closure14 started
-tree4      clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  pin BUFx24 not kept
-closure14  global route  +1.0      0            +19.7   0               n/a     not recorded  detailed route started
-closure14  sign-off      +11.0     0            +7.5    0               0       7,738 um2     SIGNOFF PASS, release 1.1
-eco1-r2    detail route  n/a       n/a          n/a     0               868     not recorded  incremental route stuck
-eco1-r3    detail route  n/a       n/a          n/a     0               906     not recorded  incremental route stuck
-eco1-r5    detail route  n/a       n/a          n/a     0               1,918   not recorded  clock wires not held
-eco1-r6    ECO timing    -62.2     n/a          +6.9    0               0       not recorded  pin placement, repair
-eco1-r7    ECO timing    -7.3      n/a          +6.1    0               0       7,742 um2     swaps after the route
-closure15  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
-closure15  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, development
-closure16  sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
-closure16  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
-closure17  ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     8232b29, new bench cases
-fold1      floorplan     n/a       n/a          n/a     n/a             n/a     6,196.6 um2   ECO 1 folded, 54.5%
-candA      placement     -40.9     -430.9       n/a     not recorded    n/a     not recorded  slices mapped apart
-candA      global route  +22.4     0            +20.0   0               n/a     not recorded  stopped for closure18
-candB      placement     -89.5     -2,194.5     n/a     not recorded    n/a     not recorded  copies merged, taken out
-candC      global route  +20.6     0            +20.0   0               n/a     not recorded  scaled view repaired
-candC      final         +0.5      0            +5.4    0               0       not recorded  swap margin raised
-candC      sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, record
-closure18  global route  -42.1     -312.4       +18.6   0               n/a     not recorded  fitted layer RC
-closure18  final         -44.7     -336.0       n/a     0               n/a     not recorded  fitted RC not kept
-closure19  sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, release 1.3
-=========  ============  ========  ===========  ======  ==============  ======  ============  =========================
+==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
+Run         Stage         WNS (ps)  TNS (ps)     Hold    Overflow        DRC     Cell area     Decision
+==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
+place1      placement     -174.6    -92,886      n/a     1.40% tiles     n/a     6,043 um2     queue select rewritten
+place2      placement     -231.8    -142,125     n/a     not recorded    n/a     not recorded  slice and engine retimed
+place3      placement     -29.6     -2,753       n/a     not recorded    n/a     not recorded  SLVT added to the Vt list
+hier1       placement     -16.7     -50.4        n/a     1.64% tiles     n/a     7,066 um2     rejected
+run3        placement     -11.4     -69.8        n/a     1.60% tiles     n/a     6,617 um2     taken as the trial netlist
+cts1        clock tree    -1.8      -8.3         +6.6    n/a             n/a     7,225 um2     skew and insertion missed
+cts1        global route  -22.0     -938.9       -0.5    0               n/a     7,354 um2     detailed route started
+cts1        final         -32.2     -1,428       -1.1    0               12      7,354 um2     root rule and leaves fixed
+eco1        ECO on cts1   -10.9     -17.0        -1.1    0               12      7,354 um2     ECO kept to Vt swaps
+cts2        clock tree    -0.5      -1.1         n/a     n/a             n/a     not recorded  macro taps buffered
+cts3        clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  gates cloned
+clean2      global route  -65.6     -933.1       +10.5   0               n/a     not recorded  route-stage split late
+clean2      sign-off      +1.3      0            +2.3    0               27,403  7,410 um2     ECO rebuilt in two runs
+cts4        sign-off      +0.3      0            -8.5    0               27,347  7,287 um2     extraction left out of apply
+cts4b       sign-off      +0.3      0            -8.5    0               0       7,287 um2     review C1 to C8, H1
+cts5        clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  SLVT tree, taps late
+cts5b       clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  macro trunk kept
+dev5        clock tree    -0.0      -0.0         n/a     n/a             n/a     not recorded  clock driver tried
+closure1    global route  -104.0    -2,151       +15.5   0               n/a     7,601 um2     queue match registered
+closure1    sign-off      -64.9     -909         +11.5   0               0       7,485 um2     C2 RTL laid out
+slew1       global route  -73.0     -873         +15.5   n/a             n/a     not recorded  slew pass kept
+closure2    clock tree    -6.8      -38.7        n/a     n/a             n/a     not recorded  stopped, tree 170 ps wide
+cts6c       clock tree    -1.5      -1.5         n/a     n/a             n/a     not recorded  leaf lift, pin buffer kept
+closure3    global route  -33.6     -632         -10.8   0               n/a     not recorded  hold pass added
+closure4    global route  -33.6     -632         +16.3   0               n/a     not recorded  detailed route started
+closure4    sign-off      -28.9     -94          +7.0    0               0       7,721 um2     replaced by closure5
+grt5        global route  +3.3      n/a          -16.3   0               n/a     not recorded  stopped in hold, stage kept
+route5      global route  +35.7     0            +9.4    n/a             n/a     not recorded  setup pass at 40 ps kept
+closure5    global route  +35.9     0            +20.0   0               n/a     not recorded  detailed route started
+closure5    sign-off      +10.6     0            +9.7    0               0       7,724 um2     insertion missed, split fixed
+closure6    global route  +24.0     0            +18.6   0               n/a     not recorded  detailed route started
+closure6    sign-off      +9.8      0            +9.9    0               0       7,726 um2     slew and insertion missed
+route6      global route  +21.7     0            +20.0   n/a             n/a     not recorded  wide slew pass, leaf join
+route6      detail route  +15.3     0            +10.7   n/a             0       not recorded  slew pin 114.4 ps
+route6      global route  +30.9     0            +20.0   0               n/a     not recorded  joined leaf 78.5 ps
+closure7    global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
+closure7    sign-off      +12.8     0            +9.1    0               0       7,756 um2     SIGNOFF PASS, release 1.0
+closure8    global route  +24.9     0            +19.8   0               n/a     not recorded  stopped, trim not released
+closure9    global route  +19.5     0            +20.0   0               n/a     not recorded  detailed route started
+closure9    sign-off      +12.8     0            +9.1    0               0       7,756 um2     clock-tree slew 164.1 ps
+ctsup5      clock tree    0.0       0            n/a     n/a             n/a     not recorded  far buffers too far out
+ctsup6      clock tree    0.0       0            n/a     n/a             n/a     not recorded  upper tree step kept
+repeat9     final         +12.2     0            +9.1    0               0       not recorded  same layout as closure9
+closure10   global route  -10.6     -17.9        +3.8    0               n/a     not recorded  detailed route started
+closure10   sign-off      +29.5     0            -1.4    0               0       7,779 um2     insertion 359.9 ps, taken out
+closure10e  sign-off      +29.5     0            +0.5    0               0       7,779 um2     ECO guard kept
+tree1       clock tree    0.0       0            n/a     n/a             n/a     not recorded  register tree rebuilt
+tree1       global route  +10.5     0            +1.9    0               n/a     not recorded  stopped, twins added
+tree2       clock tree    -1.0      -1.0         n/a     n/a             n/a     not recorded  closure11 started
+closure11   global route  +9.9      0            +20.0   0               n/a     not recorded  detailed route started
+closure11   sign-off      +9.1      0            +11.0   0               0       7,742 um2     clock-tree slew 81.0 ps
+closure12   global route  -5.0      -5.0         -12.8   0               n/a     not recorded  detailed route started
+closure12   sign-off      +12.7     0            -6.1    0               0       7,742 um2     gate moved, 390.2 ps
+closure13   global route  n/a       n/a          n/a     not finished    n/a     not recorded  stopped after 50 min
+tree3       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  closure14 started
+tree4       clock tree    n/a       n/a          n/a     n/a             n/a     not recorded  pin BUFx24 not kept
+closure14   global route  +1.0      0            +19.7   0               n/a     not recorded  detailed route started
+closure14   sign-off      +11.0     0            +7.5    0               0       7,738 um2     SIGNOFF PASS, release 1.1
+eco1-r2     detail route  n/a       n/a          n/a     0               868     not recorded  incremental route stuck
+eco1-r3     detail route  n/a       n/a          n/a     0               906     not recorded  incremental route stuck
+eco1-r5     detail route  n/a       n/a          n/a     0               1,918   not recorded  clock wires not held
+eco1-r6     ECO timing    -62.2     n/a          +6.9    0               0       not recorded  pin placement, repair
+eco1-r7     ECO timing    -7.3      n/a          +6.1    0               0       7,742 um2     swaps after the route
+closure15   sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
+closure15   ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, development
+closure16   sign-off      +11.0     0            +7.5    0               0       7,738 um2     release 1.1's database
+closure16   ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     SIGNOFF PASS, release 1.2
+closure17   ECO sign-off  +13.8     0            +8.3    0               0       7,742 um2     8232b29, new bench cases
+fold1       floorplan     n/a       n/a          n/a     n/a             n/a     6,196.6 um2   ECO 1 folded, 54.5%
+candA       placement     -40.9     -430.9       n/a     not recorded    n/a     not recorded  slices mapped apart
+candA       global route  +22.4     0            +20.0   0               n/a     not recorded  stopped for closure18
+candB       placement     -89.5     -2,194.5     n/a     not recorded    n/a     not recorded  copies merged, taken out
+candC       global route  +20.6     0            +20.0   0               n/a     not recorded  scaled view repaired
+candC       final         +0.5      0            +5.4    0               0       not recorded  swap margin raised
+candC       sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, record
+closure18   global route  -42.1     -312.4       +18.6   0               n/a     not recorded  fitted layer RC
+closure18   final         -44.7     -336.0       n/a     0               n/a     not recorded  fitted RC not kept
+closure19   sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, release 1.3
+==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
 after the stage for hier1, run3 and cts1 and at synthesis for place1. The
