@@ -229,3 +229,7 @@ a setup margin of 20 ps (``ROUTED_SETUP_MARGIN``), which changes nothing
 before the repair after routing. On candC's routed database they planned 36
 swaps (3 at a margin of 0) and took setup from -5.6 to +14.5 ps on the
 flow's views, with hold unchanged at +5.4 ps.
+
+The release build closure19 (commit e9f87f4, runs/closure19.rst) rebuilt
+candC's layout with these settings. Its what-if has no macro path below
+zero (runs/whatif_closure19.rst).
