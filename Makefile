@@ -53,7 +53,7 @@ FLOORPLAN_INPUTS = scripts/macro_lib.py scripts/macro_whatif.py mk/macro.mk \
                    flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pins.tcl flow/scripts/macros.tcl \
                    flow/scripts/blockages.tcl flow/scripts/taps.tcl \
-                   flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
+                   flow/scripts/spares.tcl flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/resize.tcl \
                    flow/scripts/timing_report.tcl
 CTS_INPUTS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_balance.tcl \

@@ -134,6 +134,14 @@ export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Spare-cell islands, fixed before global placement (floorplan document,
+# section 11)
+export SPARE_PITCH        = 30
+export SPARE_CLEARANCE    = 6
+export SPARE_CELL_SUFFIX  = ASAP7_75t_L
+export SPARE_ISLAND_CELLS = NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 INVx1 INVx1 AOI21xp5 OAI21xp5 \
+                            XNOR2xp5 AO22x1 BUFx4f SDFHx1 SDFHx1 TIEHIx1 TIELOx1
+
 export PRE_FLOORPLAN_TCL    = $(HOOK_DIR)/floorplan.tcl
 export FOOTPRINT_TCL        = $(HOOK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(HOOK_DIR)/macros.tcl
