@@ -94,7 +94,7 @@ Offset   Name          Type  Reset         Fields and function
 0x004    STATUS        RO    0             [0] core ready (out of reset and sweep complete)
 0x010    MD_GAIN       RW    0x80          [7:0] multiplicative decrease gain, units 1/256
 0x014    AI_STEP       RW    0x000400      [23:0] additive increase step
-0x018    TRIM_FACTOR   RW    0x080         [8:0] trim fast-decrease factor, units 1/256
+0x018    TRIM_FACTOR   RW    0x080         [8:0] trim decrease factor, units 1/256, 0 is off
 0x01C    RATE_MIN      RW    0x000100      [23:0] lower rate clamp
 0x020    RATE_MAX      RW    0xFFFFFF      [23:0] upper rate clamp
 0x024    INIT_RATE     RW    0x100000      [23:0] rate written by the sweep
@@ -128,6 +128,13 @@ Configuration registers live in the fabric domain and are read by the core
 synchronously. A configuration write takes effect for closes that reach the
 factor stage from the fourth core cycle after the write's data phase; which
 close first sees it within that window is free.
+
+TRIM_FACTOR is the factor of the forced decrease that a trim close applies
+to the rate (Timberline-CSA Specification, section 9). A value of 0 turns
+the forced decrease off (ECO 2 of release 1.4), and a trim close then takes
+its rate from the mark fraction as a normal close does. It remains a trim
+close, counted by TRIM_CLOSES and flagged in its rate update. Release 1.3
+applied a value of 0 as a factor of 0, which set the rate to RATE_MIN.
 
 6 Indirect access
 =================

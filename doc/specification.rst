@@ -380,20 +380,29 @@ The rate engine computes the mark fraction F, 10 bits, by a radix-2 divide:
 * otherwise F = floor(win_marked * 1024 / win_acked)
 
 The factor (9 bits, units of 1/256) and step follow from F, the trim flag
-and the configuration registers:
+and the configuration registers. The first case of the table below that
+applies is taken.
 
-==================  =====================================  =========
-Case                factor                                 step
-==================  =====================================  =========
-trim close          TRIM_FACTOR                            0
-F > 0               256 - ((F * MD_GAIN) >> 10)            0
-F = 0               256                                    AI_STEP
-==================  =====================================  =========
+================================  =====================================  =========
+Case                              factor                                 step
+================================  =====================================  =========
+trim close, TRIM_FACTOR not 0     TRIM_FACTOR                            0
+F > 0                             256 - ((F * MD_GAIN) >> 10)            0
+F = 0                             256                                    AI_STEP
+================================  =====================================  =========
 
 The new rate is x = ((rate * factor) >> 8) + step, clamped as
 min(max(x, RATE_MIN), RATE_MAX). The update is flagged as clamped when x is
 below RATE_MIN or above RATE_MAX, and as a decrease in the first two cases
 of the table.
+
+A TRIM_FACTOR of 0 turns the forced decrease of a trim close off (ECO 2 of
+release 1.4). The trim close then takes the second or third case of the
+table as a normal close does, with the same clamps and decrease flag. It
+still closes the window and sets ``trim_done`` (section 7.2), TRIM_CLOSES
+counts it, and bit [35] of its rate update is set (section 11). TRIM_FACTOR
+is compared with 0 at the factor stage, so a write takes effect for the
+comparison as for the factor itself (Timberline-CSA Interface, section 5).
 
 10 Weights
 ==========
