@@ -59,8 +59,12 @@ change-bench-%: change-src
 	  RTL_FILES="$(CHANGE_RTL)" BENCH_FILES="$(CHANGE_BENCH)"
 
 # The patched bench on the release's RTL must fail the run that covers the
-# change, and with the bench's own failure rather than a build error.
-CHANGE_BASE_RUN ?= indirect
+# change, and with the bench's own failure rather than a build error. A
+# change names its run in CHANGE_BASE_RUN_name, and indirect is taken
+# otherwise.
+CHANGE_BASE_RUN_eco2 := hot_context
+
+CHANGE_BASE_RUN ?= $(or $(CHANGE_BASE_RUN_$(CHANGE_NAME)),indirect)
 
 change-bench-base: change-src
 	@rm -f $(CHANGE_DIR)/bench_base/$(CHANGE_BASE_RUN).log
