@@ -517,3 +517,81 @@ lockup latch (DLLx1) is inserted, clocked by the clock of the segment that
 the chain leaves. The fabric flops lie only in the register block, so they
 form one segment of the chain through the north-west corner, and that chain
 holds at most two lockup latches.
+
+11 Spare cells
+==============
+
+11.1 Islands
+------------
+
+The base layers carry spare cells, so that a later functional fix can be
+made in metal and vias alone. The cells stand in islands, which the
+floorplan script places at fixed sites after the taps and before global
+placement, so that placement, the clock tree and the route are built around
+them.
+
+The islands lie on a grid in each of the three logic regions of section
+4.3. The script finds the regions from the macro placement: west and east
+of the bank columns over the full core height, and the middle band between
+the north and south macro rows. Halos and the pin channels between the
+macro pairs are left out. Each region takes the smallest grid whose pitch is
+at most 30 um in both directions, and each island stands at the centre of
+its grid cell. Any logic in a region then lies within 15 um in x and 15 um
+in y of an island. The band always takes two rows of islands, at a quarter and three
+quarters of its height, because its middle line carries the macro clock
+trunk (section 8.1, step 8). An island centre within 6 um of the
+``clk_core`` pin's x position moves 6 um away from it, which keeps the trunk
+from the pin clear.
+
+The resulting grids are listed below.
+
+======  ===================  ======  ===========
+Region  Extent (um)          Grid    Islands
+======  ===================  ======  ===========
+West    25.1 x 100.7         1 x 4   4
+Band    138.9 x 29.5         5 x 2   10
+East    41.8 x 100.7         2 x 4   8
+Total                                22
+======  ===================  ======  ===========
+
+11.2 Island contents
+--------------------
+
+Each island holds the cells below in two adjacent rows, about 3.2 um long.
+The mix builds small logic without new cells: any two-input function from
+NAND, NOR and inverters, an AND or OR through AOI21 and OAI21, a parity
+term, a mux or an AND2 from AO22 (its second pair tied low), a buffer for a
+long wire, two scan flops and the island's own tie cells. The cells are
+LVT, the threshold of the block's flops, so that a change can be timed
+without a threshold swap, which would change the base layers.
+
+============  =====  ==========  ==========================================
+Cell          Count  Area (um2)  Connection in the base
+============  =====  ==========  ==========================================
+NAND2xp5      2      0.117       inputs on the island's TIELO net
+NOR2xp33      2      0.117       inputs on the island's TIELO net
+INVx1         2      0.087       input on the island's TIELO net
+AOI21xp5      1      0.073       inputs on the island's TIELO net
+OAI21xp5      1      0.073       inputs on the island's TIELO net
+XNOR2xp5      1      0.131       inputs on the island's TIELO net
+AO22x1        1      0.131       inputs on the island's TIELO net
+BUFx4f        1      0.117       input on the island's TIELO net
+SDFHx1        2      0.729       D on TIELO, SE on ``scan_en``, CLK on
+                                 ``clk_core``, SI and QN in a scan chain
+TIEHIx1       1      0.044       output free
+TIELOx1       1      0.044       drives the island's inputs
+Total         15     1.662
+============  =====  ==========  ==========================================
+
+The 22 islands take 36.6 um2, or 0.18% of the core. The floorplan check
+counts them as cells. Without them, release 1.3 read 54.71% of the core at
+the floorplan and 54.55% after global placement, against the 55.0% at which
+the check fails, so 59.4 um2 were left at the floorplan.
+
+The outputs of the spare logic cells drive no net, and every input is tied,
+so none of them switches. The spare flops are full scan flops. Each hangs
+ungated on a ``clk_core`` leaf of the tree and shifts in its chain, which
+the stitch step of section 10 builds through them by placement like any
+other flop. Only their D input is tied. A change that uses a spare flop
+therefore keeps full scan and leaves the clock tree as it is, and its shift
+hops are timed and repaired with the rest of the chains.

@@ -1,0 +1,279 @@
+# ==============================================================================
+# eco2.tcl
+# ECO 2 edits on spare cells of the routed database
+# ==============================================================================
+
+# The rate engine's cycle-16 select takes the trim only with a non-zero
+# TRIM_FACTOR. The trim bit itself and its other loads stay as they are.
+read_db $::env(ECO_START_ODB)
+source [file dirname [info script]]/spares.tcl
+
+set block [ord::get_db_block]
+
+proc location { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc is_register { master } {
+  return [expr { [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]] || [$master isBlock] }]
+}
+
+proc is_repeater { master } {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Endpoints of cycle 16
+# ------------------------------------------------------------------------------
+
+# The D pins of factor[8:0], step[23:0] and factor_decrease
+set endpoints [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^u_rate_engine\.(factor\\?\[[0-9]+\\?\]|step\\?\[[0-9]+\\?\]|factor_decrease)\$} [$inst getName]] } {
+    dict set endpoints "[$inst getName]/D" [$inst findITerm D]
+  }
+}
+if { [dict size $endpoints] != 34 } {
+  utl::error FLW 982 "Found [dict size $endpoints] cycle-16 endpoints, not 34."
+}
+
+# Registers that a cell's output reaches through logic
+proc reached { start } {
+  set found [dict create]
+  set seen  [dict create]
+  set queue [list $start]
+  while { [llength $queue] > 0 } {
+    set inst  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        dict set found "port [$bterm getName]" 1
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set next [$load getInst]
+        if { [is_register [$next getMaster]] } {
+          dict set found "[$next getName]/[[$load getMTerm] getName]" 1
+        } elseif { ![dict exists $seen [$next getName]] } {
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# ------------------------------------------------------------------------------
+# Trim bit and its loads
+# ------------------------------------------------------------------------------
+
+# A scan flop drives QN, the inverse of the register's value. The trim's
+# nets are followed through buffers and inverters, each with its polarity.
+set trim_flop ""
+foreach inst [$block getInsts] {
+  if { [regexp {^u_rate_engine\.g_stage\\?\[16\\?\]\.trim\$} [$inst getName]] } {
+    set trim_flop $inst
+  }
+}
+if { $trim_flop eq "" } {
+  utl::error FLW 983 "No trim register of cycle 16."
+}
+set trim_low [[$trim_flop findITerm QN] getNet]
+
+set moved_high {}
+set moved_low  {}
+set kept       {}
+set trim_high  ""
+set queue [list [list $trim_low 0]]
+while { [llength $queue] > 0 } {
+  lassign [lindex $queue 0] net high
+  set queue [lrange $queue 1 end]
+  if { $high && $trim_high eq "" } {
+    set trim_high $net
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [is_repeater $master] } {
+      lappend queue [list [[$inst findITerm Y] getNet] $high]
+      continue
+    }
+    if { [regexp {^INV} [$master getName]] } {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr { !$high }]]
+      continue
+    }
+    if { [is_register $master] } {
+      lappend kept "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    set inside 0
+    set outside 0
+    foreach target [reached $inst] {
+      if { [dict exists $endpoints $target] } {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    if { $inside > 0 && $outside > 0 } {
+      utl::error FLW 984 "[$inst getName] feeds cycle 16 and other registers."
+    }
+    if { $inside == 0 } {
+      lappend kept "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif { $high } {
+      lappend moved_high $iterm
+    } else {
+      lappend moved_low $iterm
+    }
+  }
+}
+if { $trim_high eq "" || [llength $moved_high] + [llength $moved_low] == 0 } {
+  utl::error FLW 985 "The trim reaches no cycle-16 endpoint."
+}
+
+# ------------------------------------------------------------------------------
+# TRIM_FACTOR bits
+# ------------------------------------------------------------------------------
+
+# Each bit's inverse, on the net of its register's buffer tree nearest to
+# the loads that move
+set x_sum 0
+set y_sum 0
+foreach iterm [concat $moved_high $moved_low] {
+  lassign [location [$iterm getInst]] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+set target_x [expr { $x_sum / ([llength $moved_high] + [llength $moved_low]) }]
+set target_y [expr { $y_sum / ([llength $moved_high] + [llength $moved_low]) }]
+
+proc nearest_net { nets x y } {
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [location [$iterm getInst]] px py
+      set distance [expr { abs($px - $x) + abs($py - $y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+set factor_low [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_regs\.u_trim_factor\.data_out\\?\[([0-9])\\?\]\$} [$inst getName] -> bit] } {
+    continue
+  }
+  set tree [list [[$inst findITerm QN] getNet]]
+  for { set index 0 } { $index < [llength $tree] } { incr index } {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      if { [$iterm isInputSignal] && [is_repeater [[$iterm getInst] getMaster]] } {
+        lappend tree [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  dict set factor_low $bit [nearest_net $tree $target_x $target_y]
+}
+if { [dict size $factor_low] != 9 } {
+  utl::error FLW 986 "Found [dict size $factor_low] TRIM_FACTOR registers, not 9."
+}
+
+# ------------------------------------------------------------------------------
+# New logic on spares
+# ------------------------------------------------------------------------------
+
+# zero = (TRIM_FACTOR == 0) from the inverted bits, then
+# forced = trim & !zero = NOR(!trim, zero). AO22 with its B pair left on the
+# tie net is an AND2.
+proc new_net { name } {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+set any_low  [new_net eco2_factor_any_01]
+set any_2    [new_net eco2_factor_any_23]
+set any_4    [new_net eco2_factor_any_45]
+set any_6    [new_net eco2_factor_any_67]
+set none_low [new_net eco2_factor_none_03]
+set none_4   [new_net eco2_factor_none_47]
+set none_8   [new_net eco2_factor_none_07]
+set zero     [new_net eco2_factor_zero]
+set forced   [new_net eco2_trim_forced]
+set forced_n [new_net eco2_trim_forced_n]
+
+set f [lmap bit {0 1 2 3 4 5 6 7 8} { dict get $factor_low $bit }]
+set nand {^NAND2}
+set nor  {^NOR2}
+set and  {^AO22}
+set inv  {^INV}
+# Gates nearest the moved loads are mapped first, so that they take the
+# nearest island
+spares::map forced_n $inv  [list A $forced]                       Y $forced_n $target_x $target_y
+spares::map forced   $nor  [list A $trim_low B $zero]             Y $forced   $target_x $target_y
+spares::map zero     $and  [list A1 $none_8 A2 [lindex $f 8]]     Y $zero     $target_x $target_y
+spares::map none_07  $and  [list A1 $none_low A2 $none_4]         Y $none_8   $target_x $target_y
+spares::map none_03  $nor  [list A $any_low B $any_2]             Y $none_low $target_x $target_y
+spares::map none_47  $nor  [list A $any_4 B $any_6]               Y $none_4   $target_x $target_y
+spares::map any_01   $nand [list A [lindex $f 0] B [lindex $f 1]] Y $any_low  $target_x $target_y
+spares::map any_23   $nand [list A [lindex $f 2] B [lindex $f 3]] Y $any_2    $target_x $target_y
+spares::map any_45   $nand [list A [lindex $f 4] B [lindex $f 5]] Y $any_4    $target_x $target_y
+spares::map any_67   $nand [list A [lindex $f 6] B [lindex $f 7]] Y $any_6    $target_x $target_y
+
+# The select loads of cycle 16 move to the qualified trim
+foreach iterm $moved_high {
+  spares::reconnect $iterm $forced
+}
+foreach iterm $moved_low {
+  spares::reconnect $iterm $forced_n
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+set changed [lsort [dict keys $spares::changed]]
+set handle [open $::env(ECO_NETS) w]
+puts $handle [join $changed "\n"]
+close $handle
+
+set handle [open $::env(ECO_ENDPOINTS) w]
+puts $handle [join [lsort [dict keys $endpoints]] "\n"]
+close $handle
+
+set handle [open $::env(ECO_REPORT) w]
+puts $handle "ECO 2 on spare cells"
+puts $handle [format "trim register        %s" [$trim_flop getName]]
+puts $handle [format "loads moved          %d to the qualified trim, %d to its inverse" \
+  [llength $moved_high] [llength $moved_low]]
+foreach iterm [concat $moved_high $moved_low] {
+  puts $handle "  moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+foreach name $kept {
+  puts $handle "  kept $name"
+}
+puts $handle [format "target point         (%.2f, %.2f) um" [expr { $target_x / 1000.0 }] [expr { $target_y / 1000.0 }]]
+puts $handle "spare cells used      [llength $spares::mapped]"
+foreach line $spares::mapped {
+  puts $handle "  $line"
+}
+puts $handle "nets changed          [llength $changed]"
+foreach name $changed {
+  puts $handle "  changed $name"
+}
+puts $handle "endpoints             [dict size $endpoints]"
+close $handle
+
+write_db $::env(ECO_EDITED_ODB)
+utl::info FLW 987 "ECO 2: [llength $spares::mapped] spare cells, [llength $changed] nets changed, [dict size $endpoints] endpoints."

@@ -1,0 +1,104 @@
+# ==============================================================================
+# csa_eco2.toml
+# Sign-off configuration of the csa metal-only ECO 2
+# ==============================================================================
+
+include = "signoff/csa_eco2.limits.toml"
+design  = "build/eco2/design.json"
+
+[files]
+synth = "build/flow/results/asap7/csa/eco2/1_synth.v"
+odb   = "build/flow/results/asap7/csa/eco2/6_final.odb"
+gds   = "build/flow/results/asap7/csa/eco2/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit has only a typical view, without the macro clock delay D. Each
+# corner's view adds D to clock-to-output and hold and takes it from setup
+# (make macro-libs).
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+lib   = { slow = "build/macro/fakeregfile_128x64_slow.lib", typical = "build/macro/fakeregfile_128x64_typical.lib", fast = "build/macro/fakeregfile_128x64_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout; the RTL carries the ports with outputs tied low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_core to clk_fabric flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded; only HTRANS[1] tells a NONSEQ or SEQ transfer from IDLE or BUSY"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each rail is fed by the chip's bumps on a 50 um grid, VDD from (25, 25) um
+# and VSS from (50, 25) um, at the M9 strap of its net nearest each bump.
+[power]
+sources.VDD = [["M9", 23.16, 25.0], ["M9", 73.56, 25.0], ["M9", 123.96, 25.0], ["M9", 174.36, 25.0],
+               ["M9", 23.16, 75.0], ["M9", 73.56, 75.0], ["M9", 123.96, 75.0], ["M9", 174.36, 75.0]]
+sources.VSS = [["M9", 48.96, 25.0], ["M9", 99.36, 25.0], ["M9", 149.76, 25.0], ["M9", 200.16, 25.0],
+               ["M9", 48.96, 75.0], ["M9", 99.36, 75.0], ["M9", 149.76, 75.0], ["M9", 200.16, 75.0]]
+
+
+# ------------------------------------------------------------------------------
+# Frozen base layers
+# ------------------------------------------------------------------------------
+
+# The ECO rewires spare cells of the base's routed database and routes only
+# the nets whose connections change (runs/eco2.rst)
+[frozen]
+start  = "build/flow/results/asap7/csa/base/6_final.odb"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+
+# ------------------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
