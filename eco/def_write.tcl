@@ -1,0 +1,7 @@
+# ==============================================================================
+# def_write.tcl
+# DEF written from a database
+# ==============================================================================
+
+read_db $::env(ECO_ODB)
+write_def $::env(ECO_DEF)

@@ -1,0 +1,236 @@
+# ==============================================================================
+# route_held.tcl
+# Changed nets routed among held wires
+# ==============================================================================
+
+# Scratch session from the patched DEF. The routers change every regular net
+# they are given, and wire type FIXED does not stop them, so every net that
+# keeps its wires is turned into a special net here. Read from the .odb the
+# same steps crash, so the session starts from the DEF.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_PATCHED_DEF)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+
+set stream  [open $::env(ECO_NETS) r]
+set changed {}
+foreach name [split [read $stream] "\n"] {
+  set name [string trim $name]
+  if { $name eq "" } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 901 "Changed net $name is not in the design."
+  }
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+    utl::error FLW 902 "Changed net $name is a [string tolower [$net getSigType]] or special net."
+  }
+  lappend changed $net
+}
+close $stream
+if { [llength $changed] == 0 } {
+  utl::error FLW 903 "No changed nets in $::env(ECO_NETS)."
+}
+
+foreach net $changed {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 904 "Removed the wires of [llength $changed] changed nets."
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+
+# Each segment and via of a regular wire becomes a box of a special wire,
+# with the same rectangle or the same via at the same place
+proc hold_net { net } {
+  set wire   [$net getWire]
+  set swire  [odb::dbSWire_create $net ROUTED]
+  set walker [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set step   [odb::dbWirePathShape]
+  set boxes  0
+  $walker begin $wire
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { [$shape isVia] } {
+        set point [$step cget -point]
+        set via   [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  return $boxes
+}
+
+set start [clock seconds]
+set held  0
+set boxes 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  incr boxes [hold_net $net]
+  incr held
+}
+utl::info FLW 905 "Held $held nets as $boxes special boxes in [expr { [clock seconds] - $start }] s."
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -verbose
+detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_held_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+set stream     [open $::env(ECO_REPORT_DIR)/route_held_drc.rpt r]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+if { $violations > 0 } {
+  utl::error FLW 906 "The route left $violations violations (route_held_drc.rpt)."
+}
+
+# Opens: every pin of a changed net must touch one connected group of its
+# wire shapes, vias included
+proc net_rects { net } {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set rects {}
+    foreach item [$iterm getGeometries] {
+      lassign $item layer rect
+      if { [$layer getType] eq "ROUTING" } {
+        lappend rects [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    lappend groups [list pin $rects]
+  }
+  foreach bterm [$net getBTerms] {
+    set rects {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend groups [list pin $rects]
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return $groups
+  }
+  set walker [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set step   [odb::dbWirePathShape]
+  $walker begin $wire
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $step] } {
+      set shape [$step cget -shape]
+      set rects {}
+      if { [$shape isVia] } {
+        set point [$step cget -point]
+        set via   [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if { [$layer getType] eq "ROUTING" } {
+            lappend rects [list [$layer getName] \
+              [expr { [$box xMin] + [$point getX] }] [expr { [$box yMin] + [$point getY] }] \
+              [expr { [$box xMax] + [$point getX] }] [expr { [$box yMax] + [$point getY] }]]
+          }
+        }
+      } else {
+        set box [$shape getBox]
+        lappend rects [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend groups [list wire $rects]
+    }
+  }
+  return $groups
+}
+
+proc touches { first second } {
+  foreach a $first {
+    foreach b $second {
+      lassign $a layer_a ax1 ay1 ax2 ay2
+      lassign $b layer_b bx1 by1 bx2 by2
+      if { $layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc open_pins { net } {
+  set groups [net_rects $net]
+  set count  [llength $groups]
+  set reached [lrepeat $count 0]
+  lset reached 0 1
+  set queue {0}
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue   [lrange $queue 1 end]
+    for { set i 0 } { $i < $count } { incr i } {
+      if { ![lindex $reached $i] && [touches [lindex $groups $current 1] [lindex $groups $i 1]] } {
+        lset reached $i 1
+        lappend queue $i
+      }
+    }
+  }
+  set open 0
+  for { set i 0 } { $i < $count } { incr i } {
+    if { ![lindex $reached $i] && [lindex $groups $i 0] eq "pin" } {
+      incr open
+    }
+  }
+  return $open
+}
+
+set failed 0
+foreach net $changed {
+  set open [open_pins $net]
+  if { [$net getWire] eq "NULL" } {
+    utl::warn FLW 907 "Changed net [$net getName] has no wire."
+    incr failed
+  } elseif { $open > 0 } {
+    utl::warn FLW 908 "Changed net [$net getName] leaves $open pins unconnected."
+    incr failed
+  }
+}
+if { $failed > 0 } {
+  utl::error FLW 909 "$failed changed nets are not routed completely."
+}
+utl::info FLW 910 "[llength $changed] changed nets routed with every pin connected and no violation."
+
+write_def $::env(ECO_ROUTED_DEF)
