@@ -236,8 +236,8 @@ change-all: change-src
 # Nets and layers that the ECO route changed, from the two final DEF files
 change-compare: $(CHANGE_RESULTS)/6_final.odb
 	python3 eco/def_compare.py --before $(RESULTS_DIR)/6_final.def --after $(CHANGE_RESULTS)/6_final.def \
-	  --lef $$($(ORFS) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') > $(CHANGE_REPORTS)/eco_route_compare.rpt
-	grep -v '^  rerouted' $(CHANGE_REPORTS)/eco_route_compare.rpt
+	  --lef $$($(ORFS) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') --report > $(CHANGE_REPORTS)/eco_route_compare.rpt
+	grep -Ev '^  (changed|added|removed) ' $(CHANGE_REPORTS)/eco_route_compare.rpt
 
 change-image: $(CHANGE_RESULTS)/6_final.odb
 	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $(CHANGE_DIR))/route.png \

@@ -16,7 +16,7 @@ HELD_KEEP_LAYERS ?=
 HELD_FLOW := $(HELD_DIR)/flow.sh
 HELD_LEFS  = $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
-.PHONY: held-route held-route-check
+.PHONY: held-route held-route-check held-route-test
 
 held-route: $(HELD_DIR)/eco.odb held-route-check
 
@@ -26,7 +26,7 @@ $(HELD_DIR)/inputs.txt: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/def_read.tcl > $@.new
 	@echo "threads $(HELD_THREADS)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cp $(HELD_NETS) $(HELD_DIR)/changed_nets.txt; fi
 
 # Platform LEFs and routing layers, as the flow loads them
 $(HELD_FLOW): $(HELD_DIR)/inputs.txt
@@ -43,14 +43,14 @@ $(HELD_DIR)/patched.def: $(HELD_DIR)/inputs.txt
 
 $(HELD_DIR)/routed.def: $(HELD_DIR)/patched.def $(HELD_FLOW)
 	rm -f $@
-	. $(HELD_FLOW) && ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_NETS) ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
+	. $(HELD_FLOW) && ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
 	  /usr/bin/time -f 'route_held elapsed %e s, peak %M kB' \
 	  openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_held.tcl > $(HELD_DIR)/route_held.log 2>&1 \
 	  || { grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $(HELD_DIR)/route_held.log | tail -20; exit 1; }
 	grep -E '^\[(INFO|WARNING) FLW|DRT-0199|elapsed .* peak' $(HELD_DIR)/route_held.log | tail -6
 
 $(HELD_DIR)/spliced.def: $(HELD_DIR)/routed.def
-	python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $< --nets $(HELD_NETS) --out $@
+	python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $< --nets $(HELD_DIR)/changed_nets.txt --out $@
 
 $(HELD_DIR)/eco.odb: $(HELD_DIR)/spliced.def
 	. $(HELD_FLOW) && ECO_SPLICED_DEF=$< ECO_ODB=$@ \
@@ -66,6 +66,10 @@ $(HELD_DIR)/start.def: $(HELD_DIR)/inputs.txt
 
 held-route-check: $(HELD_DIR)/start.def $(HELD_DIR)/eco.odb $(HELD_FLOW)
 	. $(HELD_FLOW) && python3 eco/def_compare.py --before $(HELD_DIR)/start.def --after $(HELD_DIR)/eco.def \
-	  --lef $(HELD_LEFS) --expected $(HELD_NETS) $(if $(HELD_KEEP_LAYERS),--hold-layers $(HELD_KEEP_LAYERS)) \
+	  --lef $(HELD_LEFS) --expected $(HELD_DIR)/changed_nets.txt $(if $(HELD_KEEP_LAYERS),--hold-layers $(HELD_KEEP_LAYERS)) \
 	  > $(HELD_DIR)/compare.rpt || { cat $(HELD_DIR)/compare.rpt; exit 1; }
-	grep -v '^  changed' $(HELD_DIR)/compare.rpt
+	grep -Ev '^  (changed|added|removed) ' $(HELD_DIR)/compare.rpt
+
+# The comparison on faulty copies of the ECO's DEF
+held-route-test: held-route-check
+	HELD_KEEP_LAYERS="$(HELD_KEEP_LAYERS)" bash tests/eco/run.sh $(HELD_DIR)
