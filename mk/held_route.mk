@@ -24,7 +24,7 @@ $(HELD_DIR)/inputs.txt: FORCE
 	@test -n "$(HELD_ODB)" -a -n "$(HELD_NETS)" || { echo "FAIL  give HELD_ODB and HELD_NETS"; exit 1; }
 	@test -s $(HELD_ODB) -a -s $(HELD_NETS) -a -s $(HELD_START) || { echo "FAIL  missing $(HELD_ODB), $(HELD_NETS) or $(HELD_START)"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/def_read.tcl > $@.new
+	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/wire_copy.tcl > $@.new
 	@echo "threads $(HELD_THREADS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cp $(HELD_NETS) $(HELD_DIR)/changed_nets.txt; fi
 
@@ -53,8 +53,10 @@ $(HELD_DIR)/spliced.def: $(HELD_DIR)/routed.def
 	python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $< --nets $(HELD_DIR)/changed_nets.txt --out $@
 
 $(HELD_DIR)/eco.odb: $(HELD_DIR)/spliced.def
-	. $(HELD_FLOW) && ECO_SPLICED_DEF=$< ECO_ODB=$@ \
-	  openroad -no_init -no_splash -exit eco/def_read.tcl > $(HELD_DIR)/eco_odb.log 2>&1
+	. $(HELD_FLOW) && ECO_PATCHED_ODB=$(HELD_ODB) ECO_SPLICED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco/wire_copy.tcl > $(HELD_DIR)/eco_odb.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(HELD_DIR)/eco_odb.log; exit 1; }
+	grep 'FLW-0937' $(HELD_DIR)/eco_odb.log
 	ECO_ODB=$@ ECO_DEF=$(HELD_DIR)/eco.def openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/eco_def.log 2>&1
 
 # ------------------------------------------------------------------------------
