@@ -309,9 +309,8 @@ def compare(args):
     vias = sorted((name for name in set(before["vias"]) | set(after["vias"])
                    if name in before["vias"] and name in after["vias"]
                    and before["vias"][name] != after["vias"][name]), key=natural)
-    cells += [f"via definition {name}" for name in vias]
     compared = len(set(nets_before) | set(nets_after))
-    return layers, compared, changed, special, cells, ports
+    return layers, compared, changed, special, cells, ports, vias
 
 
 def main():
@@ -334,7 +333,7 @@ def main():
 
     try:
         expected = read_list(args.expected) if args.expected else None
-        layers, compared, changed, special, cells, ports = compare(args)
+        layers, compared, changed, special, cells, ports, vias = compare(args)
     except (OSError, Unreadable, ValueError, IndexError) as error:
         print(f"error: {error}")
         print("FAIL  def_compare: the comparison could not run")
@@ -356,6 +355,7 @@ def main():
     print(f"special nets changed {len(special)}")
     print(f"cells changed        {len(cells)}")
     print(f"ports changed        {len(ports)}")
+    print(f"vias redefined       {len(vias)}")
     print(f"layers changed       {' '.join(sorted(touched, key=order.get)) or '-'}")
     for name, net in changed.items():
         marks = " clock" if net["clock"] else ""
@@ -369,6 +369,8 @@ def main():
         print(f"  cell {name}")
     for name in ports:
         print(f"  port {name}")
+    for name in vias:
+        print(f"  via {name}")
 
     reasons = []
     if clock:
@@ -379,6 +381,8 @@ def main():
         reasons.append(f"{len(cells)} cells changed")
     if ports:
         reasons.append(f"{len(ports)} ports changed")
+    if vias:
+        reasons.append(f"{len(vias)} vias redefined")
     if args.allow_layers:
         outside = touched - set(args.allow_layers)
         if outside:

@@ -101,6 +101,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 905 "Held $held nets as $boxes special boxes in [expr { [clock seconds] - $start }] s."
 
+# A net left without wires and not in the list would be routed here and
+# then dropped by the splice
+set unlisted {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && $net ni $changed
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unlisted [$net getName]
+  }
+}
+if { [llength $unlisted] > 0 } {
+  utl::error FLW 911 "[llength $unlisted] unrouted nets are not in the list: [lrange $unlisted 0 9]"
+}
+
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------

@@ -49,7 +49,7 @@ The stage's lines::
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO FLW-0910] 2 changed nets routed with every pin connected and no violation.
-    route_held elapsed 31.71 s, peak 3306596 kB
+    route_held elapsed 30.28 s, peak 3139288 kB
     [INFO FLW-0937] Copied the wires of 2 changed nets from the spliced DEF.
     PASS  def_compare: 2 nets changed, 0 clock nets, layers M1 V1 M2 V2 M3 V3 M4
 
@@ -81,13 +81,20 @@ Wire length of the two nets         20.3 um              19.0 um
 Router violations                   0                    0 (1 after pass 0)
 Open pins of the two nets           0                    0
 DRT-1231 (pin without access)       n/a                  none
-Scratch session (read to write)     n/a                  32 s, 3.3 GB
+Scratch session (read to write)     n/a                  30 s, 3.1 GB
 Whole stage with its check          n/a                  50 s
 ==================================  ===================  ==================
 
-The sign-off ``routing`` check of the first trial database (the same two
-wires, read back from the whole DEF) passed with 0 opens in 59,756 signal
-nets, 0 shorts and 0 rule violations, in 204 s.
+The sign-off ``routing`` check of the ECO database, run with the same
+temporary configuration, passed in 145 s::
+
+    PASS  routing      5 of 5 items passed, 145 s
+            pass opens: 0 of 59756 signal nets open
+            pass rules: 0 violations
+            pass shorts: 0 shorts
+
+The ``antenna`` check is not applicable, since the kit has no antenna
+rules.
 
 3 Round trip
 ============
