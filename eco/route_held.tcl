@@ -118,7 +118,12 @@ if { [llength $unlisted] > 0 } {
 # Route
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The changed nets can be kept below the layers that must stay as they are
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if { [info exists ::env(ECO_ROUTE_LAYERS)] && $::env(ECO_ROUTE_LAYERS) ne "" } {
+  set layers $::env(ECO_ROUTE_LAYERS)
+}
+set_routing_layers -signal $layers
 global_route -verbose
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_held_drc.rpt -verbose 1
 

@@ -6,12 +6,13 @@
 # A patched database (edits made, old wires left in place) and its list of
 # changed nets go in; only those nets are routed again. For example:
 #   make held-route HELD_ODB=build/eco/patched.odb HELD_NETS=build/eco/changed_nets.txt
-HELD_ODB         ?=
-HELD_NETS        ?=
-HELD_START       ?= $(RESULTS_DIR)/6_final.odb
-HELD_DIR         ?= build/held_route
-HELD_THREADS     ?= 4
-HELD_KEEP_LAYERS ?=
+HELD_ODB          ?=
+HELD_NETS         ?=
+HELD_START        ?= $(RESULTS_DIR)/6_final.odb
+HELD_DIR          ?= build/held_route
+HELD_THREADS      ?= 4
+HELD_ROUTE_LAYERS ?=
+HELD_KEEP_LAYERS  ?=
 
 HELD_FLOW := $(HELD_DIR)/flow.sh
 HELD_LEFS  = $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
@@ -25,7 +26,7 @@ $(HELD_DIR)/inputs.txt: FORCE
 	@test -s $(HELD_ODB) -a -s $(HELD_NETS) -a -s $(HELD_START) || { echo "FAIL  missing $(HELD_ODB), $(HELD_NETS) or $(HELD_START)"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/wire_copy.tcl > $@.new
-	@echo "threads $(HELD_THREADS)" >> $@.new
+	@echo "threads $(HELD_THREADS) layers $(HELD_ROUTE_LAYERS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cp $(HELD_NETS) $(HELD_DIR)/changed_nets.txt; fi
 
 # Platform LEFs and routing layers, as the flow loads them
@@ -44,6 +45,7 @@ $(HELD_DIR)/patched.def: $(HELD_DIR)/inputs.txt
 $(HELD_DIR)/routed.def: $(HELD_DIR)/patched.def $(HELD_FLOW)
 	rm -f $@
 	. $(HELD_FLOW) && ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
+	  ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) \
 	  /usr/bin/time -f 'route_held elapsed %e s, peak %M kB' \
 	  openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_held.tcl > $(HELD_DIR)/route_held.log 2>&1 \
 	  || { grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $(HELD_DIR)/route_held.log | tail -20; exit 1; }
