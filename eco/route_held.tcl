@@ -5,8 +5,8 @@
 
 # Scratch session from the patched DEF. The routers change every regular net
 # they are given, and wire type FIXED does not stop them, so every net that
-# keeps its wires is turned into a special net here. Read from the .odb the
-# same steps crash, so the session starts from the DEF.
+# keeps its wires is turned into a special net here. The sign-off notes
+# (closing, ECOs) report a crash when this starts from the .odb.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -29,16 +29,16 @@ foreach name [split [read $stream] "\n"] {
   }
   set net [$block findNet $name]
   if { $net eq "NULL" } {
-    utl::error FLW 901 "Changed net $name is not in the design."
+    utl::error FLW 801 "Changed net $name is not in the design."
   }
   if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
-    utl::error FLW 902 "Changed net $name is a [string tolower [$net getSigType]] or special net."
+    utl::error FLW 802 "Changed net $name is a [string tolower [$net getSigType]] or special net."
   }
   lappend changed $net
 }
 close $stream
 if { [llength $changed] == 0 } {
-  utl::error FLW 903 "No changed nets in $::env(ECO_NETS)."
+  utl::error FLW 803 "No changed nets in $::env(ECO_NETS)."
 }
 
 foreach net $changed {
@@ -47,7 +47,7 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 904 "Removed the wires of [llength $changed] changed nets."
+utl::info FLW 804 "Removed the wires of [llength $changed] changed nets."
 
 # ------------------------------------------------------------------------------
 # Held nets
@@ -99,7 +99,7 @@ foreach net [$block getNets] {
   incr boxes [hold_net $net]
   incr held
 }
-utl::info FLW 905 "Held $held nets as $boxes special boxes in [expr { [clock seconds] - $start }] s."
+utl::info FLW 805 "Held $held nets as $boxes special boxes in [expr { [clock seconds] - $start }] s."
 
 # A net left without wires and not in the list would be routed here and
 # then dropped by the splice
@@ -111,7 +111,7 @@ foreach net [$block getNets] {
   }
 }
 if { [llength $unlisted] > 0 } {
-  utl::error FLW 911 "[llength $unlisted] unrouted nets are not in the list: [lrange $unlisted 0 9]"
+  utl::error FLW 811 "[llength $unlisted] unrouted nets are not in the list: [lrange $unlisted 0 9]"
 }
 
 # ------------------------------------------------------------------------------
@@ -135,7 +135,7 @@ set stream     [open $::env(ECO_REPORT_DIR)/route_held_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
 if { $violations > 0 } {
-  utl::error FLW 906 "The route left $violations violations (route_held_drc.rpt)."
+  utl::error FLW 806 "The route left $violations violations (route_held_drc.rpt)."
 }
 
 # Opens: every pin of a changed net must touch one connected group of its
@@ -239,16 +239,16 @@ set failed 0
 foreach net $changed {
   set open [open_pins $net]
   if { [$net getWire] eq "NULL" } {
-    utl::warn FLW 907 "Changed net [$net getName] has no wire."
+    utl::warn FLW 807 "Changed net [$net getName] has no wire."
     incr failed
   } elseif { $open > 0 } {
-    utl::warn FLW 908 "Changed net [$net getName] leaves $open pins unconnected."
+    utl::warn FLW 808 "Changed net [$net getName] leaves $open pins unconnected."
     incr failed
   }
 }
 if { $failed > 0 } {
-  utl::error FLW 909 "$failed changed nets are not routed completely."
+  utl::error FLW 809 "$failed changed nets are not routed completely."
 }
-utl::info FLW 910 "[llength $changed] changed nets routed with every pin connected and no violation."
+utl::info FLW 810 "[llength $changed] changed nets routed with every pin connected and no violation."
 
 write_def $::env(ECO_ROUTED_DEF)

@@ -36,7 +36,7 @@ proc pins_of { net } {
 proc layer_of { decoder } {
   set layer [$::tech findLayer [[$decoder getLayer] getName]]
   if { $layer eq "NULL" } {
-    utl::error FLW 931 "Layer [[$decoder getLayer] getName] is not in the database."
+    utl::error FLW 831 "Layer [[$decoder getLayer] getName] is not in the database."
   }
   return $layer
 }
@@ -86,20 +86,20 @@ proc copy_wire { source target_net patches } {
       $::odb::dbWireDecoder_TECH_VIA {
         set via [$::tech findVia [[$decoder getTechVia] getName]]
         if { $via eq "NULL" } {
-          utl::error FLW 932 "Via [[$decoder getTechVia] getName] is not in the database."
+          utl::error FLW 832 "Via [[$decoder getTechVia] getName] is not in the database."
         }
         dict set junction $id [$encoder addTechVia $via]
       } \
       $::odb::dbWireDecoder_VIA {
         set via [$::block findVia [[$decoder getVia] getName]]
         if { $via eq "NULL" } {
-          utl::error FLW 933 "Via [[$decoder getVia] getName] is not in the database."
+          utl::error FLW 833 "Via [[$decoder getVia] getName] is not in the database."
         }
         dict set junction $id [$encoder addVia $via]
       } \
       $::odb::dbWireDecoder_RECT {
         if { [llength $patches] == 0 } {
-          utl::error FLW 938 "Net [$target_net getName]: more patches in the wire than in the DEF."
+          utl::error FLW 838 "Net [$target_net getName]: more patches in the wire than in the DEF."
         }
         $encoder addRect {*}[lindex $patches 0]
         set patches [lrange $patches 1 end]
@@ -108,12 +108,12 @@ proc copy_wire { source target_net patches } {
       $::odb::dbWireDecoder_BTERM {
       } \
       default {
-        utl::error FLW 934 "Net [$target_net getName]: wire opcode $opcode (such as a wiring rule) is not copied."
+        utl::error FLW 834 "Net [$target_net getName]: wire opcode $opcode (such as a wiring rule) is not copied."
       }
   }
   $encoder end
   if { [llength $patches] > 0 } {
-    utl::error FLW 939 "Net [$target_net getName]: [llength $patches] patches of the DEF are not in the wire."
+    utl::error FLW 839 "Net [$target_net getName]: [llength $patches] patches of the DEF are not in the wire."
   }
 }
 
@@ -158,14 +158,14 @@ foreach name $names {
   set net    [$block findNet $name]
   set source [$spliced_block findNet $name]
   if { $net eq "NULL" || $source eq "NULL" || [$source getWire] eq "NULL" } {
-    utl::error FLW 935 "Net $name is missing, or has no wire in the spliced DEF."
+    utl::error FLW 835 "Net $name is missing, or has no wire in the spliced DEF."
   }
   if { [pins_of $net] ne [pins_of $source] } {
-    utl::error FLW 936 "Net $name connects other pins in the database than in the spliced DEF."
+    utl::error FLW 836 "Net $name connects other pins in the database than in the spliced DEF."
   }
   copy_wire [$source getWire] $net [dict get $patches $name]
   incr copied
 }
-utl::info FLW 937 "Copied the wires of $copied changed nets from the spliced DEF."
+utl::info FLW 837 "Copied the wires of $copied changed nets from the spliced DEF."
 
 write_db $::env(ECO_ODB)

@@ -58,7 +58,7 @@ $(HELD_DIR)/eco.odb: $(HELD_DIR)/spliced.def
 	. $(HELD_FLOW) && ECO_PATCHED_ODB=$(HELD_ODB) ECO_SPLICED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_ODB=$@ \
 	  openroad -no_init -no_splash -exit eco/wire_copy.tcl > $(HELD_DIR)/eco_odb.log 2>&1 \
 	  || { grep -E '^\[ERROR|^Error' $(HELD_DIR)/eco_odb.log; exit 1; }
-	grep 'FLW-0937' $(HELD_DIR)/eco_odb.log
+	grep 'FLW-0837' $(HELD_DIR)/eco_odb.log
 	ECO_ODB=$@ ECO_DEF=$(HELD_DIR)/eco.def openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/eco_def.log 2>&1
 
 # ------------------------------------------------------------------------------

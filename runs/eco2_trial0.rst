@@ -30,7 +30,7 @@ the patched DEF, and ``eco/wire_copy.tcl`` copies those wires into the
 patched database, which keeps everything else as it was. The commands
 were::
 
-    ECO_START_ODB=build/eco2_route/base/6_final.odb ECO_INSTANCE=_42621_ ECO_PINS="A B" \
+    ECO_START_ODB=build/eco2_route/base/6_final.odb ECO_INSTANCES=_42621_ ECO_PINS="A B" \
       ECO_NETS=build/eco2_route/trial0/changed_nets.txt ECO_PATCHED_ODB=build/eco2_route/trial0/patched.odb \
       openroad -no_init -no_splash -exit eco/pin_swap.tcl
     make held-route HELD_ODB=build/eco2_route/trial0/patched.odb \
@@ -43,14 +43,14 @@ were::
 
 The stage's lines::
 
-    [INFO FLW-0904] Removed the wires of 2 changed nets.
-    [INFO FLW-0905] Held 59750 nets as 1254809 special boxes in 9 s.
+    [INFO FLW-0804] Removed the wires of 2 changed nets.
+    [INFO FLW-0805] Held 59750 nets as 1254809 special boxes in 9 s.
     [INFO GRT-0014] Routed nets: 2
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO FLW-0910] 2 changed nets routed with every pin connected and no violation.
-    route_held elapsed 30.28 s, peak 3139288 kB
-    [INFO FLW-0937] Copied the wires of 2 changed nets from the spliced DEF.
+    [INFO FLW-0810] 2 changed nets routed with every pin connected and no violation.
+    route_held elapsed 28.59 s, peak 3309968 kB
+    [INFO FLW-0837] Copied the wires of 2 changed nets from the spliced DEF.
     PASS  def_compare: 2 nets changed, 0 clock nets, layers M1 V1 M2 V2 M3 V3 M4
 
 The sign-off command judged the ECO database with a temporary
@@ -58,7 +58,7 @@ configuration that holds only ``[frozen]``, with the release database as
 its start, the keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
 ``pin_order`` and ``outline``, and M5 to M9 and V4 to V8 as held layers::
 
-    PASS  frozen       16 of 16 items passed, 69 s
+    PASS  frozen       16 of 16 items passed, 63 s
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
 
 The comparison's own test (``make held-route-test``) passed its six cases
@@ -81,8 +81,8 @@ Wire length of the two nets         20.3 um              19.0 um
 Router violations                   0                    0 (1 after pass 0)
 Open pins of the two nets           0                    0
 DRT-1231 (pin without access)       n/a                  none
-Scratch session (read to write)     n/a                  30 s, 3.1 GB
-Whole stage with its check          n/a                  50 s
+Scratch session (read to write)     n/a                  29 s, 3.3 GB
+Whole stage with its check          n/a                  45 s
 ==================================  ===================  ==================
 
 The sign-off ``routing`` check of the ECO database, run with the same
@@ -114,7 +114,41 @@ from M1 to M9 held passed (23 of 23 items, 0 nets rerouted). In the trial,
 the DEF written from the ECO database equals the spliced DEF from its NETS
 section on.
 
-4 Notes
+4 Forty-net trial
+=================
+
+A second trial (eco2-t1) swapped A and B of 20 two-input gates of the rate
+engine at once, which changed 40 nets. It shows how the time grows and how
+the layer check behaves. Net ``net8236`` ran on M5 and M6 in the release,
+so its old wires leave those layers whatever the new route does, and M5 and
+M6 can be held only for nets that never used them. With the full layer
+range the router also took ``u_rate_engine.g_divide\[10\].g_step.u_step.divisor\[4\]``
+up to M5, and the check with M5 and up held failed as it should::
+
+    FAIL  def_compare: held layers changed: V4 M5 V5 M6 (40 nets changed, 0 clock nets, layers M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6)
+
+``HELD_ROUTE_LAYERS=M2-M4`` kept every new wire on M2 to M4, and M7 to M9
+were held. The two runs are compared in the following table, whose columns
+name the layers open to the new wires.
+
+======================================  ==============  ==============
+Figure                                  M2 to M7        M2 to M4
+======================================  ==============  ==============
+Nets rerouted (def_compare)             40              40
+Nets rerouted (frozen check)            not run         40
+Clock nets changed                      0               0
+Layers changed                          M1 to M6        M1 to M6
+Violations per pass                     19, 0           59, 2, 0
+Pin access                              80 s            74 s
+Scratch session                         141 s           131 s
+Whole stage with its check              159 s           148 s
+======================================  ==============  ==============
+
+The pin access grew from under a second to 80 s, and is most of the time.
+The frozen check of the second run, with M7 to M9 and V6 to V8 held,
+passed (12 of 12 items, ``nets_rerouted=40``).
+
+5 Notes
 =======
 
 The Tcl binding of ``dbWireDecoder::getRect`` cannot return its values, so
@@ -129,13 +163,13 @@ The special boxes end at each old segment, so end-of-line rules can fire
 between a new wire and a held one where the original wire ran on. With two
 nets the router needed one extra pass. An ECO of many nets in a dense area
 may need more, and the stage fails on any violation left
-(FLW-0906, report ``route_held_drc.rpt``).
+(FLW-0806, report ``route_held_drc.rpt``).
 
-5 Unchecked
+6 Unchecked
 ===========
 
 Timing of the changed nets was not read, and no GDS was streamed. The
-trial changed only two short nets, so the stage's time on a larger ECO is
-not known. A changed net with a wiring rule of its own stops the wire copy
-(FLW-0934), and a clock net in the list stops the scratch session
-(FLW-0902); neither case was run.
+largest trial changed 40 short nets in one area, so the time of an ECO
+spread over the block is not known. A changed net with a wiring rule of its own stops the wire copy
+(FLW-0834), and a clock net in the list stops the scratch session
+(FLW-0802); neither case was run.

@@ -99,6 +99,7 @@ closure18   global route  -42.1     -312.4       +18.6   0               n/a    
 closure18   final         -44.7     -336.0       n/a     0               n/a     not recorded  fitted RC not kept
 closure19   sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, release 1.3
 eco2-t0     held route    n/a       n/a          n/a     0               0       7,784 um2     2 nets rerouted, rest held
+eco2-t1     held route    n/a       n/a          n/a     0               0       7,784 um2     40 nets rerouted, rest held
 ==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -148,9 +149,10 @@ tree, at the slow corner. slew1 reran the route stage's closing hook on
 closure1's global-route database. grt5 ran the route stage on closure4's
 tree database with the stage's repair replaced by the hook's own, and was
 stopped in its hold pass; its figures are those before that pass. route5
-is a setup repair at a 40 ps margin on closure4's global-route database. eco2-t0 is the
-held route of a two-net pin swap on closure19's database (runs/eco2_trial0.rst),
-with the scratch router's own violation count.
+is a setup repair at a 40 ps margin on closure4's global-route database.
+eco2-t0 is the held route of a two-net pin swap on closure19's database,
+and eco2-t1 that of a 40-net swap (runs/eco2_trial0.rst), with the
+scratch router's own violation count.
 
 2 Records
 =========
@@ -192,7 +194,7 @@ The records of the deciding runs are in the same folder:
 * ``rcfit1.rst``, ``rcfit2.rst``: layer RC of the estimates fitted to closure16's extraction
 * ``proof1.rst``: equivalence proof of the bank slice
 * ``closure19.rst``, ``whatif_closure19.rst``: clean build of e9f87f4, release 1.3, and its macro what-if
-* ``eco2_trial0.rst``: metal-only route of a two-net pin swap with every other wire held
+* ``eco2_trial0.rst``: metal-only routes of pin swaps with every other wire held (eco2-t0, eco2-t1)
 
 3 RTL freeze
 ============
