@@ -1,11 +1,11 @@
 .. ============================================================================
 .. eco2_trial0.rst
-.. Held route of a two-net pin swap on release 1.3
+.. Held routes of pin swaps on release 1.3
 .. ============================================================================
 
-=====================================================================
-Trial eco2-t0: metal-only route with every other wire held
-=====================================================================
+=======================================================================
+Trials eco2-t0 and eco2-t1: metal-only route with every other wire held
+=======================================================================
 
 1 Setup
 =======
@@ -62,7 +62,7 @@ its start, the keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
 
 The comparison's own test (``make held-route-test``) passed its six cases
-on this trial in 33 s: the good DEF passes, a moved clock wire, a wire on
+on this trial in 9 s: the good DEF passes, a moved clock wire, a wire on
 M6, a stray net, a truncated DEF and a missing file fail.
 
 The figures of the trial are given in the following table. Wire lengths

@@ -44,27 +44,44 @@ judge() {
 # Cases
 # ------------------------------------------------------------------------------
 
-status=0
-compare "$held/eco.def" > "$work/good.log" 2>&1 || status=$?
-judge good 0 $status "$work/good.log" "PASS  def_compare"
+# Each case leaves its exit status beside its log
+run_case() {
+  local name=$1 input=$2
+  local status=0
+  if [[ $name != good && $name != missing_file ]]; then
+    python3 tests/eco/mutate.py $name --def "$held/eco.def" --nets "$nets" --out "$input" \
+      > "$work/$name.log" 2>&1 || { echo mutate > "$work/$name.status"; return; }
+  fi
+  compare "$input" >> "$work/$name.log" 2>&1 || status=$?
+  echo $status > "$work/$name.status"
+  [[ $input == "$work"/* ]] && rm -f "$input"
+}
 
-for fault in clock_moved held_layer stray_net truncated; do
-  python3 tests/eco/mutate.py $fault --def "$held/eco.def" --nets "$nets" --out "$work/$fault.def" \
-    > "$work/$fault.log" 2>&1 || { results+=("FAIL  $fault: no faulty copy (see $work/$fault.log)"); continue; }
-  status=0
-  compare "$work/$fault.def" >> "$work/$fault.log" 2>&1 || status=$?
-  case $fault in
-    clock_moved) judge $fault 1 $status "$work/$fault.log" "clock nets changed;" ;;
-    held_layer)  judge $fault 1 $status "$work/$fault.log" "held layers changed: M6" ;;
-    stray_net)   judge $fault 1 $status "$work/$fault.log" "nets changed outside the expected list" ;;
-    truncated)   judge $fault 2 $status "$work/$fault.log" "could not run" ;;
-  esac
-  rm -f "$work/$fault.def"
+# Four at a time, to stay within four threads
+run_case good "$held/eco.def" &
+for fault in clock_moved held_layer stray_net; do
+  run_case $fault "$work/$fault.def" &
 done
+wait
+run_case truncated "$work/truncated.def" &
+run_case missing_file "$work/missing.def" &
+wait
 
-status=0
-compare "$work/missing.def" > "$work/missing.log" 2>&1 || status=$?
-judge missing_file 2 $status "$work/missing.log" "could not run"
+for name in good clock_moved held_layer stray_net truncated missing_file; do
+  status=$(cat "$work/$name.status" 2>/dev/null || echo none)
+  if [[ $status == mutate || $status == none ]]; then
+    results+=("FAIL  $name: the case did not run (see $work/$name.log)")
+    continue
+  fi
+  case $name in
+    good)         judge $name 0 $status "$work/$name.log" "PASS  def_compare" ;;
+    clock_moved)  judge $name 1 $status "$work/$name.log" "clock nets changed;" ;;
+    held_layer)   judge $name 1 $status "$work/$name.log" "held layers changed: M6" ;;
+    stray_net)    judge $name 1 $status "$work/$name.log" "nets changed outside the expected list" ;;
+    truncated)    judge $name 2 $status "$work/$name.log" "could not run" ;;
+    missing_file) judge $name 2 $status "$work/$name.log" "could not run" ;;
+  esac
+done
 
 # ------------------------------------------------------------------------------
 # Summary
