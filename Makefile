@@ -64,7 +64,7 @@ ROUTE_INPUTS     = flow/scripts/route_global.tcl flow/scripts/route_timing.tcl f
 ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/route_report.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/scripts/final_corners.tcl flow/scripts/route_report.tcl
 CHANGE_INPUTS    = $(sort $(wildcard eco/*.tcl eco/*.py eco/$(CHANGE_NAME)_rtl.patch)) \
-                   mk/change.mk constraints/func.sdc constraints/shift.sdc
+                   mk/change.mk mk/held_route.mk constraints/func.sdc constraints/shift.sdc
 
 SYNTH_SETTINGS     = $(DONT_USE_CELLS) | $(shell yosys -V)
 FLOORPLAN_SETTINGS = $(shell openroad -version)

@@ -103,6 +103,38 @@ $(CHANGE_RESULTS)/1_synth.v: $(CHANGE_SRC)/rtl.sha $(STAMP_DIR)/synth.sha | macr
 	grep -E 'Chip area|cells$$' $(CHANGE_REPORTS)/synth_stat.txt | tail -3
 
 # ------------------------------------------------------------------------------
+# Metal-only change on spare cells
+# ------------------------------------------------------------------------------
+
+# A change with a script of its own (eco/NAME.tcl) rewires spare cells of the
+# release database and adds none. Only the nets whose connections change are
+# routed again, with every other wire held (mk/held_route.mk). New wires stay
+# on M2 to M4, so the masks from M5 up are those of the release, and the
+# comparison of the two final DEF files fails on any change there or on any
+# clock net.
+CHANGE_SCRIPT       := $(wildcard eco/$(CHANGE_NAME).tcl)
+CHANGE_KIND         := $(if $(CHANGE_SCRIPT),spare,cells)
+CHANGE_ROUTE_LAYERS := M2-M4
+CHANGE_HELD_LAYERS  := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+CHANGE_NETS         := $(CHANGE_RESULTS)/eco_nets.txt
+CHANGE_ENDPOINTS    := $(CHANGE_RESULTS)/eco_endpoints.txt
+
+$(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/change.sha
+	rm -f $(CHANGE_RESULTS)/6_*
+	mkdir -p $(CHANGE_RESULTS) $(CHANGE_REPORTS) $(CHANGE_LOGS)
+	ECO_START_ODB=$< ECO_EDITED_ODB=$@ ECO_NETS=$(CHANGE_NETS) ECO_ENDPOINTS=$(CHANGE_ENDPOINTS) \
+	ECO_REPORT=$(CHANGE_REPORTS)/eco_edit.rpt \
+	  openroad -no_init -no_splash -exit $(CHANGE_SCRIPT) > $(CHANGE_LOGS)/6_0_eco_edit.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(CHANGE_LOGS)/6_0_eco_edit.log; exit 1; }
+	grep 'FLW-0987' $(CHANGE_LOGS)/6_0_eco_edit.log
+
+$(CHANGE_RESULTS)/6_0_eco_held.odb: $(CHANGE_RESULTS)/6_0_eco_edit.odb
+	$(MAKE) --no-print-directory held-route HELD_ODB=$< HELD_NETS=$(CHANGE_NETS) \
+	  HELD_START=$(RESULTS_DIR)/6_final.odb HELD_DIR=$(CHANGE_DIR)/route HELD_THREADS=$(NUM_CORES) \
+	  HELD_ROUTE_LAYERS=$(CHANGE_ROUTE_LAYERS) HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)"
+	cp $(CHANGE_DIR)/route/eco.odb $@
+
+# ------------------------------------------------------------------------------
 # Changed cones
 # ------------------------------------------------------------------------------
 
@@ -172,7 +204,9 @@ $(CHANGE_RESULTS)/6_0_eco_swap.odb: $(CHANGE_RESULTS)/6_0_eco_route.odb
 	grep -h -E '^\[(INFO|WARNING|ERROR) (FLW|RSZ)' $(CHANGE_LOGS)/6_0_eco_swap_plan.log $(CHANGE_LOGS)/6_0_eco_swap_apply.log
 
 # The sign-off's finishing steps of the flow, on the changed database
-$(CHANGE_RESULTS)/6_final.odb: $(CHANGE_RESULTS)/6_0_eco_swap.odb
+CHANGE_ROUTED := $(CHANGE_RESULTS)/$(if $(filter spare,$(CHANGE_KIND)),6_0_eco_held.odb,6_0_eco_swap.odb)
+
+$(CHANGE_RESULTS)/6_final.odb: $(CHANGE_ROUTED)
 	rm -f $(CHANGE_RESULTS)/6_1_* $(CHANGE_RESULTS)/6_final.*
 	cp $< $(CHANGE_RESULTS)/6_1_fill.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
@@ -202,7 +236,8 @@ change-timing: $(CHANGE_RESULTS)/6_final.odb
 	mkdir -p $(CHANGE_TIMING)
 	{ echo "SLOW_LIB_FILES: $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p') $(abspath $(MACRO_DIR))/fakeregfile_128x64_slow.lib"; \
 	  $(ORFS) print-FAST_LIB_FILES; } > $(CHANGE_TIMING)/libs.txt
-	sed -n 's/^  changed endpoint //p' $(CHANGE_REPORTS)/eco_diff.rpt > $(CHANGE_TIMING)/endpoints.txt
+	$(if $(filter spare,$(CHANGE_KIND)),cp $(CHANGE_ENDPOINTS),sed -n 's/^  changed endpoint //p' $(CHANGE_REPORTS)/eco_diff.rpt >) \
+	  $(CHANGE_TIMING)/endpoints.txt
 	$(MAKE) --no-print-directory -j 4 $(addprefix $(CHANGE_TIMING)/,$(addsuffix .log,$(CHANGE_SESSIONS)))
 	@grep -h '^ECO_ERROR' $(CHANGE_TIMING)/*.log && exit 1 || true
 	@for session in $(CHANGE_SESSIONS); do \
@@ -237,10 +272,17 @@ change-function: change-src
 change-all: change-src
 	$(MAKE) --no-print-directory change-gds change-compare change-image change-timing
 
-# Nets and layers that the ECO route changed, from the two final DEF files
+# Nets and layers that the ECO route changed, from the two final DEF files.
+# A metal-only change fails here on a clock net, a held layer or a net that
+# the edits did not name; the whole-block route of a change with new cells
+# is only reported.
+CHANGE_COMPARE = $(if $(filter spare,$(CHANGE_KIND)),--expected $(CHANGE_NETS) --hold-layers $(CHANGE_HELD_LAYERS),--report)
+
 change-compare: $(CHANGE_RESULTS)/6_final.odb
+	$(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' > $(CHANGE_REPORTS)/lefs.txt
 	python3 eco/def_compare.py --before $(RESULTS_DIR)/6_final.def --after $(CHANGE_RESULTS)/6_final.def \
-	  --lef $$($(ORFS) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') --report > $(CHANGE_REPORTS)/eco_route_compare.rpt
+	  --lef $$(cat $(CHANGE_REPORTS)/lefs.txt) $(CHANGE_COMPARE) > $(CHANGE_REPORTS)/eco_route_compare.rpt \
+	  || { cat $(CHANGE_REPORTS)/eco_route_compare.rpt; exit 1; }
 	grep -Ev '^  (changed|added|removed) ' $(CHANGE_REPORTS)/eco_route_compare.rpt
 
 change-image: $(CHANGE_RESULTS)/6_final.odb
@@ -250,7 +292,7 @@ change-image: $(CHANGE_RESULTS)/6_final.odb
 	@ls -l $(CHANGE_DIR)/route.png
 
 change-own-checks:
-	$(MAKE) --no-print-directory own-checks OWN_DESIGN=$(CHANGE_DIR)/design.json \
+	$(MAKE) --no-print-directory own-checks OWN_DIR=$(CHANGE_DIR)/own OWN_DESIGN=$(CHANGE_DIR)/design.json \
 	  OWN_FINAL_ODB=$(CHANGE_RESULTS)/6_final.odb OWN_FINAL_NETLIST=$(CHANGE_RESULTS)/6_final.v \
 	  OWN_SPEF=$(CHANGE_RESULTS)/6_final.spef
 
