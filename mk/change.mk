@@ -299,3 +299,26 @@ change-own-checks:
 change-whatif:
 	$(MAKE) --no-print-directory macro-whatif WHATIF_FINAL=$(abspath $(CHANGE_RESULTS))/6_final \
 	  WHATIF_DIR=$(CHANGE_DIR)/whatif
+
+# ------------------------------------------------------------------------------
+# Route trial on spares
+# ------------------------------------------------------------------------------
+
+# One free spare input takes a register's output (eco/spare_trial.tcl), and
+# the held route runs as for a change. Its count of rerouted nets against the
+# two whose connections change sets the allowance of a change's goal.
+TRIAL_DIR      := build/spare_trial
+TRIAL_REGISTER := ^u_rate_engine[.]g_stage.{1,2}16.{1,2}[.]trim[$$]
+
+.PHONY: spare-trial
+
+spare-trial: $(RESULTS_DIR)/6_final.odb
+	mkdir -p $(TRIAL_DIR)
+	ECO_START_ODB=$< ECO_EDITED_ODB=$(TRIAL_DIR)/edited.odb ECO_NETS=$(TRIAL_DIR)/nets.txt \
+	TRIAL_REGISTER='$(TRIAL_REGISTER)' \
+	  openroad -no_init -no_splash -exit eco/spare_trial.tcl > $(TRIAL_DIR)/edit.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(TRIAL_DIR)/edit.log; exit 1; }
+	grep 'FLW-0992' $(TRIAL_DIR)/edit.log
+	$(MAKE) --no-print-directory held-route HELD_ODB=$(TRIAL_DIR)/edited.odb HELD_NETS=$(TRIAL_DIR)/nets.txt \
+	  HELD_START=$< HELD_DIR=$(TRIAL_DIR)/route HELD_THREADS=$(NUM_CORES) \
+	  HELD_ROUTE_LAYERS=$(CHANGE_ROUTE_LAYERS) HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)"
