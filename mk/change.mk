@@ -270,7 +270,7 @@ change-function: change-src
 .PHONY: change-all change-compare change-image change-own-checks change-whatif
 
 change-all: change-src
-	$(MAKE) --no-print-directory change-gds change-compare change-image change-timing
+	$(MAKE) --no-print-directory change-synth change-gds change-compare change-image change-timing
 
 # Nets and layers that the ECO route changed, from the two final DEF files.
 # A metal-only change fails here on a clock net, a held layer or a net that
