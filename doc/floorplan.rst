@@ -265,14 +265,20 @@ The tree is built in the following steps:
    together with its driver. Each group gets a BUFx12 at its centre, and a
    buffer more than 30 um from its driver is fed through repeaters on the
    line between them.
-6. A net of the core tree that drives only tree cells and reads over 70 ps
+6. A net of the core tree that drives only tree cells and reads over 54 ps
    on the placement estimate gets a twin of its buffer on the same input
    net. Its loads fall into two groups as in step 5, and each of the two
-   buffers moves to the centre of its group, so the twin adds no stage. The
-   twin's input lengthens the net above it, so a net below 70 ps takes
-   none: on closure11 the twin of a 64.4 ps net stood 78 um from its
-   driver, its input read 78.6 ps after routing, and the latest register,
-   on that branch, came at 347.0 ps against 341.8 ps on closure9.
+   buffers moves to the centre of its group, so the twin adds no stage.
+   The threshold is the 75 ps limit times 0.72, the 10th percentile of the
+   estimate's slew over the extracted slew for clock nets of 100 um and
+   more (rcfit2, section 5). The first base of release 1.4 (base1) showed
+   why: ``clknet_2_1__leaf_clk_core`` drives seven tree cells over 140 um
+   of M5 and M6, read 58.0 ps on the estimate and 82.2 ps after routing,
+   and the latest register, below it, came at 361.2 ps. The twin's input
+   lengthens the net above it. On closure11 the twin of a 64.4 ps net stood
+   78 um from its driver, its input read 78.6 ps after routing, and the
+   latest register, on that branch, came at 347.0 ps against 341.8 ps on
+   closure9, so the threshold was 70 ps up to release 1.3.
 7. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.

@@ -196,40 +196,43 @@ if { [dict size $factor_low] != 9 } {
 # New logic on spares
 # ------------------------------------------------------------------------------
 
-# zero = (TRIM_FACTOR == 0) from the inverted bits, then
-# forced = trim & !zero = NOR(!trim, zero). AO22 with its B pair left on the
-# tie net is an AND2.
+# From the inverted bits, any_07 = (TRIM_FACTOR[7:0] != 0) by NAND, NOR and
+# NAND, then forced_n = !(trim & (any_07 | TRIM_FACTOR[8])) by OAI21 and
+# forced by an inverter. Every input of a used spare takes a signal: a cell
+# with one input left on the tie net beside a signal pin left a short at its
+# pins that the held route could not clear (base1, runs/eco2.rst).
 proc new_net { name } {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
-set any_low  [new_net eco2_factor_any_01]
-set any_2    [new_net eco2_factor_any_23]
-set any_4    [new_net eco2_factor_any_45]
-set any_6    [new_net eco2_factor_any_67]
-set none_low [new_net eco2_factor_none_03]
-set none_4   [new_net eco2_factor_none_47]
-set none_8   [new_net eco2_factor_none_07]
-set zero     [new_net eco2_factor_zero]
+set any_01   [new_net eco2_factor_any_01]
+set any_23   [new_net eco2_factor_any_23]
+set any_45   [new_net eco2_factor_any_45]
+set any_67   [new_net eco2_factor_any_67]
+set none_03  [new_net eco2_factor_none_03]
+set none_47  [new_net eco2_factor_none_47]
+set any_07   [new_net eco2_factor_any_07]
+set factor_8 [new_net eco2_factor_8]
 set forced   [new_net eco2_trim_forced]
 set forced_n [new_net eco2_trim_forced_n]
 
 set f [lmap bit {0 1 2 3 4 5 6 7 8} { dict get $factor_low $bit }]
 set nand {^NAND2}
 set nor  {^NOR2}
-set and  {^AO22}
+set oai  {^OAI21}
 set inv  {^INV}
+
 # Gates nearest the moved loads are mapped first, so that they take the
 # nearest island
-spares::map forced_n $inv  [list A $forced]                       Y $forced_n $target_x $target_y
-spares::map forced   $nor  [list A $trim_low B $zero]             Y $forced   $target_x $target_y
-spares::map zero     $and  [list A1 $none_8 A2 [lindex $f 8]]     Y $zero     $target_x $target_y
-spares::map none_07  $and  [list A1 $none_low A2 $none_4]         Y $none_8   $target_x $target_y
-spares::map none_03  $nor  [list A $any_low B $any_2]             Y $none_low $target_x $target_y
-spares::map none_47  $nor  [list A $any_4 B $any_6]               Y $none_4   $target_x $target_y
-spares::map any_01   $nand [list A [lindex $f 0] B [lindex $f 1]] Y $any_low  $target_x $target_y
-spares::map any_23   $nand [list A [lindex $f 2] B [lindex $f 3]] Y $any_2    $target_x $target_y
-spares::map any_45   $nand [list A [lindex $f 4] B [lindex $f 5]] Y $any_4    $target_x $target_y
-spares::map any_67   $nand [list A [lindex $f 6] B [lindex $f 7]] Y $any_6    $target_x $target_y
+spares::map forced   $inv  [list A $forced_n]                              Y $forced   $target_x $target_y
+spares::map forced_n $oai  [list A1 $any_07 A2 $factor_8 B $trim_high]     Y $forced_n $target_x $target_y
+spares::map factor_8 $inv  [list A [lindex $f 8]]                          Y $factor_8 $target_x $target_y
+spares::map any_07   $nand [list A $none_03 B $none_47]                    Y $any_07   $target_x $target_y
+spares::map none_03  $nor  [list A $any_01 B $any_23]                      Y $none_03  $target_x $target_y
+spares::map none_47  $nor  [list A $any_45 B $any_67]                      Y $none_47  $target_x $target_y
+spares::map any_01   $nand [list A [lindex $f 0] B [lindex $f 1]]          Y $any_01   $target_x $target_y
+spares::map any_23   $nand [list A [lindex $f 2] B [lindex $f 3]]          Y $any_23   $target_x $target_y
+spares::map any_45   $nand [list A [lindex $f 4] B [lindex $f 5]]          Y $any_45   $target_x $target_y
+spares::map any_67   $nand [list A [lindex $f 6] B [lindex $f 7]]          Y $any_67   $target_x $target_y
 
 # The select loads of cycle 16 move to the qualified trim
 foreach iterm $moved_high {

@@ -64,7 +64,7 @@ export CLOCK_LEAF_TILE        = 25
 export CLOCK_TOP_FANOUT       = 4
 export CLOCK_TOP_SPAN         = 40
 export CLOCK_TOP_REACH        = 30
-export CLOCK_TWIN_SLEW        = 70
+export CLOCK_TWIN_SLEW        = 54
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
                                 -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
