@@ -21,8 +21,15 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 set stream  [open $::env(ECO_NETS) r]
+set names   [split [read $stream] "\n"]
+close $stream
+if { [info exists ::env(ECO_RELEASED)] && [file exists $::env(ECO_RELEASED)] } {
+  set stream [open $::env(ECO_RELEASED) r]
+  set names  [concat $names [split [read $stream] "\n"]]
+  close $stream
+}
 set changed {}
-foreach name [split [read $stream] "\n"] {
+foreach name $names {
   set name [string trim $name]
   if { $name eq "" } {
     continue
@@ -36,7 +43,6 @@ foreach name [split [read $stream] "\n"] {
   }
   lappend changed $net
 }
-close $stream
 if { [llength $changed] == 0 } {
   utl::error FLW 803 "No changed nets in $::env(ECO_NETS)."
 }
@@ -124,19 +130,50 @@ if { [info exists ::env(ECO_ROUTE_LAYERS)] && $::env(ECO_ROUTE_LAYERS) ne "" } {
   set layers $::env(ECO_ROUTE_LAYERS)
 }
 set_routing_layers -signal $layers
+
+# A held wire can cover the only access of a spare's pin, which no number
+# of passes clears (base1: the OAI21's A1 under net13956 on M2). The signal
+# nets that the violations name are then written out, and the stage runs
+# again with them released: routed with the changed nets, and listed in the
+# record. A clock or supply net is never released.
+set iterations [expr { [info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64 }]
+set report     $::env(ECO_REPORT_DIR)/route_held_drc.rpt
 global_route -verbose
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_held_drc.rpt -verbose 1
+detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
+
+set stream [open $report r]
+set text   [read $stream]
+close $stream
+set violations [regexp -all -line {^\s*violation type} $text]
+if { $violations > 0 } {
+  set blocking {}
+  foreach {all sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [split $sources] {
+      if { ![regexp {^net:(.+)$} $source -> name] } {
+        continue
+      }
+      set net [$block findNet $name]
+      if { $net eq "NULL" || ![$net isSpecial] } {
+        continue
+      }
+      if { [$net getSigType] in {POWER GROUND CLOCK} } {
+        utl::error FLW 812 "The route left $violations violations, one at the held [string tolower [$net getSigType]] net $name."
+      }
+      lappend blocking $name
+    }
+  }
+  set blocking [lsort -unique $blocking]
+  if { [llength $blocking] > 0 && [info exists ::env(ECO_RELEASE_REQUEST)] } {
+    set stream [open $::env(ECO_RELEASE_REQUEST) w]
+    puts $stream [join $blocking "\n"]
+    close $stream
+  }
+  utl::error FLW 806 "The route left $violations violations (route_held_drc.rpt), at held signal nets: [join $blocking {, }]."
+}
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-
-set stream     [open $::env(ECO_REPORT_DIR)/route_held_drc.rpt r]
-set violations [regexp -all -line {^\s*violation type} [read $stream]]
-close $stream
-if { $violations > 0 } {
-  utl::error FLW 806 "The route left $violations violations (route_held_drc.rpt)."
-}
 
 # Opens: every pin of a changed net must touch one connected group of its
 # wire shapes, vias included
@@ -249,6 +286,10 @@ foreach net $changed {
 if { $failed > 0 } {
   utl::error FLW 809 "$failed changed nets are not routed completely."
 }
-utl::info FLW 810 "[llength $changed] changed nets routed with every pin connected and no violation."
+utl::info FLW 810 "[llength $changed] nets routed with every pin connected and no violation."
+
+set stream [open $::env(ECO_ROUTED_NETS) w]
+puts $stream [join [lmap net $changed { $net getName }] "\n"]
+close $stream
 
 write_def $::env(ECO_ROUTED_DEF)

@@ -117,6 +117,12 @@ CHANGE_KIND         := $(if $(CHANGE_SCRIPT),spare,cells)
 CHANGE_ROUTE_LAYERS := M2-M4
 CHANGE_HELD_LAYERS  := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 CHANGE_NETS         := $(CHANGE_RESULTS)/eco_nets.txt
+CHANGE_ROUTED_NETS  := $(CHANGE_DIR)/route/routed_nets.txt
+
+# Held signal nets that the route may release where a held wire blocks the
+# only access of a spare's pin. The trial's one rewired input needed none,
+# but ECO 2's route on base1 stopped at one such pin (runs/eco2.rst).
+CHANGE_RELEASE_LIMIT := 3
 CHANGE_ENDPOINTS    := $(CHANGE_RESULTS)/eco_endpoints.txt
 
 $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/change.sha
@@ -131,7 +137,8 @@ $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/chan
 $(CHANGE_RESULTS)/6_0_eco_held.odb: $(CHANGE_RESULTS)/6_0_eco_edit.odb
 	$(MAKE) --no-print-directory held-route HELD_ODB=$< HELD_NETS=$(CHANGE_NETS) \
 	  HELD_START=$(RESULTS_DIR)/6_final.odb HELD_DIR=$(CHANGE_DIR)/route HELD_THREADS=$(NUM_CORES) \
-	  HELD_ROUTE_LAYERS=$(CHANGE_ROUTE_LAYERS) HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)"
+	  HELD_ROUTE_LAYERS=$(CHANGE_ROUTE_LAYERS) HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)" \
+	  HELD_RELEASE_LIMIT=$(CHANGE_RELEASE_LIMIT)
 	cp $(CHANGE_DIR)/route/eco.odb $@
 
 # ------------------------------------------------------------------------------
@@ -274,9 +281,9 @@ change-all: change-src
 
 # Nets and layers that the ECO route changed, from the two final DEF files.
 # A metal-only change fails here on a clock net, a held layer or a net that
-# the edits did not name; the whole-block route of a change with new cells
-# is only reported.
-CHANGE_COMPARE = $(if $(filter spare,$(CHANGE_KIND)),--expected $(CHANGE_NETS) --hold-layers $(CHANGE_HELD_LAYERS),--report)
+# neither the edits nor the route's releases name; the whole-block route of
+# a change with new cells is only reported.
+CHANGE_COMPARE = $(if $(filter spare,$(CHANGE_KIND)),--expected $(CHANGE_ROUTED_NETS) --hold-layers $(CHANGE_HELD_LAYERS),--report)
 
 change-compare: $(CHANGE_RESULTS)/6_final.odb
 	$(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' > $(CHANGE_REPORTS)/lefs.txt
@@ -284,6 +291,7 @@ change-compare: $(CHANGE_RESULTS)/6_final.odb
 	  --lef $$(cat $(CHANGE_REPORTS)/lefs.txt) $(CHANGE_COMPARE) > $(CHANGE_REPORTS)/eco_route_compare.rpt \
 	  || { cat $(CHANGE_REPORTS)/eco_route_compare.rpt; exit 1; }
 	grep -Ev '^  (changed|added|removed) ' $(CHANGE_REPORTS)/eco_route_compare.rpt
+	$(if $(filter spare,$(CHANGE_KIND)),HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)" bash tests/eco/run.sh $(CHANGE_DIR)/route)
 
 change-image: $(CHANGE_RESULTS)/6_final.odb
 	IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath $(CHANGE_DIR))/route.png \

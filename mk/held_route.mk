@@ -14,6 +14,11 @@ HELD_THREADS      ?= 4
 HELD_ROUTE_LAYERS ?=
 HELD_KEEP_LAYERS  ?=
 
+# Passes of the detailed router before held signal nets that a violation
+# names are released, and how many may be released in all
+HELD_ITERATIONS    ?= 20
+HELD_RELEASE_LIMIT ?= 0
+
 HELD_FLOW := $(HELD_DIR)/flow.sh
 HELD_LEFS  = $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
@@ -26,7 +31,7 @@ $(HELD_DIR)/inputs.txt: FORCE
 	@test -s $(HELD_ODB) -a -s $(HELD_NETS) -a -s $(HELD_START) || { echo "FAIL  missing $(HELD_ODB), $(HELD_NETS) or $(HELD_START)"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/wire_copy.tcl > $@.new
-	@echo "threads $(HELD_THREADS) layers $(HELD_ROUTE_LAYERS)" >> $@.new
+	@echo "threads $(HELD_THREADS) layers $(HELD_ROUTE_LAYERS) passes $(HELD_ITERATIONS) release $(HELD_RELEASE_LIMIT)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cp $(HELD_NETS) $(HELD_DIR)/changed_nets.txt; fi
 
 # Platform LEFs and routing layers, as the flow loads them
@@ -42,20 +47,37 @@ $(HELD_FLOW): $(HELD_DIR)/inputs.txt
 $(HELD_DIR)/patched.def: $(HELD_DIR)/inputs.txt
 	ECO_ODB=$(HELD_ODB) ECO_DEF=$@ openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/patched_def.log 2>&1
 
+# A run that stops at held signal nets (FLW-0806) names them, and the next
+# run routes them too, up to HELD_RELEASE_LIMIT nets in all. Each run's log
+# is kept.
 $(HELD_DIR)/routed.def: $(HELD_DIR)/patched.def $(HELD_FLOW)
-	rm -f $@
-	. $(HELD_FLOW) && ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
-	  ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) \
-	  /usr/bin/time -f 'route_held elapsed %e s, peak %M kB' \
-	  openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_held.tcl > $(HELD_DIR)/route_held.log 2>&1 \
-	  || { grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $(HELD_DIR)/route_held.log | tail -20; exit 1; }
-	grep -E '^\[(INFO|WARNING) FLW|DRT-0199|elapsed .* peak' $(HELD_DIR)/route_held.log | tail -6
+	rm -f $@ $(HELD_DIR)/released.txt $(HELD_DIR)/release_request.txt $(HELD_DIR)/route_held*.log
+	touch $(HELD_DIR)/released.txt
+	. $(HELD_FLOW) && for run in $$(seq 0 $(HELD_RELEASE_LIMIT)); do \
+	  log=$(HELD_DIR)/route_held_$$run.log; \
+	  if ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_RELEASED=$(HELD_DIR)/released.txt \
+	     ECO_RELEASE_REQUEST=$(HELD_DIR)/release_request.txt ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
+	     ECO_ROUTED_NETS=$(HELD_DIR)/routed_nets.txt ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) \
+	     ECO_ROUTE_ITERATIONS=$(HELD_ITERATIONS) \
+	     /usr/bin/time -f 'route_held elapsed %e s, peak %M kB' \
+	     openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_held.tcl > $$log 2>&1; then \
+	    grep -E '^\[(INFO|WARNING) FLW|DRT-0199|elapsed .* peak' $$log | tail -6 || true; \
+	    exit 0; \
+	  fi; \
+	  grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $$log | tail -5 || true; \
+	  test -s $(HELD_DIR)/release_request.txt || exit 1; \
+	  cat $(HELD_DIR)/release_request.txt >> $(HELD_DIR)/released.txt; \
+	  rm $(HELD_DIR)/release_request.txt; \
+	  echo "release: $$(tr '\n' ' ' < $(HELD_DIR)/released.txt)"; \
+	  test $$(sort -u $(HELD_DIR)/released.txt | grep -c .) -le $(HELD_RELEASE_LIMIT) || exit 1; \
+	done; \
+	exit 1
 
 $(HELD_DIR)/spliced.def: $(HELD_DIR)/routed.def
-	python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $< --nets $(HELD_DIR)/changed_nets.txt --out $@
+	python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $< --nets $(HELD_DIR)/routed_nets.txt --out $@
 
 $(HELD_DIR)/eco.odb: $(HELD_DIR)/spliced.def
-	. $(HELD_FLOW) && ECO_PATCHED_ODB=$(HELD_ODB) ECO_SPLICED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_ODB=$@ \
+	. $(HELD_FLOW) && ECO_PATCHED_ODB=$(HELD_ODB) ECO_SPLICED_DEF=$< ECO_NETS=$(HELD_DIR)/routed_nets.txt ECO_ODB=$@ \
 	  openroad -no_init -no_splash -exit eco/wire_copy.tcl > $(HELD_DIR)/eco_odb.log 2>&1 \
 	  || { grep -E '^\[ERROR|^Error' $(HELD_DIR)/eco_odb.log; exit 1; }
 	grep 'FLW-0837' $(HELD_DIR)/eco_odb.log
@@ -70,7 +92,7 @@ $(HELD_DIR)/start.def: $(HELD_DIR)/inputs.txt
 
 held-route-check: $(HELD_DIR)/start.def $(HELD_DIR)/eco.odb $(HELD_FLOW)
 	. $(HELD_FLOW) && python3 eco/def_compare.py --before $(HELD_DIR)/start.def --after $(HELD_DIR)/eco.def \
-	  --lef $(HELD_LEFS) --expected $(HELD_DIR)/changed_nets.txt $(if $(HELD_KEEP_LAYERS),--hold-layers $(HELD_KEEP_LAYERS)) \
+	  --lef $(HELD_LEFS) --expected $(HELD_DIR)/routed_nets.txt $(if $(HELD_KEEP_LAYERS),--hold-layers $(HELD_KEEP_LAYERS)) \
 	  > $(HELD_DIR)/compare.rpt || { cat $(HELD_DIR)/compare.rpt; exit 1; }
 	grep -Ev '^  (changed|added|removed) ' $(HELD_DIR)/compare.rpt
 

@@ -10,7 +10,7 @@ held=${1:-build/held_route}
 keep_layers=${HELD_KEEP_LAYERS:-M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
 work=$held/tests
 
-nets=$held/changed_nets.txt
+nets=$held/routed_nets.txt
 for input in "$held/start.def" "$held/eco.def" "$held/flow.sh" "$nets"; do
   if [[ ! -s $input ]]; then
     echo "ECO tests: $input is missing, run make held-route first"
