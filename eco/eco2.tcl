@@ -157,17 +157,50 @@ foreach iterm [concat $moved_high $moved_low] {
 set target_x [expr { $x_sum / ([llength $moved_high] + [llength $moved_low]) }]
 set target_y [expr { $y_sum / ([llength $moved_high] + [llength $moved_low]) }]
 
+# Highest routing level of a net's wire
+proc top_level { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set top    0
+  set walker [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set step   [odb::dbWirePathShape]
+  $walker begin $wire
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { ![$shape isVia] } {
+        set top [expr { max($top, [[$shape getTechLayer] getRoutingLevel]) }]
+      }
+    }
+  }
+  return $top
+}
+
+# A net whose old wire reaches above the change's route layers would change
+# those layers when it is routed again, so such a net is tapped only where
+# its tree offers no other
 proc nearest_net { nets x y } {
   set best ""
   set best_distance 0
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      lassign [location [$iterm getInst]] px py
-      set distance [expr { abs($px - $x) + abs($py - $y) }]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $net
-        set best_distance $distance
+  foreach low {1 0} {
+    foreach net $nets {
+      if { $low && [top_level $net] > $::env(ECO_TOP_LEVEL) } {
+        continue
       }
+      foreach iterm [$net getITerms] {
+        lassign [location [$iterm getInst]] px py
+        set distance [expr { abs($px - $x) + abs($py - $y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best ne "" } {
+      return $best
     }
   }
   return $best

@@ -129,7 +129,7 @@ $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/chan
 	rm -f $(CHANGE_RESULTS)/6_*
 	mkdir -p $(CHANGE_RESULTS) $(CHANGE_REPORTS) $(CHANGE_LOGS)
 	ECO_START_ODB=$< ECO_EDITED_ODB=$@ ECO_NETS=$(CHANGE_NETS) ECO_ENDPOINTS=$(CHANGE_ENDPOINTS) \
-	ECO_REPORT=$(CHANGE_REPORTS)/eco_edit.rpt \
+	ECO_REPORT=$(CHANGE_REPORTS)/eco_edit.rpt ECO_TOP_LEVEL=$(subst M,,$(lastword $(subst -, ,$(CHANGE_ROUTE_LAYERS)))) \
 	  openroad -no_init -no_splash -exit $(CHANGE_SCRIPT) > $(CHANGE_LOGS)/6_0_eco_edit.log 2>&1 \
 	  || { grep -E '^\[ERROR|^Error' $(CHANGE_LOGS)/6_0_eco_edit.log; exit 1; }
 	grep 'FLW-0987' $(CHANGE_LOGS)/6_0_eco_edit.log

@@ -77,11 +77,12 @@ sources.VSS = [["M9", 48.96, 25.0], ["M9", 99.36, 25.0], ["M9", 149.76, 25.0], [
 # ------------------------------------------------------------------------------
 
 # The ECO rewires spare cells of the base's routed database and routes only
-# the nets whose connections change (runs/eco2.rst)
+# the nets whose connections change, on M2 to M4 with every other wire held
+# (runs/eco2.rst). The masks of the change are M1 to M4 and V1 to V3.
 [frozen]
 start  = "build/flow/results/asap7/csa/base/6_final.odb"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO
@@ -102,3 +103,12 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# The edits change the connections of 24 nets (eco/eco2.tcl on the base).
+# The route trial's one rewired input rerouted exactly its two nets, but the
+# held route may release up to 3 signal nets whose held wire covers the only
+# access of a spare's pin (CHANGE_RELEASE_LIMIT), which ECO 2's route on the
+# first base needed once.
+[[goal]]
+figure = "nets_rerouted"
+max    = 27
