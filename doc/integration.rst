@@ -662,3 +662,41 @@ A memory view must therefore meet the allowed figure of each row in the
 closure19 column. ``make macro-whatif`` repeats the analysis on the final
 layout and writes these figures, with the worst 20 paths of each kind, to
 ``build/whatif/macro_whatif.rst``.
+
+12 Spare cells and metal-only changes
+=====================================
+
+The base layers carry 22 islands of spare cells, 330 cells and 36.6 um2 in
+all, placed at fixed sites before global placement on a grid of at most
+30 um in the west region, the middle band and the east region
+(Timberline-CSA Floorplan, Power and Clocking, section 11). Each island
+holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XNOR2, an
+AO22, a BUFx4f, two scan flops and its own TIEHI and TIELO cells, all LVT.
+The logic inputs are tied low through the island's TIELO, and their outputs
+drive no net. The spare flops are part of the scan chains: each hangs
+ungated on a ``clk_core`` leaf of the tree with SE on ``scan_en`` and only
+D tied, so the chains shift through them and the tree balances them with
+the other registers.
+
+A functional fix after tape-out is made as a metal-only ECO on the routed
+database. It rewires free spares of the nearest islands and adds, removes,
+moves or resizes no cell. Only the nets whose connections change are routed
+again, with every other wire held as it is. The route keeps new wires on M2
+to M4, so such a fix changes the masks of M1 to M4 and V1 to V3 alone, and
+the clock tree, M5 to M9 and V4 to V8 stay those of the base. A net whose
+held wire covers the only access to a spare's pin is routed again with the
+changed nets, and is named in the ECO's record. What a fix can reach is
+bounded as follows:
+
+* the 11 logic cells of each island that lies within a short wire of the
+  logic to be changed, of which a change of about ten gates takes two or
+  three islands;
+* no new register beyond the two spare flops of each island, each on
+  ``clk_core`` (no spare flop sits on ``clk_fabric``, and a fix in the
+  register block's ``clk_fabric`` domain can use only logic);
+* no new port, and no change of a clock gate or the tree;
+* timing repair by rewiring alone, through a spare buffer where a net is
+  long, since a resize or a threshold swap changes the base layers.
+
+ECO 2 of release 1.4 is such a change (Timberline-CSA Interface, section 5,
+``TRIM_FACTOR``). It uses ten spares of three islands (runs/eco2.rst).

@@ -162,6 +162,43 @@ if { $violations > 0 } {
       lappend blocking $name
     }
   }
+  # A violation between two changed nets at a spare's pins names no held
+  # net. The held signal nets with a wire within 0.2 um of it are then
+  # released, so that the router has room beside the pins.
+  if { [llength $blocking] == 0 } {
+    set margin [expr { int(0.2 * [$block getDbUnitsPerMicron]) }]
+    set windows {}
+    foreach {all x1 y1 x2 y2 layer} [regexp -all -inline -line \
+        {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*on Layer\s+(\S+)} $text] {
+      set dbu [$block getDbUnitsPerMicron]
+      lappend windows [list $layer [expr { int($x1 * $dbu) - $margin }] [expr { int($y1 * $dbu) - $margin }] \
+                                   [expr { int($x2 * $dbu) + $margin }] [expr { int($y2 * $dbu) + $margin }]]
+    }
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      set near 0
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if { $layer eq "NULL" } {
+            continue
+          }
+          foreach window $windows {
+            lassign $window name wx1 wy1 wx2 wy2
+            if { [$layer getName] eq $name && [$box xMin] < $wx2 && $wx1 < [$box xMax]
+                 && [$box yMin] < $wy2 && $wy1 < [$box yMax] } {
+              set near 1
+            }
+          }
+        }
+      }
+      if { $near } {
+        lappend blocking [$net getName]
+      }
+    }
+  }
   set blocking [lsort -unique $blocking]
   if { [llength $blocking] > 0 && [info exists ::env(ECO_RELEASE_REQUEST)] } {
     set stream [open $::env(ECO_RELEASE_REQUEST) w]
