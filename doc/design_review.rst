@@ -791,3 +791,93 @@ Y4     Low       The loop record was cited before it was committed.
 The reading found no fault in change A. Its script keeps every step that
 the flow's own script takes for these settings except the memory size
 report, and the flops, clock gates and macros keep their names and types.
+
+7 Findings on release 1.3 and on the work order of release 1.4
+==============================================================
+
+Release 1.3 (e9f87f4, closure19) was read from what landed, ahead of
+release 1.4, which adds spare cells to the base layers and makes ECO 2 as a
+metal-only change. The work order of release 1.4 was read once before it
+was started. The findings of both readings, with the run that covers each,
+are listed in the following table. X2 of section 6 is listed again, since
+release 1.4 is its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The layout has no spare cells, so a fix after a tape-out of it, such
+       as C2.2 was, needs new base layers.
+     - High
+     - 22 islands of 15 spare cells are placed at fixed sites before global
+       placement (floorplan document, section 11), and ECO 2 is made on
+       them as a metal-only change.
+     - base1 and closure20: the floorplan check counts the islands;
+       csa_eco2's frozen check passes with ``base_layers`` kept
+   * - Z2
+     - The write-back queue's drain select closes only through the
+       threshold swaps after the route (+0.5 ps before them on candC), so a
+       new placement can reopen it.
+     - Medium
+     - None beyond closure. Each base record gives the drain select before
+       and after the swaps.
+     - base1 (+8.0 ps before, +20.5 ps after) and closure20
+   * - Z3
+     - The insertion margin (5.9 ps) and the clock-tree slew margin
+       (2.9 ps) are below six times the 1.2 ps spread between machines,
+       and spare flops add sinks.
+     - Medium
+     - base1 missed both (82.2 ps of slew, 361.2 ps of insertion) on one
+       core-tree net that read 58.0 ps on the estimate. The twin step now
+       splits such nets from 54 ps, from the estimate's measured ratio
+       (floorplan document, section 8.1, step 6).
+     - base1 and closure20, own checks
+   * - Z4
+     - The README opened with "about 48,000 cells" where synthesis read
+       49,205.
+     - Low
+     - The README's figures come from the release run.
+     - closure20
+   * - X2
+     - ECO 1's route replaced 33,759 of 58,858 nets, 938 clock nets among
+       them.
+     - Medium
+     - ECO 2 routes only its changed nets, with every other wire held, and
+       the own comparison fails on any clock net.
+     - closure20, csa_eco2 frozen check and ``make change-compare``
+   * - S1
+     - The incremental route on the database moves neighbours and clock
+       trunks whatever their wire type (eco1-r3: 302 nets, 6 of them clock
+       nets, for 155 touched).
+     - High
+     - The held route from the DEF (``mk/held_route.mk``), first tried with
+       one rewired spare input, and the own clock-net check
+       (``eco/def_compare.py``) with its fault cases.
+     - base1 trial (2 nets, 2 rerouted); runs/eco2.rst
+   * - S2
+     - The change rules take their endpoints from random simulation, which
+       misses most of ECO 2's 34 endpoints.
+     - Medium
+     - ``eco/eco2.tcl`` names the 34 endpoints by query and writes them for
+       the timing sessions.
+     - closure20, ECO 2's timing in both modes at both corners
+   * - S3
+     - Spare flops with a tied SE, or behind a gate with a tied enable,
+       fail the placed-design check and leave shift hops unconstrained.
+     - Medium
+     - Spare flops hang ungated on ``clk_core`` with SE on ``scan_en``, and
+       the stitch step chains them.
+     - CI's placed-design check and the scan shift simulation
+   * - S4
+     - ``make change-bench-base`` ran ECO 1's ``indirect`` run unless told
+       otherwise.
+     - Low
+     - ``CHANGE_BASE_RUN_eco2`` names ``hot_context``, which holds ECO 2's
+       case.
+     - CI step ``eco2-base``

@@ -119,10 +119,11 @@ CHANGE_HELD_LAYERS  := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 CHANGE_NETS         := $(CHANGE_RESULTS)/eco_nets.txt
 CHANGE_ROUTED_NETS  := $(CHANGE_DIR)/route/routed_nets.txt
 
-# Held signal nets that the route may release where a held wire blocks the
-# only access of a spare's pin. The trial's one rewired input needed none,
-# but ECO 2's route on base1 stopped at one such pin (runs/eco2.rst).
-CHANGE_RELEASE_LIMIT := 3
+# Held signal nets that the route may release where it cannot reach a
+# spare's pin among the held wires. The trial's one rewired input needed
+# none, but ECO 2's routes on base1 stopped at such pins, and the held nets
+# within 0.2 um of one of them were six (runs/eco2.rst).
+CHANGE_RELEASE_LIMIT := 8
 CHANGE_ENDPOINTS    := $(CHANGE_RESULTS)/eco_endpoints.txt
 
 $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/change.sha

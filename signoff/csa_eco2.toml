@@ -106,9 +106,9 @@ max    = 0
 
 # The edits change the connections of 24 nets (eco/eco2.tcl on the base).
 # The route trial's one rewired input rerouted exactly its two nets, but the
-# held route may release up to 3 signal nets whose held wire covers the only
-# access of a spare's pin (CHANGE_RELEASE_LIMIT), which ECO 2's route on the
-# first base needed once.
+# held route may release up to 8 held signal nets beside a spare's pin that
+# it cannot reach (CHANGE_RELEASE_LIMIT), as ECO 2's routes on the first
+# base needed (runs/eco2.rst).
 [[goal]]
 figure = "nets_rerouted"
-max    = 27
+max    = 32

@@ -1,0 +1,125 @@
+.. ============================================================================
+.. eco2.rst
+.. ECO 2 as a metal-only change on spare cells
+.. ============================================================================
+
+==============================================
+ECO 2: metal-only change on the base's spares
+==============================================
+
+1 Change
+========
+
+A ``TRIM_FACTOR`` of zero turns the trim close's forced decrease off
+(Timberline-CSA Interface, section 5). In the RTL the rate engine's cycle-16
+select of ``factor``, ``step`` and ``factor_decrease`` takes the trim only
+with a non-zero ``TRIM_FACTOR`` (``eco/eco2_rtl.patch``). The model and
+bench patches add a directed case to the bench run ``hot_context``: three
+trim closes of fresh contexts, at ``TRIM_FACTOR`` 0 with marks, at 0
+without marks and at 0x0C0. All 15 bench runs pass on the patched copy, and
+``make change-bench-base CHANGE_NAME=eco2`` fails on the base RTL as it
+should::
+
+    BENCH ERROR at core edge 2007: trim close of ctx 3 at TRIM_FACTOR 0, F = 204, input rate 100000: rate update 207ccc000100, expected rate 0e7000, decrease 1 and trim close
+    patched bench on the release RTL: fails as expected
+
+The change is made on the base's routed database by ``eco/eco2.tcl``, which
+adds, removes, moves and resizes no cell.
+
+2 Edits by query
+================
+
+The script finds the 34 D pins of ``factor[8:0]``, ``step[23:0]`` and
+``factor_decrease`` by name, and the trim register of cycle 16. It follows
+the trim's nets through buffers and inverters with their polarity, and
+takes every load whose logic reaches only those 34 endpoints. On the base
+that is 12 loads: 9 on the register's inverted output (eight OAI22 of the
+factor select and one NAND2 of the step select) and 3 on the true net. The
+pipeline's own ``g_stage[17].trim`` and the scan path keep the trim. The
+select logic and the 34 registers stand in the north-west corner beside
+the register block, around (24.6, 92.2) um, and not in the east, since the
+placement pulls them to the configuration registers that feed them.
+
+The new logic is built from the inverted ``TRIM_FACTOR`` bits, which the
+registers' QN drive::
+
+    any_01 = NAND2(!f0, !f1)   ...   any_67 = NAND2(!f6, !f7)
+    none_03 = NOR2(any_01, any_23),  none_47 = NOR2(any_45, any_67)
+    any_07 = NAND2(none_03, none_47),  factor_8 = INV(!f8)
+    forced_n = OAI21(any_07, factor_8, trim),  forced = INV(forced_n)
+
+The three true-net loads move to ``forced`` and the nine others to
+``forced_n``. Each bit is tapped on the net of its register's buffer tree
+nearest to the loads whose wire stays on M2 to M4. The gates take the
+nearest free spares, those nearest the loads first. On the base they used
+ten spares of islands 3 (west, 90.2 um), 2 (west, 65.1 um) and 5 (band,
+59.9 um), and changed the connections of 24 nets: the ten new nets, the
+nine tapped bit nets, the trim's two nets and the three islands' tie nets.
+
+The equivalence check of the sign-off compared the ECO netlist with the
+synthesis of the patched RTL. On release 1.3's netlist with the islands
+added, the same edits passed it (6 of 6 items) and the unedited netlist
+failed it, which also shows that the register outputs have the polarity
+that the script assumes.
+
+3 Route
+=======
+
+3.1 Trial
+---------
+
+``make spare-trial`` on base1 rewired the A input of the free NAND2 nearest
+to the trim register (``spare_3_1`` of island 3) to the register's output
+(``_04295_``).
+Its output stays free, so the function is unchanged and two nets change
+their connections. The held route (section 3.2) rerouted exactly those two
+nets in 73 s::
+
+    PASS  def_compare: 2 nets changed, 0 clock nets, layers M1 V1 M2 V2 M3 V3 M4
+    PASS  frozen       16 of 16 items passed, 70 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+The trial thus asks for no allowance over the changed nets.
+
+3.2 Method
+----------
+
+The route follows the method of the sign-off notes for holding wires
+(``mk/held_route.mk``, runs/eco2_trial0.rst). A scratch session reads the
+patched DEF, removes the changed nets' wires, turns every other wired net
+into a special net with its segments and vias as special boxes, and routes
+the changed nets on M2 to M4. Their wires are spliced into the patched DEF
+and copied into the patched database, which keeps everything else as it
+was. ``eco/def_compare.py`` then compares the start and ECO DEF files and
+fails on a changed clock net, a change on M5 to M9 or V4 to V8, or a net
+outside the routed list.
+
+3.3 Routes on base1
+-------------------
+
+ECO 2's first routes on base1 did not finish. The table lists them.
+
+======  =================================  =====  ===================================================
+Try     Edits                              Top    Last violation
+======  =================================  =====  ===================================================
+1       AO22 as AND2 (B pair tied)         M4     1 after 39 passes; 4 shorts at islands 2 and 3 after 8
+2       AO22 as AND2 (B pair tied)         M7     ``none_47`` against ``spare_2_tie_low`` at the AO22
+3       every input used, OAI21            M4     ``any_07`` against held ``net13956`` at the OAI21's A1
+4       as 3                               M7     the same
+5       as 3, ``net13956`` released        M4     0
+6       as 3, bit taps on M2 to M4 only    M4     ``any_07`` against ``trim`` at the OAI21
+======  =================================  =====  ===================================================
+
+Tries 1 and 2 left the AO22's B pair on the tie net beside a signal pin,
+and the two nets could not both reach their pins. The edits therefore use
+every input of each spare that they take. Tries 3 and 4 showed a held M2
+wire over the only access of a spare's pin, which no pass can move. The
+route now names the held signal nets in its last violations, and runs again
+with them released, up to three nets (``CHANGE_RELEASE_LIMIT``); a clock or
+supply net is never released. Try 5 ended with no violation (and then
+stopped on a procedure that the change of the script had dropped). Its tapped
+net ``net13760`` ran on M5 and M6, though, so its new route would have
+changed those masks, and the script now taps each bit on a net that stays
+on M2 to M4. Try 6 stopped at two changed nets at the OAI21, which names no
+held net. The held signal nets within 0.2 um of such a violation are now
+released.
