@@ -141,6 +141,24 @@ set report     $::env(ECO_REPORT_DIR)/route_held_drc.rpt
 global_route -verbose
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
 
+# A net held on a layer above the route's would change that layer when it is
+# routed again, so it is never released
+set top_level [[[ord::get_db_tech] findLayer [lindex [split $layers -] end]] getRoutingLevel]
+proc releasable { net top_level } {
+  if { [$net getSigType] in {POWER GROUND CLOCK} } {
+    return 0
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getRoutingLevel] > $top_level } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set stream [open $report r]
 set text   [read $stream]
 close $stream
@@ -159,7 +177,9 @@ if { $violations > 0 } {
       if { [$net getSigType] in {POWER GROUND CLOCK} } {
         utl::error FLW 812 "The route left $violations violations, one at the held [string tolower [$net getSigType]] net $name."
       }
-      lappend blocking $name
+      if { [releasable $net $top_level] } {
+        lappend blocking $name
+      }
     }
   }
   # A violation between two changed nets at a spare's pins names no held
@@ -175,7 +195,7 @@ if { $violations > 0 } {
                                    [expr { int($x2 * $dbu) + $margin }] [expr { int($y2 * $dbu) + $margin }]]
     }
     foreach net [$block getNets] {
-      if { ![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      if { ![$net isSpecial] || ![releasable $net $top_level] } {
         continue
       }
       set near 0
