@@ -159,8 +159,8 @@ The sign-off takes one list of open items, `tb/pending`, which replaces
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `flow.sdc` for the flow |
 | `flow/`, `mk/` | OpenROAD-flow-scripts configuration and Tcl hooks; make rules by stage and check |
 | `scripts/`, `tests/` | CI checks of the placed design and the own figures; fault tests of the own checks |
-| `eco/` | the ECO stage's scripts, kept for a later functional ECO |
-| `signoff/` | the sign-off configuration `csa.toml` and its locked limits |
+| `eco/` | ECO 2's patches and edit script on spares, the held route, the DEF comparison, and the ECO stage's scripts for a change with new cells |
+| `signoff/` | the sign-off configurations `csa.toml` (base) and `csa_eco2.toml` (ECO 2) and their locked limits |
 | `doc/`, `runs/` | specification, interface, floorplan, review, integration notes, models, releases; run table, run records, picture |
 | `proof/` | equivalence proof of the bank slice: reference copy, miter, SBY and EQY configurations |
 
@@ -174,9 +174,9 @@ from it counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: macro views, `signoff run signoff/csa.toml --only lock,design,bench,mutants,coverage`, the three replay bench runs, the flow to global placement, the placed-design checks with their fault tests, and `--early` on the placed database |
+| `bash .ci/run` | CI: macro views, `signoff run signoff/csa.toml --only lock,design,bench,mutants,coverage`, the three replay bench runs, `signoff/csa_eco2.toml --only lock,design,bench` on the patched copy and ECO 2's bench case failing on the base RTL, the flow to global placement, the placed-design checks with their fault tests, and `--early` on the placed database |
 | `make` | synthesis to GDS and the layout pictures |
-| `make signoff` | release 1.3: the flow to GDS, `signoff run signoff/csa.toml`, the hand-off with its read-back, the own checks and `make macro-whatif` on the final layout; any failing step fails the target |
+| `make signoff` | release 1.4: the base flow to GDS and `signoff run signoff/csa.toml` beside ECO 2 (`make change-all CHANGE_NAME=eco2`), the own checks and `make macro-whatif` on the base, then `signoff run signoff/csa_eco2.toml`, the hand-off with its read-back, the own checks and the what-if on the ECO database; any failing step fails the target |
 | `make macro-libs` | macro timing views with D for slow, typical and fast (`build/macro`) |
 | `make eco`, `make route-image` | threshold swaps on the routed database (part of `make`); the routed picture |
 | `make handoff`, `make handoff-tests` | LEF, late and early Liberty per corner, GDS, netlist, SPEF, SDC per mode and corner, read-back, view check, clock arrival table (`build/handoff`); faults that it must catch |
@@ -185,18 +185,19 @@ from it counts as signed off.
 | `make bench`, `make model` | the fifteen bench runs under Verilator; the two Murphi models (outside CI) |
 | `make own-checks`, `make own-checks-tests` | reset, scan, skew, insertion, arrival table, SLVT share, hold buffers, utilization, clock-tree slew, rows for `tb/pending`; their bad inputs |
 | `make change-src`, `-bench`, `-bench-base`, `-synth`, `-function` | with `CHANGE_NAME=<name>`: `eco/<name>_*.patch` on a copy of `rtl/`, `model/`, `tb/`; its bench; the patched bench failing on the release RTL; its synthesis; `signoff/csa_<name>.toml --only lock,design,bench` |
-| `make change-all` (`change`, `-gds`, `-timing`, `-compare`, `-image`), `change-own-checks`, `change-whatif` | the ECO on the routed database: changed cones, placement, repair, route, swaps, GDS, both modes and corners before and after, rerouted nets, picture; own checks and what-if on it |
+| `make change-all` (`change`, `-gds`, `-timing`, `-compare`, `-image`), `change-own-checks`, `change-whatif` | the ECO on the routed database and its GDS; a change with a script of its own (`eco/<name>.tcl`, ECO 2) rewires spare cells and is routed with every other wire held (`make held-route`), one without copies the changed cones, places, repairs, routes the block and swaps thresholds; both modes and corners before and after; the DEF comparison, which fails a metal-only change on a clock net or a held layer, with its fault cases; picture; own checks and what-if on it |
+| `make spare-trial`, `make held-route`, `make held-route-test` | one spare input rewired and routed with every other wire held, as the trial of the ECO route; the held route of a patched database and a list of nets; the comparison's fault cases |
 | `make proof`, `make proof-faults` | equivalence of `rtl/csa_bank_slice.sv` (or `PROOF_CANDIDATE`) with release 1.2's slice for BANK 0 to 3, by EQY with registers matched by name (left out with `PROOF_EQY=0`) and by the SBY miter from reset, in `build/proof`, ending in one `PROOF PASS` or `PROOF FAIL` line (outside CI); bad copies that it must fail on |
 | `make proof-reference` | release 1.2's slice (cd19407), module renamed, as the proof's reference |
 | `make rc-fit`, `make rc-compare`, `make rc-fit-faults` | layer RC of the flow's placement and global-route estimates fitted to a final layout's extraction (`build/rc_fit`); both estimates before and after against that extraction; bad inputs of the fit |
 
-The change rules and the `eco/` scripts were last exercised as ECO 1 on
-release 1.1, as `eco1-*`, and have not run under their new names. `make
-signoff` does not run them.
+The rules for a change that adds cells (`eco/route.tcl`, `eco/swap.tcl`)
+were last exercised as ECO 1 on release 1.1, as `eco1-*`, and have not run
+under their new names. `make signoff` runs the metal-only path for ECO 2.
 
 | Hook in `flow/scripts` | Stage and job |
 |---|---|
-| `floorplan.tcl`, `scan_replace.tcl`, `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `pdn.tcl`, `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | floorplan: scan flops, fixed outline, pins by edge, macro bank columns, channel blockages, taps, power grid to M9; placement: scan chains stitched by location, timing report |
+| `floorplan.tcl`, `scan_replace.tcl`, `pins.tcl`, `macros.tcl`, `blockages.tcl`, `taps.tcl`, `spares.tcl`, `pdn.tcl`, `global_place.tcl`, `scan_stitch.tcl`, `resize.tcl` | floorplan: scan flops, fixed outline, pins by edge, macro bank columns, channel blockages, taps, fixed spare islands, power grid to M9; placement: scan chains stitched by location, timing report |
 | `cts_pre.tcl`, `cts_post.tcl`, `cts_balance.tcl`, `cts_fabric.tcl`, `clock_sinks.tcl` | clock tree: macro pins off the tree, gate clones, SLVT gates, spread leaves split, leaf buffers on upper nets, balance, macro trunk, pin buffer, fabric tree |
 | `route_global.tcl`, `route_timing.tcl`, `route_clock.tcl`, `route_report.tcl` | routing: clock layers and root rule, then on the global route slew, leaf split, setup, wide slew, hold and last slew passes |
 | `eco.tcl`, `final_corners.tcl`, `layer_rc.tcl`, `handoff_*.tcl`, `image.tcl` | threshold swaps after routing; each corner's parasitics; the estimates' layer RC fitted to closure16's extraction (rcfit2), M8 and M9 resistance; hand-off views and their checks; layout pictures |
