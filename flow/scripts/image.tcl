@@ -27,6 +27,8 @@ set units {
 }
 set clock_group    4
 set clock_colour   red
+set spare_group    9
+set spare_colour   white
 set tree_levels    2
 
 proc clock_output {inst} {
@@ -58,6 +60,7 @@ set picture {
     set count($unit)      0
   }
   set count(clock_tree) 0
+  set count(spares)     0
   set count(other)      0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -67,6 +70,9 @@ set picture {
       gui::highlight_inst $name $unit_group($unit)
     } elseif {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
       continue
+    } elseif {[string match spare_* $name]} {
+      gui::highlight_inst $name $spare_group
+      incr count(spares)
     } elseif {[clock_output $inst] ne ""} {
       gui::highlight_inst $name $clock_group
       incr count(clock_tree)
@@ -76,6 +82,24 @@ set picture {
     } else {
       incr count(other)
     }
+  }
+
+  # Spare islands are too small to show at this scale, so each gets a mark
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> island]} {
+      dict lappend islands $island [$inst getBBox]
+    }
+  }
+  dict for {island boxes} $islands {
+    set x 0.0
+    set y 0.0
+    foreach box $boxes {
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    gui::add_label [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}] \
+      "S" "center" white 11
   }
 
   # Upper levels of the clock trees
@@ -128,7 +152,8 @@ set picture {
   file delete $::env(IMAGE_FILE)
   save_image -width 1000 $::env(IMAGE_FILE)
 
-  foreach {unit group colour} [concat $units clock_tree $clock_group $clock_colour other - grey] {
+  foreach {unit group colour} [concat $units clock_tree $clock_group $clock_colour spares $spare_group $spare_colour \
+                                 other - grey] {
     puts "IMAGE_UNIT $unit $colour $count($unit)"
   }
 }
