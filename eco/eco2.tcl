@@ -230,8 +230,8 @@ if { [dict size $factor_low] != 9 } {
 # ------------------------------------------------------------------------------
 
 # From the inverted bits, any_07 = (TRIM_FACTOR[7:0] != 0) by NAND, NOR and
-# NAND, then forced_n = !(trim & (any_07 | TRIM_FACTOR[8])) by OAI21 and
-# forced by an inverter. Every input of a used spare takes a signal: a cell
+# NAND, then forced_n = !(trim & (any_07 | TRIM_FACTOR[8])) by OAI21 and a
+# buffer, and forced by an inverter. Every input of a used spare takes a signal: a cell
 # with one input left on the tie net beside a signal pin left a short at its
 # pins that the held route could not clear (base1, runs/eco2.rst).
 proc new_net { name } {
@@ -246,6 +246,7 @@ set none_47  [new_net eco2_factor_none_47]
 set any_07   [new_net eco2_factor_any_07]
 set factor_8 [new_net eco2_factor_8]
 set forced   [new_net eco2_trim_forced]
+set select_n [new_net eco2_trim_select_n]
 set forced_n [new_net eco2_trim_forced_n]
 
 set f [lmap bit {0 1 2 3 4 5 6 7 8} { dict get $factor_low $bit }]
@@ -253,11 +254,15 @@ set nand {^NAND2}
 set nor  {^NOR2}
 set oai  {^OAI21}
 set inv  {^INV}
+set buf  {^BUF}
 
 # Gates nearest the moved loads are mapped first, so that they take the
 # nearest island
+# The OAI21 alone drove the nine inverted loads at 338.6 ps of slew at SS
+# on base1, against 320 ps, so the island's buffer takes them
+spares::map forced_n $buf  [list A $select_n]                              Y $forced_n $target_x $target_y
 spares::map forced   $inv  [list A $forced_n]                              Y $forced   $target_x $target_y
-spares::map forced_n $oai  [list A1 $any_07 A2 $factor_8 B $trim_high]     Y $forced_n $target_x $target_y
+spares::map select_n $oai  [list A1 $any_07 A2 $factor_8 B $trim_high]     Y $select_n $target_x $target_y
 spares::map factor_8 $inv  [list A [lindex $f 8]]                          Y $factor_8 $target_x $target_y
 spares::map any_07   $nand [list A $none_03 B $none_47]                    Y $any_07   $target_x $target_y
 spares::map none_03  $nor  [list A $any_01 B $any_23]                      Y $none_03  $target_x $target_y

@@ -108,6 +108,8 @@ Try     Edits                              Top    Last violation
 4       as 3                               M7     the same
 5       as 3, ``net13956`` released        M4     0
 6       as 3, bit taps on M2 to M4 only    M4     ``any_07`` against ``trim`` at the OAI21
+7       as 6, six nets released            M4     0, but ``_20245_`` ran on M5: V4 and M5 changed
+8       as 6, five nets released           M4     0; comparison passed, M1 to M4 only
 ======  =================================  =====  ===================================================
 
 Tries 1 and 2 left the AO22's B pair on the tie net beside a signal pin,
@@ -122,4 +124,45 @@ net ``net13760`` ran on M5 and M6, though, so its new route would have
 changed those masks, and the script now taps each bit on a net that stays
 on M2 to M4. Try 6 stopped at two changed nets at the OAI21, which names no
 held net. The held signal nets within 0.2 um of such a violation are now
-released.
+released. In try 7 that took six nets, ``_01104_``, ``_20245_``,
+``_20330_``, ``net11093``, ``net13956`` and ``net846``. The route ended
+with no violation, but ``_20245_`` had run on M5 in the base, so the
+comparison failed as it should::
+
+    FAIL  def_compare: held layers changed: V4 M5 (30 nets changed, 0 clock nets, layers M1 V1 M2 V2 M3 V3 M4 V4 M5)
+
+A net held on a layer above the route's is therefore never released. Try 8
+released the other five and passed::
+
+    [INFO FLW-0810] 29 nets routed with every pin connected and no violation.
+    PASS  def_compare: 29 nets changed, 0 clock nets, layers M1 V1 M2 V2 M3 V3 M4
+    ECO TESTS PASS: 6 of 6
+
+The release limit was raised to 8 nets, and ``csa_eco2``'s goal allows 24
+changed and 8 released nets (32). Both were set after ECO 2's routes on
+base1, not from the trial alone, which needed no release. Each pass of the
+router took about 40 s among the held wires of the register block, so the
+first run stops after 20 passes and the second routes the released nets
+too; the two take about 25 minutes.
+
+3.4 Timing on base1
+-------------------
+
+``make change-timing`` timed the base and the ECO database in both
+sign-off modes at the slow and the fast corner, one session each, with
+each database's extracted parasitics. The worst slack at the 34 endpoints
+is given in the following table (ps).
+
+======================  ==========  ==========  ==========  ==========
+Session                 Setup, base Setup, ECO  Hold, base  Hold, ECO
+======================  ==========  ==========  ==========  ==========
+func, slow              +182.9      +57.1       +113.4      +113.4
+func, fast              +614.7      +578.1      +18.7       +18.7
+shift, slow             +9,071.9    +8,946.1    +113.4      +113.4
+shift, fast             +9,503.7    +9,467.1    +18.7       +18.7
+======================  ==========  ==========  ==========  ==========
+
+The block's worst slack is unchanged by the ECO (func: setup +20.5 ps at
+SS, hold +11.9 ps at FF). The new path runs from the ``TRIM_FACTOR``
+registers through five spare gates to the select loads, all within the
+north-west corner, and leaves 57.1 ps at SS, so no repair was needed.

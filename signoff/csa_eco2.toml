@@ -104,11 +104,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The edits change the connections of 24 nets (eco/eco2.tcl on the base).
+# The edits change the connections of 25 nets (eco/eco2.tcl on the base).
 # The route trial's one rewired input rerouted exactly its two nets, but the
 # held route may release up to 8 held signal nets beside a spare's pin that
 # it cannot reach (CHANGE_RELEASE_LIMIT), as ECO 2's routes on the first
 # base needed (runs/eco2.rst).
 [[goal]]
 figure = "nets_rerouted"
-max    = 32
+max    = 33
