@@ -138,6 +138,32 @@ set_routing_layers -signal $layers
 # record. A clock or supply net is never released.
 set iterations [expr { [info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64 }]
 set report     $::env(ECO_REPORT_DIR)/route_held_drc.rpt
+
+# The detailed router does not hold a routed net to the corner and end-of-line
+# rules against special wires, so the held route of base1 left 35 such
+# violations that sign-off found against held nets. The changed nets are
+# therefore routed at a multiple of each layer's spacing, under a rule that
+# is taken off again before their wires are written.
+set spacing_rule ""
+if { [info exists ::env(ECO_ROUTE_SPACING)] && $::env(ECO_ROUTE_SPACING) > 1 } {
+  set tech    [ord::get_db_tech]
+  set dbu     [$block getDbUnitsPerMicron]
+  set first   [[$tech findLayer [lindex [split $layers -] 0]] getRoutingLevel]
+  set last    [[$tech findLayer [lindex [split $layers -] end]] getRoutingLevel]
+  set spacing {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $first && [$layer getRoutingLevel] <= $last } {
+      lappend spacing [$layer getName] [expr { $::env(ECO_ROUTE_SPACING) * [$layer getSpacing] / double($dbu) }]
+    }
+  }
+  create_ndr -name eco_route_spacing -spacing $spacing
+  foreach net $changed {
+    assign_ndr -ndr eco_route_spacing -net [$net getName]
+  }
+  set spacing_rule eco_route_spacing
+  utl::info FLW 814 "Changed nets routed at spacing $spacing um."
+}
+
 global_route -verbose
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
 
@@ -344,6 +370,12 @@ if { $failed > 0 } {
   utl::error FLW 809 "$failed changed nets are not routed completely."
 }
 utl::info FLW 810 "[llength $changed] nets routed with every pin connected and no violation."
+
+if { $spacing_rule ne "" } {
+  foreach net $changed {
+    $net setNonDefaultRule NULL
+  }
+}
 
 set stream [open $::env(ECO_ROUTED_NETS) w]
 puts $stream [join [lmap net $changed { $net getName }] "\n"]

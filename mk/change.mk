@@ -124,6 +124,11 @@ CHANGE_ROUTED_NETS  := $(CHANGE_DIR)/route/routed_nets.txt
 # none, but ECO 2's routes on base1 stopped at such pins, and the held nets
 # within 0.2 um of one of them were six (runs/eco2.rst).
 CHANGE_RELEASE_LIMIT := 8
+
+# The changed nets are routed at twice each layer's spacing, since the
+# router does not hold them to the corner and end-of-line rules against held
+# wires (runs/eco2.rst)
+CHANGE_ROUTE_SPACING := 2
 CHANGE_ENDPOINTS    := $(CHANGE_RESULTS)/eco_endpoints.txt
 
 $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/change.sha
@@ -139,7 +144,7 @@ $(CHANGE_RESULTS)/6_0_eco_held.odb: $(CHANGE_RESULTS)/6_0_eco_edit.odb
 	$(MAKE) --no-print-directory held-route HELD_ODB=$< HELD_NETS=$(CHANGE_NETS) \
 	  HELD_START=$(RESULTS_DIR)/6_final.odb HELD_DIR=$(CHANGE_DIR)/route HELD_THREADS=$(NUM_CORES) \
 	  HELD_ROUTE_LAYERS=$(CHANGE_ROUTE_LAYERS) HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)" \
-	  HELD_RELEASE_LIMIT=$(CHANGE_RELEASE_LIMIT)
+	  HELD_RELEASE_LIMIT=$(CHANGE_RELEASE_LIMIT) HELD_SPACING=$(CHANGE_ROUTE_SPACING)
 	cp $(CHANGE_DIR)/route/eco.odb $@
 
 # ------------------------------------------------------------------------------

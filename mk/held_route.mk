@@ -19,6 +19,9 @@ HELD_KEEP_LAYERS  ?=
 HELD_ITERATIONS    ?= 20
 HELD_RELEASE_LIMIT ?= 0
 
+# Spacing of the changed nets' wires, as a multiple of each layer's
+HELD_SPACING       ?= 1
+
 HELD_FLOW := $(HELD_DIR)/flow.sh
 HELD_LEFS  = $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
@@ -31,7 +34,7 @@ $(HELD_DIR)/inputs.txt: FORCE
 	@test -s $(HELD_ODB) -a -s $(HELD_NETS) -a -s $(HELD_START) || { echo "FAIL  missing $(HELD_ODB), $(HELD_NETS) or $(HELD_START)"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/wire_copy.tcl > $@.new
-	@echo "threads $(HELD_THREADS) layers $(HELD_ROUTE_LAYERS) passes $(HELD_ITERATIONS) release $(HELD_RELEASE_LIMIT)" >> $@.new
+	@echo "threads $(HELD_THREADS) layers $(HELD_ROUTE_LAYERS) passes $(HELD_ITERATIONS) release $(HELD_RELEASE_LIMIT) spacing $(HELD_SPACING)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cp $(HELD_NETS) $(HELD_DIR)/changed_nets.txt; fi
 
 # Platform LEFs and routing layers, as the flow loads them
@@ -58,7 +61,7 @@ $(HELD_DIR)/routed.def: $(HELD_DIR)/patched.def $(HELD_FLOW)
 	  if ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_RELEASED=$(HELD_DIR)/released.txt \
 	     ECO_RELEASE_REQUEST=$(HELD_DIR)/release_request.txt ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
 	     ECO_ROUTED_NETS=$(HELD_DIR)/routed_nets.txt ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) \
-	     ECO_ROUTE_ITERATIONS=$(HELD_ITERATIONS) \
+	     ECO_ROUTE_ITERATIONS=$(HELD_ITERATIONS) ECO_ROUTE_SPACING=$(HELD_SPACING) \
 	     /usr/bin/time -f 'route_held elapsed %e s, peak %M kB' \
 	     openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_held.tcl > $$log 2>&1; then \
 	    grep -E '^\[(INFO|WARNING) FLW|DRT-0199|elapsed .* peak' $$log | tail -6 || true; \
