@@ -153,7 +153,7 @@ if { [info exists ::env(ECO_ROUTE_SPACING)] && $::env(ECO_ROUTE_SPACING) > 1 } {
   set spacing {}
   foreach layer [$tech getLayers] {
     if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $first && [$layer getRoutingLevel] <= $last } {
-      lappend spacing [$layer getName] [expr { $::env(ECO_ROUTE_SPACING) * [$layer getSpacing] / double($dbu) }]
+      lappend spacing [$layer getName] [expr { ceil($::env(ECO_ROUTE_SPACING) * [$layer getSpacing]) / double($dbu) }]
     }
   }
   create_ndr -name eco_route_spacing -spacing $spacing
