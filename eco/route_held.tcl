@@ -164,6 +164,25 @@ if { [info exists ::env(ECO_ROUTE_SPACING)] && $::env(ECO_ROUTE_SPACING) > 1 } {
   utl::info FLW 814 "Changed nets routed at spacing $spacing um."
 }
 
+# Obstructions where an earlier round's wires broke a rule at a held wire
+# that cannot be released (eco/route_check.tcl)
+if { [info exists ::env(ECO_OBSTRUCTIONS)] && [file exists $::env(ECO_OBSTRUCTIONS)] } {
+  set stream [open $::env(ECO_OBSTRUCTIONS) r]
+  set count  0
+  foreach line [split [read $stream] "\n"] {
+    if { [llength $line] != 5 } {
+      continue
+    }
+    lassign $line name ox1 oy1 ox2 oy2
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+      [expr { int($ox1 * $dbu) }] [expr { int($oy1 * $dbu) }] [expr { int($ox2 * $dbu) }] [expr { int($oy2 * $dbu) }]
+    incr count
+  }
+  close $stream
+  utl::info FLW 815 "$count obstructions from earlier rounds."
+}
+
 global_route -verbose
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
 

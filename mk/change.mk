@@ -125,11 +125,12 @@ CHANGE_ROUTED_NETS  := $(CHANGE_DIR)/route/routed_nets.txt
 # within 0.2 um of one of them were six (runs/eco2.rst).
 CHANGE_RELEASE_LIMIT := 8
 
-# The changed nets are routed at 1.25 times each layer's spacing, since the
-# router does not hold them to the corner and end-of-line rules against held
-# wires (runs/eco2.rst). Twice the spacing left over 1,500 violations among
-# the held wires of the register block.
-CHANGE_ROUTE_SPACING := 1.25
+# The changed nets are routed at each layer's own spacing. Wider spacing
+# (1.25 and 2 times, as a rule on the changed nets) left over 1,300
+# violations among the held wires of the register block on base1, so the
+# corner and end-of-line rules at held wires are checked after each round
+# instead (mk/held_route.mk).
+CHANGE_ROUTE_SPACING := 1
 CHANGE_ENDPOINTS    := $(CHANGE_RESULTS)/eco_endpoints.txt
 
 $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/change.sha

@@ -33,7 +33,7 @@ $(HELD_DIR)/inputs.txt: FORCE
 	@test -n "$(HELD_ODB)" -a -n "$(HELD_NETS)" || { echo "FAIL  give HELD_ODB and HELD_NETS"; exit 1; }
 	@test -s $(HELD_ODB) -a -s $(HELD_NETS) -a -s $(HELD_START) || { echo "FAIL  missing $(HELD_ODB), $(HELD_NETS) or $(HELD_START)"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/def_splice.py eco/wire_copy.tcl > $@.new
+	@sha256sum $(HELD_ODB) $(HELD_NETS) $(HELD_START) eco/route_held.tcl eco/route_check.tcl eco/def_splice.py eco/wire_copy.tcl > $@.new
 	@echo "threads $(HELD_THREADS) layers $(HELD_ROUTE_LAYERS) passes $(HELD_ITERATIONS) release $(HELD_RELEASE_LIMIT) spacing $(HELD_SPACING)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cp $(HELD_NETS) $(HELD_DIR)/changed_nets.txt; fi
 
@@ -50,41 +50,56 @@ $(HELD_FLOW): $(HELD_DIR)/inputs.txt
 $(HELD_DIR)/patched.def: $(HELD_DIR)/inputs.txt
 	ECO_ODB=$(HELD_ODB) ECO_DEF=$@ openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/patched_def.log 2>&1
 
-# A run that stops at held signal nets (FLW-0806) names them, and the next
-# run routes them too, up to HELD_RELEASE_LIMIT nets in all. Each run's log
-# is kept.
-$(HELD_DIR)/routed.def: $(HELD_DIR)/patched.def $(HELD_FLOW)
-	rm -f $@ $(HELD_DIR)/released.txt $(HELD_DIR)/release_request.txt $(HELD_DIR)/route_held*.log
-	touch $(HELD_DIR)/released.txt
-	. $(HELD_FLOW) && for run in $$(seq 0 $(HELD_RELEASE_LIMIT)); do \
-	  log=$(HELD_DIR)/route_held_$$run.log; \
+# Each round routes the changed nets among the held wires, splices their
+# wiring into the patched DEF and copies it into the patched database, whose
+# nets are all regular again, and there the router's checker reads the rules
+# around them (eco/route_check.tcl). A round that stops names held signal
+# nets to release and places obstructions at held wires that stay, and the
+# next round takes them, up to HELD_RELEASE_LIMIT released nets and
+# HELD_ROUNDS rounds. Each round's logs are kept.
+HELD_ROUNDS ?= 4
+
+$(HELD_DIR)/eco.odb: $(HELD_DIR)/patched.def $(HELD_FLOW)
+	rm -f $@ $(HELD_DIR)/released.txt $(HELD_DIR)/obstructions.txt $(HELD_DIR)/*_request.txt \
+	  $(HELD_DIR)/route_held_*.log $(HELD_DIR)/route_check_*.*
+	touch $(HELD_DIR)/released.txt $(HELD_DIR)/obstructions.txt
+	. $(HELD_FLOW) && for round in $$(seq 0 $$(( $(HELD_ROUNDS) - 1 ))); do \
+	  log=$(HELD_DIR)/route_held_$$round.log; \
 	  if ECO_PATCHED_DEF=$< ECO_NETS=$(HELD_DIR)/changed_nets.txt ECO_RELEASED=$(HELD_DIR)/released.txt \
-	     ECO_RELEASE_REQUEST=$(HELD_DIR)/release_request.txt ECO_REPORT_DIR=$(HELD_DIR) ECO_ROUTED_DEF=$@ \
-	     ECO_ROUTED_NETS=$(HELD_DIR)/routed_nets.txt ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) \
-	     ECO_ROUTE_ITERATIONS=$(HELD_ITERATIONS) ECO_ROUTE_SPACING=$(HELD_SPACING) \
+	     ECO_OBSTRUCTIONS=$(HELD_DIR)/obstructions.txt \
+	     ECO_RELEASE_REQUEST=$(HELD_DIR)/release_request.txt ECO_REPORT_DIR=$(HELD_DIR) \
+	     ECO_ROUTED_DEF=$(HELD_DIR)/routed.def ECO_ROUTED_NETS=$(HELD_DIR)/routed_nets.txt \
+	     ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) ECO_ROUTE_ITERATIONS=$(HELD_ITERATIONS) ECO_ROUTE_SPACING=$(HELD_SPACING) \
 	     /usr/bin/time -f 'route_held elapsed %e s, peak %M kB' \
 	     openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_held.tcl > $$log 2>&1; then \
-	    grep -E '^\[(INFO|WARNING) FLW|DRT-0199|elapsed .* peak' $$log | tail -6 || true; \
-	    exit 0; \
+	    grep -E '^\[(INFO|WARNING) FLW|elapsed .* peak' $$log | tail -4 || true; \
+	    python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $(HELD_DIR)/routed.def \
+	      --nets $(HELD_DIR)/routed_nets.txt --out $(HELD_DIR)/spliced.def; \
+	    ECO_PATCHED_ODB=$(HELD_ODB) ECO_SPLICED_DEF=$(HELD_DIR)/spliced.def ECO_NETS=$(HELD_DIR)/routed_nets.txt \
+	      ECO_ODB=$(HELD_DIR)/round.odb openroad -no_init -no_splash -exit eco/wire_copy.tcl > $(HELD_DIR)/eco_odb.log 2>&1 \
+	      || { grep -E '^\[ERROR|^Error' $(HELD_DIR)/eco_odb.log; exit 1; }; \
+	    grep 'FLW-0837' $(HELD_DIR)/eco_odb.log; \
+	    if ECO_ODB=$(HELD_DIR)/round.odb ECO_NETS=$(HELD_DIR)/routed_nets.txt ECO_ROUTE_LAYERS=$(HELD_ROUTE_LAYERS) \
+	       ECO_CHECK_REPORT=$(HELD_DIR)/route_check_$$round.rpt ECO_RELEASE_REQUEST=$(HELD_DIR)/release_request.txt \
+	       ECO_OBSTRUCTION_REQUEST=$(HELD_DIR)/obstruction_request.txt \
+	       openroad -no_init -no_splash -threads $(HELD_THREADS) -exit eco/route_check.tcl > $(HELD_DIR)/route_check_$$round.log 2>&1; then \
+	      grep 'FLW-0822' $(HELD_DIR)/route_check_$$round.log; \
+	      mv $(HELD_DIR)/round.odb $@; \
+	      ECO_ODB=$@ ECO_DEF=$(HELD_DIR)/eco.def openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/eco_def.log 2>&1; \
+	      exit 0; \
+	    fi; \
+	    grep -E '^\[(ERROR|INFO) FLW|^Error' $(HELD_DIR)/route_check_$$round.log | tail -3 || true; \
+	  else \
+	    grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $$log | tail -3 || true; \
 	  fi; \
-	  grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $$log | tail -5 || true; \
-	  test -s $(HELD_DIR)/release_request.txt || exit 1; \
-	  cat $(HELD_DIR)/release_request.txt >> $(HELD_DIR)/released.txt; \
-	  rm $(HELD_DIR)/release_request.txt; \
-	  echo "release: $$(tr '\n' ' ' < $(HELD_DIR)/released.txt)"; \
-	  test $$(sort -u $(HELD_DIR)/released.txt | grep -c .) -le $(HELD_RELEASE_LIMIT) || exit 1; \
+	  test -s $(HELD_DIR)/release_request.txt -o -s $(HELD_DIR)/obstruction_request.txt || exit 1; \
+	  cat $(HELD_DIR)/release_request.txt >> $(HELD_DIR)/released.txt 2>/dev/null || true; \
+	  cat $(HELD_DIR)/obstruction_request.txt >> $(HELD_DIR)/obstructions.txt 2>/dev/null || true; \
+	  rm -f $(HELD_DIR)/*_request.txt; \
+	  echo "round $$round: released $$(sort -u $(HELD_DIR)/released.txt | grep -c . || true), obstructions $$(grep -c . $(HELD_DIR)/obstructions.txt || true)"; \
+	  test $$(sort -u $(HELD_DIR)/released.txt | grep -c . || true) -le $(HELD_RELEASE_LIMIT) || exit 1; \
 	done; \
 	exit 1
-
-$(HELD_DIR)/spliced.def: $(HELD_DIR)/routed.def
-	python3 eco/def_splice.py --patched $(HELD_DIR)/patched.def --routed $< --nets $(HELD_DIR)/routed_nets.txt --out $@
-
-$(HELD_DIR)/eco.odb: $(HELD_DIR)/spliced.def
-	. $(HELD_FLOW) && ECO_PATCHED_ODB=$(HELD_ODB) ECO_SPLICED_DEF=$< ECO_NETS=$(HELD_DIR)/routed_nets.txt ECO_ODB=$@ \
-	  openroad -no_init -no_splash -exit eco/wire_copy.tcl > $(HELD_DIR)/eco_odb.log 2>&1 \
-	  || { grep -E '^\[ERROR|^Error' $(HELD_DIR)/eco_odb.log; exit 1; }
-	grep 'FLW-0837' $(HELD_DIR)/eco_odb.log
-	ECO_ODB=$@ ECO_DEF=$(HELD_DIR)/eco.def openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/eco_def.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Check against the start database
