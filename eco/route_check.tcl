@@ -44,10 +44,11 @@ foreach name [dict keys $changed] {
     set y2 [expr { max($y2, [$box yMax]) }]
   }
 }
+# The checker takes its box in database units: in microns it read a box of a
+# few nanometres and found nothing where a moved cell left nine violations
 set pad [expr { 5 * $dbu }]
 drt::check_drc -output_file $::env(ECO_CHECK_REPORT) \
-  -box [list [expr { double($x1 - $pad) / $dbu }] [expr { double($y1 - $pad) / $dbu }] \
-             [expr { double($x2 + $pad) / $dbu }] [expr { double($y2 + $pad) / $dbu }]]
+  -box [list [expr { $x1 - $pad }] [expr { $y1 - $pad }] [expr { $x2 + $pad }] [expr { $y2 + $pad }]]
 
 proc releasable { net top } {
   if { [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] } {
