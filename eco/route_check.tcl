@@ -7,13 +7,15 @@
 # hold the changed nets to the corner and end-of-line rules against them.
 # Here every net is a regular net again, so the router's checker sees those
 # rules. A violation at a held signal net that stays on the route's layers
-# asks for that net to be released; any other asks for an obstruction on its
-# layer, so that the next route keeps away from the held wire.
+# asks for that net to be released; any other on one of the route's layers
+# asks for an obstruction there, so that the next route keeps away from the
+# held wire.
 read_db $::env(ECO_ODB)
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set dbu    [$block getDbUnitsPerMicron]
+set first  [[$tech findLayer [lindex [split $::env(ECO_ROUTE_LAYERS) -] 0]] getRoutingLevel]
 set top    [[$tech findLayer [lindex [split $::env(ECO_ROUTE_LAYERS) -] end]] getRoutingLevel]
 set margin [expr { int(0.05 * $dbu) }]
 
@@ -116,7 +118,8 @@ foreach block_text [lrange [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n
       set released 1
     }
   }
-  if { !$released } {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if { !$released && $level >= $first && $level <= $top } {
     lappend obstructions [format "%s %.3f %.3f %.3f %.3f" $layer \
       [expr { $bx1 - double($margin) / $dbu }] [expr { $by1 - double($margin) / $dbu }] \
       [expr { $bx2 + double($margin) / $dbu }] [expr { $by2 + double($margin) / $dbu }]]
