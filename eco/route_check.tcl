@@ -128,11 +128,13 @@ foreach block_text [lrange [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n
 
 utl::info FLW 822 "$counted violations at the changed nets, $others elsewhere in the box."
 if { $counted > 0 } {
-  set stream [open $::env(ECO_RELEASE_REQUEST) w]
-  puts $stream [join [lsort -unique $releases] "\n"]
-  close $stream
-  set stream [open $::env(ECO_OBSTRUCTION_REQUEST) w]
-  puts $stream [join $obstructions "\n"]
-  close $stream
+  foreach {file lines} [list $::env(ECO_RELEASE_REQUEST) [lsort -unique $releases] \
+                             $::env(ECO_OBSTRUCTION_REQUEST) $obstructions] {
+    if { [llength $lines] > 0 } {
+      set stream [open $file w]
+      puts $stream [join $lines "\n"]
+      close $stream
+    }
+  }
   utl::error FLW 823 "$counted violations at the changed nets: [llength [lsort -unique $releases]] nets to release, [llength $obstructions] obstructions."
 }
