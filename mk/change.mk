@@ -120,10 +120,10 @@ CHANGE_NETS         := $(CHANGE_RESULTS)/eco_nets.txt
 CHANGE_ROUTED_NETS  := $(CHANGE_DIR)/route/routed_nets.txt
 
 # Held signal nets that the route may release where it cannot reach a
-# spare's pin among the held wires. The trial's one rewired input needed
-# none, but ECO 2's routes on base1 stopped at such pins, and the held nets
-# within 0.2 um of one of them were six (runs/eco2.rst).
-CHANGE_RELEASE_LIMIT := 8
+# spare's pin among the held wires or breaks a rule at a held wire. The
+# trial's one rewired input needed none, but ECO 2's rounds on base1 asked
+# for 14 after two rounds (runs/eco2.rst).
+CHANGE_RELEASE_LIMIT := 30
 
 # The changed nets are routed at each layer's own spacing. Wider spacing
 # (1.25 and 2 times, as a rule on the changed nets) left over 1,300

@@ -57,7 +57,7 @@ $(HELD_DIR)/patched.def: $(HELD_DIR)/inputs.txt
 # nets to release and places obstructions at held wires that stay, and the
 # next round takes them, up to HELD_RELEASE_LIMIT released nets and
 # HELD_ROUNDS rounds. Each round's logs are kept.
-HELD_ROUNDS ?= 4
+HELD_ROUNDS ?= 6
 
 $(HELD_DIR)/eco.odb: $(HELD_DIR)/patched.def $(HELD_FLOW)
 	rm -f $@ $(HELD_DIR)/released.txt $(HELD_DIR)/obstructions.txt $(HELD_DIR)/*_request.txt \

@@ -145,7 +145,36 @@ router took about 40 s among the held wires of the register block, so the
 first run stops after 20 passes and the second routes the released nets
 too; the two take about 25 minutes.
 
-3.4 Timing on base1
+3.4 Rules at held wires
+-----------------------
+
+The sign-off of try 8's database (``signoff run signoff/csa_eco2.toml
+--record`` on base1) failed three checks. ``electrical`` found the OAI21's
+output at 338.6 ps of slew at SS on the nine inverted select loads (limit
+320 ps), so the island's BUFx4f now drives them. ``routing`` and ``drc``
+found rule violations between the changed nets and held wires::
+
+    fail rules/Corner_Spacing/M3: 19 in .../routing/violations.txt: _20025_ and net11093 at 19.251 90.605 um, ...
+    fail rules/Lef58EolKeepOut/M4: 6 in .../routing/violations.txt: clknet_leaf_2_clk_fabric and net13749 at 17.181 89.856 um, ...
+    fail rule/M3.S.6: 6 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (35.16, 60.51) in csa, ...
+
+The detailed router in the scratch session reported no violation, because
+it does not hold a routed net to the corner-spacing and end-of-line rules
+against special wires. Two ways out were tried on base1. A routing rule of
+twice each layer's spacing on the changed nets (try 9) and of 1.25 times
+(try 10) left over 1,300 violations after three passes among the held wires
+of the register block, and both were stopped. The held route now works in
+rounds instead. After each route the wiring is copied into the patched
+database, where every net is regular again, and the router's own checker
+(``drt::check_drc``) reads the rules in a box 5 um around the changed nets'
+cells. A violation at a held signal net that stays on M2 to M4 releases
+that net. Any other on M2 to M4 puts an obstruction of its box plus 0.05 um
+on that layer for the next round. Up to four rounds are run. The checker
+takes its box in database units. Given in microns, it read a box of a few
+nanometres and found nothing on a database where a moved cell left nine
+violations, which it finds with the box in database units.
+
+3.5 Timing on base1
 -------------------
 
 ``make change-timing`` timed the base and the ECO database in both

@@ -106,9 +106,10 @@ max    = 0
 
 # The edits change the connections of 25 nets (eco/eco2.tcl on the base).
 # The route trial's one rewired input rerouted exactly its two nets, but the
-# held route may release up to 8 held signal nets beside a spare's pin that
-# it cannot reach (CHANGE_RELEASE_LIMIT), as ECO 2's routes on the first
-# base needed (runs/eco2.rst).
+# held route may release up to 30 held signal nets on M2 to M4 where a
+# changed net cannot reach a pin or breaks a rule at them
+# (CHANGE_RELEASE_LIMIT), as ECO 2's rounds on the first base asked for
+# (runs/eco2.rst). No clock net is ever released.
 [[goal]]
 figure = "nets_rerouted"
-max    = 33
+max    = 55
