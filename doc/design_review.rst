@@ -837,7 +837,8 @@ release 1.4 is its fix.
        core-tree net that read 58.0 ps on the estimate. The twin step now
        splits such nets from 54 ps, from the estimate's measured ratio
        (floorplan document, section 8.1, step 6).
-     - base1 and closure20, own checks
+     - base1 and closure20, own checks: the slew is mended (74.5 ps on
+       closure20), the insertion is not (365.4 ps), and stays open
    * - Z4
      - The README opened with "about 48,000 cells" where synthesis read
        49,205.
@@ -850,7 +851,8 @@ release 1.4 is its fix.
      - Medium
      - ECO 2 routes only its changed nets, with every other wire held, and
        the own comparison fails on any clock net.
-     - closure20, csa_eco2 frozen check and ``make change-compare``
+     - closure20: 52 nets rerouted, no clock net, M1 to M4 only; open,
+       since 7 routing violations remain at held wires
    * - S1
      - The incremental route on the database moves neighbours and clock
        trunks whatever their wire type (eco1-r3: 302 nets, 6 of them clock

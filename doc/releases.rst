@@ -43,6 +43,11 @@ Release  Build      Commit   Outcome
                              commit), SIGNOFF PASS with ``--record``
 1.3      closure18  bbccbde  setup -44.7 ps with the fitted layer RC, stopped
 1.3      closure19  e9f87f4  release build
+1.4      base1      0823477  SIGNOFF PASS for csa; own clock-tree slew 82.2
+                             ps and insertion 361.2 ps missed
+1.4      closure20  0e9d3d2  development build, not uninterrupted; SIGNOFF
+                             PASS for csa with insertion 365.4 ps missed;
+                             csa_eco2 SIGNOFF FAIL on routing and drc
 =======  =========  =======  =================================================
 
 2 Release 1.0
@@ -235,7 +240,26 @@ closure19   e9f87f4      release build, ``make signoff NUM_CORES=6`` from a clea
                          no macro path below zero; candC's layout
 ==========  ===========  ==========================================================
 
-6 RTL freeze
+6 Release 1.4, not made
+=======================
+
+Release 1.4 adds 22 islands of spare cells to the base layers and makes
+ECO 2 (a ``TRIM_FACTOR`` of zero turns the trim's forced decrease off) as a
+metal-only change on them, signed off by ``signoff/csa_eco2.toml`` with a
+``[frozen]`` table that holds the base layers, the clock tree and M5 to M9.
+``make signoff`` builds the base, signs off ``csa`` beside ECO 2, and then
+signs off ``csa_eco2`` with its own checks, what-if and hand-off. Release
+1.3 stays buildable at e9f87f4.
+
+The base passed the sign-off in base1 and closure20. closure20 missed the
+insertion limit by 15.4 ps after the twin step was lowered to 54 ps, which
+mended the clock-tree slew (runs/base1.rst, runs/closure20.rst). ECO 2's
+edits are proved equal to the patched RTL by the sign-off's ``equiv``, and
+its frozen check, goals and record pass, but its held route leaves 7
+corner-spacing violations at held wires (runs/eco2.rst). No release build
+was made.
+
+7 RTL freeze
 ============
 
 The RTL was first frozen at 8c7ca3e and frozen again at 2ba54ad, after the

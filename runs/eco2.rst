@@ -195,3 +195,19 @@ The block's worst slack is unchanged by the ECO (func: setup +20.5 ps at
 SS, hold +11.9 ps at FF). The new path runs from the ``TRIM_FACTOR``
 registers through five spare gates to the select loads, all within the
 north-west corner, and leaves 57.1 ps at SS, so no repair was needed.
+
+4 Outcome
+=========
+
+On base1 the rounds asked for 2, then 12, then 18 more nets and passed the
+limit of 30 in round 2. On closure20 they went from 24 to 11, 16 and 7
+checker violations at the changed nets and stopped in round 3 at 31
+released nets. Round 3's database changed 52 nets, no clock net and only
+M1 to M4 and V1 to V3, and left 7 corner-spacing violations on M3 in the
+sign-off's routing check (runs/closure20.rst). Three ways were tried to
+close them: a wider spacing rule on the changed nets (twice and 1.25 times),
+and rounds of release and obstruction after the router's own check. None
+closed, and the item stays open in ``tb/pending``. What was not tried is
+moving the change to islands outside the register block, and a route of
+the changed nets with the held wires as regular nets under a router that
+can freeze them.

@@ -100,6 +100,10 @@ closure18   final         -44.7     -336.0       n/a     0               n/a    
 closure19   sign-off      +14.5     0            +5.4    0               0       7,784 um2     SIGNOFF PASS, release 1.3
 eco2-t0     held route    n/a       n/a          n/a     0               0       7,784 um2     2 nets rerouted, rest held
 eco2-t1     held route    n/a       n/a          n/a     0               0       7,784 um2     40 nets rerouted, rest held
+base1       sign-off      +20.5     0            +11.9   0               0       7,828 um2     twin step from 54 ps
+base1-e2    ECO 2         +20.5     0            +11.9   0               35      7,828 um2     check and release rounds
+closure20   sign-off      +23.1     0            +14.0   0               0       7,831 um2     insertion 365.4 ps open
+closure20   ECO 2         +23.0     0            +14.3   0               7       7,831 um2     routing rules open
 ==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -195,6 +199,9 @@ The records of the deciding runs are in the same folder:
 * ``proof1.rst``: equivalence proof of the bank slice
 * ``closure19.rst``, ``whatif_closure19.rst``: clean build of e9f87f4, release 1.3, and its macro what-if
 * ``eco2_trial0.rst``: metal-only routes of pin swaps with every other wire held (eco2-t0, eco2-t1)
+* ``base1.rst``: first base of release 1.4, with spare islands
+* ``eco2.rst``: ECO 2 on spares, its trial, routes and rounds on base1
+* ``closure20.rst``: base of release 1.4 with the twin at 54 ps and ECO 2 on it, a development build
 
 3 RTL freeze
 ============

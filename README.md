@@ -6,7 +6,8 @@ filters it against the context's cumulative acknowledgment and selective
 bitmap, accumulates marked and acknowledged bytes for 512 contexts, and at
 each window close sends a rate update to the pacer and a spraying weight
 vector to the path selector. It is one flat ASAP7 block, `csa`, with 16
-`fakeregfile_128x64` macros and about 48,000 cells, at 900 MHz on
+`fakeregfile_128x64` macros and 49,205 cells at synthesis (59,267 placed,
+closure20), at 900 MHz on
 `clk_core` and 450 MHz on `clk_fabric` (AHB-Lite registers).
 
 ![Routed csa, release 1.3 (closure19)](runs/csa_routed.png)
@@ -59,7 +60,7 @@ plus about 2.1 mW that the kit's view still gives them (leakage and output
 switching), so power and IR drop are about 5% pessimistic on the macros.
 The utilization lies above 53% because the outline was fixed at the first
 RTL freeze, ahead of the close claim, and release 1.3's synthesis adds 0.2
-point (doc/releases.rst, section 6).
+point (doc/releases.rst, section 7).
 
 Builds of one commit at one thread count on one machine give the same
 routed figures (repeat9). A repeat of release 1.0 on another machine of the
@@ -71,6 +72,52 @@ six times that spread, and the spread of the clock-tree slew between
 machines was not measured.
 
 ## Status
+
+**Release 1.4 is not made.** Its base (spare islands in the base layers) and
+ECO 2 (a metal-only change on the spares) were built in run closure20
+(runs/closure20.rst), which was not one uninterrupted `make signoff`. The
+base passed the sign-off, `SIGNOFF PASS csa: 29 passed`, and every own check
+but one: the clk_core insertion delay reads 365.4 ps against 350 ps. ECO 2's
+held route did not converge in four rounds (runs/eco2.rst), and the sign-off
+of its best database is given below. Both misses stand in `tb/pending`.
+Release 1.3 stays the current release and builds at e9f87f4, with `make
+signoff` of that commit.
+
+![Routed base of release 1.4 with its spare islands, S (closure20)](runs/csa_base14_routed.png)
+
+The figures of closure20 are given in the following table, with release
+1.3's release build beside them.
+
+| Target | Limit | Release 1.4 base (closure20) | Release 1.3 (closure19) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | csa: PASS, 29 passed | PASS, 29 passed |
+| Setup, func, SS / TT / FF | no violation | +23.1 / +202.9 / +267.7 ps | +14.5 / +176.3 / +255.5 ps |
+| Hold, FF / TT / SS | no violation | +14.0 / +25.9 / +42.6 ps | +5.4 / +21.2 / +35.0 ps |
+| Insertion delay, clk_core, slow | at most 350 ps | 365.4 ps (missed) | 344.1 ps |
+| Clock-tree slew, every tree pin | at most 75 ps | 74.5 ps | 72.1 ps |
+| Clock skew, macro delay included | at most 80 ps | 71.8 ps | 64.3 ps |
+| SLVT share, hold buffers | 32%, 10% | 19.58%, 6.59% | 19.54%, 6.88% |
+| Utilization at the floorplan | 53% within 2 points | 54.9% | 54.7% |
+| Static IR drop | at most 3% | 2.26% | 2.24% |
+| Port register skew | 55.6 ps | 45.8 ps | 23.3 ps |
+| Macro what-if | no path below zero | none below zero | none below zero |
+| Spare islands | in the README | 22 islands, 330 cells, 36.6 um2 | none |
+| Scan | 16 chains, shift passes | 6,713 flops (44 spare) in 16 chains of 419 to 420; shift passes | 6,669 flops |
+| Queue drain select, SS, before and after the swaps | design review Z2 | +26.2 and +26.2 ps | +0.5 and +14.5 ps (candC) |
+
+ECO 2's figures on closure20's best ECO database are given in the following
+table. The ECO's hand-off, own checks and what-if were not run on it.
+
+| Target | Limit | ECO 2 (closure20, round 3) |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen check passed) |
+| Nets rerouted | at most 55 (25 changed, up to 30 released) | 52 |
+| Clock nets changed | none | none; layers M1 to M4 and V1 to V3 |
+| Setup and hold at the 34 endpoints, func SS / FF | no violation | +209.4 ps setup at SS, +19.8 ps hold at FF |
+| Block setup at SS, hold at FF | no violation | +23.0 ps, +14.3 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; routing (7 corner-spacing violations on M3 at held wires) and drc (2 of M3.S.6) failed; frozen, goals, equiv and record passed |
+
+### Release 1.3
 
 Release 1.3 is commit e9f87f4, release build closure19 (runs/closure19.rst).
 One `make signoff NUM_CORES=6` from a clean clone ran in 1 h 22 min, exited
@@ -110,12 +157,33 @@ each release and the RTL freeze are described in doc/releases.rst.
 ## Open items
 
 The sign-off takes one list of open items, `tb/pending`, which replaces
-`signoff/pending` now that `tb/` is locked. These weaknesses are not in it:
+`signoff/pending` now that `tb/` is locked. It holds three rows of release
+1.4: ECO 2's routing and DRC misses and the base's insertion delay. These
+weaknesses are not in it:
+
+* ECO 2's held route treats every other net as special wires, and the
+  detailed router does not hold the routed nets to the corner and
+  end-of-line rules against them. Wider spacing for the changed nets did not
+  converge, and rounds of release and obstruction after the router's own
+  check left 7 violations after four rounds (runs/eco2.rst). The route
+  trial's allowance of zero was raised to 30 released nets after ECO 2's
+  routes, not from the trial alone.
+* The ECO's hand-off, own checks and what-if were not run on ECO 2's
+  database, and `make signoff` at the head did not run uninterrupted
+  (closure20). The csa_eco2 record rows come from base1's ECO database,
+  whose sign-off failed.
+* The twin step at 54 ps mended the clock-tree slew, with 0.5 ps to spare,
+  but lengthened the nets above it (design review, Z3).
+* The ECO logic and its 34 endpoints stand in the north-west corner, not
+  in the east, so the islands used are those of the register block, which
+  is the most crowded place for the held route.
 
 * The ECO route of release 1.2 ran over the whole block from the guides,
   since routes among the existing wires did not converge (eco1-r3, eco1-r5).
   It rerouted 33,759 of 58,858 nets, 938 of the 1,386 clock nets among them
-  (eco1 on closure15). `eco/route.tcl` still does so (design review, X2).
+  (eco1 on closure15). `eco/route.tcl` still does so for a change with new
+  cells. ECO 2's held route changed 52 nets and no clock net, but does not
+  yet pass the routing rules (design review, X2).
 * `eco/swap.tcl` repeats the swap plan of `flow/scripts/eco.tcl`. Also,
   `eco/netlist_diff.py` finds changed logic by structure and random
   simulation, which can miss a rare difference, so only an equivalence
