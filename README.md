@@ -174,6 +174,9 @@ weaknesses are not in it:
   whose sign-off failed.
 * The twin step at 54 ps mended the clock-tree slew, with 0.5 ps to spare,
   but lengthened the nets above it (design review, Z3).
+* The walk over a net's wire shapes for its top layer is written three
+  times (`eco/eco2.tcl`, `eco/route_check.tcl`, `eco/route_held.tcl`), as
+  `duplicates` reports.
 * The ECO logic and its 34 endpoints stand in the north-west corner, not
   in the east, so the islands used are those of the register block, which
   is the most crowded place for the held route.
