@@ -25,9 +25,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Clock-path slew at every corner. The tree is built to 55 ps at the slow
 # corner on the global route, and the limit leaves 20 ps for the detailed
-# route on top of it (floorplan document, section 8.1). 75 ps at the slow
-# corner is about 55 ps at the typical one, inside the 60 ps that the
-# sign-off holds clock pins to there.
+# route on top of it (floorplan document, section 8.1). The limit holds
+# every tree pin at every corner. On the routed layout the typical corner
+# reads about 10 ps below the slow one (72.1 ps slow, 62.6 ps typical on tree
+# pins, closure19), so the typical corner alone would not keep the limit.
+# The sign-off's 60 ps at the typical corner applies to register clock pins,
+# which read 38.7 ps there (closure19).
 set_max_transition -clock_path 75 [get_clocks {clk_core clk_fabric}]
 
 # ------------------------------------------------------------------------------

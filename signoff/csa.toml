@@ -52,7 +52,7 @@ reason = "scan chains are stitched in the layout; the RTL carries the ports with
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from clk_core to clk_fabric flops"
+reason = "lockup latch where a scan chain passes from clk_fabric to clk_core flops"
 
 [[allow]]
 what   = "unread_input"
@@ -65,7 +65,10 @@ reason = "registers are 32-bit words, so the byte address bits are not decoded; 
 
 # Each rail is fed by the chip's bumps on a 50 um grid, VDD from (25, 25) um
 # and VSS from (50, 25) um, at the M9 strap of its net nearest each bump.
+# The drop is measured at the slow corner (0.63 V, 100 C), where the 3% of
+# the requirements is 18.9 mV.
 [power]
+corner = "SS"
 sources.VDD = [["M9", 23.16, 25.0], ["M9", 73.56, 25.0], ["M9", 123.96, 25.0], ["M9", 174.36, 25.0],
                ["M9", 23.16, 75.0], ["M9", 73.56, 75.0], ["M9", 123.96, 75.0], ["M9", 174.36, 75.0]]
 sources.VSS = [["M9", 48.96, 25.0], ["M9", 99.36, 25.0], ["M9", 149.76, 25.0], ["M9", 200.16, 25.0],
