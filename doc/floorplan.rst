@@ -105,10 +105,10 @@ few micrometres of the slice.
 
 Each channel is 14 um wide between the pin edges of its pair. The two 2 um
 halos leave 10 um of rows, which take the logic and the hold buffers of the
-macro pins. A soft placement blockage 2 um wide lies in front of each pin
-edge, beyond the halo, over the height of the pin rows. Global placement
-keeps logic out of it, so the buffers that the macro pins need can still be
-placed at the pin mouths.
+macro pins. One soft placement blockage covers the whole channel between
+the two halos (10 um), over the full height of the macro pair. Global
+placement keeps logic out of it, while the legalizer and the repair steps
+can still place the buffers that the macro pins need at the pin mouths.
 
 4.2 Taps
 --------

@@ -78,9 +78,12 @@ The ERROR response takes two cycles: ``ahb_hreadyout`` low with
 Configuration registers and the identification and status registers answer
 without wait states. Counters answer without wait states while the core is
 ready. An access to the indirect window inserts wait states until the core
-domain has completed it. While the core is in reset or initializing, an
+domain has completed it. A write to ID, STATUS or a counter is ignored and
+gets the OKAY response. While the core is in reset or initializing, an
 access to a counter or to the indirect window gets the ERROR response and
-has no effect. Addresses not listed read as zero and ignore writes.
+has no effect. The indirect window is IND_DATA0 to IND_DATA7. IND_CTX
+answers as a configuration register does. Addresses not listed read as zero
+and ignore writes.
 
 5 Registers
 ===========
@@ -124,10 +127,18 @@ that is not taken adds to DEFERRED again. DEFERRED therefore counts requests,
 not deferred windows. Duplicates and indirect accesses request no close.
 TRIM_CLOSES counts the trim closes among those in CLOSES.
 
+A counter read returns the count as it stands after the ``clk_core`` edge
+before the edge that registers its address phase. An event is counted at
+edge 1 of its operation, and a duplicate, a close or a deferral at edge 4
+(Timberline-CSA Specification, section 12). An access registered at the
+first edge that samples ``rst_core_n`` low, or at the next edge, is answered
+normally with the count from before the reset.
+
 Configuration registers live in the fabric domain and are read by the core
 synchronously. A configuration write takes effect for closes that reach the
 factor stage from the fourth core cycle after the write's data phase; which
-close first sees it within that window is free.
+close first sees it within that window is free. Which rows of a running
+sweep take a new INIT_RATE or INIT_WINDOW is free.
 
 TRIM_FACTOR is the factor of the forced decrease that a trim close applies
 to the rate (Timberline-CSA Specification, section 9). A value of 0 turns
@@ -220,8 +231,8 @@ writes the bit as 0. The bit has no function. Software must write it as 0.
 An indirect read of the rate field returns the newest rate that has left
 the rate engine (section 7.4 of the specification's rules applies to it).
 An indirect write of the rate field removes any queued rate of the context,
-and a result of the context that leaves the engine afterwards overwrites
-the written value.
+and a result of the context that leaves the engine in the cycle in which the
+write is performed, or later, overwrites the written value.
 
 6.5 Handshake
 -------------

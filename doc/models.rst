@@ -300,9 +300,8 @@ is lost.
 A merge at the same edge has the same effect. It occurs when the last of a
 stream of context 1 events is in cycle 3 in cycle 20. The directed test
 checks the record rate by indirect read after the pipeline drains, and checks
-that a later close of context 1 starts from R2. The rule is that a result
-whose context's entry leaves the queue in the same cycle, by merge or by
-drain, takes a new entry.
+that a later close of context 1 starts from R2. Rule 4 of section 6 closes
+the case.
 
 5.5 Result in the output register not reserved
 ----------------------------------------------
@@ -360,8 +359,8 @@ The models pass with the following rules in force:
 3. A result leaves the engine in the cycle in which it is in the output
    register. It is snooped there by every stage from cycle 4 to the last
    stage, and enters the queue at the end of that cycle.
-4. A result whose context's entry leaves the queue in the same cycle takes a
-   new entry.
+4. A result whose context's entry leaves the queue at the same edge, by a
+   merge or a drain, loads that entry again.
 5. A close is taken when the queued entries plus the closes from the close
    register to the output register are fewer than the queue depth, or when
    an entry leaves the queue or the output register's result replaces a

@@ -106,7 +106,9 @@ After core reset, the initialization sweep writes every row of all 16
 macros in 128 cycles. The record low word and both history words are
 written as zero. The record high word gets ``rate`` = INIT_RATE,
 ``window_len`` = INIT_WINDOW and zero elsewhere. ``ev_ready`` stays low
-until the sweep is complete.
+until the sweep is complete. ``ev_ready`` and STATUS bit 0 rise together,
+and an event is first accepted at the 129th ``clk_core`` edge after the first
+edge that samples ``rst_core_n`` high.
 
 5 Ingress filter
 ================
@@ -136,7 +138,8 @@ arithmetic on sequence numbers is modulo 2^16.
 
 A duplicate changes no state and causes no close. Only the duplicate
 counter (DUPLICATES) records it. It still writes its record high word
-unchanged, so a queued rate of its context can merge into that write.
+unchanged but for the reserved bit 63, which it writes as 0, so a queued
+rate of its context can merge into that write.
 
 The filter is exact only while every acknowledgment of a context arrives
 before 2^15 later sequences of that context have been sent, and while the
@@ -295,7 +298,7 @@ and a queued rate of its context always merges into the write. If
 count as any other. The close clears the window sums in both record words as
 section 7.2 gives and leaves the filter fields unchanged. If
 ``close_pending`` is 0, the replay writes the high word with its fields
-unchanged, leaves the low word unwritten, and the unit has cost two event
+unchanged and the reserved bit 63 as 0, leaves the low word unwritten, and the unit has cost two event
 slots.
 
 A replay close is always taken. In cycle 3 of the empty slot no close is
@@ -318,11 +321,11 @@ was decided in the empty slot.
 Every rate result enters the write-back queue (24 entries) in the cycle
 after it leaves the engine. The queue holds at most one entry for each
 context: a newer result of a context that is already queued replaces that
-entry's rate. A result whose context's entry leaves the queue in the same
-cycle, by a merge or a drain, takes a new entry. A result that needs an
-entry takes the lowest numbered entry that is free after the merges and
-drains of that edge, so an entry that leaves at an edge can be taken at the
-same edge.
+entry's rate. A result whose context's entry leaves the queue at the same
+edge, by a merge or a drain, loads that entry again. Any other result that
+needs an entry takes the lowest numbered entry that is free after the
+merges and drains of that edge, so an entry that leaves at an edge can be
+taken at the same edge.
 
 8.2 Merge
 ---------
@@ -345,8 +348,10 @@ stay queued for as long as its bank's write port is saturated. Its rate is
 the newest rate of its context (section 7.4), and an indirect read returns
 it.
 
-An event leaves its record high-word write out when the next operation in
-its bank slice is of the same context (a replay operation never does). That
+An event or an indirect write of the record high word leaves its high-word
+write out when the next operation in its bank slice is of the same context
+and writes the high word (an event, a replay operation, or an indirect write
+of IND_DATA2 or IND_DATA3). A replay operation never does. That
 operation writes the high word one cycle later from the forwarding register,
 and the free write cycle is used for a drain. So a single context that
 streams into one bank never
@@ -358,8 +363,9 @@ section 7.3.
 -------------------
 
 An indirect write to record high word bits [23:0] removes any queued entry
-of its context, so the written value stands until the next result of the
-context leaves the engine.
+of its context. A result of the context that leaves the engine in the
+cycle in which the write is performed, or later, overwrites the written
+value.
 
 An indirect write to record high word bits [63:32] leaves ``valid``,
 ``trim_done``, ``trim_pending``, ``close_pending`` and ``last_path`` (bits
@@ -416,9 +422,9 @@ eight 8-bit weights:
 * w_p = min(255, (s_p * R) >> 12)
 
 ``wt_data`` bits [8p+7:8p] carry w_p. With ``WEIGHT_LANES`` = 8 the lanes
-take one vector per cycle. With 4 lanes they take one vector every two
-cycles, and a close that finds them busy is deferred as in section 7.3 and
-replayed as in section 7.5. Section 12 gives the event rate that results.
+take one vector per cycle. With fewer than 8 lanes they take one vector
+every two cycles, and a close decided in the cycle after a taken close finds
+them busy and is deferred as in section 7.3 and replayed as in section 7.5. Section 12 gives the event rate that results.
 
 11 Rate update format
 =====================
@@ -457,7 +463,8 @@ Cycle      Stage
 =========  ========================================================
 
 So ``rate_valid`` for a close is sampled high at edge 19 after the edge that
-accepted the closing event. The bound, to which the pacer's loop gain is
+accepted the closing event, and ``wt_valid`` for a close is sampled high at
+edge 16 after that edge (edge 17 with 4 weight lanes). The bound, to which the pacer's loop gain is
 tuned, is 22 cycles without contention.
 
 Events of one context may follow each other in every cycle. The forwarding
