@@ -267,18 +267,22 @@ The tree is built in the following steps:
    line between them.
 6. A net of the core tree that drives only tree cells and reads over 54 ps
    on the placement estimate gets a twin of its buffer on the same input
-   net. Its loads fall into two groups as in step 5, and each of the two
-   buffers moves to the centre of its group, so the twin adds no stage.
-   The threshold is the 75 ps limit times 0.72, the 10th percentile of the
+   net. Its loads fall into two groups as in step 5, and the twin adds no
+   stage. The two buffers stand either at the centres of their groups or
+   both where the buffer stood, whichever gives the earlier latest leaf on
+   the estimate. At the centres the child nets are shorter, but the net
+   above reaches both buffers. The threshold is the 75 ps limit times 0.72, the 10th percentile of the
    estimate's slew over the extracted slew for clock nets of 100 um and
    more (rcfit2, section 5). The first base of release 1.4 (base1) showed
    why: ``clknet_2_1__leaf_clk_core`` drives seven tree cells over 140 um
    of M5 and M6, read 58.0 ps on the estimate and 82.2 ps after routing,
-   and the latest register, below it, came at 361.2 ps. The twin's input
-   lengthens the net above it. On closure11 the twin of a 64.4 ps net stood
-   78 um from its driver, its input read 78.6 ps after routing, and the
-   latest register, on that branch, came at 347.0 ps against 341.8 ps on
-   closure9, so the threshold was 70 ps up to release 1.3.
+   and the latest register, below it, came at 361.2 ps. With the twin at
+   its group's centre (closure20) that net read 74.5 ps after routing, but
+   the nets above it took 24 ps more, and the latest register came at
+   365.4 ps. On the same placement the latest leaf reads 332.7 ps on the
+   estimate with both buffers where the buffer stood, against 341.7 ps at
+   the centres (twin1). A twin of a 137.4 ps net with twelve loads keeps
+   the centres (338.5 against 360.5 ps).
 7. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.
@@ -304,13 +308,14 @@ clock-path slew of 75 ps at every corner, set with ``set_max_transition
 -clock_path`` in the constraints of both modes and of the flow. The tree
 is built to 55 ps at the slow corner on the placement estimate, at the
 registers (step 4) and in the register tree (step 5), a net above the clock
-gates that reads over 70 ps takes a twin (step 6), and the
+gates that reads over 54 ps takes a twin (step 6), and the
 route stage splits any leaf that the global route reads over 55 ps. The
 limit adds 20 ps to that target for the detailed route, the same margin
-that the route stage keeps for data slew. The kit's buffers are 1.36 times
-slower at the slow corner than at the typical one (section 8.2), so 75 ps
-at the slow corner is about 55 ps at the typical corner, inside the 60 ps
-to which the sign-off holds clock pins there.
+that the route stage keeps for data slew. At the typical corner the tree
+pins read about 10 ps less than at the slow corner (72.1 and 62.6 ps on
+closure19), so the limit is held at every corner. The sign-off's 60 ps at
+the typical corner applies to register clock pins, which read 38.7 ps
+there on closure19.
 
 The tree first met the limit at the registers only. On closure9 the far
 leaf buffers of the register tree's two halves read up to 164.1 ps at the
