@@ -680,12 +680,12 @@ the other registers.
 
 A functional fix after tape-out is made as a metal-only ECO on the routed
 database. It rewires free spares of the nearest islands and adds, removes,
-moves or resizes no cell. The nets whose connections change are routed
-again. Clock nets and nets with wires on M5 and above are held as they are.
-Any other net keeps its wires unless the router must move it to clear a
-rule, and such a net is named in the ECO's record. The route keeps new
-wires on M2 to M4, so such a fix changes the masks of M1 to M4 and V1 to V3
-alone, and the clock tree, M5 to M9 and V4 to V8 stay those of the base. What a fix can reach is
+moves or resizes no cell. Only the nets whose connections change are routed
+again, with every other wire held as it is. The route keeps new wires on M2
+to M4, so such a fix changes the masks of M1 to M4 and V1 to V3 alone, and
+the clock tree, M5 to M9 and V4 to V8 stay those of the base. A net whose
+held wire covers the only access to a spare's pin is routed again with the
+changed nets, and is named in the ECO's record. What a fix can reach is
 bounded as follows:
 
 * the 11 logic cells of each island that lies within a short wire of the

@@ -3,10 +3,10 @@
 # Router's rule check of the ECO database around its nets
 # ==============================================================================
 
-# In the scratch session clock nets and nets above the route's layers are
-# special, and the router does not hold the changed nets to the corner and
-# end-of-line rules against them. Here every net is a regular net again, so
-# the router's checker sees those rules. A violation at a held signal net that stays on the route's layers
+# In the scratch session the held wires are special, and the router does not
+# hold the changed nets to the corner and end-of-line rules against them.
+# Here every net is a regular net again, so the router's checker sees those
+# rules. A violation at a held signal net that stays on the route's layers
 # asks for that net to be released; any other on one of the route's layers
 # asks for an obstruction there, so that the next route keeps away from the
 # held wire.

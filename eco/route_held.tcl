@@ -3,13 +3,10 @@
 # Changed nets routed among held wires
 # ==============================================================================
 
-# Scratch session from the patched DEF. The detailed router keeps the wires
-# of a routed regular net unless a violation makes it rip the net up, and
-# then it holds the new wires to every rule against the others. It does not
-# hold them to the corner and end-of-line rules against special wires. So
-# only the nets that must not move at all, clock nets and nets with wires
-# above the route's layers, are turned into special nets here. The sign-off
-# notes (closing, ECOs) report a crash when this starts from the .odb.
+# Scratch session from the patched DEF. The routers change every regular net
+# they are given, and wire type FIXED does not stop them, so every net that
+# keeps its wires is turned into a special net here. The sign-off notes
+# (closing, ECOs) report a crash when this starts from the .odb.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -62,20 +59,16 @@ utl::info FLW 804 "Removed the wires of [llength $changed] changed nets."
 # Held nets
 # ------------------------------------------------------------------------------
 
-# The changed nets can be kept below the layers that must stay as they are
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if { [info exists ::env(ECO_ROUTE_LAYERS)] && $::env(ECO_ROUTE_LAYERS) ne "" } {
-  set layers $::env(ECO_ROUTE_LAYERS)
-}
-set top_level [[[ord::get_db_tech] findLayer [lindex [split $layers -] end]] getRoutingLevel]
-
-# Segments and vias of a regular wire: {layer x1 y1 x2 y2} or {via x y}
-proc wire_shapes { net } {
-  set shapes {}
+# Each segment and via of a regular wire becomes a box of a special wire,
+# with the same rectangle or the same via at the same place
+proc hold_net { net } {
+  set wire   [$net getWire]
+  set swire  [odb::dbSWire_create $net ROUTED]
   set walker [odb::dbWirePathItr]
   set path   [odb::dbWirePath]
   set step   [odb::dbWirePathShape]
-  $walker begin [$net getWire]
+  set boxes  0
+  $walker begin $wire
   while { [$walker getNextPath $path] } {
     while { [$walker getNextShape $step] } {
       set shape [$step cget -shape]
@@ -85,63 +78,40 @@ proc wire_shapes { net } {
         if { $via eq "NULL" } {
           set via [$shape getVia]
         }
-        lappend shapes [list $via [$point getX] [$point getY]]
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
       } else {
         set box [$shape getBox]
-        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
+      incr boxes
     }
   }
-  return $shapes
-}
-
-proc above_route { shapes top_level } {
-  foreach shape $shapes {
-    if { [llength $shape] == 5 && [[lindex $shape 0] getRoutingLevel] > $top_level } {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Each segment and via becomes a box of a special wire, with the same
-# rectangle or the same via at the same place
-proc hold_net { net shapes } {
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    odb::dbSBox_create $swire {*}$shape NONE
-  }
-  odb::dbWire_destroy [$net getWire]
+  odb::dbWire_destroy $wire
   $net setSpecial
   foreach iterm [$net getITerms] {
     $iterm setSpecial
   }
+  return $boxes
 }
 
-set start   [clock seconds]
-set held    0
-set boxes   0
-set kept    [dict create]
+set start [clock seconds]
+set held  0
+set boxes 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  set shapes [wire_shapes $net]
-  if { [$net getSigType] eq "CLOCK" || [above_route $shapes $top_level] } {
-    hold_net $net $shapes
-    incr boxes [llength $shapes]
-    incr held
-  } else {
-    dict set kept [$net getName] [lsort $shapes]
-  }
+  incr boxes [hold_net $net]
+  incr held
 }
-utl::info FLW 805 "Held $held clock nets and nets above [lindex [split $layers -] end] as $boxes special boxes, and kept [dict size $kept] routed nets, in [expr { [clock seconds] - $start }] s."
+utl::info FLW 805 "Held $held nets as $boxes special boxes in [expr { [clock seconds] - $start }] s."
 
 # A net left without wires and not in the list would be routed here and
 # then dropped by the splice
 set unlisted {}
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] eq "NULL" && $net ni $changed
+  if { ![$net isSpecial] && $net ni $changed
        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     lappend unlisted [$net getName]
   }
@@ -154,6 +124,11 @@ if { [llength $unlisted] > 0 } {
 # Route
 # ------------------------------------------------------------------------------
 
+# The changed nets can be kept below the layers that must stay as they are
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if { [info exists ::env(ECO_ROUTE_LAYERS)] && $::env(ECO_ROUTE_LAYERS) ne "" } {
+  set layers $::env(ECO_ROUTE_LAYERS)
+}
 set_routing_layers -signal $layers
 
 # A held wire can cover the only access of a spare's pin, which no number
@@ -213,6 +188,7 @@ detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
 
 # A net held on a layer above the route's would change that layer when it is
 # routed again, so it is never released
+set top_level [[[ord::get_db_tech] findLayer [lindex [split $layers -] end]] getRoutingLevel]
 proc releasable { net top_level } {
   if { [$net getSigType] in {POWER GROUND CLOCK} } {
     return 0
@@ -295,21 +271,6 @@ if { $violations > 0 } {
     close $stream
   }
   utl::error FLW 806 "The route left $violations violations (route_held_drc.rpt), at held signal nets: [join $blocking {, }]."
-}
-
-# Kept nets that the router ripped up to make room are routed nets too
-set moved {}
-dict for {name shapes} $kept {
-  set net [$block findNet $name]
-  if { [$net getWire] eq "NULL" || [lsort [wire_shapes $net]] ne $shapes } {
-    lappend moved $net
-  }
-}
-utl::info FLW 816 "The router moved [llength $moved] kept nets: [join [lmap net $moved { $net getName }] {, }]"
-foreach net $moved {
-  if { [$net getWire] eq "NULL" || [above_route [wire_shapes $net] $top_level] } {
-    utl::error FLW 817 "Kept net [$net getName] lost its wires or left the route's layers."
-  }
 }
 
 # ------------------------------------------------------------------------------
@@ -414,7 +375,7 @@ proc open_pins { net } {
 }
 
 set failed 0
-foreach net [concat $changed $moved] {
+foreach net $changed {
   set open [open_pins $net]
   if { [$net getWire] eq "NULL" } {
     utl::warn FLW 807 "Changed net [$net getName] has no wire."
@@ -427,7 +388,7 @@ foreach net [concat $changed $moved] {
 if { $failed > 0 } {
   utl::error FLW 809 "$failed changed nets are not routed completely."
 }
-utl::info FLW 810 "[llength $changed] changed and [llength $moved] moved nets routed with every pin connected and no violation."
+utl::info FLW 810 "[llength $changed] nets routed with every pin connected and no violation."
 
 if { $spacing_rule ne "" } {
   foreach net $changed {
@@ -436,7 +397,7 @@ if { $spacing_rule ne "" } {
 }
 
 set stream [open $::env(ECO_ROUTED_NETS) w]
-puts $stream [join [lmap net [concat $changed $moved] { $net getName }] "\n"]
+puts $stream [join [lmap net $changed { $net getName }] "\n"]
 close $stream
 
 write_def $::env(ECO_ROUTED_DEF)
