@@ -271,9 +271,9 @@ The tree is built in the following steps:
    stage. The two buffers stand either at the centres of their groups or
    both where the buffer stood, whichever gives the earlier latest leaf on
    the estimate. At the centres the child nets are shorter, but the net
-   above reaches both buffers. The threshold is the 75 ps limit times 0.72, the 10th percentile of the
-   estimate's slew over the extracted slew for clock nets of 100 um and
-   more (rcfit2, section 5). The first base of release 1.4 (base1) showed
+   above reaches both buffers. The threshold is the 75 ps limit times
+   0.72, the 10th percentile of the estimate's slew over the extracted slew
+   for clock nets of 100 um and more (rcfit2, section 5). The first base of release 1.4 (base1) showed
    why: ``clknet_2_1__leaf_clk_core`` drives seven tree cells over 140 um
    of M5 and M6, read 58.0 ps on the estimate and 82.2 ps after routing,
    and the latest register, below it, came at 361.2 ps. With the twin at
@@ -281,8 +281,10 @@ The tree is built in the following steps:
    the nets above it took 24 ps more, and the latest register came at
    365.4 ps. On the same placement the latest leaf reads 332.7 ps on the
    estimate with both buffers where the buffer stood, against 341.7 ps at
-   the centres (twin1). A twin of a 137.4 ps net with twelve loads keeps
-   the centres (338.5 against 360.5 ps).
+   the centres. After routing the latest register came at 353.2 ps and the
+   worst tree pin read 54.6 ps, but the balance of step 7 had delayed fewer
+   leaves, and the skew rose to 86.2 ps (twin1). A twin of a 137.4 ps net
+   with twelve loads keeps the centres (338.5 against 360.5 ps).
 7. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.

@@ -211,3 +211,72 @@ closed, and the item stays open in ``tb/pending``. What was not tried is
 moving the change to islands outside the register block, and a route of
 the changed nets with the held wires as regular nets under a router that
 can freeze them.
+
+5 Routes on twin1
+=================
+
+Two changes of the held route were tried on twin1's database (runs/twin1.rst)
+with ECO 2's 25 changed nets, and neither was kept.
+
+5.1 Routed nets kept regular
+----------------------------
+
+On the flow's gcd design the detailed router, given a routed design with
+three nets' wires removed, routed those three and left every other routed
+regular net as it was but three that it ripped up near its violations, a
+clock net among them. a216df6 therefore held only clock nets and nets with
+wires above M4 as special wires and kept the 51,099 other routed nets
+regular::
+
+    [INFO FLW-0805] Held 8884 clock nets and nets above M4 as 562751 special boxes, and kept 51099 routed nets, in 15 s.
+    [INFO DRT-0199]   Number of violations = 1110.
+    [INFO DRT-0199]   Number of violations = 912.
+    [ERROR DRT-1231] Pin g_bank\[1\].u_slice.stage_data\[11\]$_DFF_P_/SI does not have access point
+
+The router's checker on a box from (10, 55) to (45, 100) um, where the ECO
+lies, gave the following markers:
+
+==============================================  =======  ==================================
+Session                                         Markers  Main kinds
+==============================================  =======  ==================================
+Base database, every net regular                35       end-of-line keep-out (20)
+Patched DEF, every net regular                  113      shorts (46) and min area (32) of the edits
+Patched DEF, clock and upper nets held          398      corner spacing (293), 219 of them between a kept net and a held one
+As above, with the held nets' patches           443      end-of-line keep-out (278), corner spacing (89)
+==============================================  =======  ==================================
+
+The 35 markers of the base are the checker's false markers at its tiles'
+edges, which the sign-off leaves out. A special wire is checked box by box,
+so its inner corners and its patches read as corners and line ends of their
+own. The router cannot clear such markers, and it ripped up kept nets
+around them. With every net regular and the route's layers M2 to M4, the
+router stopped at once on a net with an M5 wire::
+
+    [ERROR DRT-0415] Net ahb_haddr[10] already has routes.
+
+The held route of 71a6741 was restored at 7ff7d06.
+
+5.2 Patches of the held nets
+----------------------------
+
+The walk over a wire's paths that turns a net into special boxes
+(``dbWirePathItr``) returns its segments and vias but not its patches (DEF
+``RECT``), which the detailed router adds to fill notches and lengthen line
+ends. twin1's patched DEF holds 107,824 patches on 40,493 nets, so every
+held route so far ran against line ends that were shorter than on the
+masks. That is a likely cause of the corner-spacing and end-of-line
+violations that sign-off found at held wires on base1 and closure20
+(section 3.4), but it was not shown.
+
+A script read the patches from the DEF and added them to the held nets'
+special boxes. The first round then stopped with 17 violations after 18
+passes, 9 of them shorts between changed nets and held nets beside the pins
+of islands 2 and 3, near x = 14 um, and one at a held VDD shape, which the
+route does not release::
+
+    [ERROR FLW-0812] The route left 17 violations, one at the held power net VDD.
+
+Two of the remaining markers lie between two held nets (``net10104`` and
+``net15149``), which no round can clear. The patch reading was not kept.
+What is still open is a held geometry that the router reads as merged
+wires, or a router that keeps named nets fixed.
