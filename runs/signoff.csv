@@ -13,7 +13,7 @@ csa,excepted_endpoints,0
 csa,exceptions,2
 csa,hold_slack_ns,0.005414
 csa,period_ns,1.111
-csa,power_mw,41.6186
+csa,power_mw,40.3319
 csa,setup_slack_ns,0.014459
 csa,synth_cells,49205
 csa,timed_endpoints,37213
