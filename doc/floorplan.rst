@@ -211,17 +211,19 @@ VDD     x = 23.16, 73.56, 123.96, 174.36 at y = 25.0 and y = 75.0
 VSS     x = 48.96, 99.36, 149.76, 200.16 at y = 25.0 and y = 75.0
 ======  ==============================================================
 
-Static IR drop must stay within 3% of the supply on VDD and on VSS, which is
-21 mV at the typical 0.7 V. The analysis takes the cell power from the
-activity of the sustained workload and 1.5 mW for each macro (24 mW for the
-16), as the requirements fix. The kit's macro view carries placeholder
+Static IR drop must stay within 3% of the supply on VDD and on VSS at the
+slow corner (0.63 V, 100 C), which is 18.9 mV. The analysis runs at that
+corner and takes the cell power from the activity of the sustained workload
+and 1.5 mW for each macro (24 mW for the 16), as the requirements fix. The kit's macro view carries placeholder
 internal power of about 6.5 mW a macro at the workload, so the macro timing
 views that the project builds leave it out, and the 1.5 mW stands alone.
 
 The first grid had 1.6 um straps every 21.6 um on M8 and M9. On the cts4b
-layout, fed at the eight points of each rail, it dropped 7.8% on VDD and
-12.6% on VSS, with 6.5 mW of placeholder power in each macro on top of the
-1.5 mW. Fed along every M9 strap it had dropped 2.5%.
+layout at the typical corner, fed at the eight points of each rail, it
+dropped 7.8% on VDD and 12.6% on VSS, with 6.5 mW of placeholder power in
+each macro on top of the 1.5 mW. Fed along every M9 strap it had dropped
+2.5%. The present grid drops 2.25% on VDD and 2.59% on VSS at the slow
+corner (twin1).
 
 8 Clock trees
 =============
@@ -267,24 +269,22 @@ The tree is built in the following steps:
    line between them.
 6. A net of the core tree that drives only tree cells and reads over 54 ps
    on the placement estimate gets a twin of its buffer on the same input
-   net. Its loads fall into two groups as in step 5, and the twin adds no
-   stage. The two buffers stand either at the centres of their groups or
-   both where the buffer stood, whichever gives the earlier latest leaf on
-   the estimate. At the centres the child nets are shorter, but the net
-   above reaches both buffers. The threshold is the 75 ps limit times
-   0.72, the 10th percentile of the estimate's slew over the extracted slew
-   for clock nets of 100 um and more (rcfit2, section 5). The first base of release 1.4 (base1) showed
+   net. Its loads fall into two groups as in step 5, and each of the two
+   buffers moves to the centre of its group, so the twin adds no stage.
+   The threshold is the 75 ps limit times 0.72, the 10th percentile of the
+   estimate's slew over the extracted slew for clock nets of 100 um and
+   more (rcfit2, section 5). The first base of release 1.4 (base1) showed
    why: ``clknet_2_1__leaf_clk_core`` drives seven tree cells over 140 um
    of M5 and M6, read 58.0 ps on the estimate and 82.2 ps after routing,
    and the latest register, below it, came at 361.2 ps. With the twin at
    its group's centre (closure20) that net read 74.5 ps after routing, but
    the nets above it took 24 ps more, and the latest register came at
-   365.4 ps. On the same placement the latest leaf reads 332.7 ps on the
-   estimate with both buffers where the buffer stood, against 341.7 ps at
-   the centres. After routing the latest register came at 353.2 ps and the
-   worst tree pin read 54.6 ps, but the balance of step 7 had delayed fewer
-   leaves, and the skew rose to 86.2 ps (twin1). A twin of a 137.4 ps net
-   with twelve loads keeps the centres (338.5 against 360.5 ps).
+   365.4 ps. Both buffers left where the buffer stood gave 332.7 ps on the
+   estimate against 341.7 ps, and after routing 353.2 ps of insertion and
+   54.6 ps of tree slew, but the balance of step 7 then delayed fewer
+   leaves, the skew rose to 86.2 ps (twin1), and on closure22 a scan input
+   missed hold at the fast corner by 4.4 ps. The twin therefore stays at
+   the centres.
 7. Every leaf net earlier than 40 ps below the latest register gets BUFx12
    buffers in series at its driver, first for a whole gated branch at the
    gate's output, then for each leaf.

@@ -82,14 +82,6 @@ proc leaf_arrivals { port } {
   return $leaves
 }
 
-proc latest_leaf { port } {
-  set latest 0.0
-  dict for {net range} [leaf_arrivals $port] {
-    set latest [expr { max($latest, [lindex $range 1]) }]
-  }
-  return $latest
-}
-
 proc spread_line { leaves } {
   set early {}
   set late  {}
@@ -624,28 +616,12 @@ foreach entry $twins {
     $iterm connect $twin_net
     $cell setDoNotTouch $cell_marked
   }
-  set twin [[ord::get_db_block] findInst "clktwin_$twin_count"]
-  set home [$buffer getLocation]
-
-  # Both buffers at their groups' centres, or both where the buffer stood;
-  # the one with the earlier latest leaf stays
   $buffer setLocation {*}[sink_centre $stay]
-  estimate_parasitics -placement
-  set centred [latest_leaf clk_core]
-  $twin setLocation {*}$home
-  $buffer setLocation {*}$home
-  estimate_parasitics -placement
-  set beside [latest_leaf clk_core]
-  if { $centred <= $beside } {
-    $twin setLocation {*}[sink_centre $move]
-    $buffer setLocation {*}[sink_centre $stay]
-  }
   $buffer setDoNotTouch $marked
-  $twin setDoNotTouch $marked
+  [[ord::get_db_block] findInst "clktwin_$twin_count"] setDoNotTouch $marked
   lappend twin_nets $net $twin_net
-  utl::info FLW 954 [format "Tree net %s read %.1f ps at %d tree cells; twin clktwin_%d takes %d of them, %s (latest leaf %.1f ps at the centres, %.1f ps beside)." \
-    [$net getName] $slowest [llength $sinks] $twin_count [llength $move] \
-    [expr { $centred <= $beside ? "at the centres" : "beside the buffer" }] $centred $beside]
+  utl::info FLW 954 [format "Tree net %s read %.1f ps at %d tree cells; twin clktwin_%d takes %d of them." \
+    [$net getName] $slowest [llength $sinks] $twin_count [llength $move]]
   incr twin_count
 }
 estimate_parasitics -placement
