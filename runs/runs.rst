@@ -104,6 +104,10 @@ base1       sign-off      +20.5     0            +11.9   0               0      
 base1-e2    ECO 2         +20.5     0            +11.9   0               35      7,828 um2     check and release rounds
 closure20   sign-off      +23.1     0            +14.0   0               0       7,831 um2     insertion 365.4 ps open
 closure20   ECO 2         +23.0     0            +14.3   0               7       7,831 um2     routing rules open
+twin1       final         +22.8     n/a          n/a     n/a             n/a     not recorded  twin choice: skew 86.2 ps
+twin1-e2    held route    n/a       n/a          n/a     n/a             1,110   not recorded  held geometry lacks patches
+closure22   sign-off      +22.8     0            -4.4    0               0       7,834 um2     twin choice taken out
+closure22   ECO 2         n/a       n/a          n/a     n/a             9       7,834 um2     first round stopped
 ==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -156,7 +160,11 @@ stopped in its hold pass; its figures are those before that pass. route5
 is a setup repair at a 40 ps margin on closure4's global-route database.
 eco2-t0 is the held route of a two-net pin swap on closure19's database,
 and eco2-t1 that of a 40-net swap (runs/eco2_trial0.rst), with the
-scratch router's own violation count.
+scratch router's own violation count. twin1 ran the tree, route and
+finishing stages of a216df6 on closure21's placement (b2265e5), and its
+row is the flow's report after finishing. twin1-e2's DRC count is the
+scratch router's markers after its first pass with the routed nets kept
+regular, and closure22's ECO 2 row gives those left when its first round stopped.
 
 2 Records
 =========
@@ -202,6 +210,8 @@ The records of the deciding runs are in the same folder:
 * ``base1.rst``: first base of release 1.4, with spare islands
 * ``eco2.rst``: ECO 2 on spares, its trial, routes and rounds on base1
 * ``closure20.rst``: base of release 1.4 with the twin at 54 ps and ECO 2 on it, a development build
+* ``twin1.rst``: the twin placed on the estimate's latest leaf, with ECO 2's held-route trials on it (eco2.rst, section 5)
+* ``closure22.rst``: base with the twin choice and the first sign-off at the slow power corner
 
 3 RTL freeze
 ============
