@@ -73,17 +73,17 @@ tree slew from 74.5 to 54.6 ps, but it raised the skew over its limit and
 opened a hold miss at a scan input. It was taken out at e92f9a0, and
 closure23 builds the base again with the twin at its group's centre.
 
-============================================  ============  ==========
-Figure                                        closure20     closure22
-============================================  ============  ==========
-Sign-off, csa                                 PASS, 29      FAIL, 28 (slack)
-Setup at SS, func                             +23.1 ps      +22.8 ps
-Hold at FF                                    +14.0 ps      -4.4 ps
-Insertion delay, clk_core, slow               365.4 ps      353.2 ps
-Clock skew, clk_core, slow                    71.8 ps       86.2 ps
-Clock-tree slew, slow                         74.5 ps       54.6 ps
-Static IR drop, worst rail                    2.26% (TT)    2.59% (SS)
-Power                                         41.9 mW (TT)  40.33 mW (SS)
-SLVT share, hold buffers                      19.58%, 6.59%  19.37%, 6.92%
-Placed cells                                  59,267        59,540
-============================================  ============  ==========
+============================================  ==============  ==================
+Figure                                        closure20       closure22
+============================================  ==============  ==================
+Sign-off, csa                                 PASS, 29        FAIL, 28 (slack)
+Setup at SS, func                             +23.1 ps        +22.8 ps
+Hold at FF                                    +14.0 ps        -4.4 ps
+Insertion delay, clk_core, slow               365.4 ps        353.2 ps
+Clock skew, clk_core, slow                    71.8 ps         86.2 ps
+Clock-tree slew, slow                         74.5 ps         54.6 ps
+Static IR drop, worst rail                    2.26% (TT)      2.59% (SS)
+Power                                         41.9 mW (TT)    40.33 mW (SS)
+SLVT share, hold buffers                      19.58%, 6.59%   19.37%, 6.92%
+Placed cells                                  59,267          59,540
+============================================  ==============  ==================

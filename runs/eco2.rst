@@ -182,14 +182,14 @@ sign-off modes at the slow and the fast corner, one session each, with
 each database's extracted parasitics. The worst slack at the 34 endpoints
 is given in the following table (ps).
 
-======================  ==========  ==========  ==========  ==========
-Session                 Setup, base Setup, ECO  Hold, base  Hold, ECO
-======================  ==========  ==========  ==========  ==========
-func, slow              +182.9      +57.1       +113.4      +113.4
-func, fast              +614.7      +578.1      +18.7       +18.7
-shift, slow             +9,071.9    +8,946.1    +113.4      +113.4
-shift, fast             +9,503.7    +9,467.1    +18.7       +18.7
-======================  ==========  ==========  ==========  ==========
+======================  ===========  ==========  ==========  ==========
+Session                 Setup, base  Setup, ECO  Hold, base  Hold, ECO
+======================  ===========  ==========  ==========  ==========
+func, slow              +182.9       +57.1       +113.4      +113.4
+func, fast              +614.7       +578.1      +18.7       +18.7
+shift, slow             +9,071.9     +8,946.1    +113.4      +113.4
+shift, fast             +9,503.7     +9,467.1    +18.7       +18.7
+======================  ===========  ==========  ==========  ==========
 
 The block's worst slack is unchanged by the ECO (func: setup +20.5 ps at
 SS, hold +11.9 ps at FF). The new path runs from the ``TRIM_FACTOR``
