@@ -256,7 +256,12 @@ insertion limit by 15.4 ps after the twin step was lowered to 54 ps, which
 mended the clock-tree slew (runs/base1.rst, runs/closure20.rst). ECO 2's
 edits are proved equal to the patched RTL by the sign-off's ``equiv``, and
 its frozen check, goals and record pass, but its held route leaves 7
-corner-spacing violations at held wires (runs/eco2.rst). No release build
+corner-spacing violations at held wires (runs/eco2.rst). The held geometry
+lacks the router's patches, which is a likely cause (runs/eco2.rst, section
+5.2). A twin step that chose its place on the estimate (twin1, closure22)
+took the insertion delay to 353.2 ps but raised the skew to 86.2 ps and
+opened a hold miss at a scan input, and was taken out. Power and static IR
+drop are signed off at the slow corner from b2265e5 on. No release build
 was made.
 
 7 RTL freeze

@@ -43,7 +43,7 @@ register file's typical-only view or on the estimated macro clock delay D.
 | Insertion delay | at most 350 ps | clk_core 344.1 ps slow, 224.4 ps fast; clk_fabric 284.3 ps slow (estimate) | 342.6, 229.6; 285.7 ps | own check |
 | Clock-tree slew, every tree pin | at most 75 ps (constraints) | 72.1 ps slow, 62.6 ps typical, 61.1 ps fast, 10,043 pins in each mode | 69.4, 65.3, 64.9 ps | own check |
 | Hold buffers | under 10% of cell area | 6.88% | 6.77% | own check |
-| Static IR drop, fed at the bumps | at most 3% per rail | 1.96% VDD, 2.24% VSS (estimate) | 1.94%, 2.22% | sign-off |
+| Static IR drop, fed at the bumps | at most 3% per rail at SS (18.9 mV) | 1.96% VDD, 2.24% VSS at TT (estimate); not measured at SS | 1.94%, 2.22% at TT | sign-off |
 | Slew, capacitance, fanout | kit and SDC limits | no pin over; worst slew 299.1 ps at SS against 320 ps | 299.5 ps | sign-off |
 | Clock pin slew at TT | at most 60 ps (kit) | 38.7 ps | 49.4 ps | sign-off |
 | Port register skew | 5% of the period (55.6 ps) | 23.3 ps func, 37.1 ps shift | 20.1, 28.2 ps | sign-off |
