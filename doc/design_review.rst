@@ -838,7 +838,10 @@ release 1.4 is its fix.
        splits such nets from 54 ps, from the estimate's measured ratio
        (floorplan document, section 8.1, step 6).
      - base1 and closure20, own checks: the slew is mended (74.5 ps on
-       closure20), the insertion is not (365.4 ps), and stays open
+       closure20), the insertion is not (365.4 ps), and stays open. A twin
+       placed by the estimate (twin1, closure22) gave 353.2 ps and 54.6 ps,
+       but 86.2 ps of skew and a hold miss at a scan input, and was taken
+       out
    * - Z4
      - The README opened with "about 48,000 cells" where synthesis read
        49,205.
@@ -852,7 +855,8 @@ release 1.4 is its fix.
      - ECO 2 routes only its changed nets, with every other wire held, and
        the own comparison fails on any clock net.
      - closure20: 52 nets rerouted, no clock net, M1 to M4 only; open,
-       since 7 routing violations remain at held wires
+       since 7 routing violations remain at held wires. The held geometry
+       lacks the router's patches (runs/eco2.rst, section 5.2)
    * - S1
      - The incremental route on the database moves neighbours and clock
        trunks whatever their wire type (eco1-r3: 302 nets, 6 of them clock
