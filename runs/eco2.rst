@@ -278,5 +278,28 @@ route does not release::
 
 Two of the remaining markers lie between two held nets (``net10104`` and
 ``net15149``), which no round can clear. The patch reading was not kept.
-What is still open is a held geometry that the router reads as merged
-wires, or a router that keeps named nets fixed.
+
+5.3 Every net regular on closure22
+----------------------------------
+
+A scratch session on closure22's patched DEF kept every net regular,
+removed the 25 changed nets' wires, global-routed them on M2 to M4 and
+detail-routed with the signal layers M2 to M7, so that nets with M5 wires
+are accepted (3 threads, 6 passes, outside the flow)::
+
+    [INFO GRT-0014] Routed nets: 25
+    [INFO DRT-0199]   Number of violations = 233.
+    [INFO DRT-0199]   Number of violations = 42.
+    [INFO DRT-0199]   Number of violations = 6.
+    RESULT moved 3: clk_fabric clk_fabric_delay_510672 clock_pin_core_net10666
+
+The router moved only three of the 59,983 routed nets, all clock nets,
+which the ECO must not change. The six markers left are shorts at the
+input pins of the NAND2 and NOR2 spares of islands 2 and 3 (``spare_2_0``,
+``spare_2_1``, ``spare_3_1``, ``spare_3_2``), where neighbouring wires,
+one of them ``clknet_leaf_11_clk_core_regs``, pass over the pins. The
+closure22 held route stopped on the same pins. So the spares of the two
+west islands beside the register block are where ECO 2's route fails,
+whatever holds the other wires. Not tried: islands chosen by the routing
+congestion at their pins, and a route with every net regular and the
+clock nets held.
