@@ -300,6 +300,15 @@ input pins of the NAND2 and NOR2 spares of islands 2 and 3 (``spare_2_0``,
 one of them ``clknet_leaf_11_clk_core_regs``, pass over the pins. The
 closure22 held route stopped on the same pins. So the spares of the two
 west islands beside the register block are where ECO 2's route fails,
-whatever holds the other wires. Not tried: islands chosen by the routing
-congestion at their pins, and a route with every net regular and the
-clock nets held.
+whatever holds the other wires.
+
+With islands 2 and 3 left out (a trial setting of the spare search, not
+kept), ECO 2 took spares of islands 5, 1 and 4, in the band and the west
+region south of the register block, and the held route on closure22 went
+from 627 markers to 37 in 20 passes and stopped again, one of them at a
+held clock net::
+
+    [ERROR FLW-0812] The route left 37 violations, one at the held clock net clknet_leaf_9_clk_core_regs.
+
+Not tried: islands chosen by the routing congestion at their pins, and a
+route with every net regular and the clock nets held.
