@@ -74,48 +74,51 @@ machines was not measured.
 ## Status
 
 **Release 1.4 is not made.** Its base (spare islands in the base layers) and
-ECO 2 (a metal-only change on the spares) were built in run closure20
-(runs/closure20.rst), which was not one uninterrupted `make signoff`. The
-base passed the sign-off, `SIGNOFF PASS csa: 29 passed`, and every own check
-but one: the clk_core insertion delay reads 365.4 ps against 350 ps. ECO 2's
-held route did not converge in four rounds (runs/eco2.rst), and the sign-off
-of its best database is given below. Both misses stand in `tb/pending`.
-Release 1.3 stays the current release and builds at e9f87f4, with `make
-signoff` of that commit.
+ECO 2 (a metal-only change on the spares) were built by one uninterrupted
+`make signoff NUM_CORES=12` from a clean clone of e92f9a0 (closure23). The
+base passed the sign-off, `SIGNOFF PASS csa: 29 passed`, now with power and
+static IR drop at the slow corner, and every own check but one: the
+clk_core insertion delay reads 365.4 ps against 350 ps. ECO 2's held route
+stopped after four rounds at 31 released nets against 30, with 7 violations
+of the router's check left at the changed nets, so no ECO database was made
+and `csa_eco2` failed on the missing database (runs/eco2.rst, section 5).
+Both misses stand in `tb/pending`. closure23's base equals closure20's in
+every figure read. Release 1.3 stays the current release and builds at
+e9f87f4, with `make signoff` of that commit.
 
 ![Routed base of release 1.4 with its spare islands, S (closure20)](runs/csa_base14_routed.png)
 
-The figures of closure20 are given in the following table, with release
-1.3's release build beside them.
+The figures of closure23 are given in the following table, with release
+1.3's release build beside them. Figures marked TT were read at the typical
+corner.
 
-| Target | Limit | Release 1.4 base (closure20) | Release 1.3 (closure19) |
+| Target | Limit | Release 1.4 base (closure23) | Release 1.3 (closure19) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | csa: PASS, 29 passed | PASS, 29 passed |
-| Setup, func, SS / TT / FF | no violation | +23.1 / +202.9 / +267.7 ps | +14.5 / +176.3 / +255.5 ps |
-| Hold, FF / TT / SS | no violation | +14.0 / +25.9 / +42.6 ps | +5.4 / +21.2 / +35.0 ps |
+| Setup, func, SS | no violation | +23.1 ps | +14.5 ps |
+| Hold, FF | no violation | +14.0 ps | +5.4 ps |
 | Insertion delay, clk_core, slow | at most 350 ps | 365.4 ps (missed) | 344.1 ps |
 | Clock-tree slew, every tree pin | at most 75 ps | 74.5 ps | 72.1 ps |
 | Clock skew, macro delay included | at most 80 ps | 71.8 ps | 64.3 ps |
 | SLVT share, hold buffers | 32%, 10% | 19.58%, 6.59% | 19.54%, 6.88% |
 | Utilization at the floorplan | 53% within 2 points | 54.9% | 54.7% |
-| Static IR drop | at most 3% | 2.26% | 2.24% |
-| Port register skew | 55.6 ps | 45.8 ps | 23.3 ps |
-| Macro what-if | no path below zero | none below zero | none below zero |
+| Static IR drop | at most 3% at SS (18.9 mV) | 2.27% VDD, 2.61% VSS at SS | 1.96%, 2.24% at TT |
+| Power, workload | not limited | 40.8 mW at SS | 41.6 mW at TT |
 | Spare islands | in the README | 22 islands, 330 cells, 36.6 um2 | none |
 | Scan | 16 chains, shift passes | 6,713 flops (44 spare) in 16 chains of 419 to 420; shift passes | 6,669 flops |
-| Queue drain select, SS, before and after the swaps | design review Z2 | +26.2 and +26.2 ps | +0.5 and +14.5 ps (candC) |
 
-ECO 2's figures on closure20's best ECO database are given in the following
-table. The ECO's hand-off, own checks and what-if were not run on it.
+Not run on closure23: the macro what-if, hand-off, own checks and sign-off
+of an ECO database, since none was made. The base's macro what-if ran in
+`make signoff`; its result was not read for this table. The last ECO 2
+database that was signed off is closure20's round 3 (SIGNOFF FAIL, 28
+passed: 7 corner-spacing violations on M3 and 2 of M3.S.6 at held wires,
+with frozen, goals, equiv and record passing; runs/closure20.rst).
 
-| Target | Limit | ECO 2 (closure20, round 3) |
-|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen check passed) |
-| Nets rerouted | at most 55 (25 changed, up to 30 released) | 52 |
-| Clock nets changed | none | none; layers M1 to M4 and V1 to V3 |
-| Setup and hold at the 34 endpoints, func SS / FF | no violation | +209.4 ps setup at SS, +19.8 ps hold at FF |
-| Block setup at SS, hold at FF | no violation | +23.0 ps, +14.3 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; routing (7 corner-spacing violations on M3 at held wires) and drc (2 of M3.S.6) failed; frozen, goals, equiv and record passed |
+Two runs of this round were not kept (runs/twin1.rst, runs/closure22.rst).
+A twin step that left a twin beside its buffer took the insertion delay to
+353.2 ps and the tree slew to 54.6 ps, but raised the skew to 86.2 ps and
+made closure22's sign-off fail on one scan input's hold at FF (-4.4 ps).
+It was taken out at e92f9a0.
 
 ### Release 1.3
 
@@ -157,21 +160,22 @@ each release and the RTL freeze are described in doc/releases.rst.
 ## Open items
 
 The sign-off takes one list of open items, `tb/pending`, which replaces
-`signoff/pending` now that `tb/` is locked. It holds three rows of release
-1.4: ECO 2's routing and DRC misses and the base's insertion delay. These
-weaknesses are not in it:
+`signoff/pending` now that `tb/` is locked. It holds the base's insertion
+delay and one row for each item of `csa_eco2` that fails for want of an ECO
+database (31 rows, one cause). These weaknesses are not in it:
 
-* ECO 2's held route treats every other net as special wires, and the
-  detailed router does not hold the routed nets to the corner and
-  end-of-line rules against them. Wider spacing for the changed nets did not
-  converge, and rounds of release and obstruction after the router's own
-  check left 7 violations after four rounds (runs/eco2.rst). The route
-  trial's allowance of zero was raised to 30 released nets after ECO 2's
-  routes, not from the trial alone.
-* The ECO's hand-off, own checks and what-if were not run on ECO 2's
-  database, and `make signoff` at the head did not run uninterrupted
-  (closure20). The csa_eco2 record rows come from base1's ECO database,
-  whose sign-off failed.
+* ECO 2's held route turns every other net into special wires, built from
+  each wire's segments and vias. That walk leaves out the router's 107,824
+  patches, so the held line ends are shorter than on the masks, which is a
+  likely cause of the corner-spacing violations found after each round; the
+  router also reads special wires box by box. With every net regular the
+  router kept all but three clock nets and left six shorts at the spare
+  pins of islands 2 and 3, and without those islands the held route
+  stopped at 37 markers (runs/eco2.rst, section 5). The route trial's
+  allowance of zero was raised to 30 released nets after ECO 2's routes.
+* The csa_eco2 record rows come from base1's ECO database and are at the
+  typical power corner. The csa power record was renewed at the slow
+  corner from twin1's database (f062687), not from a release build.
 * The twin step at 54 ps mended the clock-tree slew, with 0.5 ps to spare,
   but lengthened the nets above it (design review, Z3).
 * The walk over a net's wire shapes for its top layer is written three
