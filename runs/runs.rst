@@ -108,6 +108,8 @@ twin1       final         +22.8     n/a          n/a     n/a             n/a    
 twin1-e2    held route    n/a       n/a          n/a     n/a             1,110   not recorded  held geometry lacks patches
 closure22   sign-off      +22.8     0            -4.4    0               0       7,834 um2     twin choice taken out
 closure22   ECO 2         n/a       n/a          n/a     n/a             9       7,834 um2     first round stopped
+closure23   sign-off      +23.1     0            +14.0   0               0       7,831 um2     IR 2.61% at SS, insertion open
+closure23   ECO 2         n/a       n/a          n/a     n/a             7       7,831 um2     release limit, no database
 ==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -212,6 +214,7 @@ The records of the deciding runs are in the same folder:
 * ``closure20.rst``: base of release 1.4 with the twin at 54 ps and ECO 2 on it, a development build
 * ``twin1.rst``: the twin placed on the estimate's latest leaf, with ECO 2's held-route trials on it (eco2.rst, section 5)
 * ``closure22.rst``: base with the twin choice and the first sign-off at the slow power corner
+* ``closure23.rst``: clean ``make signoff`` of e92f9a0, base signed off with IR drop at the slow corner
 
 3 RTL freeze
 ============

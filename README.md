@@ -107,9 +107,9 @@ corner.
 | Spare islands | in the README | 22 islands, 330 cells, 36.6 um2 | none |
 | Scan | 16 chains, shift passes | 6,713 flops (44 spare) in 16 chains of 419 to 420; shift passes | 6,669 flops |
 
-Not run on closure23: the macro what-if, hand-off, own checks and sign-off
-of an ECO database, since none was made. The base's macro what-if ran in
-`make signoff`; its result was not read for this table. The last ECO 2
+The base's macro what-if puts no path below zero (worst +50.7 ps setup at
+SS). Not run on closure23: the hand-off, own checks, what-if and sign-off
+of an ECO database, since none was made. The last ECO 2
 database that was signed off is closure20's round 3 (SIGNOFF FAIL, 28
 passed: 7 corner-spacing violations on M3 and 2 of M3.S.6 at held wires,
 with frozen, goals, equiv and record passing; runs/closure20.rst).
