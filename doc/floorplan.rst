@@ -362,6 +362,24 @@ which had put one register of bank 2 at 362.0 ps in closure6
 since a gate moved onto a register leaf of closure12 put its registers at
 390.2 ps (runs/closure12.rst).
 
+A clock gate passes its edge on to every register behind it, so the route
+stage also splits a leaf whose gates read over 35 ps on the global route,
+and a gate whose own net reads over 35 ps there takes the ICGx4 of its
+threshold. On closure23 the 163 registers over the insertion limit were all
+bank 0's, behind its hold gate. That gate stood 39 um from its leaf buffer
+``clkbuf_leaf_34_clk_core`` and 17 um from the root buffer of its gated
+tree, and it read 50.0 ps at its clock pin and 39.5 ps on its net on the
+global route, where every other gate read 30.3 and 14.4 ps at most. On the
+latest register, ``g_bank[0].u_slice.close_row[5]``, that leaf's wire, the
+gate and the buffer behind it took 84.3 ps routed against 62.3 ps on the
+placement estimate. The gate's own leaf buffer now stands at the gate, and
+the register reads 349.8 ps on the final layout of the same tree. Its
+buffer's input net, ``clknet_2_1__leaf_clk_core``, now reaches the gate and
+reads 12.1 ps of wire once routed, against 3.1 ps to the old leaf buffer, so the
+margin is 0.2 ps. Another 17.0 ps of the growth from the estimate lies
+above every gated branch: the global route takes ``clknet_0_clk_core``,
+70.7 um between its loads, over 161.5 um across the north macro row.
+
 The fabric tree serves the register block only. Every path between the
 clocks is timed at one core period, so the fabric tree is balanced to the
 mean clock arrival of the core registers at the other end of those paths.

@@ -83,6 +83,7 @@ export ROUTE_SLEW_MARGIN      = 20
 export ROUTE_WIDE_SLEW_MARGIN = 30
 export ROUTE_SETUP_MARGIN     = 40
 export ROUTE_HOLD_MARGIN      = 20
+export CLOCK_GATE_SLEW        = 35
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl

@@ -18,13 +18,27 @@ source $::env(HOOK_DIR)/clock_sinks.tcl
 # register leaf of the same tree joins that leaf instead. The split adds no
 # stage to the tree.
 
-# Worst clock slew of the register clock pins on a net, over the corners (ps)
-proc leaf_slew { net } {
+# Worst clock slew of the register clock pins on a net, over the corners
+# (ps); of its clock gates alone with the pattern ICG*
+proc leaf_slew { net { pattern * } } {
   set slowest 0.0
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" \
-         && [[[$iterm getInst] getMaster] getType] == "CORE" } {
+         && [$master getType] == "CORE" && [string match $pattern [$master getName]] } {
       set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      set slowest [expr { max($slowest, [get_property $pin slew_max]) }]
+    }
+  }
+  return $slowest
+}
+
+# Worst slew at the loads of a net (ps)
+proc load_slew { net } {
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set slowest [expr { max($slowest, [get_property $pin slew_max]) }]
     }
   }
@@ -53,6 +67,14 @@ proc tree_top { net } {
   }
 }
 
+# A clock gate passes its edge on to every register behind it, so a leaf
+# whose gates read over CLOCK_GATE_SLEW is split as well, and a gate whose
+# own net reads over it takes the ICGx4 of its threshold. On closure23's
+# global route, clknet_leaf_34_clk_core reached bank 0's hold gate, 39 um
+# from its buffer, at 50.0 ps, and that gate drove its tree's root buffer
+# 17 um away at 39.5 ps, where every other gate read 30.3 ps at its input
+# and 14.4 ps at its net. Their wires and the slower cells behind them took
+# the 163 latest registers over the insertion limit once routed.
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set slow_leaves {}
@@ -61,8 +83,19 @@ foreach net [$block getNets] {
     continue
   }
   set slew [leaf_slew $net]
-  if { $slew > $::env(CLOCK_LEAF_SLEW) } {
+  if { $slew > $::env(CLOCK_LEAF_SLEW) || [leaf_slew $net ICG*] > $::env(CLOCK_GATE_SLEW) } {
     lappend slow_leaves [list $net $slew]
+  }
+}
+
+set slow_gates {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^ICGx[123]_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated != "NULL" && [load_slew $gated] > $::env(CLOCK_GATE_SLEW) } {
+    lappend slow_gates [list $inst $gated [load_slew $gated] ICGx4_ASAP7_75t_$vt]
   }
 }
 
@@ -202,6 +235,11 @@ foreach leaf $slow_leaves {
   }
   lappend split_nets [list $net $twin_nets $slew]
 }
+
+foreach gate $slow_gates {
+  lassign $gate inst gated slew master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
 detailed_placement
 global_route -end_incremental
 
@@ -229,5 +267,10 @@ foreach pair $split_nets {
     utl::info FLW 965 "$text"
   }
 }
-utl::info FLW 966 "[llength $slow_leaves] clock leaves over $::env(CLOCK_LEAF_SLEW) ps on the global route,\
-  [llength $split_nets] split."
+foreach gate $slow_gates {
+  lassign $gate inst gated slew master
+  utl::info FLW 952 [format "Clock gate %s now %s: its net %s read %.1f ps, now %.1f ps." \
+    [$inst getName] $master [$gated getName] $slew [load_slew $gated]]
+}
+utl::info FLW 966 "[llength $slow_leaves] clock leaves over $::env(CLOCK_LEAF_SLEW) ps or with gates over\
+  $::env(CLOCK_GATE_SLEW) ps on the global route, [llength $split_nets] split."
