@@ -56,12 +56,15 @@ $(HELD_DIR)/patched.def: $(HELD_DIR)/inputs.txt
 # around them (eco/route_check.tcl). A round that stops names held signal
 # nets to release and places obstructions at held wires that stay, and the
 # next round takes them, up to HELD_RELEASE_LIMIT released nets and
-# HELD_ROUNDS rounds. Each round's logs are kept.
+# HELD_ROUNDS rounds. Each round's logs are kept. Rounds that end without a
+# clean check leave the last spliced round as the ECO database, with its
+# check's violations in route_open.txt, so that the sign-off's routing and
+# DRC checks read them as failing items.
 HELD_ROUNDS ?= 6
 
 $(HELD_DIR)/eco.odb: $(HELD_DIR)/patched.def $(HELD_FLOW)
 	rm -f $@ $(HELD_DIR)/released.txt $(HELD_DIR)/obstructions.txt $(HELD_DIR)/*_request.txt \
-	  $(HELD_DIR)/route_held_*.log $(HELD_DIR)/route_check_*.*
+	  $(HELD_DIR)/route_held_*.log $(HELD_DIR)/route_check_*.* $(HELD_DIR)/round.odb $(HELD_DIR)/route_open.txt
 	touch $(HELD_DIR)/released.txt $(HELD_DIR)/obstructions.txt
 	. $(HELD_FLOW) && for round in $$(seq 0 $$(( $(HELD_ROUNDS) - 1 ))); do \
 	  log=$(HELD_DIR)/route_held_$$round.log; \
@@ -92,14 +95,19 @@ $(HELD_DIR)/eco.odb: $(HELD_DIR)/patched.def $(HELD_FLOW)
 	  else \
 	    grep -E '^\[(ERROR|WARNING) (FLW|DRT|GRT)|^Error' $$log | tail -3 || true; \
 	  fi; \
-	  test -s $(HELD_DIR)/release_request.txt -o -s $(HELD_DIR)/obstruction_request.txt || exit 1; \
+	  test -s $(HELD_DIR)/release_request.txt -o -s $(HELD_DIR)/obstruction_request.txt || break; \
 	  cat $(HELD_DIR)/release_request.txt >> $(HELD_DIR)/released.txt 2>/dev/null || true; \
 	  cat $(HELD_DIR)/obstruction_request.txt >> $(HELD_DIR)/obstructions.txt 2>/dev/null || true; \
 	  rm -f $(HELD_DIR)/*_request.txt; \
 	  echo "round $$round: released $$(sort -u $(HELD_DIR)/released.txt | grep -c . || true), obstructions $$(grep -c . $(HELD_DIR)/obstructions.txt || true)"; \
-	  test $$(sort -u $(HELD_DIR)/released.txt | grep -c . || true) -le $(HELD_RELEASE_LIMIT) || exit 1; \
+	  test $$(sort -u $(HELD_DIR)/released.txt | grep -c . || true) -le $(HELD_RELEASE_LIMIT) || break; \
 	done; \
-	exit 1
+	test -s $(HELD_DIR)/round.odb || exit 1; \
+	mv $(HELD_DIR)/round.odb $@; \
+	grep -h 'FLW-082' $$(ls -t $(HELD_DIR)/route_check_*.log | head -1) > $(HELD_DIR)/route_open.txt || true; \
+	ECO_ODB=$@ ECO_DEF=$(HELD_DIR)/eco.def openroad -no_init -no_splash -exit eco/def_write.tcl > $(HELD_DIR)/eco_def.log 2>&1; \
+	echo "ROUTE OPEN: the last round that was spliced is kept, with the violations of its check:"; \
+	cat $(HELD_DIR)/route_open.txt
 
 # ------------------------------------------------------------------------------
 # Check against the start database
