@@ -142,8 +142,11 @@ $(CHANGE_RESULTS)/6_0_eco_edit.odb: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/chan
 	  || { grep -E '^\[ERROR|^Error' $(CHANGE_LOGS)/6_0_eco_edit.log; exit 1; }
 	grep 'FLW-0987' $(CHANGE_LOGS)/6_0_eco_edit.log
 
+# The comparison with the release runs on the final DEF files (change-compare),
+# after the rest of the change is built, so that a database that breaks a
+# held layer is still signed off and its failing items are named.
 $(CHANGE_RESULTS)/6_0_eco_held.odb: $(CHANGE_RESULTS)/6_0_eco_edit.odb
-	$(MAKE) --no-print-directory held-route HELD_ODB=$< HELD_NETS=$(CHANGE_NETS) \
+	$(MAKE) --no-print-directory held-route-db HELD_ODB=$< HELD_NETS=$(CHANGE_NETS) \
 	  HELD_START=$(RESULTS_DIR)/6_final.odb HELD_DIR=$(CHANGE_DIR)/route HELD_THREADS=$(NUM_CORES) \
 	  HELD_ROUTE_LAYERS=$(CHANGE_ROUTE_LAYERS) HELD_KEEP_LAYERS="$(CHANGE_HELD_LAYERS)" \
 	  HELD_RELEASE_LIMIT=$(CHANGE_RELEASE_LIMIT) HELD_SPACING=$(CHANGE_ROUTE_SPACING)
@@ -285,7 +288,7 @@ change-function: change-src
 .PHONY: change-all change-compare change-image change-own-checks change-whatif
 
 change-all: change-src
-	$(MAKE) --no-print-directory change-synth change-gds change-compare change-image change-timing
+	$(MAKE) --no-print-directory change-synth change-gds change-image change-timing change-compare
 
 # Nets and layers that the ECO route changed, from the two final DEF files.
 # A metal-only change fails here on a clock net, a held layer or a net that

@@ -25,9 +25,11 @@ HELD_SPACING       ?= 1
 HELD_FLOW := $(HELD_DIR)/flow.sh
 HELD_LEFS  = $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
-.PHONY: held-route held-route-check held-route-test
+.PHONY: held-route held-route-db held-route-check held-route-test
 
 held-route: $(HELD_DIR)/eco.odb held-route-check
+
+held-route-db: $(HELD_DIR)/eco.odb
 
 $(HELD_DIR)/inputs.txt: FORCE
 	@test -n "$(HELD_ODB)" -a -n "$(HELD_NETS)" || { echo "FAIL  give HELD_ODB and HELD_NETS"; exit 1; }
