@@ -312,3 +312,43 @@ held clock net::
 
 Not tried: islands chosen by the routing congestion at their pins, and a
 route with every net regular and the clock nets held.
+
+6 Regular nets on closure23
+===========================
+
+The three clock nets that the regular route of section 5.3 moved lost only
+the ``TAPER`` keyword on their M1 and M2 segments. The root rule
+``clock_root_spacing`` has the default width on M1 to M3, so their shapes
+were unchanged. ``eco/def_compare.py`` still counts such a net as changed.
+
+A route with every net regular was tried again on closure23's patched DEF
+in scratch sessions outside the flow (8 threads). The detailed router
+stopped in its first pass in each of the following setups:
+
+* every net regular;
+* as above, with the fill cells removed, which gave the base's 63,245
+  instances and its pin-access figures;
+* as above, with pin access found while every wire was detached, and
+  ``detailed_route -no_pin_access``;
+* only the 10,934 nets within 10 um of the changed nets' cells regular, and
+  the other 48,776 held as special wires.
+
+::
+
+    [ERROR DRT-1231] Pin g_bank\[0\].u_slice.forward_high\[44\]$_DFF_P_/SE does not have access point
+
+The same pin failed every time, 10 um east of island 2, and the cause was
+not found. A checker run on the same DEF read 388 markers over the whole
+die. 83 of them are the edits' own shorts and minimum areas at the
+islands, and most of the rest are end-of-line and corner markers at the
+checker's tile edges (x = 17.9 and 53.9 um among others), so the router
+likely reworks regions across the die in its first pass. The route of
+every net as a regular net was
+therefore not taken into the flow, and ECO 2 keeps the held route of
+section 3.
+
+When the held route's rounds end without a clean check, the last spliced
+round is now kept as the ECO database (``mk/held_route.mk``), with its
+check's violations in ``route_open.txt``. ``csa_eco2`` is then signed off on
+that database, and ``tb/pending`` names the routing and DRC items that fail
+in place of every check failing on a missing database.
