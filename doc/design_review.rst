@@ -838,10 +838,13 @@ release 1.4 is its fix.
        splits such nets from 54 ps, from the estimate's measured ratio
        (floorplan document, section 8.1, step 6).
      - base1 and closure20, own checks: the slew is mended (74.5 ps on
-       closure20), the insertion is not (365.4 ps), and stays open. A twin
-       placed by the estimate (twin1, closure22) gave 353.2 ps and 54.6 ps,
-       but 86.2 ps of skew and a hold miss at a scan input, and was taken
-       out
+       closure20), the insertion was not (365.4 ps). A twin placed by the
+       estimate (twin1, closure22) gave 353.2 ps and 54.6 ps, but 86.2 ps
+       of skew and a hold miss at a scan input, and was taken out. On
+       closure24 the route stage splits the leaf of bank 0's hold gate
+       (floorplan document, section 8.1): 349.8 ps of insertion, 73.7 ps of
+       slew and 54.9 ps of skew. Both margins (0.2 and 1.3 ps) stay below
+       the spread, so the item stays open
    * - Z4
      - The README opened with "about 48,000 cells" where synthesis read
        49,205.
