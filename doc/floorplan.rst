@@ -222,8 +222,8 @@ The first grid had 1.6 um straps every 21.6 um on M8 and M9. On the cts4b
 layout at the typical corner, fed at the eight points of each rail, it
 dropped 7.8% on VDD and 12.6% on VSS, with 6.5 mW of placeholder power in
 each macro on top of the 1.5 mW. Fed along every M9 strap it had dropped
-2.5%. The present grid drops 2.25% on VDD and 2.59% on VSS at the slow
-corner (twin1).
+2.5%. The present grid drops 2.27% on VDD and 2.61% on VSS at the slow
+corner (closure24).
 
 8 Clock trees
 =============

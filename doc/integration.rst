@@ -248,9 +248,9 @@ is given.
 The block keeps its static IR drop within 3% of the supply on each rail at
 the slow corner (0.63 V, 100 C, 18.9 mV), measured from the feed points.
 The chip's drop up to the feed points adds to it, so the chip's share must
-be budgeted separately. In closure23 the drop at the slow corner is 2.27%
+be budgeted separately. In closure24 the drop at the slow corner is 2.27%
 on VDD (14.3 mV) and 2.61% on VSS (16.4 mV), with 40.8 mW of power at that
-corner. In closure19 it was 1.96% on VDD and 2.24% on VSS at the typical
+corner, on the base and on ECO 2's database alike. In closure19 it was 1.96% on VDD and 2.24% on VSS at the typical
 corner. The power of closure19's final database at the typical corner is
 given below.
 

@@ -110,6 +110,9 @@ closure22   sign-off      +22.8     0            -4.4    0               0      
 closure22   ECO 2         n/a       n/a          n/a     n/a             9       7,834 um2     first round stopped
 closure23   sign-off      +23.1     0            +14.0   0               0       7,831 um2     IR 2.61% at SS, insertion open
 closure23   ECO 2         n/a       n/a          n/a     n/a             7       7,831 um2     release limit, no database
+ins1        final         +20.2     0            +11.6   0               0       7,836 um2     gate leaf split, 349.8 ps
+closure24   sign-off      +20.2     0            +11.6   0               0       7,836 um2     SIGNOFF PASS, own checks
+closure24   ECO 2         +20.2     0            +11.6   0               30      7,836 um2     last round kept, open
 ==========  ============  ========  ===========  ======  ==============  ======  ============  =========================
 
 Cell area is the standard-cell area without the 16 macros (4,494 um2),
@@ -215,6 +218,7 @@ The records of the deciding runs are in the same folder:
 * ``twin1.rst``: the twin placed on the estimate's latest leaf, with ECO 2's held-route trials on it (eco2.rst, section 5)
 * ``closure22.rst``: base with the twin choice and the first sign-off at the slow power corner
 * ``closure23.rst``: clean ``make signoff`` of e92f9a0, base signed off with IR drop at the slow corner
+* ``closure24.rst``: base with the gate-leaf split at the route stage (ins1) and ECO 2 signed off on its last held-route round
 
 3 RTL freeze
 ============

@@ -73,52 +73,51 @@ machines was not measured.
 
 ## Status
 
-**Release 1.4 is not made.** Its base (spare islands in the base layers) and
-ECO 2 (a metal-only change on the spares) were built by one uninterrupted
-`make signoff NUM_CORES=12` from a clean clone of e92f9a0 (closure23). The
-base passed the sign-off, `SIGNOFF PASS csa: 29 passed`, now with power and
-static IR drop at the slow corner, and every own check but one: the
-clk_core insertion delay reads 365.4 ps against 350 ps. ECO 2's held route
-stopped after four rounds at 31 released nets against 30, with 7 violations
-of the router's check left at the changed nets, so no ECO database was made
-and `csa_eco2` failed on the missing database (runs/eco2.rst, section 5).
-Both misses stand in `tb/pending`. closure23's base equals closure20's in
-every figure read. Release 1.3 stays the current release and builds at
-e9f87f4, with `make signoff` of that commit.
+**Release 1.4 is not made.** closure24 builds 43f9f78, whose route stage
+gives the leaf of bank 0's hold gate a buffer of its own (floorplan
+document, section 8.1). Its base passes the sign-off, `SIGNOFF PASS csa: 29
+passed`, and every own check, with the clk_core insertion delay at 349.8 ps
+against 350 ps. ECO 2's held route stopped in round 2 at a held clock net,
+so round 1's spliced database is the ECO database. It passes every check
+of `csa_eco2` but three: the trim net's route drops one VIA45 of the base
+(frozen layers M5 and V4), and 30 corner-spacing and end-of-line
+violations on M2 to M4 remain between changed and held wires (routing and
+DRC). Those ten items stand in `tb/pending` (runs/closure24.rst), and
+`make signoff` fails on the own route comparison for the same via.
+Release 1.3 stays the current release and builds at e9f87f4, with `make
+signoff` of that commit.
 
-![Routed base of release 1.4 with its spare islands, S (closure20)](runs/csa_base14_routed.png)
+closure24's base was not built from a clean clone. Its stages up to the
+clock tree are closure23's (`NUM_CORES=12`), its routing stages were
+rebuilt at `NUM_CORES=5` (ins1), and ECO 2 and the checks ran at
+`NUM_CORES=12`. The route differs at another thread count, and the
+insertion margin of 0.2 ps may not hold there.
 
-The figures of closure23 are given in the following table, with release
+![Routed base of release 1.4 with its spare islands, S (closure24)](runs/csa_base14_routed.png)
+
+The figures of closure24 are given in the following table, with release
 1.3's release build beside them. Figures marked TT were read at the typical
 corner.
 
-| Target | Limit | Release 1.4 base (closure23) | Release 1.3 (closure19) |
+| Target | Limit | Release 1.4 base (closure24) | Release 1.3 (closure19) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | csa: PASS, 29 passed | PASS, 29 passed |
-| Setup, func, SS | no violation | +23.1 ps | +14.5 ps |
-| Hold, FF | no violation | +14.0 ps | +5.4 ps |
-| Insertion delay, clk_core, slow | at most 350 ps | 365.4 ps (missed) | 344.1 ps |
-| Clock-tree slew, every tree pin | at most 75 ps | 74.5 ps | 72.1 ps |
-| Clock skew, macro delay included | at most 80 ps | 71.8 ps | 64.3 ps |
-| SLVT share, hold buffers | 32%, 10% | 19.58%, 6.59% | 19.54%, 6.88% |
+| Setup, func, SS | no violation | +20.2 ps | +14.5 ps |
+| Hold, FF | no violation | +11.6 ps | +5.4 ps |
+| Insertion delay, clk_core, slow | at most 350 ps | 349.8 ps | 344.1 ps |
+| Clock-tree slew, every tree pin | at most 75 ps | 73.7 ps | 72.1 ps |
+| Clock skew, macro delay included | at most 80 ps | 54.9 ps | 64.3 ps |
+| SLVT share, hold buffers | 32%, 10% | 19.66%, 6.65% | 19.54%, 6.88% |
 | Utilization at the floorplan | 53% within 2 points | 54.9% | 54.7% |
-| Static IR drop | at most 3% at SS (18.9 mV) | 2.27% VDD, 2.61% VSS at SS | 1.96%, 2.24% at TT |
-| Power, workload | not limited | 40.8 mW at SS | 41.6 mW at TT |
+| Static IR drop | at most 3% at SS (18.9 mV) | 2.27% VDD, 2.61% VSS at SS; the same on ECO 2's database | 1.96%, 2.24% at TT |
+| Power, workload | not limited | 40.8 mW at SS, base and ECO 2 | 41.6 mW at TT |
 | Spare islands | in the README | 22 islands, 330 cells, 36.6 um2 | none |
 | Scan | 16 chains, shift passes | 6,713 flops (44 spare) in 16 chains of 419 to 420; shift passes | 6,669 flops |
+| ECO 2 goals | 0 cells added, removed, moved, resized; at most 55 nets rerouted | 0, 0, 0, 0; 26 nets, no clock net | none |
 
-The base's macro what-if puts no path below zero (worst +50.7 ps setup at
-SS). Not run on closure23: the hand-off, own checks, what-if and sign-off
-of an ECO database, since none was made. The last ECO 2
-database that was signed off is closure20's round 3 (SIGNOFF FAIL, 28
-passed: 7 corner-spacing violations on M3 and 2 of M3.S.6 at held wires,
-with frozen, goals, equiv and record passing; runs/closure20.rst).
-
-Two runs of this round were not kept (runs/twin1.rst, runs/closure22.rst).
-A twin step that left a twin beside its buffer took the insertion delay to
-353.2 ps and the tree slew to 54.6 ps, but raised the skew to 86.2 ps and
-made closure22's sign-off fail on one scan input's hold at FF (-4.4 ps).
-It was taken out at e92f9a0.
+The macro what-if puts no path below zero on the base (worst +46.0 ps
+setup at SS) or on ECO 2's database, and the hand-off views were written
+from ECO 2's database. The sign-off with `--release` was not run.
 
 ### Release 1.3
 
@@ -160,24 +159,27 @@ each release and the RTL freeze are described in doc/releases.rst.
 ## Open items
 
 The sign-off takes one list of open items, `tb/pending`, which replaces
-`signoff/pending` now that `tb/` is locked. It holds the base's insertion
-delay and one row for each item of `csa_eco2` that fails for want of an ECO
-database (31 rows, one cause). These weaknesses are not in it:
+`signoff/pending` now that `tb/` is locked. It holds ten items of
+`csa_eco2` on closure24: the frozen layers M5 and V4, five rules of the
+routing check and three DRC rules. These weaknesses are not in it:
 
+* The own route comparison (`make change-compare`) fails on closure24 for
+  the VIA45 of the trim net `_04295_`, which the base routes on M5. A net
+  whose loads a metal-only change moves is rerouted whole on M2 to M4, so a
+  base that runs it above M4 changes those masks.
 * ECO 2's held route turns every other net into special wires, built from
-  each wire's segments and vias. That walk leaves out the router's 107,824
+  each wire's segments and vias. That walk leaves out the router's
   patches, so the held line ends are shorter than on the masks, which is a
   likely cause of the corner-spacing violations found after each round; the
-  router also reads special wires box by box. With every net regular the
-  router kept all but three clock nets and left six shorts at the spare
-  pins of islands 2 and 3, and without those islands the held route
-  stopped at 37 markers (runs/eco2.rst, section 5). The route trial's
-  allowance of zero was raised to 30 released nets after ECO 2's routes.
-* The csa_eco2 record rows come from base1's ECO database and are at the
-  typical power corner. The csa power record was renewed at the slow
-  corner from twin1's database (f062687), not from a release build.
-* The twin step at 54 ps mended the clock-tree slew, with 0.5 ps to spare,
-  but lengthened the nets above it (design review, Z3).
+  router also reads special wires box by box. A route with every net
+  regular stopped in its first pass with DRT-1231 on closure23 however it
+  was set up (runs/eco2.rst, section 6). The route trial's allowance of
+  zero was raised to 30 released nets after ECO 2's routes.
+* The insertion delay is met by 0.2 ps and the clock-tree slew by 1.3 ps,
+  both less than the spread between machines, and closure24's routing
+  stages were built at `NUM_CORES=5` only (design review, Z3).
+* The twin step at 54 ps lengthens the nets above the twins (design
+  review, Z3).
 * The walk over a net's wire shapes for its top layer is written three
   times (`eco/eco2.tcl`, `eco/route_check.tcl`, `eco/route_held.tcl`), as
   `duplicates` reports.
