@@ -101,7 +101,13 @@ Each cell gives setup, then hold.
 4 Open
 ======
 
-``tb/pending`` names the ten failing items at ba0cc08. Not run: a clean
+``tb/pending`` names the ten failing items at ba0cc08. With those rows the
+sign-off of the same ECO database reads::
+
+    SIGNOFF OPEN csa_eco2 (not signed off): 27 passed; open: frozen, routing, drc; not applicable: antenna, rebuilt, levels, faults
+
+The power records of both configurations were written again from this
+build at the slow corner (40.8026 and 40.8033 mW). Not run: a clean
 clone of this commit, the sign-off with ``--release``, and a build on
 another machine, so the spread of the 0.2 ps insertion margin is not
 known.

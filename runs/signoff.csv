@@ -13,7 +13,7 @@ csa,excepted_endpoints,0
 csa,exceptions,2
 csa,hold_slack_ns,0.005414
 csa,period_ns,1.111
-csa,power_mw,40.3319
+csa,power_mw,40.8026
 csa,setup_slack_ns,0.014459
 csa,synth_cells,49205
 csa,timed_endpoints,37213
@@ -51,7 +51,7 @@ csa_eco2,excepted_endpoints,0
 csa_eco2,exceptions,2
 csa_eco2,hold_slack_ns,0.011918
 csa_eco2,period_ns,1.111
-csa_eco2,power_mw,41.5909
+csa_eco2,power_mw,40.8033
 csa_eco2,setup_slack_ns,0.020474
 csa_eco2,synth_cells,49717
 csa_eco2,timed_endpoints,37357

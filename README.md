@@ -82,7 +82,9 @@ so round 1's spliced database is the ECO database. It passes every check
 of `csa_eco2` but three: the trim net's route drops one VIA45 of the base
 (frozen layers M5 and V4), and 30 corner-spacing and end-of-line
 violations on M2 to M4 remain between changed and held wires (routing and
-DRC). Those ten items stand in `tb/pending` (runs/closure24.rst), and
+DRC). Those ten items stand in `tb/pending`, with which the sign-off reads
+`SIGNOFF OPEN csa_eco2: 27 passed; open: frozen, routing, drc`
+(runs/closure24.rst), and
 `make signoff` fails on the own route comparison for the same via.
 Release 1.3 stays the current release and builds at e9f87f4, with `make
 signoff` of that commit.
